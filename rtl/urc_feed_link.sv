@@ -1,0 +1,138 @@
+module urc_feed_link #(
+  parameter bit SLICE = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sec_valid,
+  output logic        sec_ready,
+  input  logic [63:0] sec_data,
+  input  logic        sec_last,
+  output logic        ul_valid,
+  input  logic        ul_ready,
+  output logic [63:0] ul_data,
+  output logic        ul_last,
+
+  input  logic        re_valid,
+  output logic        re_ready,
+  input  logic [63:0] re_data,
+  input  logic [3:0]  re_symbol,
+  input  logic [11:0] re_sc,
+  input  logic        re_last,
+  output logic        comb_valid,
+  input  logic        comb_ready,
+  output logic [63:0] comb_data,
+  output logic [3:0]  comb_symbol,
+  output logic [11:0] comb_sc,
+  output logic        comb_last,
+
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [7:0]  cmd_data,
+  output logic        cfg_valid,
+  input  logic        cfg_ready,
+  output logic [7:0]  cfg_data,
+  input  logic        cfg_rvalid,
+  input  logic [7:0]  cfg_rdata,
+  output logic        resp_valid,
+  output logic [7:0]  resp_data
+);
+
+  localparam int STAGES = SLICE ? 2 : 1;
+
+  logic [STAGES:0]      ul_stage_valid;
+  logic [STAGES:0]      ul_stage_ready;
+  logic [64:0]          ul_stage_data [STAGES+1];
+  logic [STAGES:0]      re_stage_valid;
+  logic [STAGES:0]      re_stage_ready;
+  logic [80:0]          re_stage_data [STAGES+1];
+  logic [STAGES:0]      cfg_stage_valid;
+  logic [STAGES:0]      cfg_stage_ready;
+  logic [7:0]           cfg_stage_data [STAGES+1];
+  logic [STAGES:0]      read_stage_valid;
+  logic [7:0]           read_stage_data [STAGES+1];
+
+  // section beats toward the partition
+  assign ul_stage_valid[0] = sec_valid;
+  assign sec_ready = ul_stage_ready[0];
+  assign ul_stage_data[0] = {sec_last, sec_data};
+  assign ul_valid = ul_stage_valid[STAGES];
+  assign ul_stage_ready[STAGES] = ul_ready;
+  assign {ul_last, ul_data} = ul_stage_data[STAGES];
+
+  // combined beats toward the merge
+  assign re_stage_valid[0] = re_valid;
+  assign re_ready = re_stage_ready[0];
+  assign re_stage_data[0] = {re_last, re_sc, re_symbol, re_data};
+  assign comb_valid = re_stage_valid[STAGES];
+  assign re_stage_ready[STAGES] = comb_ready;
+  assign {comb_last, comb_sc, comb_symbol, comb_data} = re_stage_data[STAGES];
+
+  // configuration bytes toward the partition
+  assign cfg_stage_valid[0] = cmd_valid;
+  assign cmd_ready = cfg_stage_ready[0];
+  assign cfg_stage_data[0] = cmd_data;
+  assign cfg_valid = cfg_stage_valid[STAGES];
+  assign cfg_stage_ready[STAGES] = cfg_ready;
+  assign cfg_data = cfg_stage_data[STAGES];
+
+  // read bytes have no back-pressure
+  assign read_stage_valid[0] = cfg_rvalid;
+  assign read_stage_data[0] = cfg_rdata;
+  assign resp_valid = read_stage_valid[STAGES];
+  assign resp_data = read_stage_data[STAGES];
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    urc_top_skid #(
+      .WIDTH (65)
+    ) u_ul (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (ul_stage_valid[s]),
+      .in_ready  (ul_stage_ready[s]),
+      .in_data   (ul_stage_data[s]),
+      .out_valid (ul_stage_valid[s+1]),
+      .out_ready (ul_stage_ready[s+1]),
+      .out_data  (ul_stage_data[s+1])
+    );
+
+    urc_top_skid #(
+      .WIDTH (81)
+    ) u_re (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (re_stage_valid[s]),
+      .in_ready  (re_stage_ready[s]),
+      .in_data   (re_stage_data[s]),
+      .out_valid (re_stage_valid[s+1]),
+      .out_ready (re_stage_ready[s+1]),
+      .out_data  (re_stage_data[s+1])
+    );
+
+    urc_top_skid #(
+      .WIDTH (8)
+    ) u_cfg (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (cfg_stage_valid[s]),
+      .in_ready  (cfg_stage_ready[s]),
+      .in_data   (cfg_stage_data[s]),
+      .out_valid (cfg_stage_valid[s+1]),
+      .out_ready (cfg_stage_ready[s+1]),
+      .out_data  (cfg_stage_data[s+1])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_stage_valid[s+1] <= 1'b0;
+      end else begin
+        read_stage_valid[s+1] <= read_stage_valid[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      read_stage_data[s+1] <= read_stage_data[s];
+    end
+  end
+
+endmodule

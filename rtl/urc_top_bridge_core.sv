@@ -1,0 +1,172 @@
+module urc_top_bridge_core (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request,
+  input  logic [9:0]  hold_address,
+  input  logic        hold_write,
+  input  logic [31:0] hold_wdata,
+  output logic        acknowledge,
+  output logic [31:0] rdata,
+  output logic        alive,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [5:0]  access_word,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] access_rdata,
+
+  output logic [7:0]  cmd_valid,
+  input  logic [7:0]  cmd_ready,
+  output logic [7:0]  cmd_data,
+  input  logic [7:0]  resp_valid,
+  input  logic [63:0] resp_data
+);
+
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_DECODE,
+    CORE_GLOBAL,
+    CORE_COMMAND,
+    CORE_WRITE,
+    CORE_READ,
+    CORE_DONE
+  } core_state_t;
+
+  core_state_t state;
+  logic        request_core;
+  logic        armed;
+  logic [1:0]  settle;
+  logic [3:0]  page;
+  logic [2:0]  target;
+  logic [1:0]  byte_index;
+  logic        begin_access;
+  logic        selected_ready;
+  logic        selected_valid;
+  logic [7:0]  selected_data;
+
+  // the held word is stable from the request until the acknowledge
+  urc_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_core)
+  );
+
+  // Alive rises four cycles after reset so that the fabric side always sees a core
+  // reset, however short. A request already high at reset is ignored until it falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+      alive <= 1'b0;
+      armed <= 1'b0;
+    end else begin
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      alive <= (settle == 2'd3);
+      if (!request_core) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  assign begin_access = (state == CORE_IDLE) && alive && armed && request_core;
+  assign target = page[2:0] - 3'd1;
+  assign selected_ready = cmd_ready[target];
+  assign selected_valid = resp_valid[target];
+  assign selected_data = resp_data[8*target +: 8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= CORE_IDLE;
+      acknowledge <= 1'b0;
+      byte_index <= 2'd0;
+    end else begin
+      case (state)
+        CORE_IDLE: begin
+          byte_index <= 2'd0;
+          if (begin_access) begin
+            state <= CORE_DECODE;
+          end
+        end
+        CORE_DECODE: begin
+          if (page == 4'd0) begin
+            state <= CORE_GLOBAL;
+          end else begin
+            state <= CORE_COMMAND;
+          end
+        end
+        CORE_GLOBAL: begin
+          acknowledge <= 1'b1;
+          state <= CORE_DONE;
+        end
+        CORE_COMMAND: begin
+          if (selected_ready) begin
+            if (access_write) begin
+              state <= CORE_WRITE;
+            end else begin
+              state <= CORE_READ;
+            end
+          end
+        end
+        CORE_WRITE: begin
+          if (selected_ready) begin
+            byte_index <= byte_index + 2'd1;
+            if (byte_index == 2'd3) begin
+              acknowledge <= 1'b1;
+              state <= CORE_DONE;
+            end
+          end
+        end
+        CORE_READ: begin
+          if (selected_valid) begin
+            byte_index <= byte_index + 2'd1;
+            if (byte_index == 2'd3) begin
+              acknowledge <= 1'b1;
+              state <= CORE_DONE;
+            end
+          end
+        end
+        default: begin
+          if (!request_core) begin
+            acknowledge <= 1'b0;
+            state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // captured request
+  always_ff @(posedge clk) begin
+    if (begin_access) begin
+      page <= hold_address[9:6];
+      access_word <= hold_address[5:0];
+      access_write <= hold_write;
+      access_wdata <= hold_wdata;
+    end
+    if (state == CORE_GLOBAL) begin
+      rdata <= access_rdata;
+    end
+    if (state == CORE_READ && selected_valid) begin
+      rdata[8*byte_index +: 8] <= selected_data;
+    end
+  end
+
+  assign access_valid = (state == CORE_GLOBAL);
+
+  // configuration bus bytes, command first
+  always_comb begin
+    cmd_valid = '0;
+    if (state == CORE_COMMAND || state == CORE_WRITE) begin
+      cmd_valid[target] = 1'b1;
+    end
+    if (state == CORE_COMMAND) begin
+      cmd_data = {!access_write, access_write, access_word};
+    end else begin
+      cmd_data = access_wdata[8*byte_index +: 8];
+    end
+  end
+
+endmodule

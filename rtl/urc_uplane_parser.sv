@@ -1,0 +1,578 @@
+module urc_uplane_parser (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         uplane_tvalid,
+  output logic         uplane_tready,
+  input  logic [127:0] uplane_tdata,
+  input  logic [15:0]  uplane_tkeep,
+  input  logic         uplane_tlast,
+
+  input  logic [7:0]   cell_enable,
+  input  logic [3:0]   antenna_position,
+  input  logic [3:0]   cell_position,
+
+  output logic [7:0]   sec_valid,
+  input  logic [7:0]   sec_ready,
+  output logic [63:0]  sec_data,
+  output logic         sec_last,
+
+  output logic         malformed_event,
+  output logic         other_type_event,
+  output logic         disabled_event,
+  output logic         order_event
+);
+
+  localparam logic [7:0] COMP_HEADER = 8'h91;
+  localparam logic [9:0] CARRIER_PRBS = 10'd273;
+
+  typedef enum logic [1:0] {
+    FIND_MESSAGE,
+    FIND_SECTION,
+    PAYLOAD,
+    DISCARD
+  } extract_state_t;
+
+  // input beats
+  logic         next_valid;
+  logic         next_pop;
+  logic [127:0] next_data;
+  logic [15:0]  next_keep;
+  logic         next_last;
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic [15:0]  head_keep;
+  logic         head_last;
+
+  urc_top_skid #(
+    .WIDTH (145)
+  ) u_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (uplane_tvalid),
+    .in_ready  (uplane_tready),
+    .in_data   ({uplane_tlast, uplane_tkeep, uplane_tdata}),
+    .out_valid (next_valid),
+    .out_ready (next_pop),
+    .out_data  ({next_last, next_keep, next_data})
+  );
+
+  // byte window over the head beat and the next beat of the same message
+  extract_state_t state;
+  logic [3:0]   position;
+  logic [8:0]   prbs_left;
+  logic [2:0]   phase;
+  logic [15:0]  head_bytes;
+  logic [15:0]  next_bytes;
+  logic [255:0] window_data;
+  logic [31:0]  window_bytes;
+  logic [7:0]   window [8];
+  logic [8:0]   have;
+  logic         end_known;
+
+  assign head_bytes = !head_valid ? 16'h0000 : (head_last ? head_keep : 16'hFFFF);
+  assign next_bytes = (!head_valid || head_last || !next_valid) ? 16'h0000 : (next_last ? next_keep : 16'hFFFF);
+  assign window_data = {next_data, head_data};
+  assign window_bytes = {next_bytes, head_bytes};
+  assign end_known = head_valid && (head_last || (next_valid && next_last));
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      window[j] = window_data[8*(5'(position) + 5'(j)) +: 8];
+    end
+    for (int j = 0; j < 9; j++) begin
+      have[j] = window_bytes[5'(position) + 5'(j)];
+    end
+  end
+
+  // message and first section headers sit at fixed bytes
+  logic [7:0]  message_byte [18];
+  logic        message_bad;
+  logic        message_other;
+  logic        message_short;
+  logic        message_ends;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      message_byte[j] = head_data[8*j +: 8];
+    end
+    message_byte[16] = next_data[7:0];
+    message_byte[17] = next_data[15:8];
+  end
+
+  assign message_short = head_last || (next_last && !next_keep[1]);
+  assign message_ends = next_last && !next_keep[2];
+  assign message_other = (message_byte[1] != 8'h00);
+  assign message_bad = (message_byte[0][7:4] != 4'd1)
+                    || message_byte[0][0]
+                    || ({message_byte[2], message_byte[3]} < 16'd8)
+                    || message_byte[8][7]
+                    || (message_byte[8][6:4] != 3'd1)
+                    || (message_byte[8][3:0] != 4'd0)
+                    || (message_byte[10][7:4] > 4'd9)
+                    || (message_byte[10][3:0] != 4'd0)
+                    || message_byte[11][7]
+                    || (message_byte[11][5:0] > 6'd13);
+
+  // section header fields
+  logic [7:0] section_byte [6];
+  logic [9:0] section_start;
+  logic [7:0] section_prbs;
+  logic [8:0] section_count;
+  logic       section_bad;
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      section_byte[j] = (state == FIND_MESSAGE) ? message_byte[12 + j] : window[j];
+    end
+  end
+
+  assign section_start = {section_byte[1][1:0], section_byte[2]};
+  assign section_prbs = section_byte[3];
+  assign section_count = (section_prbs == 8'd0) ? CARRIER_PRBS[8:0] : {1'b0, section_prbs};
+  assign section_bad = (section_byte[4] != COMP_HEADER) || section_byte[1][3] || section_byte[1][2];
+
+  // extraction tokens
+  logic        token_valid;
+  logic        token_ready;
+  logic        token_message;
+  logic        token_section;
+  logic        token_payload;
+  logic        token_end;
+  logic        token_eom;
+  logic        token_last;
+  logic        token_short;
+  logic        token_bad;
+  logic        token_other;
+  logic [15:0] token_eaxc;
+  logic [15:0] token_size;
+  logic [7:0]  token_frame;
+  logic [3:0]  token_subframe;
+  logic        token_slot;
+  logic [3:0]  token_symbol;
+  logic [9:0]  token_start;
+  logic [8:0]  token_count;
+  logic        token_section_bad;
+  logic [63:0] token_data;
+
+  logic        emit;
+  logic        emit_message;
+  logic        emit_section;
+  logic        emit_payload;
+  logic        emit_end;
+  logic        emit_eom;
+  logic        emit_last;
+  logic [7:0]  emit_mask;
+  logic        consume;
+  logic [4:0]  amount;
+  logic        finish;
+  logic        discard_pop;
+  logic        half;
+  logic        section_end;
+  extract_state_t state_next;
+
+  assign half = (phase == 3'd3) && (prbs_left == 9'd1);
+  assign section_end = ((phase == 3'd3) || (phase == 3'd6)) && (prbs_left == 9'd1);
+
+  always_comb begin
+    emit = 1'b0;
+    emit_message = 1'b0;
+    emit_section = 1'b0;
+    emit_payload = 1'b0;
+    emit_end = 1'b0;
+    emit_eom = 1'b0;
+    emit_last = 1'b0;
+    emit_mask = 8'hFF;
+    consume = 1'b0;
+    amount = 5'd0;
+    finish = 1'b0;
+    discard_pop = 1'b0;
+    state_next = state;
+    case (state)
+      FIND_MESSAGE: begin
+        if (head_valid && token_ready && (head_last || next_valid)) begin
+          emit = 1'b1;
+          emit_message = 1'b1;
+          if (message_short) begin
+            emit_eom = 1'b1;
+            finish = 1'b1;
+          end else if (message_bad || message_other) begin
+            consume = 1'b1;
+            amount = 5'd16;
+            state_next = DISCARD;
+          end else begin
+            emit_section = 1'b1;
+            emit_eom = message_ends;
+            finish = message_ends;
+            consume = !message_ends;
+            amount = 5'd18;
+            state_next = message_ends ? FIND_MESSAGE : PAYLOAD;
+          end
+        end
+      end
+      FIND_SECTION: begin
+        if (token_ready && have[5]) begin
+          emit = 1'b1;
+          emit_section = 1'b1;
+          emit_eom = end_known && !have[6];
+          finish = emit_eom;
+          consume = !emit_eom;
+          amount = 5'd6;
+          state_next = emit_eom ? FIND_MESSAGE : PAYLOAD;
+        end else if (token_ready && end_known) begin
+          emit = 1'b1;
+          emit_end = 1'b1;
+          emit_eom = 1'b1;
+          finish = 1'b1;
+          state_next = FIND_MESSAGE;
+        end
+      end
+      PAYLOAD: begin
+        if (token_ready && (half ? have[3] : have[7])) begin
+          emit = 1'b1;
+          emit_payload = 1'b1;
+          emit_mask = half ? 8'h0F : 8'hFF;
+          emit_eom = end_known && !(half ? have[4] : have[8]);
+          emit_last = section_end || emit_eom;
+          finish = emit_eom;
+          consume = !emit_eom;
+          amount = half ? 5'd4 : 5'd8;
+          state_next = emit_eom ? FIND_MESSAGE : (section_end ? FIND_SECTION : PAYLOAD);
+        end else if (token_ready && end_known) begin
+          // the message ends inside this beat, so the section is cut here
+          emit = 1'b1;
+          emit_payload = 1'b1;
+          emit_mask = have[7:0];
+          emit_eom = 1'b1;
+          emit_last = 1'b1;
+          finish = 1'b1;
+          state_next = FIND_MESSAGE;
+        end
+      end
+      default: begin
+        discard_pop = head_valid;
+        if (head_valid && head_last) begin
+          state_next = FIND_MESSAGE;
+        end
+      end
+    endcase
+  end
+
+  // beat movement
+  logic [4:0] sum;
+  logic       head_pop;
+  logic       head_drop;
+
+  assign sum = 5'(position) + amount;
+
+  always_comb begin
+    head_pop = 1'b0;
+    head_drop = 1'b0;
+    next_pop = 1'b0;
+    if (finish) begin
+      if (head_last) begin
+        head_pop = 1'b1;
+      end else begin
+        head_drop = 1'b1;
+        next_pop = 1'b1;
+      end
+    end else if ((consume && sum[4]) || discard_pop || !head_valid) begin
+      head_pop = 1'b1;
+    end
+    if (head_pop) begin
+      next_pop = next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= FIND_MESSAGE;
+      head_valid <= 1'b0;
+      position <= 4'd0;
+      prbs_left <= 9'd0;
+      phase <= 3'd0;
+    end else begin
+      state <= state_next;
+      if (head_drop) begin
+        head_valid <= 1'b0;
+      end else if (head_pop) begin
+        head_valid <= next_valid;
+      end
+      if (finish) begin
+        position <= 4'd0;
+      end else if (consume) begin
+        position <= sum[3:0];
+      end
+      if (emit_section) begin
+        prbs_left <= section_count;
+        phase <= 3'd0;
+      end else if (emit_payload) begin
+        phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
+        if ((phase == 3'd3) || (phase == 3'd6)) begin
+          prbs_left <= prbs_left - 9'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop && next_valid) begin
+      head_data <= next_data;
+      head_keep <= next_keep;
+      head_last <= next_last;
+    end
+  end
+
+  // token register
+  logic [63:0] emit_data;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      emit_data[8*j +: 8] = emit_mask[j] ? window[j] : 8'h00;
+    end
+  end
+
+  logic stage_ready;
+
+  assign token_ready = !token_valid || stage_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+    end else if (token_ready) begin
+      token_valid <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_ready && emit) begin
+      token_message <= emit_message;
+      token_section <= emit_section;
+      token_payload <= emit_payload;
+      token_end <= emit_end;
+      token_eom <= emit_eom;
+      token_last <= emit_last;
+      token_data <= emit_data;
+    end
+    if (token_ready && emit_message) begin
+      token_short <= message_short;
+      token_bad <= message_bad;
+      token_other <= message_other;
+      token_size <= {message_byte[2], message_byte[3]};
+      token_eaxc <= {message_byte[4], message_byte[5]};
+      token_frame <= message_byte[9];
+      token_subframe <= message_byte[10][7:4];
+      token_slot <= message_byte[11][6];
+      token_symbol <= message_byte[11][3:0];
+    end
+    if (token_ready && emit_section) begin
+      token_start <= section_start;
+      token_count <= section_count;
+      token_section_bad <= section_bad;
+    end
+  end
+
+  // header checks that need arithmetic
+  logic        check_valid;
+  logic        check_ready;
+  logic        check_message;
+  logic        check_section;
+  logic        check_payload;
+  logic        check_end;
+  logic        check_eom;
+  logic        check_last;
+  logic        check_drop;
+  logic        check_other;
+  logic        check_section_bad;
+  logic        check_range_bad;
+  logic        check_enabled;
+  logic [2:0]  check_cell;
+  logic [15:0] check_size_left;
+  logic [12:0] check_need;
+  logic [63:0] check_data;
+  logic [3:0]  check_symbol;
+  logic [8:0]  check_start;
+  logic [8:0]  check_count;
+  logic [15:0] eaxc_for_cell;
+  logic [15:0] eaxc_for_antenna;
+  logic [2:0]  token_cell;
+  logic [1:0]  token_antenna;
+  logic [63:0] header_beat;
+
+  assign eaxc_for_cell = token_eaxc >> cell_position;
+  assign eaxc_for_antenna = token_eaxc >> antenna_position;
+  assign token_cell = eaxc_for_cell[2:0];
+  assign token_antenna = eaxc_for_antenna[1:0];
+  assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
+
+  assign stage_ready = !check_valid || check_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else if (stage_ready) begin
+      check_valid <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_ready && token_valid) begin
+      check_message <= token_message;
+      check_section <= token_section;
+      check_payload <= token_payload;
+      check_end <= token_end;
+      check_eom <= token_eom;
+      check_last <= token_last;
+      check_drop <= token_short || token_bad;
+      check_other <= token_other && !token_short;
+      check_section_bad <= token_section_bad;
+      check_range_bad <= (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS);
+      check_cell <= token_cell;
+      check_enabled <= cell_enable[token_cell];
+      check_size_left <= token_size - 16'd8;
+      check_need <= 13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6;
+      check_data <= token_section ? header_beat : token_data;
+      check_symbol <= token_symbol;
+      check_start <= token_start[8:0];
+      check_count <= token_count;
+    end
+  end
+
+  // verdict and steering
+  logic [15:0] left;
+  logic        dropping;
+  logic        forwarding;
+  logic [2:0]  route;
+  logic [15:0] left_now;
+  logic        dropping_now;
+  logic [16:0] difference;
+  logic        section_malformed;
+  logic        section_forward;
+  logic        forward_now;
+  logic [2:0]  route_now;
+  logic        check_take;
+
+  assign left_now = check_message ? check_size_left : left;
+  assign dropping_now = check_message ? (check_drop || check_other) : dropping;
+  assign difference = {1'b0, left_now} - {4'd0, check_need};
+  assign section_malformed = check_section_bad || check_range_bad || difference[16] || check_eom;
+  assign section_forward = !dropping_now && !section_malformed && check_enabled;
+  assign forward_now = check_section ? section_forward : (check_payload && forwarding);
+  assign route_now = check_section ? check_cell : route;
+  assign check_ready = !forward_now || sec_ready[route_now];
+  assign check_take = check_valid && check_ready;
+
+  always_comb begin
+    sec_valid = '0;
+    sec_valid[route_now] = check_valid && forward_now;
+  end
+
+  assign sec_data = check_data;
+  assign sec_last = check_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left <= '0;
+      dropping <= 1'b1;
+      forwarding <= 1'b0;
+      route <= 3'd0;
+    end else if (check_take) begin
+      if (check_message) begin
+        left <= check_size_left;
+        dropping <= check_drop || check_other;
+        forwarding <= 1'b0;
+      end
+      if (check_section) begin
+        forwarding <= section_forward;
+        route <= check_cell;
+        if (!dropping_now && section_malformed) begin
+          dropping <= 1'b1;
+        end else if (!dropping_now) begin
+          left <= difference[15:0];
+        end
+      end
+    end
+  end
+
+  // counted events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      malformed_event <= 1'b0;
+      other_type_event <= 1'b0;
+      disabled_event <= 1'b0;
+    end else begin
+      malformed_event <= check_take && (
+        (check_message && check_drop)
+        || (check_section && !dropping_now && section_malformed)
+        || ((check_payload || check_end) && check_eom && !dropping && ((left != 16'd0) || check_end)));
+      other_type_event <= check_take && check_message && check_other;
+      disabled_event <= check_take && check_section && !dropping_now && !section_malformed && !check_enabled;
+    end
+  end
+
+  // order of forwarded sections
+  logic       order_valid;
+  logic [2:0] order_cell;
+  logic [3:0] order_symbol;
+  logic [8:0] order_start;
+  logic [8:0] order_count;
+  logic       previous_seen;
+  logic [2:0] previous_cell;
+  logic [7:0] lead_seen;
+  logic [3:0] lead_symbol [8];
+  logic [8:0] lead_start [8];
+  logic       several_cells;
+  logic       same_lead;
+  logic [8:0] lead;
+  logic       far;
+  logic       order_break;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
+    end else begin
+      order_valid <= check_take && check_section && section_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_take && check_section) begin
+      order_cell <= check_cell;
+      order_symbol <= check_symbol;
+      order_start <= check_start;
+      order_count <= check_count;
+    end
+  end
+
+  assign several_cells = (cell_enable & (cell_enable - 8'd1)) != 8'd0;
+  assign lead = lead_start[order_cell];
+  assign same_lead = lead_seen[order_cell] && (lead_symbol[order_cell] == order_symbol);
+  assign far = same_lead && ((10'(order_start) > 10'(lead) + 10'd8) || (10'(lead) > 10'(order_start) + 10'd8));
+  assign order_break = (order_count > 9'd8) || (several_cells && previous_seen && (previous_cell == order_cell)) || far;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_event <= 1'b0;
+      previous_seen <= 1'b0;
+      previous_cell <= 3'd0;
+      lead_seen <= '0;
+    end else begin
+      order_event <= order_valid && order_break;
+      if (order_valid) begin
+        previous_seen <= 1'b1;
+        previous_cell <= order_cell;
+        lead_seen[order_cell] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_valid && (!same_lead || (order_start > lead))) begin
+      lead_start[order_cell] <= order_start;
+    end
+    if (order_valid) begin
+      lead_symbol[order_cell] <= order_symbol;
+    end
+  end
+
+endmodule
