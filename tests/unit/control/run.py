@@ -9,6 +9,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from urc_model import dmrs  # noqa: E402
+from urc_model import regs  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "control")
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
@@ -60,8 +61,115 @@ def run_dmrs(corrupt):
     return simulate(binary, ["+count=%d" % len(lines)])
 
 
+def regs_operations(corrupt):
+    generator = random.Random(3)
+    model = regs.Registers()
+    operations = []
+
+    def write(word, value):
+        model.write(word, value)
+        operations.append((1, word, value))
+
+    def read(word):
+        operations.append((2, word, model.read(word)))
+
+    def events(incomplete, dropped, clamps, repeat=1):
+        for _ in range(repeat):
+            model.count_incomplete(incomplete)
+            model.count_dropped(dropped)
+            model.count_clamps(clamps)
+        operations.append((3, incomplete << 2 | dropped << 1 | clamps, repeat))
+
+    def take(frame_slot, block):
+        model.block_taken(frame_slot)
+        operations.append((4, block << 8 | frame_slot, model.mod_active[block]))
+
+    # reset values of every word
+    for word in range(64):
+        read(word)
+
+    # plain fields and unlisted words
+    for word in (regs.FORGET, regs.DMRS_MAP, regs.DMRS_CFG, regs.RETIRE_TIMEOUT, 0x04, 0x12, 0x24, 0x3F):
+        write(word, 0xFFFFFFFF)
+        read(word)
+        write(word, generator.getrandbits(32))
+        read(word)
+    for word in (regs.PEAK_ERROR, regs.MOD_ACTIVE, regs.MOD_ACTIVE + 8):
+        write(word, 0xFFFFFFFF)
+        read(word)
+
+    # ignored opcodes change nothing
+    for command in (0x00 | regs.FORGET, 0xC0 | regs.DMRS_MAP, 0xFF, 0x3F):
+        operations.append((6, command, 0))
+    read(regs.FORGET)
+    read(regs.DMRS_MAP)
+
+    # next table, commit, and the copy at the first block of the committed slot
+    table = [generator.randrange(4) for _ in range(regs.BLOCKS)]
+    for offset, value in enumerate(regs.pack_table(table)):
+        write(regs.MOD_NEXT + offset, value | 0xFFFC0000 if offset == 8 else value)
+    for offset in range(regs.MOD_WORDS):
+        read(regs.MOD_NEXT + offset)
+        read(regs.MOD_ACTIVE + offset)
+    write(regs.MOD_COMMIT, 5)
+    read(regs.MOD_COMMIT)
+    take(4, 10)
+    take(6, 11)
+    read(regs.MOD_ACTIVE)
+    take(5, 12)
+    read(regs.MOD_COMMIT)
+    for offset in range(regs.MOD_WORDS):
+        read(regs.MOD_ACTIVE + offset)
+    for block in (0, 1, 15, 16, 100, 136):
+        take(5, block)
+
+    # a partly written table stays out of use without a commit
+    write(regs.MOD_NEXT, 0xFFFFFFFF)
+    take(5, 3)
+    write(regs.MOD_COMMIT, 31)
+    take(31 & 0x1F, 3)
+    read(regs.MOD_COMMIT)
+    write(regs.MOD_COMMIT, 0)
+    take(0, 3)
+    read(regs.MOD_ACTIVE)
+
+    # counters: count, clear by any write, saturate
+    for _ in range(5):
+        events(1, 1, 0)
+    events(0, 0, 1)
+    for word in (regs.INCOMPLETE, regs.DROPPED, regs.CLAMPS):
+        read(word)
+    write(regs.DROPPED, 0)
+    read(regs.DROPPED)
+    read(regs.INCOMPLETE)
+    events(0, 0, 1, 0x10002)
+    read(regs.CLAMPS)
+    write(regs.CLAMPS, 1)
+    read(regs.CLAMPS)
+
+    # peak error
+    operations.append((5, 0x5A7, 0))
+    model.finish_symbol(5, 0xA7)
+    read(regs.PEAK_ERROR)
+
+    lines = ["%02x%06x%08x%08x" % (op, 0, a & 0xFFFFFFFF, b & 0xFFFFFFFF) for op, a, b in operations]
+    if corrupt:
+        index = next(i for i, (op, _, _) in enumerate(operations) if op == 2 and i > 70)
+        lines[index] = lines[index][:-1] + "%x" % (int(lines[index][-1], 16) ^ 4)
+    return lines
+
+
+def run_regs(corrupt):
+    lines = regs_operations(corrupt)
+    with open(os.path.join(BUILD, "regs_operations.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    binary = build("part_regs", "part_regs_tb", ["rtl/urc_part_regs.sv", HERE + "/part_regs_tb.sv"])
+    return simulate(binary, ["+count=%d" % len(lines)])
+
+
 TESTS = {
     "dmrs": run_dmrs,
+    "regs": run_regs,
 }
 
 

@@ -1,0 +1,282 @@
+module urc_part_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cfg_valid,
+  output logic        cfg_ready,
+  input  logic [7:0]  cfg_data,
+  output logic        cfg_rvalid,
+  output logic [7:0]  cfg_rdata,
+  output logic [17:0] forget,
+  output logic [13:0] dmrs_map,
+  output logic [15:0] n_id,
+  output logic        cdm2,
+  output logic [19:0] retire_timeout,
+  input  logic        take_valid,
+  input  logic [4:0]  take_slot,
+  input  logic [7:0]  take_block,
+  output logic [1:0]  take_order,
+  input  logic        incomplete_pulse,
+  input  logic        dropped_pulse,
+  input  logic        clamp_pulse,
+  input  logic        peak_valid,
+  input  logic [7:0]  peak_error,
+  input  logic [3:0]  peak_symbol
+);
+
+  localparam int BLOCKS = 137;
+  localparam int MOD_WORDS = 9;
+
+  localparam logic [5:0] FORGET = 6'h00;
+  localparam logic [5:0] DMRS_MAP = 6'h01;
+  localparam logic [5:0] DMRS_CFG = 6'h02;
+  localparam logic [5:0] RETIRE_TIMEOUT = 6'h03;
+  localparam logic [5:0] MOD_NEXT = 6'h08;
+  localparam logic [5:0] MOD_COMMIT = 6'h11;
+  localparam logic [5:0] INCOMPLETE = 6'h20;
+  localparam logic [5:0] DROPPED = 6'h21;
+  localparam logic [5:0] CLAMPS = 6'h22;
+  localparam logic [5:0] PEAK_ERROR = 6'h23;
+  localparam logic [5:0] MOD_ACTIVE = 6'h28;
+
+  localparam logic [1:0] OPCODE_WRITE = 2'b01;
+  localparam logic [1:0] OPCODE_READ = 2'b10;
+
+  // port flops
+  logic       byte_valid_q;
+  logic [7:0] byte_q;
+  logic       ready_q;
+  logic       byte_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      byte_valid_q <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      byte_valid_q <= cfg_valid;
+      ready_q <= cfg_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_q <= cfg_data;
+  end
+
+  assign byte_taken = byte_valid_q & ready_q;
+
+  // command decode
+  logic       writing;
+  logic       reading;
+  logic [1:0] data_count;
+  logic [2:0] read_step;
+  logic [5:0] address;
+  logic [23:0] data_low;
+  logic       write_strobe;
+  logic [31:0] write_data;
+
+  assign write_strobe = byte_taken && writing && (data_count == 2'd3);
+  assign write_data = {byte_q, data_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      reading <= 1'b0;
+      data_count <= 2'd0;
+      read_step <= 3'd0;
+    end else begin
+      if (byte_taken && writing) begin
+        data_count <= data_count + 2'd1;
+        writing <= (data_count != 2'd3);
+      end else if (byte_taken) begin
+        writing <= (byte_q[7:6] == OPCODE_WRITE);
+        reading <= (byte_q[7:6] == OPCODE_READ);
+        data_count <= 2'd0;
+        read_step <= 3'd0;
+      end else if (reading) begin
+        read_step <= read_step + 3'd1;
+        reading <= (read_step != 3'd5);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_taken && !writing) begin
+      address <= byte_q[5:0];
+    end
+    if (byte_taken && writing) begin
+      data_low <= {byte_q, data_low[23:8]};
+    end
+  end
+
+  // cfg_ready is high at most every other cycle, since a taken byte is seen one cycle late
+  logic reading_next;
+
+  assign reading_next = (byte_taken && !writing) ? (byte_q[7:6] == OPCODE_READ) : (reading && (read_step != 3'd5));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ready <= 1'b0;
+    end else begin
+      cfg_ready <= !cfg_ready && !reading_next;
+    end
+  end
+
+  // registers
+  logic [19:0] retire_field;
+  logic [16:0] dmrs_field;
+  logic [1:0]  mod_next [BLOCKS];
+  logic [1:0]  mod_active [BLOCKS];
+  logic [4:0]  commit_slot;
+  logic        commit_pending;
+  logic        commit_now;
+  logic [15:0] incomplete_count;
+  logic [15:0] dropped_count;
+  logic [15:0] clamp_count;
+  logic [7:0]  peak_error_value;
+  logic [3:0]  peak_symbol_value;
+
+  assign n_id = dmrs_field[15:0];
+  assign cdm2 = dmrs_field[16];
+  assign retire_timeout = retire_field;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forget <= 18'h1FAE1;
+      dmrs_map <= 14'h0004;
+      dmrs_field <= 17'd0;
+      retire_field <= 20'h10000;
+    end else if (write_strobe) begin
+      case (address)
+        FORGET: forget <= write_data[17:0];
+        DMRS_MAP: dmrs_map <= write_data[13:0];
+        DMRS_CFG: dmrs_field <= write_data[16:0];
+        RETIRE_TIMEOUT: retire_field <= write_data[19:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // modulation table, copied whole at the first block taken from the committed slot
+  assign commit_now = take_valid && commit_pending && (take_slot == commit_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_slot <= 5'd0;
+      commit_pending <= 1'b0;
+    end else if (write_strobe && address == MOD_COMMIT) begin
+      commit_slot <= write_data[4:0];
+      commit_pending <= 1'b1;
+    end else if (commit_now) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+    localparam logic [5:0] WORD = MOD_NEXT + 6'(b / 16);
+    localparam int FIELD = 2 * (b % 16);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mod_next[b] <= 2'd0;
+        mod_active[b] <= 2'd0;
+      end else begin
+        if (write_strobe && address == WORD) begin
+          mod_next[b] <= write_data[FIELD +: 2];
+        end
+        if (commit_now) begin
+          mod_active[b] <= mod_next[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_order <= commit_now ? mod_next[take_block] : mod_active[take_block];
+  end
+
+  // status, an event in the cycle of a clearing write is counted after it
+  function automatic logic [15:0] count_up(logic [15:0] count, logic clear, logic event_pulse);
+    logic [15:0] base;
+    base = clear ? 16'd0 : count;
+    return (event_pulse && base != 16'hFFFF) ? base + 16'd1 : base;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      incomplete_count <= 16'd0;
+      dropped_count <= 16'd0;
+      clamp_count <= 16'd0;
+      peak_error_value <= 8'd0;
+      peak_symbol_value <= 4'd0;
+    end else begin
+      incomplete_count <= count_up(incomplete_count, write_strobe && address == INCOMPLETE, incomplete_pulse);
+      dropped_count <= count_up(dropped_count, write_strobe && address == DROPPED, dropped_pulse);
+      clamp_count <= count_up(clamp_count, write_strobe && address == CLAMPS, clamp_pulse);
+      if (peak_valid) begin
+        peak_error_value <= peak_error;
+        peak_symbol_value <= peak_symbol;
+      end
+    end
+  end
+
+  // read data, sampled when the read starts
+  function automatic logic [31:0] table_word(logic [1:0] orders [BLOCKS], int word);
+    logic [31:0] value;
+    value = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (16 * word + i < BLOCKS) begin
+        value[2 * i +: 2] = orders[16 * word + i];
+      end
+    end
+    return value;
+  endfunction
+
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (address)
+      FORGET: read_value = 32'(forget);
+      DMRS_MAP: read_value = 32'(dmrs_map);
+      DMRS_CFG: read_value = 32'(dmrs_field);
+      RETIRE_TIMEOUT: read_value = 32'(retire_field);
+      MOD_COMMIT: read_value = {commit_pending, 26'd0, commit_slot};
+      INCOMPLETE: read_value = 32'(incomplete_count);
+      DROPPED: read_value = 32'(dropped_count);
+      CLAMPS: read_value = 32'(clamp_count);
+      PEAK_ERROR: read_value = {20'd0, peak_symbol_value, peak_error_value};
+      default: ;
+    endcase
+    for (int w = 0; w < MOD_WORDS; w++) begin
+      if (address == MOD_NEXT + 6'(w)) begin
+        read_value = table_word(mod_next, w);
+      end
+      if (address == MOD_ACTIVE + 6'(w)) begin
+        read_value = table_word(mod_active, w);
+      end
+    end
+  end
+
+  // read bytes, least significant first
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (reading && read_step == 3'd0) begin
+      read_word <= read_value;
+    end else if (reading) begin
+      read_word <= {8'd0, read_word[31:8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_rvalid <= 1'b0;
+    end else begin
+      cfg_rvalid <= reading && (read_step >= 3'd1) && (read_step <= 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_rdata <= read_word[7:0];
+  end
+
+endmodule
