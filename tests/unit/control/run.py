@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from urc_model import dmrs  # noqa: E402
 from urc_model import regs  # noqa: E402
+from urc_model import slicer  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "control")
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
@@ -167,7 +168,41 @@ def run_regs(corrupt):
     return simulate(binary, ["+count=%d" % len(lines)])
 
 
+def slicer_grid():
+    values = {-32768, -32767, 32767, 32766, 0, -1, 1}
+    values.update(range(-32768, 32768, 509))
+    for order in range(4):
+        levels = slicer.LEVELS[order]
+        step = slicer.LEVEL_STEP[order]
+        for j in range(levels - 1):
+            threshold = (2 * j + 2 - levels) * step
+            values.update((threshold - 1, threshold, threshold + 1))
+        for index in range(levels):
+            level = slicer.level_value(index, order)
+            values.update(level + offset for offset in (-4097, -4096, -4095, -17, -16, -15, 0, 15, 16, 4095))
+    return sorted(v for v in values if -32768 <= v <= 32767)
+
+
+def run_slicer(corrupt):
+    grid = slicer_grid()
+    lines = []
+    for order in range(4):
+        for real in grid:
+            for imag in grid[order::4]:
+                _, (index_real, index_imag), error = slicer.slice_parts(real, imag, order)
+                lines.append("%02x%04x%04x%x%x00%02x" % (order, real & 0xFFFF, imag & 0xFFFF,
+                                                        index_imag, index_real, error))
+    if corrupt:
+        lines[1000] = lines[1000][:-1] + "%x" % (int(lines[1000][-1], 16) ^ 2)
+    with open(os.path.join(BUILD, "slicer_vectors.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    binary = build("slicer", "slicer_tb", ["rtl/urc_apply_level.sv", "rtl/urc_slicer.sv", HERE + "/slicer_tb.sv"])
+    print("  grid of %d values per part" % len(grid))
+    return simulate(binary, ["+count=%d" % len(lines)])
+
+
 TESTS = {
+    "slicer": run_slicer,
     "dmrs": run_dmrs,
     "regs": run_regs,
 }
