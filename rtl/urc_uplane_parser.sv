@@ -141,6 +141,7 @@ module urc_uplane_parser (
   logic        token_end;
   logic        token_eom;
   logic        token_last;
+  logic        token_cut;
   logic        token_short;
   logic        token_bad;
   logic        token_other;
@@ -162,6 +163,7 @@ module urc_uplane_parser (
   logic        emit_end;
   logic        emit_eom;
   logic        emit_last;
+  logic        emit_cut;
   logic [7:0]  emit_mask;
   logic        consume;
   logic [4:0]  amount;
@@ -182,6 +184,7 @@ module urc_uplane_parser (
     emit_end = 1'b0;
     emit_eom = 1'b0;
     emit_last = 1'b0;
+    emit_cut = 1'b0;
     emit_mask = 8'hFF;
     consume = 1'b0;
     amount = 5'd0;
@@ -234,6 +237,7 @@ module urc_uplane_parser (
           emit_mask = half ? 8'h0F : 8'hFF;
           emit_eom = end_known && !(half ? have[4] : have[8]);
           emit_last = section_end || emit_eom;
+          emit_cut = emit_eom && !section_end;
           finish = emit_eom;
           consume = !emit_eom;
           amount = half ? 5'd4 : 5'd8;
@@ -245,6 +249,7 @@ module urc_uplane_parser (
           emit_mask = have[7:0];
           emit_eom = 1'b1;
           emit_last = 1'b1;
+          emit_cut = 1'b1;
           finish = 1'b1;
           state_next = FIND_MESSAGE;
         end
@@ -352,6 +357,7 @@ module urc_uplane_parser (
       token_end <= emit_end;
       token_eom <= emit_eom;
       token_last <= emit_last;
+      token_cut <= emit_cut;
       token_data <= emit_data;
     end
     if (token_ready && emit_message) begin
@@ -381,6 +387,7 @@ module urc_uplane_parser (
   logic        check_end;
   logic        check_eom;
   logic        check_last;
+  logic        check_cut;
   logic        check_drop;
   logic        check_other;
   logic        check_section_bad;
@@ -423,7 +430,8 @@ module urc_uplane_parser (
       check_end <= token_end;
       check_eom <= token_eom;
       check_last <= token_last;
-      check_drop <= token_short || token_bad;
+      check_cut <= token_cut;
+      check_drop <= token_short || (token_bad && !token_other);
       check_other <= token_other && !token_short;
       check_section_bad <= token_section_bad;
       check_range_bad <= (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS);
@@ -504,7 +512,7 @@ module urc_uplane_parser (
       malformed_event <= check_take && (
         (check_message && check_drop)
         || (check_section && !dropping_now && section_malformed)
-        || ((check_payload || check_end) && check_eom && !dropping && ((left != 16'd0) || check_end)));
+        || ((check_payload || check_end) && check_eom && !dropping && ((left != 16'd0) || check_end || check_cut)));
       other_type_event <= check_take && check_message && check_other;
       disabled_event <= check_take && check_section && !dropping_now && !section_malformed && !check_enabled;
     end

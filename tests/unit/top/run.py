@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Unit benches of the top's units. Exits non-zero on any mismatch.
+
+Run from the repository root: python3 tests/unit/top/run.py [parser|merge|ahb ...] [--corrupt]
+"""
+import argparse
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from urc_model import parser as parser_model  # noqa: E402
+from urc_model import top as top_model  # noqa: E402
+
+BUILD = os.path.join(ROOT, "build", "top")
+HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
+COMMON = ["rtl/urc_sync.sv", "rtl/urc_reset_sync.sv", "rtl/urc_top_skid.sv"]
+
+
+def build(name, top, sources):
+    folder = os.path.join(BUILD, name, "obj")
+    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--top-module", top, "--Mdir", folder, "-o", name] + sources
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stderr)
+        raise SystemExit("build of %s failed" % name)
+    return os.path.join(folder, name)
+
+
+def simulate(binary, plusargs):
+    result = subprocess.run([binary] + plusargs, cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    for line in [line for line in lines if not line.startswith("- ")][-6:]:
+        print("  " + line)
+    passed = "PASS" in lines and not any(line.startswith("FAIL") for line in lines)
+    return result.returncode == 0 and passed
+
+
+def axis_beats(message):
+    beats = []
+    for start in range(0, len(message), 16):
+        chunk = message[start:start + 16]
+        last = int(start + 16 >= len(message))
+        keep = (1 << len(chunk)) - 1
+        beats.append(last << 144 | keep << 128 | int.from_bytes(chunk, "little"))
+    return beats
+
+
+# parser cases
+def random_prbs(rng, count):
+    return bytes(rng.randrange(256) for _ in range(parser_model.PRB_BYTES * count))
+
+
+class ParserCase:
+
+    def __init__(self, seed, enable, cell_position, antenna_position):
+        self.rng = random.Random(seed)
+        self.parser = parser_model.Parser()
+        self.parser.cell_enable = enable
+        self.parser.cell_position = cell_position
+        self.parser.antenna_position = antenna_position
+        self.messages = []
+        self.symbol = 0
+
+    def eaxc(self, cell, antenna):
+        other = self.rng.randrange(2) << 15
+        return parser_model.eaxc_id(cell, antenna, self.parser.cell_position,
+                                    self.parser.antenna_position, other)
+
+    def message(self, cell, antenna, sections, **options):
+        data = parser_model.uplane_message(self.eaxc(cell, antenna), self.rng.randrange(256),
+                                           self.rng.randrange(10), self.rng.randrange(2),
+                                           options.pop("symbol", self.symbol),
+                                           sections, sequence=len(self.messages), **options)
+        self.messages.append(data)
+        return data
+
+    def sections(self, start, counts):
+        result = []
+        for count in counts:
+            result.append((start, count, random_prbs(self.rng, count), self.rng.randrange(4096)))
+            start += count
+        return result
+
+    def required_order(self, cells, first, prbs, size=8):
+        for start in range(first, first + prbs, size):
+            count = min(size, first + prbs - start)
+            for antenna in range(4):
+                for cell in cells:
+                    self.message(cell, antenna, self.sections(start, [count]))
+
+    def expect(self):
+        lines = []
+        for data in self.messages:
+            for cell, beats in self.parser.message(data):
+                for value, last in beats:
+                    lines.append("%x" % (cell << 65 | int(last) << 64 | value))
+        return lines
+
+
+def parser_case(seed):
+    case = ParserCase(seed, 0xDF, 4, 0)
+    enabled = [0, 1, 2, 3, 4, 6, 7]
+    case.required_order(enabled, 0, 24)
+    case.required_order(enabled, 264, 9, size=3)
+    for count in (1, 2, 3, 5, 7):
+        case.message(0, 1, case.sections(40, [count]))
+        case.message(1, 1, case.sections(40, [count]))
+    # several sections in one message
+    case.message(2, 0, case.sections(100, [3, 4, 1]))
+    case.message(3, 2, case.sections(100, [8, 8]))
+    # whole carrier in one section (numPrbu 0)
+    case.message(4, 3, case.sections(0, [273]))
+    # disabled cell, with two sections
+    case.message(5, 0, case.sections(10, [2, 2]))
+    # other message types
+    other = case.sections(0, [1])
+    case.message(6, 0, other, message_type=2)
+    case.message(6, 0, other, message_type=5, revision=2)
+    # malformed message headers
+    case.message(7, 0, case.sections(0, [1]), revision=2)
+    case.messages.append(case.message(7, 0, case.sections(0, [1]))[:17])
+    case.messages.append(case.message(7, 0, case.sections(0, [1]))[:10])
+    case.message(7, 0, case.sections(0, [1]), symbol=14)
+    case.message(7, 0, case.sections(0, [1]), payload_size=6)
+    # malformed sections
+    bad = bytearray(case.message(0, 0, case.sections(0, [2, 2])))
+    bad[12 + 4] = 0x81
+    case.messages[-1] = bytes(bad)
+    bad = bytearray(case.message(1, 0, case.sections(0, [2, 2, 1])))
+    bad[12 + 6 + 56 + 4] = 0x92
+    case.messages[-1] = bytes(bad)
+    bad = bytearray(case.message(2, 0, case.sections(10, [1])))
+    bad[12 + 1] |= 0x08
+    case.messages[-1] = bytes(bad)
+    case.message(3, 0, case.sections(270, [4]))
+    # payload size against length
+    full = case.message(4, 0, case.sections(20, [3, 2]))
+    case.message(4, 1, case.sections(20, [3, 2]), payload_size=len(full) - 4 + 28)
+    case.message(4, 2, case.sections(20, [3, 2]), payload_size=len(full) - 4 - 28)
+    case.messages.append(case.message(4, 3, case.sections(20, [3, 2]))[:-30])
+    case.messages.append(case.message(6, 3, case.sections(20, [3, 2]))[:-3])
+    case.messages.append(case.message(6, 2, case.sections(20, [3]))[:12 + 6 + 40])
+    case.messages.append(case.message(6, 1, case.sections(20, [1]))[:12 + 6])
+    case.messages.append(case.message(6, 1, case.sections(20, [1])) + bytes(3))
+    case.messages.append(case.message(6, 1, case.sections(20, [1])) + bytes(9))
+    # order breaks: same cell twice, antennas spread, long section
+    case.message(7, 0, case.sections(0, [8]))
+    case.message(7, 1, case.sections(0, [8]))
+    case.message(0, 0, case.sections(200, [8]))
+    case.message(1, 0, case.sections(200, [8]))
+    case.message(0, 1, case.sections(180, [8]))
+    case.message(1, 0, case.sections(30, [12]))
+    # random mix
+    for _ in range(60):
+        cell = case.rng.randrange(8)
+        count = case.rng.randrange(1, 9)
+        start = case.rng.randrange(0, 274 - count)
+        data = case.message(cell, case.rng.randrange(4), case.sections(start, [count]))
+        if case.rng.randrange(6) == 0:
+            case.messages[-1] = data[:case.rng.randrange(20, len(data))]
+    return case
+
+
+def run_parser(corrupt):
+    folder = os.path.join(BUILD, "parser")
+    os.makedirs(folder, exist_ok=True)
+    binary = build("parser", "parser_tb", COMMON + ["rtl/urc_uplane_parser.sv", HERE + "/parser_tb.sv"])
+    passed = True
+    settings = [(1, 70, 20), (2, 100, 0), (3, 25, 60)]
+    for seed, ready, gap in settings:
+        case = parser_case(seed)
+        lines = case.expect()
+        if corrupt:
+            lines[5] = "%x" % (int(lines[5], 16) ^ 1 << 3)
+        prefix = os.path.join(folder, "run%d" % seed)
+        with open(prefix + ".axis.hex", "w") as handle:
+            for data in case.messages:
+                for beat in axis_beats(data):
+                    handle.write("%037x\n" % beat)
+        with open(prefix + ".expect.hex", "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        p = case.parser
+        plusargs = ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=%x" % p.cell_enable,
+                    "+cellpos=%d" % p.cell_position, "+antpos=%d" % p.antenna_position,
+                    "+ready=%d" % ready, "+gap=%d" % gap, "+seed=%d" % seed,
+                    "+malformed=%d" % p.malformed, "+other=%d" % p.other_type,
+                    "+disabled=%d" % p.disabled, "+order=%d" % p.order_break]
+        print("parser run %d: %d messages, counts %d %d %d %d" % (seed, len(case.messages), p.malformed,
+                                                                 p.other_type, p.disabled, p.order_break))
+        passed &= simulate(binary, plusargs)
+    return passed
+
+
+RUNS = {"parser": run_parser}
+
+
+def main():
+    arguments = argparse.ArgumentParser()
+    arguments.add_argument("benches", nargs="*", default=list(RUNS))
+    arguments.add_argument("--corrupt", action="store_true", help="alter one expected value; the bench must fail")
+    options = arguments.parse_args()
+    failed = [name for name in options.benches if not RUNS[name](options.corrupt)]
+    if options.corrupt:
+        print("corrupted expectation: %s" % ("failed as it must" if failed else "NOT detected"))
+        return 0 if len(failed) == len(options.benches) else 1
+    print("failed: %s" % " ".join(failed) if failed else "all passed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
