@@ -1,0 +1,646 @@
+module urc_sequencer
+  import urc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         blk_valid,
+  output logic         blk_ready,
+  input  logic [4:0]   blk_slot,
+  input  logic [7:0]   blk_index,
+  input  logic [3:0]   blk_symbol,
+  input  logic [4:0]   blk_frame_slot,
+  input  logic [7:0]   blk_frame,
+  input  logic         blk_retired,
+  output logic         free_valid,
+  output logic [4:0]   free_slot,
+  input  logic [13:0]  dmrs_map,
+  input  logic [15:0]  n_id,
+  input  logic         cdm2,
+  output logic         take_valid,
+  output logic [4:0]   take_slot,
+  output logic [7:0]   take_block,
+  input  logic [1:0]   take_order,
+  output logic         smp_rd_valid,
+  output logic [7:0]   smp_rd_addr,
+  input  logic [255:0] smp_rd_data,
+  output logic         fs_rd_valid,
+  output logic [7:0]   fs_rd_addr,
+  input  logic [12:0]  fs_rd_slot_id,
+  output logic         fs_wr_valid,
+  output logic [7:0]   fs_wr_addr,
+  input  logic         wb_valid,
+  input  logic [7:0]   wb_block,
+  output logic         upd_valid,
+  output logic [7:0]   upd_block,
+  output logic [127:0] upd_x,
+  output logic [31:0]  upd_ref,
+  output logic         upd_init,
+  output logic         upd_dd,
+  output logic [12:0]  upd_slot_id,
+  output logic [7:0]   upd_error,
+  output logic         apply_load_valid,
+  input  logic         apply_load_ready,
+  output logic         apply_weights_valid,
+  output logic [2:0]   apply_lane,
+  output logic [7:0]   apply_block,
+  output logic [3:0]   apply_symbol,
+  output logic [1:0]   apply_order,
+  output logic [7:0]   apply_base_addr,
+  input  logic         apply_fetch_valid,
+  input  logic [7:0]   apply_fetch_addr,
+  output logic         apply_fetch_grant,
+  output logic         apply_fetch_return,
+  input  logic         slice_valid,
+  input  logic [2:0]   slice_lane,
+  input  logic [3:0]   slice_re,
+  input  logic [7:0]   slice_index,
+  input  logic [7:0]   slice_error,
+  input  logic         slice_last
+);
+
+  // three in the window, one staged and one being combined
+  localparam int LANES = 5;
+  localparam int DRAINS = 3;
+  localparam int LAST_BLOCK = BLOCKS - 1;
+  localparam int EVEN_RES = WORDS_PER_BLOCK;
+  localparam int WORD_STEP = UPDATE_SC_STEP / 2;
+
+  // frame positions, counted at the cycle a registered request is high
+  localparam int ISSUE_DELAY = 6;
+  localparam int READ_DELAY = ISSUE_DELAY + ENGINE_READ_CYCLE;
+  localparam int WRITE_DELAY = ISSUE_DELAY + ENGINE_WRITE_CYCLE;
+
+  function automatic logic frame_slot_used(int position);
+    for (int k = 0; k < ROTATION_MULTIPLIERS; k++) begin
+      if (position == (k * UPDATE_INTERVAL + READ_DELAY) % FACTOR_FRAME) begin
+        return 1'b1;
+      end
+      if (position == (k * UPDATE_INTERVAL + WRITE_DELAY) % FACTOR_FRAME) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int first_free_position();
+    for (int position = 0; position < FACTOR_FRAME; position++) begin
+      if (!frame_slot_used(position)) begin
+        return position;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int APPLY_POSITION = first_free_position();
+
+  initial begin
+    assert (ROTATION_MULTIPLIERS >= 1 && ROTATION_MULTIPLIERS <= 2);
+    assert (!frame_slot_used(APPLY_POSITION));
+  end
+
+  typedef enum logic [2:0] {
+    FREE,
+    TAKEN,
+    LOADING,
+    APPLY,
+    STAGED,
+    ACTIVE
+  } lane_state_t;
+
+  // lanes
+  lane_state_t lane_state [LANES];
+  logic [7:0]  lane_block [LANES];
+  logic [4:0]  lane_slot [LANES];
+  logic [7:0]  lane_base [LANES];
+  logic [3:0]  lane_symbol [LANES];
+  logic [12:0] lane_slot_id [LANES];
+  logic        lane_retired [LANES];
+  logic        lane_dmrs [LANES];
+  logic        lane_cdm2 [LANES];
+  logic [1:0]  lane_order [LANES];
+  logic        lane_weights_valid [LANES];
+  logic [23:0] lane_gold [LANES];
+  logic        lane_gold_ready [LANES];
+  logic [7:0]  lane_index [LANES][EVEN_RES];
+  logic [7:0]  lane_error [LANES][EVEN_RES];
+  logic        lane_init [LANES];
+  logic        lane_updates [LANES];
+  logic [3:0]  lane_next [LANES];
+  logic        lane_busy [LANES];
+
+  logic [BLOCKS-1:0] block_valid;
+
+  // frame counter
+  logic [5:0] frame_position;
+  logic [5:0] frame_next;
+
+  assign frame_next = (frame_position == 6'(FACTOR_FRAME - 1)) ? 6'd0 : frame_position + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_position <= 6'd0;
+    end else begin
+      frame_position <= frame_next;
+    end
+  end
+
+  // take a block: a free lane, no lane waiting for its factor, and the block nowhere in flight
+  logic       take_ok;
+  logic       lane_free_found;
+  logic [2:0] lane_free;
+  logic       prefetch_busy;
+  logic       block_hazard;
+  logic       gen_busy;
+  logic       gen_start;
+  logic       gen_done;
+  logic [23:0] gen_bits;
+  logic [2:0] gen_lane;
+  logic       drain_valid [DRAINS];
+  logic [7:0] drain_block [DRAINS];
+  logic [4:0] drain_slot [DRAINS];
+  logic       taken;
+  logic       order_capture;
+  logic [2:0] order_lane;
+  logic       block_dmrs;
+
+  always_comb begin
+    lane_free_found = 1'b0;
+    lane_free = 3'd0;
+    prefetch_busy = 1'b0;
+    block_hazard = 1'b0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_state[l] == FREE) begin
+        lane_free_found = 1'b1;
+        lane_free = 3'(l);
+      end
+      if (lane_state[l] == TAKEN || lane_state[l] == LOADING) begin
+        prefetch_busy = 1'b1;
+      end
+      if (lane_state[l] != FREE && lane_block[l] == blk_index) begin
+        block_hazard = 1'b1;
+      end
+    end
+    for (int d = 0; d < DRAINS; d++) begin
+      if (drain_valid[d] && drain_block[d] == blk_index) begin
+        block_hazard = 1'b1;
+      end
+    end
+  end
+
+  assign take_ok = blk_valid && !blk_ready && lane_free_found && !prefetch_busy && !block_hazard && !gen_busy;
+  assign taken = blk_valid && blk_ready;
+  assign block_dmrs = dmrs_map[blk_symbol];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      blk_ready <= 1'b0;
+      order_capture <= 1'b0;
+    end else begin
+      blk_ready <= take_ok;
+      order_capture <= taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      order_lane <= lane_free;
+    end
+    if (gen_start) begin
+      gen_lane <= lane_free;
+    end
+  end
+
+  assign take_valid = taken;
+  assign take_slot = blk_frame_slot;
+  assign take_block = blk_index;
+  assign gen_start = taken && block_dmrs && !blk_retired;
+
+  urc_dmrs_gen u_dmrs_gen (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (gen_start),
+    .n_id       (n_id),
+    .frame_slot (blk_frame_slot),
+    .symbol     (blk_symbol),
+    .block      (blk_index),
+    .busy       (gen_busy),
+    .done       (gen_done),
+    .bits       (gen_bits)
+  );
+
+  // factor read for the combine pass in the frame's own slot
+  logic       prefetch_slot;
+  logic       prefetch_found;
+  logic [2:0] prefetch_lane;
+  logic [3:0] load_delay;
+  logic [2:0] load_lane;
+  logic       load_now;
+
+  assign prefetch_slot = (frame_next == 6'(APPLY_POSITION)) && apply_load_ready;
+
+  always_comb begin
+    prefetch_found = 1'b0;
+    prefetch_lane = 3'd0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_state[l] == TAKEN) begin
+        prefetch_found = 1'b1;
+        prefetch_lane = 3'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_delay <= 4'd0;
+    end else begin
+      load_delay <= {load_delay[2:0], prefetch_slot && prefetch_found};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_slot && prefetch_found) begin
+      load_lane <= prefetch_lane;
+    end
+  end
+
+  assign load_now = load_delay[3];
+
+  // applier's descriptor, registered on the cycle before the word arrives
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_load_valid <= 1'b0;
+    end else begin
+      apply_load_valid <= load_delay[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_delay[2]) begin
+      apply_lane <= load_lane;
+      apply_weights_valid <= lane_weights_valid[load_lane];
+      apply_block <= lane_block[load_lane];
+      apply_symbol <= lane_symbol[load_lane];
+      apply_order <= lane_order[load_lane];
+      apply_base_addr <= lane_base[load_lane];
+    end
+  end
+
+  // window: a staged block joins as soon as fewer than three are active
+  logic [2:0] active_count;
+  logic       promote_found;
+  logic [2:0] promote_lane;
+
+  always_comb begin
+    active_count = 3'd0;
+    promote_found = 1'b0;
+    promote_lane = 3'd0;
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (lane_state[l] == ACTIVE) begin
+        active_count = active_count + 3'd1;
+      end
+      if (lane_state[l] == STAGED && lane_gold_ready[l]) begin
+        promote_found = 1'b1;
+        promote_lane = 3'(l);
+      end
+    end
+  end
+
+  // issue decision in rotation, then sample fetch, gather and issue
+  logic       decide;
+  logic       choice_found;
+  logic [2:0] choice;
+  logic [2:0] rotation;
+  logic       fetch_1;
+  logic [2:0] fetch_lane_1;
+  logic [3:0] fetch_re_1;
+  logic [3:0] delay_valid;
+  logic [2:0] issue_lane;
+  logic [3:0] issue_re;
+  logic       gather;
+  logic       last_update;
+  logic [3:0] update_count;
+
+  assign decide = (frame_position % 6'(UPDATE_INTERVAL)) == 6'd0;
+
+  always_comb begin
+    choice_found = 1'b0;
+    choice = 3'd0;
+    for (int step = LANES; step >= 1; step--) begin
+      int l;
+      l = (int'(rotation) + step) % LANES;
+      if (lane_state[l] == ACTIVE && !lane_busy[l]) begin
+        choice_found = 1'b1;
+        choice = 3'(l);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= 3'd0;
+      fetch_1 <= 1'b0;
+      delay_valid <= 4'd0;
+    end else begin
+      fetch_1 <= decide && choice_found;
+      if (decide && choice_found) begin
+        rotation <= choice;
+      end
+      delay_valid <= {delay_valid[2:0], fetch_1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide && choice_found) begin
+      fetch_lane_1 <= choice;
+    end
+    if (fetch_1) begin
+      issue_lane <= fetch_lane_1;
+      issue_re <= fetch_re_1;
+    end
+  end
+
+  assign fetch_re_1 = 4'(int'(lane_next[fetch_lane_1]) * WORD_STEP);
+  assign gather = delay_valid[2];
+  assign update_count = (lane_block[issue_lane] == 8'(LAST_BLOCK)) ? 4'(6 / WORD_STEP) : 4'(12 / WORD_STEP);
+  assign last_update = (lane_next[issue_lane] == update_count - 4'd1);
+
+  // sample read port: update fetches in their fixed cycle, applier fetches in any other
+  logic [3:0] return_delay;
+
+  assign apply_fetch_grant = apply_fetch_valid && !fetch_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_rd_valid <= 1'b0;
+      return_delay <= 4'd0;
+    end else begin
+      smp_rd_valid <= fetch_1 || apply_fetch_grant;
+      return_delay <= {return_delay[2:0], apply_fetch_grant};
+    end
+  end
+
+  assign apply_fetch_return = return_delay[3];
+
+  always_ff @(posedge clk) begin
+    if (fetch_1) begin
+      smp_rd_addr <= lane_base[fetch_lane_1] + 8'(fetch_re_1);
+    end else begin
+      smp_rd_addr <= apply_fetch_addr;
+    end
+  end
+
+  // gathered update, issued with its samples
+  logic        issue_valid;
+  logic [7:0]  issue_block;
+  logic        issue_dmrs;
+  logic        issue_cdm2;
+  logic [1:0]  issue_order;
+  logic [1:0]  issue_gold;
+  logic [7:0]  issue_index;
+  logic [7:0]  issue_error;
+  logic        issue_init;
+  logic [12:0] issue_slot_id;
+  logic [15:0] level_real;
+  logic [15:0] level_imag;
+  logic [15:0] dmrs_amplitude;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= gather;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gather) begin
+      issue_block <= lane_block[issue_lane];
+      issue_dmrs <= lane_dmrs[issue_lane];
+      issue_cdm2 <= lane_cdm2[issue_lane];
+      issue_order <= lane_order[issue_lane];
+      issue_gold <= lane_gold[issue_lane][2 * issue_re +: 2];
+      issue_index <= lane_index[issue_lane][issue_re];
+      issue_error <= lane_error[issue_lane][issue_re];
+      issue_init <= lane_init[issue_lane];
+      issue_slot_id <= lane_slot_id[issue_lane];
+    end
+  end
+
+  urc_apply_level u_level_real (
+    .order (issue_order),
+    .index (issue_index[3:0]),
+    .level (level_real)
+  );
+
+  urc_apply_level u_level_imag (
+    .order (issue_order),
+    .index (issue_index[7:4]),
+    .level (level_imag)
+  );
+
+  // DMRS at 8192 per unit power, boosted by sqrt(2) to 8192 per part with two CDM groups
+  assign dmrs_amplitude = issue_cdm2 ? 16'd8192 : 16'd5793;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      upd_block <= issue_block;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        upd_x[32 * a +: 32] <= smp_rd_data[64 * a +: 32];
+      end
+      if (issue_dmrs) begin
+        upd_ref[15:0] <= issue_gold[0] ? -dmrs_amplitude : dmrs_amplitude;
+        upd_ref[31:16] <= issue_gold[1] ? -dmrs_amplitude : dmrs_amplitude;
+      end else begin
+        upd_ref <= {level_imag, level_real};
+      end
+      upd_init <= issue_init;
+      upd_dd <= !issue_dmrs;
+      upd_slot_id <= issue_slot_id;
+      upd_error <= issue_error;
+    end
+  end
+
+  // factor store requests: the engine's read one cycle after issue, the applier's in its slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fs_rd_valid <= 1'b0;
+    end else begin
+      fs_rd_valid <= upd_valid || (prefetch_slot && prefetch_found);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (upd_valid) begin
+      fs_rd_addr <= upd_block;
+    end else begin
+      fs_rd_addr <= lane_block[prefetch_lane];
+    end
+  end
+
+  assign fs_wr_valid = wb_valid;
+  assign fs_wr_addr = wb_block;
+
+  // write-backs: a block's update leaves flight, and a block's last update frees its window slot
+  logic       drain_hit;
+  logic [4:0] drain_hit_slot;
+  logic       drain_free_found;
+  logic [1:0] drain_free;
+
+  always_comb begin
+    drain_hit = 1'b0;
+    drain_hit_slot = 5'd0;
+    drain_free_found = 1'b0;
+    drain_free = 2'd0;
+    for (int d = DRAINS - 1; d >= 0; d--) begin
+      if (wb_valid && drain_valid[d] && drain_block[d] == wb_block) begin
+        drain_hit = 1'b1;
+        drain_hit_slot = drain_slot[d];
+      end
+      if (!drain_valid[d]) begin
+        drain_free_found = 1'b1;
+        drain_free = 2'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < DRAINS; d++) begin
+      if (!rst_n) begin
+        drain_valid[d] <= 1'b0;
+      end else if (gather && last_update && drain_free == 2'(d)) begin
+        drain_valid[d] <= 1'b1;
+      end else if (wb_valid && drain_block[d] == wb_block) begin
+        drain_valid[d] <= 1'b0;
+      end
+    end
+    if (gather && last_update) begin
+      drain_block[drain_free] <= lane_block[issue_lane];
+      drain_slot[drain_free] <= lane_slot[issue_lane];
+    end
+  end
+
+  always_comb begin
+    assert (!(rst_n && gather && last_update && !drain_free_found));
+  end
+
+  // slot returns: write-backs first, a block without updates after combining waits a cycle
+  logic       free_pending;
+  logic [4:0] free_pending_slot;
+  logic       combined_free;
+
+  assign combined_free = slice_valid && slice_last && !lane_updates[slice_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_pending <= 1'b0;
+    end else begin
+      free_valid <= drain_hit || free_pending;
+      if (combined_free) begin
+        free_pending <= 1'b1;
+      end else if (!drain_hit) begin
+        free_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_slot <= drain_hit ? drain_hit_slot : free_pending_slot;
+    if (combined_free) begin
+      free_pending_slot <= lane_slot[slice_lane];
+    end
+  end
+
+  // valid since reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= '0;
+    end else if (gather && lane_init[issue_lane]) begin
+      block_valid[lane_block[issue_lane]] <= 1'b1;
+    end
+  end
+
+  // lane state
+  logic initialized;
+
+  assign initialized = lane_weights_valid[load_lane] && (fs_rd_slot_id == lane_slot_id[load_lane]);
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!rst_n) begin
+        lane_state[l] <= FREE;
+        lane_busy[l] <= 1'b0;
+      end else begin
+        if (taken && lane_free == 3'(l)) begin
+          lane_state[l] <= TAKEN;
+        end
+        if (prefetch_slot && prefetch_found && prefetch_lane == 3'(l)) begin
+          lane_state[l] <= LOADING;
+        end
+        if (load_now && load_lane == 3'(l)) begin
+          lane_state[l] <= APPLY;
+        end
+        if (slice_valid && slice_last && slice_lane == 3'(l)) begin
+          lane_state[l] <= lane_updates[l] ? STAGED : FREE;
+        end
+        if (promote_found && active_count < 3'(BLOCKS_IN_FLIGHT) && promote_lane == 3'(l)) begin
+          lane_state[l] <= ACTIVE;
+        end
+        if (gather && issue_lane == 3'(l)) begin
+          lane_busy[l] <= 1'b1;
+          if (last_update) begin
+            lane_state[l] <= FREE;
+          end
+        end else if (wb_valid && lane_state[l] == ACTIVE && lane_block[l] == wb_block) begin
+          lane_busy[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (taken && lane_free == 3'(l)) begin
+        lane_block[l] <= blk_index;
+        lane_slot[l] <= blk_slot;
+        lane_base[l] <= {blk_slot, 3'd0} + {1'b0, blk_slot, 2'd0};
+        lane_symbol[l] <= blk_symbol;
+        lane_slot_id[l] <= {blk_frame, blk_frame_slot};
+        lane_retired[l] <= blk_retired;
+        lane_dmrs[l] <= block_dmrs;
+        lane_cdm2[l] <= cdm2;
+        lane_weights_valid[l] <= block_valid[blk_index];
+        lane_gold_ready[l] <= !gen_start;
+        lane_next[l] <= 4'd0;
+      end
+      if (order_capture && order_lane == 3'(l)) begin
+        lane_order[l] <= take_order;
+      end
+      if (gen_done && gen_lane == 3'(l)) begin
+        lane_gold[l] <= gen_bits;
+        lane_gold_ready[l] <= 1'b1;
+      end
+      if (load_now && load_lane == 3'(l)) begin
+        lane_updates[l] <= !lane_retired[l] && (lane_dmrs[l] || initialized);
+        lane_init[l] <= lane_dmrs[l] && !initialized;
+      end
+      if (slice_valid && slice_lane == 3'(l)) begin
+        lane_index[l][slice_re] <= slice_index;
+        lane_error[l][slice_re] <= slice_error;
+      end
+      if (gather && issue_lane == 3'(l)) begin
+        lane_next[l] <= lane_next[l] + 4'd1;
+        lane_init[l] <= 1'b0;
+      end
+    end
+  end
+
+endmodule
