@@ -92,10 +92,10 @@ class Update:
 
 class Partition:
 
-    def __init__(self, config=None):
+    def __init__(self, config=None, engine=None):
         self.config = config if config is not None else PartitionConfig()
         self.update_step = 4 if self.config.rotation_multipliers == 1 else 2
-        self.engine = _optional("engine")
+        self.engine = engine if engine is not None else _optional("engine")
         self.window_module = _optional("window")
         self.decompress_module = _optional("decompress")
         self.registers = regs.Registers()
@@ -142,6 +142,7 @@ class Partition:
         for block in events.ready:
             self.process_block(block.index, block.symbol, block.frame_slot, block.frame,
                                block.samples, block.retired)
+            self.window.free(block.slot)
 
     # one block of one symbol: combine, slice, then update
     def process_block(self, block, symbol, frame_slot, frame, samples, retired):
@@ -189,18 +190,18 @@ class Partition:
                 ref = decision
             init = is_dmrs and not initialized
             x = [samples[antenna][k] for antenna in range(ANTENNAS)]
-            word, clamps = self._engine_update(word, x, ref, init, not is_dmrs, slot_id, error)
-            registers.count_clamps(clamps)
+            word, clamped = self._engine_update(word, x, ref, init, slot_id)
+            registers.count_clamps(int(clamped))
             self.updates.append(Update(block, symbol, sc, init, not is_dmrs, ref, error, slot_id))
             initialized = True
             valid = True
         self.words[block] = word
         self.valid[block] = valid
 
-    def _engine_update(self, word, x, ref, init, dd, slot_id, error):
+    def _engine_update(self, word, x, ref, init, slot_id):
         if self.engine is None:
             raise NotImplementedError("engine model is not available")
-        return self.engine.update(word, x, ref, init, dd, slot_id, self.registers.forget)
+        return self.engine.update(word, x, ref, self.registers.forget, init, slot_id)
 
     # results
     @property
