@@ -1,0 +1,39 @@
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# board side
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set fab_outside [at_mean_arrival clk_fab]
+
+# core clock ports
+# The tester drives every port from the shift clock's edge. In test the reset ports reach the logic directly.
+set core_inputs [get_ports {uplane_tvalid uplane_tdata[*] uplane_tkeep[*] uplane_tlast dm_ready scan_in[*] rst_core_n}]
+set core_outputs [get_ports {uplane_tready dm_valid dm_data[*] dm_cell[*] dm_symbol[*] dm_sc[*] dm_last scan_out[*]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# fabric clock ports
+set fab_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready rst_fab_n}]
+set fab_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fab_outside -max 4000 $fab_inputs
+set_input_delay {*}$fab_outside -min 0 $fab_inputs
+set_output_delay {*}$fab_outside -max 4000 $fab_outputs
+set_output_delay {*}$fab_outside -min 0 $fab_outputs

@@ -1,0 +1,54 @@
+export TOP_DIR := build/urc_top
+export TOP_THREADS := 3
+export TOP_RTL ?= rtl/urc_pkg.sv $(filter-out rtl/urc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export TOP_FUNC_SDC := constraints/urc_top_func.sdc
+export TOP_SHIFT_SDC := constraints/urc_top_shift.sdc
+
+# partition views: the abstract of its own floorplan once it exists, else a port-only stand-in
+PART_FLOORPLAN := $(PART_DIR)/2_floorplan.odb
+PART_PLACED := $(PART_DIR)/3_place.odb
+export PART_WIDTH := 195
+export PART_HEIGHT := 150
+export PART_LEF := $(TOP_DIR)/urc_part.lef
+
+# floorplan and grid
+export TOP_CHANNEL := 12
+export TOP_MIN_LAYER := M2
+export TOP_MAX_LAYER := M7
+export TOP_POWER_LAYERS := M8 M9
+export TOP_PLACE_DENSITY := 0.55
+
+TOP_PY := openroad -python -exit -no_init -threads $(TOP_THREADS)
+TOP_TCL := openroad -exit -no_init -threads $(TOP_THREADS)
+
+.PHONY: top-synth top-abstract top-floorplan top-place ci-top-early
+
+$(TOP_DIR)/report $(TOP_DIR)/log:
+	mkdir -p $@
+
+top-synth: | $(TOP_DIR)/report $(TOP_DIR)/log
+	$(STAMP) $(TOP_DIR)/1_synth --in $(TOP_RTL) flow/top/synth.tcl flow/common/platform.mk \
+	  --set "LIBS=$(SLOW_LIBS)" \
+	  --out $(TOP_DIR)/1_synth.v --log $(TOP_DIR)/log/1_synth.log -- yosys -c flow/top/synth.tcl
+
+top-abstract: | $(TOP_DIR)/report $(TOP_DIR)/log
+	if [ -f $(PART_FLOORPLAN) ]; then \
+	  $(STAMP) $(TOP_DIR)/0_abstract --in $(wildcard $(PART_PLACED) $(PART_FLOORPLAN)) flow/top/abstract.tcl \
+	    --out $(PART_LEF) --log $(TOP_DIR)/log/0_abstract.log -- $(TOP_TCL) flow/top/abstract.tcl; \
+	else \
+	  python3 flow/top/part_stub_lef.py rtl/urc_part.sv $(PART_LEF) --width $(PART_WIDTH) --height $(PART_HEIGHT); \
+	fi
+
+top-floorplan: top-synth top-abstract
+	$(STAMP) $(TOP_DIR)/2_1_floorplan --in $(TOP_DIR)/1_synth.v $(PART_LEF) flow/top/floorplan.py flow/top/top.mk \
+	  --out $(TOP_DIR)/2_1_floorplan.odb --log $(TOP_DIR)/log/2_1_floorplan.log -- $(TOP_PY) flow/top/floorplan.py
+	$(STAMP) $(TOP_DIR)/2_2_pdn --in $(TOP_DIR)/2_1_floorplan.odb flow/top/pdn.tcl \
+	  --out $(TOP_DIR)/2_floorplan.odb --log $(TOP_DIR)/log/2_2_pdn.log -- $(TOP_TCL) flow/top/pdn.tcl
+
+top-place: top-floorplan
+	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(TOP_FUNC_SDC) flow/top/place.tcl \
+	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
+	python3 scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
+
+ci-top-early: top-synth
+	signoff run signoff/urc_top.toml --early $(TOP_DIR)/1_synth.v
