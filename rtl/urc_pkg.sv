@@ -23,7 +23,7 @@ package urc_pkg;
   localparam int UPDATES_PER_BLOCK = 24 / UPDATE_SC_STEP;
   localparam int BLOCKS_IN_FLIGHT = 3;
   localparam int ENGINE_READ_CYCLE = 1;
-  localparam int ENGINE_WRITE_CYCLE = 53;
+  localparam int ENGINE_WRITE_CYCLE = 51;
 
   // weight apply
   localparam int RE_INTERVAL = 8;
