@@ -5,7 +5,13 @@ Run from the repository root: PYTHONPATH=model python3 tests/gen_part_cases.py
 """
 
 import os
-import sys
+
+import numpy as np
+
+from urc_model import dmrs
+from urc_model import regs
+from urc_model import slicer
+from urc_model.partition import Partition
 
 OP_END = 0x00
 OP_BEAT = 0x01
@@ -91,4 +97,417 @@ class Run:
                 word = (phase << 48) | (symbol << 44) | (sc << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
                 expect.write(f"{word:016x}\n")
             expect.write(f"{1 << 63:016x}\n")
-        print(f"{self.name}: {len(self.commands)} commands, {len(self.expected)} REs in {self.phase} phases")
+        print(f"{self.name}: {len(self.commands)} commands, {len(self.expected)} REs in {self.phase} phases, "
+              f"{self.model.updates_issued} updates, status {self.model.status}")
+
+
+PRBS = 273
+BLOCKS = 137
+SC_PER_PRB = 12
+CARRIER_SC = PRBS * SC_PER_PRB
+ANTENNAS = 4
+SECTION_PRBS = 8
+MANTISSA_MAX = 255
+MANTISSA_MIN = -256
+EXPONENT_MAX = 15
+
+
+def header_beat(antenna, symbol, slot, frame, start, count):
+    return antenna | symbol << 2 | slot << 6 | start << 11 | count << 20 | frame << 29
+
+
+def prb_bytes(exponent, mantissas):
+    bits = 0
+    for value in mantissas:
+        bits = bits << 9 | (value & 0x1FF)
+    return bytes([exponent]) + bits.to_bytes(27, "big")
+
+
+def pack_section(antenna, symbol, slot, frame, start, prbs, keep_bytes=None):
+    """Header beat and PRB beats of one section; keep_bytes cuts the PRB bytes short."""
+    stream = b"".join(prb_bytes(exponent, mantissas) for exponent, mantissas in prbs)
+    if keep_bytes is not None:
+        stream = stream[:keep_bytes]
+    stream += bytes(-len(stream) % 8)
+    beats = [(header_beat(antenna, symbol, slot, frame, start, len(prbs)), False)]
+    for offset in range(0, len(stream), 8):
+        beats.append((int.from_bytes(stream[offset:offset + 8], "little"), offset + 8 == len(stream)))
+    return beats
+
+
+def compress(samples):
+    """Block floating point of one PRB: 12 complex samples to an exponent and 24 mantissas."""
+    parts = np.empty(24)
+    parts[0::2] = samples.real
+    parts[1::2] = samples.imag
+    exponent = 0
+    while exponent < EXPONENT_MAX:
+        scaled = np.round(parts / (1 << exponent))
+        if scaled.max() <= MANTISSA_MAX and scaled.min() >= MANTISSA_MIN:
+            break
+        exponent += 1
+    mantissas = np.clip(np.round(parts / (1 << exponent)), MANTISSA_MIN, MANTISSA_MAX)
+    return exponent, [int(value) for value in mantissas]
+
+
+class Air:
+    """Synthetic four-antenna channel, with the transmitted REs of every symbol and Gaussian noise."""
+
+    def __init__(self, seed, gain=0.45, taps=3, noise=0.03):
+        self.rng = np.random.default_rng(seed)
+        self.gain = gain
+        self.taps = taps
+        self.noise = noise
+        self.silent = []
+        self.full_scale = []
+        self.new_channel()
+
+    def new_channel(self):
+        sc = np.arange(CARRIER_SC)
+        self.channel = np.zeros((ANTENNAS, CARRIER_SC), dtype=complex)
+        for antenna in range(ANTENNAS):
+            for tap in range(self.taps):
+                delay = self.rng.uniform(0.0, 0.6)
+                amplitude = self.gain * 0.6 ** tap * np.exp(2j * np.pi * self.rng.uniform())
+                self.channel[antenna] += amplitude * np.exp(-2j * np.pi * sc * delay / SC_PER_PRB / 24)
+
+    def transmitted(self, registers, orders, slot, symbol):
+        """REs of one symbol at the unit power of the slicer (8192 a part)."""
+        sent = np.zeros(CARRIER_SC, dtype=complex)
+        is_dmrs = registers.dmrs_map >> symbol & 1
+        for sc in range(CARRIER_SC):
+            order = orders[sc // 24]
+            if is_dmrs and sc % 2 == 0:
+                real, imag = dmrs.reference_parts(registers.n_id, slot, symbol, sc, registers.cdm2)
+            elif is_dmrs and registers.cdm2:
+                real, imag = 0, 0
+            else:
+                if is_dmrs:
+                    order = slicer.QPSK
+                levels = slicer.LEVELS[order]
+                real = slicer.level_value(int(self.rng.integers(levels)), order)
+                imag = slicer.level_value(int(self.rng.integers(levels)), order)
+            sent[sc] = complex(real, imag)
+        return sent
+
+    def received(self, registers, orders, slot, symbol):
+        sent = self.transmitted(registers, orders, slot, symbol)
+        noise = self.rng.normal(size=(ANTENNAS, CARRIER_SC)) + 1j * self.rng.normal(size=(ANTENNAS, CARRIER_SC))
+        samples = self.channel * sent + self.noise * 8192 * noise
+        for antenna, first, last in self.silent:
+            samples[antenna, first:last] = 0
+        peak = (32640 + 32640j) * np.sign(sent.real + 0.5) * np.sign(sent.imag + 0.5)
+        for antenna, first, last in self.full_scale:
+            samples[antenna, first:last] = peak[first:last]
+        return samples
+
+
+class Traffic:
+    """Sections of one partition in the required U-plane order."""
+
+    def __init__(self, run, air, frame=0):
+        self.run = run
+        self.air = air
+        self.frame = frame
+        self.orders = [slicer.QPSK] * BLOCKS
+
+    def symbol_prbs(self, slot, symbol):
+        samples = self.air.received(self.run.model.registers, self.orders, slot, symbol)
+        return [[compress(samples[antenna, SC_PER_PRB * prb:SC_PER_PRB * (prb + 1)]) for prb in range(PRBS)]
+                for antenna in range(ANTENNAS)]
+
+    def section(self, prbs, antenna, slot, symbol, start, count, keep_bytes=None):
+        self.run.beats(pack_section(antenna, symbol, slot, self.frame, start,
+                                    prbs[antenna][start:start + count], keep_bytes))
+
+    def symbol(self, slot, symbol, first=0, last=PRBS, skip=(), cut=None, between=None):
+        """Every antenna's sections from PRB first up to last. skip holds the (antenna, start) pairs left
+        out, cut maps (antenna, start) to the number of PRB bytes sent, and between is called after each
+        group of sections with its start PRB."""
+        prbs = self.symbol_prbs(slot, symbol)
+        for start in range(first, last, SECTION_PRBS):
+            count = min(SECTION_PRBS, last - start)
+            for antenna in range(ANTENNAS):
+                if (antenna, start) in skip:
+                    continue
+                keep = None if cut is None else cut.get((antenna, start))
+                self.section(prbs, antenna, slot, symbol, start, count, keep)
+            if between is not None:
+                between(start)
+        return prbs
+
+
+def set_table(run, table, commit_slot=None):
+    for offset, value in enumerate(regs.pack_table(table)):
+        run.write(regs.MOD_NEXT + offset, value)
+    if commit_slot is not None:
+        run.write(regs.MOD_COMMIT, commit_slot)
+
+
+def read_status(run):
+    for word in (regs.INCOMPLETE, regs.DROPPED, regs.CLAMPS, regs.PEAK_ERROR, regs.MOD_COMMIT):
+        run.read(word)
+    for offset in range(regs.MOD_WORDS):
+        run.read(regs.MOD_ACTIVE + offset)
+
+
+def workload():
+    """273-PRB carrier at full rate, DMRS symbol and two data symbols at mixed modulation."""
+    run = Run("workload", Partition)
+    run.mode(ul_gap=8, ul_gap_max=2, measure=True)
+    traffic = Traffic(run, Air(seed=101))
+    traffic.orders = [(block // 9) % 4 for block in range(BLOCKS)]
+    run.write(regs.DMRS_CFG, 0x0155)
+    set_table(run, traffic.orders, commit_slot=4)
+    run.sync()
+    for symbol in (2, 3, 4):
+        traffic.symbol(4, symbol)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def reset():
+    """Reset in mid-traffic, with a ul_ beat and a cfg_ write held from reset into its first free cycle."""
+    run = Run("reset", Partition)
+    run.mode(ul_gap=40, ul_gap_max=3, re_stall=60, cfg_gap=60)
+    traffic = Traffic(run, Air(seed=102))
+    run.write(regs.FORGET, 0x1F000)
+    run.write(regs.DMRS_CFG, 0x1234)
+    run.sync()
+    traffic.symbol(0, 2, last=16)
+    traffic.symbol(0, 3, last=8)
+    run.reset(24)
+    run.write(regs.FORGET, 0x1F800)
+    traffic.symbol(1, 2, last=16)
+    run.read(regs.FORGET)
+    run.read(regs.DMRS_CFG)
+    traffic.symbol(1, 3, last=16)
+    traffic.symbol(1, 4, last=16)
+    run.drain()
+    read_status(run)
+    traffic.symbol(1, 5, last=8)
+    run.reset(6)
+    traffic.symbol(2, 2, last=8)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def traffic_commands():
+    """Strong re_ back-pressure and ul_ gaps, with configuration commands between the sections."""
+    run = Run("traffic", Partition)
+    run.mode(ul_gap=80, ul_gap_max=8, re_stall=140, cfg_gap=40)
+    traffic = Traffic(run, Air(seed=103))
+    traffic.orders = [block % 4 for block in range(BLOCKS)]
+    set_table(run, traffic.orders, commit_slot=0)
+    run.write(regs.RETIRE_TIMEOUT, 0x30000)
+    run.sync()
+    rng = np.random.default_rng(3)
+
+    def commands(start):
+        word = regs.MOD_NEXT + int(rng.integers(regs.MOD_WORDS))
+        run.write(word, int(rng.integers(1 << 32)))
+        run.read(word)
+        for plain in (regs.FORGET, regs.DMRS_MAP, regs.DMRS_CFG, regs.RETIRE_TIMEOUT, regs.INCOMPLETE,
+                      regs.DROPPED, 0x3F):
+            run.read(plain)
+        run.write(0x3F, 0xFFFFFFFF)
+
+    for symbol in (2, 3, 4):
+        traffic.symbol(0, symbol, last=24, between=commands)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def incomplete():
+    """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a full round."""
+    run = Run("incomplete", Partition)
+    run.mode(ul_gap=30, ul_gap_max=4, re_stall=50)
+    traffic = Traffic(run, Air(seed=104))
+    run.write(regs.DMRS_MAP, 1 << 2 | 1 << 5 | 1 << 8)
+    run.sync()
+    traffic.symbol(0, 2, last=32, skip={(0, 0), (1, 0)})
+    traffic.symbol(0, 3, last=32)
+    traffic.symbol(0, 4, last=32, cut={(1, 8): 5 * 28 + 10})
+    traffic.symbol(0, 5, last=32)
+    traffic.symbol(0, 6, last=32, skip={(2, 16)})
+    traffic.symbol(0, 7, last=32)
+    run.drain()
+    read_status(run)
+
+    newer = traffic.symbol_prbs(0, 9)
+    older = traffic.symbol_prbs(0, 8)
+    traffic.section(newer, 0, 0, 9, 24, 8)
+    traffic.section(older, 1, 0, 8, 24, 8)
+    for antenna in (1, 2, 3):
+        traffic.section(newer, antenna, 0, 9, 24, 8)
+    run.drain()
+    read_status(run)
+    run.write(regs.INCOMPLETE, 1)
+    run.write(regs.DROPPED, 1)
+    run.read(regs.INCOMPLETE)
+    run.read(regs.DROPPED)
+    return run
+
+
+def timer():
+    """Incomplete blocks at the end of a burst, retired by the timer with no later PRB."""
+    run = Run("timer", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    traffic = Traffic(run, Air(seed=105))
+    run.write(regs.RETIRE_TIMEOUT, 1200)
+    run.sync()
+    traffic.symbol(0, 2, last=12)
+    traffic.symbol(0, 3, last=12, skip={(3, 8)})
+    run.drain(quiet=2000)
+    read_status(run)
+    traffic.symbol(0, 4, last=12)
+    run.drain(quiet=2000)
+    read_status(run)
+    return run
+
+
+def extremes():
+    """Silent antenna and full-scale input, at the largest forgetting factor and then at the smallest."""
+    run = Run("extremes", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    air = Air(seed=106)
+    air.silent.append((3, 0, 96))
+    air.full_scale.extend((antenna, 96, 192) for antenna in range(ANTENNAS))
+    traffic = Traffic(run, air)
+    run.write(regs.FORGET, 0x20000)
+    run.sync()
+    for symbol in range(2, 6):
+        traffic.symbol(0, symbol, last=16)
+    run.drain()
+    read_status(run)
+    run.write(regs.FORGET, 0x10000)
+    run.sync()
+    for symbol in range(2, 5):
+        traffic.symbol(1, symbol, last=16)
+    run.drain()
+    read_status(run)
+    run.write(regs.CLAMPS, 1)
+    run.read(regs.CLAMPS)
+    return run
+
+
+def boosted():
+    """Two CDM groups without data, so a boosted DMRS, with 64QAM data."""
+    run = Run("boosted", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    traffic = Traffic(run, Air(seed=107, noise=0.01))
+    traffic.orders = [slicer.QAM64] * BLOCKS
+    run.write(regs.DMRS_CFG, 1 << 16 | 0x0321)
+    set_table(run, traffic.orders, commit_slot=0)
+    run.sync()
+    for symbol in range(2, 6):
+        traffic.symbol(0, symbol, last=16)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def modulation():
+    """Two allocations at different orders, a committed table change between slots, and a partial table."""
+    run = Run("modulation", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30, cfg_gap=30)
+    traffic = Traffic(run, Air(seed=108, noise=0.01))
+    first = [slicer.QAM64] * 4 + [slicer.QAM16] * 4 + [slicer.QPSK] * (BLOCKS - 8)
+    second = [slicer.QPSK] * 4 + [slicer.QAM256] * 4 + [slicer.QPSK] * (BLOCKS - 8)
+    third = [slicer.QAM256] * 8 + [slicer.QPSK] * (BLOCKS - 8)
+    traffic.orders = first
+    set_table(run, first, commit_slot=0)
+    run.sync()
+
+    def change(start):
+        if start == 8:
+            set_table(run, second, commit_slot=1)
+            run.read(regs.MOD_NEXT)
+
+    traffic.symbol(0, 2, last=16)
+    traffic.symbol(0, 3, last=16, between=change)
+    traffic.symbol(0, 4, last=16)
+    run.drain()
+    read_status(run)
+    traffic.orders = second
+    traffic.symbol(1, 2, last=16)
+    traffic.symbol(1, 3, last=16)
+    run.drain()
+    read_status(run)
+    run.write(regs.MOD_NEXT, regs.pack_table(third)[0])
+    run.sync()
+    traffic.symbol(2, 2, last=16)
+    traffic.symbol(2, 3, last=16)
+    run.drain()
+    read_status(run)
+    run.read(regs.MOD_NEXT)
+    return run
+
+
+def channel_change():
+    """New channel between slots: symbols ahead of the DMRS use the previous slot's weights."""
+    run = Run("channel", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    air = Air(seed=109)
+    traffic = Traffic(run, air)
+    for symbol in (2, 3, 4):
+        traffic.symbol(0, symbol, last=16)
+    air.new_channel()
+    for symbol in (0, 1, 2, 3):
+        traffic.symbol(1, symbol, last=16)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def lost_dmrs():
+    """First slot after reset with a DMRS section lost, then a full slot."""
+    run = Run("lostdmrs", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    traffic = Traffic(run, Air(seed=110))
+    traffic.symbol(0, 0, last=16)
+    traffic.symbol(0, 1, last=16)
+    traffic.symbol(0, 2, last=16, skip={(1, 8)})
+    traffic.symbol(0, 3, last=16)
+    traffic.symbol(0, 4, last=16)
+    run.drain()
+    read_status(run)
+    traffic.symbol(1, 2, last=16)
+    traffic.symbol(1, 3, last=16)
+    run.drain()
+    read_status(run)
+    return run
+
+
+def subframes():
+    """DMRS on two symbols of slots in several subframes and frames."""
+    run = Run("subframes", Partition)
+    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
+    traffic = Traffic(run, Air(seed=111))
+    run.write(regs.DMRS_MAP, 1 << 2 | 1 << 11)
+    run.write(regs.DMRS_CFG, 0x02A5)
+    run.sync()
+    for frame, slot in ((3, 1), (3, 7), (3, 12), (4, 0), (4, 19)):
+        traffic.frame = frame
+        for symbol in (2, 3, 11):
+            traffic.symbol(slot, symbol, last=8)
+        run.drain()
+    read_status(run)
+    return run
+
+
+RUNS = [workload, reset, traffic_commands, incomplete, timer, extremes, boosted, modulation, channel_change,
+        lost_dmrs, subframes]
+
+
+def main():
+    os.makedirs(OUTPUT_DIR, exist_ok=True)
+    for build in RUNS:
+        build().save()
+
+
+if __name__ == "__main__":
+    main()
