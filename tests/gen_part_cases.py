@@ -321,9 +321,10 @@ def traffic_commands():
     return run
 
 
-def incomplete():
-    """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a full round."""
-    run = Run("incomplete", Partition)
+def window():
+    """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a
+    full round, then incomplete blocks at the end of a burst retired by the timer."""
+    run = Run("window", Partition)
     run.mode(ul_gap=30, ul_gap_max=4, re_stall=50)
     traffic = Traffic(run, Air(seed=104))
     run.write(regs.DMRS_MAP, 1 << 2 | 1 << 5 | 1 << 8)
@@ -349,29 +350,22 @@ def incomplete():
     run.write(regs.DROPPED, 1)
     run.read(regs.INCOMPLETE)
     run.read(regs.DROPPED)
-    return run
 
-
-def timer():
-    """Incomplete blocks at the end of a burst, retired by the timer with no later PRB."""
-    run = Run("timer", Partition)
-    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
-    traffic = Traffic(run, Air(seed=105))
     run.write(regs.RETIRE_TIMEOUT, 1200)
     run.sync()
-    traffic.symbol(0, 2, last=12)
-    traffic.symbol(0, 3, last=12, skip={(3, 8)})
+    traffic.symbol(1, 2, last=12)
+    traffic.symbol(1, 3, last=12, skip={(3, 8)})
     run.drain(quiet=2000)
     read_status(run)
-    traffic.symbol(0, 4, last=12)
+    traffic.symbol(1, 5, last=12)
     run.drain(quiet=2000)
     read_status(run)
     return run
 
 
-def extremes():
+def value_range():
     """Silent antenna and full-scale input, at the largest forgetting factor and then at the smallest."""
-    run = Run("extremes", Partition)
+    run = Run("range", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     air = Air(seed=106)
     air.silent.append((3, 0, 96))
@@ -394,9 +388,9 @@ def extremes():
     return run
 
 
-def boosted():
+def boost():
     """Two CDM groups without data, so a boosted DMRS, with 64QAM data."""
-    run = Run("boosted", Partition)
+    run = Run("boost", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     traffic = Traffic(run, Air(seed=107, noise=0.01))
     traffic.orders = [slicer.QAM64] * BLOCKS
@@ -447,27 +441,13 @@ def modulation():
     return run
 
 
-def channel_change():
-    """New channel between slots: symbols ahead of the DMRS use the previous slot's weights."""
-    run = Run("channel", Partition)
+def slots():
+    """First slot after reset with a DMRS section lost, a channel change between slots, and DMRS on two
+    symbols of slots in several subframes and frames."""
+    run = Run("slots", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
-    air = Air(seed=109)
+    air = Air(seed=110)
     traffic = Traffic(run, air)
-    for symbol in (2, 3, 4):
-        traffic.symbol(0, symbol, last=16)
-    air.new_channel()
-    for symbol in (0, 1, 2, 3):
-        traffic.symbol(1, symbol, last=16)
-    run.drain()
-    read_status(run)
-    return run
-
-
-def lost_dmrs():
-    """First slot after reset with a DMRS section lost, then a full slot."""
-    run = Run("lostdmrs", Partition)
-    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
-    traffic = Traffic(run, Air(seed=110))
     traffic.symbol(0, 0, last=16)
     traffic.symbol(0, 1, last=16)
     traffic.symbol(0, 2, last=16, skip={(1, 8)})
@@ -478,15 +458,15 @@ def lost_dmrs():
     traffic.symbol(1, 2, last=16)
     traffic.symbol(1, 3, last=16)
     run.drain()
+
+    for symbol in (0, 1, 2, 3):
+        traffic.symbol(2, symbol, last=16)
+    air.new_channel()
+    for symbol in (0, 1, 2, 3):
+        traffic.symbol(3, symbol, last=16)
+    run.drain()
     read_status(run)
-    return run
 
-
-def subframes():
-    """DMRS on two symbols of slots in several subframes and frames."""
-    run = Run("subframes", Partition)
-    run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
-    traffic = Traffic(run, Air(seed=111))
     run.write(regs.DMRS_MAP, 1 << 2 | 1 << 11)
     run.write(regs.DMRS_CFG, 0x02A5)
     run.sync()
@@ -499,8 +479,7 @@ def subframes():
     return run
 
 
-RUNS = [workload, reset, traffic_commands, incomplete, timer, extremes, boosted, modulation, channel_change,
-        lost_dmrs, subframes]
+RUNS = [workload, reset, traffic_commands, window, value_range, boost, modulation, slots]
 
 
 def main():
