@@ -47,8 +47,8 @@ top-floorplan: top-synth top-abstract
 
 top-place: top-floorplan
 	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(TOP_FUNC_SDC) flow/top/place.tcl \
-	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
-	python3 scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
+	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- env QT_QPA_PLATFORM=offscreen $(TOP_TCL) flow/top/place.tcl
+	openroad -python -exit -no_init scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
 
 ci-top-early: top-synth
 	signoff run signoff/urc_top.toml --early $(TOP_DIR)/1_synth.v
