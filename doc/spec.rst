@@ -103,3 +103,44 @@ Combined output
 ~~~~~~~~~~~~~~~
 
 The combined RE of subcarrier k is y = sum over antennas of conj(w_a) x_a, formed exactly and then shifted right by 14 bits (truncation toward minus infinity) and saturated to 16 bits in each part.
+
+Update schedule
+---------------
+
+A two-PRB block is the unit of adaptation. A 273-PRB carrier has 137 blocks, and the last holds one PRB. For each block and symbol the weight applier first combines the block's REs with the weights as they stood at the end of the previous symbol. The engine then runs one rank-one update for each even-subcarrier RE (every fourth at N = 1). The sequencer keeps a sliding window of three blocks and issues their updates in rotation. An update is issued only when its block has no update in flight, and there is no bypass from write-back to read, so a block is revisited after three issue intervals and the update latency must not exceed that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N (``ROTATION_MULTIPLIERS``)
+     - issue interval
+     - latency bound
+     - updates per block and symbol
+   * - 1
+     - 40
+     - 56
+     - 6
+   * - 2
+     - 20
+     - 56
+     - 12
+   * - 3
+     - 13, 13, 14
+     - 40
+     - 12
+
+At N = 2 one update takes at most 56 cycles from its registered input to the write-back: one cycle for the input register and factor read address, two for the SRAM read and its output register, one to carry the word to the engine, four rows of 12 cycles, and two for the write-back register and the SRAM write, which leaves two cycles of margin within the three-interval revisit.
+
+The workload of one symbol (35.7 us, 37,946 cycles at 1.0625 GHz) is 1,638 updates and 3,276 REs. At 20 cycles an update the engine needs 32,760 cycles (86% of the symbol), and at 8 cycles an RE the applier needs 26,208 (69%). Once the window is full, output follows the update rate, 24 REs in 240 cycles.
+
+Ingest and the required U-plane order
+-------------------------------------
+
+The parser forwards one section at a time at 64 bits a cycle, so the 8,736 PRBs and 1,120 header beats of a symbol on eight cells take 31,696 cycles (84% of a symbol). A partition writes its sample banks at one word a cycle, so it absorbs a PRB every 6 cycles while the link brings one every 3.5 beats. A section of 8 PRBs is 29 beats and peaks at 13 beats in the 16-beat input FIFO, which has drained before the stream returns to that cell when consecutive sections go to different cells. The order that the design requires is therefore sections of at most 8 PRBs, consecutive sections for different cells whenever more than one cell is enabled, and the four antennas of a cell within 8 PRBs of each other. Any other order loses throughput but never deadlocks, and the parser counts the sections that break it.
+
+Reset of one domain
+-------------------
+
+A core reset (``rst_core_n``) clears every partition's window, queues, counters and per-block flags, and the top's parser, links and output merge. The SRAM contents are not cleared, and the per-block valid flags make sure that none of them is used before it is written again. No port accepts a transfer while the logic behind it is in reset: ``uplane_tready``, ``ul_ready``, ``cfg_ready`` and ``dm_valid`` are low. While the core side is in reset, every AHB-Lite access that needs it completes with an ERROR response and changes nothing, including one open when the reset arrives.
+
+A fabric reset (``rst_fab_n``) clears only the AHB-Lite slave's state. The core side sees no request while it lasts, and a request that was open when it arrived is finished on the core side and its acknowledge discarded. Traffic on the U-plane and demapper links goes on.
