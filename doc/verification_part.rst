@@ -1,0 +1,161 @@
+Partition testbench
+-------------------
+
+The partition testbench ``urc_part_tb`` checks ``urc_part`` at its ports against the reference model. The generator ``tests/gen_part_cases.py`` runs the model (``urc_model.partition.Partition``) over the traffic of each run and writes the commands that the testbench drives, and the REs and register values that it expects, into ``tests/cases/part/``. The testbench reads these files with ``$readmemh`` and holds no model of its own. Verilator builds it with the RTL (``--binary --timing``), and it runs from the repository root.
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 tests/gen_part_cases.py
+   build/bench_part/obj/Vurc_part_tb +test=workload +seed=1 +period_ns=0.941
+
+``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). The generated files must be written again whenever the model changes, and they are committed with the generator.
+
+Traffic
+~~~~~~~
+
+Every run sends its sections in the required U-plane order. A symbol is sent in groups of 8 PRBs, and each group is one section for each antenna in turn, so the four antennas of a PRB are never more than 8 PRBs apart. The REs are generated at the unit power of the slicer (8192 in each part). A DMRS symbol carries the model's DMRS sequence on its even subcarriers and QPSK on its odd ones, or nothing there with two CDM groups without data. A data symbol carries random points of each block's modulation order. Each antenna sees a three-tap channel, drawn from the run's seed, and Gaussian noise (3% of unit amplitude unless noted). Each PRB is then compressed to 9-bit mantissas with the smallest exponent that holds them.
+
+Random gaps on ``ul_valid`` and ``cfg_valid`` and random low cycles of ``re_ready`` are drawn from three xorshift generators seeded by ``+seed``, so a run repeats exactly. Their rates are set by the run.
+
+Files
+~~~~~
+
+Both files start with a comment line that names the generator.
+
+``NAME.stim.hex`` holds one command of 96 bits on each line. The testbench executes the commands in order, except that configuration commands are queued to a second process, which sends them while beats continue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 95:88
+     - command
+     - fields
+   * - 0x00
+     - end
+     - none; the testbench waits for the last phase to drain and for 500 more cycles
+   * - 0x01
+     - beat
+     - 63:0 ``ul_data``, 64 ``ul_last``
+   * - 0x02
+     - write
+     - 37:32 word, 31:0 value
+   * - 0x03
+     - read
+     - 69:64 word, 63:32 mask, 31:0 expected value
+   * - 0x04
+     - drain
+     - 31:0 quiet cycles without a beat, then wait for every RE of the phase and for the configuration queue, then start the next phase
+   * - 0x05
+     - reset
+     - 31:0 cycles with ``rst_core_n`` low; the commands that follow are presented during the reset
+   * - 0x06
+     - sync
+     - wait until the configuration queue is empty and every read has returned
+   * - 0x07
+     - mode
+     - 7:0 chance of a gap before a beat (in 256ths), 15:8 longest gap, 23:16 chance of ``re_ready`` low, 31:24 chance of a gap before a configuration byte, 32 measure the figures
+
+``NAME.expect.hex`` holds one expected RE of 64 bits on each line: the phase in bits 59:48, the symbol in 47:44, the subcarrier in 43:32 and the RE in 31:0 (in-phase part in 15:0). A line with bit 63 set ends the list.
+
+The REs of a run are split into phases. A drain closes a phase once all its REs have arrived, and a reset closes the open phase at once. REs of a phase closed by a reset are checked if they arrive before the reset and are not required. Received REs are matched by phase, symbol and subcarrier, so the order of blocks is free. A key that occurs twice in a phase (a retired block and its successor in the same symbol) is matched in the order of the list.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure
+   * - combined RE
+     - an RE whose value differs from the model's, an RE that the phase does not hold (extra or repeated), or an RE that has not arrived when its phase is drained
+   * - block form
+     - a block that does not start on a multiple of 24 subcarriers, a beat that is not the next two subcarriers of the same symbol, or ``re_last`` on any beat other than subcarriers 22 and 23 of a block (3274 and 3275 for the last block)
+   * - ``re_`` protocol
+     - ``re_valid`` dropped, or ``re_data``, ``re_symbol``, ``re_sc`` or ``re_last`` changed, while ``re_ready`` is low
+   * - register read
+     - a read value that differs from the model's under the command's mask
+   * - ``cfg_`` protocol
+     - a read byte without an open read, read bytes in cycles that are not consecutive, or a byte accepted while a read has not returned all four bytes
+   * - reset
+     - from the second rising edge of a reset on, any ``ul_`` or ``cfg_`` transfer, ``re_valid`` or ``cfg_rvalid``
+   * - watchdog
+     - 60,000 cycles without a transfer on any port (quiet waits aside), or 1,000,000 cycles in all
+   * - end
+     - a block left open on ``re_`` at the end of the run
+
+Inputs change only at the falling edge of ``clk_core``, and every check samples at the rising edge. The testbench never overrides a parameter or reaches into the design. A run prints at most 20 errors, a count of the REs and reads that it checked, and ``BENCH PASS`` or ``BENCH FAIL`` last.
+
+Runs
+~~~~
+
+Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MOD_COMMIT`` and all of ``MOD_ACTIVE`` are read after each drain. Rows of the design review are cited by number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 28 20
+
+   * - run
+     - drives
+     - checks beyond every RE
+     - covers
+   * - ``workload``
+     - 273 PRBs in slot 4, DMRS symbol 2 and data symbols 3 and 4, blocks in groups of nine at QPSK, 16QAM, 64QAM and 256QAM (committed table), scrambling identity 0x155, few ``ul_`` gaps, ``re_ready`` always high
+     - the figures below, status registers
+     - throughput requirements, DR-3, DR-4, DR-12, power activity
+   * - ``reset``
+     - 16 PRBs in slot 0, a reset of 24 cycles after the first group of symbol 3 while REs are in flight, a ``FORGET`` write and a header beat presented during the reset, then slot 1, and a second reset of 6 cycles; ``re_ready`` low a quarter of the cycles
+     - nothing accepted in reset, both accesses taken after it, registers at their reset values apart from the write, the first slot after each reset combined from zero weights
+     - reset in mid-traffic, access in the first cycle after reset, configuration during reset
+   * - ``traffic``
+     - 24 PRBs, three symbols, ``re_ready`` low 55% of cycles, ``ul_`` gaps of up to 8 cycles, ``MOD_NEXT`` writes and reads of every plain register and an unlisted word after each group of sections
+     - register reads during traffic, unlisted word reads zero and ignores writes
+     - back-pressure, configuration during traffic
+   * - ``window``
+     - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot; slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst
+     - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB
+     - DR-5, DR-13, the retire timer
+   * - ``range``
+     - 16 PRBs, antenna 3 silent on PRBs 0 to 7 and every antenna at full scale on PRBs 8 to 15, four symbols at a forgetting factor of 1.0 (0x20000) and three at 0.5 (0x10000)
+     - ``CLAMPS`` (0 at 1.0 and 280 at 0.5 in the model) and its clearing
+     - DR-6
+   * - ``boost``
+     - 16 PRBs with two CDM groups without data and 64QAM data, noise at 1%
+     - decisions on the boosted reference, ``PEAK_ERROR``
+     - DR-7
+   * - ``modulation``
+     - 16 PRBs with blocks 0 to 3 at 64QAM and 4 to 7 at 16QAM in slot 0, a new table written and committed for slot 1 during slot 0, and one ``MOD_NEXT`` word rewritten without a commit before slot 2
+     - ``MOD_ACTIVE`` and ``MOD_COMMIT`` after each slot
+     - DR-8, the commit register
+   * - ``slots``
+     - first slot after reset with symbols 0 and 1 ahead of the DMRS and antenna 1 missing from PRBs 8 to 15 of the DMRS symbol, a full slot, a new channel between slots 2 and 3 with symbols 0 and 1 sent in both, then DMRS on symbols 2 and 11 in frames 3 and 4 at slots 1, 7, 12, 0 and 19 with scrambling identity 0x2A5
+     - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot
+     - DR-9, DR-11, lost DMRS section
+
+Figures
+~~~~~~~
+
+The ``workload`` run prints the figures of the specification as ``FIGURE name value`` lines, measured at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - figure
+     - measurement
+     - limit
+   * - ``update_cycles``
+     - The span from the last RE of the first full symbol to the last RE of the final one, divided by the updates of the symbols in between. This is the steady-state spacing of finished blocks divided by the updates per block (12, and 6 for the last block of the carrier), since the applier combines a block as it enters the engine's window.
+     - 40 / ``ROTATION_MULTIPLIERS``
+   * - ``rotation_multipliers``
+     - ``urc_pkg::ROTATION_MULTIPLIERS``
+     -
+   * - ``re_cycles``
+     - The mean spacing of consecutive beats of one block, halved because a beat holds two REs, over beat pairs with ``re_ready`` high in every cycle between them
+     - 8
+   * - ``update_latency_cycles``
+     - ``urc_pkg::ENGINE_WRITE_CYCLE``. The latency is not visible at the ports, so the engine's unit testbench checks it cycle by cycle.
+     - 56
+   * - ``symbol_cycles``
+     - The longest time from the last RE of one 273-PRB symbol to the last RE of the next
+     - 37,946
