@@ -39,7 +39,7 @@ module urc_ahb_bridge (
   logic        take;
   logic        refuse;
   logic        start;
-  logic [11:0] address;
+  logic [11:2] address;
   logic        write;
   logic        request;
   logic [9:0]  hold_address;
@@ -58,15 +58,17 @@ module urc_ahb_bridge (
   // the data phase waits until the previous handshake has closed
   assign start = rst_fab_n && (state == FAB_WAIT) && alive_fab && !request && !acknowledge_fab;
 
+  // HREADYOUT stays low in reset, so an address phase waits for the first cycle after
   always_ff @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       state <= FAB_IDLE;
-      ahb_hreadyout <= 1'b1;
+      ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
     end else begin
       case (state)
         FAB_IDLE: begin
           ahb_hresp <= 1'b0;
+          ahb_hreadyout <= 1'b1;
           if (take) begin
             ahb_hreadyout <= 1'b0;
             if (refuse) begin
@@ -104,7 +106,7 @@ module urc_ahb_bridge (
 
   always_ff @(posedge clk_fab) begin
     if (take) begin
-      address <= ahb_haddr;
+      address <= ahb_haddr[11:2];
       write <= ahb_hwrite;
     end
     if (state == FAB_REQUEST && alive_fab && acknowledge_fab && !write) begin
@@ -124,7 +126,7 @@ module urc_ahb_bridge (
 
   always_ff @(posedge clk_fab) begin
     if (start) begin
-      hold_address <= address[11:2];
+      hold_address <= address;
       hold_write <= write;
       hold_wdata <= ahb_hwdata;
     end

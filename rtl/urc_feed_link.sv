@@ -3,6 +3,7 @@ module urc_feed_link #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        sec_valid,
   output logic        sec_ready,
@@ -88,6 +89,7 @@ module urc_feed_link #(
     ) u_ul (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (ul_stage_valid[s]),
       .in_ready  (ul_stage_ready[s]),
       .in_data   (ul_stage_data[s]),
@@ -101,6 +103,7 @@ module urc_feed_link #(
     ) u_re (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (re_stage_valid[s]),
       .in_ready  (re_stage_ready[s]),
       .in_data   (re_stage_data[s]),
@@ -114,6 +117,7 @@ module urc_feed_link #(
     ) u_cfg (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (cfg_stage_valid[s]),
       .in_ready  (cfg_stage_ready[s]),
       .in_data   (cfg_stage_data[s]),

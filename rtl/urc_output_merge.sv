@@ -1,6 +1,7 @@
 module urc_output_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [7:0]   comb_valid,
   output logic [7:0]   comb_ready,
@@ -37,6 +38,7 @@ module urc_output_merge (
     urc_top_block_buffer u_buffer (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .in_valid     (comb_valid[k]),
       .in_ready     (comb_ready[k]),
       .in_data      (comb_data[64*k +: 64]),
@@ -98,6 +100,7 @@ module urc_output_merge (
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (busy),
     .in_ready  (out_ready),
     .in_data   (out_beat),

@@ -93,6 +93,7 @@ module urc_top #(
   urc_uplane_parser u_parser (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .uplane_tvalid    (uplane_tvalid),
     .uplane_tready    (uplane_tready),
     .uplane_tdata     (uplane_tdata),
@@ -175,6 +176,7 @@ module urc_top #(
     ) u_link (
       .clk         (clk_core),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .sec_valid   (sec_valid[k]),
       .sec_ready   (sec_ready[k]),
       .sec_data    (sec_data),
@@ -212,6 +214,7 @@ module urc_top #(
   urc_output_merge u_merge (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .comb_valid  (comb_valid),
     .comb_ready  (comb_ready),
     .comb_data   (comb_data),

@@ -1,6 +1,7 @@
 module urc_top_block_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -61,7 +62,7 @@ module urc_top_block_buffer (
       meta_read <= 1'b0;
     end else begin
       if (accept) begin
-        if (write_high || in_last) begin
+        if (write_high) begin
           write_high <= 1'b0;
           write_pair <= (write_pair == 3'(PAIRS - 1)) ? 3'd0 : write_pair + 3'd1;
         end else begin
@@ -83,18 +84,59 @@ module urc_top_block_buffer (
     end
   end
 
-  // a low half clears the high half in case the block ends on it
+  // one clock gate for each half pair and each block entry
+  for (genvar e = 0; e < PAIRS; e++) begin : g_pair
+    logic        low_clk;
+    logic        high_clk;
+    logic [63:0] low_half;
+    logic [63:0] high_half;
+
+    urc_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (allocate && (write_pair == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
+
+    urc_clock_gate u_high_gate (
+      .clk     (clk),
+      .enable  (accept && write_high && (write_pair == 3'(e))),
+      .scan_en (scan_en),
+      .gclk    (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_half <= in_data;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_half <= in_data;
+    end
+
+    assign pairs[e] = {high_half, low_half};
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_meta
+    logic        meta_clk;
+    logic [15:0] entry;
+
+    urc_clock_gate u_meta_gate (
+      .clk     (clk),
+      .enable  (accept && !block_open && (meta_write == 1'(m))),
+      .scan_en (scan_en),
+      .gclk    (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
+      entry <= {in_symbol, in_sc};
+    end
+
+    assign meta[m] = entry;
+  end
+
   always_ff @(posedge clk) begin
-    if (accept && write_high) begin
-      pairs[write_pair][127:64] <= in_data;
+    if (accept) begin
       last_flags[write_pair] <= in_last;
-    end
-    if (allocate) begin
-      pairs[write_pair] <= {64'd0, in_data};
-      last_flags[write_pair] <= in_last;
-    end
-    if (accept && !block_open) begin
-      meta[meta_write] <= {in_symbol, in_sc};
     end
   end
 

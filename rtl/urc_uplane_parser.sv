@@ -1,6 +1,7 @@
 module urc_uplane_parser (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         uplane_tvalid,
   output logic         uplane_tready,
@@ -49,6 +50,7 @@ module urc_uplane_parser (
   ) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (uplane_tvalid),
     .in_ready  (uplane_tready),
     .in_data   ({uplane_tlast, uplane_tkeep, uplane_tdata}),
@@ -320,12 +322,19 @@ module urc_uplane_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_pop && next_valid) begin
-      head_data <= next_data;
-      head_keep <= next_keep;
-      head_last <= next_last;
-    end
+  logic head_clk;
+
+  urc_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_pop && next_valid),
+    .scan_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_data <= next_data;
+    head_keep <= next_keep;
+    head_last <= next_last;
   end
 
   // token register
@@ -349,33 +358,59 @@ module urc_uplane_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (token_ready && emit) begin
-      token_message <= emit_message;
-      token_section <= emit_section;
-      token_payload <= emit_payload;
-      token_end <= emit_end;
-      token_eom <= emit_eom;
-      token_last <= emit_last;
-      token_cut <= emit_cut;
-      token_data <= emit_data;
-    end
-    if (token_ready && emit_message) begin
-      token_short <= message_short;
-      token_bad <= message_bad;
-      token_other <= message_other;
-      token_size <= {message_byte[2], message_byte[3]};
-      token_eaxc <= {message_byte[4], message_byte[5]};
-      token_frame <= message_byte[9];
-      token_subframe <= message_byte[10][7:4];
-      token_slot <= message_byte[11][6];
-      token_symbol <= message_byte[11][3:0];
-    end
-    if (token_ready && emit_section) begin
-      token_start <= section_start;
-      token_count <= section_count;
-      token_section_bad <= section_bad;
-    end
+  logic token_clk;
+  logic message_clk;
+  logic section_clk;
+
+  urc_clock_gate u_token_gate (
+    .clk     (clk),
+    .enable  (token_ready && emit),
+    .scan_en (scan_en),
+    .gclk    (token_clk)
+  );
+
+  urc_clock_gate u_message_gate (
+    .clk     (clk),
+    .enable  (token_ready && emit_message),
+    .scan_en (scan_en),
+    .gclk    (message_clk)
+  );
+
+  urc_clock_gate u_section_gate (
+    .clk     (clk),
+    .enable  (token_ready && emit_section),
+    .scan_en (scan_en),
+    .gclk    (section_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    token_message <= emit_message;
+    token_section <= emit_section;
+    token_payload <= emit_payload;
+    token_end <= emit_end;
+    token_eom <= emit_eom;
+    token_last <= emit_last;
+    token_cut <= emit_cut;
+    token_data <= emit_data;
+  end
+
+  // message fields hold for the sections that follow
+  always_ff @(posedge message_clk) begin
+    token_short <= message_short;
+    token_bad <= message_bad;
+    token_other <= message_other;
+    token_size <= {message_byte[2], message_byte[3]};
+    token_eaxc <= {message_byte[4], message_byte[5]};
+    token_frame <= message_byte[9];
+    token_subframe <= message_byte[10][7:4];
+    token_slot <= message_byte[11][6];
+    token_symbol <= message_byte[11][3:0];
+  end
+
+  always_ff @(posedge section_clk) begin
+    token_start <= section_start;
+    token_count <= section_count;
+    token_section_bad <= section_bad;
   end
 
   // header checks that need arithmetic
@@ -422,28 +457,35 @@ module urc_uplane_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_ready && token_valid) begin
-      check_message <= token_message;
-      check_section <= token_section;
-      check_payload <= token_payload;
-      check_end <= token_end;
-      check_eom <= token_eom;
-      check_last <= token_last;
-      check_cut <= token_cut;
-      check_drop <= token_short || (token_bad && !token_other);
-      check_other <= token_other && !token_short;
-      check_section_bad <= token_section_bad;
-      check_range_bad <= (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS);
-      check_cell <= token_cell;
-      check_enabled <= cell_enable[token_cell];
-      check_size_left <= token_size - 16'd8;
-      check_need <= 13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6;
-      check_data <= token_section ? header_beat : token_data;
-      check_symbol <= token_symbol;
-      check_start <= token_start[8:0];
-      check_count <= token_count;
-    end
+  logic check_clk;
+
+  urc_clock_gate u_check_gate (
+    .clk     (clk),
+    .enable  (stage_ready && token_valid),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_message <= token_message;
+    check_section <= token_section;
+    check_payload <= token_payload;
+    check_end <= token_end;
+    check_eom <= token_eom;
+    check_last <= token_last;
+    check_cut <= token_cut;
+    check_drop <= token_short || (token_bad && !token_other);
+    check_other <= token_other && !token_short;
+    check_section_bad <= token_section_bad;
+    check_range_bad <= (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS);
+    check_cell <= token_cell;
+    check_enabled <= cell_enable[token_cell];
+    check_size_left <= token_size - 16'd8;
+    check_need <= 13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6;
+    check_data <= token_section ? header_beat : token_data;
+    check_symbol <= token_symbol;
+    check_start <= token_start[8:0];
+    check_count <= token_count;
   end
 
   // verdict and steering

@@ -23,6 +23,7 @@ module parser_tb;
   urc_uplane_parser dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .uplane_tvalid    (uplane_tvalid),
     .uplane_tready    (uplane_tready),
     .uplane_tdata     (uplane_tdata),

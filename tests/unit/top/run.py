@@ -17,7 +17,8 @@ from urc_model import top as top_model  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "top")
 HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
-COMMON = ["rtl/urc_sync.sv", "rtl/urc_reset_sync.sv", "rtl/urc_top_skid.sv"]
+COMMON = ["tb/cells/asap7_cells.sv", "rtl/urc_clock_gate.sv", "rtl/urc_sync.sv", "rtl/urc_reset_sync.sv",
+          "rtl/urc_top_skid.sv"]
 
 
 def build(name, top, sources):
@@ -196,7 +197,66 @@ def run_parser(corrupt):
     return passed
 
 
-RUNS = {"parser": run_parser}
+# output merge cases
+def merge_case(seed, blocks_per_cell):
+    rng = random.Random(seed)
+    sources = []
+    expected = []
+    for cell in range(8):
+        for number in range(blocks_per_cell):
+            block = 136 if number % 5 == 4 else rng.randrange(136)
+            symbol = rng.randrange(14)
+            res = 12 if block == 136 else 24
+            emitted = [(symbol, 24 * block + k, rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                       for k in range(res)]
+            for k in range(0, res, 2):
+                data = top_model.re_word(*emitted[k][2:]) | top_model.re_word(*emitted[k + 1][2:]) << 32
+                last = int(k + 2 == res)
+                sources.append(cell << 81 | last << 80 | emitted[k][1] << 68 | symbol << 64 | data)
+            for beat_cell, symbol, sc, data, last in top_model.dm_beats(cell, emitted):
+                expected.append(beat_cell << 145 | symbol << 141 | sc << 129 | int(last) << 128 | data)
+    return sources, expected
+
+
+def run_merge(corrupt):
+    folder = os.path.join(BUILD, "merge")
+    os.makedirs(folder, exist_ok=True)
+    binary = build("merge", "merge_tb", COMMON + ["rtl/urc_top_block_buffer.sv", "rtl/urc_output_merge.sv",
+                                                  HERE + "/merge_tb.sv"])
+    passed = True
+    settings = [(1, 40, 50, 80, 0), (2, 60, 0, 100, 1), (3, 30, 85, 30, 0)]
+    for seed, blocks, gap, ready, rotate in settings:
+        sources, expected = merge_case(seed, blocks)
+        if corrupt:
+            expected[7] ^= 1 << 70
+        prefix = os.path.join(folder, "run%d" % seed)
+        with open(prefix + ".source.hex", "w") as handle:
+            handle.write("".join("%x\n" % value for value in sources))
+        with open(prefix + ".dm.hex", "w") as handle:
+            handle.write("".join("%x\n" % value for value in expected))
+        print("merge run %d: %d blocks a cell, gap %d%%, ready %d%%%s" % (
+            seed, blocks, gap, ready, ", rotation checked" if rotate else ""))
+        passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+gap=%d" % gap,
+                                    "+ready=%d" % ready, "+rotate=%d" % rotate, "+seed=%d" % seed])
+    return passed
+
+
+# AHB-Lite bridge on the whole top, with stand-in partitions
+TOP_SOURCES = ["rtl/urc_top_counter.sv", "rtl/urc_top_regs.sv", "rtl/urc_top_bridge_core.sv",
+               "rtl/urc_top_block_buffer.sv", "rtl/urc_feed_link.sv", "rtl/urc_output_merge.sv",
+               "rtl/urc_ahb_bridge.sv", "rtl/urc_uplane_parser.sv", "rtl/urc_top.sv"]
+
+
+def run_ahb(corrupt):
+    binary = build("ahb", "ahb_tb", COMMON + TOP_SOURCES + [HERE + "/urc_part.sv", HERE + "/ahb_tb.sv"])
+    passed = True
+    for seed in (1, 2, 3):
+        print("ahb run %d" % seed)
+        passed &= simulate(binary, ["+seed=%d" % seed] + (["+corrupt=1"] if corrupt else []))
+    return passed
+
+
+RUNS = {"parser": run_parser, "merge": run_merge, "ahb": run_ahb}
 
 
 def main():
