@@ -90,6 +90,8 @@ module ahb_tb;
   logic        previous_error_first = 1'b0;
   int          fab_cycle = 0;
   int          corrupt = 0;
+  int          phase_cycles = 0;
+  int          slowest [4] = '{0, 0, 0, 0};
 
   function automatic logic [31:0] address_of(int page, int word);
     return 32'(page * 256 + word * 4);
@@ -161,6 +163,12 @@ module ahb_tb;
       end
       data_valid <= 1'b0;
     end else if (hreadyout) begin
+      phase_cycles <= 1;
+      if (data_valid && !hresp) begin
+        if (phase_cycles > slowest[{data_op.address[11:8] != 4'd0, data_op.write}]) begin
+          slowest[{data_op.address[11:8] != 4'd0, data_op.write}] <= phase_cycles;
+        end
+      end
       if (data_valid) begin
         completed <= completed + 1;
         if (!data_op.either && hresp != data_op.error) begin
@@ -175,6 +183,10 @@ module ahb_tb;
       end
       data_valid <= address_valid;
       data_op <= address_op;
+    end else begin
+      phase_cycles <= phase_cycles + 1;
+    end
+    if (rst_fab_n && hreadyout) begin
       if (queue.size() > 0 && $urandom_range(3) != 0) begin
         address_valid <= 1'b1;
         address_op <= queue.pop_front();
@@ -372,6 +384,8 @@ module ahb_tb;
     if (errors == 0) begin
       $display("ahb: %0d accesses, %0d ERROR responses, longest wait %0d fabric cycles",
                completed, error_responses, longest_wait);
+      $display("ahb: longest OKAY data phase in fabric cycles: global read %0d, global write %0d, partition read %0d, partition write %0d",
+               slowest[0], slowest[1], slowest[2], slowest[3]);
       $display("PASS");
     end else begin
       $display("FAIL: %0d errors", errors);

@@ -57,6 +57,8 @@ module parser_tb;
   int           total_expected = 0;
   int           cycle = 0;
   int           last_activity = 0;
+  int           first_beat = -1;
+  int           last_beat = 0;
 
   task automatic load(string name);
     int           handle;
@@ -108,6 +110,9 @@ module parser_tb;
       errors <= errors + 1;
     end
     if (uplane_tvalid && uplane_tready && rst_n) begin
+      if (first_beat < 0) begin
+        first_beat <= cycle;
+      end
       sent <= sent + 1;
       last_activity <= cycle;
     end
@@ -145,6 +150,7 @@ module parser_tb;
       for (int k = 0; k < 8; k++) begin
         if (sec_valid[k] && sec_ready[k]) begin
           last_activity <= cycle;
+          last_beat <= cycle;
           received <= received + 1;
           if (expected[k].size() == 0) begin
             $display("FAIL: cell %0d got an unexpected beat %h last %b", k, sec_data, sec_last);
@@ -175,7 +181,8 @@ module parser_tb;
         $display("FAIL: counts malformed %0d other %0d disabled %0d order %0d, expected %0d %0d %0d %0d",
                  seen[0], seen[1], seen[2], seen[3], counts[0], counts[1], counts[2], counts[3]);
       end else if (errors == 0) begin
-        $display("parser: %0d beats in, %0d section beats out, %0d cycles", sent, received, cycle);
+        $display("parser: %0d beats in, %0d section beats out in %0d cycles", sent, received,
+                 last_beat - first_beat + 1);
         $display("PASS");
       end
       $finish;

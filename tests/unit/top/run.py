@@ -194,6 +194,19 @@ def run_parser(corrupt):
         print("parser run %d: %d messages, counts %d %d %d %d" % (seed, len(case.messages), p.malformed,
                                                                  p.other_type, p.disabled, p.order_break))
         passed &= simulate(binary, plusargs)
+    # one symbol of a 273-PRB carrier on every cell, in the required order, with no stalls
+    case = ParserCase(9, 0xFF, 4, 0)
+    case.required_order(range(8), 0, 273)
+    prefix = os.path.join(folder, "symbol")
+    with open(prefix + ".axis.hex", "w") as handle:
+        for data in case.messages:
+            for beat in axis_beats(data):
+                handle.write("%037x\n" % beat)
+    with open(prefix + ".expect.hex", "w") as handle:
+        handle.write("\n".join(case.expect()) + "\n")
+    print("parser symbol run: %d sections, order breaks %d" % (len(case.messages), case.parser.order_break))
+    passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=ff", "+ready=100",
+                                "+gap=0", "+order=%d" % case.parser.order_break])
     return passed
 
 

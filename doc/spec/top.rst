@@ -1,0 +1,253 @@
+Top level
+---------
+
+``urc_top`` receives U-plane messages from the fronthaul MAC, sends each section to the partition of its cell, collects the combined REs of the eight partitions onto the demapper link and serves the AHB-Lite configuration port. Partition k (``u_partk``) serves cell k. Every unit of the top except the fabric side of the AHB-Lite bridge runs on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``urc_uplane_parser``
+     - AXI4-Stream slave on ``uplane_``, header checks, eAxC mapping, section beats for the eight feeds, counted events
+   * - ``urc_feed_link`` (x8)
+     - launch and capture flops of one partition's ``ul_``, ``re_`` and ``cfg_`` links, with an optional register slice
+   * - ``urc_output_merge``
+     - one block buffer for each partition, round-robin over whole blocks, packing into demapper beats
+   * - ``urc_ahb_bridge``
+     - AHB-Lite slave on ``clk_fab``, request and acknowledge crossing, global page access and configuration bus master on ``clk_core``
+   * - ``urc_top_regs``
+     - global registers and the parser's counters
+
+U-plane messages
+~~~~~~~~~~~~~~~~
+
+Every packet on ``uplane_`` is one eCPRI message that starts in byte 0 of a beat and ends with ``uplane_tlast``. The message must carry IQ data for the uplink with a 9-bit block floating point section header. Multi-byte fields are big-endian and bit 7 is the most significant bit of a byte.
+
+.. list-table:: Message header
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - required value
+   * - 0
+     - ecpriRevision (7:4), reserved (3:1), ecpriConcatenation (0)
+     - revision 1, concatenation 0
+   * - 1
+     - ecpriMessage
+     - 0 (IQ data)
+   * - 2 to 3
+     - ecpriPayload, bytes after byte 3
+     - 8 or more
+   * - 4 to 5
+     - ecpriPcid (eAxC ID)
+     -
+   * - 6 to 7
+     - ecpriSeqid
+     - not checked
+   * - 8
+     - dataDirection (7), payloadVersion (6:4), filterIndex (3:0)
+     - 0 (uplink), 1, 0
+   * - 9
+     - frameId
+     -
+   * - 10 to 11
+     - subframeId (15:12), slotId (11:6), symbolId (5:0)
+     - subframeId 0 to 9, slotId 0 or 1, symbolId 0 to 13
+
+Sections follow from byte 12, each a 6-byte header and its PRBs.
+
+.. list-table:: Section header
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - required value
+   * - 0 to 1
+     - sectionId (15:4), rb (3), symInc (2), startPrbu bits 9:8 (1:0)
+     - rb 0, symInc 0
+   * - 2
+     - startPrbu bits 7:0
+     -
+   * - 3
+     - numPrbu
+     - 0 stands for all 273 PRBs
+   * - 4
+     - udCompHdr
+     - 0x91 (9-bit mantissas, block floating point)
+   * - 5
+     - reserved
+     - not checked
+
+A section covers PRBs startPrbu to startPrbu + count - 1, where count is numPrbu, or 273 when numPrbu is 0, and it holds 6 + 28 x count bytes. The eAxC ID selects the cell and antenna through ``EAXC_MAP``. The cell is eAxC ID bits p + 2 to p for the cell position p, and the antenna is bits q + 1 to q for the antenna position q. Bits above bit 15 read as zero, and other bits of the ID are ignored.
+
+Section beats
+~~~~~~~~~~~~~
+
+A section that passes every check below goes to its cell's feed as one header beat followed by its PRB bytes in the Section link format of the Interface manual. The header beat carries the antenna, symbolId, the slot in the frame (2 x subframeId + slotId), startPrbu, count and frameId. A section that the message's ``uplane_tlast`` cuts short ends with ``ul_last`` on the beat that holds its last byte, so the partition writes only its whole PRBs. The parser sends one section at a time, one beat a cycle. One symbol of a 273-PRB carrier on eight cells in the required order (1,120 single-section messages of at most 8 PRBs) takes 31,712 beats and 32,804 cycles, which is 86% of the 37,946-cycle symbol. The parser loses at most one cycle a message, when the message ends in the beat after the one it is reading.
+
+Drops and counts
+~~~~~~~~~~~~~~~~
+
+Checks are made in the order of the table, and the first that fails decides. Each row counts once in one counter of the global page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+     - counter
+   * - message shorter than 18 bytes
+     - message dropped
+     - ``MALFORMED``
+   * - ecpriMessage not 0
+     - message dropped
+     - ``OTHER_TYPE``
+   * - any other message header field outside its required value
+     - message dropped
+     - ``MALFORMED``
+   * - section header with udCompHdr other than 0x91, rb 1 or symInc 1
+     - section and the rest of the message dropped
+     - ``MALFORMED``
+   * - startPrbu + count above 273
+     - section and the rest of the message dropped
+     - ``MALFORMED``
+   * - section longer than what is left of ecpriPayload
+     - section and the rest of the message dropped
+     - ``MALFORMED``
+   * - message ending with the section header
+     - section dropped
+     - ``MALFORMED``
+   * - cell not enabled in ``CELL_ENABLE``
+     - section dropped, later sections of the message still checked
+     - ``DISABLED``
+   * - message ending inside a section
+     - section sent up to the cut
+     - ``MALFORMED``
+   * - message ending after ecpriPayload has been used up, or before it has
+     - sections inside both sent
+     - ``MALFORMED``
+
+Sections with more than 8 PRBs are valid and are sent, and each is counted as an order break.
+
+Order breaks
+~~~~~~~~~~~~
+
+``ORDER_BREAK`` counts each sent section that breaks the required U-plane order of the integration notes. A section breaks it when its count is above 8, when more than one cell is enabled and the previous sent section was for the same cell, or when its startPrbu differs by more than 8 from the cell's lead PRB. The lead PRB of a cell is the highest startPrbu of its sent sections since the first one of the current symbolId. A section with another symbolId starts a new lead. A break costs throughput only.
+
+Feed links
+~~~~~~~~~~
+
+Each partition has its own ``urc_feed_link``. It holds the top's launch flops of ``ul_valid``, ``ul_data``, ``ul_last`` and ``cfg_valid``, ``cfg_data``, and the capture flops of ``ul_ready``, ``cfg_ready``, ``re_`` and ``cfg_rvalid``, ``cfg_rdata``. The valid and ready links use two-entry skid buffers, so every ready is a flop output. Bit k of the ``urc_top`` parameter ``FEED_SLICES`` adds a second stage to each of partition k's links. It is set for every partition whose feed runs more than 400 um from the hub. A slice adds one cycle of latency and changes nothing else.
+
+Output merge
+~~~~~~~~~~~~
+
+The demapper link never interleaves the beats of two blocks. A partition gives a block's twelve beats 16 cycles apart, so each partition has its own buffer of one block (six pairs of beats) in front of the arbiter. The arbiter grants whole blocks in round-robin order, starting after the partition that was granted last, and it takes one cycle to grant. A granted block leaves at one demapper beat a cycle.
+
+Two consecutive partition beats of a block form one demapper beat. The first gives ``dm_data`` bits 63:0 (subcarriers ``dm_sc`` and ``dm_sc`` + 1) and the second bits 127:64. ``dm_sc`` is the subcarrier of the block's first beat plus four for each earlier demapper beat of the block, and ``dm_last`` marks the beat that holds the partition's ``re_last`` beat. A block of twelve beats gives six demapper beats and block 136 gives three. Blocks have an even number of beats, which the partition guarantees. A partition whose buffer is full waits with ``re_ready`` low until its block is granted, which takes at most 50 cycles (seven other blocks of seven cycles each, then its own grant) while ``dm_ready`` is high.
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+The global page lies at byte address 0x000. Word w is at byte address 4 x w. Unlisted words read zero and ignore writes. Every register is on the core side and returns to its reset value with the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``IDENTITY``
+     - RO
+     - 0x55524301
+     - block identification
+   * - 0x01
+     - ``CELL_ENABLE``
+     - RW
+     - 0
+     - 7:0 bit k set when cell k is enabled
+   * - 0x02
+     - ``EAXC_MAP``
+     - RW
+     - 0x0400
+     - 3:0 antenna position q, 11:8 cell position p
+   * - 0x08
+     - ``MALFORMED``
+     - RW1C
+     - 0
+     - 15:0 malformed messages and sections, saturating
+   * - 0x09
+     - ``OTHER_TYPE``
+     - RW1C
+     - 0
+     - 15:0 messages of another type, saturating
+   * - 0x0A
+     - ``DISABLED``
+     - RW1C
+     - 0
+     - 15:0 sections for cells not enabled, saturating
+   * - 0x0B
+     - ``ORDER_BREAK``
+     - RW1C
+     - 0
+     - 15:0 sent sections that break the required order, saturating
+
+A write of any value to a counter clears it. An event in the same cycle as the clearing write is counted, so the counter then reads 1. A change of ``CELL_ENABLE`` or ``EAXC_MAP`` applies from the next section that the parser checks.
+
+AHB-Lite port
+~~~~~~~~~~~~~
+
+The slave decodes ``ahb_haddr`` bits 11:8 as the page. Page 0 is the global page and page k + 1 is the 64-word register page of partition k. Pages 9 to 15 are not mapped. Bits 1:0 of the address are ignored.
+
+Every access goes through the bridge's request and acknowledge handshake, so it has at least one wait state. In the data phase ``ahb_hreadyout`` stays low until the core side has acknowledged, and a new request is raised only once the previous handshake has closed. With transfers back to back and a partition that holds ``cfg_ready`` low a quarter of the time, the longest data phase in the unit testbench was 8 ``clk_fab`` cycles for a global access, 10 for a partition write and 12 for a partition read. On the core side a partition write sends the command byte and four data bytes over the configuration bus, and is acknowledged when the last byte has entered the feed. A partition read sends the command byte and is acknowledged when the fourth byte has returned. Writes and reads are performed exactly once and in the order of the AHB-Lite transfers.
+
+An access completes with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and changes nothing in these cases:
+
+* ``ahb_hsize`` is not 2 (a byte or halfword access, to any page),
+* the page is not mapped,
+* the core side is in reset when the address phase is taken,
+* the core side enters reset before it has acknowledged the access.
+
+Requests that meet are resolved as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - counter write and counted event in one cycle
+     - the counter reads 1
+   * - global configuration write while sections pass the parser
+     - sections checked after the write use the new value
+   * - partition write followed by a read of the same word
+     - the read returns the written value, because both pass the same feed in order
+   * - core reset arriving with an access open
+     - ERROR, unless the acknowledge had already reached the fabric side, in which case OKAY and the register then returns to its reset value
+   * - fabric reset arriving with an access open
+     - the core side completes the access and its acknowledge is discarded, and the next access waits until the handshake is idle
+   * - address phase in the cycle after a reset ends
+     - taken as soon as ``ahb_hreadyout`` is high, which is the second ``clk_fab`` edge after ``rst_fab_n`` rises
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - Parser, feed links, output merge, global registers and the bridge's core side return to reset, and so do the partitions through their own synchronizers. ``uplane_tready``, ``dm_valid`` and every partition link valid and ready are low until the first cycle after release. The fabric side keeps running and answers every global or partition access with ERROR until four ``clk_core`` cycles after the core side has left reset. A request that is already raised when the core side leaves reset is neither performed nor acknowledged, and the fabric side withdraws it.
+   * - ``rst_fab_n``
+     - The AHB-Lite slave returns to idle with ``ahb_hreadyout`` and ``ahb_hresp`` low, and no new request reaches the core side. A request already raised stays raised until the core side acknowledges it. Core registers, counters and traffic are not affected.
+
+Both resets are asserted asynchronously and released on the second clock edge of their own domain. In test (``test_mode`` = 1) the reset ports drive the logic directly.
+
+Test
+~~~~
+
+Top chain i is ``scan_in[i]`` to ``u_part0.scan_in[i]``, ``u_partk.scan_out[i]`` to ``u_partk+1.scan_in[i]`` and ``u_part7.scan_out[i]`` to ``scan_out[i]``. The top's own flops are stitched in front of ``u_part0`` after placement. The top's clock gates sit on wide register banks (skid buffers, block buffers and the parser's stages), and their test enable is ``scan_en``.
