@@ -50,8 +50,8 @@ module urc_feed_link #(
   logic [STAGES:0]      cfg_stage_valid;
   logic [STAGES:0]      cfg_stage_ready;
   logic [7:0]           cfg_stage_data [STAGES+1];
-  logic [STAGES:0]      read_stage_valid;
-  logic [7:0]           read_stage_data [STAGES+1];
+  logic [STAGES-1:0]    read_valid;
+  logic [8*STAGES-1:0]  read_data;
 
   // section beats toward the partition
   assign ul_stage_valid[0] = sec_valid;
@@ -78,10 +78,20 @@ module urc_feed_link #(
   assign cfg_data = cfg_stage_data[STAGES];
 
   // read bytes have no back-pressure
-  assign read_stage_valid[0] = cfg_rvalid;
-  assign read_stage_data[0] = cfg_rdata;
-  assign resp_valid = read_stage_valid[STAGES];
-  assign resp_data = read_stage_data[STAGES];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= STAGES'({read_valid, cfg_rvalid});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= (8*STAGES)'({read_data, cfg_rdata});
+  end
+
+  assign resp_valid = read_valid[STAGES-1];
+  assign resp_data = read_data[8*STAGES-1 -: 8];
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     urc_top_skid #(
@@ -125,18 +135,6 @@ module urc_feed_link #(
       .out_ready (cfg_stage_ready[s+1]),
       .out_data  (cfg_stage_data[s+1])
     );
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_stage_valid[s+1] <= 1'b0;
-      end else begin
-        read_stage_valid[s+1] <= read_stage_valid[s];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      read_stage_data[s+1] <= read_stage_data[s];
-    end
   end
 
 endmodule

@@ -211,7 +211,9 @@ module urc_uplane_parser (
             finish = message_ends;
             consume = !message_ends;
             amount = 5'd18;
-            state_next = message_ends ? FIND_MESSAGE : PAYLOAD;
+            if (!message_ends) begin
+              state_next = PAYLOAD;
+            end
           end
         end
       end
@@ -223,7 +225,11 @@ module urc_uplane_parser (
           finish = emit_eom;
           consume = !emit_eom;
           amount = 5'd6;
-          state_next = emit_eom ? FIND_MESSAGE : PAYLOAD;
+          if (emit_eom) begin
+            state_next = FIND_MESSAGE;
+          end else begin
+            state_next = PAYLOAD;
+          end
         end else if (token_ready && end_known) begin
           emit = 1'b1;
           emit_end = 1'b1;
@@ -243,7 +249,11 @@ module urc_uplane_parser (
           finish = emit_eom;
           consume = !emit_eom;
           amount = half ? 5'd4 : 5'd8;
-          state_next = emit_eom ? FIND_MESSAGE : (section_end ? FIND_SECTION : PAYLOAD);
+          if (emit_eom) begin
+            state_next = FIND_MESSAGE;
+          end else if (section_end) begin
+            state_next = FIND_SECTION;
+          end
         end else if (token_ready && end_known) begin
           // the message ends inside this beat, so the section is cut here
           emit = 1'b1;

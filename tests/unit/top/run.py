@@ -147,6 +147,7 @@ def parser_case(seed):
     case.messages.append(case.message(6, 3, case.sections(20, [3, 2]))[:-3])
     case.messages.append(case.message(6, 2, case.sections(20, [3]))[:12 + 6 + 40])
     case.messages.append(case.message(6, 1, case.sections(20, [1]))[:12 + 6])
+    case.messages.append(case.message(7, 1, case.sections(30, [1, 2]))[:12 + 6 + 28 + 6])
     case.messages.append(case.message(6, 1, case.sections(20, [1])) + bytes(3))
     case.messages.append(case.message(6, 1, case.sections(20, [1])) + bytes(9))
     # order breaks: same cell twice, antennas spread, long section
