@@ -1,5 +1,7 @@
 """U-plane parser of the top: eCPRI and O-RAN headers in, ul_ beats for each partition out."""
 
+from urc_model import link
+
 COMP_HEADER = 0x91
 CARRIER_PRBS = 273
 PRB_BYTES = 28
@@ -15,10 +17,6 @@ COUNT_MAX = 0xFFFF
 def eaxc_id(cell, antenna, cell_position=4, antenna_position=0, other=0):
     """eAxC ID that the configured bit map sends to this cell and antenna."""
     return (other | cell << cell_position | antenna << antenna_position) & 0xFFFF
-
-
-def header_beat(antenna, symbol, slot, start, count, frame):
-    return antenna | symbol << 2 | slot << 6 | start << 11 | count << 20 | frame << 29
 
 
 def section_header(start, count, section_id=0, comp_header=COMP_HEADER, rb=0, sym_inc=0):
@@ -149,7 +147,7 @@ class Parser:
 
             beats = []
             if forward:
-                beats.append((header_beat(antenna, symbol, slot, start, count, frame), False))
+                beats.append((link.header_word(antenna, symbol, slot, frame, start, count), False))
                 sections.append((cell, beats))
             total = PRB_BYTES * count
             for position in range(0, total, 8):

@@ -12,6 +12,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from urc_model import link  # noqa: E402
 from urc_model import parser as parser_model  # noqa: E402
 from urc_model import top as top_model  # noqa: E402
 
@@ -168,6 +169,21 @@ def parser_case(seed):
     return case
 
 
+def sections_match_link(messages):
+    """Valid single-section messages give exactly the beats of link.section_beats."""
+    check = parser_model.Parser()
+    check.cell_enable = 0xFF
+    for data in messages:
+        start = (data[13] & 3) << 8 | data[14]
+        count = data[15]
+        prbs = [data[18 + 28 * k:46 + 28 * k] for k in range(count)]
+        slot = 2 * (data[10] >> 4) + (data[11] >> 6 & 1)
+        beats = link.section_beats(data[5] & 3, data[11] & 0xF, slot, data[9], start, prbs)
+        if check.message(data) != [(data[5] >> 4 & 7, beats)]:
+            return False
+    return True
+
+
 def run_parser(corrupt):
     folder = os.path.join(BUILD, "parser")
     os.makedirs(folder, exist_ok=True)
@@ -205,6 +221,9 @@ def run_parser(corrupt):
                 handle.write("%037x\n" % beat)
     with open(prefix + ".expect.hex", "w") as handle:
         handle.write("\n".join(case.expect()) + "\n")
+    if not sections_match_link(case.messages):
+        print("  FAIL: parser model and link.section_beats disagree")
+        passed = False
     print("parser symbol run: %d sections, order breaks %d" % (len(case.messages), case.parser.order_break))
     passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=ff", "+ready=100",
                                 "+gap=0", "+order=%d" % case.parser.order_break])
