@@ -43,21 +43,40 @@ module urc_sample_buffer
   logic [KEY_BITS-1:0] slot_key [SLOTS];
   logic [7:0]          slot_present [SLOTS];
 
-  // input skid
-  logic        accept;
-  logic        spare_valid;
-  logic [94:0] spare;
-  logic [94:0] incoming;
-  logic [94:0] source;
-  logic        source_valid;
-  logic        sweep_active;
-  logic        look_valid;
-  logic        look_go;
-  logic        look_room;
-  logic        look_load;
-  logic        spare_valid_next;
+  // slot of the block, block mod 21, taken before the skid so the mod stays off the skid's select
+  // 64 is 1 mod 21, so the two top bits of the block add to the remainder of its low six
+  logic [7:0] block;
+  logic [4:0] low_slot;
+  logic [1:0] low_turn;
+  logic [5:0] slot_sum;
+  logic       slot_wrap;
+  logic [4:0] block_slot;
+  logic [2:0] block_turn;
 
-  assign incoming = {prb_antenna, prb_symbol, prb_slot, prb_frame, prb_index, prb_word, prb_data};
+  assign block = prb_index[8:1];
+  assign low_slot = 5'(block[5:0] % 6'd21);
+  assign low_turn = 2'(block[5:0] / 6'd21);
+  assign slot_sum = {1'b0, low_slot} + {4'd0, block[7:6]};
+  assign slot_wrap = (slot_sum >= 6'd21);
+  assign block_slot = slot_wrap ? 5'(slot_sum - 6'd21) : slot_sum[4:0];
+  assign block_turn = 3'(block[7:6]) * 3'd3 + 3'(low_turn) + 3'(slot_wrap);
+
+  // input skid
+  logic         accept;
+  logic         spare_valid;
+  logic [95:0]  spare;
+  logic [95:0]  incoming;
+  logic [95:0]  source;
+  logic         source_valid;
+  logic         sweep_active;
+  logic         look_valid;
+  logic         look_go;
+  logic         look_room;
+  logic         look_load;
+  logic         spare_valid_next;
+
+  assign incoming = {prb_antenna, prb_symbol, prb_slot, prb_frame, prb_index[0], block == LAST_BLOCK,
+                     block_slot, block_turn, prb_word, prb_data};
   assign accept = prb_valid & prb_ready;
   assign source = spare_valid ? spare : incoming;
   assign source_valid = spare_valid | accept;
@@ -81,22 +100,19 @@ module urc_sample_buffer
     end
   end
 
-  // slot of the block, block mod 21
   logic [1:0]  source_antenna;
   logic [3:0]  source_symbol;
   logic [4:0]  source_frame_slot;
   logic [7:0]  source_frame;
-  logic [8:0]  source_index;
-  logic [2:0]  source_word;
-  logic [63:0] source_data;
-  logic [7:0]  source_block;
+  logic        source_half;
+  logic        source_last;
   logic [4:0]  source_slot;
   logic [2:0]  source_turn;
+  logic [2:0]  source_word;
+  logic [63:0] source_data;
 
-  assign {source_antenna, source_symbol, source_frame_slot, source_frame, source_index, source_word, source_data} = source;
-  assign source_block = source_index[8:1];
-  assign source_slot = 5'(source_block % 8'(SLOTS));
-  assign source_turn = 3'(source_block / 8'(SLOTS));
+  assign {source_antenna, source_symbol, source_frame_slot, source_frame, source_half, source_last,
+          source_slot, source_turn, source_word, source_data} = source;
 
   // lookup stage
   logic [4:0]          look_slot;
@@ -120,9 +136,9 @@ module urc_sample_buffer
     if (look_load) begin
       look_slot <= source_slot;
       look_key <= {source_frame, source_frame_slot, source_symbol, source_turn};
-      look_bit <= 8'd1 << {source_antenna, source_index[0]};
-      look_last <= (source_block == LAST_BLOCK);
-      look_half <= source_index[0];
+      look_bit <= 8'd1 << {source_antenna, source_half};
+      look_last <= source_last;
+      look_half <= source_half;
       look_antenna <= source_antenna;
       look_word <= source_word;
       look_data <= source_data;
