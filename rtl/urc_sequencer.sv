@@ -285,22 +285,43 @@ module urc_sequencer
     end
   end
 
-  // window: a staged block joins as soon as fewer than three are active
+  // window: staged blocks join in the order they were combined, as soon as fewer than three are active
+  localparam int STAGED_MAX = LANES - BLOCKS_IN_FLIGHT;
+
   logic [2:0] active_count;
-  logic       promote_found;
+  logic [2:0] staged_queue [STAGED_MAX];
+  logic [2:0] staged_count;
+  logic       staged_push;
+  logic       promote;
   logic [2:0] promote_lane;
 
   always_comb begin
     active_count = 3'd0;
-    promote_found = 1'b0;
-    promote_lane = 3'd0;
-    for (int l = LANES - 1; l >= 0; l--) begin
+    for (int l = 0; l < LANES; l++) begin
       if (lane_state[l] == ACTIVE) begin
         active_count = active_count + 3'd1;
       end
-      if (lane_state[l] == STAGED && lane_gold_ready[l]) begin
-        promote_found = 1'b1;
-        promote_lane = 3'(l);
+    end
+  end
+
+  assign promote_lane = staged_queue[0];
+  assign promote = (staged_count != 3'd0) && lane_gold_ready[promote_lane] && (active_count < 3'(BLOCKS_IN_FLIGHT));
+  assign staged_push = slice_valid && slice_last && lane_updates[slice_lane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_count <= 3'd0;
+    end else begin
+      staged_count <= staged_count + 3'(staged_push) - 3'(promote);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < STAGED_MAX; q++) begin
+      if (staged_push && 3'(q) == staged_count - 3'(promote)) begin
+        staged_queue[q] <= slice_lane;
+      end else if (promote && q < STAGED_MAX - 1) begin
+        staged_queue[q] <= staged_queue[q + 1];
       end
     end
   end
@@ -581,6 +602,7 @@ module urc_sequencer
       end else begin
         if (taken && lane_free == 3'(l)) begin
           lane_state[l] <= TAKEN;
+          lane_busy[l] <= 1'b0;
         end
         if (prefetch_slot && prefetch_found && prefetch_lane == 3'(l)) begin
           lane_state[l] <= LOADING;
@@ -591,7 +613,7 @@ module urc_sequencer
         if (slice_valid && slice_last && slice_lane == 3'(l)) begin
           lane_state[l] <= lane_updates[l] ? STAGED : FREE;
         end
-        if (promote_found && active_count < 3'(BLOCKS_IN_FLIGHT) && promote_lane == 3'(l)) begin
+        if (promote && promote_lane == 3'(l)) begin
           lane_state[l] <= ACTIVE;
         end
         if (gather && issue_lane == 3'(l)) begin

@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from urc_model import dmrs  # noqa: E402
 from urc_model import regs  # noqa: E402
+from urc_model import partition  # noqa: E402
 from urc_model import slicer  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "control")
@@ -201,7 +202,102 @@ def run_slicer(corrupt):
     return simulate(binary, ["+count=%d" % len(lines)])
 
 
+class StandInEngine:
+    """Cheap stand-in with the engine's word layout, so that the control bench checks plumbing, not RLS."""
+
+    @staticmethod
+    def update(value, x, ref, forget, init, slot_id):
+        if init:
+            value = slot_id << partition.SLOT_ID_BASE
+        for antenna, (weight, sample) in enumerate(zip(partition.word_weights(value), x)):
+            base = partition.WEIGHT_BASE + 36 * antenna
+            real = (weight[0] + (sample[0] >> 6) + (ref[0] >> 8)) & 0x3FFFF
+            imag = (weight[1] + (sample[1] >> 6) - (ref[1] >> 8)) & 0x3FFFF
+            value &= ~(((1 << 36) - 1) << base)
+            value |= (imag << 18 | real) << base
+        return value, False
+
+
+def re_word(re):
+    return (re[1] & 0xFFFF) << 16 | (re[0] & 0xFFFF)
+
+
+FULL_SCHEDULE = [(9, 3, 1), (9, 3, 2), (9, 3, 3), (9, 3, 4), (9, 4, 0), (9, 4, 2), (9, 4, 3)]
+BUSY_SCHEDULE = [(9, 3, 2), (9, 3, 3), (9, 3, 4), (9, 3, 5)]
+
+
+def control_case(seed, schedule=FULL_SCHEDULE, retire_rate=0.03):
+    generator = random.Random(seed)
+    config = partition.PartitionConfig(dmrs_map=0x0804, n_id=generator.randrange(1 << 16), cdm2=bool(seed & 1),
+                                       mod_table=[generator.randrange(4) for _ in range(partition.BLOCKS)],
+                                       mod_commit_slot=3)
+    model = partition.Partition(config, engine=StandInEngine())
+    blocks = []
+    words = []
+    for frame, frame_slot, symbol in schedule:
+        order = list(range(partition.BLOCKS))
+        for _ in range(6):
+            i = generator.randrange(partition.BLOCKS - 1)
+            order[i], order[i + 1] = order[i + 1], order[i]
+        for index in order:
+            res = partition.block_res(index)
+            retired = generator.random() < retire_rate
+            samples = []
+            for antenna in range(partition.ANTENNAS):
+                missing = retired and antenna == 1
+                samples.append([(0, 0) if missing else (generator.randint(-2500, 2500), generator.randint(-2500, 2500))
+                                for _ in range(res)])
+            model.process_block(index, symbol, frame_slot, frame, samples, retired)
+            slot = index % 21
+            blocks.append("%016x" % (int(retired) << 40 | frame << 32 | frame_slot << 24 | symbol << 16 | index << 8 | slot))
+            for word in range(12):
+                value = 0
+                for antenna in range(partition.ANTENNAS):
+                    if 2 * word < res:
+                        pair = re_word(samples[antenna][2 * word]) | re_word(samples[antenna][2 * word + 1]) << 32
+                        value |= pair << (64 * antenna)
+                words.append("%064x" % value)
+    expected = []
+    for block, symbol, emitted in model.blocks:
+        for k in range(0, len(emitted), 2):
+            even = emitted[k]
+            odd = emitted[k + 1]
+            last = int(k + 2 == len(emitted))
+            data = re_word(odd[2:]) << 32 | re_word(even[2:])
+            expected.append("%021x" % (last << 80 | symbol << 76 | even[1] << 64 | data))
+    writes = ["%010x" % (word << 32 | value) for word, value in config.register_writes()]
+    files = {"control_blocks.hex": blocks, "control_words.hex": words,
+             "control_expected.hex": expected, "control_config.hex": writes}
+    plusargs = ["+blocks=%d" % len(blocks), "+beats=%d" % len(expected), "+writes=%d" % len(writes),
+                "+updates=%d" % model.updates_issued, "+peak=%d" % model.cfg_read(regs.PEAK_ERROR)]
+    return files, plusargs, expected
+
+
+def run_control(corrupt):
+    files, plusargs, expected = control_case(11)
+    if corrupt:
+        expected[500] = expected[500][:-1] + "%x" % (int(expected[500][-1], 16) ^ 1)
+    write_files(files)
+    sources = ["rtl/urc_pkg.sv", "rtl/urc_apply_level.sv", "rtl/urc_slicer.sv", "rtl/urc_dmrs_gen.sv",
+               "rtl/urc_sequencer.sv", "rtl/urc_weight_apply.sv", "rtl/urc_part_regs.sv", "rtl/urc_factor_store.sv",
+               "rtl/urc_sram_256x128.sv", "tb/macros/fakeram_256x128.sv", HERE + "/control_tb.sv"]
+    binary = build("control", "control_tb", sources)
+    passed = simulate(binary, plusargs + ["+ready=100"])
+    passed &= simulate(binary, plusargs + ["+ready=60", "+seed=5"])
+    files, plusargs, _ = control_case(12, BUSY_SCHEDULE, 0.0)
+    write_files(files)
+    passed &= simulate(binary, plusargs + ["+ready=100"])
+    return passed
+
+
+def write_files(files):
+    for name, lines in files.items():
+        with open(os.path.join(BUILD, name), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+
 TESTS = {
+    "control": run_control,
     "slicer": run_slicer,
     "dmrs": run_dmrs,
     "regs": run_regs,
