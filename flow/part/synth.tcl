@@ -1,0 +1,62 @@
+yosys -import
+
+set out_dir $::env(PART_DIR)
+set period $::env(CLOCK_PERIOD)
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+
+# cells and macros the rtl instantiates
+foreach lib [concat $::env(MACRO_LIBS) [lsearch -all -inline $::env(SLOW_LIBS) *SEQ_LVT*]] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# a sizing run reads a copy of the package with its own value
+set sources $::env(PART_RTL)
+if {[info exists ::env(ROTATION_MULTIPLIERS)] && $::env(ROTATION_MULTIPLIERS) ne ""} {
+  set package [open [lindex $sources 0]]
+  set text [read $package]
+  close $package
+  regsub {ROTATION_MULTIPLIERS = \d+;} $text "ROTATION_MULTIPLIERS = $::env(ROTATION_MULTIPLIERS);" text
+  set copy [open $out_dir/urc_pkg.sv w]
+  puts -nonewline $copy $text
+  close $copy
+  lset sources 0 $out_dir/urc_pkg.sv
+}
+read_slang --top urc_part --keep-hierarchy {*}$sources
+hierarchy -check -top urc_part
+
+# generic synthesis, hierarchy kept
+synth -top urc_part -noabc -booth
+opt -purge
+splitnets
+yosys rename -wire t:*DFF*
+
+# flops, then logic for the clock period
+set seq_lvt [lsearch -inline $::env(SLOW_LIBS) *SEQ_LVT*]
+dfflibmap -liberty $seq_lvt {*}$dont_use
+opt
+
+set constraints [open $out_dir/abc.constr w]
+puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraints "set_load 3.898"
+close $constraints
+set liberty {}
+foreach lib $::env(SLOW_LIBS) {
+  lappend liberty -liberty $lib
+}
+abc -D $period -constr $out_dir/abc.constr {*}$liberty {*}$dont_use
+opt_clean -purge
+
+# only the reset synchronizer keeps an asynchronous flop
+select -assert-none {t:DFFASRHQNx1_ASAP7_75t_L urc_reset_sync$*/t:DFFASRHQNx1_ASAP7_75t_L %d}
+
+setundef -zero
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+opt_clean -purge
+tee -o $out_dir/report/synth_check.txt check
+
+tee -o $out_dir/report/synth_stat.txt stat -top urc_part {*}$liberty
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

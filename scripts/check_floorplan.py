@@ -1,0 +1,185 @@
+import ast
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+part_dir = os.environ.get("PART_DIR", "build/urc_part")
+floorplan_db = sys.argv[1] if len(sys.argv) > 1 else f"{part_dir}/2_floorplan.odb"
+placed_db = sys.argv[2] if len(sys.argv) > 2 else f"{part_dir}/4_place.odb"
+
+UTILIZATION = (0.455, 0.460)
+ASPECT = (1.28, 1.32)
+BAND_MIN = 20.0
+HALO_MIN = 2.0
+CHAINS = 16
+TOP_LAYER = "M6"
+ORIENTS = {0: "R0", 1: "MY", 2: "R0", 3: "MY"}
+
+failures = []
+
+
+def check(condition, message):
+    print(("ok   " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def load(path):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return design.getBlock()
+
+
+def microns(block, box):
+    scale = block.getDbUnitsPerMicron()
+    return [box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale]
+
+
+# flow settings
+settings = {}
+for node in ast.parse(open("flow/part/floorplan.py").read()).body:
+    if isinstance(node, ast.Assign) and isinstance(node.value, ast.Constant):
+        settings[node.targets[0].id] = node.value.value
+check(settings.get("UTILIZATION") == 0.46, f"floorplan utilization setting {settings.get('UTILIZATION')}")
+check(settings.get("ASPECT") == 1.3, f"floorplan aspect setting {settings.get('ASPECT')}")
+check(settings.get("PIN_LAYER") == "M5", f"pin layer setting {settings.get('PIN_LAYER')}")
+check(settings.get("BAND_MIN", 0) >= BAND_MIN, f"logic band setting {settings.get('BAND_MIN')} um")
+check(settings.get("HALO", 0) >= HALO_MIN, f"macro halo setting {settings.get('HALO')} um")
+layers = re.findall(r"set_routing_layers -(signal|clock) M(\d)-M(\d)", open("flow/common/load.tcl").read())
+check(layers and all(int(top) <= int(TOP_LAYER[1:]) for _, _, top in layers), f"routing layers {layers} within {TOP_LAYER}")
+
+# starting utilization, synthesized cells with scan flops
+block = load(floorplan_db)
+core = microns(block, block.getCoreArea())
+width, height = core[2] - core[0], core[3] - core[1]
+area = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.getType() == "CORE_WELLTAP":
+        continue
+    area += master.getWidth() * master.getHeight() / block.getDbUnitsPerMicron() ** 2
+start = area / (width * height)
+check(UTILIZATION[0] <= start <= UTILIZATION[1], f"starting utilization {100 * start:.2f}%")
+check(ASPECT[0] <= width / height <= ASPECT[1], f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f}")
+check(not any(inst.getMaster().getName().startswith("DFFHQN") and "u_reset_sync" not in inst.getName()
+              for inst in block.getInsts()), "every flop outside the reset synchronizer is a scan flop")
+
+# placed design
+block = load(placed_db)
+core = microns(block, block.getCoreArea())
+die = microns(block, block.getDieArea())
+scale = block.getDbUnitsPerMicron()
+macros = {}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        match = re.search(r"u_(factor_store|sample_buffer)\D*(\d)", inst.getName())
+        macros[("F" if match.group(1) == "factor_store" else "S") + match.group(2)] = inst
+check(sorted(macros) == sorted(f"{k}{i}" for k in "FS" for i in range(4)), f"banks {' '.join(sorted(macros))}")
+
+rows = list(block.getRows())
+site_width = rows[0].getSite().getWidth()
+row_height = rows[0].getSite().getHeight()
+origin = block.getCoreArea()
+for name, inst in sorted(macros.items()):
+    box = microns(block, inst.getBBox())
+    column = int(name[1])
+    x, y = inst.getLocation()
+    check(inst.getOrient() == ORIENTS[column], f"{name} orientation {inst.getOrient()}")
+    check((x - origin.xMin()) % site_width == 0 and (y - origin.yMin()) % row_height == 0, f"{name} on the placement grid")
+    check(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed ({inst.getPlacementStatus()})")
+
+    # the pin edge is the west edge in R0 and the east edge in MY
+    pin_x = box[0] if inst.getOrient() == "R0" else box[2]
+    facing = [core[0] if inst.getOrient() == "R0" else core[2]]
+    for other in macros.values():
+        other_box = microns(block, other.getBBox())
+        if other is inst or other_box[3] <= box[1] or other_box[1] >= box[3]:
+            continue
+        if inst.getOrient() == "R0" and other_box[2] <= pin_x:
+            facing.append(other_box[2])
+        if inst.getOrient() == "MY" and other_box[0] >= pin_x:
+            facing.append(other_box[0])
+    band = min(abs(pin_x - edge) for edge in facing)
+    check(band >= BAND_MIN, f"{name} pin edge faces {band:.1f} um of logic")
+for column in range(4):
+    factor, sample = microns(block, macros[f"F{column}"].getBBox()), microns(block, macros[f"S{column}"].getBBox())
+    check(factor[1] >= sample[3] and factor[0] == sample[0], f"column {column}: factor bank over sample bank")
+
+# keep-outs around the macros
+near = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or not inst.isPlaced():
+        continue
+    cell = microns(block, inst.getBBox())
+    for macro in macros.values():
+        box = microns(block, macro.getBBox())
+        if cell[0] < box[2] + HALO_MIN - 1e-6 and cell[2] > box[0] - HALO_MIN + 1e-6 and \
+                cell[1] < box[3] + HALO_MIN - 1e-6 and cell[3] > box[1] - HALO_MIN + 1e-6:
+            near.append(inst.getName())
+check(not near, f"no cell within {HALO_MIN} um of a macro ({len(near)} found{': ' + near[0] if near else ''})")
+
+# pins
+wrong = []
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            layer = box.getTechLayer().getName()
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                if layer != TOP_LAYER:
+                    wrong.append(bterm.getName())
+            elif layer != "M5" or box.yMin() / scale > die[1] + 1e-6:
+                wrong.append(bterm.getName())
+check(not wrong, f"signal pins on the south edge on M5, supply pins on {TOP_LAYER} ({' '.join(wrong[:5])})")
+order = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() == "SIGNAL" and bterm.getBPins():
+        box = bterm.getBPins()[0].getBBox()
+        order.append((box.xMin(), re.sub(r"\[.*", "", bterm.getName()).split("_")[0]))
+groups = [group for index, (_, group) in enumerate(sorted(order)) if index == 0 or group != sorted(order)[index - 1][1]]
+check(len(groups) == len(set(groups)), f"pins grouped by interface, west to east: {' '.join(groups)}")
+
+# scan chains
+flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+enables = {inst.findITerm("SE").getNet().getName() if inst.findITerm("SE").getNet() else None for inst in flops.values()}
+check(enables == {"scan_en"}, f"scan enables on {sorted(map(str, enables))}")
+visited = set()
+lengths = []
+for index in range(CHAINS):
+    net = block.findBTerm(f"scan_out[{index}]").getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    latch = drivers[0].getInst() if drivers else None
+    if latch is None or not latch.getMaster().getName().startswith("DLL"):
+        check(False, f"chain {index} ends on a lockup latch")
+        continue
+    length = 0
+    net = latch.findITerm("D").getNet()
+    last = None
+    while net is not None and not net.getBTerms():
+        driver = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not driver:
+            break
+        inst = driver[0].getInst()
+        if re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+            net = inst.findITerm("A").getNet()
+            continue
+        if inst.getName() not in flops:
+            break
+        last = last or inst
+        visited.add(inst.getName())
+        length += 1
+        net = inst.findITerm("SI").getNet()
+    starts = net is not None and any(bterm.getName() == f"scan_in[{index}]" for bterm in net.getBTerms())
+    check(starts, f"chain {index}: scan_in[{index}] to scan_out[{index}] through {length} flops")
+    if last is not None:
+        check(not re.search(r"u_sync\w*/.*stage1", last.getName()), f"chain {index} does not end on a synchronizer's first stage")
+    lengths.append(length)
+check(visited == set(flops), f"every scan flop on a chain ({len(visited)} of {len(flops)})")
+if lengths:
+    check(max(lengths) - min(lengths) <= 1, f"chains balanced, {min(lengths)} to {max(lengths)} flops")
+
+print(f"check_floorplan: {len(failures)} failed")
+sys.exit(1 if failures else 0)
