@@ -111,7 +111,8 @@ module ingest_tb;
     return (range <= 0) ? 0 : int'(random_state % range);
   endfunction
 
-  // commands: 1 beat {last, data}, 2 gap of n cycles, 3 reset for n cycles, 4 quiet until a sweep, 0 end
+  // commands: 1 beat {last, data}, 2 gap of n cycles, 3 reset for n cycles, 4 quiet until a sweep has ended,
+  // 5 quiet until a sweep starts, 0 end
   logic [71:0] commands [0:65535];
   int          cycle = 0;
   int          errors = 0;
@@ -215,6 +216,11 @@ module ingest_tb;
           sweep_done = 1'b0;
           @(negedge clk);
           while (!(sweep_done && !u_buffer.sweep_active)) begin
+            @(negedge clk);
+          end
+        end
+        4'd5: begin
+          while (!u_buffer.sweep_active) begin
             @(negedge clk);
           end
         end

@@ -32,6 +32,7 @@ OP_BEAT = 1
 OP_GAP = 2
 OP_RESET = 3
 OP_QUIET = 4
+OP_SWEEP_START = 5
 
 
 class Case:
@@ -83,8 +84,8 @@ class Case:
     def gap(self, cycles):
         self.commands.append((OP_GAP, cycles))
 
-    def quiet(self):
-        self.commands.append((OP_QUIET, 0))
+    def quiet(self, resume_in_sweep=False):
+        self.commands.append((OP_SWEEP_START if resume_in_sweep else OP_QUIET, 0))
         self.window.idle_timeout()
 
     def reset(self, cycles):
@@ -150,7 +151,7 @@ def timer():
     for start in range(0, 48, SECTION_PRBS):
         for antenna in range(3):
             case.section(antenna, 6, 9, 77, start, SECTION_PRBS)
-    case.quiet()
+    case.quiet(resume_in_sweep=True)
     case.section(3, 6, 9, 77, 0, SECTION_PRBS)
     case.section(3, 6, 9, 77, 40, SECTION_PRBS)
     for start in range(0, 24, SECTION_PRBS):
@@ -227,7 +228,7 @@ def cases():
 
 def build():
     folder = os.path.join(BUILD, "obj")
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", "ingest_tb", "--Mdir", folder, "-o", "ingest_tb"] + SOURCES
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
