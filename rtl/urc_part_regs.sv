@@ -16,7 +16,7 @@ module urc_part_regs (
   input  logic [7:0]  take_block,
   output logic [1:0]  take_order,
   input  logic        incomplete_pulse,
-  input  logic        dropped_pulse,
+  input  logic [1:0]  dropped_pulses,
   input  logic        clamp_pulse,
   input  logic        peak_valid,
   input  logic [7:0]  peak_error,
@@ -194,10 +194,10 @@ module urc_part_regs (
   end
 
   // status, an event in the cycle of a clearing write is counted after it
-  function automatic logic [15:0] count_up(logic [15:0] count, logic clear, logic event_pulse);
-    logic [15:0] base;
-    base = clear ? 16'd0 : count;
-    return (event_pulse && base != 16'hFFFF) ? base + 16'd1 : base;
+  function automatic logic [15:0] count_up(logic [15:0] count, logic clear, logic [1:0] events);
+    logic [16:0] total;
+    total = (clear ? 17'd0 : {1'b0, count}) + 17'(events);
+    return total[16] ? 16'hFFFF : total[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -208,9 +208,9 @@ module urc_part_regs (
       peak_error_value <= 8'd0;
       peak_symbol_value <= 4'd0;
     end else begin
-      incomplete_count <= count_up(incomplete_count, write_strobe && address == INCOMPLETE, incomplete_pulse);
-      dropped_count <= count_up(dropped_count, write_strobe && address == DROPPED, dropped_pulse);
-      clamp_count <= count_up(clamp_count, write_strobe && address == CLAMPS, clamp_pulse);
+      incomplete_count <= count_up(incomplete_count, write_strobe && address == INCOMPLETE, {1'b0, incomplete_pulse});
+      dropped_count <= count_up(dropped_count, write_strobe && address == DROPPED, 2'(dropped_pulses[0]) + 2'(dropped_pulses[1]));
+      clamp_count <= count_up(clamp_count, write_strobe && address == CLAMPS, {1'b0, clamp_pulse});
       if (peak_valid) begin
         peak_error_value <= peak_error;
         peak_symbol_value <= peak_symbol;

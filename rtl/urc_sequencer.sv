@@ -23,6 +23,8 @@ module urc_sequencer
   output logic         smp_rd_valid,
   output logic [7:0]   smp_rd_addr,
   input  logic [255:0] smp_rd_data,
+  input  logic         engine_rd_valid,
+  input  logic [7:0]   engine_rd_addr,
   output logic         fs_rd_valid,
   output logic [7:0]   fs_rd_addr,
   input  logic [12:0]  fs_rd_slot_id,
@@ -334,7 +336,7 @@ module urc_sequencer
   logic       fetch_1;
   logic [2:0] fetch_lane_1;
   logic [3:0] fetch_re_1;
-  logic [3:0] delay_valid;
+  logic [2:0] delay_valid;
   logic [2:0] issue_lane;
   logic [3:0] issue_re;
   logic       gather;
@@ -360,13 +362,13 @@ module urc_sequencer
     if (!rst_n) begin
       rotation <= 3'd0;
       fetch_1 <= 1'b0;
-      delay_valid <= 4'd0;
+      delay_valid <= 3'd0;
     end else begin
       fetch_1 <= decide && choice_found;
       if (decide && choice_found) begin
         rotation <= choice;
       end
-      delay_valid <= {delay_valid[2:0], fetch_1};
+      delay_valid <= {delay_valid[1:0], fetch_1};
     end
   end
 
@@ -489,22 +491,24 @@ module urc_sequencer
     end
   end
 
-  // factor store requests: the engine's read one cycle after issue, the applier's in its slot
+  // factor store requests: the engine's read one cycle after issue, the applier's in its own slot
+  logic       apply_rd_valid;
+  logic [7:0] apply_rd_addr;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fs_rd_valid <= 1'b0;
+      apply_rd_valid <= 1'b0;
     end else begin
-      fs_rd_valid <= upd_valid || (prefetch_slot && prefetch_found);
+      apply_rd_valid <= prefetch_slot && prefetch_found;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (upd_valid) begin
-      fs_rd_addr <= upd_block;
-    end else begin
-      fs_rd_addr <= lane_block[prefetch_lane];
-    end
+    apply_rd_addr <= lane_block[prefetch_lane];
   end
+
+  assign fs_rd_valid = engine_rd_valid || apply_rd_valid;
+  assign fs_rd_addr = apply_rd_valid ? apply_rd_addr : engine_rd_addr;
 
   assign fs_wr_valid = wb_valid;
   assign fs_wr_addr = wb_block;

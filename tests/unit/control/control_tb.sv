@@ -31,7 +31,7 @@ module control_tb;
     .cfg_valid (cfg_valid), .cfg_ready (cfg_ready), .cfg_data (cfg_data), .cfg_rvalid (cfg_rvalid), .cfg_rdata (cfg_rdata),
     .forget (forget), .dmrs_map (dmrs_map), .n_id (n_id), .cdm2 (cdm2), .retire_timeout (retire_timeout),
     .take_valid (take_valid), .take_slot (take_slot), .take_block (take_block), .take_order (take_order),
-    .incomplete_pulse (1'b0), .dropped_pulse (1'b0), .clamp_pulse (1'b0),
+    .incomplete_pulse (1'b0), .dropped_pulses (2'b00), .clamp_pulse (1'b0),
     .peak_valid (peak_valid), .peak_error (peak_error), .peak_symbol (peak_symbol)
   );
 
@@ -68,6 +68,8 @@ module control_tb;
   logic         fs_wr_valid;
   logic [7:0]   fs_wr_addr;
   logic         wb_valid = 1'b0;
+  logic         engine_rd_valid = 1'b0;
+  logic [7:0]   engine_rd_addr;
   logic [7:0]   wb_block;
   logic [511:0] wb_data;
   logic         upd_valid;
@@ -119,6 +121,7 @@ module control_tb;
     .dmrs_map (dmrs_map), .n_id (n_id), .cdm2 (cdm2),
     .take_valid (take_valid), .take_slot (take_slot), .take_block (take_block), .take_order (take_order),
     .smp_rd_valid (smp_rd_valid), .smp_rd_addr (smp_rd_addr), .smp_rd_data (smp_rd_data),
+    .engine_rd_valid (engine_rd_valid), .engine_rd_addr (engine_rd_addr),
     .fs_rd_valid (fs_rd_valid), .fs_rd_addr (fs_rd_addr), .fs_rd_slot_id (fs_rd_data[444:432]),
     .fs_wr_valid (fs_wr_valid), .fs_wr_addr (fs_wr_addr),
     .wb_valid (wb_valid), .wb_block (wb_block),
@@ -191,6 +194,8 @@ module control_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     wb_valid <= 1'b0;
+    engine_rd_valid <= rst_n && upd_valid;
+    engine_rd_addr <= upd_block;
     if (rst_n && upd_valid) begin
       flight_t f;
       f.issued = cycle;

@@ -17,7 +17,7 @@ module part_regs_tb;
   logic [7:0]  take_block = 8'd0;
   logic [1:0]  take_order;
   logic        incomplete_pulse = 1'b0;
-  logic        dropped_pulse = 1'b0;
+  logic [1:0]  dropped_pulses = 2'b00;
   logic        clamp_pulse = 1'b0;
   logic        peak_valid = 1'b0;
   logic [7:0]  peak_error = 8'd0;
@@ -114,10 +114,10 @@ module part_regs_tb;
         8'd3: begin
           @(posedge clk);
           @(negedge clk);
-          {incomplete_pulse, dropped_pulse, clamp_pulse} = a[2:0];
+          {incomplete_pulse, dropped_pulses, clamp_pulse} = a[3:0];
           repeat (b) @(posedge clk);
           @(negedge clk);
-          {incomplete_pulse, dropped_pulse, clamp_pulse} = 3'b000;
+          {incomplete_pulse, dropped_pulses, clamp_pulse} = 4'b0000;
         end
         8'd4: begin
           @(posedge clk);

@@ -80,7 +80,8 @@ def regs_operations(corrupt):
             model.count_incomplete(incomplete)
             model.count_dropped(dropped)
             model.count_clamps(clamps)
-        operations.append((3, incomplete << 2 | dropped << 1 | clamps, repeat))
+        pattern = (0, 1, 3)[dropped]
+        operations.append((3, incomplete << 3 | pattern << 1 | clamps, repeat))
 
     def take(frame_slot, block):
         model.block_taken(frame_slot)
@@ -138,14 +139,17 @@ def regs_operations(corrupt):
     # counters: count, clear by any write, saturate
     for _ in range(5):
         events(1, 1, 0)
-    events(0, 0, 1)
+    events(0, 2, 1)
+    events(1, 2, 1, 3)
     for word in (regs.INCOMPLETE, regs.DROPPED, regs.CLAMPS):
         read(word)
     write(regs.DROPPED, 0)
     read(regs.DROPPED)
     read(regs.INCOMPLETE)
     events(0, 0, 1, 0x10002)
+    events(0, 2, 0, 0x8001)
     read(regs.CLAMPS)
+    read(regs.DROPPED)
     write(regs.CLAMPS, 1)
     read(regs.CLAMPS)
 
