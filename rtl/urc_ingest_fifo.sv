@@ -48,7 +48,7 @@ module urc_ingest_fifo #(
   end
 
   // callers never push into a full queue or pop an empty one
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)));
       assert (!(pop && empty));

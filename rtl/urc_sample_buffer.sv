@@ -501,7 +501,7 @@ module urc_sample_buffer
   end
 
   // at most one block becomes ready in a cycle
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert ({1'b0, store_complete} + {1'b0, retire_valid} + {1'b0, sweep_hit} <= 2'd1);
     end

@@ -131,9 +131,18 @@ module ingest_tb;
 
   // reset sequencing and the checks on ports of logic in reset
   logic reset_previous = 1'b0;
+  logic reset_taken = 1'b0;
 
   always @(posedge clk) begin
     reset_previous <= rst_n;
+    if (!rst_n) begin
+      reset_taken <= 1'b1;
+    end
+    if (reset_taken && ((^{ul_ready, prb_valid, prb_ready, blk_valid, decompress_dropped, buffer_dropped,
+                            retired_pulse}) === 1'bx)) begin
+      $display("FAIL unknown control output after reset, cycle %0d", cycle);
+      errors++;
+    end
     if (reset_cycles > 0) begin
       reset_cycles <= reset_cycles - 1;
       rst_n <= (reset_cycles == 1);

@@ -226,6 +226,16 @@ def cases():
     ]
 
 
+def build_icarus():
+    binary = os.path.join(BUILD, "ingest_tb.vvp")
+    command = ["iverilog", "-g2012", "-o", binary] + SOURCES
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stderr)
+        raise SystemExit("build failed")
+    return ["vvp", "-n", binary]
+
+
 def build():
     folder = os.path.join(BUILD, "obj")
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -234,7 +244,7 @@ def build():
     if result.returncode != 0:
         print(result.stderr)
         raise SystemExit("build failed")
-    return os.path.join(folder, "ingest_tb")
+    return [os.path.join(folder, "ingest_tb")]
 
 
 def compare(name, observed, expected):
@@ -256,10 +266,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit to see the check fail")
     parser.add_argument("--only", help="run one case by name")
+    parser.add_argument("--icarus", action="store_true", help="four-state simulation with Icarus instead of Verilator")
     arguments = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
-    binary = build()
+    simulator = build_icarus() if arguments.icarus else build()
     failures = 0
     for case in cases():
         if arguments.only and case.name != arguments.only:
@@ -272,7 +283,7 @@ def main():
             line = expected[words[len(words) // 2]]
             expected[words[len(words) // 2]] = line[:-1] + "%x" % (int(line[-1], 16) ^ 1)
         plusargs = ["+stim=" + path, "+timeout=%d" % TIMEOUT] + case.plusargs
-        result = subprocess.run([binary] + plusargs, cwd=ROOT, capture_output=True, text=True)
+        result = subprocess.run(simulator + plusargs, cwd=ROOT, capture_output=True, text=True)
         lines = result.stdout.splitlines()
         passed = result.returncode == 0 and "PASS" in lines and compare(case.name, lines, expected)
         blocks = sum(1 for line in expected if line.startswith("BLOCK"))
