@@ -519,7 +519,9 @@ module urc_uplane_parser (
   assign section_forward = !dropping_now && !section_malformed && check_enabled;
   assign forward_now = check_section ? section_forward : (check_payload && forwarding);
   assign route_now = check_section ? check_cell : route;
-  assign check_ready = !forward_now || sec_ready[route_now];
+  // Dropped beats also wait for their feed's ready, which keeps the verdict out of the
+  // back-pressure path at the cost of a few cycles on dropped sections.
+  assign check_ready = sec_ready[route_now];
   assign check_take = check_valid && check_ready;
 
   always_comb begin
