@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # functional mode
+# Scan shift and the reset bypass are off in functional operation, and the tester holds the chain inputs low.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # board side
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -43,12 +45,8 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
-# scan ports
-# The chains carry nothing in this mode, so no part of the period is given outside.
-set_input_delay {*}$core_outside -max 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# scan outputs
+set_false_path -to [get_ports {scan_out[*]}] ;# chain data leaves only in shift, which times it at 10 ns
 
 # resets
 # Both resets assert asynchronously and release through two-stage synchronizers, the core reset again in
@@ -56,3 +54,17 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# bridge crossings
+# The request toggle and the acknowledge and alive flags each enter a two-flop synchronizer, bounded to one
+# destination period so that a change lands within a cycle.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_fab] -to [get_pins u_bridge/u_core/u_request_sync/stage1*/D]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_pins u_bridge/u_core/u_request_sync/stage1*/D]
+set_max_delay -ignore_clock_latency 2500 -from [get_clocks clk_core] -to [get_pins {u_bridge/u_acknowledge_sync/stage1*/D u_bridge/u_alive_sync/stage1*/D}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_bridge/u_acknowledge_sync/stage1*/D u_bridge/u_alive_sync/stage1*/D}]
+# The held request word stays still from the request until the acknowledge, and the read word from the
+# acknowledge until the fabric side has taken it, so both are sampled only after a synchronized flag.
+set_max_delay -ignore_clock_latency 941 -from [get_cells u_bridge/hold_*] -to [get_clocks clk_core]
+set_false_path -hold -from [get_cells u_bridge/hold_*] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 2500 -from [get_cells u_bridge/u_core/rdata*] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_cells u_bridge/u_core/rdata*] -to [get_clocks clk_fab]

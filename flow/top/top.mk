@@ -6,10 +6,12 @@ export TOP_SHIFT_SDC := constraints/urc_top_shift.sdc
 
 # partition views: the abstract of its own floorplan once it exists, else a port-only stand-in
 PART_FLOORPLAN := $(PART_DIR)/2_floorplan.odb
-PART_PLACED := $(PART_DIR)/3_place.odb
+PART_GRID := $(PART_DIR)/3_pdn.odb
+export PART_PLACED := $(PART_DIR)/4_place.odb
 export PART_WIDTH := 195
 export PART_HEIGHT := 150
 export PART_LEF := $(TOP_DIR)/urc_part.lef
+PART_FUNC_SDC := constraints/urc_part_func.sdc
 
 # floorplan and grid
 export TOP_CHANNEL := 12
@@ -33,10 +35,18 @@ top-synth: | $(TOP_DIR)/report $(TOP_DIR)/log
 
 top-abstract: | $(TOP_DIR)/report $(TOP_DIR)/log
 	if [ -f $(PART_FLOORPLAN) ]; then \
-	  $(STAMP) $(TOP_DIR)/0_abstract --in $(wildcard $(PART_PLACED) $(PART_FLOORPLAN)) flow/top/abstract.tcl \
+	  $(STAMP) $(TOP_DIR)/0_abstract --in $(wildcard $(PART_PLACED) $(PART_GRID) $(PART_FLOORPLAN)) flow/top/abstract.tcl \
 	    --out $(PART_LEF) --log $(TOP_DIR)/log/0_abstract.log -- $(TOP_TCL) flow/top/abstract.tcl; \
 	else \
 	  python3 flow/top/part_stub_lef.py rtl/urc_part.sv $(PART_LEF) --width $(PART_WIDTH) --height $(PART_HEIGHT); \
+	fi
+	if [ -f $(PART_PLACED) ]; then \
+	  sed '/set_driving_cell/d' $(PART_FUNC_SDC) > $(TOP_DIR)/urc_part_view.sdc; \
+	  for corner in slow fast; do \
+	    $(STAMP) $(TOP_DIR)/0_view_$$corner --in $(PART_PLACED) $(TOP_DIR)/urc_part_view.sdc flow/top/part_view.tcl \
+	      --out $(TOP_DIR)/urc_part_$$corner.lib --log $(TOP_DIR)/log/0_view_$$corner.log \
+	      -- env VIEW_CORNER=$$corner $(TOP_TCL) flow/top/part_view.tcl || exit 1; \
+	  done; \
 	fi
 
 top-floorplan: top-synth top-abstract
