@@ -8,7 +8,9 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from urc_model import decompress  # noqa: E402
 from urc_model import dmrs  # noqa: E402
+from urc_model import link  # noqa: E402
 from urc_model import regs  # noqa: E402
 from urc_model import partition  # noqa: E402
 from urc_model import slicer  # noqa: E402
@@ -19,7 +21,7 @@ HERE = os.path.relpath(os.path.dirname(os.path.abspath(__file__)), ROOT)
 
 def build(name, top, sources):
     folder = os.path.join(BUILD, name)
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "--Mdir", folder, "-o", name] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
@@ -300,8 +302,61 @@ def write_files(files):
             handle.write("\n".join(lines) + "\n")
 
 
+def smoke_case(seed, symbols):
+    generator = random.Random(seed)
+    config = partition.PartitionConfig(dmrs_map=0x0004, n_id=generator.randrange(1 << 16),
+                                       mod_table=[2] * partition.BLOCKS, mod_commit_slot=3)
+    model = partition.Partition(config)
+    beats = []
+    for symbol in symbols:
+        for start in range(0, 273, 8):
+            count = min(8, 273 - start)
+            for antenna in range(4):
+                prbs = [decompress.compress_prb(generator.randrange(3, 6),
+                                                [generator.randint(-200, 200) for _ in range(24)])
+                        for _ in range(count)]
+                for data, last in link.section_beats(antenna, symbol, 3, 9, start, prbs):
+                    model.ul_beat(data, last)
+                    beats.append("%017x" % (int(last) << 64 | data))
+    expected = []
+    for block, symbol, emitted in model.blocks:
+        for k in range(0, len(emitted), 2):
+            even = emitted[k]
+            odd = emitted[k + 1]
+            last = int(k + 2 == len(emitted))
+            data = re_word(odd[2:]) << 32 | re_word(even[2:])
+            expected.append("%021x" % (last << 80 | symbol << 76 | even[1] << 64 | data))
+    writes = ["%010x" % (word << 32 | value) for word, value in config.register_writes()]
+    registers = ["%08x" % model.cfg_read(word) for word in (0x20, 0x21, 0x22, 0x23)]
+    files = {"smoke_beats.hex": beats, "smoke_expected.hex": expected, "smoke_config.hex": writes,
+             "smoke_registers.hex": registers}
+    plusargs = ["+beats=%d" % len(beats), "+expected=%d" % len(expected), "+writes=%d" % len(writes),
+                "+updates=%d" % model.updates_issued]
+    return files, plusargs
+
+
+def part_sources():
+    names = ["urc_pkg", "urc_reset_sync", "urc_sram_256x64", "urc_sram_256x128", "urc_clock_gate", "urc_sync",
+             "urc_part_regs", "urc_decompress", "urc_ingest_fifo", "urc_sample_buffer", "urc_apply_level",
+             "urc_slicer", "urc_dmrs_gen", "urc_sequencer", "urc_reciprocal", "urc_engine_multiplier",
+             "urc_complex_multiplier", "urc_rotation_engine", "urc_factor_store", "urc_weight_apply", "urc_part"]
+    sources = ["rtl/%s.sv" % name for name in names if os.path.exists(os.path.join(ROOT, "rtl", name + ".sv"))]
+    return sources + ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/cells/asap7_cells.sv"]
+
+
+def run_smoke(corrupt):
+    files, plusargs = smoke_case(21, [2, 3, 4])
+    if corrupt:
+        lines = files["smoke_expected.hex"]
+        lines[700] = lines[700][:-1] + "%x" % (int(lines[700][-1], 16) ^ 1)
+    write_files(files)
+    binary = build("smoke", "part_smoke_tb", part_sources() + [HERE + "/part_smoke_tb.sv"])
+    return simulate(binary, plusargs)
+
+
 TESTS = {
     "control": run_control,
+    "smoke": run_smoke,
     "slicer": run_slicer,
     "dmrs": run_dmrs,
     "regs": run_regs,
