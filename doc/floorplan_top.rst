@@ -1,0 +1,230 @@
+Top floorplan and clocking
+--------------------------
+
+The top is an L-shaped die that holds the eight partitions and, in the slot left between them, the top's own logic. Its north-east quarter is left out for the fronthaul MAC, which abuts the notch. Every partition is the same hardened block of w by h, and the slots are laid out from those two figures and a channel of 12 um. The floorplan script reads w and h from the partition's own view, so the outline follows the partition's floorplan. The figures below are for the planned 195 um by 150 um and are replaced by the partition's own once its floorplan is built.
+
+Outline
+~~~~~~~
+
+The west column holds six slots stacked from W1 in the north to W6 in the south. The south-east column holds three slots, E4 to E6, level with W4 to W6. Slots are separated by channels of at most 12 um, so the bounding box is 2w + 12 wide and 6h + 60 tall. The notch takes the east half of the three northern rows and starts 12 um above E4, so the channel above E4 runs on east under the notch.
+
+.. list-table:: Outline for w = 195 um and h = 150 um
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - die width
+     - 2w + 12, with the east column's left edge on a 0.432 um step
+     - 401.928 um
+   * - die height
+     - 6h + 60
+     - 960.000 um
+   * - notch
+     - x from w to the east edge, y from 3h + 36 to the north edge
+     - 206.928 um by 474.000 um
+   * - die area
+     - bounding box less the notch
+     - 287,767 um2
+   * - partition area
+     - 8wh
+     - 234,000 um2
+   * - area for the top's cells
+     - the hub slot and the channels
+     - 53,767 um2
+
+The die is a rectilinear polygon in OpenDB, so rows, taps and placement follow the L and no blockage covers the notch. Rows stop two rows short of each horizontal die edge. A rail on the die edge would lose its vias to the straps and stay open. The east column's left edge steps in units of 0.432 um, which keeps both the site and the M5 track grid, so the channel between the columns is 11.928 um. The rows of the west column step in units of 0.27 um, and its channels are 12 um.
+
+Slots
+~~~~~
+
+W3 is the hub. It holds the parser, the output merge, the AHB-Lite bridge, the feed links and the reset synchronizers. Its west side is the die's west edge, and its east side is the notch's inner edge. The partitions are assigned in scan order, down the west column and back up the east one, so every hop of the scan chains joins two neighbouring slots.
+
+.. list-table:: Slot assignment
+   :header-rows: 1
+
+   * - instance
+     - slot
+     - orientation
+     - lower-left corner (um)
+   * - ``u_part0``
+     - W1
+     - R0
+     - 0, 810
+   * - ``u_part1``
+     - W2
+     - R0
+     - 0, 648
+   * - ``u_part2``
+     - W4
+     - MX
+     - 0, 324
+   * - ``u_part3``
+     - W5
+     - MX
+     - 0, 162
+   * - ``u_part4``
+     - W6
+     - MX
+     - 0, 0
+   * - ``u_part5``
+     - E6
+     - MX
+     - 206.928, 0
+   * - ``u_part6``
+     - E5
+     - MX
+     - 206.928, 162
+   * - ``u_part7``
+     - E4
+     - MX
+     - 206.928, 324
+
+A partition's pins are on its south edge. W1 and W2 are placed R0, so their pins face the hub. The six partitions below the hub are mirrored about the x axis, so their pins are on their north edges. Every horizontal channel therefore carries the pins of at most one west and one south-east partition.
+
+Channels and feeds
+~~~~~~~~~~~~~~~~~~
+
+A partition's links are 169 wires. Top wires cross partitions vertically on M7 only, because a partition routes M1 to M6. They run horizontally in the hub and in the channels, where their repeaters and register slices are placed. The feeds of E5 and E6 run south on M7 over W4 and W5 and turn east in their own channels. The channel between the columns then carries only the clock, reset, test and scan wires of the south-east column.
+
+Over W4 four feeds cross (W5, W6, E5 and E6), which is 676 wires. W4 is 195 um wide, which is 3,047 M7 tracks at a 0.064 um pitch. The supply straps block about one track in eight, so the crossings take about a quarter of the free M7 tracks. Over W5 two feeds cross, and over W2 one.
+
+The top's side of a link is given 560 ps from the mean clock arrival, the partition's port budget. A launch flop (75 ps clock to output) and 400 um of wire buffered on M5 or M7 (0.6 ps/um with BUFx12f at SS, so 240 ps) take 315 ps, and 331 ps with 5% OCV. The remaining 229 ps cover the uncommon clock and the spread of the placed repeaters. A feed whose far pin lies more than 400 um of Manhattan distance from the hub therefore gets a register slice (the ``SLICE`` parameter of ``urc_feed_link``) in the channel where it turns. The floorplan script measures each feed from the middle of the hub's nearer edge to the partition's farthest ``ul_``, ``re_`` or ``cfg_`` pin and prints the result.
+
+.. list-table:: Feed lengths with pins spread along the partition's edge
+   :header-rows: 1
+
+   * - instance
+     - slot
+     - longest feed (um)
+     - register slice
+   * - ``u_part0``
+     - W1
+     - 264
+     - no
+   * - ``u_part1``
+     - W2
+     - 102
+     - no
+   * - ``u_part2``
+     - W4
+     - 102
+     - no
+   * - ``u_part3``
+     - W5
+     - 264
+     - no
+   * - ``u_part4``
+     - W6
+     - 426
+     - yes
+   * - ``u_part5``
+     - E6
+     - 633
+     - yes
+   * - ``u_part6``
+     - E5
+     - 471
+     - yes
+   * - ``u_part7``
+     - E4
+     - 309
+     - no
+
+These lengths come from a port-only stand-in of the partition and are estimates until the partition's own pins are placed.
+
+Ports
+~~~~~
+
+Ports are placed on M4 tracks and spread evenly over the 146 um of the hub's sides, which leaves 2 um clear at each end of the hub slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - order, north to south
+   * - ``uplane_``
+     - the notch's inner edge (x = w), facing the MAC
+     - ``tdata``, ``tkeep``, ``tlast``, ``tready``, ``tvalid``
+   * - ``ahb_``, ``clk_fab``, ``rst_fab_n``
+     - west
+     - first
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - second
+   * - ``clk_core``, ``rst_core_n``
+     - west
+     - third
+   * - ``dm_``
+     - west
+     - last
+
+The 147 ``uplane_`` ports stand 0.96 um apart and the 275 west ports 0.528 um apart.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails of the top's rows
+     - 0.018
+     - 0.54
+   * - M7
+     - straps, VDD and VSS 0.512 um apart
+     - 0.544
+     - 10.368
+   * - M8
+     - mesh, horizontal
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh, vertical
+     - 1.6
+     - 21.6
+
+The V6 arrays to the partitions' pins use a cut pitch of 0.34 um by 0.08 um, and the V8 arrays a cut pitch of 0.114 um. The default arrays place cuts closer than the rule deck allows. The static IR-drop limit of 2% per rail is shared out as 0.5% inside a partition and 1.5% from the bumps to the partitions' pins and the top's own cells.
+
+Clocking
+~~~~~~~~
+
+``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree is built as a trunk north and south along the west column, with a branch east through the channel above E4 and down the channel between the columns. Its leaves are the partitions' clock pins and the top's own flops. The top balances its flops to the partitions' registers with the insertion delay given by the partition's timing view. ``clk_fab`` reaches only the hub.
+
+The partition's timing view is written from its placed database in one session per corner, slow and fast, and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
+
+The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - bound
+     - scheme
+   * - ``clk_fab`` to the request synchronizer's first flop
+     - 941 ps
+     - two-flop synchronizer
+   * - ``clk_core`` to the acknowledge and alive synchronizers' first flops
+     - 2500 ps
+     - two-flop synchronizer
+   * - the held request word to ``clk_core``
+     - 941 ps
+     - held from the request until the acknowledge
+   * - the core read word to ``clk_fab``
+     - 2500 ps
+     - held from the acknowledge until the fabric side has taken it
+   * - ``rst_core_n`` release
+     - 941 ps
+     - reset synchronizer in the top and in every partition
+   * - ``rst_fab_n`` release
+     - 2500 ps
+     - reset synchronizer in the hub
+
+In the functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and the paths to ``scan_out`` are cut, since the chains carry data only in shift. The shift mode runs both clocks at 10 ns from one tester edge and times every port 4.0 ns from it.
