@@ -228,3 +228,94 @@ def update(value, x, ref, forget, init, slot_id):
 
     word.update(scale=new_scale, factor=new_factor, weight=new_weight, exponent=exponent)
     return pack(word), flags.clamped
+
+
+class FloatRls:
+    """Floating-point inverse RLS with the same prior and forgetting factor, for comparison."""
+
+    def __init__(self):
+        self.inverse = None
+        self.weight = np.zeros(ANTENNAS, complex)
+
+    def update(self, x, ref, forget, init):
+        sample = np.array([complex(*value) for value in x])
+        if init:
+            shift = sample_shift(x)
+            prior = INIT_SCALE / (1 << 17) * 2.0 ** (INIT_EXPONENT + 2 * (shift - 15))
+            self.inverse = np.eye(ANTENNAS) * prior
+            self.weight = np.zeros(ANTENNAS, complex)
+        forget = min(max(forget, FORGET_MIN), FORGET_MAX) / (1 << 17)
+        error = complex(*ref) - np.vdot(self.weight, sample)
+        projected = self.inverse @ sample
+        gain = projected / (forget + np.vdot(sample, projected).real)
+        self.weight = self.weight + gain * np.conj(error)
+        self.inverse = (self.inverse - np.outer(gain, sample.conj() @ self.inverse)) / forget
+        return self.weight
+
+
+DMRS_AMPLITUDE = 5793
+
+
+def demonstrate(trials=40, data_symbols=13, level=2000.0, snr_db=15.0, interferer=0.5,
+                forget=0x1FAE1, seed=1):
+    """Mean combined error power (dB below the reference) of each method on a synthetic channel.
+
+    Each trial draws a four-antenna channel for a QPSK user and an interferer, trains on the
+    twelve DMRS updates of one symbol, and then runs decision-directed on data symbols.
+    """
+    rng = np.random.default_rng(seed)
+    noise = level * 10 ** (-snr_db / 20) / np.sqrt(2)
+    totals = np.zeros(6)
+    for _ in range(trials):
+        channel = (rng.normal(size=(ANTENNAS, 2)) + 1j * rng.normal(size=(ANTENNAS, 2))) / np.sqrt(2) * level
+
+        def draw(count):
+            symbols = rng.choice([-1, 1], size=(count, 2)) + 1j * rng.choice([-1, 1], size=(count, 2))
+            symbols[:, 1] *= interferer
+            samples = symbols @ channel.T
+            samples += (rng.normal(size=samples.shape) + 1j * rng.normal(size=samples.shape)) * noise
+            samples = np.clip(np.round(samples.real), -32768, 32767) + 1j * np.clip(np.round(samples.imag), -32768, 32767)
+            return symbols[:, 0] * DMRS_AMPLITUDE, samples
+
+        def quantized(row):
+            return [(int(value.real), int(value.imag)) for value in row]
+
+        test_reference, test_samples = draw(400)
+
+        def error_db(weight):
+            combined = test_samples @ np.conj(weight)
+            return 10 * np.log10(np.mean(np.abs(combined - test_reference) ** 2) / DMRS_AMPLITUDE ** 2 / 2)
+
+        references, samples = draw(12)
+        word = 0
+        reference_rls = FloatRls()
+        for k in range(12):
+            ref = (int(references[k].real), int(references[k].imag))
+            word, _ = update(word, quantized(samples[k]), ref, forget, k == 0, 0)
+            reference_rls.update(quantized(samples[k]), ref, forget, k == 0)
+        least_squares = np.conj(np.linalg.lstsq(samples, references, rcond=None)[0])
+        covariance = channel @ np.diag([2, 2 * interferer ** 2]) @ channel.conj().T + 2 * noise ** 2 * np.eye(ANTENNAS)
+        optimum = np.linalg.solve(covariance, channel[:, 0] * 2 * DMRS_AMPLITUDE)
+        fixed = np.array([complex(*w) for w in weights(word)]) / (1 << WEIGHT_FRACTION)
+        row = [error_db(optimum), error_db(least_squares), error_db(reference_rls.weight), error_db(fixed)]
+
+        for _ in range(data_symbols * 12):
+            _, sample_row = draw(1)
+            x = quantized(sample_row[0])
+            combined = sum(np.conj(complex(*w)) * complex(*v) for w, v in zip(weights(word), x)) / (1 << WEIGHT_FRACTION)
+            ref = (DMRS_AMPLITUDE if combined.real >= 0 else -DMRS_AMPLITUDE,
+                   DMRS_AMPLITUDE if combined.imag >= 0 else -DMRS_AMPLITUDE)
+            word, _ = update(word, x, ref, forget, False, 0)
+            reference_rls.update(x, ref, forget, False)
+        fixed = np.array([complex(*w) for w in weights(word)]) / (1 << WEIGHT_FRACTION)
+        row += [error_db(reference_rls.weight), error_db(fixed)]
+        totals += np.array(row)
+    return totals / trials
+
+
+if __name__ == "__main__":
+    print("combined error power in dB relative to the reference, mean of 40 channels")
+    print(f"{'SNR dB':>7} {'optimum':>8} {'LS 12':>7} {'float 12':>9} {'fixed 12':>9} {'float 168':>10} {'fixed 168':>10}")
+    for snr in (5.0, 15.0, 25.0):
+        result = demonstrate(snr_db=snr)
+        print(f"{snr:7.0f} " + " ".join(f"{value:{width}.2f}" for value, width in zip(result, (8, 7, 9, 9, 10, 10))))

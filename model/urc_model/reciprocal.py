@@ -47,7 +47,7 @@ def reciprocal(value):
     return newton(mantissa), shift, clamped
 
 
-def mantissa_errors(index_bits=INDEX_BITS, seed_bits=SEED_BITS):
+def mantissa_results(index_bits=INDEX_BITS, seed_bits=SEED_BITS):
     table = seed_table(index_bits, seed_bits)
     mantissas = np.arange(1 << (MANTISSA_BITS - 1), 1 << MANTISSA_BITS, dtype=np.int64)
     index = (mantissas >> (MANTISSA_BITS - 1 - index_bits)) & ((1 << index_bits) - 1)
@@ -57,10 +57,18 @@ def mantissa_errors(index_bits=INDEX_BITS, seed_bits=SEED_BITS):
     correction = (two - product) >> seed_bits
     estimate = seed * correction
     result = np.minimum(((estimate >> (seed_bits - 1)) + 1) >> 1, OUTPUT_MAX)
-    exact = (1 << 34) / mantissas
-    return result - exact
+    return mantissas, result
 
 
 def error_bound(index_bits=INDEX_BITS, seed_bits=SEED_BITS):
-    errors = mantissa_errors(index_bits, seed_bits)
-    return float(errors.min()), float(errors.max())
+    """Error of the result in units of 2**-17, over every input at or above the floor.
+
+    An input normalizes to an 18-bit mantissa u and a dropped fraction in [0, 1),
+    so every input's exact reciprocal lies between 2**34 / (u + 1) and 2**34 / u.
+    Returns (lowest, highest, lowest on exact mantissas, highest on exact mantissas).
+    """
+    mantissas, result = mantissa_results(index_bits, seed_bits)
+    on_mantissa = result - (1 << 34) / mantissas
+    with_fraction = result - (1 << 34) / (mantissas + 1.0)
+    return (float(on_mantissa.min()), float(max(on_mantissa.max(), with_fraction.max())),
+            float(on_mantissa.min()), float(on_mantissa.max()))
