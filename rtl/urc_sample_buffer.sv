@@ -43,30 +43,30 @@ module urc_sample_buffer
   logic [KEY_BITS-1:0] slot_key [SLOTS];
   logic [7:0]          slot_present [SLOTS];
 
-  // slot of the block, block mod 21, taken before the skid so the mod stays off the skid's select
-  // 64 is 1 mod 21, so the two top bits of the block add to the remainder of its low six
+  // window slot and turn of the block, taken ahead of the skid to keep them off its select
   logic [7:0] block;
-  logic [4:0] low_slot;
-  logic [1:0] low_turn;
-  logic [5:0] slot_sum;
-  logic       slot_wrap;
   logic [4:0] block_slot;
   logic [2:0] block_turn;
 
   assign block = prb_index[8:1];
-  assign low_slot = 5'(block[5:0] % 6'd21);
-  assign low_turn = 2'(block[5:0] / 6'd21);
-  assign slot_sum = {1'b0, low_slot} + {4'd0, block[7:6]};
-  assign slot_wrap = (slot_sum >= 6'd21);
-  assign block_slot = slot_wrap ? 5'(slot_sum - 6'd21) : slot_sum[4:0];
-  assign block_turn = 3'(block[7:6]) * 3'd3 + 3'(low_turn) + 3'(slot_wrap);
+
+  always_comb begin
+    block_slot = block[4:0];
+    block_turn = '0;
+    for (int k = 1; k * SLOTS < BLOCKS; k++) begin
+      if (block >= 8'(k * SLOTS)) begin
+        block_slot = 5'(block - 8'(k * SLOTS));
+        block_turn = 3'(k);
+      end
+    end
+  end
 
   // input skid
   logic         accept;
   logic         spare_valid;
-  logic [95:0]  spare;
-  logic [95:0]  incoming;
-  logic [95:0]  source;
+  logic [116:0] spare;
+  logic [116:0] incoming;
+  logic [116:0] source;
   logic         source_valid;
   logic         sweep_active;
   logic         look_valid;
@@ -76,7 +76,7 @@ module urc_sample_buffer
   logic         spare_valid_next;
 
   assign incoming = {prb_antenna, prb_symbol, prb_slot, prb_frame, prb_index[0], block == LAST_BLOCK,
-                     block_slot, block_turn, prb_word, prb_data};
+                     block_slot, SLOTS'(1) << block_slot, block_turn, prb_word, prb_data};
   assign accept = prb_valid & prb_ready;
   assign source = spare_valid ? spare : incoming;
   assign source_valid = spare_valid | accept;
@@ -107,15 +107,17 @@ module urc_sample_buffer
   logic        source_half;
   logic        source_last;
   logic [4:0]  source_slot;
+  logic [SLOTS-1:0] source_select;
   logic [2:0]  source_turn;
   logic [2:0]  source_word;
   logic [63:0] source_data;
 
   assign {source_antenna, source_symbol, source_frame_slot, source_frame, source_half, source_last,
-          source_slot, source_turn, source_word, source_data} = source;
+          source_slot, source_select, source_turn, source_word, source_data} = source;
 
   // lookup stage
   logic [4:0]          look_slot;
+  logic [SLOTS-1:0]    look_select;
   logic [KEY_BITS-1:0] look_key;
   logic [7:0]          look_bit;
   logic                look_last;
@@ -135,6 +137,7 @@ module urc_sample_buffer
   always_ff @(posedge clk) begin
     if (look_load) begin
       look_slot <= source_slot;
+      look_select <= source_select;
       look_key <= {source_frame, source_frame_slot, source_symbol, source_turn};
       look_bit <= 8'd1 << {source_antenna, source_half};
       look_last <= source_last;
@@ -146,7 +149,8 @@ module urc_sample_buffer
   end
 
   // Verdict on the looked-up slot, taken every cycle so that a waiting PRB sees frees and its own retire.
-  // The lookup registers keep the last PRB loaded, which is the one waiting in the decide stage.
+  // The lookup registers keep the last PRB loaded, which is the one waiting in the decide stage. The slot
+  // comes one-hot so that each select bit drives only its own slot's 30 bits.
   logic [1:0]          occupant_state;
   logic [KEY_BITS-1:0] occupant_key;
   logic [7:0]          occupant_present;
@@ -158,9 +162,16 @@ module urc_sample_buffer
   logic                verdict_hit;
   logic                verdict_complete;
 
-  assign occupant_state = slot_state[look_slot];
-  assign occupant_key = slot_key[look_slot];
-  assign occupant_present = slot_present[look_slot];
+  always_comb begin
+    occupant_state = '0;
+    occupant_key = '0;
+    occupant_present = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      occupant_state |= slot_state[s] & {2{look_select[s]}};
+      occupant_key |= slot_key[s] & {KEY_BITS{look_select[s]}};
+      occupant_present |= slot_present[s] & {8{look_select[s]}};
+    end
+  end
   assign key_difference = look_key - occupant_key;
   assign full_mask = look_last ? 8'b0101_0101 : 8'hFF;
 
@@ -193,7 +204,6 @@ module urc_sample_buffer
   logic                decide_room;
   logic                retire_fire;
   logic                current_write;
-  logic                current_complete;
   logic                store_valid;
   logic                store_write;
   logic                store_done;
@@ -243,14 +253,7 @@ module urc_sample_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide_go && first) begin
-      current_write <= keep;
-      current_complete <= write_add & verdict_complete;
-    end
-  end
-
-  // bookkeeping updates, one cycle after the decision
+  // bookkeeping updates one cycle after the decision, and the decision kept for words 1 to 5
   logic                update_valid;
   logic                update_new;
   logic                update_complete;
@@ -274,6 +277,7 @@ module urc_sample_buffer
 
   always_ff @(posedge clk) begin
     if (decide_go && first) begin
+      current_write <= keep;
       update_new <= write_new;
       update_complete <= write_add & verdict_complete;
       update_slot <= decide_slot;
@@ -305,7 +309,7 @@ module urc_sample_buffer
   always_ff @(posedge clk) begin
     if (decide_go) begin
       store_write <= first ? keep : current_write;
-      store_push <= (decide_word == 3'd5) & current_write & current_complete;
+      store_push <= (decide_word == 3'd5) & update_complete;
       store_bank <= decide_antenna;
       store_address <= decide_address;
       store_data <= decide_data;

@@ -124,8 +124,8 @@ The banks take one word a cycle, so a PRB needs 6 cycles when no read takes the 
      - 8,769
      - 508
    * - ``urc_sample_buffer`` with its four SRAM wrappers
-     - 1,651
-     - 8,822
-     - 663
+     - 1,688
+     - 8,524
+     - 588
 
-The FIFO accounts for 1,040 of the decompressor's flops. The sample buffer's worst path runs from the lookup registers through the 21-way slot multiplexer and the 20-bit key subtraction to the verdict registers.
+The FIFO accounts for 1,040 of the decompressor's flops, and the four SRAM wrappers for 556 of the sample buffer's. Input ports were given 80 ps of delay for the driving flop. The worst path of the sample buffer runs from ``prb_index`` through the slot and turn of the block to the one-hot slot select, and that of the decompressor from ``prb_ready`` through the output stall to the output word.
