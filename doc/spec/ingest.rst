@@ -6,7 +6,7 @@ Ingest
 Decompressor
 ~~~~~~~~~~~~
 
-Every ``ul_`` input goes straight to a register at the partition pin, and ``ul_ready`` is itself a register. A beat enters the 16-beat input FIFO in the cycle after its transfer. Because ``ul_ready`` is decided one cycle ahead of the transfer that it allows, it is set only when the FIFO count, plus the beat held in the port register, plus one for each of the two transfers that may still happen, is at most 16. The FIFO therefore never overflows, at the cost of showing a freed entry to the sender one cycle late.
+Every ``ul_`` input goes straight to a register at the partition pin, and ``ul_ready`` is itself a register. A beat enters the 16-beat input FIFO in the cycle after its transfer. Because ``ul_ready`` is decided one cycle ahead of the transfer that it allows, it is set only when the FIFO count, plus the beat held in the port register, plus the transfer that the present ``ul_ready`` may take, plus the one that the new value allows, is at most 16. The FIFO therefore never overflows, at the cost of showing a freed entry to the sender one cycle late.
 
 The reader takes at most one beat a cycle from the FIFO. The first beat of a section is the header of the Interface manual. Its PRBs follow in pairs that fill seven beats. The even PRB of a pair takes beats 0 to 2 and bytes 0 to 3 of beat 3, and the odd PRB starts at byte 4 of beat 3 and takes beats 4 to 6. The bytes of a PRB are gathered until its last beat arrives, and the whole PRB then moves to a hold register, from which its six words are issued in order. The next PRB is gathered while the hold register issues, so the output carries one word a cycle whenever the FIFO holds data.
 
