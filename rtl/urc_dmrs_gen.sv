@@ -24,12 +24,11 @@ module urc_dmrs_gen (
     return state;
   endfunction
 
-  typedef logic [30:0][30:0] jump_t;
-
-  // row i: the initial bits whose sum is x2 at offset + i
-  function automatic jump_t x2_jump();
-    jump_t masks;
+  // row i (bits 31i + 30:31i): the initial bits whose sum is x2 at offset + i
+  function automatic logic [961-1:0] x2_jump();
+    logic [30:0] masks [31];
     logic [30:0] feedback;
+    logic [961-1:0] rows;
     for (int i = 0; i < 31; i++) begin
       masks[i] = 31'd1 << i;
     end
@@ -40,11 +39,14 @@ module urc_dmrs_gen (
       end
       masks[30] = feedback;
     end
-    return masks;
+    for (int i = 0; i < 31; i++) begin
+      rows[31 * i +: 31] = masks[i];
+    end
+    return rows;
   endfunction
 
   localparam logic [30:0] X1_START = x1_after_offset();
-  localparam jump_t X2_JUMP = x2_jump();
+  localparam logic [961-1:0] X2_JUMP = x2_jump();
 
   // 24 steps at once: every new bit depends on the old state alone
   function automatic logic [30:0] x1_advance(logic [30:0] state);
@@ -129,7 +131,7 @@ module urc_dmrs_gen (
         JUMP: begin
           x1 <= X1_START;
           for (int i = 0; i < 31; i++) begin
-            x2[i] <= ^(init & X2_JUMP[i]);
+            x2[i] <= ^(init & X2_JUMP[31 * i +: 31]);
           end
           position <= 8'd0;
           state <= ADVANCE;

@@ -123,8 +123,8 @@ module urc_part_regs (
   // registers
   logic [19:0] retire_field;
   logic [16:0] dmrs_field;
-  logic [1:0]  mod_next [BLOCKS];
-  logic [1:0]  mod_active [BLOCKS];
+  logic [2*BLOCKS-1:0] mod_next;
+  logic [2*BLOCKS-1:0] mod_active;
   logic [4:0]  commit_slot;
   logic        commit_pending;
   logic        commit_now;
@@ -176,21 +176,21 @@ module urc_part_regs (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        mod_next[b] <= 2'd0;
-        mod_active[b] <= 2'd0;
+        mod_next[2 * b +: 2] <= 2'd0;
+        mod_active[2 * b +: 2] <= 2'd0;
       end else begin
         if (write_strobe && address == WORD) begin
-          mod_next[b] <= write_data[FIELD +: 2];
+          mod_next[2 * b +: 2] <= write_data[FIELD +: 2];
         end
         if (commit_now) begin
-          mod_active[b] <= mod_next[b];
+          mod_active[2 * b +: 2] <= mod_next[2 * b +: 2];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    take_order <= commit_now ? mod_next[take_block] : mod_active[take_block];
+    take_order <= commit_now ? mod_next[2 * take_block +: 2] : mod_active[2 * take_block +: 2];
   end
 
   // status, an event in the cycle of a clearing write is counted after it
@@ -219,17 +219,6 @@ module urc_part_regs (
   end
 
   // read data, sampled when the read starts
-  function automatic logic [31:0] table_word(logic [1:0] orders [BLOCKS], int word);
-    logic [31:0] value;
-    value = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (16 * word + i < BLOCKS) begin
-        value[2 * i +: 2] = orders[16 * word + i];
-      end
-    end
-    return value;
-  endfunction
-
   logic [31:0] read_value;
 
   always_comb begin
@@ -248,10 +237,10 @@ module urc_part_regs (
     endcase
     for (int w = 0; w < MOD_WORDS; w++) begin
       if (address == MOD_NEXT + 6'(w)) begin
-        read_value = table_word(mod_next, w);
+        read_value = 32'(mod_next >> (32 * w));
       end
       if (address == MOD_ACTIVE + 6'(w)) begin
-        read_value = table_word(mod_active, w);
+        read_value = 32'(mod_active >> (32 * w));
       end
     end
   end

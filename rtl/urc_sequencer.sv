@@ -552,8 +552,10 @@ module urc_sequencer
     end
   end
 
-  always_comb begin
-    assert (!(rst_n && gather && last_update && !drain_free_found));
+  always_ff @(posedge clk) begin
+    if (rst_n && gather && last_update) begin
+      assert (drain_free_found);
+    end
   end
 
   // slot returns: write-backs first, a block without updates after combining waits a cycle
@@ -615,7 +617,11 @@ module urc_sequencer
           lane_state[l] <= APPLY;
         end
         if (slice_valid && slice_last && slice_lane == 3'(l)) begin
-          lane_state[l] <= lane_updates[l] ? STAGED : FREE;
+          if (lane_updates[l]) begin
+            lane_state[l] <= STAGED;
+          end else begin
+            lane_state[l] <= FREE;
+          end
         end
         if (promote && promote_lane == 3'(l)) begin
           lane_state[l] <= ACTIVE;

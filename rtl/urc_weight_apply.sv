@@ -453,7 +453,7 @@ module urc_weight_apply (
   slice_tag_t slice_tag_in;
   slice_tag_t slice_tag_out;
 
-  assign slice_tag_in = '{lane: tag_4.lane, symbol: tag_4.symbol, re: tag_4.re[4:1], last: tag_4.last};
+  assign slice_tag_in = {tag_4.lane, tag_4.symbol, tag_4.re[4:1], tag_4.last};
 
   urc_slicer #(
     .TAG_BITS ($bits(slice_tag_t))
