@@ -21,6 +21,8 @@ module urc_complex_multiplier (
   logic signed [36:0] second_real;
   logic signed [36:0] first_imag;
   logic signed [36:0] second_imag;
+  logic [1:0]         carry_real;
+  logic [1:0]         carry_imag;
 
   urc_engine_multiplier u_real_real (.clk(clk), .a(a_real), .b(b_real), .product(real_real));
   urc_engine_multiplier u_imag_imag (.clk(clk), .a(a_imag), .b(b_imag), .product(imag_imag));
@@ -32,16 +34,19 @@ module urc_complex_multiplier (
     negate_pipe <= {negate_pipe[0], negate};
   end
 
-  // conj(a) b swaps the signs of the cross terms, and negate flips all four
+  // conj(a) b swaps the signs of the cross terms, and negate flips all four;
+  // each negation is an inversion plus a carry into the one adder
   assign flip = conjugate_pipe[1] ^ negate_pipe[1];
-  assign first_real = negate_pipe[1] ? -37'(real_real) : 37'(real_real);
-  assign second_real = flip ? 37'(imag_imag) : -37'(imag_imag);
-  assign first_imag = negate_pipe[1] ? -37'(real_imag) : 37'(real_imag);
-  assign second_imag = flip ? -37'(imag_real) : 37'(imag_real);
+  assign first_real = negate_pipe[1] ? ~37'(real_real) : 37'(real_real);
+  assign second_real = flip ? 37'(imag_imag) : ~37'(imag_imag);
+  assign carry_real = {1'b0, negate_pipe[1]} + {1'b0, ~flip};
+  assign first_imag = negate_pipe[1] ? ~37'(real_imag) : 37'(real_imag);
+  assign second_imag = flip ? ~37'(imag_real) : 37'(imag_real);
+  assign carry_imag = {1'b0, negate_pipe[1]} + {1'b0, flip};
 
   always_ff @(posedge clk) begin
-    product_real <= first_real + second_real;
-    product_imag <= first_imag + second_imag;
+    product_real <= first_real + second_real + 37'(carry_real);
+    product_imag <= first_imag + second_imag + 37'(carry_imag);
   end
 
 endmodule

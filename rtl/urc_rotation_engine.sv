@@ -60,6 +60,11 @@ module urc_rotation_engine
   localparam int T_FORGET_RATIO [4] = '{28, 35, 37, 40};
   localparam int T_SCALE [4] = '{32, 39, 41, 45};
 
+  // boundary cell shifts: 18 for g, 3 for beta, 17 for p and the step
+  localparam logic [1:0] KIND_PRODUCT = 2'd0;
+  localparam logic [1:0] KIND_SCALED = 2'd1;
+  localparam logic [1:0] KIND_ENERGY = 2'd2;
+
   // results are written at the end of these cycles after issue
   localparam int M_DONE = 5;
   localparam int B_DONE = 4;
@@ -70,6 +75,7 @@ module urc_rotation_engine
   localparam int PAIR_I [6] = '{0, 0, 1, 0, 1, 2};
   localparam int PAIR_J [6] = '{1, 2, 2, 3, 3, 3};
   localparam int PAIR_PREVIOUS [6] = '{0, 0, 0, 1, 2, 0};
+  localparam int SAMPLE_PREVIOUS [6] = '{0, 0, 1, 0, 3, 4};
 
   function automatic int bank_of(input int offset);
     return offset / INTERVAL;
@@ -230,10 +236,6 @@ module urc_rotation_engine
   logic [4:0]         multiplier_shift_pipe [ROTATION_MULTIPLIERS][3];
   logic signed [36:0] multiplier_real [ROTATION_MULTIPLIERS];
   logic signed [36:0] multiplier_imag [ROTATION_MULTIPLIERS];
-  logic signed [36:0] multiplier_shifted_real [ROTATION_MULTIPLIERS];
-  logic signed [36:0] multiplier_shifted_imag [ROTATION_MULTIPLIERS];
-  logic signed [17:0] multiplier_addend_real [ROTATION_MULTIPLIERS];
-  logic signed [17:0] multiplier_addend_imag [ROTATION_MULTIPLIERS];
   logic signed [17:0] multiplier_result_real [ROTATION_MULTIPLIERS];
   logic signed [17:0] multiplier_result_imag [ROTATION_MULTIPLIERS];
   logic               multiplier_saturated [ROTATION_MULTIPLIERS];
@@ -328,60 +330,117 @@ module urc_rotation_engine
       multiplier_shift_pipe[m][2] <= multiplier_shift_pipe[m][1];
     end
 
-    // rounding shift, half a bit short
+    // rounding shift, keeping 19 bits of the shifted product and whether it lies beyond them
+    logic signed [36:0] shifted_real;
+    logic signed [36:0] shifted_imag;
+    logic signed [18:0] part_real;
+    logic signed [18:0] part_imag;
+    logic               round_real;
+    logic               round_imag;
+    logic               beyond_real;
+    logic               beyond_imag;
+    logic               negative_real;
+    logic               negative_imag;
+    logic signed [17:0] addend_real;
+    logic signed [17:0] addend_imag;
+    logic               forward;
+    logic signed [17:0] last_real;
+    logic signed [17:0] last_imag;
+    logic signed [17:0] base_real;
+    logic signed [17:0] base_imag;
+    logic               saturated_real;
+    logic               saturated_imag;
+
+    assign shifted_real = multiplier_real[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
+    assign shifted_imag = multiplier_imag[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
+
     always_ff @(posedge clk) begin
-      multiplier_shifted_real[m] <= multiplier_real[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
-      multiplier_shifted_imag[m] <= multiplier_imag[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
+      part_real <= shifted_real[19:1];
+      part_imag <= shifted_imag[19:1];
+      round_real <= shifted_real[0];
+      round_imag <= shifted_imag[0];
+      beyond_real <= shifted_real[36:19] != {18{shifted_real[36]}};
+      beyond_imag <= shifted_imag[36:19] != {18{shifted_imag[36]}};
+      negative_real <= shifted_real[36];
+      negative_imag <= shifted_imag[36];
     end
 
-    // accumulate and saturate
-    always_comb begin
-      multiplier_addend_real[m] = '0;
-      multiplier_addend_imag[m] = '0;
+    // accumulator, read one stage early; a chain step issued right after its
+    // predecessor takes the predecessor's result, which is not yet in its bank
+    always_ff @(posedge clk) begin
+      forward <= 1'b0;
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a] + M_DONE)) begin
+        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a] + M_DONE - 1)) begin
           if (a == 0) begin
-            multiplier_addend_real[m] = 18'(ref_real[bank_of(T_ERROR[a] + M_DONE)]);
-            multiplier_addend_imag[m] = 18'(ref_imag[bank_of(T_ERROR[a] + M_DONE)]);
+            addend_real <= 18'(ref_real[bank_of(T_ERROR[a] + M_DONE - 1)]);
+            addend_imag <= 18'(ref_imag[bank_of(T_ERROR[a] + M_DONE - 1)]);
+          end else if (T_ERROR[a - 1] == T_ERROR[a] - 1 && multiplier_of(T_ERROR[a - 1]) == m) begin
+            forward <= 1'b1;
           end else begin
-            multiplier_addend_real[m] = e_real[bank_of(T_ERROR[a] + M_DONE)];
-            multiplier_addend_imag[m] = e_imag[bank_of(T_ERROR[a] + M_DONE)];
+            addend_real <= e_real[bank_of(T_ERROR[a] + M_DONE - 1)];
+            addend_imag <= e_imag[bank_of(T_ERROR[a] + M_DONE - 1)];
           end
         end
-        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a] + M_DONE)) begin
-          multiplier_addend_real[m] = weight_real[bank_of(T_WEIGHT[a] + M_DONE)][a];
-          multiplier_addend_imag[m] = weight_imag[bank_of(T_WEIGHT[a] + M_DONE)][a];
+        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a] + M_DONE - 1)) begin
+          addend_real <= weight_real[bank_of(T_WEIGHT[a] + M_DONE - 1)][a];
+          addend_imag <= weight_imag[bank_of(T_WEIGHT[a] + M_DONE - 1)][a];
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p] + M_DONE)) begin
+        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p] + M_DONE - 1)) begin
           if (PAIR_I[p] == 0) begin
-            multiplier_addend_real[m] = 18'(x_real[bank_of(T_SAMPLE[p] + M_DONE)][PAIR_J[p]]);
-            multiplier_addend_imag[m] = 18'(x_imag[bank_of(T_SAMPLE[p] + M_DONE)][PAIR_J[p]]);
+            addend_real <= 18'(x_real[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]]);
+            addend_imag <= 18'(x_imag[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]]);
+          end else if (T_SAMPLE[SAMPLE_PREVIOUS[p]] == T_SAMPLE[p] - 1 && multiplier_of(T_SAMPLE[SAMPLE_PREVIOUS[p]]) == m) begin
+            forward <= 1'b1;
           end else begin
-            multiplier_addend_real[m] = f_real[bank_of(T_SAMPLE[p] + M_DONE)][PAIR_J[p]];
-            multiplier_addend_imag[m] = f_imag[bank_of(T_SAMPLE[p] + M_DONE)][PAIR_J[p]];
+            addend_real <= f_real[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]];
+            addend_imag <= f_imag[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]];
           end
         end
-        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p] + M_DONE)) begin
+        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p] + M_DONE - 1)) begin
           if (PAIR_J[p] == PAIR_I[p] + 1) begin
-            multiplier_addend_real[m] = g_real[bank_of(T_GAIN[p] + M_DONE)][PAIR_I[p]];
-            multiplier_addend_imag[m] = g_imag[bank_of(T_GAIN[p] + M_DONE)][PAIR_I[p]];
+            addend_real <= g_real[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_I[p]];
+            addend_imag <= g_imag[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_I[p]];
+          end else if (T_GAIN[PAIR_PREVIOUS[p]] == T_GAIN[p] - 1 && multiplier_of(T_GAIN[PAIR_PREVIOUS[p]]) == m) begin
+            forward <= 1'b1;
           end else begin
-            multiplier_addend_real[m] = k_real[bank_of(T_GAIN[p] + M_DONE)][PAIR_PREVIOUS[p]];
-            multiplier_addend_imag[m] = k_imag[bank_of(T_GAIN[p] + M_DONE)][PAIR_PREVIOUS[p]];
+            addend_real <= k_real[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_PREVIOUS[p]];
+            addend_imag <= k_imag[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_PREVIOUS[p]];
           end
         end
-        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p] + M_DONE)) begin
-          multiplier_addend_real[m] = factor_real[bank_of(T_FACTOR[p] + M_DONE)][p];
-          multiplier_addend_imag[m] = factor_imag[bank_of(T_FACTOR[p] + M_DONE)][p];
+        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p] + M_DONE - 1)) begin
+          addend_real <= factor_real[bank_of(T_FACTOR[p] + M_DONE - 1)][p];
+          addend_imag <= factor_imag[bank_of(T_FACTOR[p] + M_DONE - 1)][p];
         end
       end
-      total_real = 39'(multiplier_addend_real[m]) + 39'((multiplier_shifted_real[m] + 37'sd1) >>> 1);
-      total_imag = 39'(multiplier_addend_imag[m]) + 39'((multiplier_shifted_imag[m] + 37'sd1) >>> 1);
-      multiplier_result_real[m] = saturate_signed(total_real);
-      multiplier_result_imag[m] = saturate_signed(total_imag);
-      multiplier_saturated[m] = 39'(multiplier_result_real[m]) != total_real || 39'(multiplier_result_imag[m]) != total_imag;
+    end
+
+    // add the rounded product and saturate
+    assign base_real = forward ? last_real : addend_real;
+    assign base_imag = forward ? last_imag : addend_imag;
+    assign total_real = 39'(base_real) + 39'(part_real) + 39'(round_real);
+    assign total_imag = 39'(base_imag) + 39'(part_imag) + 39'(round_imag);
+
+    always_comb begin
+      if (beyond_real) begin
+        multiplier_result_real[m] = negative_real ? -18'sh20000 : 18'sh1FFFF;
+      end else begin
+        multiplier_result_real[m] = saturate_signed(total_real);
+      end
+      if (beyond_imag) begin
+        multiplier_result_imag[m] = negative_imag ? -18'sh20000 : 18'sh1FFFF;
+      end else begin
+        multiplier_result_imag[m] = saturate_signed(total_imag);
+      end
+      saturated_real = beyond_real || 39'(multiplier_result_real[m]) != total_real;
+      saturated_imag = beyond_imag || 39'(multiplier_result_imag[m]) != total_imag;
+      multiplier_saturated[m] = saturated_real || saturated_imag;
+    end
+
+    always_ff @(posedge clk) begin
+      last_real <= multiplier_result_real[m];
+      last_imag <= multiplier_result_imag[m];
     end
   end
 
@@ -392,22 +451,23 @@ module urc_rotation_engine
   logic [1:0]         boundary_negate_pipe [2];
   logic [2:0]         boundary_energy_pipe;
   logic               boundary_energy_issue;
-  logic [4:0]         boundary_shift;
-  logic [4:0]         boundary_shift_pipe [3];
+  logic [1:0]         boundary_kind;
+  logic [1:0]         boundary_kind_pipe [3];
+  logic [35:0]        boundary_beta_addend;
   logic signed [36:0] boundary_product [2];
   logic signed [37:0] boundary_combined [2];
 
   always_ff @(posedge clk) begin
     boundary_negate <= 2'b00;
     boundary_energy_issue <= 1'b0;
-    boundary_shift <= 5'd17;
+    boundary_kind <= KIND_PRODUCT;
     for (int j = 0; j < 4; j++) begin
       if (at(T_SCALED[j])) begin
         boundary_a[0] <= {1'b0, scale[bank_of(T_SCALED[j])][j]};
         boundary_a[1] <= {1'b0, scale[bank_of(T_SCALED[j])][j]};
         boundary_b[0] <= sample_real(bank_of(T_SCALED[j]), j);
         boundary_b[1] <= sample_imag(bank_of(T_SCALED[j]), j);
-        boundary_shift <= 5'd18;
+        boundary_kind <= KIND_SCALED;
       end
       if (at(T_ENERGY[j])) begin
         boundary_a[0] <= 19'(sample_real(bank_of(T_ENERGY[j]), j));
@@ -415,7 +475,7 @@ module urc_rotation_engine
         boundary_b[0] <= g_real[bank_of(T_ENERGY[j])][j];
         boundary_b[1] <= g_imag[bank_of(T_ENERGY[j])][j];
         boundary_energy_issue <= 1'b1;
-        boundary_shift <= 5'd3;
+        boundary_kind <= KIND_ENERGY;
       end
       if (j > 0 && at(T_PIVOT[j])) begin
         boundary_a[0] <= {1'b0, inverse[bank_of(T_PIVOT[j])][j]};
@@ -447,9 +507,14 @@ module urc_rotation_engine
     boundary_negate_pipe[0] <= boundary_negate;
     boundary_negate_pipe[1] <= boundary_negate_pipe[0];
     boundary_energy_pipe <= {boundary_energy_pipe[1:0], boundary_energy_issue};
-    boundary_shift_pipe[0] <= boundary_shift;
-    boundary_shift_pipe[1] <= boundary_shift_pipe[0];
-    boundary_shift_pipe[2] <= boundary_shift_pipe[1];
+    boundary_kind_pipe[0] <= boundary_kind;
+    boundary_kind_pipe[1] <= boundary_kind_pipe[0];
+    boundary_kind_pipe[2] <= boundary_kind_pipe[1];
+    for (int j = 0; j < 4; j++) begin
+      if (at(T_ENERGY[j] + B_DONE - 1)) begin
+        boundary_beta_addend <= beta[bank_of(T_ENERGY[j] + B_DONE - 1)][j];
+      end
+    end
     if (boundary_energy_pipe[1]) begin
       boundary_combined[0] <= 38'(boundary_product[0]) + 38'(boundary_product[1]);
     end else begin
@@ -459,21 +524,20 @@ module urc_rotation_engine
   end
 
   logic signed [37:0] boundary_rounded [2];
-  logic [35:0]        boundary_beta_addend;
   logic signed [38:0] boundary_energy;
   logic [35:0]        boundary_beta;
   logic signed [17:0] boundary_result_real;
   logic signed [17:0] boundary_result_imag;
   logic               boundary_saturated;
 
+  // each kind has its own fixed shift, rounded half up by the last bit shifted out
   always_comb begin
-    boundary_rounded[0] = ((boundary_combined[0] >>> (boundary_shift_pipe[2] - 5'd1)) + 38'sd1) >>> 1;
-    boundary_rounded[1] = ((boundary_combined[1] >>> (boundary_shift_pipe[2] - 5'd1)) + 38'sd1) >>> 1;
-    boundary_beta_addend = '0;
-    for (int j = 0; j < 4; j++) begin
-      if (at(T_ENERGY[j] + B_DONE)) begin
-        boundary_beta_addend = beta[bank_of(T_ENERGY[j] + B_DONE)][j];
-      end
+    for (int part = 0; part < 2; part++) begin
+      case (boundary_kind_pipe[2])
+        KIND_SCALED: boundary_rounded[part] = (boundary_combined[part] >>> 18) + 38'(signed'({1'b0, boundary_combined[part][17]}));
+        KIND_ENERGY: boundary_rounded[part] = (boundary_combined[part] >>> 3) + 38'(signed'({1'b0, boundary_combined[part][2]}));
+        default: boundary_rounded[part] = (boundary_combined[part] >>> 17) + 38'(signed'({1'b0, boundary_combined[part][16]}));
+      endcase
     end
     boundary_energy = 39'(boundary_beta_addend) + 39'(boundary_rounded[0]);
     boundary_result_real = saturate_signed(39'(boundary_rounded[0]));
