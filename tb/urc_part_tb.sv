@@ -9,6 +9,7 @@ module urc_part_tb;
   localparam int PHASES = 256;
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 60000;
+  localparam int SETTLE_CYCLES = 1000;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam int CARRIER_SC = 12 * PRBS;
   localparam int LAST_BLOCK_SC = 24 * (BLOCKS - 1);
@@ -262,7 +263,7 @@ module urc_part_tb;
     int hold;
 
     scan_en = 1'b0;
-    test_mode = 1'b0;
+    test_mode = $test$plusargs("test_mode");
     scan_in = '0;
     rst_core_n = 1'b0;
     ul_valid = 1'b0;
@@ -352,6 +353,8 @@ module urc_part_tb;
           end
           wait_configuration();
           wait_outputs();
+          // updates go on after a block's last RE, and the status counters follow them
+          repeat (SETTLE_CYCLES) @(negedge clk_core);
           phase++;
         end
         OP_RESET: begin
