@@ -118,7 +118,7 @@ The slicer works on each part of an even RE separately. A constellation of M lev
      - 16
      - 628
 
-The decision index is the number of thresholds (2j - M + 2) d, for j = 0 to M - 2, that the part equals or exceeds, so a value on a threshold goes to the upper level. The error magnitude is (|y_re - d_re| + |y_im - d_im|) / 16, truncated and saturated at 255.
+The decision index is the number of thresholds (2j - M + 2) d, for j = 0 to M - 2, that the part equals or exceeds, so a value on a threshold goes to the upper level. The error magnitude is the sum of the absolute differences between the parts and their decisions, divided by 16 with truncation and saturated at 255.
 
 ``PEAK_ERROR`` holds the largest error magnitude of a symbol and that symbol. The running peak is published when the first sliced RE of a block of another symbol arrives, so the register shows the last symbol that the combine passes have left and the symbol in progress is never shown.
 
