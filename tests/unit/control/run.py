@@ -232,17 +232,20 @@ FULL_SCHEDULE = [(9, 3, 1), (9, 3, 2), (9, 3, 3), (9, 3, 4), (9, 4, 0), (9, 4, 2
 BUSY_SCHEDULE = [(9, 3, 2), (9, 3, 3), (9, 3, 4), (9, 3, 5)]
 
 
-def control_case(seed, schedule=FULL_SCHEDULE, retire_rate=0.03):
+SMALL_SCHEDULE = [(9, 3, symbol) for symbol in range(14)] + [(10, 0, symbol) for symbol in range(4)]
+
+
+def control_case(seed, schedule=FULL_SCHEDULE, retire_rate=0.03, blocks_used=None, multipliers=2):
     generator = random.Random(seed)
     config = partition.PartitionConfig(dmrs_map=0x0804, n_id=generator.randrange(1 << 16), cdm2=bool(seed & 1),
                                        mod_table=[generator.randrange(4) for _ in range(partition.BLOCKS)],
-                                       mod_commit_slot=3)
+                                       mod_commit_slot=3, rotation_multipliers=multipliers)
     model = partition.Partition(config, engine=StandInEngine())
     blocks = []
     words = []
     for frame, frame_slot, symbol in schedule:
-        order = list(range(partition.BLOCKS))
-        for _ in range(6):
+        order = list(blocks_used or range(partition.BLOCKS))
+        for _ in range(6 if len(order) > 20 else 0):
             i = generator.randrange(partition.BLOCKS - 1)
             order[i], order[i + 1] = order[i + 1], order[i]
         for index in order:
@@ -293,6 +296,22 @@ def run_control(corrupt):
     files, plusargs, _ = control_case(12, BUSY_SCHEDULE, 0.0)
     write_files(files)
     passed &= simulate(binary, plusargs + ["+ready=100"])
+    files, plusargs, _ = control_case(13, SMALL_SCHEDULE, 0.05, [0, 1, 135, 136])
+    write_files(files)
+    passed &= simulate(binary, plusargs + ["+ready=80", "+seed=3"])
+
+    # one multiplier: a copy of the package with N = 1
+    folder = os.path.join(BUILD, "single")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(ROOT, "rtl", "urc_pkg.sv")) as handle:
+        package = handle.read()
+    package = package.replace("ROTATION_MULTIPLIERS = 2;", "ROTATION_MULTIPLIERS = 1;")
+    with open(os.path.join(folder, "urc_pkg.sv"), "w") as handle:
+        handle.write(package)
+    single = build("control_single", "control_tb", [os.path.join(folder, "urc_pkg.sv")] + sources[1:])
+    files, plusargs, _ = control_case(14, BUSY_SCHEDULE[:2], 0.02, multipliers=1)
+    write_files(files)
+    passed &= simulate(single, plusargs + ["+ready=100"])
     return passed
 
 
