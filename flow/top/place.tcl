@@ -30,8 +30,3 @@ report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(TOP_DIR)/3_place.odb
-
-# picture without the supply mesh
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.5 $::env(TOP_DIR)/report/3_place.png

@@ -56,8 +56,9 @@ top-floorplan: top-synth top-abstract
 	  --out $(TOP_DIR)/2_floorplan.odb --log $(TOP_DIR)/log/2_2_pdn.log -- $(TOP_TCL) flow/top/pdn.tcl
 
 top-place: top-floorplan
-	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(TOP_FUNC_SDC) flow/top/place.tcl \
-	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- env QT_QPA_PLATFORM=offscreen $(TOP_TCL) flow/top/place.tcl
+	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) flow/top/place.tcl \
+	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
+	$(TOP_PY) flow/top/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/report/3_place.png
 	openroad -python -exit -no_init scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
 
 ci-top-early: top-synth
