@@ -1,6 +1,7 @@
 module urc_decompress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en = 1'b0,
   input  logic        ul_valid,
   output logic        ul_ready,
   input  logic [63:0] ul_data,
@@ -57,6 +58,7 @@ module urc_decompress (
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (beat_in),
     .push_data ({port_last, port_data}),
     .pop       (pop),
@@ -112,15 +114,27 @@ module urc_decompress (
     end
   end
 
+  logic header_clk;
+
+  urc_clock_gate u_header_gate (
+    .clk     (clk),
+    .enable  (pop & ~in_body),
+    .scan_en (scan_en),
+    .gclk    (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    section_antenna <= beat[1:0];
+    section_symbol <= beat[5:2];
+    section_slot <= beat[10:6];
+    section_frame <= beat[36:29];
+  end
+
   always_ff @(posedge clk) begin
     if (pop && !in_body) begin
       position <= 3'd0;
       remaining <= beat[28:20];
       prb_number <= {1'b0, beat[19:11]};
-      section_antenna <= beat[1:0];
-      section_symbol <= beat[5:2];
-      section_slot <= beat[10:6];
-      section_frame <= beat[36:29];
     end else if (pop) begin
       position <= (position == 3'd6) ? 3'd0 : position + 3'd1;
       if (completes && counted) begin
@@ -132,19 +146,37 @@ module urc_decompress (
 
   // gather: two PRBs span seven beats, the second starting at byte 4 of the fourth
   logic [191:0] gather;
+  logic [5:0]   chunk_enable;
+  logic [31:0]  beat_low;
+  logic [31:0]  beat_high;
 
-  always_ff @(posedge clk) begin
-    if (pop && in_body) begin
-      case (position)
-        3'd0: gather[63:0] <= beat;
-        3'd1: gather[127:64] <= beat;
-        3'd2: gather[191:128] <= beat;
-        3'd3: gather[31:0] <= beat[63:32];
-        3'd4: gather[95:32] <= beat;
-        3'd5: gather[159:96] <= beat;
-        default: ;
-      endcase
+  assign beat_low = beat[31:0];
+  assign beat_high = beat[63:32];
+  assign chunk_enable[0] = (position == 3'd0) | (position == 3'd3);
+  assign chunk_enable[1] = (position == 3'd0) | (position == 3'd4);
+  assign chunk_enable[2] = (position == 3'd1) | (position == 3'd4);
+  assign chunk_enable[3] = (position == 3'd1) | (position == 3'd5);
+  assign chunk_enable[4] = (position == 3'd2) | (position == 3'd5);
+  assign chunk_enable[5] = (position == 3'd2);
+
+  for (genvar c = 0; c < 6; c++) begin : g_chunk
+    logic chunk_clk;
+
+    urc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pop & in_body & chunk_enable[c]),
+      .scan_en (scan_en),
+      .gclk    (chunk_clk)
+    );
+
+    logic [31:0] chunk;
+
+    // an even chunk takes the low half of a beat of an even PRB and the high half of a beat of an odd one
+    always_ff @(posedge chunk_clk) begin
+      chunk <= ((c % 2 == 0) == (position <= 3'd2)) ? beat_low : beat_high;
     end
+
+    assign gather[32 * c +: 32] = chunk;
   end
 
   // hold: one whole PRB, issued as six words
@@ -190,16 +222,23 @@ module urc_decompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      hold_exponent <= prb_bytes[3:0];
-      hold_stream <= prb_stream;
-      hold_antenna <= section_antenna;
-      hold_symbol <= section_symbol;
-      hold_slot <= section_slot;
-      hold_frame <= section_frame;
-      hold_index <= prb_number[8:0];
-    end
+  logic hold_clk;
+
+  urc_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_exponent <= prb_bytes[3:0];
+    hold_stream <= prb_stream;
+    hold_antenna <= section_antenna;
+    hold_symbol <= section_symbol;
+    hold_slot <= section_slot;
+    hold_frame <= section_frame;
+    hold_index <= prb_number[8:0];
   end
 
   // word select
@@ -221,24 +260,31 @@ module urc_decompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      case (word)
-        3'd0: select_bits <= hold_stream[215:180];
-        3'd1: select_bits <= hold_stream[179:144];
-        3'd2: select_bits <= hold_stream[143:108];
-        3'd3: select_bits <= hold_stream[107:72];
-        3'd4: select_bits <= hold_stream[71:36];
-        default: select_bits <= hold_stream[35:0];
-      endcase
-      select_exponent <= hold_exponent;
-      select_antenna <= hold_antenna;
-      select_symbol <= hold_symbol;
-      select_slot <= hold_slot;
-      select_frame <= hold_frame;
-      select_index <= hold_index;
-      select_word <= word;
-    end
+  logic select_clk;
+
+  urc_clock_gate u_select_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    case (word)
+      3'd0: select_bits <= hold_stream[215:180];
+      3'd1: select_bits <= hold_stream[179:144];
+      3'd2: select_bits <= hold_stream[143:108];
+      3'd3: select_bits <= hold_stream[107:72];
+      3'd4: select_bits <= hold_stream[71:36];
+      default: select_bits <= hold_stream[35:0];
+    endcase
+    select_exponent <= hold_exponent;
+    select_antenna <= hold_antenna;
+    select_symbol <= hold_symbol;
+    select_slot <= hold_slot;
+    select_frame <= hold_frame;
+    select_index <= hold_index;
+    select_word <= word;
   end
 
   // expansion
@@ -259,19 +305,26 @@ module urc_decompress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && select_valid) begin
-      prb_data <= {expand(select_bits[8:0], select_exponent),
-                   expand(select_bits[17:9], select_exponent),
-                   expand(select_bits[26:18], select_exponent),
-                   expand(select_bits[35:27], select_exponent)};
-      prb_antenna <= select_antenna;
-      prb_symbol <= select_symbol;
-      prb_slot <= select_slot;
-      prb_frame <= select_frame;
-      prb_index <= select_index;
-      prb_word <= select_word;
-    end
+  logic output_clk;
+
+  urc_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (advance & select_valid),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    prb_data <= {expand(select_bits[8:0], select_exponent),
+                 expand(select_bits[17:9], select_exponent),
+                 expand(select_bits[26:18], select_exponent),
+                 expand(select_bits[35:27], select_exponent)};
+    prb_antenna <= select_antenna;
+    prb_symbol <= select_symbol;
+    prb_slot <= select_slot;
+    prb_frame <= select_frame;
+    prb_index <= select_index;
+    prb_word <= select_word;
   end
 
 endmodule

@@ -6,6 +6,7 @@ module urc_ingest_fifo #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  push,
   input  logic [WIDTH-1:0]      push_data,
   input  logic                  pop,
@@ -41,10 +42,24 @@ module urc_ingest_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // one clock gate for each entry
+  for (genvar n = 0; n < DEPTH; n++) begin : g_entry
+    logic entry_clk;
+
+    urc_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (push && write_pointer == POINTER_BITS'(n)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic [WIDTH-1:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_data;
     end
+
+    assign entries[n] = entry;
   end
 
   // callers never push into a full queue or pop an empty one

@@ -3,6 +3,7 @@ module urc_sample_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en = 1'b0,
   input  logic         prb_valid,
   output logic         prb_ready,
   input  logic [1:0]   prb_antenna,
@@ -94,10 +95,17 @@ module urc_sample_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept && !spare_valid) begin
-      spare <= incoming;
-    end
+  logic spare_clk;
+
+  urc_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (accept & ~spare_valid),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare <= incoming;
   end
 
   logic [1:0]  source_antenna;
@@ -134,18 +142,25 @@ module urc_sample_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_load) begin
-      look_slot <= source_slot;
-      look_select <= source_select;
-      look_key <= {source_frame, source_frame_slot, source_symbol, source_turn};
-      look_bit <= 8'd1 << {source_antenna, source_half};
-      look_last <= source_last;
-      look_half <= source_half;
-      look_antenna <= source_antenna;
-      look_word <= source_word;
-      look_data <= source_data;
-    end
+  logic look_clk;
+
+  urc_clock_gate u_look_gate (
+    .clk     (clk),
+    .enable  (look_load),
+    .scan_en (scan_en),
+    .gclk    (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_slot <= source_slot;
+    look_select <= source_select;
+    look_key <= {source_frame, source_frame_slot, source_symbol, source_turn};
+    look_bit <= 8'd1 << {source_antenna, source_half};
+    look_last <= source_last;
+    look_half <= source_half;
+    look_antenna <= source_antenna;
+    look_word <= source_word;
+    look_data <= source_data;
   end
 
   // Verdict on the looked-up slot, taken every cycle so that a waiting PRB sees frees and its own retire.
@@ -241,16 +256,23 @@ module urc_sample_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (look_go) begin
-      decide_slot <= look_slot;
-      decide_key <= look_key;
-      decide_bit <= look_bit;
-      decide_antenna <= look_antenna;
-      decide_word <= look_word;
-      decide_address <= 8'(look_slot * 8'd12) + (look_half ? 8'd6 : 8'd0) + 8'(look_word);
-      decide_data <= look_data;
-    end
+  logic decide_clk;
+
+  urc_clock_gate u_decide_gate (
+    .clk     (clk),
+    .enable  (look_go),
+    .scan_en (scan_en),
+    .gclk    (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    decide_slot <= look_slot;
+    decide_key <= look_key;
+    decide_bit <= look_bit;
+    decide_antenna <= look_antenna;
+    decide_word <= look_word;
+    decide_address <= 8'(look_slot * 8'd12) + (look_half ? 8'd6 : 8'd0) + 8'(look_word);
+    decide_data <= look_data;
   end
 
   // bookkeeping updates one cycle after the decision, and the decision kept for words 1 to 5
@@ -275,15 +297,25 @@ module urc_sample_buffer
     end
   end
 
+  logic update_clk;
+
+  urc_clock_gate u_update_gate (
+    .clk     (clk),
+    .enable  (decide_go & first),
+    .scan_en (scan_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    current_write <= keep;
+    update_new <= write_new;
+    update_complete <= write_add & verdict_complete;
+    update_slot <= decide_slot;
+    update_key <= decide_key;
+    update_bit <= decide_bit;
+  end
+
   always_ff @(posedge clk) begin
-    if (decide_go && first) begin
-      current_write <= keep;
-      update_new <= write_new;
-      update_complete <= write_add & verdict_complete;
-      update_slot <= decide_slot;
-      update_key <= decide_key;
-      update_bit <= decide_bit;
-    end
     if (retire_fire) begin
       retire_slot <= decide_slot;
     end
@@ -306,15 +338,22 @@ module urc_sample_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (decide_go) begin
-      store_write <= first ? keep : current_write;
-      store_push <= (decide_word == 3'd5) & update_complete;
-      store_bank <= decide_antenna;
-      store_address <= decide_address;
-      store_data <= decide_data;
-      store_slot <= decide_slot;
-    end
+  logic store_clk;
+
+  urc_clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (decide_go),
+    .scan_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store_write <= first ? keep : current_write;
+    store_push <= (decide_word == 3'd5) & update_complete;
+    store_bank <= decide_antenna;
+    store_address <= decide_address;
+    store_data <= decide_data;
+    store_slot <= decide_slot;
   end
 
   // retire timer and sweep
@@ -375,16 +414,36 @@ module urc_sample_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (update_valid && update_slot == 5'(s)) begin
-        if (update_new) begin
-          slot_key[s] <= update_key;
-          slot_present[s] <= update_bit;
-        end else begin
-          slot_present[s] <= slot_present[s] | update_bit;
-        end
-      end
+    logic key_clk;
+    logic present_clk;
+
+    urc_clock_gate u_key_gate (
+      .clk     (clk),
+      .enable  (update_valid && update_new && update_slot == 5'(s)),
+      .scan_en (scan_en),
+      .gclk    (key_clk)
+    );
+
+    urc_clock_gate u_present_gate (
+      .clk     (clk),
+      .enable  (update_valid && update_slot == 5'(s)),
+      .scan_en (scan_en),
+      .gclk    (present_clk)
+    );
+
+    logic [KEY_BITS-1:0] key;
+    logic [7:0]          present;
+
+    always_ff @(posedge key_clk) begin
+      key <= update_key;
     end
+
+    always_ff @(posedge present_clk) begin
+      present <= update_bit | (update_new ? 8'd0 : present);
+    end
+
+    assign slot_key[s] = key;
+    assign slot_present[s] = present;
   end
 
   // block-ready queue, in the order the blocks became ready
@@ -414,6 +473,7 @@ module urc_sample_buffer
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (queue_push),
     .push_data (queue_data),
     .pop       (queue_pop),
@@ -453,14 +513,24 @@ module urc_sample_buffer
     if (queue_pop) begin
       {next_slot, next_retired} <= queue_head;
     end
-    if (next_go) begin
-      blk_slot <= next_slot;
-      blk_retired <= next_retired;
-      blk_index <= 8'(next_key[2:0] * 8'(SLOTS)) + 8'(next_slot);
-      blk_symbol <= next_key[6:3];
-      blk_frame_slot <= next_key[11:7];
-      blk_frame <= next_key[19:12];
-    end
+  end
+
+  logic offer_clk;
+
+  urc_clock_gate u_offer_gate (
+    .clk     (clk),
+    .enable  (next_go),
+    .scan_en (scan_en),
+    .gclk    (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    blk_slot <= next_slot;
+    blk_retired <= next_retired;
+    blk_index <= 8'(next_key[2:0] * 8'(SLOTS)) + 8'(next_slot);
+    blk_symbol <= next_key[6:3];
+    blk_frame_slot <= next_key[11:7];
+    blk_frame <= next_key[19:12];
   end
 
   // banks: a read takes every bank and a write waits

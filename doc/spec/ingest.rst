@@ -117,15 +117,18 @@ The banks take one word a cycle, so a PRB needs 6 cycles when no read takes the 
 
    * - unit
      - flops
+     - clock gates
      - cells
      - worst path (ps)
    * - ``urc_decompress``
-     - 1,776
-     - 8,769
-     - 508
+     - 1,772
+     - 26
+     - 4,272
+     - 575
    * - ``urc_sample_buffer`` with its four SRAM wrappers
      - 1,688
-     - 8,524
-     - 588
+     - 69
+     - 6,149
+     - 593
 
-The FIFO accounts for 1,040 of the decompressor's flops, and the four SRAM wrappers for 556 of the sample buffer's. Input ports were given 80 ps of delay for the driving flop. The worst path of the sample buffer runs from ``prb_index`` through the slot and turn of the block to the one-hot slot select, and that of the decompressor from ``prb_ready`` through the output stall to the output word.
+Every wide register bank is loaded through its own clock gate (``urc_clock_gate``, test enable ``scan_en``), so that no flop of a bank needs a hold multiplexer. This covers each FIFO entry, the gather chunks, the hold, select and output registers, the skid and pipeline stages, the key and present bits of each slot and the block offer. The FIFO accounts for 1,040 of the decompressor's flops, and the four SRAM wrappers for 556 of the sample buffer's. Input ports were given 80 ps of delay for the driving flop. The worst path of the sample buffer runs from ``prb_index`` through the slot and turn of the block to the skid, and that of the decompressor from ``prb_ready`` through the output stall to the output word.

@@ -18,6 +18,8 @@ SOURCES = [
     "rtl/urc_pkg.sv",
     "rtl/urc_ingest_fifo.sv",
     "rtl/urc_sram_256x64.sv",
+    "rtl/urc_clock_gate.sv",
+    "tb/cells/asap7_cells.sv",
     "tb/macros/fakeram_256x64.sv",
     "rtl/urc_decompress.sv",
     "rtl/urc_sample_buffer.sv",
