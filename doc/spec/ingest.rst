@@ -3,6 +3,75 @@ Ingest
 
 ``urc_decompress`` receives the sections of its cell on ``ul_``, expands every whole PRB into six sample words and passes them to ``urc_sample_buffer``. The sample buffer writes the words into the four sample banks, keeps the ring of 21 block slots, and offers each two-PRB block to the sequencer once the block is complete or has been retired.
 
+Ports
+~~~~~
+
+Both units run on ``clk_core`` with the partition's synchronized ``rst_n`` and take ``scan_en`` as the test enable of their clock gates. The streams between them and to the sequencer are those of the partition data path above.
+
+.. list-table:: ``urc_decompress``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``ul_valid``, ``ul_ready``, ``ul_data``, ``ul_last``
+     - in, out, in, in
+     - 1, 1, 64, 1
+     - section link, registered at the pins
+   * - ``prb_valid``, ``prb_ready``
+     - out, in
+     - 1, 1
+     - sample buffer write stream
+   * - ``prb_antenna``, ``prb_symbol``, ``prb_slot``, ``prb_frame``, ``prb_index``, ``prb_word``, ``prb_data``
+     - out
+     - 2, 4, 5, 8, 9, 3, 64
+     - one word of a whole PRB
+   * - ``dropped_pulse``
+     - out
+     - 1
+     - a PRB numbered above 272 was dropped
+
+.. list-table:: ``urc_sample_buffer``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``prb_*``
+     - in, ``prb_ready`` out
+     - as above
+     - sample buffer write stream
+   * - ``blk_valid``, ``blk_ready``
+     - out, in
+     - 1, 1
+     - block-ready queue
+   * - ``blk_slot``, ``blk_index``, ``blk_symbol``, ``blk_frame_slot``, ``blk_frame``, ``blk_retired``
+     - out
+     - 5, 8, 4, 5, 8, 1
+     - the offered block
+   * - ``free_valid``, ``free_slot``
+     - in
+     - 1, 5
+     - returns a slot
+   * - ``smp_rd_valid``, ``smp_rd_addr``
+     - in
+     - 1, 8
+     - sample read request
+   * - ``smp_rd_data``
+     - out
+     - 256
+     - read data, antenna a in bits 64a + 63:64a
+   * - ``retire_timeout``
+     - in
+     - 20
+     - idle cycles before a sweep, 0 disables
+   * - ``dropped_pulse``, ``retired_pulse``
+     - out
+     - 1, 1
+     - one per dropped PRB and per retired block
+
 Decompressor
 ~~~~~~~~~~~~
 
