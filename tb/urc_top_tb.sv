@@ -20,13 +20,14 @@ module urc_top_tb;
   localparam logic [7:0] OP_FIGURES = 8'h0E;
   localparam logic [7:0] OP_DM_READY = 8'h0F;
   localparam logic [7:0] OP_GAPS = 8'h10;
+  localparam logic [7:0] OP_WATCH_RUN = 8'h11;
 
   localparam int AXIS_DEPTH = 131072;
   localparam int DM_DEPTH = 32768;
   localparam int SCRIPT_DEPTH = 4096;
 
   // a data phase longer than this is a hung bus
-  localparam int AHB_WAIT_LIMIT = 64;
+  localparam int AHB_WAIT_LIMIT = 32;
 
   // no accepted U-plane beat and no demapper beat for this long is a deadlock
   localparam int STALL_LIMIT = 60000;
@@ -255,8 +256,6 @@ module urc_top_tb;
 
   // figures of the workload
   longint block_done [0:7][0:13][0:136];
-  longint gap_sum [0:15];
-  int gap_count [0:15];
 
   logic         held_valid;
   logic [147:0] held_beat;
@@ -264,7 +263,6 @@ module urc_top_tb;
   logic [2:0]   open_cell;
   logic [3:0]   open_symbol;
   logic [11:0]  open_sc;
-  longint       open_cycle;
 
   // demapper sink
   always @(negedge clk_core) begin
@@ -304,15 +302,10 @@ module urc_top_tb;
     if (open_block && (dm_cell != open_cell || dm_symbol != open_symbol || dm_sc != open_sc + 12'd4)) begin
       fail($sformatf("beat cell %0d symbol %0d sc %0d inside the open block of cell %0d symbol %0d sc %0d", dm_cell, dm_symbol, dm_sc, open_cell, open_symbol, open_sc));
     end
-    if (open_block && dm_cell == open_cell && dm_symbol == open_symbol && dm_sc == open_sc + 12'd4) begin
-      gap_sum[dm_symbol] = gap_sum[dm_symbol] + (cycle - open_cycle);
-      gap_count[dm_symbol] = gap_count[dm_symbol] + 1;
-    end
     open_block = !dm_last;
     open_cell = dm_cell;
     open_symbol = dm_symbol;
     open_sc = dm_sc;
-    open_cycle = cycle;
     if (dm_last && dm_symbol < 14 && dm_sc / 24 < 137) begin
       block_done[dm_cell][dm_symbol][dm_sc / 24] = cycle;
     end
@@ -333,8 +326,8 @@ module urc_top_tb;
 
   always @(negedge clk_fab) begin
     if (!rst_fab_n) begin
-      if (fab_reset_age >= RESET_SETTLE && (!ahb_hreadyout || ahb_hresp)) begin
-        fail("ahb_hreadyout low or ahb_hresp high in fabric reset");
+      if (fab_reset_age >= RESET_SETTLE && (ahb_hreadyout || ahb_hresp)) begin
+        fail("ahb_hreadyout or ahb_hresp high in fabric reset");
       end
     end else if (fab_started) begin
       if (ahb_hresp && ahb_hreadyout && !(fab_hresp_q && !fab_hreadyout_q)) begin
@@ -399,6 +392,41 @@ module urc_top_tb;
 
   // script
   int pending_response;
+  int watch_count;
+  logic [11:0] watch_address [0:3];
+  logic [31:0] watch_final [0:3];
+  logic [31:0] watch_mask [0:3];
+  logic [31:0] watch_last [0:3];
+
+  // counter reads while traffic runs: never falling, never past the final value
+  task automatic watch_counters(input int spacing);
+    logic [31:0] rdata;
+    logic response;
+    int reads;
+    reads = 0;
+    while (watch_count > 0 && (stream_sent < stream_limit || dm_received + dm_discarded < dm_count)) begin
+      for (int w = 0; w < watch_count; w++) begin
+        ahb_access(1'b0, watch_address[w], 3'd2, 32'h0, rdata, response);
+        rdata = rdata & watch_mask[w];
+        if (response) begin
+          fail($sformatf("counter 0x%03h read with ERROR during traffic", watch_address[w]));
+        end else if (rdata < watch_last[w] || rdata > watch_final[w]) begin
+          fail($sformatf("counter 0x%03h read 0x%08h after 0x%08h, final 0x%08h", watch_address[w], rdata, watch_last[w], watch_final[w]));
+        end
+        watch_last[w] = rdata;
+      end
+      reads = reads + 1;
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("watchdog: no progress for %0d cycles while counters were read (stream %0d of %0d, dm %0d of %0d)", STALL_LIMIT, stream_sent, stream_limit, dm_received + dm_discarded, dm_count));
+        $finish;
+      end
+      repeat (spacing) @(negedge clk_fab);
+    end
+    for (int w = 0; w < watch_count; w++) begin
+      $display("counter 0x%03h read %0d times during traffic, last 0x%08h of 0x%08h", watch_address[w], reads, watch_last[w], watch_final[w]);
+    end
+    watch_count = 0;
+  endtask
   int ahb_longest_wait;
 
   task automatic wait_progress(input string what, input bit stream_part, input int target);
@@ -429,8 +457,6 @@ module urc_top_tb;
     logic [31:0]  alt;
     logic [31:0]  rdata;
     logic         response;
-    logic [31:0]  watch_last;
-    int           watch_reads;
     for (int step = 0; step < SCRIPT_DEPTH; step++) begin
       entry = script_mem[step];
       op = entry[127:120];
@@ -465,28 +491,16 @@ module urc_top_tb;
           end
         end
         OP_WATCH: begin
-          // counter reads while traffic runs: never falling, never past the final value
-          watch_reads = 0;
-          watch_last = 32'h0;
-          while (stream_sent < stream_limit || dm_received + dm_discarded < dm_count) begin
-            ahb_access(1'b0, address, 3'd2, 32'h0, rdata, response);
-            if (response) begin
-              fail($sformatf("step %0d watch 0x%03h: ERROR response", step, address));
-              break;
-            end
-            if ((rdata & mask) < watch_last || (rdata & mask) > (data & mask)) begin
-              fail($sformatf("step %0d watch 0x%03h: 0x%08h after 0x%08h, final 0x%08h", step, address, rdata & mask, watch_last, data & mask));
-              break;
-            end
-            watch_last = rdata & mask;
-            watch_reads = watch_reads + 1;
-            if (cycle - last_progress > STALL_LIMIT) begin
-              fail($sformatf("watchdog: no progress for %0d cycles during watch of 0x%03h", STALL_LIMIT, address));
-              $finish;
-            end
-            repeat (alt) @(negedge clk_fab);
+          if (watch_count < 4) begin
+            watch_address[watch_count] = address;
+            watch_final[watch_count] = data & mask;
+            watch_mask[watch_count] = mask;
+            watch_last[watch_count] = 32'h0;
+            watch_count = watch_count + 1;
           end
-          $display("watch 0x%03h: %0d reads, last 0x%08h", address, watch_reads, watch_last);
+        end
+        OP_WATCH_RUN: begin
+          watch_counters(alt);
         end
         OP_WRITE_ANY: begin
           ahb_access(1'b1, address, size, data, rdata, response);
@@ -525,7 +539,7 @@ module urc_top_tb;
           repeat (data) @(negedge clk_fab);
         end
         OP_FIGURES: begin
-          figures(data[23:16], data[15:8], data[7:0]);
+          figures(data[31:24], data[23:16], data[15:8], data[7:0]);
         end
         OP_DM_READY: begin
           ready_pct = data;
@@ -600,12 +614,33 @@ module urc_top_tb;
     $display("fabric reset released at fabric cycle %0d, stream at beat %0d of %0d", fab_cycle, stream_sent, stream_limit);
   endtask
 
-  task automatic figures(input int first, input int steady, input int last);
+  // mean spacing of the finished blocks of one cell in one symbol, the first and last sixth left out
+  function automatic real block_spacing(input int cell_number, input int symbol);
     longint times [$];
+    int first;
+    int last;
+    for (int b = 0; b < 137; b++) begin
+      if (block_done[cell_number][symbol][b] != 0) begin
+        times.push_back(block_done[cell_number][symbol][b]);
+      end
+    end
+    if (times.size() < 12) begin
+      return 0.0;
+    end
+    times.sort();
+    first = times.size() / 6;
+    last = times.size() - 1 - times.size() / 6;
+    return real'(times[last] - times[first]) / real'(last - first);
+  endfunction
+
+  // An update finishes one block of a cell every update interval times the updates per block,
+  // and a symbol without updates finishes one every 24 RE intervals.
+  task automatic figures(input int combine_symbol, input int first, input int steady, input int last);
     longint symbol_done [0:13];
-    longint spacing;
     longint worst;
     real update_sum;
+    real update_spacing;
+    real combine_spacing;
     int cells;
     for (int s = first; s <= last; s++) begin
       symbol_done[s] = 0;
@@ -618,23 +653,18 @@ module urc_top_tb;
       end
     end
 
-    // steady-state spacing of finished blocks, edges of the symbol left out
     update_sum = 0.0;
     cells = 0;
     for (int c = 0; c < 8; c++) begin
-      times.delete();
-      for (int b = 0; b < 137; b++) begin
-        times.push_back(block_done[c][steady][b]);
-      end
-      times.sort();
-      if (times[0] != 0) begin
-        spacing = times[116] - times[20];
-        update_sum = update_sum + real'(spacing) / 96.0;
+      update_spacing = block_spacing(c, steady);
+      if (update_spacing > 0.0) begin
+        update_sum = update_sum + update_spacing;
         cells = cells + 1;
       end
     end
-    if (cells == 0) begin
-      fail("no complete symbol for the figures");
+    combine_spacing = block_spacing(0, combine_symbol);
+    if (cells == 0 || combine_spacing == 0.0) begin
+      fail("too few finished blocks for the figures");
       return;
     end
 
@@ -647,7 +677,7 @@ module urc_top_tb;
 
     $display("FIGURE update_cycles %0.2f", update_sum / real'(cells) / real'(urc_pkg::UPDATES_PER_BLOCK));
     $display("FIGURE rotation_multipliers %0d", urc_pkg::ROTATION_MULTIPLIERS);
-    $display("FIGURE re_cycles %0.2f", real'(gap_sum[steady]) / real'(gap_count[steady]) / 4.0);
+    $display("FIGURE re_cycles %0.2f", combine_spacing / 24.0);
     $display("FIGURE update_latency_cycles %0d", urc_pkg::ENGINE_WRITE_CYCLE);
     $display("FIGURE symbol_cycles %0d", worst);
     $display("FIGURE cycles %0d", cycle);
@@ -672,11 +702,8 @@ module urc_top_tb;
     core_started = 1'b0;
     fab_started = 1'b0;
     pending_response = 0;
+    watch_count = 0;
     ahb_longest_wait = 0;
-    for (int s = 0; s < 16; s++) begin
-      gap_sum[s] = 0;
-      gap_count[s] = 0;
-    end
     held_valid = 1'b0;
     open_block = 1'b0;
     uplane_tvalid = 1'b0;
