@@ -10,22 +10,21 @@ module urc_reciprocal (
   localparam int SEED_BITS = 11;
   localparam logic [35:0] FLOOR = 36'h0_0004_0000;
 
-  typedef logic [SEED_BITS-1:0] seed_table_t [2**INDEX_BITS];
-
-  // 2 / (low + high) over each interval of the normalized input, rounded half up
-  function automatic seed_table_t seed_table();
-    seed_table_t entries;
+  // 2 / (low + high) over each interval of the normalized input, rounded half up;
+  // entry i sits in bits 11i + 10:11i
+  function automatic logic [SEED_BITS*2**INDEX_BITS-1:0] seed_table();
+    logic [SEED_BITS*2**INDEX_BITS-1:0] entries;
     for (int index = 0; index < 2**INDEX_BITS; index++) begin
       longint denominator;
       longint numerator;
       denominator = (2 << INDEX_BITS) + 2 * index + 1;
       numerator = longint'(1) << (SEED_BITS + 1 + INDEX_BITS);
-      entries[index] = SEED_BITS'((2 * numerator + denominator) / (2 * denominator));
+      entries[SEED_BITS*index +: SEED_BITS] = SEED_BITS'((2 * numerator + denominator) / (2 * denominator));
     end
     return entries;
   endfunction
 
-  localparam seed_table_t SEED = seed_table();
+  localparam logic [SEED_BITS*2**INDEX_BITS-1:0] SEED = seed_table();
 
   function automatic logic [4:0] leading_zeros(input logic [17:0] bits);
     logic [4:0] count;
@@ -68,7 +67,7 @@ module urc_reciprocal (
 
   always_ff @(posedge clk) begin
     mantissa <= normalized[35:18];
-    seed <= SEED[normalized[34:28]];
+    seed <= SEED[SEED_BITS*normalized[34:28] +: SEED_BITS];
     zeros_delay[0] <= source_zeros;
   end
 

@@ -39,26 +39,28 @@ module urc_rotation_engine
   localparam int T_RENORMALIZE = ENGINE_WRITE_CYCLE - 2;
   localparam int T_WRITE = ENGINE_WRITE_CYCLE - 1;
 
+  // tables hold 6-bit entries, entry i in bits 6i + 5:6i
+
   // complex multiplier issues: error, transformed sample and gain by pair, factor by pair, weight
-  localparam int T_ERROR [4] = '{11, 12, 13, 14};
-  localparam int T_SAMPLE [6] = '{5, 6, 7, 8, 9, 10};
-  localparam int T_GAIN [6] = '{17, 20, 19, 21, 22, 23};
-  localparam int T_FACTOR [6] = '{29, 36, 37, 38, 39, 44};
-  localparam int T_WEIGHT [4] = '{40, 41, 42, 43};
+  localparam logic [23:0] T_ERROR = {6'd14, 6'd13, 6'd12, 6'd11};
+  localparam logic [35:0] T_SAMPLE = {6'd10, 6'd9, 6'd8, 6'd7, 6'd6, 6'd5};
+  localparam logic [35:0] T_GAIN = {6'd23, 6'd22, 6'd21, 6'd19, 6'd20, 6'd17};
+  localparam logic [35:0] T_FACTOR = {6'd44, 6'd39, 6'd38, 6'd37, 6'd36, 6'd29};
+  localparam logic [23:0] T_WEIGHT = {6'd43, 6'd42, 6'd41, 6'd40};
 
   // boundary cell issues
-  localparam int T_SCALED [4] = '{5, 12, 14, 16};
-  localparam int T_ENERGY [4] = '{10, 17, 19, 21};
-  localparam int T_PIVOT [4] = '{0, 24, 31, 33};
+  localparam logic [23:0] T_SCALED = {6'd16, 6'd14, 6'd12, 6'd5};
+  localparam logic [23:0] T_ENERGY = {6'd21, 6'd19, 6'd17, 6'd10};
+  localparam logic [23:0] T_PIVOT = {6'd33, 6'd31, 6'd24, 6'd0};
   localparam int T_STEP = 35;
 
   // reciprocal issues: forgetting factor, then beta 1 to 4
-  localparam int T_RECIPROCAL [5] = '{1, 15, 22, 24, 26};
+  localparam logic [29:0] T_RECIPROCAL = {6'd26, 6'd24, 6'd22, 6'd15, 6'd1};
 
   // scale term issues: beta ratio, forgetting factor, new scale
-  localparam int T_RATIO [4] = '{24, 31, 33, 36};
-  localparam int T_FORGET_RATIO [4] = '{28, 35, 37, 40};
-  localparam int T_SCALE [4] = '{32, 39, 41, 45};
+  localparam logic [23:0] T_RATIO = {6'd36, 6'd33, 6'd31, 6'd24};
+  localparam logic [23:0] T_FORGET_RATIO = {6'd40, 6'd37, 6'd35, 6'd28};
+  localparam logic [23:0] T_SCALE = {6'd45, 6'd41, 6'd39, 6'd32};
 
   // boundary cell shifts: 18 for g, 3 for beta, 17 for p and the step
   localparam logic [1:0] KIND_PRODUCT = 2'd0;
@@ -72,10 +74,14 @@ module urc_rotation_engine
   localparam int S_DONE = 3;
 
   // off-diagonal pairs (i, j) in word order
-  localparam int PAIR_I [6] = '{0, 0, 1, 0, 1, 2};
-  localparam int PAIR_J [6] = '{1, 2, 2, 3, 3, 3};
-  localparam int PAIR_PREVIOUS [6] = '{0, 0, 0, 1, 2, 0};
-  localparam int SAMPLE_PREVIOUS [6] = '{0, 0, 1, 0, 3, 4};
+  localparam logic [35:0] PAIR_I = {6'd2, 6'd1, 6'd0, 6'd1, 6'd0, 6'd0};
+  localparam logic [35:0] PAIR_J = {6'd3, 6'd3, 6'd3, 6'd2, 6'd2, 6'd1};
+  localparam logic [35:0] PAIR_PREVIOUS = {6'd0, 6'd2, 6'd1, 6'd0, 6'd0, 6'd0};
+  localparam logic [35:0] SAMPLE_PREVIOUS = {6'd4, 6'd3, 6'd0, 6'd1, 6'd0, 6'd0};
+
+  function automatic int entry(input logic [35:0] table_bits, input int index);
+    return int'(table_bits[6*index +: 6]);
+  endfunction
 
   function automatic int bank_of(input int offset);
     return offset / INTERVAL;
@@ -245,66 +251,66 @@ module urc_rotation_engine
     logic signed [38:0] total_real;
     logic signed [38:0] total_imag;
 
-    assign weight_shift = 7'sd24 - 7'(shift[bank_of(T_WEIGHT[0])]) - 7'(zeros[bank_of(T_WEIGHT[0])][4]);
+    assign weight_shift = 7'sd24 - 7'(shift[bank_of(entry(T_WEIGHT, 0))]) - 7'(zeros[bank_of(entry(T_WEIGHT, 0))][4]);
 
     // operand select
     always_ff @(posedge clk) begin
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a])) begin
-          multiplier_a_real[m] <= weight_real[bank_of(T_ERROR[a])][a];
-          multiplier_a_imag[m] <= weight_imag[bank_of(T_ERROR[a])][a];
-          multiplier_b_real[m] <= 18'(x_real[bank_of(T_ERROR[a])][a]);
-          multiplier_b_imag[m] <= 18'(x_imag[bank_of(T_ERROR[a])][a]);
+        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a))) begin
+          multiplier_a_real[m] <= weight_real[bank_of(entry(T_ERROR, a))][a];
+          multiplier_a_imag[m] <= weight_imag[bank_of(entry(T_ERROR, a))][a];
+          multiplier_b_real[m] <= 18'(x_real[bank_of(entry(T_ERROR, a))][a]);
+          multiplier_b_imag[m] <= 18'(x_imag[bank_of(entry(T_ERROR, a))][a]);
           multiplier_conjugate[m] <= 1'b1;
           multiplier_negate[m] <= 1'b1;
-          multiplier_shift[m] <= 5'd14 + 5'(shift[bank_of(T_ERROR[a])]);
+          multiplier_shift[m] <= 5'd14 + 5'(shift[bank_of(entry(T_ERROR, a))]);
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p])) begin
-          multiplier_a_real[m] <= factor_real[bank_of(T_SAMPLE[p])][p];
-          multiplier_a_imag[m] <= factor_imag[bank_of(T_SAMPLE[p])][p];
-          multiplier_b_real[m] <= 18'(x_real[bank_of(T_SAMPLE[p])][PAIR_I[p]]);
-          multiplier_b_imag[m] <= 18'(x_imag[bank_of(T_SAMPLE[p])][PAIR_I[p]]);
+        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p))) begin
+          multiplier_a_real[m] <= factor_real[bank_of(entry(T_SAMPLE, p))][p];
+          multiplier_a_imag[m] <= factor_imag[bank_of(entry(T_SAMPLE, p))][p];
+          multiplier_b_real[m] <= 18'(x_real[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
+          multiplier_b_imag[m] <= 18'(x_imag[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
           multiplier_conjugate[m] <= 1'b1;
           multiplier_negate[m] <= 1'b0;
           multiplier_shift[m] <= 5'd14;
         end
-        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p])) begin
-          multiplier_a_real[m] <= factor_real[bank_of(T_GAIN[p])][p];
-          multiplier_a_imag[m] <= factor_imag[bank_of(T_GAIN[p])][p];
-          multiplier_b_real[m] <= g_real[bank_of(T_GAIN[p])][PAIR_J[p]];
-          multiplier_b_imag[m] <= g_imag[bank_of(T_GAIN[p])][PAIR_J[p]];
+        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p))) begin
+          multiplier_a_real[m] <= factor_real[bank_of(entry(T_GAIN, p))][p];
+          multiplier_a_imag[m] <= factor_imag[bank_of(entry(T_GAIN, p))][p];
+          multiplier_b_real[m] <= g_real[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
+          multiplier_b_imag[m] <= g_imag[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
           multiplier_conjugate[m] <= 1'b0;
           multiplier_negate[m] <= 1'b0;
           multiplier_shift[m] <= 5'd14;
         end
-        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p])) begin
-          if (PAIR_J[p] == PAIR_I[p] + 1) begin
-            multiplier_a_real[m] <= g_real[bank_of(T_FACTOR[p])][PAIR_I[p]];
-            multiplier_a_imag[m] <= g_imag[bank_of(T_FACTOR[p])][PAIR_I[p]];
+        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p))) begin
+          if (entry(PAIR_J, p) == entry(PAIR_I, p) + 1) begin
+            multiplier_a_real[m] <= g_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
+            multiplier_a_imag[m] <= g_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
           end else begin
-            multiplier_a_real[m] <= k_real[bank_of(T_FACTOR[p])][PAIR_PREVIOUS[p]];
-            multiplier_a_imag[m] <= k_imag[bank_of(T_FACTOR[p])][PAIR_PREVIOUS[p]];
+            multiplier_a_real[m] <= k_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
+            multiplier_a_imag[m] <= k_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
           end
-          multiplier_b_real[m] <= p_real[bank_of(T_FACTOR[p])][PAIR_J[p]];
-          multiplier_b_imag[m] <= p_imag[bank_of(T_FACTOR[p])][PAIR_J[p]];
+          multiplier_b_real[m] <= p_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+          multiplier_b_imag[m] <= p_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
           multiplier_conjugate[m] <= 1'b0;
           multiplier_negate[m] <= 1'b0;
-          multiplier_shift[m] <= 5'd24 - zeros[bank_of(T_FACTOR[p])][PAIR_J[p]];
+          multiplier_shift[m] <= 5'd24 - zeros[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
         end
       end
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a])) begin
+        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a))) begin
           if (a == 3) begin
-            multiplier_a_real[m] <= g_real[bank_of(T_WEIGHT[a])][3];
-            multiplier_a_imag[m] <= g_imag[bank_of(T_WEIGHT[a])][3];
+            multiplier_a_real[m] <= g_real[bank_of(entry(T_WEIGHT, a))][3];
+            multiplier_a_imag[m] <= g_imag[bank_of(entry(T_WEIGHT, a))][3];
           end else begin
-            multiplier_a_real[m] <= k_real[bank_of(T_WEIGHT[a])][a + 3];
-            multiplier_a_imag[m] <= k_imag[bank_of(T_WEIGHT[a])][a + 3];
+            multiplier_a_real[m] <= k_real[bank_of(entry(T_WEIGHT, a))][a + 3];
+            multiplier_a_imag[m] <= k_imag[bank_of(entry(T_WEIGHT, a))][a + 3];
           end
-          multiplier_b_real[m] <= step_real[bank_of(T_WEIGHT[a])];
-          multiplier_b_imag[m] <= step_imag[bank_of(T_WEIGHT[a])];
+          multiplier_b_real[m] <= step_real[bank_of(entry(T_WEIGHT, a))];
+          multiplier_b_imag[m] <= step_imag[bank_of(entry(T_WEIGHT, a))];
           multiplier_conjugate[m] <= 1'b0;
           multiplier_negate[m] <= 1'b0;
           multiplier_shift[m] <= weight_shift < 7'sd1 ? 5'd1 : 5'(weight_shift);
@@ -370,48 +376,48 @@ module urc_rotation_engine
     always_ff @(posedge clk) begin
       forward <= 1'b0;
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a] + M_DONE - 1)) begin
+        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a) + M_DONE - 1)) begin
           if (a == 0) begin
-            addend_real <= 18'(ref_real[bank_of(T_ERROR[a] + M_DONE - 1)]);
-            addend_imag <= 18'(ref_imag[bank_of(T_ERROR[a] + M_DONE - 1)]);
-          end else if (T_ERROR[a - 1] == T_ERROR[a] - 1 && multiplier_of(T_ERROR[a - 1]) == m) begin
+            addend_real <= 18'(ref_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
+            addend_imag <= 18'(ref_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
+          end else if (entry(T_ERROR, a - 1) == entry(T_ERROR, a) - 1 && multiplier_of(entry(T_ERROR, a - 1)) == m) begin
             forward <= 1'b1;
           end else begin
-            addend_real <= e_real[bank_of(T_ERROR[a] + M_DONE - 1)];
-            addend_imag <= e_imag[bank_of(T_ERROR[a] + M_DONE - 1)];
+            addend_real <= e_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
+            addend_imag <= e_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
           end
         end
-        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a] + M_DONE - 1)) begin
-          addend_real <= weight_real[bank_of(T_WEIGHT[a] + M_DONE - 1)][a];
-          addend_imag <= weight_imag[bank_of(T_WEIGHT[a] + M_DONE - 1)][a];
+        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a) + M_DONE - 1)) begin
+          addend_real <= weight_real[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
+          addend_imag <= weight_imag[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p] + M_DONE - 1)) begin
-          if (PAIR_I[p] == 0) begin
-            addend_real <= 18'(x_real[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]]);
-            addend_imag <= 18'(x_imag[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]]);
-          end else if (T_SAMPLE[SAMPLE_PREVIOUS[p]] == T_SAMPLE[p] - 1 && multiplier_of(T_SAMPLE[SAMPLE_PREVIOUS[p]]) == m) begin
+        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p) + M_DONE - 1)) begin
+          if (entry(PAIR_I, p) == 0) begin
+            addend_real <= 18'(x_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
+            addend_imag <= 18'(x_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
+          end else if (entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p)) == entry(T_SAMPLE, p) - 1 && multiplier_of(entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p))) == m) begin
             forward <= 1'b1;
           end else begin
-            addend_real <= f_real[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]];
-            addend_imag <= f_imag[bank_of(T_SAMPLE[p] + M_DONE - 1)][PAIR_J[p]];
+            addend_real <= f_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
+            addend_imag <= f_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
           end
         end
-        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p] + M_DONE - 1)) begin
-          if (PAIR_J[p] == PAIR_I[p] + 1) begin
-            addend_real <= g_real[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_I[p]];
-            addend_imag <= g_imag[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_I[p]];
-          end else if (T_GAIN[PAIR_PREVIOUS[p]] == T_GAIN[p] - 1 && multiplier_of(T_GAIN[PAIR_PREVIOUS[p]]) == m) begin
+        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p) + M_DONE - 1)) begin
+          if (entry(PAIR_J, p) == entry(PAIR_I, p) + 1) begin
+            addend_real <= g_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
+            addend_imag <= g_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
+          end else if (entry(T_GAIN, entry(PAIR_PREVIOUS, p)) == entry(T_GAIN, p) - 1 && multiplier_of(entry(T_GAIN, entry(PAIR_PREVIOUS, p))) == m) begin
             forward <= 1'b1;
           end else begin
-            addend_real <= k_real[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_PREVIOUS[p]];
-            addend_imag <= k_imag[bank_of(T_GAIN[p] + M_DONE - 1)][PAIR_PREVIOUS[p]];
+            addend_real <= k_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
+            addend_imag <= k_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
           end
         end
-        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p] + M_DONE - 1)) begin
-          addend_real <= factor_real[bank_of(T_FACTOR[p] + M_DONE - 1)][p];
-          addend_imag <= factor_imag[bank_of(T_FACTOR[p] + M_DONE - 1)][p];
+        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p) + M_DONE - 1)) begin
+          addend_real <= factor_real[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
+          addend_imag <= factor_imag[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
         end
       end
     end
@@ -462,26 +468,26 @@ module urc_rotation_engine
     boundary_energy_issue <= 1'b0;
     boundary_kind <= KIND_PRODUCT;
     for (int j = 0; j < 4; j++) begin
-      if (at(T_SCALED[j])) begin
-        boundary_a[0] <= {1'b0, scale[bank_of(T_SCALED[j])][j]};
-        boundary_a[1] <= {1'b0, scale[bank_of(T_SCALED[j])][j]};
-        boundary_b[0] <= sample_real(bank_of(T_SCALED[j]), j);
-        boundary_b[1] <= sample_imag(bank_of(T_SCALED[j]), j);
+      if (at(entry(T_SCALED, j))) begin
+        boundary_a[0] <= {1'b0, scale[bank_of(entry(T_SCALED, j))][j]};
+        boundary_a[1] <= {1'b0, scale[bank_of(entry(T_SCALED, j))][j]};
+        boundary_b[0] <= sample_real(bank_of(entry(T_SCALED, j)), j);
+        boundary_b[1] <= sample_imag(bank_of(entry(T_SCALED, j)), j);
         boundary_kind <= KIND_SCALED;
       end
-      if (at(T_ENERGY[j])) begin
-        boundary_a[0] <= 19'(sample_real(bank_of(T_ENERGY[j]), j));
-        boundary_a[1] <= 19'(sample_imag(bank_of(T_ENERGY[j]), j));
-        boundary_b[0] <= g_real[bank_of(T_ENERGY[j])][j];
-        boundary_b[1] <= g_imag[bank_of(T_ENERGY[j])][j];
+      if (at(entry(T_ENERGY, j))) begin
+        boundary_a[0] <= 19'(sample_real(bank_of(entry(T_ENERGY, j)), j));
+        boundary_a[1] <= 19'(sample_imag(bank_of(entry(T_ENERGY, j)), j));
+        boundary_b[0] <= g_real[bank_of(entry(T_ENERGY, j))][j];
+        boundary_b[1] <= g_imag[bank_of(entry(T_ENERGY, j))][j];
         boundary_energy_issue <= 1'b1;
         boundary_kind <= KIND_ENERGY;
       end
-      if (j > 0 && at(T_PIVOT[j])) begin
-        boundary_a[0] <= {1'b0, inverse[bank_of(T_PIVOT[j])][j]};
-        boundary_a[1] <= {1'b0, inverse[bank_of(T_PIVOT[j])][j]};
-        boundary_b[0] <= sample_real(bank_of(T_PIVOT[j]), j);
-        boundary_b[1] <= sample_imag(bank_of(T_PIVOT[j]), j);
+      if (j > 0 && at(entry(T_PIVOT, j))) begin
+        boundary_a[0] <= {1'b0, inverse[bank_of(entry(T_PIVOT, j))][j]};
+        boundary_a[1] <= {1'b0, inverse[bank_of(entry(T_PIVOT, j))][j]};
+        boundary_b[0] <= sample_real(bank_of(entry(T_PIVOT, j)), j);
+        boundary_b[1] <= sample_imag(bank_of(entry(T_PIVOT, j)), j);
         boundary_negate <= 2'b01;
       end
     end
@@ -511,8 +517,8 @@ module urc_rotation_engine
     boundary_kind_pipe[1] <= boundary_kind_pipe[0];
     boundary_kind_pipe[2] <= boundary_kind_pipe[1];
     for (int j = 0; j < 4; j++) begin
-      if (at(T_ENERGY[j] + B_DONE - 1)) begin
-        boundary_beta_addend <= beta[bank_of(T_ENERGY[j] + B_DONE - 1)][j];
+      if (at(entry(T_ENERGY, j) + B_DONE - 1)) begin
+        boundary_beta_addend <= beta[bank_of(entry(T_ENERGY, j) + B_DONE - 1)][j];
       end
     end
     if (boundary_energy_pipe[1]) begin
@@ -563,12 +569,12 @@ module urc_rotation_engine
   logic        reciprocal_clamped;
 
   always_ff @(posedge clk) begin
-    if (at(T_RECIPROCAL[0])) begin
-      reciprocal_value <= 36'(forget[bank_of(T_RECIPROCAL[0])]) << 9;
+    if (at(entry(T_RECIPROCAL, 0))) begin
+      reciprocal_value <= 36'(forget[bank_of(entry(T_RECIPROCAL, 0))]) << 9;
     end
     for (int j = 1; j < 5; j++) begin
-      if (at(T_RECIPROCAL[j])) begin
-        reciprocal_value <= beta[bank_of(T_RECIPROCAL[j])][j];
+      if (at(entry(T_RECIPROCAL, j))) begin
+        reciprocal_value <= beta[bank_of(entry(T_RECIPROCAL, j))][j];
       end
     end
   end
@@ -593,18 +599,18 @@ module urc_rotation_engine
   always_ff @(posedge clk) begin
     scale_short <= 1'b0;
     for (int j = 0; j < 4; j++) begin
-      if (at(T_RATIO[j])) begin
-        scale_a <= 18'((beta[bank_of(T_RATIO[j])][j] << zeros[bank_of(T_RATIO[j])][j + 1]) >> 18);
-        scale_b <= inverse[bank_of(T_RATIO[j])][j + 1];
+      if (at(entry(T_RATIO, j))) begin
+        scale_a <= 18'((beta[bank_of(entry(T_RATIO, j))][j] << zeros[bank_of(entry(T_RATIO, j))][j + 1]) >> 18);
+        scale_b <= inverse[bank_of(entry(T_RATIO, j))][j + 1];
       end
-      if (at(T_FORGET_RATIO[j])) begin
-        scale_a <= ratio[bank_of(T_FORGET_RATIO[j])][j];
-        scale_b <= inverse[bank_of(T_FORGET_RATIO[j])][0];
-        scale_short <= zeros[bank_of(T_FORGET_RATIO[j])][0] == 5'd10;
+      if (at(entry(T_FORGET_RATIO, j))) begin
+        scale_a <= ratio[bank_of(entry(T_FORGET_RATIO, j))][j];
+        scale_b <= inverse[bank_of(entry(T_FORGET_RATIO, j))][0];
+        scale_short <= zeros[bank_of(entry(T_FORGET_RATIO, j))][0] == 5'd10;
       end
-      if (at(T_SCALE[j])) begin
-        scale_a <= scale[bank_of(T_SCALE[j])][j];
-        scale_b <= ratio[bank_of(T_SCALE[j])][j];
+      if (at(entry(T_SCALE, j))) begin
+        scale_a <= scale[bank_of(entry(T_SCALE, j))][j];
+        scale_b <= ratio[bank_of(entry(T_SCALE, j))][j];
       end
     end
     scale_short_pipe <= {scale_short_pipe[0], scale_short};
@@ -704,35 +710,35 @@ module urc_rotation_engine
     end
     for (int m = 0; m < ROTATION_MULTIPLIERS; m++) begin
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a] + M_DONE) && multiplier_saturated[m]) begin
-          flag_set[bank_of(T_ERROR[a] + M_DONE + 1)] = 1'b1;
+        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a) + M_DONE) && multiplier_saturated[m]) begin
+          flag_set[bank_of(entry(T_ERROR, a) + M_DONE + 1)] = 1'b1;
         end
-        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a] + M_DONE) && multiplier_saturated[m]) begin
-          flag_set[bank_of(T_WEIGHT[a] + M_DONE + 1)] = 1'b1;
+        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a) + M_DONE) && multiplier_saturated[m]) begin
+          flag_set[bank_of(entry(T_WEIGHT, a) + M_DONE + 1)] = 1'b1;
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p] + M_DONE) && multiplier_saturated[m]) begin
-          flag_set[bank_of(T_SAMPLE[p] + M_DONE + 1)] = 1'b1;
+        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p) + M_DONE) && multiplier_saturated[m]) begin
+          flag_set[bank_of(entry(T_SAMPLE, p) + M_DONE + 1)] = 1'b1;
         end
-        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p] + M_DONE) && multiplier_saturated[m]) begin
-          flag_set[bank_of(T_GAIN[p] + M_DONE + 1)] = 1'b1;
+        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p) + M_DONE) && multiplier_saturated[m]) begin
+          flag_set[bank_of(entry(T_GAIN, p) + M_DONE + 1)] = 1'b1;
         end
-        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p] + M_DONE) && multiplier_saturated[m]) begin
-          flag_set[bank_of(T_FACTOR[p] + M_DONE + 1)] = 1'b1;
+        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p) + M_DONE) && multiplier_saturated[m]) begin
+          flag_set[bank_of(entry(T_FACTOR, p) + M_DONE + 1)] = 1'b1;
         end
       end
     end
     for (int j = 0; j < 4; j++) begin
       if (boundary_saturated) begin
-        if (at(T_SCALED[j] + B_DONE)) begin
-          flag_set[bank_of(T_SCALED[j] + B_DONE + 1)] = 1'b1;
+        if (at(entry(T_SCALED, j) + B_DONE)) begin
+          flag_set[bank_of(entry(T_SCALED, j) + B_DONE + 1)] = 1'b1;
         end
-        if (at(T_ENERGY[j] + B_DONE)) begin
-          flag_set[bank_of(T_ENERGY[j] + B_DONE + 1)] = 1'b1;
+        if (at(entry(T_ENERGY, j) + B_DONE)) begin
+          flag_set[bank_of(entry(T_ENERGY, j) + B_DONE + 1)] = 1'b1;
         end
-        if (j > 0 && at(T_PIVOT[j] + B_DONE)) begin
-          flag_set[bank_of(T_PIVOT[j] + B_DONE + 1)] = 1'b1;
+        if (j > 0 && at(entry(T_PIVOT, j) + B_DONE)) begin
+          flag_set[bank_of(entry(T_PIVOT, j) + B_DONE + 1)] = 1'b1;
         end
       end
     end
@@ -740,20 +746,20 @@ module urc_rotation_engine
       flag_set[bank_of(T_STEP + B_DONE + 1)] = 1'b1;
     end
     for (int j = 1; j < 5; j++) begin
-      if (at(T_RECIPROCAL[j] + R_DONE) && reciprocal_clamped) begin
-        flag_set[bank_of(T_RECIPROCAL[j] + R_DONE + 1)] = 1'b1;
+      if (at(entry(T_RECIPROCAL, j) + R_DONE) && reciprocal_clamped) begin
+        flag_set[bank_of(entry(T_RECIPROCAL, j) + R_DONE + 1)] = 1'b1;
       end
     end
     for (int j = 0; j < 4; j++) begin
       if (scale_rounded > 36'h3FFFF) begin
-        if (at(T_RATIO[j] + S_DONE)) begin
-          flag_set[bank_of(T_RATIO[j] + S_DONE + 1)] = 1'b1;
+        if (at(entry(T_RATIO, j) + S_DONE)) begin
+          flag_set[bank_of(entry(T_RATIO, j) + S_DONE + 1)] = 1'b1;
         end
-        if (at(T_FORGET_RATIO[j] + S_DONE)) begin
-          flag_set[bank_of(T_FORGET_RATIO[j] + S_DONE + 1)] = 1'b1;
+        if (at(entry(T_FORGET_RATIO, j) + S_DONE)) begin
+          flag_set[bank_of(entry(T_FORGET_RATIO, j) + S_DONE + 1)] = 1'b1;
         end
-        if (at(T_SCALE[j] + S_DONE)) begin
-          flag_set[bank_of(T_SCALE[j] + S_DONE + 1)] = 1'b1;
+        if (at(entry(T_SCALE, j) + S_DONE)) begin
+          flag_set[bank_of(entry(T_SCALE, j) + S_DONE + 1)] = 1'b1;
         end
       end
     end
@@ -765,8 +771,6 @@ module urc_rotation_engine
     if (shift_banks) begin
       for (int b = 1; b < BANKS; b++) begin
         flag[b] <= flag[b-1];
-        x_real[b] <= x_real[b-1];
-        x_imag[b] <= x_imag[b-1];
         shift[b] <= shift[b-1];
         ref_real[b] <= ref_real[b-1];
         ref_imag[b] <= ref_imag[b-1];
@@ -775,30 +779,38 @@ module urc_rotation_engine
         error[b] <= error[b-1];
         init[b] <= init[b-1];
         forget[b] <= forget[b-1];
-        scale[b] <= scale[b-1];
-        factor_real[b] <= factor_real[b-1];
-        factor_imag[b] <= factor_imag[b-1];
-        weight_real[b] <= weight_real[b-1];
-        weight_imag[b] <= weight_imag[b-1];
         slot[b] <= slot[b-1];
         exponent[b] <= exponent[b-1];
         ceiling[b] <= ceiling[b-1];
-        f_real[b] <= f_real[b-1];
-        f_imag[b] <= f_imag[b-1];
         e_real[b] <= e_real[b-1];
         e_imag[b] <= e_imag[b-1];
-        g_real[b] <= g_real[b-1];
-        g_imag[b] <= g_imag[b-1];
-        k_real[b] <= k_real[b-1];
-        k_imag[b] <= k_imag[b-1];
-        beta[b] <= beta[b-1];
-        inverse[b] <= inverse[b-1];
-        zeros[b] <= zeros[b-1];
-        p_real[b] <= p_real[b-1];
-        p_imag[b] <= p_imag[b-1];
         step_real[b] <= step_real[b-1];
         step_imag[b] <= step_imag[b-1];
-        ratio[b] <= ratio[b-1];
+        for (int j = 0; j < 4; j++) begin
+          x_real[b][j] <= x_real[b-1][j];
+          x_imag[b][j] <= x_imag[b-1][j];
+          scale[b][j] <= scale[b-1][j];
+          weight_real[b][j] <= weight_real[b-1][j];
+          weight_imag[b][j] <= weight_imag[b-1][j];
+          f_real[b][j] <= f_real[b-1][j];
+          f_imag[b][j] <= f_imag[b-1][j];
+          g_real[b][j] <= g_real[b-1][j];
+          g_imag[b][j] <= g_imag[b-1][j];
+          p_real[b][j] <= p_real[b-1][j];
+          p_imag[b][j] <= p_imag[b-1][j];
+          ratio[b][j] <= ratio[b-1][j];
+        end
+        for (int p = 0; p < 6; p++) begin
+          factor_real[b][p] <= factor_real[b-1][p];
+          factor_imag[b][p] <= factor_imag[b-1][p];
+          k_real[b][p] <= k_real[b-1][p];
+          k_imag[b][p] <= k_imag[b-1][p];
+        end
+        for (int j = 0; j < 5; j++) begin
+          beta[b][j] <= beta[b-1][j];
+          inverse[b][j] <= inverse[b-1][j];
+          zeros[b][j] <= zeros[b-1][j];
+        end
       end
     end
 
@@ -855,43 +867,43 @@ module urc_rotation_engine
     // complex multiplier results
     for (int m = 0; m < ROTATION_MULTIPLIERS; m++) begin
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(T_ERROR[a]) == m && at(T_ERROR[a] + M_DONE)) begin
-          e_real[bank_of(T_ERROR[a] + M_DONE + 1)] <= multiplier_result_real[m];
-          e_imag[bank_of(T_ERROR[a] + M_DONE + 1)] <= multiplier_result_imag[m];
+        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a) + M_DONE)) begin
+          e_real[bank_of(entry(T_ERROR, a) + M_DONE + 1)] <= multiplier_result_real[m];
+          e_imag[bank_of(entry(T_ERROR, a) + M_DONE + 1)] <= multiplier_result_imag[m];
         end
-        if (multiplier_of(T_WEIGHT[a]) == m && at(T_WEIGHT[a] + M_DONE)) begin
-          weight_real[bank_of(T_WEIGHT[a] + M_DONE + 1)][a] <= multiplier_result_real[m];
-          weight_imag[bank_of(T_WEIGHT[a] + M_DONE + 1)][a] <= multiplier_result_imag[m];
+        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a) + M_DONE)) begin
+          weight_real[bank_of(entry(T_WEIGHT, a) + M_DONE + 1)][a] <= multiplier_result_real[m];
+          weight_imag[bank_of(entry(T_WEIGHT, a) + M_DONE + 1)][a] <= multiplier_result_imag[m];
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(T_SAMPLE[p]) == m && at(T_SAMPLE[p] + M_DONE)) begin
-          f_real[bank_of(T_SAMPLE[p] + M_DONE + 1)][PAIR_J[p]] <= multiplier_result_real[m];
-          f_imag[bank_of(T_SAMPLE[p] + M_DONE + 1)][PAIR_J[p]] <= multiplier_result_imag[m];
+        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p) + M_DONE)) begin
+          f_real[bank_of(entry(T_SAMPLE, p) + M_DONE + 1)][entry(PAIR_J, p)] <= multiplier_result_real[m];
+          f_imag[bank_of(entry(T_SAMPLE, p) + M_DONE + 1)][entry(PAIR_J, p)] <= multiplier_result_imag[m];
         end
-        if (multiplier_of(T_GAIN[p]) == m && at(T_GAIN[p] + M_DONE)) begin
-          k_real[bank_of(T_GAIN[p] + M_DONE + 1)][p] <= multiplier_result_real[m];
-          k_imag[bank_of(T_GAIN[p] + M_DONE + 1)][p] <= multiplier_result_imag[m];
+        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p) + M_DONE)) begin
+          k_real[bank_of(entry(T_GAIN, p) + M_DONE + 1)][p] <= multiplier_result_real[m];
+          k_imag[bank_of(entry(T_GAIN, p) + M_DONE + 1)][p] <= multiplier_result_imag[m];
         end
-        if (multiplier_of(T_FACTOR[p]) == m && at(T_FACTOR[p] + M_DONE)) begin
-          factor_real[bank_of(T_FACTOR[p] + M_DONE + 1)][p] <= multiplier_result_real[m];
-          factor_imag[bank_of(T_FACTOR[p] + M_DONE + 1)][p] <= multiplier_result_imag[m];
+        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p) + M_DONE)) begin
+          factor_real[bank_of(entry(T_FACTOR, p) + M_DONE + 1)][p] <= multiplier_result_real[m];
+          factor_imag[bank_of(entry(T_FACTOR, p) + M_DONE + 1)][p] <= multiplier_result_imag[m];
         end
       end
     end
 
     // boundary results
     for (int j = 0; j < 4; j++) begin
-      if (at(T_SCALED[j] + B_DONE)) begin
-        g_real[bank_of(T_SCALED[j] + B_DONE + 1)][j] <= boundary_result_real;
-        g_imag[bank_of(T_SCALED[j] + B_DONE + 1)][j] <= boundary_result_imag;
+      if (at(entry(T_SCALED, j) + B_DONE)) begin
+        g_real[bank_of(entry(T_SCALED, j) + B_DONE + 1)][j] <= boundary_result_real;
+        g_imag[bank_of(entry(T_SCALED, j) + B_DONE + 1)][j] <= boundary_result_imag;
       end
-      if (at(T_ENERGY[j] + B_DONE)) begin
-        beta[bank_of(T_ENERGY[j] + B_DONE + 1)][j + 1] <= boundary_beta;
+      if (at(entry(T_ENERGY, j) + B_DONE)) begin
+        beta[bank_of(entry(T_ENERGY, j) + B_DONE + 1)][j + 1] <= boundary_beta;
       end
-      if (j > 0 && at(T_PIVOT[j] + B_DONE)) begin
-        p_real[bank_of(T_PIVOT[j] + B_DONE + 1)][j] <= boundary_result_real;
-        p_imag[bank_of(T_PIVOT[j] + B_DONE + 1)][j] <= boundary_result_imag;
+      if (j > 0 && at(entry(T_PIVOT, j) + B_DONE)) begin
+        p_real[bank_of(entry(T_PIVOT, j) + B_DONE + 1)][j] <= boundary_result_real;
+        p_imag[bank_of(entry(T_PIVOT, j) + B_DONE + 1)][j] <= boundary_result_imag;
       end
     end
     if (at(T_STEP + B_DONE)) begin
@@ -901,22 +913,22 @@ module urc_rotation_engine
 
     // reciprocal results
     for (int j = 0; j < 5; j++) begin
-      if (at(T_RECIPROCAL[j] + R_DONE)) begin
-        inverse[bank_of(T_RECIPROCAL[j] + R_DONE + 1)][j] <= reciprocal_result;
-        zeros[bank_of(T_RECIPROCAL[j] + R_DONE + 1)][j] <= reciprocal_zeros;
+      if (at(entry(T_RECIPROCAL, j) + R_DONE)) begin
+        inverse[bank_of(entry(T_RECIPROCAL, j) + R_DONE + 1)][j] <= reciprocal_result;
+        zeros[bank_of(entry(T_RECIPROCAL, j) + R_DONE + 1)][j] <= reciprocal_zeros;
       end
     end
 
     // scale results
     for (int j = 0; j < 4; j++) begin
-      if (at(T_RATIO[j] + S_DONE)) begin
-        ratio[bank_of(T_RATIO[j] + S_DONE + 1)][j] <= scale_result;
+      if (at(entry(T_RATIO, j) + S_DONE)) begin
+        ratio[bank_of(entry(T_RATIO, j) + S_DONE + 1)][j] <= scale_result;
       end
-      if (at(T_FORGET_RATIO[j] + S_DONE)) begin
-        ratio[bank_of(T_FORGET_RATIO[j] + S_DONE + 1)][j] <= scale_result;
+      if (at(entry(T_FORGET_RATIO, j) + S_DONE)) begin
+        ratio[bank_of(entry(T_FORGET_RATIO, j) + S_DONE + 1)][j] <= scale_result;
       end
-      if (at(T_SCALE[j] + S_DONE)) begin
-        scale[bank_of(T_SCALE[j] + S_DONE + 1)][j] <= scale_result;
+      if (at(entry(T_SCALE, j) + S_DONE)) begin
+        scale[bank_of(entry(T_SCALE, j) + S_DONE + 1)][j] <= scale_result;
       end
     end
 

@@ -20,8 +20,8 @@ SOURCES = [
 ]
 
 
-def build(multipliers):
-    folder = BUILD / f"n{multipliers}"
+def build(multipliers, simulator):
+    folder = BUILD / f"{simulator}_n{multipliers}"
     folder.mkdir(parents=True, exist_ok=True)
 
     # the package parameter is set in a copy, so the checkout stays at its planned value
@@ -30,18 +30,23 @@ def build(multipliers):
                      f"parameter int ROTATION_MULTIPLIERS = {multipliers};", package)
     (folder / "urc_pkg.sv").write_text(package)
 
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "2",
-               "--top-module", "engine_tb", "-o", "engine_tb", "--Mdir", str(folder / "obj"),
-               str(folder / "urc_pkg.sv")] + [str(ROOT / source) for source in SOURCES]
+    sources = [str(folder / "urc_pkg.sv")] + [str(ROOT / source) for source in SOURCES]
+    if simulator == "verilator":
+        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "2",
+                   "--top-module", "engine_tb", "-o", "engine_tb", "--Mdir", str(folder / "obj")] + sources
+        binary = [str(folder / "obj" / "engine_tb")]
+    else:
+        command = ["iverilog", "-g2012", "-s", "engine_tb", "-o", str(folder / "engine_tb.vvp")] + sources
+        binary = ["vvp", "-n", str(folder / "engine_tb.vvp")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
         return None
-    return folder / "obj" / "engine_tb"
+    return binary
 
 
 def run(binary, case):
-    result = subprocess.run([str(binary), f"+case={case}"], cwd=ROOT, capture_output=True, text=True)
+    result = subprocess.run(binary + [f"+case={case}"], cwd=ROOT, capture_output=True, text=True)
     lines = result.stdout.strip().splitlines()
     summary = [line for line in lines if line.startswith("case ") or line.startswith("FAIL")]
     passed = result.returncode == 0 and "BENCH PASS" in lines and not any("BENCH FAIL" in line for line in lines)
@@ -51,6 +56,7 @@ def run(binary, case):
 def main():
     parser = argparse.ArgumentParser(description="engine and factor store unit bench")
     parser.add_argument("--multipliers", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--simulator", choices=["verilator", "iverilog"], default="verilator")
     parser.add_argument("--cases", nargs="+",
                         default=sorted(path.name.split(".")[0] for path in CASES.glob("*.updates.hex")))
     arguments = parser.parse_args()
@@ -60,7 +66,7 @@ def main():
         print("no vectors in tests/cases/engine")
         failures += 1
     for multipliers in arguments.multipliers:
-        binary = build(multipliers)
+        binary = build(multipliers, arguments.simulator)
         if binary is None:
             print(f"N={multipliers}: build failed")
             failures += 1
