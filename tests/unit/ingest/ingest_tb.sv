@@ -91,6 +91,7 @@ module ingest_tb;
   int          read_percent = 100;
   int          extra_percent = 0;
   int          free_delay_max = 0;
+  int          take_at_end = 0;
   int          max_cycles = 2000000;
   int          timeout_cycles = 400;
   logic [31:0] random_state = 32'h1234_5678;
@@ -184,6 +185,7 @@ module ingest_tb;
     void'($value$plusargs("read=%d", read_percent));
     void'($value$plusargs("extra=%d", extra_percent));
     void'($value$plusargs("free_delay=%d", free_delay_max));
+    void'($value$plusargs("take_at_end=%d", take_at_end));
     void'($value$plusargs("timeout=%d", timeout_cycles));
     void'($value$plusargs("seed=%d", random_state));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -295,7 +297,7 @@ module ingest_tb;
             returned <= 0;
             consumer <= READ;
           end else begin
-            blk_ready <= chance(take_percent);
+            blk_ready <= (stimulus_done || take_at_end == 0) && chance(take_percent);
           end
         end
         READ: begin

@@ -124,6 +124,16 @@ def full_symbol(name, plusargs, seed):
     return case
 
 
+def window_rate():
+    """20 blocks that fit the window, taken only at the end, so that no read slows the writes."""
+    case = Case("window_rate", 17, ["+take_at_end=1"])
+    for start in range(0, 40, SECTION_PRBS):
+        for antenna in range(4):
+            case.section(antenna, 2, 5, 10, start, SECTION_PRBS)
+    case.quiet()
+    return case
+
+
 def truncated():
     case = Case("truncated", 11)
     case.section(0, 2, 3, 40, 0, 8)
@@ -219,6 +229,7 @@ def cases():
     return [
         full_symbol("full_symbol", [], 1),
         full_symbol("backpressure", ["+gap=30", "+take=40", "+read=60", "+extra=25", "+free_delay=80"], 2),
+        window_rate(),
         truncated(),
         lost_section(),
         timer(),
