@@ -275,11 +275,24 @@ def compare(name, observed, expected):
     return True
 
 
+def simulate(simulator, plusargs, name, expected):
+    result = subprocess.run(simulator + plusargs, cwd=ROOT, capture_output=True, text=True)
+    lines = result.stdout.splitlines()
+    passed = result.returncode == 0 and "PASS" in lines and compare(name, lines, expected)
+    if not passed:
+        for line in lines[-5:]:
+            if not line.startswith(("BLOCK", "WORD")):
+                print("  " + line)
+    return passed, lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corrupt", action="store_true", help="flip one expected bit to see the check fail")
     parser.add_argument("--only", help="run one case by name")
     parser.add_argument("--icarus", action="store_true", help="four-state simulation with Icarus instead of Verilator")
+    parser.add_argument("--timings", type=int, default=0,
+                        help="also run every case under this many random settings of gaps, stalls, reads and frees")
     arguments = parser.parse_args()
 
     os.makedirs(BUILD, exist_ok=True)
@@ -296,9 +309,7 @@ def main():
             line = expected[words[len(words) // 2]]
             expected[words[len(words) // 2]] = line[:-1] + "%x" % (int(line[-1], 16) ^ 1)
         plusargs = ["+stim=" + path, "+timeout=%d" % TIMEOUT] + case.plusargs
-        result = subprocess.run(simulator + plusargs, cwd=ROOT, capture_output=True, text=True)
-        lines = result.stdout.splitlines()
-        passed = result.returncode == 0 and "PASS" in lines and compare(case.name, lines, expected)
+        passed, lines = simulate(simulator, plusargs, case.name, expected)
         blocks = sum(1 for line in expected if line.startswith("BLOCK"))
         rate = [line for line in lines if line.startswith("RATE")]
         note = ""
@@ -307,13 +318,24 @@ def main():
             note = ", %.2f cycles per PRB" % (cycles / max(prbs - 1, 1))
         print("%-14s %s  %d blocks, %s%s" % (case.name, "pass" if passed else "FAIL", blocks,
                                             expected[-1].lower(), note))
-        if not passed:
-            for line in lines[-5:]:
-                if not line.startswith(("BLOCK", "WORD")):
-                    print("  " + line)
-            failures += 1
+        failures += not passed
+
+        settings = random.Random(case.name)
+        for number in range(arguments.timings):
+            timing = ["+seed=%d" % settings.randrange(1, 1 << 31),
+                      "+gap=%d" % settings.choice([0, 10, 30, 60]),
+                      "+take=%d" % settings.choice([100, 50, 10]),
+                      "+read=%d" % settings.choice([100, 50, 20]),
+                      "+extra=%d" % settings.choice([0, 10, 40]),
+                      "+free_delay=%d" % settings.choice([0, 30, 300])]
+            kept = [argument for argument in case.plusargs if argument.startswith("+take_at_end")]
+            passed, _ = simulate(simulator, ["+stim=" + path, "+timeout=%d" % TIMEOUT] + kept + timing,
+                                 case.name, expected)
+            if not passed:
+                print("%-14s FAIL  with %s" % (case.name, " ".join(timing)))
+            failures += not passed
     if failures:
-        print("%d cases failed" % failures)
+        print("%d runs failed" % failures)
         return 1
     print("all cases pass")
     return 0
