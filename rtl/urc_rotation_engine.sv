@@ -102,7 +102,7 @@ module urc_rotation_engine
     return value[17:0];
   endfunction
 
-  // ---- phase within the update interval, and the banks of updates in flight
+  // phase within the update interval, and the banks of updates in flight
   logic [5:0] phase;
   logic       shift_banks;
   logic [BANKS-1:0] live;
@@ -141,7 +141,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- per-update state, one bank per interval of the update's life
+  // per-update state, one bank per interval of the update's life
   logic                flag [BANKS];
   logic signed [15:0]  x_real [BANKS][4];
   logic signed [15:0]  x_imag [BANKS][4];
@@ -187,7 +187,7 @@ module urc_rotation_engine
     return j == 0 ? 18'(x_imag[b][0]) : f_imag[b][j];
   endfunction
 
-  // ---- input stage
+  // input stage
   logic [14:0] sample_bits;
   logic [3:0]  sample_shift;
   logic [17:0] forget_clamped;
@@ -209,7 +209,7 @@ module urc_rotation_engine
   // values above 1.0 act as 1.0 and values below 0.5 as 0.5
   assign forget_clamped = cfg_forget < 18'h10000 ? 18'h10000 : (cfg_forget > 18'h20000 ? 18'h20000 : cfg_forget);
 
-  // ---- forgetting term beta0 = forget * 2**(9 - exponent + 2 shift) at 26 fraction bits
+  // forgetting term beta0 = forget * 2**(9 - exponent + 2 shift) at 26 fraction bits
   localparam int FB = T_FORGET / INTERVAL;
 
   logic signed [9:0]  forget_position;
@@ -231,7 +231,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- complex multipliers
+  // complex multipliers
   logic signed [17:0] multiplier_a_real [ROTATION_MULTIPLIERS];
   logic signed [17:0] multiplier_a_imag [ROTATION_MULTIPLIERS];
   logic signed [17:0] multiplier_b_real [ROTATION_MULTIPLIERS];
@@ -371,8 +371,8 @@ module urc_rotation_engine
       negative_imag <= shifted_imag[36];
     end
 
-    // accumulator, read one stage early; a chain step issued right after its
-    // predecessor takes the predecessor's result, which is not yet in its bank
+    // the accumulator is read one stage early, so a chain step issued right after
+    // its predecessor takes that result directly, because it is not yet in its bank
     always_ff @(posedge clk) begin
       forward <= 1'b0;
       for (int a = 0; a < 4; a++) begin
@@ -450,7 +450,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- boundary cell: real times complex, and the energy
+  // boundary cell: real times complex, and the energy
   logic signed [18:0] boundary_a [2];
   logic signed [17:0] boundary_b [2];
   logic [1:0]         boundary_negate;
@@ -562,7 +562,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- reciprocal
+  // reciprocal
   logic [35:0] reciprocal_value;
   logic [17:0] reciprocal_result;
   logic [4:0]  reciprocal_zeros;
@@ -587,7 +587,7 @@ module urc_rotation_engine
     .clamped (reciprocal_clamped)
   );
 
-  // ---- scale terms: beta ratio, forgetting factor, new scale
+  // scale terms: beta ratio, forgetting factor, new scale
   logic [17:0] scale_a;
   logic [17:0] scale_b;
   logic        scale_short;
@@ -627,7 +627,7 @@ module urc_rotation_engine
   assign scale_rounded = scale_short_pipe[1] ? ((scale_product >> 15) + 36'd1) >> 1 : ((scale_product >> 16) + 36'd1) >> 1;
   assign scale_result = scale_rounded > 36'h3FFFF ? 18'h3FFFF : scale_rounded[17:0];
 
-  // ---- renormalization of the scale terms
+  // renormalization of the scale terms
   localparam int NB = T_RENORMALIZE / INTERVAL;
   localparam int WB = T_WRITE / INTERVAL;
   localparam logic [1:0] MODE_LEFT = 2'd0;
@@ -700,7 +700,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- saturation and clamp events, by the bank they land in
+  // saturation and clamp events, by the bank they land in
   logic [BANKS-1:0] flag_set;
 
   always_comb begin
@@ -765,7 +765,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- bank registers
+  // bank registers
   always_ff @(posedge clk) begin
     // each bank moves on at the end of the interval, and writes below land in the bank after the move
     if (shift_banks) begin
@@ -950,7 +950,7 @@ module urc_rotation_engine
     end
   end
 
-  // ---- factor read and write-back
+  // factor read and write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fs_rd_valid <= 1'b0;

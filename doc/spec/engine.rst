@@ -27,7 +27,7 @@ Scaling
 
 The engine normalizes every update's samples and keeps one block exponent for the scale terms, so that the other terms stay in fixed formats.
 
-The sample shift n (0 to 14) is the leading-zero count that brings the largest of the eight sample parts into bit 14, and x' = x << n. A sample vector of zeros uses n = 14. The scale terms are stored as 18-bit unsigned mantissas delta\ :sub:`j` with 17 fraction bits, and d\ :sub:`j` = delta\ :sub:`j` 2\ :sup:`E - 17` in units where the samples have 15 fraction bits and n = 0. For the update in progress the exponent is E' = E - 2n, and only the forgetting term depends on it: beta\ :sub:`0` = lambda 2\ :sup:`-E'`. Every other quantity below is taken relative to 2\ :sup:`E'`, so that exponent cancels in U, k / beta and w.
+The sample shift n (0 to 14) is the leading-zero count that brings the largest of the eight sample parts into bit 14, with a negative part taken as its complement, and x' = x << n. A sample vector of zeros uses n = 14. The scale terms are stored as 18-bit unsigned mantissas delta\ :sub:`j` with 17 fraction bits, and d\ :sub:`j` = delta\ :sub:`j` 2\ :sup:`E - 17` in units where the samples have 15 fraction bits and n = 0. For the update in progress the exponent is E' = E - 2n, and only the forgetting term depends on it: beta\ :sub:`0` = lambda 2\ :sup:`-E'`. Every other quantity below is taken relative to 2\ :sup:`E'`, so that exponent cancels in U, k / beta and w.
 
 After the four new scale terms are formed, they are renormalized together so that the largest lies in [2\ :sup:`16`, 2\ :sup:`17`), and E moves by the shift. E never rises above the ceiling C that was set at initialization and never falls below -128. A mantissa that comes out as zero is set to 1, so that no antenna stops adapting.
 
@@ -207,19 +207,37 @@ The rows are overlapped rather than run in turn. Every term that depends only on
    :header-rows: 1
 
    * - unit
-     - operations and cycles
+     - operation
+     - cycles
    * - complex multipliers
-     - f: 5 to 10; e: 11 to 14; k: 17, 19 to 23; U': 29, 36 to 39, 44; w': 40 to 43
+     - f
+     - 5, 6, 7, 8, 9, 10 (pairs 01, 02, 12, 03, 13, 23)
+   * - complex multipliers
+     - e
+     - 11, 12, 13, 14
+   * - complex multipliers
+     - k
+     - 17, 20, 19, 21, 22, 23 (pairs in the same order)
+   * - complex multipliers
+     - U'
+     - 29, 36, 37, 38, 39, 44 (pairs in the same order)
+   * - complex multipliers
+     - w'
+     - 40, 41, 42, 43
    * - boundary cell
-     - g: 5, 12, 14, 16; beta: 10, 17, 19, 21; p: 24, 31, 33; s: 35
+     - g, beta, p, s
+     - g at 5, 12, 14, 16, beta at 10, 17, 19, 21, p at 24, 31, 33, s at 35
    * - reciprocal
-     - lambda: 1; beta\ :sub:`1` to beta\ :sub:`4`: 15, 22, 24, 26
+     - 1 / lambda, 1 / beta
+     - 1, then 15, 22, 24, 26
    * - scale unit
-     - q: 24, 31, 33, 36; v: 28, 35, 37, 40; new delta: 32, 39, 41, 45
+     - q, v, new delta
+     - q at 24, 31, 33, 36, v at 28, 35, 37, 40, delta at 32, 39, 41, 45
    * - fixed steps
-     - sample shift 1, normalization 2, word 4, beta\ :sub:`0` 5, renormalization 49, write register 50
+     - sample shift, normalization, word, beta\ :sub:`0`, renormalization, write register
+     - 1, 2, 4, 5, 49, 50
 
-A complex multiplier result is written 6 cycles after issue, a boundary cell result 5, a reciprocal result 9 and a scale result 4. The accumulator of a chained product is read in the last stage, so the products of one chain are issued in consecutive cycles. With two multipliers, the operations issued in cycles 20 to 39 use the second one.
+A complex multiplier result is written 6 cycles after issue, a boundary cell result 5, a reciprocal result 9 and a scale result 4. A chained product reads its accumulator one stage before the final add, and takes the previous product's result directly when that product was issued the cycle before, so the products of one chain can be issued in consecutive cycles. With two multipliers, the operations issued in cycles 20 to 39 use the second one.
 
 Every unit uses each cycle of the update interval at most once: all issue cycles of a unit are distinct modulo 20, and the complex multiplier's are distinct modulo 40 on one multiplier or modulo 20 on each of two. The sequencer issues on a grid of ``UPDATE_INTERVAL`` cycles, so overlapping updates never meet in a unit. The engine keeps the state of an update in one of ``ceil(51 / UPDATE_INTERVAL)`` banks (three at N = 2, two at N = 1), and every bank moves on to the next at the end of each interval, so each operation reads and writes a fixed bank. An assertion checks that ``upd_valid`` falls on the grid whenever an update is in flight. The first issue after the engine has been idle may fall on any cycle and restarts the grid.
 
@@ -312,7 +330,7 @@ Hardware
      - 2 of 18 x 11 unsigned
      - 5, each two products
 
-Every multiplier is split over two pipeline stages at the middle of its second operand. A complex product takes three stages, and its rounding shift and accumulation take two more. The complex multipliers are busy in 26 of every 40 cycles per multiplier at N = 1, and in 26 of 40 cycle slots of the pair at N = 2.
+Every multiplier is split over two pipeline stages at the middle of its second operand. A complex product takes three stages, and its rounding shift and accumulation take two more. The final add of an accumulation is 20 bits wide, because a shifted product beyond 19 bits saturates the result from a flag computed with the shift. The complex multipliers are busy in 26 of every 40 cycles per multiplier at N = 1, and in 26 of 40 cycle slots of the pair at N = 2.
 
 .. list-table:: Engine alone, Yosys generic synthesis (``synth -flatten``)
    :header-rows: 1
@@ -371,7 +389,7 @@ After the DMRS the fixed-point engine is within 0.01 dB of the floating-point RL
 Verification
 ~~~~~~~~~~~~
 
-``tests/unit/engine/run.py`` builds ``tests/unit/engine/engine_tb.sv`` with Verilator into ``build/engine/`` for N = 1 and N = 2, runs every case in ``tests/cases/engine/`` and exits non-zero on any mismatch. The bench preloads the factor store, issues the updates back to back on the grid (with gaps where the case asks), writes each ``wb_data`` back through the factor store, and requires every write-back word, ``wb_block``, ``wb_dd``, ``wb_error`` and ``clamp_pulse`` to equal the model's and to appear exactly ``ENGINE_WRITE_CYCLE`` cycles after its issue. ``tests/unit/engine/gen_vectors.py`` writes the cases from the model.
+``tests/unit/engine/run.py`` builds ``tests/unit/engine/engine_tb.sv`` with Verilator (or Icarus with ``--simulator iverilog``) into ``build/engine/`` for N = 1 and N = 2, runs every case in ``tests/cases/engine/`` and exits non-zero on any mismatch. The bench preloads the factor store, issues the updates back to back on the grid (with gaps where the case asks), writes each ``wb_data`` back through the factor store, and requires every write-back word, ``wb_block``, ``wb_dd``, ``wb_error`` and ``clamp_pulse`` to equal the model's and to appear exactly ``ENGINE_WRITE_CYCLE`` cycles after its issue. ``tests/unit/engine/gen_vectors.py`` writes the cases from the model.
 
 .. list-table::
    :header-rows: 1
