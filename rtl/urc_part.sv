@@ -55,6 +55,7 @@ module urc_part (
   urc_part_regs u_regs (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid),
     .cfg_ready        (cfg_ready),
     .cfg_data         (cfg_data),
@@ -192,6 +193,7 @@ module urc_part (
   urc_sequencer u_sequencer (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .blk_valid           (blk_valid),
     .blk_ready           (blk_ready),
     .blk_slot            (blk_slot),
@@ -288,6 +290,7 @@ module urc_part (
   urc_weight_apply u_weight_apply (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .load_valid         (apply_load_valid),
     .load_ready         (apply_load_ready),
     .load_weights_valid (apply_weights_valid),

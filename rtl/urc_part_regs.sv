@@ -1,6 +1,7 @@
 module urc_part_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cfg_valid,
   output logic        cfg_ready,
   input  logic [7:0]  cfg_data,
@@ -170,23 +171,47 @@ module urc_part_regs (
     end
   end
 
-  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
-    localparam logic [5:0] WORD = MOD_NEXT + 6'(b / 16);
-    localparam int FIELD = 2 * (b % 16);
+  // the tables on gated clocks, which also tick in reset
+  logic active_clock;
 
-    always_ff @(posedge clk) begin
+  urc_clock_gate u_active_gate (
+    .clk     (clk),
+    .enable  (commit_now || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    if (!rst_n) begin
+      mod_active <= '0;
+    end else begin
+      mod_active <= mod_next;
+    end
+  end
+
+  for (genvar w = 0; w < MOD_WORDS; w++) begin : g_word
+    localparam int FIRST = 16 * w;
+    localparam int COUNT = (BLOCKS - FIRST < 16) ? BLOCKS - FIRST : 16;
+
+    logic                 next_clock;
+    logic [2*COUNT-1:0]   orders;
+
+    urc_clock_gate u_next_gate (
+      .clk     (clk),
+      .enable  ((write_strobe && address == MOD_NEXT + 6'(w)) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (next_clock)
+    );
+
+    always_ff @(posedge next_clock) begin
       if (!rst_n) begin
-        mod_next[2 * b +: 2] <= 2'd0;
-        mod_active[2 * b +: 2] <= 2'd0;
+        orders <= '0;
       end else begin
-        if (write_strobe && address == WORD) begin
-          mod_next[2 * b +: 2] <= write_data[FIELD +: 2];
-        end
-        if (commit_now) begin
-          mod_active[2 * b +: 2] <= mod_next[2 * b +: 2];
-        end
+        orders <= write_data[2 * COUNT - 1:0];
       end
     end
+
+    assign mod_next[2 * FIRST +: 2 * COUNT] = orders;
   end
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module urc_sequencer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         blk_valid,
   output logic         blk_ready,
   input  logic [4:0]   blk_slot,
@@ -472,23 +473,30 @@ module urc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      upd_block <= issue_block;
-      for (int a = 0; a < ANTENNAS; a++) begin
-        upd_x[32 * a +: 32] <= smp_rd_data[64 * a +: 32];
-      end
-      if (issue_dmrs) begin
-        upd_ref[15:0] <= issue_gold[0] ? -dmrs_amplitude : dmrs_amplitude;
-        upd_ref[31:16] <= issue_gold[1] ? -dmrs_amplitude : dmrs_amplitude;
-      end else begin
-        upd_ref <= {level_imag, level_real};
-      end
-      upd_init <= issue_init;
-      upd_dd <= !issue_dmrs;
-      upd_slot_id <= issue_slot_id;
-      upd_error <= issue_error;
+  logic issue_clock;
+
+  urc_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (issue_valid),
+    .scan_en (scan_en),
+    .gclk    (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    upd_block <= issue_block;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      upd_x[32 * a +: 32] <= smp_rd_data[64 * a +: 32];
     end
+    if (issue_dmrs) begin
+      upd_ref[15:0] <= issue_gold[0] ? -dmrs_amplitude : dmrs_amplitude;
+      upd_ref[31:16] <= issue_gold[1] ? -dmrs_amplitude : dmrs_amplitude;
+    end else begin
+      upd_ref <= {level_imag, level_real};
+    end
+    upd_init <= issue_init;
+    upd_dd <= !issue_dmrs;
+    upd_slot_id <= issue_slot_id;
+    upd_error <= issue_error;
   end
 
   // factor store requests: the engine's read one cycle after issue, the applier's in its own slot
@@ -641,15 +649,6 @@ module urc_sequencer
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (taken && lane_free == 3'(l)) begin
-        lane_block[l] <= blk_index;
-        lane_slot[l] <= blk_slot;
-        lane_base[l] <= {blk_slot, 3'd0} + {1'b0, blk_slot, 2'd0};
-        lane_symbol[l] <= blk_symbol;
-        lane_slot_id[l] <= {blk_frame, blk_frame_slot};
-        lane_retired[l] <= blk_retired;
-        lane_dmrs[l] <= block_dmrs;
-        lane_cdm2[l] <= cdm2;
-        lane_weights_valid[l] <= block_valid[blk_index];
         lane_gold_ready[l] <= !gen_start;
         lane_next[l] <= 4'd0;
       end
@@ -657,21 +656,95 @@ module urc_sequencer
         lane_order[l] <= take_order;
       end
       if (gen_done && gen_lane == 3'(l)) begin
-        lane_gold[l] <= gen_bits;
         lane_gold_ready[l] <= 1'b1;
       end
       if (load_now && load_lane == 3'(l)) begin
         lane_updates[l] <= !lane_retired[l] && (lane_dmrs[l] || initialized);
         lane_init[l] <= lane_dmrs[l] && !initialized;
       end
-      if (slice_valid && slice_lane == 3'(l)) begin
-        lane_index[l][slice_re] <= slice_index;
-        lane_error[l][slice_re] <= slice_error;
-      end
       if (gather && issue_lane == 3'(l)) begin
         lane_next[l] <= lane_next[l] + 4'd1;
         lane_init[l] <= 1'b0;
       end
+    end
+  end
+
+  // wide lane fields on gated clocks: the descriptor at the take, the DMRS bits, and each even RE's result
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic        take_clock;
+    logic        gold_clock;
+    logic [7:0]  block;
+    logic [4:0]  slot;
+    logic [7:0]  base;
+    logic [3:0]  symbol;
+    logic [12:0] slot_id;
+    logic        retired;
+    logic        dmrs;
+    logic        boosted;
+    logic        weights_valid;
+    logic [23:0] gold;
+
+    urc_clock_gate u_take_gate (
+      .clk     (clk),
+      .enable  (taken && lane_free == 3'(l)),
+      .scan_en (scan_en),
+      .gclk    (take_clock)
+    );
+
+    always_ff @(posedge take_clock) begin
+      block <= blk_index;
+      slot <= blk_slot;
+      base <= {blk_slot, 3'd0} + {1'b0, blk_slot, 2'd0};
+      symbol <= blk_symbol;
+      slot_id <= {blk_frame, blk_frame_slot};
+      retired <= blk_retired;
+      dmrs <= block_dmrs;
+      boosted <= cdm2;
+      weights_valid <= block_valid[blk_index];
+    end
+
+    assign lane_block[l] = block;
+    assign lane_slot[l] = slot;
+    assign lane_base[l] = base;
+    assign lane_symbol[l] = symbol;
+    assign lane_slot_id[l] = slot_id;
+    assign lane_retired[l] = retired;
+    assign lane_dmrs[l] = dmrs;
+    assign lane_cdm2[l] = boosted;
+    assign lane_weights_valid[l] = weights_valid;
+
+    urc_clock_gate u_gold_gate (
+      .clk     (clk),
+      .enable  (gen_done && gen_lane == 3'(l)),
+      .scan_en (scan_en),
+      .gclk    (gold_clock)
+    );
+
+    always_ff @(posedge gold_clock) begin
+      gold <= gen_bits;
+    end
+
+    assign lane_gold[l] = gold;
+
+    for (genvar r = 0; r < EVEN_RES; r++) begin : g_result
+      logic       result_clock;
+      logic [7:0] index;
+      logic [7:0] error;
+
+      urc_clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (slice_valid && slice_lane == 3'(l) && slice_re == 4'(r)),
+        .scan_en (scan_en),
+        .gclk    (result_clock)
+      );
+
+      always_ff @(posedge result_clock) begin
+        index <= slice_index;
+        error <= slice_error;
+      end
+
+      assign lane_index[l][r] = index;
+      assign lane_error[l][r] = error;
     end
   end
 

@@ -1,6 +1,7 @@
 module urc_weight_apply (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         load_valid,
   output logic         load_ready,
   input  logic         load_weights_valid,
@@ -99,28 +100,58 @@ module urc_weight_apply (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid) begin
-      next_weights <= load_weights_valid ? load_weights : '0;
-      next_lane <= load_lane;
-      next_symbol <= load_symbol;
-      next_order <= load_order;
-      next_base_addr <= load_base_addr;
-      next_sc_base <= {load_block, 4'd0} + {1'b0, load_block, 3'd0};
-      next_short <= (load_block == 8'(LAST_BLOCK));
-    end
+  // wide registers on gated clocks
+  logic load_clock;
+  logic start_clock;
+  logic return_clock;
+  logic advance_clock;
+
+  urc_clock_gate u_load_gate (
+    .clk     (clk),
+    .enable  (load_valid),
+    .scan_en (scan_en),
+    .gclk    (load_clock)
+  );
+
+  urc_clock_gate u_start_gate (
+    .clk     (clk),
+    .enable  (block_start),
+    .scan_en (scan_en),
+    .gclk    (start_clock)
+  );
+
+  urc_clock_gate u_return_gate (
+    .clk     (clk),
+    .enable  (fetch_return),
+    .scan_en (scan_en),
+    .gclk    (return_clock)
+  );
+
+  urc_clock_gate u_advance_gate (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .gclk    (advance_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    next_weights <= load_weights_valid ? load_weights : '0;
+    next_lane <= load_lane;
+    next_symbol <= load_symbol;
+    next_order <= load_order;
+    next_base_addr <= load_base_addr;
+    next_sc_base <= {load_block, 4'd0} + {1'b0, load_block, 3'd0};
+    next_short <= (load_block == 8'(LAST_BLOCK));
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      weights <= next_weights;
-      lane <= next_lane;
-      symbol <= next_symbol;
-      order <= next_order;
-      base_addr <= next_base_addr;
-      sc_base <= next_sc_base;
-      last_re <= next_short ? 5'd11 : 5'd23;
-    end
+  always_ff @(posedge start_clock) begin
+    weights <= next_weights;
+    lane <= next_lane;
+    symbol <= next_symbol;
+    order <= next_order;
+    base_addr <= next_base_addr;
+    sc_base <= next_sc_base;
+    last_re <= next_short ? 5'd11 : 5'd23;
   end
 
   // sample fetch, one RE of four antennas ahead of the multipliers
@@ -160,15 +191,14 @@ module urc_weight_apply (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_return) begin
-      for (int a = 0; a < 4; a++) begin
-        operand_next[32 * a +: 32] <= wait_odd ? smp_rd_data[64 * a + 32 +: 32] : smp_rd_data[64 * a +: 32];
-      end
+  always_ff @(posedge return_clock) begin
+    for (int a = 0; a < 4; a++) begin
+      operand_next[32 * a +: 32] <= wait_odd ? smp_rd_data[64 * a + 32 +: 32] : smp_rd_data[64 * a +: 32];
     end
-    if (advance) begin
-      operand <= operand_next;
-    end
+  end
+
+  always_ff @(posedge advance_clock) begin
+    operand <= operand_next;
   end
 
   // eight products an RE, two multipliers

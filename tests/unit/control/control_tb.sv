@@ -27,7 +27,7 @@ module control_tb;
   logic [3:0]  peak_symbol;
 
   urc_part_regs u_regs (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .cfg_valid (cfg_valid), .cfg_ready (cfg_ready), .cfg_data (cfg_data), .cfg_rvalid (cfg_rvalid), .cfg_rdata (cfg_rdata),
     .forget (forget), .dmrs_map (dmrs_map), .n_id (n_id), .cdm2 (cdm2), .retire_timeout (retire_timeout),
     .take_valid (take_valid), .take_slot (take_slot), .take_block (take_block), .take_order (take_order),
@@ -114,7 +114,7 @@ module control_tb;
   logic         re_last;
 
   urc_sequencer u_sequencer (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .blk_valid (blk_valid), .blk_ready (blk_ready), .blk_slot (blk_slot), .blk_index (blk_index),
     .blk_symbol (blk_symbol), .blk_frame_slot (blk_frame_slot), .blk_frame (blk_frame), .blk_retired (blk_retired),
     .free_valid (free_valid), .free_slot (free_slot),
@@ -137,7 +137,7 @@ module control_tb;
   );
 
   urc_weight_apply u_apply (
-    .clk (clk), .rst_n (rst_n),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .load_valid (apply_load_valid), .load_ready (apply_load_ready), .load_weights_valid (apply_weights_valid),
     .load_weights (fs_rd_data[431:288]), .load_lane (apply_lane), .load_block (apply_block), .load_symbol (apply_symbol),
     .load_order (apply_order), .load_base_addr (apply_base_addr),

@@ -23,6 +23,8 @@ module part_regs_tb;
   logic [7:0]  peak_error = 8'd0;
   logic [3:0]  peak_symbol = 4'd0;
 
+  logic        scan_en = 1'b0;
+
   urc_part_regs dut (.*);
 
   always #1 clk = ~clk;

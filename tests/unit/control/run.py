@@ -171,7 +171,8 @@ def run_regs(corrupt):
     lines = regs_operations(corrupt)
     with open(os.path.join(BUILD, "regs_operations.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    binary = build("part_regs", "part_regs_tb", ["rtl/urc_part_regs.sv", HERE + "/part_regs_tb.sv"])
+    binary = build("part_regs", "part_regs_tb", ["rtl/urc_part_regs.sv", "rtl/urc_clock_gate.sv",
+                                                 "tb/cells/asap7_cells.sv", HERE + "/part_regs_tb.sv"])
     return simulate(binary, ["+count=%d" % len(lines)])
 
 
@@ -289,7 +290,8 @@ def run_control(corrupt):
     write_files(files)
     sources = ["rtl/urc_pkg.sv", "rtl/urc_apply_level.sv", "rtl/urc_slicer.sv", "rtl/urc_dmrs_gen.sv",
                "rtl/urc_sequencer.sv", "rtl/urc_weight_apply.sv", "rtl/urc_part_regs.sv", "rtl/urc_factor_store.sv",
-               "rtl/urc_sram_256x128.sv", "tb/macros/fakeram_256x128.sv", HERE + "/control_tb.sv"]
+               "rtl/urc_sram_256x128.sv", "rtl/urc_clock_gate.sv", "tb/macros/fakeram_256x128.sv",
+               "tb/cells/asap7_cells.sv", HERE + "/control_tb.sv"]
     binary = build("control", "control_tb", sources)
     passed = simulate(binary, plusargs + ["+ready=100"])
     passed &= simulate(binary, plusargs + ["+ready=60", "+seed=5"])
