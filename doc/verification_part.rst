@@ -8,7 +8,7 @@ The partition testbench ``urc_part_tb`` checks ``urc_part`` at its ports against
    PYTHONPATH=model python3 tests/gen_part_cases.py
    build/bench_part/obj/Vurc_part_tb +test=workload +seed=1 +period_ns=0.941
 
-``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). The generated files must be written again whenever the model changes, and they are committed with the generator.
+``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). ``+test_mode`` holds ``test_mode`` at 1 for the whole run, so the reset port drives the logic directly. The generated files must be written again whenever the model changes, and they are committed with the generator.
 
 Traffic
 ~~~~~~~
@@ -44,7 +44,7 @@ Both files start with a comment line that names the generator.
      - 69:64 word, 63:32 mask, 31:0 expected value
    * - 0x04
      - drain
-     - 31:0 quiet cycles without a beat, then wait for every RE of the phase and for the configuration queue, then start the next phase
+     - 31:0 quiet cycles without a beat, then wait for the configuration queue and every RE of the phase, and 1,000 cycles more, then start the next phase
    * - 0x05
      - reset
      - 31:0 cycles with ``rst_core_n`` low; the commands that follow are presented during the reset
@@ -57,7 +57,7 @@ Both files start with a comment line that names the generator.
 
 ``NAME.expect.hex`` holds one expected RE of 64 bits on each line: the phase in bits 59:48, the symbol in 47:44, the subcarrier in 43:32 and the RE in 31:0 (in-phase part in 15:0). A line with bit 63 set ends the list.
 
-The REs of a run are split into phases. A drain closes a phase once all its REs have arrived, and a reset closes the open phase at once. REs of a phase closed by a reset are checked if they arrive before the reset and are not required. Received REs are matched by phase, symbol and subcarrier, so the order of blocks is free. A key that occurs twice in a phase (a retired block and its successor in the same symbol) is matched in the order of the list.
+The REs of a run are split into phases. A drain closes a phase once all its REs have arrived, and a reset closes the open phase at once. The 1,000 cycles at the end of a drain let the updates that follow a block's last RE finish, so that the status counters are final when they are read and a register written after the drain cannot reach an update still in the engine. REs of a phase closed by a reset are checked if they arrive before the reset and are not required. Received REs are matched by phase, symbol and subcarrier, so the order of blocks is free. A key that occurs twice in a phase (a retired block and its successor in the same symbol) is matched in the order of the list.
 
 Checks
 ~~~~~~

@@ -91,6 +91,7 @@ module urc_part_tb;
   int ul_gap_chance;
   int ul_gap_max;
   int re_stall_chance;
+  int re_hold_chance;
   int cfg_gap_chance;
 
   // status
@@ -190,7 +191,11 @@ module urc_part_tb;
   // re_ready back-pressure
   always @(negedge clk_core) begin
     re_random = step_random(re_random);
-    re_ready = (re_random[7:0] >= 8'(re_stall_chance));
+    if (!re_ready && int'(re_random[15:8]) < re_hold_chance) begin
+      re_ready = 1'b0;
+    end else begin
+      re_ready = (re_random[7:0] >= 8'(re_stall_chance));
+    end
   end
 
   function automatic int ul_gap();
@@ -265,7 +270,7 @@ module urc_part_tb;
     scan_en = 1'b0;
     test_mode = $test$plusargs("test_mode");
     scan_in = '0;
-    rst_core_n = 1'b0;
+    rst_core_n = 1'b1;
     ul_valid = 1'b0;
     ul_data = '0;
     ul_last = 1'b0;
@@ -300,6 +305,7 @@ module urc_part_tb;
     ul_gap_chance = 0;
     ul_gap_max = 1;
     re_stall_chance = 0;
+    re_hold_chance = 0;
     cfg_gap_chance = 0;
     for (int p = 0; p < PHASES; p++) begin
       remaining[p] = 0;
@@ -328,7 +334,10 @@ module urc_part_tb;
     $readmemh({"tests/cases/part/", test_name, ".expect.hex"}, expected);
     load_expected();
 
-    repeat (8) @(negedge clk_core);
+    // a falling edge on the reset port, since an async reset that starts low may never be seen
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (10) @(negedge clk_core);
     rst_core_n = 1'b1;
     started = 1'b1;
     repeat (4) @(negedge clk_core);
@@ -380,6 +389,7 @@ module urc_part_tb;
           re_stall_chance = int'(command[23:16]);
           cfg_gap_chance = int'(command[31:24]);
           measuring = command[32];
+          re_hold_chance = int'(command[47:40]);
         end
         default: begin
           break;

@@ -40,8 +40,9 @@ class Run:
     def command(self, opcode, value):
         self.commands.append((opcode << 88) | value)
 
-    def mode(self, ul_gap=0, ul_gap_max=1, re_stall=0, cfg_gap=0, measure=False):
-        self.command(OP_MODE, ul_gap | (ul_gap_max << 8) | (re_stall << 16) | (cfg_gap << 24) | (int(measure) << 32))
+    def mode(self, ul_gap=0, ul_gap_max=1, re_stall=0, cfg_gap=0, measure=False, re_hold=0):
+        self.command(OP_MODE, ul_gap | (ul_gap_max << 8) | (re_stall << 16) | (cfg_gap << 24) | (int(measure) << 32)
+                     | (re_hold << 40))
 
     def beat(self, data, last):
         self.model.ul_beat(data, last)
@@ -210,11 +211,17 @@ class Traffic:
         self.air = air
         self.frame = frame
         self.orders = [slicer.QPSK] * BLOCKS
+        self.overdriven = set()
 
     def symbol_prbs(self, slot, symbol):
         samples = self.air.received(self.run.model.registers, self.orders, slot, symbol)
-        return [[compress(samples[antenna, SC_PER_PRB * prb:SC_PER_PRB * (prb + 1)]) for prb in range(PRBS)]
+        prbs = [[compress(samples[antenna, SC_PER_PRB * prb:SC_PER_PRB * (prb + 1)]) for prb in range(PRBS)]
                 for antenna in range(ANTENNAS)]
+        # a larger exponent on the same mantissas saturates the expanded samples
+        for antenna, prb in self.overdriven:
+            exponent, mantissas = prbs[antenna][prb]
+            prbs[antenna][prb] = (min(EXPONENT_MAX, exponent + 6), mantissas)
+        return prbs
 
     def section(self, prbs, antenna, slot, symbol, start, count, keep_bytes=None):
         self.run.beats(pack_section(antenna, symbol, slot, self.frame, start,
@@ -297,7 +304,7 @@ def reset():
 def traffic_commands():
     """Strong re_ back-pressure and ul_ gaps, with configuration commands between the sections."""
     run = Run("traffic", Partition)
-    run.mode(ul_gap=80, ul_gap_max=8, re_stall=140, cfg_gap=40)
+    run.mode(ul_gap=80, ul_gap_max=8, re_stall=60, cfg_gap=40, re_hold=240)
     traffic = Traffic(run, Air(seed=103))
     traffic.orders = [block % 4 for block in range(BLOCKS)]
     set_table(run, traffic.orders, commit_slot=0)
@@ -364,7 +371,8 @@ def window():
 
 
 def value_range():
-    """Silent antenna and full-scale input, at the largest forgetting factor and then at the smallest."""
+    """Silent antenna and full-scale input at the largest forgetting factor, then at the smallest, then
+    saturated samples with forgetting factors outside the range that the engine takes."""
     run = Run("range", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     air = Air(seed=106)
@@ -385,6 +393,17 @@ def value_range():
     read_status(run)
     run.write(regs.CLAMPS, 1)
     run.read(regs.CLAMPS)
+
+    air.silent.clear()
+    air.full_scale.clear()
+    traffic.overdriven = {(antenna, prb) for antenna in range(ANTENNAS) for prb in range(4, 8)}
+    for slot, forget in ((2, 0x0C000), (3, 0x3FFFF)):
+        run.write(regs.FORGET, forget)
+        run.sync()
+        for symbol in (2, 3):
+            traffic.symbol(slot, symbol, last=8)
+        run.drain()
+        read_status(run)
     return run
 
 
