@@ -53,7 +53,7 @@ Both files start with a comment line that names the generator.
      - wait until the configuration queue is empty and every read has returned
    * - 0x07
      - mode
-     - 7:0 chance of a gap before a beat (in 256ths), 15:8 longest gap, 23:16 chance of ``re_ready`` low, 31:24 chance of a gap before a configuration byte, 32 measure the figures
+     - 7:0 chance of a gap before a beat (in 256ths), 15:8 longest gap, 23:16 chance of ``re_ready`` low, 31:24 chance of a gap before a configuration byte, 32 measure the figures, 47:40 chance that a low ``re_ready`` stays low
 
 ``NAME.expect.hex`` holds one expected RE of 64 bits on each line: the phase in bits 59:48, the symbol in 47:44, the subcarrier in 43:32 and the RE in 31:0 (in-phase part in 15:0). A line with bit 63 set ends the list.
 
@@ -108,7 +108,7 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - nothing accepted in reset, both accesses taken after it, registers at their reset values apart from the write, the first slot after each reset combined from zero weights
      - reset in mid-traffic, access in the first cycle after reset, configuration during reset
    * - ``traffic``
-     - 24 PRBs, three symbols, ``re_ready`` low 55% of cycles, ``ul_`` gaps of up to 8 cycles, ``MOD_NEXT`` writes and reads of every plain register and an unlisted word after each group of sections
+     - 24 PRBs, three symbols, ``re_ready`` low in bursts of 16 cycles on average (long enough to fill the output skid register), ``ul_`` gaps of up to 8 cycles, ``MOD_NEXT`` writes and reads of every plain register and an unlisted word after each group of sections
      - register reads during traffic, unlisted word reads zero and ignores writes
      - back-pressure, configuration during traffic
    * - ``window``
@@ -116,8 +116,8 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB
      - DR-5, DR-13, the retire timer
    * - ``range``
-     - 16 PRBs, antenna 3 silent on PRBs 0 to 7 and every antenna at full scale on PRBs 8 to 15, four symbols at a forgetting factor of 1.0 (0x20000) and three at 0.5 (0x10000)
-     - ``CLAMPS`` (0 at 1.0 and 280 at 0.5 in the model) and its clearing
+     - 16 PRBs, antenna 3 silent on PRBs 0 to 7 and every antenna at full scale on PRBs 8 to 15, four symbols at a forgetting factor of 1.0 (0x20000) and three at 0.5 (0x10000), then two slots of 8 PRBs whose PRBs 4 to 7 carry an exponent 6 above the smallest, so that the expanded samples saturate, at ``FORGET`` values 0x0C000 and 0x3FFFF outside the range that the engine takes
+     - ``CLAMPS`` (0 at 1.0 and 280 at 0.5 in the model) and its clearing, sample saturation, forgetting factor limits
      - DR-6
    * - ``boost``
      - 16 PRBs with two CDM groups without data and 64QAM data, noise at 1%
