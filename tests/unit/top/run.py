@@ -24,6 +24,7 @@ COMMON = ["tb/cells/asap7_cells.sv", "rtl/urc_clock_gate.sv", "rtl/urc_sync.sv",
 
 def build(name, top, sources):
     folder = os.path.join(BUILD, name, "obj")
+    os.makedirs(folder, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "--Mdir", folder, "-o", name] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
@@ -289,7 +290,16 @@ def run_ahb(corrupt):
     return passed
 
 
-RUNS = {"parser": run_parser, "merge": run_merge, "ahb": run_ahb}
+def run_top(corrupt):
+    binary = build("top", "top_tb", COMMON + TOP_SOURCES + [HERE + "/urc_part.sv", HERE + "/top_tb.sv"])
+    passed = True
+    for seed, ready in ((1, 100), (2, 40)):
+        print("top run %d: demapper ready %d%%" % (seed, ready))
+        passed &= simulate(binary, ["+seed=%d" % seed, "+ready=%d" % ready])
+    return passed
+
+
+RUNS = {"parser": run_parser, "merge": run_merge, "ahb": run_ahb, "top": run_top}
 
 
 def main():

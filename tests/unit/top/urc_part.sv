@@ -1,4 +1,5 @@
-// bench stand-in for the partition: configuration registers and a section sink
+// bench stand-in for the partition: configuration registers, and one block of patterned
+// combined beats for each section of two or more PRBs that starts on an even PRB
 module urc_part (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -33,14 +34,55 @@ module urc_part (
   logic [2:0]  bytes_out;
   logic        busy;
   logic        stall;
-  int          sections;
 
   assign scan_out = scan_in;
-  assign re_valid = 1'b0;
-  assign re_data = '0;
-  assign re_symbol = '0;
-  assign re_sc = '0;
-  assign re_last = 1'b0;
+  // section headers and the blocks they ask for
+  logic        header_next;
+  logic [63:0] header;
+  logic [15:0] pending [$];
+  logic [3:0]  block_symbol;
+  logic [7:0]  block_index;
+  logic [3:0]  beat;
+  logic        sending;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      header_next <= 1'b1;
+      pending.delete();
+    end else if (ul_valid && ul_ready) begin
+      header_next <= ul_last;
+      if (header_next) begin
+        header <= ul_data;
+      end
+      if (ul_last && !header_next && header[28:20] >= 9'd2 && !header[11]) begin
+        pending.push_back({4'd0, header[5:2], header[19:12]});
+      end
+    end
+  end
+
+  assign re_valid = sending;
+  assign re_symbol = block_symbol;
+  assign re_sc = 12'(24 * block_index + 2 * beat);
+  assign re_data = {4'hB, re_sc + 12'd1, 4'h0, 12'(block_symbol), 4'hA, re_sc, 4'h0, 12'(block_symbol)};
+  assign re_last = (beat == ((block_index == 8'd136) ? 4'd5 : 4'd11));
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      sending <= 1'b0;
+      beat <= 4'd0;
+    end else if (sending && re_ready) begin
+      beat <= beat + 4'd1;
+      if (re_last) begin
+        sending <= 1'b0;
+        beat <= 4'd0;
+      end
+    end else if (!sending && pending.size() > 0) begin
+      sending <= 1'b1;
+      block_symbol <= pending[0][11:8];
+      block_index <= pending[0][7:0];
+      void'(pending.pop_front());
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -68,12 +110,8 @@ module urc_part (
       bytes_out <= 3'd0;
       busy <= 1'b0;
       cfg_rvalid <= 1'b0;
-      sections <= 0;
     end else begin
       cfg_rvalid <= 1'b0;
-      if (ul_valid && ul_last) begin
-        sections <= sections + 1;
-      end
       if (cfg_valid && cfg_ready) begin
         if (bytes_in == 3'd0) begin
           opcode <= cfg_data[7:6];
