@@ -40,8 +40,9 @@ OP_SWEEP_START = 5
 class Case:
     """Commands of one bench run and the model's view of them."""
 
-    def __init__(self, name, seed, plusargs=()):
+    def __init__(self, name, seed, plusargs=(), timeout=TIMEOUT):
         self.name = name
+        self.timeout = timeout
         self.random = random.Random(seed)
         self.plusargs = list(plusargs)
         self.commands = []
@@ -209,6 +210,34 @@ def duplicate():
     return case
 
 
+def order():
+    """A block completed by one PRB and a block retired by the next, with reads stalling the store stage."""
+    case = Case("order", 18, ["+extra=50"])
+    for start in range(0, 40, SECTION_PRBS):
+        for antenna in range(3):
+            case.section(antenna, 1, 4, 20, start, SECTION_PRBS)
+    for block in range(0, 20, 2):
+        case.section(3, 1, 4, 20, 2 * block, 2)
+        case.section(0, 2, 4, 20, 2 * block + 2, 1)
+    case.quiet()
+    return case
+
+
+def short_timer():
+    """A retire timeout of 3 cycles on a stream without gaps, so that the timer fires only at its end, while
+    reads still hold the last words of slot 0, the first slot that the sweep retires."""
+    case = Case("short_timer", 19, ["+extra=90"], timeout=3)
+    for start in range(8, 24, SECTION_PRBS):
+        for antenna in range(4):
+            case.section(antenna, 9, 1, 2, start, SECTION_PRBS)
+    for antenna in range(3):
+        case.section(antenna, 9, 1, 2, 0, SECTION_PRBS)
+    case.section(3, 9, 1, 2, 2, 6)
+    case.section(3, 9, 1, 2, 0, 1)
+    case.quiet()
+    return case
+
+
 def reset():
     case = Case("reset", 16, ["+gap=20", "+extra=10"])
     for start in range(0, 64, SECTION_PRBS):
@@ -235,6 +264,8 @@ def cases():
         timer(),
         older(),
         duplicate(),
+        order(),
+        short_timer(),
         reset(),
     ]
 
@@ -308,7 +339,7 @@ def main():
             words = [n for n, line in enumerate(expected) if line.startswith("WORD")]
             line = expected[words[len(words) // 2]]
             expected[words[len(words) // 2]] = line[:-1] + "%x" % (int(line[-1], 16) ^ 1)
-        plusargs = ["+stim=" + path, "+timeout=%d" % TIMEOUT] + case.plusargs
+        plusargs = ["+stim=" + path, "+timeout=%d" % case.timeout] + case.plusargs
         passed, lines = simulate(simulator, plusargs, case.name, expected)
         blocks = sum(1 for line in expected if line.startswith("BLOCK"))
         rate = [line for line in lines if line.startswith("RATE")]
@@ -322,14 +353,15 @@ def main():
 
         settings = random.Random(case.name)
         for number in range(arguments.timings):
+            gap = settings.choice([0, 10, 30, 60]) if case.timeout >= TIMEOUT else 0
             timing = ["+seed=%d" % settings.randrange(1, 1 << 31),
-                      "+gap=%d" % settings.choice([0, 10, 30, 60]),
+                      "+gap=%d" % gap,
                       "+take=%d" % settings.choice([100, 50, 10]),
                       "+read=%d" % settings.choice([100, 50, 20]),
                       "+extra=%d" % settings.choice([0, 10, 40]),
                       "+free_delay=%d" % settings.choice([0, 30, 300])]
             kept = [argument for argument in case.plusargs if argument.startswith("+take_at_end")]
-            passed, _ = simulate(simulator, ["+stim=" + path, "+timeout=%d" % TIMEOUT] + kept + timing,
+            passed, _ = simulate(simulator, ["+stim=" + path, "+timeout=%d" % case.timeout] + kept + timing,
                                  case.name, expected)
             if not passed:
                 print("%-14s FAIL  with %s" % (case.name, " ".join(timing)))
