@@ -247,75 +247,107 @@ module urc_rotation_engine
   logic               multiplier_saturated [ROTATION_MULTIPLIERS];
 
   for (genvar m = 0; m < ROTATION_MULTIPLIERS; m++) begin : g_multiplier
-    logic signed [6:0]  weight_shift;
+    logic signed [6:0]  weight_excess;
+    logic [4:0]         weight_shift;
+    logic [4:0]         factor_shift [6];
     logic signed [38:0] total_real;
     logic signed [38:0] total_imag;
 
-    assign weight_shift = 7'sd24 - 7'(shift[bank_of(entry(T_WEIGHT, 0))]) - 7'(zeros[bank_of(entry(T_WEIGHT, 0))][4]);
+    // the weight step shift is limited to 1, and the factor shifts are 24 - z
+    assign weight_excess = 7'sd24 - 7'(shift[bank_of(entry(T_WEIGHT, 0))]) - 7'(zeros[bank_of(entry(T_WEIGHT, 0))][4]);
+    assign weight_shift = weight_excess < 7'sd1 ? 5'd1 : 5'(weight_excess);
 
-    // operand select
-    always_ff @(posedge clk) begin
+    always_comb begin
+      for (int p = 0; p < 6; p++) begin
+        factor_shift[p] = 5'd24 - zeros[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+      end
+    end
+
+    // operand select, an or of the one operation due in this phase
+    logic signed [17:0] next_a_real;
+    logic signed [17:0] next_a_imag;
+    logic signed [17:0] next_b_real;
+    logic signed [17:0] next_b_imag;
+    logic               next_conjugate;
+    logic               next_negate;
+    logic [4:0]         next_shift;
+    logic               due;
+
+    always_comb begin
+      next_a_real = '0;
+      next_a_imag = '0;
+      next_b_real = '0;
+      next_b_imag = '0;
+      next_conjugate = 1'b0;
+      next_negate = 1'b0;
+      next_shift = '0;
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a))) begin
-          multiplier_a_real[m] <= weight_real[bank_of(entry(T_ERROR, a))][a];
-          multiplier_a_imag[m] <= weight_imag[bank_of(entry(T_ERROR, a))][a];
-          multiplier_b_real[m] <= 18'(x_real[bank_of(entry(T_ERROR, a))][a]);
-          multiplier_b_imag[m] <= 18'(x_imag[bank_of(entry(T_ERROR, a))][a]);
-          multiplier_conjugate[m] <= 1'b1;
-          multiplier_negate[m] <= 1'b1;
-          multiplier_shift[m] <= 5'd14 + 5'(shift[bank_of(entry(T_ERROR, a))]);
+        if (multiplier_of(entry(T_ERROR, a)) == m) begin
+          due = at(entry(T_ERROR, a));
+          next_a_real |= {18{due}} & weight_real[bank_of(entry(T_ERROR, a))][a];
+          next_a_imag |= {18{due}} & weight_imag[bank_of(entry(T_ERROR, a))][a];
+          next_b_real |= {18{due}} & 18'(x_real[bank_of(entry(T_ERROR, a))][a]);
+          next_b_imag |= {18{due}} & 18'(x_imag[bank_of(entry(T_ERROR, a))][a]);
+          next_conjugate |= due;
+          next_negate |= due;
+          next_shift |= {5{due}} & (5'd14 + 5'(shift[bank_of(entry(T_ERROR, a))]));
+        end
+        if (multiplier_of(entry(T_WEIGHT, a)) == m) begin
+          due = at(entry(T_WEIGHT, a));
+          if (a == 3) begin
+            next_a_real |= {18{due}} & g_real[bank_of(entry(T_WEIGHT, a))][3];
+            next_a_imag |= {18{due}} & g_imag[bank_of(entry(T_WEIGHT, a))][3];
+          end else begin
+            next_a_real |= {18{due}} & k_real[bank_of(entry(T_WEIGHT, a))][a + 3];
+            next_a_imag |= {18{due}} & k_imag[bank_of(entry(T_WEIGHT, a))][a + 3];
+          end
+          next_b_real |= {18{due}} & step_real[bank_of(entry(T_WEIGHT, a))];
+          next_b_imag |= {18{due}} & step_imag[bank_of(entry(T_WEIGHT, a))];
+          next_shift |= {5{due}} & weight_shift;
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p))) begin
-          multiplier_a_real[m] <= factor_real[bank_of(entry(T_SAMPLE, p))][p];
-          multiplier_a_imag[m] <= factor_imag[bank_of(entry(T_SAMPLE, p))][p];
-          multiplier_b_real[m] <= 18'(x_real[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
-          multiplier_b_imag[m] <= 18'(x_imag[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
-          multiplier_conjugate[m] <= 1'b1;
-          multiplier_negate[m] <= 1'b0;
-          multiplier_shift[m] <= 5'd14;
+        if (multiplier_of(entry(T_SAMPLE, p)) == m) begin
+          due = at(entry(T_SAMPLE, p));
+          next_a_real |= {18{due}} & factor_real[bank_of(entry(T_SAMPLE, p))][p];
+          next_a_imag |= {18{due}} & factor_imag[bank_of(entry(T_SAMPLE, p))][p];
+          next_b_real |= {18{due}} & 18'(x_real[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
+          next_b_imag |= {18{due}} & 18'(x_imag[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
+          next_conjugate |= due;
+          next_shift |= {5{due}} & 5'd14;
         end
-        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p))) begin
-          multiplier_a_real[m] <= factor_real[bank_of(entry(T_GAIN, p))][p];
-          multiplier_a_imag[m] <= factor_imag[bank_of(entry(T_GAIN, p))][p];
-          multiplier_b_real[m] <= g_real[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
-          multiplier_b_imag[m] <= g_imag[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
-          multiplier_conjugate[m] <= 1'b0;
-          multiplier_negate[m] <= 1'b0;
-          multiplier_shift[m] <= 5'd14;
+        if (multiplier_of(entry(T_GAIN, p)) == m) begin
+          due = at(entry(T_GAIN, p));
+          next_a_real |= {18{due}} & factor_real[bank_of(entry(T_GAIN, p))][p];
+          next_a_imag |= {18{due}} & factor_imag[bank_of(entry(T_GAIN, p))][p];
+          next_b_real |= {18{due}} & g_real[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
+          next_b_imag |= {18{due}} & g_imag[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
+          next_shift |= {5{due}} & 5'd14;
         end
-        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p))) begin
+        if (multiplier_of(entry(T_FACTOR, p)) == m) begin
+          due = at(entry(T_FACTOR, p));
           if (entry(PAIR_J, p) == entry(PAIR_I, p) + 1) begin
-            multiplier_a_real[m] <= g_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
-            multiplier_a_imag[m] <= g_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
+            next_a_real |= {18{due}} & g_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
+            next_a_imag |= {18{due}} & g_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_I, p)];
           end else begin
-            multiplier_a_real[m] <= k_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
-            multiplier_a_imag[m] <= k_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
+            next_a_real |= {18{due}} & k_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
+            next_a_imag |= {18{due}} & k_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_PREVIOUS, p)];
           end
-          multiplier_b_real[m] <= p_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
-          multiplier_b_imag[m] <= p_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
-          multiplier_conjugate[m] <= 1'b0;
-          multiplier_negate[m] <= 1'b0;
-          multiplier_shift[m] <= 5'd24 - zeros[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+          next_b_real |= {18{due}} & p_real[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+          next_b_imag |= {18{due}} & p_imag[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+          next_shift |= {5{due}} & factor_shift[p];
         end
       end
-      for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a))) begin
-          if (a == 3) begin
-            multiplier_a_real[m] <= g_real[bank_of(entry(T_WEIGHT, a))][3];
-            multiplier_a_imag[m] <= g_imag[bank_of(entry(T_WEIGHT, a))][3];
-          end else begin
-            multiplier_a_real[m] <= k_real[bank_of(entry(T_WEIGHT, a))][a + 3];
-            multiplier_a_imag[m] <= k_imag[bank_of(entry(T_WEIGHT, a))][a + 3];
-          end
-          multiplier_b_real[m] <= step_real[bank_of(entry(T_WEIGHT, a))];
-          multiplier_b_imag[m] <= step_imag[bank_of(entry(T_WEIGHT, a))];
-          multiplier_conjugate[m] <= 1'b0;
-          multiplier_negate[m] <= 1'b0;
-          multiplier_shift[m] <= weight_shift < 7'sd1 ? 5'd1 : 5'(weight_shift);
-        end
-      end
+    end
+
+    always_ff @(posedge clk) begin
+      multiplier_a_real[m] <= next_a_real;
+      multiplier_a_imag[m] <= next_a_imag;
+      multiplier_b_real[m] <= next_b_real;
+      multiplier_b_imag[m] <= next_b_imag;
+      multiplier_conjugate[m] <= next_conjugate;
+      multiplier_negate[m] <= next_negate;
+      multiplier_shift[m] <= next_shift;
     end
 
     urc_complex_multiplier u_multiplier (
@@ -373,53 +405,73 @@ module urc_rotation_engine
 
     // the accumulator is read one stage early, so a chain step issued right after
     // its predecessor takes that result directly, because it is not yet in its bank
-    always_ff @(posedge clk) begin
-      forward <= 1'b0;
+    logic signed [17:0] next_addend_real;
+    logic signed [17:0] next_addend_imag;
+    logic               next_forward;
+    logic               ready;
+
+    always_comb begin
+      next_addend_real = '0;
+      next_addend_imag = '0;
+      next_forward = 1'b0;
       for (int a = 0; a < 4; a++) begin
-        if (multiplier_of(entry(T_ERROR, a)) == m && at(entry(T_ERROR, a) + M_DONE - 1)) begin
+        if (multiplier_of(entry(T_ERROR, a)) == m) begin
+          ready = at(entry(T_ERROR, a) + M_DONE - 1);
           if (a == 0) begin
-            addend_real <= 18'(ref_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
-            addend_imag <= 18'(ref_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
+            next_addend_real |= {18{ready}} & 18'(ref_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
+            next_addend_imag |= {18{ready}} & 18'(ref_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)]);
           end else if (entry(T_ERROR, a - 1) == entry(T_ERROR, a) - 1 && multiplier_of(entry(T_ERROR, a - 1)) == m) begin
-            forward <= 1'b1;
+            next_forward |= ready;
           end else begin
-            addend_real <= e_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
-            addend_imag <= e_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
+            next_addend_real |= {18{ready}} & e_real[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
+            next_addend_imag |= {18{ready}} & e_imag[bank_of(entry(T_ERROR, a) + M_DONE - 1)];
           end
         end
-        if (multiplier_of(entry(T_WEIGHT, a)) == m && at(entry(T_WEIGHT, a) + M_DONE - 1)) begin
-          addend_real <= weight_real[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
-          addend_imag <= weight_imag[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
+        if (multiplier_of(entry(T_WEIGHT, a)) == m) begin
+          ready = at(entry(T_WEIGHT, a) + M_DONE - 1);
+          next_addend_real |= {18{ready}} & weight_real[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
+          next_addend_imag |= {18{ready}} & weight_imag[bank_of(entry(T_WEIGHT, a) + M_DONE - 1)][a];
         end
       end
       for (int p = 0; p < 6; p++) begin
-        if (multiplier_of(entry(T_SAMPLE, p)) == m && at(entry(T_SAMPLE, p) + M_DONE - 1)) begin
+        if (multiplier_of(entry(T_SAMPLE, p)) == m) begin
+          ready = at(entry(T_SAMPLE, p) + M_DONE - 1);
           if (entry(PAIR_I, p) == 0) begin
-            addend_real <= 18'(x_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
-            addend_imag <= 18'(x_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
-          end else if (entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p)) == entry(T_SAMPLE, p) - 1 && multiplier_of(entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p))) == m) begin
-            forward <= 1'b1;
+            next_addend_real |= {18{ready}} & 18'(x_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
+            next_addend_imag |= {18{ready}} & 18'(x_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)]);
+          end else if (entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p)) == entry(T_SAMPLE, p) - 1
+                       && multiplier_of(entry(T_SAMPLE, entry(SAMPLE_PREVIOUS, p))) == m) begin
+            next_forward |= ready;
           end else begin
-            addend_real <= f_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
-            addend_imag <= f_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
+            next_addend_real |= {18{ready}} & f_real[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
+            next_addend_imag |= {18{ready}} & f_imag[bank_of(entry(T_SAMPLE, p) + M_DONE - 1)][entry(PAIR_J, p)];
           end
         end
-        if (multiplier_of(entry(T_GAIN, p)) == m && at(entry(T_GAIN, p) + M_DONE - 1)) begin
+        if (multiplier_of(entry(T_GAIN, p)) == m) begin
+          ready = at(entry(T_GAIN, p) + M_DONE - 1);
           if (entry(PAIR_J, p) == entry(PAIR_I, p) + 1) begin
-            addend_real <= g_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
-            addend_imag <= g_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
-          end else if (entry(T_GAIN, entry(PAIR_PREVIOUS, p)) == entry(T_GAIN, p) - 1 && multiplier_of(entry(T_GAIN, entry(PAIR_PREVIOUS, p))) == m) begin
-            forward <= 1'b1;
+            next_addend_real |= {18{ready}} & g_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
+            next_addend_imag |= {18{ready}} & g_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_I, p)];
+          end else if (entry(T_GAIN, entry(PAIR_PREVIOUS, p)) == entry(T_GAIN, p) - 1
+                       && multiplier_of(entry(T_GAIN, entry(PAIR_PREVIOUS, p))) == m) begin
+            next_forward |= ready;
           end else begin
-            addend_real <= k_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
-            addend_imag <= k_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
+            next_addend_real |= {18{ready}} & k_real[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
+            next_addend_imag |= {18{ready}} & k_imag[bank_of(entry(T_GAIN, p) + M_DONE - 1)][entry(PAIR_PREVIOUS, p)];
           end
         end
-        if (multiplier_of(entry(T_FACTOR, p)) == m && at(entry(T_FACTOR, p) + M_DONE - 1)) begin
-          addend_real <= factor_real[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
-          addend_imag <= factor_imag[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
+        if (multiplier_of(entry(T_FACTOR, p)) == m) begin
+          ready = at(entry(T_FACTOR, p) + M_DONE - 1);
+          next_addend_real |= {18{ready}} & factor_real[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
+          next_addend_imag |= {18{ready}} & factor_imag[bank_of(entry(T_FACTOR, p) + M_DONE - 1)][p];
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      addend_real <= next_addend_real;
+      addend_imag <= next_addend_imag;
+      forward <= next_forward;
     end
 
     // add the rounded product and saturate
@@ -463,41 +515,66 @@ module urc_rotation_engine
   logic signed [36:0] boundary_product [2];
   logic signed [37:0] boundary_combined [2];
 
-  always_ff @(posedge clk) begin
-    boundary_negate <= 2'b00;
-    boundary_energy_issue <= 1'b0;
-    boundary_kind <= KIND_PRODUCT;
+  logic signed [18:0] next_boundary_a [2];
+  logic signed [17:0] next_boundary_b [2];
+  logic [1:0]         next_boundary_negate;
+  logic               next_boundary_energy;
+  logic [1:0]         next_boundary_kind;
+  logic               boundary_due;
+
+  // operand select, an or of the one operation due in this phase
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      next_boundary_a[part] = '0;
+      next_boundary_b[part] = '0;
+    end
+    next_boundary_negate = 2'b00;
+    next_boundary_energy = 1'b0;
+    next_boundary_kind = KIND_PRODUCT;
     for (int j = 0; j < 4; j++) begin
-      if (at(entry(T_SCALED, j))) begin
-        boundary_a[0] <= {1'b0, scale[bank_of(entry(T_SCALED, j))][j]};
-        boundary_a[1] <= {1'b0, scale[bank_of(entry(T_SCALED, j))][j]};
-        boundary_b[0] <= sample_real(bank_of(entry(T_SCALED, j)), j);
-        boundary_b[1] <= sample_imag(bank_of(entry(T_SCALED, j)), j);
-        boundary_kind <= KIND_SCALED;
+      boundary_due = at(entry(T_SCALED, j));
+      for (int part = 0; part < 2; part++) begin
+        next_boundary_a[part] |= {19{boundary_due}} & {1'b0, scale[bank_of(entry(T_SCALED, j))][j]};
       end
-      if (at(entry(T_ENERGY, j))) begin
-        boundary_a[0] <= 19'(sample_real(bank_of(entry(T_ENERGY, j)), j));
-        boundary_a[1] <= 19'(sample_imag(bank_of(entry(T_ENERGY, j)), j));
-        boundary_b[0] <= g_real[bank_of(entry(T_ENERGY, j))][j];
-        boundary_b[1] <= g_imag[bank_of(entry(T_ENERGY, j))][j];
-        boundary_energy_issue <= 1'b1;
-        boundary_kind <= KIND_ENERGY;
-      end
-      if (j > 0 && at(entry(T_PIVOT, j))) begin
-        boundary_a[0] <= {1'b0, inverse[bank_of(entry(T_PIVOT, j))][j]};
-        boundary_a[1] <= {1'b0, inverse[bank_of(entry(T_PIVOT, j))][j]};
-        boundary_b[0] <= sample_real(bank_of(entry(T_PIVOT, j)), j);
-        boundary_b[1] <= sample_imag(bank_of(entry(T_PIVOT, j)), j);
-        boundary_negate <= 2'b01;
+      next_boundary_b[0] |= {18{boundary_due}} & sample_real(bank_of(entry(T_SCALED, j)), j);
+      next_boundary_b[1] |= {18{boundary_due}} & sample_imag(bank_of(entry(T_SCALED, j)), j);
+      next_boundary_kind |= {2{boundary_due}} & KIND_SCALED;
+
+      boundary_due = at(entry(T_ENERGY, j));
+      next_boundary_a[0] |= {19{boundary_due}} & 19'(sample_real(bank_of(entry(T_ENERGY, j)), j));
+      next_boundary_a[1] |= {19{boundary_due}} & 19'(sample_imag(bank_of(entry(T_ENERGY, j)), j));
+      next_boundary_b[0] |= {18{boundary_due}} & g_real[bank_of(entry(T_ENERGY, j))][j];
+      next_boundary_b[1] |= {18{boundary_due}} & g_imag[bank_of(entry(T_ENERGY, j))][j];
+      next_boundary_energy |= boundary_due;
+      next_boundary_kind |= {2{boundary_due}} & KIND_ENERGY;
+
+      if (j > 0) begin
+        boundary_due = at(entry(T_PIVOT, j));
+        for (int part = 0; part < 2; part++) begin
+          next_boundary_a[part] |= {19{boundary_due}} & {1'b0, inverse[bank_of(entry(T_PIVOT, j))][j]};
+        end
+        next_boundary_b[0] |= {18{boundary_due}} & sample_real(bank_of(entry(T_PIVOT, j)), j);
+        next_boundary_b[1] |= {18{boundary_due}} & sample_imag(bank_of(entry(T_PIVOT, j)), j);
+        next_boundary_negate |= {1'b0, boundary_due};
       end
     end
-    if (at(T_STEP)) begin
-      boundary_a[0] <= {1'b0, inverse[bank_of(T_STEP)][4]};
-      boundary_a[1] <= {1'b0, inverse[bank_of(T_STEP)][4]};
-      boundary_b[0] <= e_real[bank_of(T_STEP)];
-      boundary_b[1] <= e_imag[bank_of(T_STEP)];
-      boundary_negate <= 2'b10;
+    boundary_due = at(T_STEP);
+    for (int part = 0; part < 2; part++) begin
+      next_boundary_a[part] |= {19{boundary_due}} & {1'b0, inverse[bank_of(T_STEP)][4]};
     end
+    next_boundary_b[0] |= {18{boundary_due}} & e_real[bank_of(T_STEP)];
+    next_boundary_b[1] |= {18{boundary_due}} & e_imag[bank_of(T_STEP)];
+    next_boundary_negate |= {boundary_due, 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      boundary_a[part] <= next_boundary_a[part];
+      boundary_b[part] <= next_boundary_b[part];
+    end
+    boundary_negate <= next_boundary_negate;
+    boundary_energy_issue <= next_boundary_energy;
+    boundary_kind <= next_boundary_kind;
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_boundary
@@ -568,15 +645,17 @@ module urc_rotation_engine
   logic [4:0]  reciprocal_zeros;
   logic        reciprocal_clamped;
 
-  always_ff @(posedge clk) begin
-    if (at(entry(T_RECIPROCAL, 0))) begin
-      reciprocal_value <= 36'(forget[bank_of(entry(T_RECIPROCAL, 0))]) << 9;
-    end
+  logic [35:0] next_reciprocal_value;
+
+  always_comb begin
+    next_reciprocal_value = {36{at(entry(T_RECIPROCAL, 0))}} & (36'(forget[bank_of(entry(T_RECIPROCAL, 0))]) << 9);
     for (int j = 1; j < 5; j++) begin
-      if (at(entry(T_RECIPROCAL, j))) begin
-        reciprocal_value <= beta[bank_of(entry(T_RECIPROCAL, j))][j];
-      end
+      next_reciprocal_value |= {36{at(entry(T_RECIPROCAL, j))}} & beta[bank_of(entry(T_RECIPROCAL, j))][j];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    reciprocal_value <= next_reciprocal_value;
   end
 
   urc_reciprocal u_reciprocal (
@@ -596,23 +675,35 @@ module urc_rotation_engine
   logic [35:0] scale_rounded;
   logic [17:0] scale_result;
 
-  always_ff @(posedge clk) begin
-    scale_short <= 1'b0;
+  logic [17:0] next_scale_a;
+  logic [17:0] next_scale_b;
+  logic        next_scale_short;
+  logic        scale_due;
+
+  always_comb begin
+    next_scale_a = '0;
+    next_scale_b = '0;
+    next_scale_short = 1'b0;
     for (int j = 0; j < 4; j++) begin
-      if (at(entry(T_RATIO, j))) begin
-        scale_a <= 18'((beta[bank_of(entry(T_RATIO, j))][j] << zeros[bank_of(entry(T_RATIO, j))][j + 1]) >> 18);
-        scale_b <= inverse[bank_of(entry(T_RATIO, j))][j + 1];
-      end
-      if (at(entry(T_FORGET_RATIO, j))) begin
-        scale_a <= ratio[bank_of(entry(T_FORGET_RATIO, j))][j];
-        scale_b <= inverse[bank_of(entry(T_FORGET_RATIO, j))][0];
-        scale_short <= zeros[bank_of(entry(T_FORGET_RATIO, j))][0] == 5'd10;
-      end
-      if (at(entry(T_SCALE, j))) begin
-        scale_a <= scale[bank_of(entry(T_SCALE, j))][j];
-        scale_b <= ratio[bank_of(entry(T_SCALE, j))][j];
-      end
+      scale_due = at(entry(T_RATIO, j));
+      next_scale_a |= {18{scale_due}} & 18'((beta[bank_of(entry(T_RATIO, j))][j] << zeros[bank_of(entry(T_RATIO, j))][j + 1]) >> 18);
+      next_scale_b |= {18{scale_due}} & inverse[bank_of(entry(T_RATIO, j))][j + 1];
+
+      scale_due = at(entry(T_FORGET_RATIO, j));
+      next_scale_a |= {18{scale_due}} & ratio[bank_of(entry(T_FORGET_RATIO, j))][j];
+      next_scale_b |= {18{scale_due}} & inverse[bank_of(entry(T_FORGET_RATIO, j))][0];
+      next_scale_short |= scale_due & zeros[bank_of(entry(T_FORGET_RATIO, j))][0] == 5'd10;
+
+      scale_due = at(entry(T_SCALE, j));
+      next_scale_a |= {18{scale_due}} & scale[bank_of(entry(T_SCALE, j))][j];
+      next_scale_b |= {18{scale_due}} & ratio[bank_of(entry(T_SCALE, j))][j];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_a <= next_scale_a;
+    scale_b <= next_scale_b;
+    scale_short <= next_scale_short;
     scale_short_pipe <= {scale_short_pipe[0], scale_short};
   end
 
