@@ -22,7 +22,7 @@ A block has 24 / ``UPDATE_SC_STEP`` updates, on subcarriers 0, ``UPDATE_SC_STEP`
 Factor-bank frame
 ~~~~~~~~~~~~~~~~~
 
-A free-running counter divides time into frames of 40 cycles. The sequencer decides on an update at frame positions that are multiples of ``UPDATE_INTERVAL``, reads the sample word in the next cycle and issues the update five cycles after the decision, so the engine's factor read falls six cycles and its write-back ``ENGINE_WRITE_CYCLE`` + 5 cycles after the decision. The applier's factor read takes the first position that neither access uses. The positions below hold for the package values (``ENGINE_READ_CYCLE`` 1, ``ENGINE_WRITE_CYCLE`` 53) and are derived from them at elaboration, where an assertion rejects a collision.
+A free-running counter divides time into frames of 40 cycles. The sequencer decides on an update at frame positions that are multiples of ``UPDATE_INTERVAL``, reads the sample word in the next cycle and issues the update five cycles after the decision, so the engine's factor read falls six cycles and its write-back ``ENGINE_WRITE_CYCLE`` + 5 cycles after the decision. The applier's factor read takes the first position that neither access uses. The positions below hold for the package values (``ENGINE_READ_CYCLE`` 1, ``ENGINE_WRITE_CYCLE`` 53) and are derived from them at elaboration, where assertions reject a collision and any N other than 1 or 2.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,8 @@ The decision index is the number of thresholds (2j - M + 2) d, for j = 0 to M - 
 
 ``PEAK_ERROR`` holds the largest error magnitude of a symbol and that symbol. The running peak is published when the first sliced RE of a block of another symbol arrives, so the register shows the last symbol that the combine passes have left and the symbol in progress is never shown.
 
+Registers that load only on an enable, such as the lanes' descriptors and results, the update issue registers, the applier's weight and operand registers and the modulation tables, are clocked through ``urc_clock_gate`` with its test enable on ``scan_en``. The tables' gates are also open in reset, so that their synchronous reset takes effect.
+
 ``re_valid`` and the data ports come from the output register of a two-entry skid buffer. ``re_ready`` reaches only that buffer's enables, and the applier starts a pair of REs only while it holds a credit for an entry, so it never has to stall inside its pipeline.
 
 Configuration bus and registers
@@ -139,7 +141,7 @@ Writes while traffic runs take effect as follows.
    * - register
      - first use of a new value
    * - ``FORGET``
-     - the next update that the engine takes in
+     - the next update issued, since the engine samples it with ``upd_valid``
    * - ``DMRS_MAP``, ``DMRS_CFG``
      - the next block taken from the queue, while blocks already taken keep the values they were taken with
    * - ``RETIRE_TIMEOUT``
