@@ -27,6 +27,11 @@ module urc_output_merge (
   logic [11:0]  block_sc [8];
   logic         busy;
   logic [2:0]   grant;
+  logic [7:0]   granted;
+  logic [127:0] grant_data;
+  logic         grant_last;
+  logic [3:0]   grant_symbol;
+  logic [11:0]  grant_sc;
   logic [2:0]   pair_count;
   logic         pick_valid;
   logic [2:0]   pick;
@@ -73,27 +78,40 @@ module urc_output_merge (
     if (!rst_n) begin
       busy <= 1'b0;
       grant <= 3'd7;
+      granted <= 8'd0;
       pair_count <= 3'd0;
     end else if (!busy) begin
       pair_count <= 3'd0;
       if (pick_valid) begin
         busy <= 1'b1;
         grant <= pick;
+        granted <= 8'd1 << pick;
       end
     end else if (send) begin
       pair_count <= pair_count + 3'd1;
-      if (pair_last[grant]) begin
+      if (grant_last) begin
         busy <= 1'b0;
+        granted <= 8'd0;
       end
     end
   end
 
+  // one-hot grant for the wide selection
   always_comb begin
-    read_pair = '0;
-    read_pair[grant] = send;
+    grant_data = '0;
+    grant_last = 1'b0;
+    grant_symbol = '0;
+    grant_sc = '0;
+    for (int k = 0; k < 8; k++) begin
+      grant_data = grant_data | (granted[k] ? pair_data[k] : 128'd0);
+      grant_last = grant_last | (granted[k] && pair_last[k]);
+      grant_symbol = grant_symbol | (granted[k] ? block_symbol[k] : 4'd0);
+      grant_sc = grant_sc | (granted[k] ? block_sc[k] : 12'd0);
+    end
   end
 
-  assign out_beat = {pair_last[grant], block_sc[grant] + {7'd0, pair_count, 2'b00}, block_symbol[grant], grant, pair_data[grant]};
+  assign read_pair = granted & {8{send}};
+  assign out_beat = {grant_last, grant_sc + {7'd0, pair_count, 2'b00}, grant_symbol, grant, grant_data};
 
   urc_top_skid #(
     .WIDTH (148)

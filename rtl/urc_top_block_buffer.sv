@@ -24,7 +24,7 @@ module urc_top_block_buffer (
   logic [PAIRS-1:0] last_flags;
   logic [2:0]   write_pair;
   logic         write_high;
-  logic [2:0]   read_index;
+  logic [PAIRS-1:0] read_select;
   logic [2:0]   used;
   logic [1:0]   blocks;
   logic         block_open;
@@ -46,15 +46,22 @@ module urc_top_block_buffer (
   assign block_out = read_pair && pair_last;
 
   assign block_ready = (blocks != 2'd0);
-  assign pair_data = pairs[read_index];
-  assign pair_last = last_flags[read_index];
+  // the read pointer is one-hot because it selects 129 bits
+  always_comb begin
+    pair_data = '0;
+    pair_last = 1'b0;
+    for (int e = 0; e < PAIRS; e++) begin
+      pair_data = pair_data | (read_select[e] ? pairs[e] : 128'd0);
+      pair_last = pair_last | (read_select[e] && last_flags[e]);
+    end
+  end
   assign {block_symbol, block_sc} = meta[meta_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pair <= 3'd0;
       write_high <= 1'b0;
-      read_index <= 3'd0;
+      read_select <= PAIRS'(1);
       used <= 3'd0;
       blocks <= 2'd0;
       block_open <= 1'b0;
@@ -74,7 +81,7 @@ module urc_top_block_buffer (
         end
       end
       if (read_pair) begin
-        read_index <= (read_index == 3'(PAIRS - 1)) ? 3'd0 : read_index + 3'd1;
+        read_select <= {read_select[PAIRS-2:0], read_select[PAIRS-1]};
       end
       if (block_out) begin
         meta_read <= !meta_read;
