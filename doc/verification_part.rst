@@ -100,7 +100,7 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - checks beyond every RE
      - covers
    * - ``workload``
-     - 273 PRBs in slot 4, DMRS symbol 2 and data symbols 3 and 4, blocks in groups of nine at QPSK, 16QAM, 64QAM and 256QAM (committed table), scrambling identity 0x155, few ``ul_`` gaps, ``re_ready`` always high
+     - 273 PRBs in slot 4, DMRS symbol 2 and data symbols 3 to 5, blocks in groups of nine at QPSK, 16QAM, 64QAM and 256QAM (committed table), scrambling identity 0x155, few ``ul_`` gaps, ``re_ready`` always high
      - the figures below, status registers
      - throughput requirements, DR-3, DR-4, DR-12, power activity
    * - ``reset``
@@ -145,7 +145,7 @@ The ``workload`` run prints the figures of the specification as ``FIGURE name va
      - measurement
      - limit
    * - ``update_cycles``
-     - The span from the last RE of the first full symbol to the last RE of the final one, divided by the updates of the symbols in between. This is the steady-state spacing of finished blocks divided by the updates per block (12, and 6 for the last block of the carrier), since the applier combines a block as it enters the engine's window.
+     - The span from the last RE of the second full symbol to the last RE of the final one, divided by the updates of the symbols in between (1,638 a symbol at N = 2). This is the steady-state spacing of finished blocks divided by the updates per block (12, and 6 for the last block of the carrier), since the applier combines a block as it enters the engine's window. The first symbol is left out because it also holds the filling of the window and the change from DMRS to decision-directed references.
      - 40 / ``ROTATION_MULTIPLIERS``
    * - ``rotation_multipliers``
      - ``urc_pkg::ROTATION_MULTIPLIERS``

@@ -612,37 +612,32 @@ module urc_part_tb;
     end
   end
 
+  // The engine is in steady state from the last RE of the second full symbol on, since the first
+  // symbol also holds the window filling and the first pair the change from DMRS to decisions.
   task automatic report_figures();
-    int first;
-    int final_symbol;
+    int full [SYMBOLS];
+    int symbols;
     longint longest;
     longint span;
-    int symbols;
-    first = -1;
-    final_symbol = -1;
-    longest = 0;
     symbols = 0;
+    longest = 0;
     for (int s = 0; s < SYMBOLS; s++) begin
       if (symbol_res[s] == CARRIER_SC) begin
-        if (first < 0) begin
-          first = s;
-        end else begin
-          if (symbol_last_cycle[s] - symbol_last_cycle[final_symbol] > longest) begin
-            longest = symbol_last_cycle[s] - symbol_last_cycle[final_symbol];
-          end
+        full[symbols] = s;
+        if (symbols > 0 && symbol_last_cycle[s] - symbol_last_cycle[full[symbols - 1]] > longest) begin
+          longest = symbol_last_cycle[s] - symbol_last_cycle[full[symbols - 1]];
         end
-        final_symbol = s;
         symbols++;
       end
     end
-    if (symbols < 2 || beat_gap_count == 0) begin
+    if (symbols < 3 || beat_gap_count == 0) begin
       fail("workload gave too few full symbols to measure");
       return;
     end
-    span = symbol_last_cycle[final_symbol] - symbol_last_cycle[first];
-    $display("FIGURE update_cycles %0.2f", real'(span) / real'((symbols - 1) * UPDATES_PER_SYMBOL));
+    span = symbol_last_cycle[full[symbols - 1]] - symbol_last_cycle[full[1]];
+    $display("FIGURE update_cycles %0.3f", real'(span) / real'((symbols - 2) * UPDATES_PER_SYMBOL));
     $display("FIGURE rotation_multipliers %0d", ROTATION_MULTIPLIERS);
-    $display("FIGURE re_cycles %0.2f", real'(beat_gap_sum) / real'(2 * beat_gap_count));
+    $display("FIGURE re_cycles %0.3f", real'(beat_gap_sum) / real'(2 * beat_gap_count));
     $display("FIGURE update_latency_cycles %0d", ENGINE_WRITE_CYCLE);
     $display("FIGURE symbol_cycles %0d", longest);
   endtask

@@ -259,7 +259,7 @@ def read_status(run):
 
 
 def workload():
-    """273-PRB carrier at full rate, DMRS symbol and two data symbols at mixed modulation."""
+    """273-PRB carrier at full rate, DMRS symbol and three data symbols at mixed modulation."""
     run = Run("workload", Partition)
     run.mode(ul_gap=8, ul_gap_max=2, measure=True)
     traffic = Traffic(run, Air(seed=101))
@@ -267,7 +267,7 @@ def workload():
     run.write(regs.DMRS_CFG, 0x0155)
     set_table(run, traffic.orders, commit_slot=4)
     run.sync()
-    for symbol in (2, 3, 4):
+    for symbol in (2, 3, 4, 5):
         traffic.symbol(4, symbol)
     run.drain()
     read_status(run)
