@@ -26,7 +26,7 @@ module part_smoke_tb;
 
   always #1 clk_core = ~clk_core;
 
-  logic [64:0] beats_in [0:131071];
+  logic [65:0] beats_in [0:131071];
   logic [83:0] expected [0:32767];
   logic [39:0] config_writes [0:63];
   logic [31:0] register_expected [0:15];
@@ -140,6 +140,10 @@ module part_smoke_tb;
     end
 
     for (int b = 0; b < beat_count; b++) begin
+      if (beats_in[b][65]) begin
+        repeat (4000) @(negedge clk_core);
+        continue;
+      end
       ul_valid = 1'b1;
       ul_data = beats_in[b][63:0];
       ul_last = beats_in[b][64];

@@ -323,10 +323,14 @@ def write_files(files):
             handle.write("\n".join(lines) + "\n")
 
 
-def smoke_case(seed, symbols):
+IDLE = 1 << 65
+
+
+def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=None, lost=(), idle=False):
     generator = random.Random(seed)
-    config = partition.PartitionConfig(dmrs_map=0x0004, n_id=generator.randrange(1 << 16),
-                                       mod_table=[2] * partition.BLOCKS, mod_commit_slot=3)
+    config = partition.PartitionConfig(dmrs_map=dmrs_map, n_id=generator.randrange(1 << 16), cdm2=cdm2,
+                                       mod_table=table or [2] * partition.BLOCKS, mod_commit_slot=frame_slot,
+                                       retire_timeout=3000 if idle else 0x10000)
     model = partition.Partition(config)
     beats = []
     for symbol in symbols:
@@ -336,9 +340,14 @@ def smoke_case(seed, symbols):
                 prbs = [decompress.compress_prb(generator.randrange(3, 6),
                                                 [generator.randint(-200, 200) for _ in range(24)])
                         for _ in range(count)]
-                for data, last in link.section_beats(antenna, symbol, 3, 9, start, prbs):
+                if (symbol, start, antenna) in lost:
+                    continue
+                for data, last in link.section_beats(antenna, symbol, frame_slot, 9, start, prbs):
                     model.ul_beat(data, last)
                     beats.append("%017x" % (int(last) << 64 | data))
+    if idle:
+        model.idle_timeout()
+        beats.append("%017x" % IDLE)
     expected = []
     for block, symbol, emitted in model.blocks:
         for k in range(0, len(emitted), 2):
@@ -372,7 +381,16 @@ def run_smoke(corrupt):
         lines[700] = lines[700][:-1] + "%x" % (int(lines[700][-1], 16) ^ 1)
     write_files(files)
     binary = build("smoke", "part_smoke_tb", part_sources() + [HERE + "/part_smoke_tb.sv"])
-    return simulate(binary, plusargs)
+    passed = simulate(binary, plusargs)
+
+    # boosted DMRS on two symbols, a mixed table, a lost section and a timeout at the end
+    generator = random.Random(4)
+    table = [generator.choice((1, 3)) for _ in range(partition.BLOCKS)]
+    lost = {(3, 40, 2), (12, 272, 1), (12, 8, 3)}
+    files, plusargs = smoke_case(22, [2, 3, 11, 12], 5, 0x0804, True, table, lost, True)
+    write_files(files)
+    passed &= simulate(binary, plusargs)
+    return passed
 
 
 TESTS = {
