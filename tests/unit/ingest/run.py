@@ -143,7 +143,7 @@ def truncated():
     case.section(3, 2, 3, 40, 0, 8, extra=2)
     case.section(0, 2, 3, 40, 268, 8)
     case.section(1, 2, 3, 40, 268, 5, cut=2 * 28 + 4)
-    case.section(2, 2, 3, 40, 268, 5)
+    case.section(2, 2, 3, 40, 268, 5, extra=2)
     case.section(3, 2, 3, 40, 272, 1)
     case.section(0, 2, 3, 40, 8, 8, cut=0)
     case.symbol(3, 3, 40)
@@ -165,8 +165,8 @@ def timer():
         for antenna in range(3):
             case.section(antenna, 6, 9, 77, start, SECTION_PRBS)
     case.quiet(resume_in_sweep=True)
-    case.section(3, 6, 9, 77, 0, SECTION_PRBS)
     case.section(3, 6, 9, 77, 40, SECTION_PRBS)
+    case.section(3, 6, 9, 77, 0, SECTION_PRBS)
     for start in range(0, 24, SECTION_PRBS):
         for antenna in range(4):
             case.section(antenna, 7, 9, 77, start, SECTION_PRBS)
@@ -238,6 +238,19 @@ def short_timer():
     return case
 
 
+def timer_off():
+    """Retire timeout 0: blocks retire only on newer PRBs, in their order, and the last ones stay unoffered."""
+    case = Case("timer_off", 20, ["+free_delay=10"], timeout=0)
+    for start in range(0, 8, SECTION_PRBS):
+        for antenna in range(3):
+            case.section(antenna, 3, 6, 7, start, SECTION_PRBS)
+    case.gap(3000)
+    for start in (6, 4, 2, 0):
+        case.section(0, 4, 6, 7, start, 2)
+    case.gap(3000)
+    return case
+
+
 def reset():
     case = Case("reset", 16, ["+gap=20", "+extra=10"])
     for start in range(0, 64, SECTION_PRBS):
@@ -266,6 +279,7 @@ def cases():
         duplicate(),
         order(),
         short_timer(),
+        timer_off(),
         reset(),
     ]
 
