@@ -179,7 +179,7 @@ The model package gives ``link.section_beats`` and its inverse ``link.split_sect
 Performance and size
 ~~~~~~~~~~~~~~~~~~~~
 
-The banks take one word a cycle, so a PRB needs 6 cycles when no read takes the port. The unit testbench measured exactly 6.00 cycles per PRB over 160 PRBs that fill 20 slots and are read only afterwards. A full 273-PRB symbol in the required U-plane order ran at 7.50 cycles per PRB with every block read back once during ingest, which is the 6 write cycles plus the 12 read cycles of each block shared by its 8 PRBs. With random input gaps, a consumer that stalls and holds its slots, and extra reads on a quarter of the cycles, the same symbols took 9.12 cycles per PRB.
+The banks take one word a cycle, so a PRB needs 6 cycles when no read takes the port. The unit testbench measured exactly 6.00 cycles per PRB over 160 PRBs that fill 20 slots and are read only afterwards. A full 273-PRB symbol in the required U-plane order ran at 7.50 cycles per PRB with every block read back once during ingest, which is the 6 write cycles plus the 12 read cycles of each block spread over its 8 PRBs. With random input gaps, a consumer that stalls and holds its slots, and extra reads on a quarter of the cycles, the same symbols took 9.12 cycles per PRB.
 
 .. list-table:: Size from a synthesis of the unit alone (ASAP7 LVT, slow corner, ideal clock, no placement)
    :header-rows: 1
