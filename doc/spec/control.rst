@@ -179,5 +179,5 @@ The unit benches under ``tests/unit/control`` are run with ``python3 tests/unit/
      - sequencer, applier, registers and factor store with a stand-in engine: seven symbols with retired blocks and random ``re_ready``, four busy symbols, a four-block carrier over 18 symbols, and one multiplier
      - every beat and update count matches, update interval 20.06 at N = 2 and 40.07 at N = 1 over busy symbols
    * - smoke
-     - ``urc_part`` on three 273-PRB symbols in sections of 8 PRBs, then four symbols with boosted DMRS on two of them, a mixed table, lost sections and a retire timeout
-     - 4,914 and 6,552 beats, 4,914 and 6,450 updates and the status words match, update interval 20.07, RE interval 8.00, issue to write-back 51 cycles
+     - ``urc_part`` on three 273-PRB symbols in sections of 8 PRBs, then four symbols with boosted DMRS on two of them, a mixed table, lost sections and a retire timeout, then a core reset in the middle of a symbol followed at once by configuration writes
+     - every beat, the update counts and the status words match, no port is active from the first edge in reset, update interval 20.07, RE interval 8.00, issue to write-back 51 cycles

@@ -26,7 +26,7 @@ module part_smoke_tb;
 
   always #1 clk_core = ~clk_core;
 
-  logic [65:0] beats_in [0:131071];
+  logic [66:0] beats_in [0:131071];
   logic [83:0] expected [0:32767];
   logic [39:0] config_writes [0:63];
   logic [31:0] register_expected [0:15];
@@ -34,6 +34,8 @@ module part_smoke_tb;
   int          expected_count;
   int          write_count;
   int          update_expected;
+  int          after_reset;
+  int          before_reset = 0;
   int          errors = 0;
   int          received = 0;
   longint      cycle = 0;
@@ -65,6 +67,18 @@ module part_smoke_tb;
       end
     end
   endtask
+
+  // no port takes or offers a transfer from the first edge in reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (reset_seen && !dut.rst_n && (re_valid || cfg_ready || ul_ready || cfg_rvalid)) begin
+      errors++;
+      $display("MISMATCH a port is active in reset: re_valid %0d cfg_ready %0d ul_ready %0d cfg_rvalid %0d",
+               re_valid, cfg_ready, ul_ready, cfg_rvalid);
+    end
+    reset_seen <= !dut.rst_n;
+  end
 
   // combined beats against the model, in emission order
   longint previous_beat = -1;
@@ -128,6 +142,7 @@ module part_smoke_tb;
     void'($value$plusargs("expected=%d", expected_count));
     void'($value$plusargs("writes=%d", write_count));
     void'($value$plusargs("updates=%d", update_expected));
+    void'($value$plusargs("after_reset=%d", after_reset));
 
     repeat (5) @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -142,6 +157,28 @@ module part_smoke_tb;
     for (int b = 0; b < beat_count; b++) begin
       if (beats_in[b][65]) begin
         repeat (4000) @(negedge clk_core);
+        continue;
+      end
+      if (beats_in[b][66]) begin
+        ul_valid = 1'b0;
+        rst_core_n = 1'b0;
+        repeat (8) @(negedge clk_core);
+        before_reset = received;
+        if (received > after_reset) begin
+          errors++;
+          $display("MISMATCH %0d beats before the reset, the model gives %0d", received, after_reset);
+        end
+        received = after_reset;
+        updates = 0;
+        first_issue = -1;
+        issue_times.delete();
+        rst_core_n = 1'b1;
+        for (int w = 0; w < write_count; w++) begin
+          send_byte({2'b01, config_writes[w][37:32]});
+          for (int i = 0; i < 4; i++) begin
+            send_byte(config_writes[w][8 * i +: 8]);
+          end
+        end
         continue;
       end
       ul_valid = 1'b1;
@@ -172,7 +209,7 @@ module part_smoke_tb;
       errors++;
       $display("MISMATCH updates %0d expected %0d", updates, update_expected);
     end
-    $display("beats %0d updates %0d mismatches %0d", received, updates, errors);
+    $display("beats %0d (%0d before a reset) updates %0d mismatches %0d", received, before_reset, updates, errors);
     $display("FIGURE update_cycles %0.2f", real'(last_issue - first_issue) / real'(updates - 1));
     $display("FIGURE re_cycles %0.2f", real'(gap_total) / real'(2 * gap_count));
     $display("FIGURE update_latency_cycles %0d", longest);

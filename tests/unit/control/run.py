@@ -324,18 +324,25 @@ def write_files(files):
 
 
 IDLE = 1 << 65
+RESET = 1 << 66
 
 
-def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=None, lost=(), idle=False):
+def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=None, lost=(), idle=False,
+               reset_at=None):
     generator = random.Random(seed)
     config = partition.PartitionConfig(dmrs_map=dmrs_map, n_id=generator.randrange(1 << 16), cdm2=cdm2,
                                        mod_table=table or [2] * partition.BLOCKS, mod_commit_slot=frame_slot,
                                        retire_timeout=3000 if idle else 0x10000)
     model = partition.Partition(config)
+    before_reset = []
     beats = []
     for symbol in symbols:
         for start in range(0, 273, 8):
             count = min(8, 273 - start)
+            if (symbol, start) == reset_at:
+                before_reset = model.blocks
+                model = partition.Partition(config)
+                beats.append("%017x" % RESET)
             for antenna in range(4):
                 prbs = [decompress.compress_prb(generator.randrange(3, 6),
                                                 [generator.randint(-200, 200) for _ in range(24)])
@@ -349,7 +356,7 @@ def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=N
         model.idle_timeout()
         beats.append("%017x" % IDLE)
     expected = []
-    for block, symbol, emitted in model.blocks:
+    for block, symbol, emitted in before_reset + model.blocks:
         for k in range(0, len(emitted), 2):
             even = emitted[k]
             odd = emitted[k + 1]
@@ -360,8 +367,9 @@ def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=N
     registers = ["%08x" % model.cfg_read(word) for word in (0x20, 0x21, 0x22, 0x23)]
     files = {"smoke_beats.hex": beats, "smoke_expected.hex": expected, "smoke_config.hex": writes,
              "smoke_registers.hex": registers}
+    first = sum(len(emitted) // 2 for _, _, emitted in before_reset)
     plusargs = ["+beats=%d" % len(beats), "+expected=%d" % len(expected), "+writes=%d" % len(writes),
-                "+updates=%d" % model.updates_issued]
+                "+updates=%d" % model.updates_issued, "+after_reset=%d" % first]
     return files, plusargs
 
 
@@ -388,6 +396,11 @@ def run_smoke(corrupt):
     table = [generator.choice((1, 3)) for _ in range(partition.BLOCKS)]
     lost = {(3, 40, 2), (12, 272, 1), (12, 8, 3)}
     files, plusargs = smoke_case(22, [2, 3, 11, 12], 5, 0x0804, True, table, lost, True)
+    write_files(files)
+    passed &= simulate(binary, plusargs)
+
+    # a core reset in the middle of the second symbol, then the first access right after it
+    files, plusargs = smoke_case(23, [2, 3, 4], dmrs_map=0x0014, reset_at=(3, 136))
     write_files(files)
     passed &= simulate(binary, plusargs)
     return passed
