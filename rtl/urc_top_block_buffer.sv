@@ -20,32 +20,32 @@ module urc_top_block_buffer (
 
   localparam int PAIRS = 6;
 
-  logic [127:0] pairs [PAIRS];
+  logic [127:0]     pairs [PAIRS];
   logic [PAIRS-1:0] last_flags;
-  logic [2:0]   write_pair;
-  logic         write_high;
   logic [PAIRS-1:0] read_select;
-  logic [2:0]   used;
-  logic [1:0]   blocks;
-  logic         block_open;
-  logic [15:0]  meta [2];
-  logic         meta_write;
-  logic         meta_read;
-  logic         accept;
-  logic         allocate;
-  logic         release_pair;
-  logic         block_in;
-  logic         block_out;
+  logic [2:0]       write_pair;
+  logic             write_high;
+  logic [2:0]       used;
+  logic [1:0]       blocks;
+  logic             block_open;
+  logic [15:0]      meta [2];
+  logic             meta_write;
+  logic             meta_read;
+  logic             accept;
+  logic             allocate;
+  logic             block_in;
+  logic             block_out;
 
   // a low half claims a pair, so the high half always has room
   assign in_ready = write_high || (used != 3'(PAIRS));
   assign accept = in_valid && in_ready;
   assign allocate = accept && !write_high;
-  assign release_pair = read_pair;
   assign block_in = accept && in_last;
   assign block_out = read_pair && pair_last;
 
   assign block_ready = (blocks != 2'd0);
+  assign {block_symbol, block_sc} = meta[meta_read];
+
   // the read pointer is one-hot because it selects 129 bits
   always_comb begin
     pair_data = '0;
@@ -55,7 +55,6 @@ module urc_top_block_buffer (
       pair_last = pair_last | (read_select[e] && last_flags[e]);
     end
   end
-  assign {block_symbol, block_sc} = meta[meta_read];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,7 +85,7 @@ module urc_top_block_buffer (
       if (block_out) begin
         meta_read <= !meta_read;
       end
-      used <= used + 3'(allocate) - 3'(release_pair);
+      used <= used + 3'(allocate) - 3'(read_pair);
       blocks <= blocks + 2'(block_in) - 2'(block_out);
     end
   end

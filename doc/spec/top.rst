@@ -138,7 +138,7 @@ Order breaks
 Feed links
 ~~~~~~~~~~
 
-Each partition has its own ``urc_feed_link``. It holds the top's launch flops of ``ul_valid``, ``ul_data``, ``ul_last`` and ``cfg_valid``, ``cfg_data``, and the capture flops of ``ul_ready``, ``cfg_ready``, ``re_`` and ``cfg_rvalid``, ``cfg_rdata``. The valid and ready links use two-entry skid buffers, so every ready is a flop output. Bit k of the ``urc_top`` parameter ``FEED_SLICES`` adds a second stage to each of partition k's links. It is set for every partition whose feed runs more than 400 um from the hub. A slice adds one cycle of latency and changes nothing else.
+Each partition has its own ``urc_feed_link``. It holds the top's launch flops of ``ul_valid``, ``ul_data``, ``ul_last`` and ``cfg_valid``, ``cfg_data``, and the capture flops of ``ul_ready``, ``cfg_ready``, ``re_`` and ``cfg_rvalid``, ``cfg_rdata``. The valid and ready links use two-entry skid buffers, so every ready is a flop output. Bit k of the ``urc_top`` parameter ``FEED_SLICES`` adds a second stage to each of partition k's links. It is set for every partition whose feed runs more than 400 um from the hub. The default (0x80) assumes ``u_part0`` to ``u_part7`` in the slots W1, W2, W4, W5, W6, E4, E5 and E6, so that only E6 has a slice. A slice adds one cycle of latency and changes nothing else.
 
 Output merge
 ~~~~~~~~~~~~
@@ -241,7 +241,7 @@ Resets
    * - reset
      - effect
    * - ``rst_core_n``
-     - Parser, feed links, output merge, global registers and the bridge's core side return to reset, and so do the partitions through their own synchronizers. ``uplane_tready``, ``dm_valid`` and every partition link valid and ready are low until the first cycle after release. The fabric side keeps running and answers every global or partition access with ERROR until four ``clk_core`` cycles after the core side has left reset. A request that is already raised when the core side leaves reset is neither performed nor acknowledged, and the fabric side withdraws it.
+     - Parser, feed links, output merge, global registers and the bridge's core side return to reset, and so do the partitions through their own synchronizers. ``uplane_tready``, ``dm_valid`` and every partition link valid and ready are low from the first ``clk_core`` edge after ``rst_core_n`` falls until the first cycle after release. The U-plane source must restart at a message boundary. The fabric side keeps running and answers every global or partition access with ERROR until four ``clk_core`` cycles after the core side has left reset. A request that is already raised when the core side leaves reset is neither performed nor acknowledged, and the fabric side withdraws it.
    * - ``rst_fab_n``
      - The AHB-Lite slave returns to idle with ``ahb_hreadyout`` and ``ahb_hresp`` low, and no new request reaches the core side. A request already raised stays raised until the core side acknowledges it. Core registers, counters and traffic are not affected.
 

@@ -74,9 +74,13 @@ module top_tb;
   int           beat_in_block = 0;
   int           ready_percent;
   logic         streaming = 1'b0;
+  logic         checking = 1'b1;
+  logic         resume = 1'b0;
+  int           resume_at = 0;
+  logic         reset_seen = 1'b0;
 
   // one message with one section of two PRBs for a cell and antenna
-  task automatic message(int target, int antenna, int symbol, int start);
+  task automatic message(int target, int antenna, int symbol, int start, logic wanted = 1'b1);
     logic [7:0] bytes [$];
     int         payload;
     payload = 8 + 6 + 56;
@@ -95,8 +99,10 @@ module top_tb;
       beat[144] = (first + 16 >= bytes.size());
       beats.push_back(beat);
     end
-    blocks[target].push_back(16'(symbol << 8 | start / 2));
-    expected_blocks++;
+    if (wanted) begin
+      blocks[target].push_back(16'(symbol << 8 | start / 2));
+      expected_blocks++;
+    end
   endtask
 
   task automatic ahb_write(logic [11:0] address, logic [31:0] value, output logic error);
@@ -119,10 +125,13 @@ module top_tb;
 
   // U-plane source
   always_ff @(posedge clk_core) begin
-    if (uplane_tvalid && uplane_tready) begin
+    if (resume) begin
+      sent <= resume_at;
+    end else if (uplane_tvalid && uplane_tready) begin
       sent <= sent + 1;
     end
-    if (!rst_core_n && (uplane_tready || dm_valid)) begin
+    reset_seen <= !rst_core_n;
+    if (reset_seen && !rst_core_n && (uplane_tready || dm_valid)) begin
       $display("FAIL: port active in core reset");
       errors <= errors + 1;
     end
@@ -137,7 +146,7 @@ module top_tb;
   end
 
   always_ff @(posedge clk_core) begin
-    if (dm_valid && dm_ready) begin
+    if (dm_valid && dm_ready && checking) begin
       logic [11:0] sc;
       logic [15:0] block;
       dm_beats <= dm_beats + 1;
@@ -163,9 +172,31 @@ module top_tb;
     end
   end
 
+  task automatic enable_cells();
+    logic refused;
+    // the core side answers ERROR until it has left reset
+    do begin
+      ahb_write(12'h004, 32'hFF, refused);
+    end while (refused);
+  endtask
+
+  task automatic wait_blocks();
+    fork
+      begin
+        while (dm_blocks < expected_blocks) @(posedge clk_core);
+      end
+      begin
+        repeat (200000) @(posedge clk_core);
+      end
+    join_any
+    disable fork;
+    repeat (50) @(posedge clk_core);
+  endtask
+
   initial begin
     int   seed;
-    logic refused;
+    int   interrupted;
+    int   fresh;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 60;
     void'($urandom(seed));
@@ -179,20 +210,46 @@ module top_tb;
     repeat (6) @(posedge clk_fab);
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
-    // the core side answers ERROR until it has left reset
-    do begin
-      ahb_write(12'h004, 32'hFF, refused);
-    end while (refused);
+    enable_cells();
     streaming = 1'b1;
-    fork
-      begin
-        while (dm_blocks < expected_blocks) @(posedge clk_core);
+    wait_blocks();
+
+    // core reset alone in mid-message, then a fresh round from a message boundary
+    interrupted = beats.size();
+    for (int target = 0; target < 8; target++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        message(target, antenna, 9, 100 + 2 * target, 1'b0);
       end
-      begin
-        repeat (200000) @(posedge clk_core);
+    end
+    fresh = beats.size();
+    for (int start = 0; start < 8; start += 2) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        for (int target = 0; target < 8; target++) begin
+          message(target, antenna, 11, 2 * target + 16 * start, 1'b1);
+        end
       end
-    join_any
-    repeat (50) @(posedge clk_core);
+    end
+    checking = 1'b0;
+    while (sent < interrupted + 62) @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b0;
+    streaming = 1'b0;
+    repeat (20) @(posedge clk_core);
+    if (dut.u_regs.disabled_count != 16'd0 || dut.cell_enable != 8'd0) begin
+      $display("FAIL: global registers kept through the core reset");
+      errors++;
+    end
+    #0.2;
+    resume_at = fresh;
+    resume = 1'b1;
+    @(posedge clk_core);
+    #0.2;
+    resume = 1'b0;
+    rst_core_n = 1'b1;
+    checking = 1'b1;
+    enable_cells();
+    streaming = 1'b1;
+    wait_blocks();
     $display("- enable %h malformed %0d other %0d disabled %0d order %0d", dut.cell_enable, dut.u_regs.malformed_count,
              dut.u_regs.other_type_count, dut.u_regs.disabled_count, dut.u_regs.order_count);
     if (scan_out != 16'hA5C3) begin
@@ -203,7 +260,8 @@ module top_tb;
       $display("FAIL: %0d of %0d blocks on the demapper link after %0d of %0d U-plane beats", dm_blocks,
                expected_blocks, sent, beats.size());
     end else if (errors == 0) begin
-      $display("top: %0d U-plane beats, %0d blocks, %0d demapper beats", sent, dm_blocks, dm_beats);
+      $display("top: %0d U-plane beats, %0d blocks checked, %0d demapper beats, one core reset in mid-message",
+               sent, dm_blocks, dm_beats);
       $display("PASS");
     end
     $finish;
