@@ -26,17 +26,6 @@ module urc_reciprocal (
 
   localparam logic [SEED_BITS*2**INDEX_BITS-1:0] SEED = seed_table();
 
-  function automatic logic [4:0] leading_zeros(input logic [17:0] bits);
-    logic [4:0] count;
-    count = 5'd17;
-    for (int position = 0; position < 18; position++) begin
-      if (bits[position]) begin
-        count = 5'(17 - position);
-      end
-    end
-    return count;
-  endfunction
-
   logic        below_floor;
   logic [35:0] clamped_value;
   logic [35:0] source;
@@ -50,15 +39,21 @@ module urc_reciprocal (
   logic [28:0] estimate;
   logic [18:0] rounded;
   logic [4:0]  zeros_delay [6];
+  logic [4:0]  clamped_zeros;
   logic        clamped_delay [7];
 
   // floor clamp and leading-zero count
   assign below_floor = value < FLOOR;
   assign clamped_value = below_floor ? FLOOR : value;
 
+  urc_engine_leading_zeros #(.WIDTH(18), .COUNT_BITS(5)) u_zeros (
+    .bits  (clamped_value[35:18]),
+    .count (clamped_zeros)
+  );
+
   always_ff @(posedge clk) begin
     source <= clamped_value;
-    source_zeros <= leading_zeros(clamped_value[35:18]);
+    source_zeros <= clamped_zeros;
     clamped_delay[0] <= below_floor;
   end
 

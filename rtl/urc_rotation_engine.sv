@@ -192,19 +192,22 @@ module urc_rotation_engine
   logic [3:0]  sample_shift;
   logic [17:0] forget_clamped;
 
+  logic [3:0]  sample_zeros;
+
   always_comb begin
     sample_bits = '0;
     for (int a = 0; a < 4; a++) begin
       sample_bits |= x_real[0][a][14:0] ^ {15{x_real[0][a][15]}};
       sample_bits |= x_imag[0][a][14:0] ^ {15{x_imag[0][a][15]}};
     end
-    sample_shift = 4'd14;
-    for (int position = 1; position < 15; position++) begin
-      if (sample_bits[position]) begin
-        sample_shift = 4'(14 - position);
-      end
-    end
   end
+
+  urc_engine_leading_zeros #(.WIDTH(15), .COUNT_BITS(4)) u_sample_zeros (
+    .bits  (sample_bits),
+    .count (sample_zeros)
+  );
+
+  assign sample_shift = sample_zeros == 4'd15 ? 4'd14 : sample_zeros;
 
   // values above 1.0 act as 1.0 and values below 0.5 as 0.5
   assign forget_clamped = cfg_forget < 18'h10000 ? 18'h10000 : (cfg_forget > 18'h20000 ? 18'h20000 : cfg_forget);
@@ -734,17 +737,19 @@ module urc_rotation_engine
   logic signed [7:0] renormalize_exponent;
   logic              renormalize_flag;
 
-  always_comb begin
-    merged = scale[NB][0] | scale[NB][1] | scale[NB][2] | scale[NB][3];
-    merged_zeros = 5'd0;
-    for (int position = 0; position < 17; position++) begin
-      if (merged[position]) begin
-        merged_zeros = 5'(16 - position);
-      end
-    end
-    raised = 9'(exponent[NB]) + 9'sd1;
-    lowered = 9'(exponent[NB]) - 9'(merged_zeros);
-  end
+  logic [4:0]        merged_count;
+
+  assign merged = scale[NB][0] | scale[NB][1] | scale[NB][2] | scale[NB][3];
+
+  urc_engine_leading_zeros #(.WIDTH(17), .COUNT_BITS(5)) u_merged_zeros (
+    .bits  (merged[16:0]),
+    .count (merged_count)
+  );
+
+  // all-zero terms keep their exponent
+  assign merged_zeros = merged_count == 5'd17 ? 5'd0 : merged_count;
+  assign raised = 9'(exponent[NB]) + 9'sd1;
+  assign lowered = 9'(exponent[NB]) - 9'(merged_zeros);
 
   always_ff @(posedge clk) begin
     if (at(T_RENORMALIZE)) begin

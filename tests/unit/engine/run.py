@@ -9,6 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = ROOT / "build" / "engine"
 CASES = ROOT / "tests" / "cases" / "engine"
 SOURCES = [
+    "rtl/urc_engine_leading_zeros.sv",
     "rtl/urc_engine_multiplier.sv",
     "rtl/urc_complex_multiplier.sv",
     "rtl/urc_reciprocal.sv",
