@@ -6,7 +6,7 @@ The sequencer (``urc_sequencer``) takes blocks from the sample buffer's block-re
 Block flow
 ~~~~~~~~~~
 
-A block held by the sequencer occupies one of five lanes. Three lanes at most are in the update window, one can wait with its combined results, and one is being combined or waits for the applier. A block is taken from the queue only when a lane is free, no other taken block still waits for its factor word, the DMRS generator is idle, and no lane or outstanding write-back holds the same block index. The last rule keeps the symbols of one block in order, so the combine pass of a block always reads the word written by the last update of its previous symbol. It only stalls a carrier of very few blocks.
+A block held by the sequencer occupies one of five lanes. Three lanes at most are in the update window, and the others hold blocks that wait for their factor word, are being combined or wait with their combined results. A block is taken from the queue only when a lane is free, no other taken block still waits for its factor word, the DMRS generator is idle, and no lane or outstanding write-back holds the same block index. The last rule keeps the symbols of one block in order, so the combine pass of a block always reads the word written by the last update of its previous symbol. It only stalls a carrier of very few blocks.
 
 A taken block goes through these steps:
 

@@ -209,6 +209,18 @@ class Partition:
         return len(self.updates)
 
     @property
+    def re_beats(self):
+        """Beats of the re_ link as (symbol, sc, data, last), data holding subcarrier sc in bits 31:0."""
+        beats = []
+        for _, symbol, emitted in self.blocks:
+            for k in range(0, len(emitted), 2):
+                even = emitted[k]
+                odd = emitted[k + 1]
+                data = (odd[3] & 0xFFFF) << 48 | (odd[2] & 0xFFFF) << 32 | (even[3] & 0xFFFF) << 16 | (even[2] & 0xFFFF)
+                beats.append((symbol, even[1], data, k + 2 == len(emitted)))
+        return beats
+
+    @property
     def status(self):
         registers = self.registers
         return {
