@@ -373,12 +373,14 @@ def smoke_case(seed, symbols, frame_slot=3, dmrs_map=0x0004, cdm2=False, table=N
     return files, plusargs
 
 
+TOP_ONLY = ("urc_top.sv", "urc_uplane_parser.sv", "urc_feed_link.sv", "urc_output_merge.sv", "urc_ahb_bridge.sv")
+
+
 def part_sources():
-    names = ["urc_pkg", "urc_reset_sync", "urc_sram_256x64", "urc_sram_256x128", "urc_clock_gate", "urc_sync",
-             "urc_part_regs", "urc_decompress", "urc_ingest_fifo", "urc_sample_buffer", "urc_apply_level",
-             "urc_slicer", "urc_dmrs_gen", "urc_sequencer", "urc_reciprocal", "urc_engine_multiplier",
-             "urc_complex_multiplier", "urc_rotation_engine", "urc_factor_store", "urc_weight_apply", "urc_part"]
-    sources = ["rtl/%s.sv" % name for name in names if os.path.exists(os.path.join(ROOT, "rtl", name + ".sv"))]
+    names = sorted(name for name in os.listdir(os.path.join(ROOT, "rtl"))
+                   if name.endswith(".sv") and name != "urc_pkg.sv"
+                   and name not in TOP_ONLY and not name.startswith("urc_top_"))
+    sources = ["rtl/urc_pkg.sv"] + ["rtl/" + name for name in names]
     return sources + ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/cells/asap7_cells.sv"]
 
 
