@@ -47,7 +47,7 @@ Both files start with a comment line that names the generator.
      - 31:0 quiet cycles without a beat, then wait for the configuration queue and every RE of the phase, and 1,000 cycles more, then start the next phase
    * - 0x05
      - reset
-     - 31:0 cycles with ``rst_core_n`` low; the commands that follow are presented during the reset
+     - 31:0 cycles with ``rst_core_n`` low, 32 and 33 set when a beat and a configuration command must be waiting as the reset ends; the commands that follow are presented during the reset
    * - 0x06
      - sync
      - wait until the configuration queue is empty and every read has returned

@@ -266,6 +266,7 @@ module urc_part_tb;
     int index;
     logic [95:0] command;
     int hold;
+    logic [1:0] held;
 
     scan_en = 1'b0;
     test_mode = $test$plusargs("test_mode");
@@ -372,9 +373,13 @@ module urc_part_tb;
           @(negedge clk_core);
           rst_core_n = 1'b0;
           hold = int'(command[31:0]);
+          held = command[33:32];
           fork
             begin
               repeat (hold) @(negedge clk_core);
+              if ((held[0] && !ul_valid) || (held[1] && !cfg_valid)) begin
+                fail("an access meant to be held through the reset was not presented at its end");
+              end
               rst_core_n = 1'b1;
             end
           join_none

@@ -77,10 +77,11 @@ class Run:
         self.command(OP_DRAIN, quiet)
         self.phase += 1
 
-    def reset(self, cycles):
-        """Reset in mid-traffic: REs of the open phase that have not come out are not required."""
+    def reset(self, cycles, held_beat=True, held_command=False):
+        """Reset in mid-traffic: REs of the open phase that have not come out are not required. The next
+        beat, and the next configuration command if held_command, must be presented when it ends."""
         self.collect()
-        self.command(OP_RESET, cycles)
+        self.command(OP_RESET, cycles | int(held_beat) << 32 | int(held_command) << 33)
         self.phase += 1
         self.model = self.new_model()
         self.taken = 0
@@ -284,7 +285,7 @@ def reset():
     run.sync()
     traffic.symbol(0, 2, last=16)
     traffic.symbol(0, 3, last=8)
-    run.reset(24)
+    run.reset(24, held_command=True)
     run.write(regs.FORGET, 0x1F800)
     traffic.symbol(1, 2, last=16)
     run.read(regs.FORGET)
