@@ -159,3 +159,85 @@ The ``workload`` run prints the figures of the specification as ``FIGURE name va
    * - ``symbol_cycles``
      - The longest time from the last RE of one 273-PRB symbol to the last RE of the next
      - 37,946
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The testbench entry of the partition's design file builds ``tb/cells/asap7_cells.sv`` and ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - cycles
+     - REs checked
+     - reads checked
+   * - ``+test=workload``
+     - 133,662
+     - 13,104
+     - 14
+   * - ``+test=reset +seed=2``
+     - 12,581
+     - 864 of 1,056
+     - 30
+   * - ``+test=traffic +seed=3``
+     - 14,058
+     - 864
+     - 86
+   * - ``+test=window +seed=4``
+     - 35,272
+     - 2,832
+     - 58
+   * - ``+test=range +seed=5``
+     - 24,838
+     - 1,728
+     - 57
+   * - ``+test=boost +seed=6``
+     - 10,278
+     - 768
+     - 14
+   * - ``+test=modulation +seed=7``
+     - 18,006
+     - 1,344
+     - 44
+   * - ``+test=slots +seed=8``
+     - 59,958
+     - 4,320
+     - 42
+   * - ``+test=reset +seed=9 +test_mode``
+     - 12,534
+     - 864 of 1,056
+     - 30
+
+The REs of the ``reset`` run that are not checked belong to the phases that its two resets cut short.
+
+Results
+~~~~~~~
+
+Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The nine runs take 3.0 s together (workload 1.2 s, slots 0.8 s, window 0.5 s, the others 0.1 s to 0.3 s each), against the 40 s that the sign-off allows. Each run also passes with seeds 11, 12 and 13. The workload gives these figures at N = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - ``update_cycles``
+     - 20.000
+     - 20 (40 / N)
+   * - ``rotation_multipliers``
+     - 2
+     -
+   * - ``re_cycles``
+     - 8.000
+     - 8
+   * - ``update_latency_cycles``
+     - 51
+     - 56
+   * - ``symbol_cycles``
+     - 32,800
+     - 37,946
+
+The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 1,638 updates at 20 cycles. The later pairs take exactly 32,760 cycles. Within a symbol, blocks finish in groups of three spaced 200, 200 and 320 cycles, which is 240 cycles a block.
+
+The sign-off checks of design, bench, coverage and mutants pass on this testbench. Four mutants survive: the factor store's request with the write valid stuck at 1 (extra reads only), the DMRS generator's start condition inverted, and two conditions of the sequencer's lane state (``lane_state[l] == FREE`` inverted in the free-lane search, and the slicer's last-beat condition stuck at 1). Gate-level runs, and sizes other than N = 2, have not been run.
