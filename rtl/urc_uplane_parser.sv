@@ -35,28 +35,30 @@ module urc_uplane_parser (
   } extract_state_t;
 
   // input beats
-  logic         next_valid;
-  logic         next_pop;
-  logic [127:0] next_data;
-  logic [15:0]  next_keep;
-  logic         next_last;
   logic         head_valid;
   logic [127:0] head_data;
   logic [15:0]  head_keep;
   logic         head_last;
+  logic         next_valid;
+  logic [127:0] next_data;
+  logic [15:0]  next_keep;
+  logic         next_last;
+  logic [1:0]   pop_count;
 
-  urc_top_skid #(
+  urc_top_beat_queue #(
     .WIDTH (145)
   ) u_input (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (uplane_tvalid),
-    .in_ready  (uplane_tready),
-    .in_data   ({uplane_tlast, uplane_tkeep, uplane_tdata}),
-    .out_valid (next_valid),
-    .out_ready (next_pop),
-    .out_data  ({next_last, next_keep, next_data})
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .in_valid   (uplane_tvalid),
+    .in_ready   (uplane_tready),
+    .in_data    ({uplane_tlast, uplane_tkeep, uplane_tdata}),
+    .head_valid (head_valid),
+    .head_data  ({head_last, head_keep, head_data}),
+    .next_valid (next_valid),
+    .next_data  ({next_last, next_keep, next_data}),
+    .pop_count  (pop_count)
   );
 
   // byte window over the head beat and the next beat of the same message
@@ -277,44 +279,27 @@ module urc_uplane_parser (
 
   // beat movement
   logic [4:0] sum;
-  logic       head_pop;
-  logic       head_drop;
 
   assign sum = 5'(position) + amount;
 
   always_comb begin
-    head_pop = 1'b0;
-    head_drop = 1'b0;
-    next_pop = 1'b0;
     if (finish) begin
-      if (head_last) begin
-        head_pop = 1'b1;
-      end else begin
-        head_drop = 1'b1;
-        next_pop = 1'b1;
-      end
-    end else if ((consume && sum[4]) || discard_pop || !head_valid) begin
-      head_pop = 1'b1;
-    end
-    if (head_pop) begin
-      next_pop = next_valid;
+      pop_count = head_last ? 2'd1 : 2'd2;
+    end else if ((consume && sum[4]) || discard_pop) begin
+      pop_count = 2'd1;
+    end else begin
+      pop_count = 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FIND_MESSAGE;
-      head_valid <= 1'b0;
       position <= 4'd0;
       prbs_left <= 9'd0;
       phase <= 3'd0;
     end else begin
       state <= state_next;
-      if (head_drop) begin
-        head_valid <= 1'b0;
-      end else if (head_pop) begin
-        head_valid <= next_valid;
-      end
       if (finish) begin
         position <= 4'd0;
       end else if (consume) begin
@@ -330,21 +315,6 @@ module urc_uplane_parser (
         end
       end
     end
-  end
-
-  logic head_clk;
-
-  urc_clock_gate u_head_gate (
-    .clk     (clk),
-    .enable  (head_pop && next_valid),
-    .scan_en (scan_en),
-    .gclk    (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_data <= next_data;
-    head_keep <= next_keep;
-    head_last <= next_last;
   end
 
   // token register

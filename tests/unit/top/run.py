@@ -188,7 +188,8 @@ def sections_match_link(messages):
 def run_parser(corrupt):
     folder = os.path.join(BUILD, "parser")
     os.makedirs(folder, exist_ok=True)
-    binary = build("parser", "parser_tb", COMMON + ["rtl/urc_uplane_parser.sv", HERE + "/parser_tb.sv"])
+    binary = build("parser", "parser_tb", COMMON + ["rtl/urc_top_beat_queue.sv", "rtl/urc_uplane_parser.sv",
+                                                    HERE + "/parser_tb.sv"])
     passed = True
     settings = [(1, 70, 20), (2, 100, 0), (3, 25, 60)]
     for seed, ready, gap in settings:
@@ -278,7 +279,7 @@ def run_merge(corrupt):
 # AHB-Lite bridge on the whole top, with stand-in partitions
 TOP_SOURCES = ["rtl/urc_top_counter.sv", "rtl/urc_top_regs.sv", "rtl/urc_top_bridge_core.sv",
                "rtl/urc_top_block_buffer.sv", "rtl/urc_feed_link.sv", "rtl/urc_output_merge.sv",
-               "rtl/urc_ahb_bridge.sv", "rtl/urc_uplane_parser.sv", "rtl/urc_top.sv"]
+               "rtl/urc_ahb_bridge.sv", "rtl/urc_top_beat_queue.sv", "rtl/urc_uplane_parser.sv", "rtl/urc_top.sv"]
 
 
 def run_ahb(corrupt):
