@@ -12,7 +12,6 @@ module urc_part_tb;
   localparam int SETTLE_CYCLES = 1000;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam int CARRIER_SC = 12 * PRBS;
-  localparam int LAST_BLOCK_SC = 24 * (BLOCKS - 1);
   localparam int UPDATES_PER_SYMBOL = (BLOCKS - 1) * UPDATES_PER_BLOCK + UPDATES_PER_BLOCK / 2;
 
   // command codes of the stimulus file
@@ -206,8 +205,8 @@ module urc_part_tb;
     return 0;
   endfunction
 
-  // Inputs change only at the falling edge, and a beat counts as sent when ready is seen high
-  // at that edge, because the design's port flops take it at the next rising edge.
+  // inputs change only at the falling edge, and a beat counts as sent when ready is seen high
+  // there, because the design's port flops take it at the next rising edge
   task automatic send_beat(input logic [63:0] data, input logic last);
     int gap;
     gap = ul_gap();
@@ -610,15 +609,15 @@ module urc_part_tb;
     end
   end
 
-  // ul_ and cfg_ progress
+  // ul_ progress
   always @(posedge clk_core) begin
     if (rst_core_n && ul_valid && ul_ready) begin
       progress_cycle <= cycle;
     end
   end
 
-  // The engine is in steady state from the last RE of the second full symbol on, since the first
-  // symbol also holds the window filling and the first pair the change from DMRS to decisions.
+  // the engine is in steady state from the last RE of the second full symbol on, since the first
+  // symbol also holds the window filling and the first pair the change from DMRS to decisions
   task automatic report_figures();
     int full [SYMBOLS];
     int symbols;

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the stimulus and expected REs of the partition testbench runs from the reference model.
-
-Run from the repository root: PYTHONPATH=model python3 tests/gen_part_cases.py
-"""
+"""Partition testbench vectors from the reference model. Run from the repository root with PYTHONPATH=model."""
 
 import os
 import re
