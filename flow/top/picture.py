@@ -61,8 +61,10 @@ for inst in block.getInsts():
         color = PALETTE[unit]
     fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), color)
 
-# ports drawn wider than they are
+# signal ports drawn wider than they are
 for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     for pin in bterm.getBPins():
         box = pin.getBBox()
         fill(box.xMin() - 2 * dbu, box.yMin(), box.xMax() + 2 * dbu, box.yMax() + dbu // 4, PIN)
