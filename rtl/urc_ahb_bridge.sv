@@ -3,6 +3,7 @@ module urc_ahb_bridge (
   input  logic        rst_fab_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -150,6 +151,7 @@ module urc_ahb_bridge (
   urc_top_bridge_core u_core (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .request      (request),
     .hold_address (hold_address),
     .hold_write   (hold_write),

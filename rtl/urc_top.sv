@@ -124,6 +124,7 @@ module urc_top #(
     .rst_fab_n     (fab_rst_n),
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

@@ -1,53 +1,85 @@
-module urc_top_beat_queue #(
-  parameter int WIDTH = 8
-) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             in_valid,
-  output logic             in_ready,
-  input  logic [WIDTH-1:0] in_data,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data,
-  output logic             next_valid,
-  output logic [WIDTH-1:0] next_data,
-  input  logic [1:0]       pop_count
+module urc_top_beat_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  input  logic [15:0]  in_keep,
+  input  logic         in_last,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic [15:0]  head_keep,
+  output logic         head_last,
+  output logic         next_valid,
+  output logic [127:0] next_data,
+  output logic [15:0]  next_keep,
+  output logic         next_last,
+  input  logic [1:0]   pop_count
 );
 
   localparam int DEPTH = 4;
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [127:0]     data [DEPTH];
+  logic [15:0]      keep [DEPTH];
+  logic [DEPTH-1:0] last;
+  logic [DEPTH-1:0] read_select;
+  logic [DEPTH-1:0] next_select;
   logic [1:0]       write_index;
   logic [1:0]       read_index;
   logic [2:0]       count;
-  logic [2:0]       count_next;
+  logic [2:0]       count_after [3];
   logic             push;
 
-  // a pop only moves the read index, so the consumer's late decision reaches no data register
+  // A pop only moves the read pointers, so the consumer's late decision reaches no data
+  // register. The data is selected by a one-hot pointer and keep and last by a binary
+  // copy, which keeps the wide selection's fan-out off the consumer's decision.
   assign push = in_valid && in_ready;
-  assign count_next = count + 3'(push) - 3'(pop_count);
   assign head_valid = (count != 3'd0);
   assign next_valid = (count > 3'd1);
-  assign head_data = entries[read_index];
-  assign next_data = entries[read_index + 2'd1];
+  assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+  assign head_keep = keep[read_index];
+  assign head_last = last[read_index];
+  assign next_keep = keep[read_index + 2'd1];
+  assign next_last = last[read_index + 2'd1];
+
+  always_comb begin
+    head_data = '0;
+    next_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_data = head_data | (read_select[e] ? data[e] : 128'd0);
+      next_data = next_data | (next_select[e] ? data[e] : 128'd0);
+    end
+    for (int p = 0; p < 3; p++) begin
+      count_after[p] = count + 3'(push) - 3'(p);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= 2'd0;
       read_index <= 2'd0;
+      read_select <= DEPTH'(1);
       count <= 3'd0;
       in_ready <= 1'b0;
     end else begin
       write_index <= write_index + 2'(push);
       read_index <= read_index + pop_count;
-      count <= count_next;
-      in_ready <= (count_next != 3'(DEPTH));
+      count <= count_after[pop_count];
+      in_ready <= (count_after[pop_count] != 3'(DEPTH));
+      if (pop_count == 2'd1) begin
+        read_select <= next_select;
+      end else if (pop_count == 2'd2) begin
+        read_select <= {next_select[DEPTH-2:0], next_select[DEPTH-1]};
+      end
     end
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic             entry_clk;
-    logic [WIDTH-1:0] entry;
+    logic         entry_clk;
+    logic [127:0] entry_data;
+    logic [15:0]  entry_keep;
+    logic         entry_last;
 
     urc_clock_gate u_gate (
       .clk     (clk),
@@ -57,10 +89,14 @@ module urc_top_beat_queue #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= in_data;
+      entry_data <= in_data;
+      entry_keep <= in_keep;
+      entry_last <= in_last;
     end
 
-    assign entries[e] = entry;
+    assign data[e] = entry_data;
+    assign keep[e] = entry_keep;
+    assign last[e] = entry_last;
   end
 
 endmodule

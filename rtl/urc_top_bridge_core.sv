@@ -1,6 +1,7 @@
 module urc_top_bridge_core (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request,
   input  logic [9:0]  hold_address,
@@ -41,9 +42,15 @@ module urc_top_bridge_core (
   logic [2:0]  target;
   logic [1:0]  byte_index;
   logic        begin_access;
-  logic        selected_ready;
-  logic        selected_valid;
-  logic [7:0]  selected_data;
+  logic        byte_valid;
+  logic        byte_ready;
+  logic [7:0]  byte_data;
+  logic        queue_valid;
+  logic [2:0]  queue_target;
+  logic [7:0]  queue_data;
+  logic        returned_valid;
+  logic [7:0]  returned_data;
+  logic [7:0]  merged_data;
 
   // the held word is stable from the request until the acknowledge
   urc_sync u_request_sync (
@@ -72,10 +79,6 @@ module urc_top_bridge_core (
   end
 
   assign begin_access = (state == CORE_IDLE) && alive && armed && request_core;
-  assign target = page[2:0] - 3'd1;
-  assign selected_ready = cmd_ready[target];
-  assign selected_valid = resp_valid[target];
-  assign selected_data = resp_data[8*target +: 8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +105,7 @@ module urc_top_bridge_core (
           state <= CORE_DONE;
         end
         CORE_COMMAND: begin
-          if (selected_ready) begin
+          if (byte_ready) begin
             if (access_write) begin
               state <= CORE_WRITE;
             end else begin
@@ -111,7 +114,7 @@ module urc_top_bridge_core (
           end
         end
         CORE_WRITE: begin
-          if (selected_ready) begin
+          if (byte_ready) begin
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
               acknowledge <= 1'b1;
@@ -120,7 +123,7 @@ module urc_top_bridge_core (
           end
         end
         CORE_READ: begin
-          if (selected_valid) begin
+          if (returned_valid) begin
             byte_index <= byte_index + 2'd1;
             if (byte_index == 2'd3) begin
               acknowledge <= 1'b1;
@@ -146,27 +149,63 @@ module urc_top_bridge_core (
       access_write <= hold_write;
       access_wdata <= hold_wdata;
     end
+    if (state == CORE_DECODE) begin
+      target <= page[2:0] - 3'd1;
+    end
     if (state == CORE_GLOBAL) begin
       rdata <= access_rdata;
     end
-    if (state == CORE_READ && selected_valid) begin
-      rdata[8*byte_index +: 8] <= selected_data;
+    if (state == CORE_READ && returned_valid) begin
+      rdata[8*byte_index +: 8] <= returned_data;
     end
   end
 
   assign access_valid = (state == CORE_GLOBAL);
 
-  // configuration bus bytes, command first
+  // configuration bytes, command first, through a queue in the hub
+  assign byte_valid = (state == CORE_COMMAND) || (state == CORE_WRITE);
+  assign byte_data = (state == CORE_COMMAND) ? {!access_write, access_write, access_word} : access_wdata[8*byte_index +: 8];
+
+  urc_top_skid #(
+    .WIDTH (11)
+  ) u_command (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (byte_valid),
+    .in_ready  (byte_ready),
+    .in_data   ({target, byte_data}),
+    .out_valid (queue_valid),
+    .out_ready (cmd_ready[queue_target]),
+    .out_data  ({queue_target, queue_data})
+  );
+
   always_comb begin
     cmd_valid = '0;
-    if (state == CORE_COMMAND || state == CORE_WRITE) begin
-      cmd_valid[target] = 1'b1;
-    end
-    if (state == CORE_COMMAND) begin
-      cmd_data = {!access_write, access_write, access_word};
+    cmd_valid[queue_target] = queue_valid;
+  end
+
+  assign cmd_data = queue_data;
+
+  // Only the addressed partition returns bytes, so the returns are merged without the
+  // page and registered in the hub before use.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_valid <= 1'b0;
     end else begin
-      cmd_data = access_wdata[8*byte_index +: 8];
+      returned_valid <= (resp_valid != 8'd0);
     end
+  end
+
+  always_comb begin
+    merged_data = '0;
+    for (int k = 0; k < 8; k++) begin
+      merged_data = merged_data | (resp_valid[k] ? resp_data[8*k +: 8] : 8'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    returned_data <= merged_data;
   end
 
 endmodule

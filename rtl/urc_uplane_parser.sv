@@ -45,19 +45,23 @@ module urc_uplane_parser (
   logic         next_last;
   logic [1:0]   pop_count;
 
-  urc_top_beat_queue #(
-    .WIDTH (145)
-  ) u_input (
+  urc_top_beat_queue u_input (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .in_valid   (uplane_tvalid),
     .in_ready   (uplane_tready),
-    .in_data    ({uplane_tlast, uplane_tkeep, uplane_tdata}),
+    .in_data    (uplane_tdata),
+    .in_keep    (uplane_tkeep),
+    .in_last    (uplane_tlast),
     .head_valid (head_valid),
-    .head_data  ({head_last, head_keep, head_data}),
+    .head_data  (head_data),
+    .head_keep  (head_keep),
+    .head_last  (head_last),
     .next_valid (next_valid),
-    .next_data  ({next_last, next_keep, next_data}),
+    .next_data  (next_data),
+    .next_keep  (next_keep),
+    .next_last  (next_last),
     .pop_count  (pop_count)
   );
 

@@ -203,7 +203,7 @@ AHB-Lite port
 
 The slave decodes ``ahb_haddr`` bits 11:8 as the page. Page 0 is the global page and page k + 1 is the 64-word register page of partition k. Pages 9 to 15 are not mapped. Bits 1:0 of the address are ignored.
 
-Every access goes through the bridge's request and acknowledge handshake, so it has at least one wait state. In the data phase ``ahb_hreadyout`` stays low until the core side has acknowledged, and a new request is raised only once the previous handshake has closed. With transfers back to back and a partition that holds ``cfg_ready`` low a quarter of the time, the longest data phase in the unit testbench was 8 ``clk_fab`` cycles for a global access, 10 for a partition write and 12 for a partition read. On the core side a partition write sends the command byte and four data bytes over the configuration bus, and is acknowledged when the last byte has entered the feed. A partition read sends the command byte and is acknowledged when the fourth byte has returned. Writes and reads are performed exactly once and in the order of the AHB-Lite transfers.
+Every access goes through the bridge's request and acknowledge handshake, so it has at least one wait state. In the data phase ``ahb_hreadyout`` stays low until the core side has acknowledged, and a new request is raised only once the previous handshake has closed. With transfers back to back and a partition that holds ``cfg_ready`` low a quarter of the time, the longest data phase in the unit testbench was 8 ``clk_fab`` cycles for a global access, 10 for a partition write and 12 for a partition read. On the core side a partition write sends the command byte and four data bytes over the configuration bus, and is acknowledged when the last byte has entered the command queue in the hub. A partition read sends the command byte and is acknowledged when the fourth byte has returned. Only the addressed partition returns bytes, so the eight read returns are merged without the page and registered in the hub before use. Writes and reads are performed exactly once and in the order of the AHB-Lite transfers.
 
 An access completes with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and changes nothing in these cases:
 
