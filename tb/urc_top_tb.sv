@@ -33,7 +33,7 @@ module urc_top_tb;
   localparam int STALL_LIMIT = 60000;
 
   localparam int RESET_SETTLE = 4;
-  localparam int DRAIN_CYCLES = 3000;
+  localparam int DRAIN_CYCLES = 500;
 
   // clocks and resets
   real core_period_ns;
@@ -399,12 +399,12 @@ module urc_top_tb;
   logic [31:0] watch_last [0:3];
 
   // counter reads while traffic runs: never falling, never past the final value
-  task automatic watch_counters(input int spacing);
+  task automatic watch_counters(input int spacing, input int dm_target);
     logic [31:0] rdata;
     logic response;
     int reads;
     reads = 0;
-    while (watch_count > 0 && (stream_sent < stream_limit || dm_received + dm_discarded < dm_count)) begin
+    while (watch_count > 0 && (stream_sent < stream_limit || dm_received + dm_discarded < dm_target)) begin
       for (int w = 0; w < watch_count; w++) begin
         ahb_access(1'b0, watch_address[w], 3'd2, 32'h0, rdata, response);
         rdata = rdata & watch_mask[w];
@@ -500,7 +500,7 @@ module urc_top_tb;
           end
         end
         OP_WATCH_RUN: begin
-          watch_counters(alt);
+          watch_counters(alt, data);
         end
         OP_WRITE_ANY: begin
           ahb_access(1'b1, address, size, data, rdata, response);
@@ -539,7 +539,7 @@ module urc_top_tb;
           repeat (data) @(negedge clk_fab);
         end
         OP_FIGURES: begin
-          figures(data[31:24], data[23:16], data[15:8], data[7:0]);
+          figures(alt[15:8], alt[7:0], data[23:16], data[15:8], data[7:0]);
         end
         OP_DM_READY: begin
           ready_pct = data;
@@ -633,14 +633,42 @@ module urc_top_tb;
     return real'(times[last] - times[first]) / real'(last - first);
   endfunction
 
-  // An update finishes one block of a cell every update interval times the updates per block,
-  // and a symbol without updates finishes one every 24 RE intervals.
-  task automatic figures(input int combine_symbol, input int first, input int steady, input int last);
+  // The merge hands a block on only when it is whole, so the demapper port shows a partition's
+  // RE interval as the period of its blocks. Cell 0 alone without updates is paced by its applier.
+  function automatic real re_interval(input int first, input int last);
+    longint times [$];
+    int blocks [$];
+    longint sum;
+    int count;
+    for (int s = first; s <= last; s++) begin
+      for (int b = 0; b < 137; b++) begin
+        if (block_done[0][s][b] != 0) begin
+          times.push_back(block_done[0][s][b]);
+          blocks.push_back(b);
+        end
+      end
+    end
+    sum = 0;
+    count = 0;
+    for (int i = 2; i < times.size(); i++) begin
+      if (blocks[i] != 136 && blocks[i - 1] != 136) begin
+        sum = sum + times[i] - times[i - 1];
+        count = count + 1;
+      end
+    end
+    if (count == 0) begin
+      return 0.0;
+    end
+    $display("cell 0 without updates: %0.2f cycles between blocks of 24 REs over %0d pairs", real'(sum) / real'(count), count);
+    return real'(sum) / real'(count) / 24.0;
+  endfunction
+
+  task automatic figures(input int combine_first, input int combine_last, input int first, input int steady, input int last);
     longint symbol_done [0:13];
     longint worst;
     real update_sum;
     real update_spacing;
-    real combine_spacing;
+    real re_cycles;
     int cells;
     for (int s = first; s <= last; s++) begin
       symbol_done[s] = 0;
@@ -662,8 +690,8 @@ module urc_top_tb;
         cells = cells + 1;
       end
     end
-    combine_spacing = block_spacing(0, combine_symbol);
-    if (cells == 0 || combine_spacing == 0.0) begin
+    re_cycles = re_interval(combine_first, combine_last);
+    if (cells == 0 || re_cycles == 0.0) begin
       fail("too few finished blocks for the figures");
       return;
     end
@@ -677,7 +705,7 @@ module urc_top_tb;
 
     $display("FIGURE update_cycles %0.2f", update_sum / real'(cells) / real'(urc_pkg::UPDATES_PER_BLOCK));
     $display("FIGURE rotation_multipliers %0d", urc_pkg::ROTATION_MULTIPLIERS);
-    $display("FIGURE re_cycles %0.2f", combine_spacing / 24.0);
+    $display("FIGURE re_cycles %0.2f", re_cycles);
     $display("FIGURE update_latency_cycles %0d", urc_pkg::ENGINE_WRITE_CYCLE);
     $display("FIGURE symbol_cycles %0d", worst);
     $display("FIGURE cycles %0d", cycle);

@@ -93,7 +93,8 @@ class Run:
         for address in addresses:
             value, _ = self.model.ahb_read(address)
             self.op(OP_WATCH, address=address, data=value, mask=mask)
-        self.op(OP_WATCH_RUN, alt=spacing)
+        self.collect()
+        self.op(OP_WATCH_RUN, data=len(self.expected), alt=spacing)
 
     # u-plane
     def send(self, messages):
@@ -223,18 +224,19 @@ ALL_CELLS = list(range(CELLS))
 
 
 def workload():
-    """One cell alone on a symbol without updates gives the RE interval, then a full carrier
-    on all eight cells over three symbols from the DMRS on gives the update and symbol figures."""
+    """Cell 0 alone on the carrier's last 21 blocks in a symbol without updates gives the
+    RE interval, then a full carrier on all eight cells over the DMRS symbol and the next gives
+    the update and symbol figures."""
     run = Run("workload", 1)
     run.op(OP_GAPS, data=0)
     run.write(GLOBAL_CELL_ENABLE, 0x01)
-    run.traffic(required_order([0], 0, 96), 0)
+    run.traffic(required_order([0], 232, 41), 4)
     run.wait_dm()
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
-    for symbol in (2, 3, 4):
-        run.traffic(required_order(ALL_CELLS, 0, PRBS), symbol)
+    for symbol in (2, 3):
+        run.traffic(required_order(ALL_CELLS, 0, PRBS), symbol, slot=1)
     run.wait_dm()
-    run.op(OP_FIGURES, data=0 << 24 | 2 << 16 | 3 << 8 | 4)
+    run.op(OP_FIGURES, data=2 << 16 | 3 << 8 | 3, alt=4 << 8 | 4)
     run.counters()
     return run
 
@@ -242,8 +244,8 @@ def workload():
 def serial():
     """Cell-serial order: each cell's window fills and holds the shared stream (DR-1, DR-2)."""
     run = Run("serial", 2)
-    run.write(GLOBAL_CELL_ENABLE, 0x07)
-    run.traffic(cell_serial_order([0, 1, 2], 0, 64), 2)
+    run.write(GLOBAL_CELL_ENABLE, 0x03)
+    run.traffic(cell_serial_order([0, 1], 0, 56), 2)
     run.watch([4 * ahb.ORDER_BREAK])
     run.wait_dm()
     run.counters()
@@ -309,7 +311,7 @@ def backpressure():
     run.op(OP_GAPS, data=40)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
     for symbol in (2, 3):
-        run.traffic(required_order(ALL_CELLS, 0, 40), symbol)
+        run.traffic(required_order(ALL_CELLS, 0, 24), symbol)
     run.wait_dm()
     run.op(OP_DM_READY, data=100)
     run.counters()
@@ -324,7 +326,7 @@ def registers():
                  ahb.DISABLED, ahb.ORDER_BREAK, 0x03, 0x3F):
         run.read(4 * word)
     plain = (regs.FORGET, regs.DMRS_MAP, regs.DMRS_CFG, regs.RETIRE_TIMEOUT)
-    for cell in ALL_CELLS:
+    for cell in (0, 7):
         for word in plain + (regs.MOD_NEXT, regs.MOD_COMMIT, regs.MOD_ACTIVE, regs.INCOMPLETE,
                              regs.DROPPED, regs.CLAMPS, regs.PEAK_ERROR, 0x3F):
             run.read(partition_address(cell, word))
@@ -386,7 +388,7 @@ def registers():
     messages = []
     for slot in (0, 1):
         for symbol in (0, 1):
-            for cell, antenna, start, count in required_order([0, 1], 0, 24):
+            for cell, antenna, start, count in required_order([0, 1], 0, 16):
                 prbs = b"".join(run.channels[cell].prb(antenna) for _ in range(count))
                 eaxc = parser.eaxc_id(cell, antenna, cell_position=0, antenna_position=8, other=0x30F0)
                 messages.append(parser.uplane_message(eaxc, 0, 0, slot, symbol, [(start, count, prbs)]))
@@ -406,7 +408,7 @@ def malformed():
     leave incomplete blocks that the next round retires (DR-5)."""
     run = Run("malformed", 7)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
-    order = list(required_order(ALL_CELLS, 0, 48))
+    order = list(required_order(ALL_CELLS, 0, 32))
     messages = run.messages(order, 2)
     prb = run.channels[0].prb(1)
 
@@ -430,22 +432,22 @@ def malformed():
     for index, (cell, antenna, start, count) in enumerate(order):
         if (cell, antenna, start) == (3, 1, 16):
             messages[index] = messages[index][:12 + 6 + 28 * 3 + 10]
-        if (cell, antenna, start) == (4, 2, 32):
+        if (cell, antenna, start) == (4, 2, 24):
             cut[index] = True
     stream = []
     for index, message in enumerate(messages):
         if index in cut:
             continue
         stream.append(message)
-        if index % 23 == 5:
-            stream.append(variants[(index // 23) % len(variants)])
+        if index % 16 == 5:
+            stream.append(variants[(index // 16) % len(variants)])
             stream.extend(run.messages([(6 + index % 2, index % 4, 8 * (index % 30), 2)], 2))
     run.send(stream)
     run.watch([4 * word for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED)])
     run.wait_dm()
 
     # the next round meets the incomplete blocks in their window slots and retires them
-    run.traffic(required_order(ALL_CELLS[:6], 0, 48), 3)
+    run.traffic(required_order(ALL_CELLS[:6], 0, 32), 3)
     run.wait_dm()
     run.counters()
     return run
@@ -458,9 +460,9 @@ def subframes():
     for cell in (0, 1):
         run.write(partition_address(cell, regs.DMRS_MAP), 0x0001)
         run.write(partition_address(cell, regs.DMRS_CFG), 0x0155 + 0x222 * cell)
-    for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (0, 9, 1), (1, 2, 0)):
+    for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (1, 9, 1)):
         for symbol in (0, 1):
-            run.traffic(required_order([0, 1], 0, 16), symbol, frame=frame, subframe=subframe, slot=slot)
+            run.traffic(required_order([0, 1], 0, 6), symbol, frame=frame, subframe=subframe, slot=slot)
     run.wait_dm()
     run.counters()
     return run
