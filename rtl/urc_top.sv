@@ -1,5 +1,5 @@
 module urc_top #(
-  parameter logic [7:0] FEED_SLICES = 8'h80
+  parameter logic [7:0] FEED_SLICES = 8'h70
 ) (
   input  logic         clk_core,
   input  logic         clk_fab,

@@ -138,7 +138,7 @@ Order breaks
 Feed links
 ~~~~~~~~~~
 
-Each partition has its own ``urc_feed_link``. It holds the top's launch flops of ``ul_valid``, ``ul_data``, ``ul_last`` and ``cfg_valid``, ``cfg_data``, and the capture flops of ``ul_ready``, ``cfg_ready``, ``re_`` and ``cfg_rvalid``, ``cfg_rdata``. The valid and ready links use two-entry skid buffers, so every ready is a flop output. Bit k of the ``urc_top`` parameter ``FEED_SLICES`` adds a second stage to each of partition k's links. It is set for every partition whose feed runs more than 400 um from the hub. The default (0x80) assumes ``u_part0`` to ``u_part7`` in the slots W1, W2, W4, W5, W6, E4, E5 and E6, so that only E6 has a slice. A slice adds one cycle of latency and changes nothing else.
+Each partition has its own ``urc_feed_link``. It holds the top's launch flops of ``ul_valid``, ``ul_data``, ``ul_last`` and ``cfg_valid``, ``cfg_data``, and the capture flops of ``ul_ready``, ``cfg_ready``, ``re_`` and ``cfg_rvalid``, ``cfg_rdata``. The valid and ready links use two-entry skid buffers, so every ready is a flop output. Bit k of the ``urc_top`` parameter ``FEED_SLICES`` adds a second stage to each of partition k's links. It is set for every partition whose feed runs more than 400 um from the hub. The default (0x70) slices the feeds of ``u_part4``, ``u_part5`` and ``u_part6``, which measure 515, 773 and 571 um in the top floorplan. The flops of each link's first stage belong in the hub, because the parser, the merge and the bridge reach them in the same cycle, and a slice belongs where the feed turns, so that no stage drives more than 400 um. A slice adds one cycle of latency and changes nothing else.
 
 Output merge
 ~~~~~~~~~~~~
