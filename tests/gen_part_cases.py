@@ -298,8 +298,8 @@ def reset():
     run.reset(24, held_command=True)
     run.write(regs.FORGET, 0x1F800)
     traffic.symbol(1, 2, last=16)
-    run.read(regs.FORGET)
-    run.read(regs.DMRS_CFG)
+    for word in (regs.FORGET, regs.DMRS_MAP, regs.DMRS_CFG, regs.RETIRE_TIMEOUT, regs.MOD_NEXT):
+        run.read(word)
     traffic.symbol(1, 3, last=16)
     traffic.symbol(1, 4, last=16)
     run.drain()
