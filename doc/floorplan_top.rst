@@ -227,4 +227,4 @@ The two clocks are asynchronous. The only paths between them are in the AHB-Lite
      - 2500 ps
      - reset synchronizer in the hub
 
-In the functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and the paths to ``scan_out`` are cut, since the chains carry data only in shift. The shift mode runs both clocks at 10 ns from one tester edge and times every port 4.0 ns from it.
+In the functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and the paths to ``scan_out`` are cut, since the chains carry data only in shift. The shift mode runs both clocks at 10 ns from one tester edge and times every port 4.0 ns from it. The placement stage reads the functional constraints and then frees the three test inputs again, because repair leaves a net under case analysis unbuffered, and ``scan_en`` and ``test_mode`` reach every clock gate and reset selector of the top.

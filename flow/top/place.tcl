@@ -8,6 +8,7 @@ if {[file exists $part_lib]} {
 }
 read_db $::env(TOP_DIR)/2_floorplan.odb
 read_sdc $::env(TOP_FUNC_SDC)
+read_sdc $::env(TOP_FLOW_SDC)
 source $::env(SET_RC)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)

@@ -3,6 +3,7 @@ export TOP_THREADS := 3
 export TOP_RTL ?= rtl/urc_pkg.sv $(filter-out rtl/urc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export TOP_FUNC_SDC := constraints/urc_top_func.sdc
 export TOP_SHIFT_SDC := constraints/urc_top_shift.sdc
+export TOP_FLOW_SDC := constraints/urc_top_flow.sdc
 
 # partition views: the abstract of its own floorplan once it exists, else a port-only stand-in
 PART_FLOORPLAN := $(PART_DIR)/2_floorplan.odb
@@ -56,7 +57,7 @@ top-floorplan: top-synth top-abstract
 	  --out $(TOP_DIR)/2_floorplan.odb --log $(TOP_DIR)/log/2_2_pdn.log -- $(TOP_TCL) flow/top/pdn.tcl
 
 top-place: top-floorplan
-	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) flow/top/place.tcl \
+	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) flow/top/place.tcl \
 	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
 	$(TOP_PY) flow/top/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/report/3_place.png
 	openroad -python -exit -no_init scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
