@@ -172,49 +172,59 @@ The testbench entry of the partition's design file builds ``tb/cells/asap7_cells
      - cycles
      - REs checked
      - reads checked
+     - seconds
    * - ``+test=workload``
      - 133,662
      - 13,104
      - 14
+     - 1.69
    * - ``+test=reset +seed=2``
-     - 12,581
+     - 12,565
      - 864 of 1,056
-     - 30
+     - 33
+     - 0.17
    * - ``+test=traffic +seed=3``
      - 14,058
      - 864
      - 86
+     - 0.12
    * - ``+test=window +seed=4``
      - 35,272
      - 2,832
      - 58
+     - 0.45
    * - ``+test=range +seed=5``
      - 24,838
      - 1,728
      - 57
+     - 0.29
    * - ``+test=boost +seed=6``
      - 10,278
      - 768
      - 14
+     - 0.13
    * - ``+test=modulation +seed=7``
      - 18,006
      - 1,344
      - 44
+     - 0.24
    * - ``+test=slots +seed=8``
      - 59,958
      - 4,320
      - 42
+     - 0.74
    * - ``+test=reset +seed=9 +test_mode``
-     - 12,534
+     - 12,544
      - 864 of 1,056
-     - 30
+     - 33
+     - 0.16
 
 The REs of the ``reset`` run that are not checked belong to the phases that its two resets cut short.
 
 Results
 ~~~~~~~
 
-Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The nine runs take 3.0 s together (workload 1.2 s, slots 0.8 s, window 0.5 s, the others 0.1 s to 0.3 s each), against the 40 s that the sign-off allows. Each run also passes with seeds 11, 12 and 13. The workload gives these figures at N = 2.
+Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The seconds above are the simulator's own wall time on a shared machine, 4.0 s for the nine runs against the 40 s that the sign-off allows. Each run also passes with seeds 11 to 13 and 21 to 23. The workload gives these figures at N = 2.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +248,6 @@ Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on on
      - 32,800
      - 37,946
 
-The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 1,638 updates at 20 cycles. The later pairs take exactly 32,760 cycles. Within a symbol, blocks finish in groups of three spaced 200, 200 and 320 cycles, which is 240 cycles a block.
+The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 1,638 updates at 20 cycles. The two later pairs take 65,520 cycles together. Within a symbol, blocks finish in groups of three spaced 200, 200 and 320 cycles, which is 240 cycles a block.
 
-The sign-off checks of design, bench, coverage and mutants pass on this testbench. Four mutants survive: the factor store's request with the write valid stuck at 1 (extra reads only), the DMRS generator's start condition inverted, and two conditions of the sequencer's lane state (``lane_state[l] == FREE`` inverted in the free-lane search, and the slicer's last-beat condition stuck at 1). Gate-level runs, and sizes other than N = 2, have not been run.
+The sign-off checks of design, bench, coverage and mutants pass on this testbench. Four mutants survive: the factor store's request with the write valid stuck at 1 (extra reads only), the DMRS generator's start condition inverted, and two conditions of the sequencer's lane state (``lane_state[l] == FREE`` inverted in the free-lane search, and the slicer's last-beat condition stuck at 1). On a copy of the RTL with ``ROTATION_MULTIPLIERS`` set to 1, and vectors written for it, every run passes and ``update_cycles`` reads 40.000 (``symbol_cycles`` 32,800). At 3 the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows. Gate-level runs have not been run, because no netlist existed yet.
