@@ -83,6 +83,8 @@ Checks
      - 60,000 cycles without a transfer on any port (quiet waits aside), or 1,000,000 cycles in all
    * - end
      - a block left open on ``re_`` at the end of the run
+   * - rates
+     - in the ``workload`` run, a figure beyond its limit in the table of figures below, so that a change that only slows the partition also fails
 
 Inputs change only at the falling edge of ``clk_core``, and every check samples at the rising edge. The testbench never overrides a parameter or reaches into the design. A run prints at most 20 errors, a count of the REs and reads that it checked, and ``BENCH PASS`` or ``BENCH FAIL`` last.
 

@@ -13,6 +13,7 @@ module urc_part_tb;
   localparam longint CYCLE_LIMIT = 1000000;
   localparam int CARRIER_SC = 12 * PRBS;
   localparam int UPDATES_PER_SYMBOL = (BLOCKS - 1) * UPDATES_PER_BLOCK + UPDATES_PER_BLOCK / 2;
+  localparam int SYMBOL_CYCLES = 37946;
 
   // command codes of the stimulus file
   localparam logic [7:0] OP_END = 8'h00;
@@ -644,6 +645,20 @@ module urc_part_tb;
     $display("FIGURE re_cycles %0.3f", real'(beat_gap_sum) / real'(2 * beat_gap_count));
     $display("FIGURE update_latency_cycles %0d", ENGINE_WRITE_CYCLE);
     $display("FIGURE symbol_cycles %0d", longest);
+
+    // the specification's rates
+    if (span * ROTATION_MULTIPLIERS > longint'(FACTOR_FRAME) * (symbols - 2) * UPDATES_PER_SYMBOL) begin
+      fail("update_cycles above 40 / ROTATION_MULTIPLIERS");
+    end
+    if (beat_gap_sum > longint'(2 * RE_INTERVAL) * beat_gap_count) begin
+      fail("re_cycles above RE_INTERVAL");
+    end
+    if (ENGINE_WRITE_CYCLE > UPDATE_LATENCY_MAX) begin
+      fail("update latency above UPDATE_LATENCY_MAX");
+    end
+    if (longest > SYMBOL_CYCLES) begin
+      fail("symbol_cycles above the 37,946 cycles of a symbol");
+    end
   endtask
 
 endmodule
