@@ -29,19 +29,32 @@ module urc_top_beat_queue (
   logic [1:0]       read_index;
   logic [2:0]       count;
   logic [2:0]       count_after [3];
+  logic [16:0]      candidate [DEPTH];
   logic             push;
 
   // A pop only moves the read pointers, so the consumer's late decision reaches no data
-  // register. The data is selected by a one-hot pointer and keep and last by a binary
-  // copy, which keeps the wide selection's fan-out off the consumer's decision.
+  // register. The data is selected by a one-hot pointer. Keep and last of the head and
+  // next entries are held in registers of their own, because the consumer's decision
+  // depends on them and must not wait for a selection.
   assign push = in_valid && in_ready;
   assign head_valid = (count != 3'd0);
   assign next_valid = (count > 3'd1);
   assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-  assign head_keep = keep[read_index];
-  assign head_last = last[read_index];
-  assign next_keep = keep[read_index + 2'd1];
-  assign next_last = last[read_index + 2'd1];
+
+  always_comb begin
+    for (int p = 0; p < DEPTH; p++) begin
+      if (push && (write_index == 2'(read_index + 2'(p)))) begin
+        candidate[p] = {in_last, in_keep};
+      end else begin
+        candidate[p] = {last[2'(read_index + 2'(p))], keep[2'(read_index + 2'(p))]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {head_last, head_keep} <= candidate[pop_count];
+    {next_last, next_keep} <= candidate[pop_count + 2'd1];
+  end
 
   always_comb begin
     head_data = '0;
