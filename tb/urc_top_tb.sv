@@ -614,11 +614,17 @@ module urc_top_tb;
     $display("fabric reset released at fabric cycle %0d, stream at beat %0d of %0d", fab_cycle, stream_sent, stream_limit);
   endtask
 
-  // mean spacing of the finished blocks of one cell in one symbol, the first and last sixth left out
+  // steady spacing of the finished blocks of one cell in one symbol: the least-squares slope of
+  // their times, the first and last sixth left out, so that the stagger of the three blocks in
+  // flight at either end does not bias it
   function automatic real block_spacing(input int cell_number, input int symbol);
     longint times [$];
     int first;
     int last;
+    real mean_rank;
+    real mean_time;
+    real covariance;
+    real variance;
     for (int b = 0; b < 137; b++) begin
       if (block_done[cell_number][symbol][b] != 0) begin
         times.push_back(block_done[cell_number][symbol][b]);
@@ -630,7 +636,19 @@ module urc_top_tb;
     times.sort();
     first = times.size() / 6;
     last = times.size() - 1 - times.size() / 6;
-    return real'(times[last] - times[first]) / real'(last - first);
+    mean_rank = real'(first + last) / 2.0;
+    mean_time = 0.0;
+    for (int i = first; i <= last; i++) begin
+      mean_time = mean_time + real'(times[i]);
+    end
+    mean_time = mean_time / real'(last - first + 1);
+    covariance = 0.0;
+    variance = 0.0;
+    for (int i = first; i <= last; i++) begin
+      covariance = covariance + (real'(i) - mean_rank) * (real'(times[i]) - mean_time);
+      variance = variance + (real'(i) - mean_rank) * (real'(i) - mean_rank);
+    end
+    return covariance / variance;
   endfunction
 
   // The merge hands a block on only when it is whole, so the demapper port shows a partition's
@@ -703,6 +721,7 @@ module urc_top_tb;
       end
     end
 
+    $display("symbol %0d to %0d: %0.3f cycles for each update of the carrier", first, last, real'(worst) / real'((urc_pkg::BLOCKS - 1) * urc_pkg::UPDATES_PER_BLOCK + urc_pkg::UPDATES_PER_BLOCK / 2));
     $display("FIGURE update_cycles %0.2f", update_sum / real'(cells) / real'(urc_pkg::UPDATES_PER_BLOCK));
     $display("FIGURE rotation_multipliers %0d", urc_pkg::ROTATION_MULTIPLIERS);
     $display("FIGURE re_cycles %0.2f", re_cycles);

@@ -236,7 +236,7 @@ def workload():
     for symbol in (2, 3):
         run.traffic(required_order(ALL_CELLS, 0, PRBS), symbol, slot=1)
     run.wait_dm()
-    run.op(OP_FIGURES, data=2 << 16 | 3 << 8 | 3, alt=4 << 8 | 4)
+    run.op(OP_FIGURES, data=2 << 16 | 2 << 8 | 3, alt=4 << 8 | 4)
     run.counters()
     return run
 
@@ -454,13 +454,15 @@ def malformed():
 
 
 def subframes():
-    """DMRS references over several subframes and slots and a new frame (DR-11)."""
+    """DMRS references over several subframes and slots and a new frame (DR-11), a new channel in
+    every slot (DR-9), and a boosted DMRS with two CDM groups without data on cell 1 (DR-7)."""
     run = Run("subframes", 8)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
     for cell in (0, 1):
         run.write(partition_address(cell, regs.DMRS_MAP), 0x0001)
-        run.write(partition_address(cell, regs.DMRS_CFG), 0x0155 + 0x222 * cell)
+        run.write(partition_address(cell, regs.DMRS_CFG), 0x0155 + 0x10222 * cell)
     for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (1, 9, 1)):
+        run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
         for symbol in (0, 1):
             run.traffic(required_order([0, 1], 0, 6), symbol, frame=frame, subframe=subframe, slot=slot)
     run.wait_dm()
