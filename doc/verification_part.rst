@@ -6,6 +6,9 @@ The partition testbench ``urc_part_tb`` checks ``urc_part`` at its ports against
 .. code-block:: sh
 
    PYTHONPATH=model python3 tests/gen_part_cases.py
+   verilator --binary --timing -O3 -Wno-fatal --top-module urc_part_tb -Mdir build/bench_part/obj \
+     rtl/urc_pkg.sv $(ls rtl/*.sv | grep -v urc_pkg) tb/cells/asap7_cells.sv \
+     tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/urc_part_tb.sv
    build/bench_part/obj/Vurc_part_tb +test=workload +seed=1 +period_ns=0.941
 
 ``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). ``+test_mode`` holds ``test_mode`` at 1 for the whole run, so the reset port drives the logic directly. The generated files must be written again whenever the model changes, and they are committed with the generator.
@@ -32,7 +35,7 @@ Both files start with a comment line that names the generator.
      - fields
    * - 0x00
      - end
-     - none; the testbench waits for the last phase to drain and for 500 more cycles
+     - none (the testbench waits for the last phase to drain and for 500 more cycles)
    * - 0x01
      - beat
      - 63:0 ``ul_data``, 64 ``ul_last``
@@ -47,7 +50,7 @@ Both files start with a comment line that names the generator.
      - 31:0 quiet cycles without a beat, then wait for the configuration queue and every RE of the phase, and 1,000 cycles more, then start the next phase
    * - 0x05
      - reset
-     - 31:0 cycles with ``rst_core_n`` low, 32 and 33 set when a beat and a configuration command must be waiting as the reset ends; the commands that follow are presented during the reset
+     - 31:0 cycles with ``rst_core_n`` low, 32 and 33 set when a beat and a configuration command must be waiting as the reset ends. The commands that follow are presented during the reset.
    * - 0x06
      - sync
      - wait until the configuration queue is empty and every read has returned
@@ -91,7 +94,7 @@ Inputs change only at the falling edge of ``clk_core``, and every check samples 
 Runs
 ~~~~
 
-Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MOD_COMMIT`` and all of ``MOD_ACTIVE`` are read after each drain. Rows of the design review are cited by number.
+Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MOD_COMMIT`` and all of ``MOD_ACTIVE`` are read after each drain. Rows of the design review are cited by number, and every run drives sections for every antenna at several start PRBs (DR-13).
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +109,7 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - the figures below, status registers
      - throughput requirements, DR-3, DR-4, DR-12, power activity
    * - ``reset``
-     - 16 PRBs in slot 0, a reset of 24 cycles after the first group of symbol 3 while REs are in flight, a ``FORGET`` write and a header beat presented during the reset, then slot 1, and a second reset of 6 cycles; ``re_ready`` low a quarter of the cycles
+     - 16 PRBs in slot 0, a reset of 24 cycles after the first group of symbol 3 while REs are in flight, a ``FORGET`` write and a header beat presented during the reset, then slot 1, and a second reset of 6 cycles, with ``re_ready`` low a quarter of the cycles
      - nothing accepted in reset, both accesses taken after it, registers at their reset values apart from the write, the first slot after each reset combined from zero weights
      - reset in mid-traffic, access in the first cycle after reset, configuration during reset
    * - ``traffic``
@@ -116,7 +119,7 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
    * - ``window``
      - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot; slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst
      - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB
-     - DR-5, DR-13, the retire timer
+     - DR-5, DR-18
    * - ``range``
      - 16 PRBs, antenna 3 silent on PRBs 0 to 7 and every antenna at full scale on PRBs 8 to 15, four symbols at a forgetting factor of 1.0 (0x20000) and three at 0.5 (0x10000), then two slots of 8 PRBs whose PRBs 4 to 7 carry an exponent 6 above the smallest, so that the expanded samples saturate, at ``FORGET`` values 0x0C000 and 0x3FFFF outside the range that the engine takes
      - ``CLAMPS`` (0 at 1.0 and 280 at 0.5 in the model) and its clearing, sample saturation, forgetting factor limits
@@ -128,11 +131,11 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
    * - ``modulation``
      - 16 PRBs with blocks 0 to 3 at 64QAM and 4 to 7 at 16QAM in slot 0, a new table written and committed for slot 1 during slot 0, and one ``MOD_NEXT`` word rewritten without a commit before slot 2
      - ``MOD_ACTIVE`` and ``MOD_COMMIT`` after each slot
-     - DR-8, the commit register
+     - DR-8, DR-21
    * - ``slots``
      - first slot after reset with symbols 0 and 1 ahead of the DMRS and antenna 1 missing from PRBs 8 to 15 of the DMRS symbol, a full slot, a new channel between slots 2 and 3 with symbols 0 and 1 sent in both, then DMRS on symbols 2 and 11 in frames 3 and 4 at slots 1, 7, 12, 0 and 19 with scrambling identity 0x2A5
      - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot
-     - DR-9, DR-11, lost DMRS section
+     - DR-9, DR-11, DR-19
 
 Figures
 ~~~~~~~
@@ -165,7 +168,7 @@ The ``workload`` run prints the figures of the specification as ``FIGURE name va
 Sign-off runs
 ~~~~~~~~~~~~~
 
-The testbench entry of the partition's design file builds ``tb/cells/asap7_cells.sv`` and ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
+The testbench entry of the partition's sign-off design file builds ``tb/cells/asap7_cells.sv`` and ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
 
 .. list-table::
    :header-rows: 1
