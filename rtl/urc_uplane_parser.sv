@@ -431,46 +431,65 @@ module urc_uplane_parser (
   assign token_antenna = eaxc_for_antenna[1:0];
   assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
 
-  assign stage_ready = !check_valid || check_ready;
+  // A skid buffer holds the checked token, so the verdict's back-pressure stops at a flop
+  // and does not reach the byte window.
+  logic [129:0] checked;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_valid <= 1'b0;
-    end else if (stage_ready) begin
-      check_valid <= token_valid;
-    end
-  end
+  assign checked = {
+    token_message,
+    token_section,
+    token_payload,
+    token_end,
+    token_eom,
+    token_last,
+    token_cut,
+    token_short || (token_bad && !token_other),
+    token_other && !token_short,
+    token_section_bad,
+    (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS),
+    cell_enable[token_cell],
+    token_cell,
+    token_size - 16'd8,
+    13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6,
+    token_section ? header_beat : token_data,
+    token_symbol,
+    token_start[8:0],
+    token_count
+  };
 
-  logic check_clk;
-
-  urc_clock_gate u_check_gate (
-    .clk     (clk),
-    .enable  (stage_ready && token_valid),
-    .scan_en (scan_en),
-    .gclk    (check_clk)
+  urc_top_skid #(
+    .WIDTH (130)
+  ) u_check (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (token_valid),
+    .in_ready  (stage_ready),
+    .in_data   (checked),
+    .out_valid (check_valid),
+    .out_ready (check_ready),
+    .out_data  ({
+      check_message,
+      check_section,
+      check_payload,
+      check_end,
+      check_eom,
+      check_last,
+      check_cut,
+      check_drop,
+      check_other,
+      check_section_bad,
+      check_range_bad,
+      check_enabled,
+      check_cell,
+      check_size_left,
+      check_need,
+      check_data,
+      check_symbol,
+      check_start,
+      check_count
+    })
   );
-
-  always_ff @(posedge check_clk) begin
-    check_message <= token_message;
-    check_section <= token_section;
-    check_payload <= token_payload;
-    check_end <= token_end;
-    check_eom <= token_eom;
-    check_last <= token_last;
-    check_cut <= token_cut;
-    check_drop <= token_short || (token_bad && !token_other);
-    check_other <= token_other && !token_short;
-    check_section_bad <= token_section_bad;
-    check_range_bad <= (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS);
-    check_cell <= token_cell;
-    check_enabled <= cell_enable[token_cell];
-    check_size_left <= token_size - 16'd8;
-    check_need <= 13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6;
-    check_data <= token_section ? header_beat : token_data;
-    check_symbol <= token_symbol;
-    check_start <= token_start[8:0];
-    check_count <= token_count;
-  end
 
   // verdict and steering
   logic [15:0] left;
