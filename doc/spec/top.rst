@@ -84,7 +84,7 @@ A section covers PRBs startPrbu to startPrbu + count - 1, where count is numPrbu
 Section beats
 ~~~~~~~~~~~~~
 
-A section that passes every check below goes to its cell's feed as one header beat followed by its PRB bytes in the Section link format of the Interface manual. The header beat carries the antenna, symbolId, the slot in the frame (2 x subframeId + slotId), startPrbu, count and frameId. A section that the message's ``uplane_tlast`` cuts short ends with ``ul_last`` on the beat that holds its last byte, so the partition writes only its whole PRBs. The parser sends one section at a time, one beat a cycle. The message header and the first section header are read together in one cycle, so a message costs no cycle beyond its beats. One symbol of a 273-PRB carrier on eight cells in the required order (1,120 single-section messages of at most 8 PRBs) takes 31,712 beats and 31,716 cycles, which is 84% of the 37,946-cycle symbol.
+A section that passes every check below goes to its cell's feed as one header beat followed by its PRB bytes in the Section link format of the Interface manual. The header beat carries the antenna, symbolId, the slot in the frame (2 x subframeId + slotId), startPrbu, count and frameId. A section that the message's ``uplane_tlast`` cuts short ends with ``ul_last`` on the beat that holds its last byte, so the partition writes only its whole PRBs. The parser takes U-plane beats into a four-beat queue, and ``uplane_tready`` is a flop that is high while the queue has room. It sends one section at a time, one beat a cycle. The message header and the first section header are read together in one cycle, so a message costs no cycle beyond its beats. One symbol of a 273-PRB carrier on eight cells in the required order (1,120 single-section messages of at most 8 PRBs) takes 31,712 beats and 31,716 cycles, which is 84% of the 37,946-cycle symbol.
 
 Drops and counts
 ~~~~~~~~~~~~~~~~
