@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 include flow/common/platform.mk
 
@@ -19,7 +20,7 @@ export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 export FLOW_SDC := constraints/urc_part_flow.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-place part-early ci-part
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -49,5 +50,20 @@ part-scan: part-global-place
 part-place: part-scan
 	@$(STAMP) $(PART_DIR)/4_place --in $(PART_DIR)/4_2_scan.odb flow/part/place.tcl flow/common/load.tcl $(FUNC_SDC) \
 	  --out $(PART_DIR)/4_place.odb --log $(PART_DIR)/log/4_place.log -- openroad -exit -no_init flow/part/place.tcl
+
+# constraints, macros and supplies on the globally placed, stitched partition
+ci-part: part-scan
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  CHECK_DB=4_2_scan.odb CHECK_SDC=$$sdc openroad -exit -no_init flow/part/ci_check.tcl 2>&1 \
+	    | tee $(PART_DIR)/log/ci_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+	@! grep -E "not found|no valid objects|Warning: There (is|are)|ERROR" $(PART_DIR)/log/ci_urc_part_*.log
+	openroad -python -exit scripts/check_floorplan.py $(PART_DIR)/2_floorplan.odb $(PART_DIR)/4_2_scan.odb
+
+part-early:
+	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early
+
+part-picture:
+	openroad -python -exit flow/part/picture.py $(PART_DIR)/4_place.odb $(PART_DIR)/report/4_place.png
 
 -include flow/top/top.mk

@@ -28,9 +28,15 @@ set_output_delay {*}$outside -min 0 $link_outputs
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# The chain ports carry data only in scan shift, which this mode excludes by holding scan_en low.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# chain ports, which carry no data while scan_en is low
+set chain_inputs [get_ports {scan_in[*]}]
+set chain_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 560 $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+
+# The lockup latches open on the falling edge, so scan_out has half a cycle less than a link output.
+set_output_delay {*}$outside -max 300 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
 
 # on-chip variation, and more on the typical-only SRAM views
 set_timing_derate -early 0.95 -cell_delay

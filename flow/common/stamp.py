@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import pathlib
+import signal
 import subprocess
 import sys
 
@@ -46,6 +47,14 @@ def main():
     stamp.parent.mkdir(parents=True, exist_ok=True)
     log = open(args.log, "w") if args.log else None
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+
+    # a stopped make must not leave the tool writing the stage's files
+    def stop(number, frame):
+        process.terminate()
+        sys.exit(f"{stamp.stem}: stopped by signal {number}")
+
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
     for line in process.stdout:
         sys.stdout.write(line)
         if log:

@@ -47,6 +47,10 @@ def snap(value, step):
     return math.floor(value / step + 1e-9) * step
 
 
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
 # scan flops first, so the core is sized on them
 swapped = scan.swap_flops(block)
 
@@ -64,8 +68,8 @@ core_area = (cell_area + macro_area) / UTILIZATION
 
 column_height = 84.0 + 42.0
 height = max(math.sqrt(core_area / ASPECT), column_height + SOUTH_MIN)
-height = snap(height, ROW)
-width = snap(height * ASPECT, SITE_WIDTH)
+height = snap_up(height, ROW)
+width = snap_up(height * ASPECT, SITE_WIDTH)
 print(f"floorplan: {swapped} scan flops, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
       f"core {width:.2f} x {height:.2f} um, utilization {100 * (cell_area + macro_area) / (width * height):.1f}%")
 

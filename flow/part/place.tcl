@@ -16,8 +16,41 @@ check_placement -verbose
 # reports
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/4_place_setup.txt
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end > $report_dir/4_place_endpoints.txt
 report_worst_slack -max > $report_dir/4_place_summary.txt
 report_tns >> $report_dir/4_place_summary.txt
-report_design_area >> $report_dir/4_place_summary.txt
 check_setup -verbose > $report_dir/4_place_check_setup.txt
+
+# cell count, slvt share and utilization, taps and macros apart
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+set scale [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $scale / $scale}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $scale / $scale}]
+set summary [open $report_dir/4_place_summary.txt a]
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $summary
+
 write_db $part_dir/4_place.odb

@@ -19,8 +19,8 @@ def port_net(block, name):
     return net
 
 
+# every plain flop outside the reset synchronizer becomes a scan flop
 def swap_flops(block):
-    """Replace every plain flop outside the reset synchronizer by the scan flop."""
     db = block.getDb()
     scan_master = db.findMaster(SCAN_FLOP)
     scan_enable = port_net(block, "scan_en")
@@ -56,8 +56,8 @@ def output_net(block, inst, pin):
     return net
 
 
+# tie cells and buffers that drove the scan outputs before stitching
 def sweep_constant_drivers(block, nets):
-    """Remove tie cells and buffers left without loads once the scan outputs are rewired."""
     pending = list(nets)
     while pending:
         net = pending.pop()
@@ -78,8 +78,8 @@ def synchronizer_first_stage(inst):
     return re.search(r"u_sync\w*/.*stage1", inst.getName()) is not None
 
 
+# one vertical strip a chain, north through its west half and back south through its east half
 def chain_order(flops):
-    """Split the flops into vertical strips, one a chain, and run each up its west half and down its east half."""
     flops = sorted(flops, key=lambda inst: location(inst)[0])
     size = len(flops) / CHAINS
     chains = []
@@ -126,6 +126,7 @@ def stitch_chains(block):
         latch.setPlacementStatus("PLACED")
         lengths.append(len(chain))
     sweep_constant_drivers(block, freed)
+    block.globalConnect(False, False)
     return lengths
 
 

@@ -7,8 +7,8 @@ foreach pattern $::env(DONT_USE) {
   lappend dont_use -dont_use $pattern
 }
 
-# cells and macros the rtl instantiates
-foreach lib [concat $::env(MACRO_LIBS) [lsearch -all -inline $::env(SLOW_LIBS) *SEQ_LVT*]] {
+# cells as black boxes, so that checks know their pin directions
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
@@ -24,11 +24,19 @@ if {[info exists ::env(ROTATION_MULTIPLIERS)] && $::env(ROTATION_MULTIPLIERS) ne
   close $copy
   lset sources 0 $out_dir/urc_pkg.sv
 }
-read_slang --top urc_part --keep-hierarchy {*}$sources
+read_slang --top urc_part --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top urc_part
 
 # generic synthesis, hierarchy kept
-synth -top urc_part -noabc -booth
+synth -top urc_part -noabc -booth -run :fine
+opt -fast -full
+memory_map
+opt -full
+
+# Carry chains become Kogge-Stone prefix trees, because the default ripple of the final adder
+# held an 18-bit multiplier half at 900 ps where the prefix tree takes 700 ps.
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*
@@ -42,8 +50,10 @@ set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
+# Logic is mapped to LVT alone, and repair moves critical gates to SLVT later. Given all three flavours,
+# abc took RVT, a third slower, for most gates, and the netlist's worst path read 190 ps short against 72.
 set liberty {}
-foreach lib $::env(SLOW_LIBS) {
+foreach lib [lsearch -all -inline $::env(SLOW_LIBS) *_LVT_*] {
   lappend liberty -liberty $lib
 }
 abc -D $period -constr $out_dir/abc.constr {*}$liberty {*}$dont_use
@@ -58,5 +68,9 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 tee -o $out_dir/report/synth_check.txt check
 
+set liberty {}
+foreach lib $::env(SLOW_LIBS) {
+  lappend liberty -liberty $lib
+}
 tee -o $out_dir/report/synth_stat.txt stat -top urc_part {*}$liberty
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v

@@ -1,0 +1,15 @@
+set part_dir $::env(PART_DIR)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $part_dir/$::env(CHECK_DB)
+
+# a name that matches nothing is an STA warning, which make rejects
+read_sdc $::env(CHECK_SDC)
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+
+# every cell on both supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
