@@ -21,6 +21,7 @@ module urc_top_tb;
   localparam logic [7:0] OP_DM_READY = 8'h0F;
   localparam logic [7:0] OP_GAPS = 8'h10;
   localparam logic [7:0] OP_WATCH_RUN = 8'h11;
+  localparam logic [7:0] OP_POLL = 8'h12;
 
   localparam int AXIS_DEPTH = 131072;
   localparam int DM_DEPTH = 32768;
@@ -67,6 +68,7 @@ module urc_top_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [15:0]  scan_out;
+  logic         test_mode;
 
   urc_top dut (
     .clk_core      (clk_core),
@@ -74,7 +76,7 @@ module urc_top_tb;
     .rst_core_n    (rst_core_n),
     .rst_fab_n     (rst_fab_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out),
     .uplane_tvalid (uplane_tvalid),
@@ -144,6 +146,8 @@ module urc_top_tb;
     end
     void'($value$plusargs("fab_period_ns=%f", fab_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    // test mode: the reset ports drive the logic directly
+    test_mode = $test$plusargs("test_mode");
     clk_core = 1'b0;
     clk_fab = 1'b0;
     rst_core_n = 1'b0;
@@ -505,6 +509,7 @@ module urc_top_tb;
         OP_WRITE_ANY: begin
           ahb_access(1'b1, address, size, data, rdata, response);
           pending_response = response;
+          $display("write to 0x%03h: response %0d", address, response);
         end
         OP_READ_AFTER: begin
           // the earlier write landed exactly when it was answered OKAY
@@ -515,6 +520,22 @@ module urc_top_tb;
             fail($sformatf("step %0d read 0x%03h: 0x%08h, but the write of 0x%08h was answered OKAY", step, address, rdata, data));
           end else if (pending_response != 0 && (rdata & mask) != (alt & mask)) begin
             fail($sformatf("step %0d read 0x%03h: 0x%08h, but the write was answered ERROR and 0x%08h was held", step, address, rdata, alt));
+          end
+        end
+        OP_POLL: begin
+          // reads answered ERROR until the core side is out of reset, then the expected value
+          for (int attempt = 0; attempt <= 32; attempt++) begin
+            ahb_access(1'b0, address, 3'd2, 32'h0, rdata, response);
+            if (!response) begin
+              if ((rdata & mask) != (data & mask)) begin
+                fail($sformatf("step %0d poll 0x%03h: 0x%08h, expected 0x%08h", step, address, rdata, data));
+              end
+              $display("poll 0x%03h: OKAY after %0d ERROR responses, core cycle %0d", address, attempt, cycle);
+              break;
+            end
+            if (attempt == 32) begin
+              fail($sformatf("step %0d poll 0x%03h: still ERROR after 32 reads", step, address));
+            end
           end
         end
         OP_STREAM: begin
@@ -790,7 +811,7 @@ module urc_top_tb;
       $finish;
     end
     load_expected();
-    $display("test %s: %0d U-plane beats, %0d demapper beats, clk_core %0.3f ns, clk_fab %0.3f ns", test_name, axis_count, dm_count, core_period_ns, fab_period_ns);
+    $display("test %s: %0d U-plane beats, %0d demapper beats, clk_core %0.3f ns, clk_fab %0.3f ns, test_mode %0d", test_name, axis_count, dm_count, core_period_ns, fab_period_ns, test_mode);
 
     repeat (20) @(posedge clk_core);
     @(posedge clk_fab);

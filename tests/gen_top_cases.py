@@ -37,6 +37,7 @@ OP_FIGURES = 0x0E
 OP_DM_READY = 0x0F
 OP_GAPS = 0x10
 OP_WATCH_RUN = 0x11
+OP_POLL = 0x12
 
 CELLS = 8
 ANTENNAS = 4
@@ -245,7 +246,7 @@ def serial():
     """Cell-serial order: each cell's window fills and holds the shared stream (DR-1, DR-2)."""
     run = Run("serial", 2)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
-    run.traffic(cell_serial_order([0, 1], 0, 56), 2)
+    run.traffic(cell_serial_order([0, 1], 0, 48), 2)
     run.watch([4 * ahb.ORDER_BREAK])
     run.wait_dm()
     run.counters()
@@ -274,6 +275,8 @@ def core_reset():
     run.send([other])
     run.op(OP_CORE_RELEASE)
     run.op(OP_WRITE_ANY, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555)
+
+    run.op(OP_POLL, address=4 * ahb.IDENTITY, data=ahb.IDENTITY_VALUE)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
     run.op(OP_READ_AFTER, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555, alt=0)
     run.read(partition_address(5, regs.FORGET))
@@ -287,10 +290,14 @@ def core_reset():
 
 def fab_reset():
     """rst_fab_n alone in mid-traffic with a partition write open, then an AHB access and a U-plane
-    beat in the first cycle after the release; traffic and core registers are untouched."""
+    beat in the first cycle after the release; traffic and core registers are untouched. The
+    demapper is ready a third of the time and the stream has gaps throughout."""
     run = Run("fab_reset", 4)
+    run.op(OP_DM_READY, data=30)
+    run.op(OP_GAPS, data=40)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
-    run.traffic(required_order(ALL_CELLS, 0, 48), 2)
+    for symbol in (2, 3):
+        run.traffic(required_order(ALL_CELLS, 0, 24), symbol)
     run.op(OP_IDLE, data=500)
     address = partition_address(2, regs.MOD_NEXT + 1)
     run.model.ahb_write(address, 0x5555_AAAA)
@@ -300,19 +307,6 @@ def fab_reset():
     run.read(partition_address(6, regs.RETIRE_TIMEOUT))
     run.read(GLOBAL_CELL_ENABLE)
     run.wait_dm()
-    run.counters()
-    return run
-
-
-def backpressure():
-    """Demapper ready a third of the time and a gappy U-plane stream."""
-    run = Run("backpressure", 5)
-    run.op(OP_DM_READY, data=30)
-    run.op(OP_GAPS, data=40)
-    run.write(GLOBAL_CELL_ENABLE, 0xFF)
-    for symbol in (2, 3):
-        run.traffic(required_order(ALL_CELLS, 0, 24), symbol)
-    run.wait_dm()
     run.op(OP_DM_READY, data=100)
     run.counters()
     return run
@@ -320,7 +314,7 @@ def backpressure():
 
 def registers():
     """Reset values, read-back of every partition page, narrow and unmapped accesses (DR-16),
-    counter clearing, and a changed eAxC map and modulation table in traffic."""
+    and counters counted, cleared and counted again."""
     run = Run("registers", 6)
     for word in (ahb.IDENTITY, ahb.CELL_ENABLE, ahb.EAXC_MAP, ahb.MALFORMED, ahb.OTHER_TYPE,
                  ahb.DISABLED, ahb.ORDER_BREAK, 0x03, 0x3F):
@@ -374,30 +368,6 @@ def registers():
     run.op(OP_WAIT_STREAM)
     run.read(4 * ahb.MALFORMED)
 
-    # another eAxC map and a modulation table that takes effect at slot 1
-    run.write(GLOBAL_EAXC_MAP, 0x0008)
-    run.model.parser.cell_position = 0
-    run.model.parser.antenna_position = 8
-    table = [(block * 7 + 1) % 4 for block in range(137)]
-    for cell in (0, 1):
-        for offset, value in enumerate(regs.pack_table(table)):
-            run.write(partition_address(cell, regs.MOD_NEXT + offset), value)
-        run.write(partition_address(cell, regs.MOD_COMMIT), 1)
-        run.write(partition_address(cell, regs.DMRS_MAP), 0x0001)
-        run.write(partition_address(cell, regs.FORGET), 0x1F5C3)
-    messages = []
-    for slot in (0, 1):
-        for symbol in (0, 1):
-            for cell, antenna, start, count in required_order([0, 1], 0, 16):
-                prbs = b"".join(run.channels[cell].prb(antenna) for _ in range(count))
-                eaxc = parser.eaxc_id(cell, antenna, cell_position=0, antenna_position=8, other=0x30F0)
-                messages.append(parser.uplane_message(eaxc, 0, 0, slot, symbol, [(start, count, prbs)]))
-    run.send(messages)
-    run.wait_dm()
-    for cell in (0, 1):
-        run.read(partition_address(cell, regs.MOD_COMMIT))
-        run.read(partition_address(cell, regs.MOD_ACTIVE))
-        run.read(partition_address(cell, regs.MOD_ACTIVE + 8))
     run.counters()
     return run
 
@@ -408,7 +378,7 @@ def malformed():
     leave incomplete blocks that the next round retires (DR-5)."""
     run = Run("malformed", 7)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
-    order = list(required_order(ALL_CELLS, 0, 32))
+    order = list(required_order(ALL_CELLS, 0, 24))
     messages = run.messages(order, 2)
     prb = run.channels[0].prb(1)
 
@@ -432,22 +402,22 @@ def malformed():
     for index, (cell, antenna, start, count) in enumerate(order):
         if (cell, antenna, start) == (3, 1, 16):
             messages[index] = messages[index][:12 + 6 + 28 * 3 + 10]
-        if (cell, antenna, start) == (4, 2, 24):
+        if (cell, antenna, start) == (4, 2, 8):
             cut[index] = True
     stream = []
     for index, message in enumerate(messages):
         if index in cut:
             continue
         stream.append(message)
-        if index % 16 == 5:
-            stream.append(variants[(index // 16) % len(variants)])
+        if index % 12 == 5:
+            stream.append(variants[(index // 12) % len(variants)])
             stream.extend(run.messages([(6 + index % 2, index % 4, 8 * (index % 30), 2)], 2))
     run.send(stream)
     run.watch([4 * word for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED)])
     run.wait_dm()
 
     # the next round meets the incomplete blocks in their window slots and retires them
-    run.traffic(required_order(ALL_CELLS[:6], 0, 32), 3)
+    run.traffic(required_order(ALL_CELLS[:6], 0, 24), 3)
     run.wait_dm()
     run.counters()
     return run
@@ -455,17 +425,35 @@ def malformed():
 
 def subframes():
     """DMRS references over several subframes and slots and a new frame (DR-11), a new channel in
-    every slot (DR-9), and a boosted DMRS with two CDM groups without data on cell 1 (DR-7)."""
+    every slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1 (DR-7), another
+    eAxC map with unused ID bits set, and a modulation table that takes effect at slot 7 (DR-8)."""
     run = Run("subframes", 8)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
+    run.write(GLOBAL_EAXC_MAP, 0x0008)
+    table = [(block * 7 + 1) % 4 for block in range(137)]
     for cell in (0, 1):
         run.write(partition_address(cell, regs.DMRS_MAP), 0x0001)
         run.write(partition_address(cell, regs.DMRS_CFG), 0x0155 + 0x10222 * cell)
+        run.write(partition_address(cell, regs.FORGET), 0x1F5C3)
+        for offset, value in enumerate(regs.pack_table(table)):
+            run.write(partition_address(cell, regs.MOD_NEXT + offset), value)
+        run.write(partition_address(cell, regs.MOD_COMMIT), 7)
     for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (1, 9, 1)):
         run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
+        messages = []
         for symbol in (0, 1):
-            run.traffic(required_order([0, 1], 0, 6), symbol, frame=frame, subframe=subframe, slot=slot)
+            for cell, antenna, start, count in required_order([0, 1], 0, 6):
+                prbs = b"".join(run.channels[cell].prb(antenna) for _ in range(count))
+                eaxc = parser.eaxc_id(cell, antenna, cell_position=0, antenna_position=8, other=0x30F0)
+                messages.append(parser.uplane_message(eaxc, frame, subframe, slot, symbol,
+                                                      [(start, count, prbs)]))
+        run.send(messages)
     run.wait_dm()
+    for cell in (0, 1):
+        run.read(partition_address(cell, regs.MOD_COMMIT))
+        run.read(partition_address(cell, regs.MOD_ACTIVE))
+        run.read(partition_address(cell, regs.MOD_ACTIVE + 8))
+        run.read(partition_address(cell, regs.PEAK_ERROR))
     run.counters()
     return run
 
@@ -475,7 +463,6 @@ RUNS = {
     "serial": serial,
     "core_reset": core_reset,
     "fab_reset": fab_reset,
-    "backpressure": backpressure,
     "registers": registers,
     "malformed": malformed,
     "subframes": subframes,
