@@ -480,8 +480,9 @@ module urc_rotation_engine
     // add the rounded product and saturate
     assign base_real = forward ? last_real : addend_real;
     assign base_imag = forward ? last_imag : addend_imag;
-    assign total_real = 39'(base_real) + 39'(part_real) + 39'(round_real);
-    assign total_imag = 39'(base_imag) + 39'(part_imag) + 39'(round_imag);
+    // the rounding bit rides below the lsb of both operands, as the adder's carry
+    assign total_real = 39'((21'(signed'({base_real, round_real})) + 21'(signed'({part_real, round_real}))) >>> 1);
+    assign total_imag = 39'((21'(signed'({base_imag, round_imag})) + 21'(signed'({part_imag, round_imag}))) >>> 1);
 
     always_comb begin
       if (beyond_real) begin
@@ -609,36 +610,62 @@ module urc_rotation_engine
     boundary_combined[1] <= boundary_negate_pipe[1][1] ? -38'(boundary_product[1]) : 38'(boundary_product[1]);
   end
 
-  logic signed [37:0] boundary_rounded [2];
+  logic signed [37:0] boundary_high [2];
+  logic               boundary_round [2];
+  logic               boundary_beyond [2];
+  logic signed [20:0] boundary_total [2];
+  logic signed [39:0] boundary_sum;
   logic signed [38:0] boundary_energy;
   logic [35:0]        boundary_beta;
   logic signed [17:0] boundary_result_real;
   logic signed [17:0] boundary_result_imag;
   logic               boundary_saturated;
 
-  // each kind has its own fixed shift, rounded half up by the last bit shifted out
+  // each kind has its own fixed shift, and the last bit shifted out rounds half
+  // up as a carry into the one adder (both operands carry it below their lsb)
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       case (boundary_kind_pipe[2])
-        KIND_SCALED: boundary_rounded[part] = (boundary_combined[part] >>> 18) + 38'(signed'({1'b0, boundary_combined[part][17]}));
-        KIND_ENERGY: boundary_rounded[part] = (boundary_combined[part] >>> 3) + 38'(signed'({1'b0, boundary_combined[part][2]}));
-        default: boundary_rounded[part] = (boundary_combined[part] >>> 17) + 38'(signed'({1'b0, boundary_combined[part][16]}));
+        KIND_SCALED: begin
+          boundary_high[part] = boundary_combined[part] >>> 18;
+          boundary_round[part] = boundary_combined[part][17];
+        end
+        KIND_ENERGY: begin
+          boundary_high[part] = boundary_combined[part] >>> 3;
+          boundary_round[part] = boundary_combined[part][2];
+        end
+        default: begin
+          boundary_high[part] = boundary_combined[part] >>> 17;
+          boundary_round[part] = boundary_combined[part][16];
+        end
       endcase
+      boundary_beyond[part] = boundary_high[part][37:18] != {20{boundary_high[part][37]}};
+      boundary_total[part] = (21'(signed'({boundary_high[part][18:0], boundary_round[part]})) + 21'(signed'({1'b0, boundary_round[part]}))) >>> 1;
     end
-    boundary_energy = 39'(boundary_beta_addend) + 39'(boundary_rounded[0]);
-    boundary_result_real = saturate_signed(39'(boundary_rounded[0]));
-    boundary_result_imag = saturate_signed(39'(boundary_rounded[1]));
+    boundary_sum = 40'(signed'({1'b0, boundary_beta_addend, boundary_round[0]})) + 40'(signed'({boundary_high[0], boundary_round[0]}));
+    boundary_energy = boundary_sum[39:1];
+    if (boundary_beyond[0]) begin
+      boundary_result_real = boundary_high[0][37] ? -18'sh20000 : 18'sh1FFFF;
+    end else begin
+      boundary_result_real = saturate_signed(39'(boundary_total[0]));
+    end
+    if (boundary_beyond[1]) begin
+      boundary_result_imag = boundary_high[1][37] ? -18'sh20000 : 18'sh1FFFF;
+    end else begin
+      boundary_result_imag = saturate_signed(39'(boundary_total[1]));
+    end
     if (boundary_energy < 0) begin
       boundary_beta = '0;
-    end else if (boundary_energy > 39'sh0F_FFFF_FFFF) begin
+    end else if (boundary_energy[38:36] != 3'b000) begin
       boundary_beta = '1;
     end else begin
       boundary_beta = boundary_energy[35:0];
     end
     if (boundary_energy_pipe[2]) begin
-      boundary_saturated = 39'(boundary_beta) != boundary_energy;
+      boundary_saturated = boundary_energy[38:36] != 3'b000;
     end else begin
-      boundary_saturated = 38'(boundary_result_real) != boundary_rounded[0] || 38'(boundary_result_imag) != boundary_rounded[1];
+      boundary_saturated = boundary_beyond[0] || boundary_beyond[1]
+                           || 21'(boundary_result_real) != boundary_total[0] || 21'(boundary_result_imag) != boundary_total[1];
     end
   end
 
