@@ -255,4 +255,4 @@ Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on on
 
 The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 1,638 updates at 20 cycles. The two later pairs take 65,520 cycles together. Within a symbol, blocks finish in groups of three spaced 200, 200 and 320 cycles, which is 240 cycles a block.
 
-The sign-off checks of design, bench, coverage and mutants pass on this testbench. The nine runs cover 98.1% of the partition's RTL lines and 95.8% of its branches, and most of what they miss is the engine's saturation of intermediate products. Two mutants survive: the factor store's request with the write valid stuck at 1, which adds idle reads only, and the DMRS generator's start condition inverted, which changes no RE, register or figure in any run. Two sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update are caught by the rate check of the ``workload`` run. On a copy of the RTL with ``ROTATION_MULTIPLIERS`` set to 1, and vectors written for it, every run passes and ``update_cycles`` reads 40.000 (``symbol_cycles`` 32,800). At 3 the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows. On the synthesized netlist of the flow's build folder, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 31 s a start). The final netlist has not been simulated, because no routed database exists yet.
+The sign-off checks of design, bench, coverage and mutants pass on this testbench. The nine runs cover 98.1% of the partition's RTL lines and 95.8% of its branches, and most of what they miss is in the engine: the saturation flags of intermediate products, and schedule branches that N = 2 does not take. Two mutants survive: the factor store's request with the write valid stuck at 1, which adds idle reads only, and the DMRS generator's start condition inverted, which changes no RE, register or figure in any run. Two sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update are caught by the rate check of the ``workload`` run. On a copy of the RTL with ``ROTATION_MULTIPLIERS`` set to 1, and vectors written for it, every run passes and ``update_cycles`` reads 40.000 (``symbol_cycles`` 32,800). At 3 the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows. On the synthesized netlist of the flow's build folder, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 31 s a start). The final netlist has not been simulated, because no routed database exists yet.
