@@ -67,8 +67,9 @@ module urc_uplane_parser (
 
   // byte window over the head beat and the next beat of the same message
   extract_state_t state;
-  logic [3:0]   position;
+  logic [2:0]   position;
   logic [8:0]   prbs_left;
+  logic         final_prb;
   logic [2:0]   phase;
   logic [15:0]  head_bytes;
   logic [15:0]  next_bytes;
@@ -84,12 +85,13 @@ module urc_uplane_parser (
   assign window_bytes = {next_bytes, head_bytes};
   assign end_known = head_valid && (head_last || (next_valid && next_last));
 
+  // every field starts on an even byte, so the position counts byte pairs
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      window[j] = window_data[8*(5'(position) + 5'(j)) +: 8];
+      window[j] = window_data[8*({1'b0, position, 1'b0} + 5'(j)) +: 8];
     end
     for (int j = 0; j < 9; j++) begin
-      have[j] = window_bytes[5'(position) + 5'(j)];
+      have[j] = window_bytes[{1'b0, position, 1'b0} + 5'(j)];
     end
   end
 
@@ -181,8 +183,8 @@ module urc_uplane_parser (
   logic        section_end;
   extract_state_t state_next;
 
-  assign half = (phase == 3'd3) && (prbs_left == 9'd1);
-  assign section_end = ((phase == 3'd3) || (phase == 3'd6)) && (prbs_left == 9'd1);
+  assign half = (phase == 3'd3) && final_prb;
+  assign section_end = ((phase == 3'd3) || (phase == 3'd6)) && final_prb;
 
   always_comb begin
     emit = 1'b0;
@@ -207,19 +209,19 @@ module urc_uplane_parser (
           if (message_short) begin
             emit_eom = 1'b1;
             finish = 1'b1;
+          end else if (message_ends) begin
+            emit_section = !(message_bad || message_other);
+            emit_eom = 1'b1;
+            finish = 1'b1;
           end else if (message_bad || message_other) begin
             consume = 1'b1;
             amount = 5'd16;
             state_next = DISCARD;
           end else begin
             emit_section = 1'b1;
-            emit_eom = message_ends;
-            finish = message_ends;
-            consume = !message_ends;
+            consume = 1'b1;
             amount = 5'd18;
-            if (!message_ends) begin
-              state_next = PAYLOAD;
-            end
+            state_next = PAYLOAD;
           end
         end
       end
@@ -281,41 +283,73 @@ module urc_uplane_parser (
     endcase
   end
 
-  // beat movement
+  // Beat movement, decided apart from the tokens with each state's fixed amount, because
+  // it closes the loop through the byte window in one cycle.
   logic [4:0] sum;
+  logic       pop_end;
+  logic       pop_step;
 
-  assign sum = 5'(position) + amount;
+  assign sum = {1'b0, position, 1'b0} + amount;
 
   always_comb begin
-    if (finish) begin
+    pop_end = 1'b0;
+    pop_step = 1'b0;
+    case (state)
+      FIND_MESSAGE: begin
+        pop_end = head_valid && token_ready && (head_last || (next_valid && (message_short || message_ends)));
+        pop_step = head_valid && token_ready && !head_last && next_valid;
+      end
+      FIND_SECTION: begin
+        pop_end = token_ready && end_known && !have[6];
+        pop_step = token_ready && have[5] && (position >= 3'd5);
+      end
+      PAYLOAD: begin
+        pop_end = token_ready && end_known && !(half ? have[4] : have[8]);
+        pop_step = token_ready && (half ? (have[3] && (position >= 3'd6)) : (have[7] && (position >= 3'd4)));
+      end
+      default: begin
+        pop_step = head_valid;
+      end
+    endcase
+    if (pop_end) begin
       pop_count = head_last ? 2'd1 : 2'd2;
-    end else if ((consume && sum[4]) || discard_pop) begin
+    end else if (pop_step) begin
       pop_count = 2'd1;
     end else begin
       pop_count = 2'd0;
     end
   end
 
+  // the token and beat decisions must agree on the message end
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pop_end == finish);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FIND_MESSAGE;
-      position <= 4'd0;
+      position <= 3'd0;
       prbs_left <= 9'd0;
+      final_prb <= 1'b0;
       phase <= 3'd0;
     end else begin
       state <= state_next;
       if (finish) begin
-        position <= 4'd0;
+        position <= 3'd0;
       end else if (consume) begin
-        position <= sum[3:0];
+        position <= sum[3:1];
       end
       if (emit_section) begin
         prbs_left <= section_count;
+        final_prb <= (section_count == 9'd1);
         phase <= 3'd0;
       end else if (emit_payload) begin
         phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
         if ((phase == 3'd3) || (phase == 3'd6)) begin
           prbs_left <= prbs_left - 9'd1;
+          final_prb <= (prbs_left == 9'd2);
         end
       end
     end

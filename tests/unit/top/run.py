@@ -25,7 +25,7 @@ COMMON = ["tb/cells/asap7_cells.sv", "rtl/urc_clock_gate.sv", "rtl/urc_sync.sv",
 def build(name, top, sources):
     folder = os.path.join(BUILD, name, "obj")
     os.makedirs(folder, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "--Mdir", folder, "-o", name] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     if result.returncode != 0:
