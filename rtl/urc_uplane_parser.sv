@@ -178,7 +178,6 @@ module urc_uplane_parser (
   logic        consume;
   logic [4:0]  amount;
   logic        finish;
-  logic        discard_pop;
   logic        half;
   logic        section_end;
   extract_state_t state_next;
@@ -199,7 +198,6 @@ module urc_uplane_parser (
     consume = 1'b0;
     amount = 5'd0;
     finish = 1'b0;
-    discard_pop = 1'b0;
     state_next = state;
     case (state)
       FIND_MESSAGE: begin
@@ -275,7 +273,6 @@ module urc_uplane_parser (
         end
       end
       default: begin
-        discard_pop = head_valid;
         if (head_valid && head_last) begin
           state_next = FIND_MESSAGE;
         end
@@ -285,11 +282,8 @@ module urc_uplane_parser (
 
   // Beat movement, decided apart from the tokens with each state's fixed amount, because
   // it closes the loop through the byte window in one cycle.
-  logic [4:0] sum;
   logic       pop_end;
   logic       pop_step;
-
-  assign sum = {1'b0, position, 1'b0} + amount;
 
   always_comb begin
     pop_end = 1'b0;
@@ -339,7 +333,7 @@ module urc_uplane_parser (
       if (finish) begin
         position <= 3'd0;
       end else if (consume) begin
-        position <= sum[3:1];
+        position <= position + amount[3:1];
       end
       if (emit_section) begin
         prbs_left <= section_count;
