@@ -514,10 +514,13 @@ module urc_rotation_engine
   logic [2:0]         boundary_energy_pipe;
   logic               boundary_energy_issue;
   logic [1:0]         boundary_kind;
-  logic [1:0]         boundary_kind_pipe [3];
+  logic [1:0]         boundary_kind_pipe [2];
   logic [35:0]        boundary_beta_addend;
   logic signed [36:0] boundary_product [2];
   logic signed [37:0] boundary_combined [2];
+  logic signed [37:0] boundary_high [2];
+  logic               boundary_round [2];
+
 
   logic signed [18:0] next_boundary_a [2];
   logic signed [17:0] next_boundary_b [2];
@@ -590,28 +593,41 @@ module urc_rotation_engine
     );
   end
 
+  // products combined and shifted by the kind's fixed amount, and the last bit
+  // shifted out rounds half up in the next stage as a carry
+  assign boundary_combined[0] = boundary_energy_pipe[1] ? 38'(boundary_product[0]) + 38'(boundary_product[1])
+                                : (boundary_negate_pipe[1][0] ? -38'(boundary_product[0]) : 38'(boundary_product[0]));
+  assign boundary_combined[1] = boundary_negate_pipe[1][1] ? -38'(boundary_product[1]) : 38'(boundary_product[1]);
+
   always_ff @(posedge clk) begin
     boundary_negate_pipe[0] <= boundary_negate;
     boundary_negate_pipe[1] <= boundary_negate_pipe[0];
     boundary_energy_pipe <= {boundary_energy_pipe[1:0], boundary_energy_issue};
     boundary_kind_pipe[0] <= boundary_kind;
     boundary_kind_pipe[1] <= boundary_kind_pipe[0];
-    boundary_kind_pipe[2] <= boundary_kind_pipe[1];
     for (int j = 0; j < 4; j++) begin
       if (at(entry(T_ENERGY, j) + B_DONE - 1)) begin
         boundary_beta_addend <= beta[bank_of(entry(T_ENERGY, j) + B_DONE - 1)][j];
       end
     end
-    if (boundary_energy_pipe[1]) begin
-      boundary_combined[0] <= 38'(boundary_product[0]) + 38'(boundary_product[1]);
-    end else begin
-      boundary_combined[0] <= boundary_negate_pipe[1][0] ? -38'(boundary_product[0]) : 38'(boundary_product[0]);
+    for (int part = 0; part < 2; part++) begin
+      case (boundary_kind_pipe[1])
+        KIND_SCALED: begin
+          boundary_high[part] <= boundary_combined[part] >>> 18;
+          boundary_round[part] <= boundary_combined[part][17];
+        end
+        KIND_ENERGY: begin
+          boundary_high[part] <= boundary_combined[part] >>> 3;
+          boundary_round[part] <= boundary_combined[part][2];
+        end
+        default: begin
+          boundary_high[part] <= boundary_combined[part] >>> 17;
+          boundary_round[part] <= boundary_combined[part][16];
+        end
+      endcase
     end
-    boundary_combined[1] <= boundary_negate_pipe[1][1] ? -38'(boundary_product[1]) : 38'(boundary_product[1]);
   end
 
-  logic signed [37:0] boundary_high [2];
-  logic               boundary_round [2];
   logic               boundary_beyond [2];
   logic signed [20:0] boundary_total [2];
   logic signed [39:0] boundary_sum;
@@ -621,24 +637,9 @@ module urc_rotation_engine
   logic signed [17:0] boundary_result_imag;
   logic               boundary_saturated;
 
-  // each kind has its own fixed shift, and the last bit shifted out rounds half
-  // up as a carry into the one adder (both operands carry it below their lsb)
+  // the rounding bit rides below the lsb of both operands, as the adder's carry
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      case (boundary_kind_pipe[2])
-        KIND_SCALED: begin
-          boundary_high[part] = boundary_combined[part] >>> 18;
-          boundary_round[part] = boundary_combined[part][17];
-        end
-        KIND_ENERGY: begin
-          boundary_high[part] = boundary_combined[part] >>> 3;
-          boundary_round[part] = boundary_combined[part][2];
-        end
-        default: begin
-          boundary_high[part] = boundary_combined[part] >>> 17;
-          boundary_round[part] = boundary_combined[part][16];
-        end
-      endcase
       boundary_beyond[part] = boundary_high[part][37:18] != {20{boundary_high[part][37]}};
       boundary_total[part] = (21'(signed'({boundary_high[part][18:0], boundary_round[part]})) + 21'(signed'({1'b0, boundary_round[part]}))) >>> 1;
     end
