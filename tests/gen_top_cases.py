@@ -425,13 +425,14 @@ def malformed():
 
 def subframes():
     """DMRS references over several subframes and slots and a new frame (DR-11), a new channel in
-    every slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1 (DR-7), another
-    eAxC map with unused ID bits set, and a modulation table that takes effect at slot 7 (DR-8)."""
+    every slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1 (DR-7), full-scale
+    samples on cell 0 in the last slot (DR-6), another eAxC map with unused ID bits set, and
+    modulation tables of all four orders that take effect at slot 7 (DR-8)."""
     run = Run("subframes", 8)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
     run.write(GLOBAL_EAXC_MAP, 0x0008)
-    table = [(block * 7 + 1) % 4 for block in range(137)]
     for cell in (0, 1):
+        table = [(block + cell + 1) % 4 for block in range(137)]
         run.write(partition_address(cell, regs.DMRS_MAP), 0x0001)
         run.write(partition_address(cell, regs.DMRS_CFG), 0x0155 + 0x10222 * cell)
         run.write(partition_address(cell, regs.FORGET), 0x1F5C3)
@@ -440,6 +441,10 @@ def subframes():
         run.write(partition_address(cell, regs.MOD_COMMIT), 7)
     for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (1, 9, 1)):
         run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
+
+        # full-scale samples on cell 0 in the last slot saturate the expansion
+        if frame == 1:
+            run.channels[0] = Channel(run.rng, 3.0e5)
         messages = []
         for symbol in (0, 1):
             for cell, antenna, start, count in required_order([0, 1], 0, 6):
@@ -454,6 +459,7 @@ def subframes():
         run.read(partition_address(cell, regs.MOD_ACTIVE))
         run.read(partition_address(cell, regs.MOD_ACTIVE + 8))
         run.read(partition_address(cell, regs.PEAK_ERROR))
+        run.read(partition_address(cell, regs.CLAMPS))
     run.counters()
     return run
 
