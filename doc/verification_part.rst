@@ -168,7 +168,7 @@ The ``workload`` run prints the figures of the specification as ``FIGURE name va
 Sign-off runs
 ~~~~~~~~~~~~~
 
-The testbench entry of the partition's sign-off design file builds ``tb/cells/asap7_cells.sv`` and ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
+The testbench entry of the partition's sign-off design file builds ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
 
 .. list-table::
    :header-rows: 1
