@@ -375,7 +375,8 @@ def registers():
 def malformed():
     """Malformed sections, other message types and disabled cells among valid traffic, dropped
     and counted, with the counters read while it runs (DR-17); a truncated and a lost section
-    leave incomplete blocks that the next round retires (DR-5)."""
+    leave incomplete blocks that the next round retires (DR-5), and a lone section at the end is
+    retired by the timer."""
     run = Run("malformed", 7)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
     order = list(required_order(ALL_CELLS, 0, 24))
@@ -418,6 +419,13 @@ def malformed():
 
     # the next round meets the incomplete blocks in their window slots and retires them
     run.traffic(required_order(ALL_CELLS[:6], 0, 24), 3)
+    run.wait_dm()
+
+    # a lone antenna's section is retired by the timer once cell 3 has been idle long enough
+    run.write(partition_address(3, regs.RETIRE_TIMEOUT), 1000)
+    run.traffic([(3, 0, 40, 2)], 4)
+    run.op(OP_WAIT_STREAM)
+    run.model.idle_timeout()
     run.wait_dm()
     run.counters()
     return run
