@@ -256,13 +256,14 @@ module urc_rotation_engine
     logic signed [38:0] total_real;
     logic signed [38:0] total_imag;
 
-    // the weight step shift is limited to 1, and the factor shifts are 24 - z
-    assign weight_excess = 7'sd24 - 7'(shift[bank_of(entry(T_WEIGHT, 0))]) - 7'(zeros[bank_of(entry(T_WEIGHT, 0))][4]);
-    assign weight_shift = weight_excess < 7'sd1 ? 5'd1 : 5'(weight_excess);
+    // shifts are held one short, since the rounding keeps the last bit; the
+    // weight step shift is limited to 1, and the factor shifts are 24 - z
+    assign weight_excess = 7'sd23 - 7'(shift[bank_of(entry(T_WEIGHT, 0))]) - 7'(zeros[bank_of(entry(T_WEIGHT, 0))][4]);
+    assign weight_shift = weight_excess < 7'sd0 ? 5'd0 : 5'(weight_excess);
 
     always_comb begin
       for (int p = 0; p < 6; p++) begin
-        factor_shift[p] = 5'd24 - zeros[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
+        factor_shift[p] = 5'd23 - zeros[bank_of(entry(T_FACTOR, p))][entry(PAIR_J, p)];
       end
     end
 
@@ -293,7 +294,7 @@ module urc_rotation_engine
           next_b_imag |= {18{due}} & 18'(x_imag[bank_of(entry(T_ERROR, a))][a]);
           next_conjugate |= due;
           next_negate |= due;
-          next_shift |= {5{due}} & (5'd14 + 5'(shift[bank_of(entry(T_ERROR, a))]));
+          next_shift |= {5{due}} & (5'd13 + 5'(shift[bank_of(entry(T_ERROR, a))]));
         end
         if (multiplier_of(entry(T_WEIGHT, a)) == m) begin
           due = at(entry(T_WEIGHT, a));
@@ -317,7 +318,7 @@ module urc_rotation_engine
           next_b_real |= {18{due}} & 18'(x_real[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
           next_b_imag |= {18{due}} & 18'(x_imag[bank_of(entry(T_SAMPLE, p))][entry(PAIR_I, p)]);
           next_conjugate |= due;
-          next_shift |= {5{due}} & 5'd14;
+          next_shift |= {5{due}} & 5'd13;
         end
         if (multiplier_of(entry(T_GAIN, p)) == m) begin
           due = at(entry(T_GAIN, p));
@@ -325,7 +326,7 @@ module urc_rotation_engine
           next_a_imag |= {18{due}} & factor_imag[bank_of(entry(T_GAIN, p))][p];
           next_b_real |= {18{due}} & g_real[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
           next_b_imag |= {18{due}} & g_imag[bank_of(entry(T_GAIN, p))][entry(PAIR_J, p)];
-          next_shift |= {5{due}} & 5'd14;
+          next_shift |= {5{due}} & 5'd13;
         end
         if (multiplier_of(entry(T_FACTOR, p)) == m) begin
           due = at(entry(T_FACTOR, p));
@@ -392,8 +393,8 @@ module urc_rotation_engine
     logic               saturated_real;
     logic               saturated_imag;
 
-    assign shifted_real = multiplier_real[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
-    assign shifted_imag = multiplier_imag[m] >>> (multiplier_shift_pipe[m][2] - 5'd1);
+    assign shifted_real = multiplier_real[m] >>> multiplier_shift_pipe[m][2];
+    assign shifted_imag = multiplier_imag[m] >>> multiplier_shift_pipe[m][2];
 
     always_ff @(posedge clk) begin
       part_real <= shifted_real[19:1];
