@@ -49,9 +49,10 @@ set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 set_false_path -to [get_ports {scan_out[*]}] ;# chain data leaves only in shift, which times it at 10 ns
 
 # resets
-# Both resets assert asynchronously and release through two-stage synchronizers, the core reset again in
-# every partition, so the ports are bounded for release and left without a removal check.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_core_n]
+# Both resets assert asynchronously and release through two-stage synchronizers, so the ports are bounded for
+# release and left without a removal check. The core reset runs raw to every partition, which synchronizes it
+# again, so it may take two core cycles to reach the far end of the L.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
 

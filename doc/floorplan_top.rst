@@ -200,7 +200,7 @@ Clocking
 
 The partition's timing view is written from its placed database in one session per corner, slow and fast, and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
 
-The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency.
+The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency. The core reset port is the exception. It runs raw to every partition, which synchronizes it again, so its release is given two core periods to cross the L (about 1,100 um from the west edge to the far corner of E6).
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +221,8 @@ The two clocks are asynchronous. The only paths between them are in the AHB-Lite
      - 2500 ps
      - held from the acknowledge until the fabric side has taken it
    * - ``rst_core_n`` release
-     - 941 ps
-     - reset synchronizer in the top and in every partition
+     - 1882 ps
+     - reset synchronizer in the hub and in every partition
    * - ``rst_fab_n`` release
      - 2500 ps
      - reset synchronizer in the hub

@@ -7,13 +7,13 @@ foreach pattern $::env(DONT_USE) {
   lappend dont_use -dont_use $pattern
 }
 
-# cells the rtl instantiates
-foreach lib [lsearch -all -inline $::env(SLOW_LIBS) *SEQ_LVT*] {
+# cells and macros the rtl instantiates, the macros only below the partition
+foreach lib [concat $::env(MACRO_LIBS) [lsearch -all -inline $::env(SLOW_LIBS) *SEQ_LVT*]] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# the partition is hardened on its own, so only its ports are read here
-read_slang --top urc_top --keep-hierarchy --blackboxed-module urc_part {*}$::env(TOP_RTL)
+# the partition is hardened on its own, so only its ports are read here, and assertions stay in simulation
+read_slang --top urc_top --keep-hierarchy --ignore-assertions --blackboxed-module urc_part {*}$::env(TOP_RTL)
 hierarchy -check -top urc_top
 
 # generic synthesis, hierarchy kept

@@ -59,8 +59,9 @@ top-floorplan: top-synth top-abstract
 top-place: top-floorplan
 	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) flow/top/place.tcl \
 	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
+	$(TOP_TCL) flow/top/report.tcl | tee $(TOP_DIR)/log/3_report.log
 	$(TOP_PY) flow/top/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/report/3_place.png
 	openroad -python -exit -no_init scripts/check_floorplan_top.py $(TOP_DIR)/3_place.odb
 
-ci-top-early: top-synth
+ci-top-early: top-synth top-abstract
 	signoff run signoff/urc_top.toml --early $(TOP_DIR)/1_synth.v
