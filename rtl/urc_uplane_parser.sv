@@ -68,6 +68,7 @@ module urc_uplane_parser (
   // byte window over the head beat and the next beat of the same message
   extract_state_t state;
   logic [2:0]   position;
+  logic [7:0]   position_select;
   logic [8:0]   prbs_left;
   logic         final_prb;
   logic [2:0]   phase;
@@ -85,10 +86,14 @@ module urc_uplane_parser (
   assign window_bytes = {next_bytes, head_bytes};
   assign end_known = head_valid && (head_last || (next_valid && next_last));
 
-  // every field starts on an even byte, so the position counts byte pairs
+  // Every field starts on an even byte, so the position counts byte pairs. A one-hot copy
+  // selects the bytes, which keeps their fan-out off the binary position's decisions.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      window[j] = window_data[8*({1'b0, position, 1'b0} + 5'(j)) +: 8];
+      window[j] = 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        window[j] = window[j] | (position_select[p] ? window_data[8*(2*p + j) +: 8] : 8'd0);
+      end
     end
     for (int j = 0; j < 9; j++) begin
       have[j] = window_bytes[{1'b0, position, 1'b0} + 5'(j)];
@@ -325,6 +330,7 @@ module urc_uplane_parser (
     if (!rst_n) begin
       state <= FIND_MESSAGE;
       position <= 3'd0;
+      position_select <= 8'd1;
       prbs_left <= 9'd0;
       final_prb <= 1'b0;
       phase <= 3'd0;
@@ -332,8 +338,10 @@ module urc_uplane_parser (
       state <= state_next;
       if (finish) begin
         position <= 3'd0;
+        position_select <= 8'd1;
       end else if (consume) begin
         position <= position + amount[3:1];
+        position_select <= (position_select << amount[3:1]) | (position_select >> (4'd8 - {1'b0, amount[3:1]}));
       end
       if (emit_section) begin
         prbs_left <= section_count;
