@@ -20,7 +20,7 @@ export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 export FLOW_SDC := constraints/urc_part_flow.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part ci
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -59,6 +59,12 @@ ci-part: part-scan
 	done
 	@! grep -E "not found|no valid objects|Warning: There (is|are)|ERROR" $(PART_DIR)/log/ci_urc_part_*.log
 	openroad -python -exit scripts/check_floorplan.py $(PART_DIR)/2_floorplan.odb $(PART_DIR)/4_2_scan.odb
+
+# every landing: sources and benches of both levels, the partition through global placement, early checks
+ci: ci-part ci-top-early
+	signoff run signoff/urc_part.toml --only lock,design,bench
+	signoff run signoff/urc_top.toml --only lock,design,bench
+	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_2_scan.odb --out build/signoff/urc_part.early
 
 part-early:
 	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early

@@ -62,6 +62,9 @@ opt_clean -purge
 # only the reset synchronizer keeps an asynchronous flop
 select -assert-none {t:DFFASRHQNx1_ASAP7_75t_L urc_reset_sync$*/t:DFFASRHQNx1_ASAP7_75t_L %d}
 
+# modules that lost every instance, such as clock gates of unused lanes at one multiplier
+hierarchy -top urc_part
+
 setundef -zero
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -1,0 +1,197 @@
+Partition floorplan and clocking
+--------------------------------
+
+The partition is a rectangle 1.3 times as wide as it is tall. Its eight SRAMs stand in four columns in the northern part of the core, each column a factor bank over a sample bank, and the logic fills the bands between and around them. Every port is on the south edge on M5, where the top connects to it. The floorplan is computed by ``flow/part/floorplan.py`` from the synthesized netlist, so the outline follows the design as it grows.
+
+Netlist
+~~~~~~~
+
+The netlist is synthesized by Yosys at the slow corner, with the hierarchy kept, so that every cell's name begins with its unit's instance. Carry chains are built as Kogge-Stone prefix trees and multipliers are Booth encoded. Logic is mapped to LVT cells for the 941 ps clock, and placement repair moves critical gates to SLVT. The only flop is ``DFFHQNx1_ASAP7_75t_L``, which has a scan twin, apart from the two ``DFFASRHQNx1_ASAP7_75t_L`` of the reset synchronizer. The SRAMs and the clock gates are black boxes taken from their Liberty views.
+
+.. list-table:: Size of the partition by ``ROTATION_MULTIPLIERS``
+   :header-rows: 1
+
+   * - ``ROTATION_MULTIPLIERS``
+     - cells
+     - without buffers and ties
+     - flops
+   * - 1
+     - 71,798
+     - 67,023
+     - 13,265
+   * - 2
+     - 85,438
+     - 79,890
+     - 15,252
+
+Both are far above the 28,000 cells that the requirements estimate, and the value of 1 comes nearest. The value 3 is refused by the rotation engine.
+
+Core size
+~~~~~~~~~
+
+The core is sized at 46% utilization on the synthesized netlist. Every flop is counted at the area of the scan flop ``SDFHx1_ASAP7_75t_L`` (0.3645 um2), because all of them are swapped before placement. The height is the square root of the core area over 1.3, rounded up to the row height of 0.27 um, and the width is 1.3 times the height, rounded up to the site width of 0.054 um. The die is the core with a margin of 1.08 um on every side.
+
+.. list-table:: Core size of the current netlist (``ROTATION_MULTIPLIERS`` = 2)
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - standard cells
+     - synthesized cells, flops at the scan flop's area
+     - 12,758 um2
+   * - macros
+     - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0
+     - 8,427 um2
+   * - core area
+     - (12,758 + 8,427) / 0.46
+     - 46,054 um2
+   * - core
+     - height from the area and the aspect, rounded up
+     - 245.00 um by 188.46 um
+   * - die
+     - core and 1.08 um on each side
+     - 247.16 um by 190.62 um
+   * - starting utilization
+     - cells and macros over the core
+     - 45.9%
+
+The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 85,438 cells (79,890 without buffers and ties, 15,252 of them flops), so the partition has grown to the size above. The figure is replaced at every synthesis, and the top's floorplan reads it from the partition's own view.
+
+Macro columns
+~~~~~~~~~~~~~
+
+Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or MY and never turned. The columns are placed in back-to-back pairs: F0 and S0 in R0 with their pins to the west, F1 and S1 in MY with their pins to the east, and F2, S2, F3 and S3 likewise. Two pin edges thus face the central band and one faces each outer band. In each column the factor bank (``fakeram_256x128``, 84.0 um) stands over the sample bank (``fakeram_256x64``, 42.0 um), and the factor bank's top edge is flush with the north edge of the core, so no row thinner than a macro's halo is left above it. The banks are matched to their instances by name: bank j of ``u_factor_store`` is Fj and antenna a of ``u_sample_buffer`` is Sa.
+
+.. list-table:: Bands of the current core
+   :header-rows: 1
+
+   * - band
+     - derivation
+     - width or height
+   * - west and east
+     - one fifth of the core width left after the four columns, at least 22 um
+     - 35.59 um each
+   * - central
+     - the rest of the width
+     - 106.95 um
+   * - south
+     - core height less the 126 um column
+     - 62.10 um
+
+Each pin edge faces at least 20 um of logic, which holds the address, write-data and read-data flops of the bank and the hold buffers that its 50 ps hold requirement will need (about five on each input). The central band holds the rotation engine and the weight applier, which read all four factor banks and all four sample banks. The south band holds the port flops, the decompressor and its FIFO, and the configuration registers. Buses from the outer bands cross the column pairs on M5 and M6, since the macros block M1 to M4 only.
+
+Rows are cut 2 um around every macro, and the two macros of a pair abut, so no row runs between them.
+
+Pins
+~~~~
+
+Every signal pin is on the south edge on M5, 0.24 um long, on an M5 track. The pins are spread evenly over the edge between two margins of 20 um, with a gap of four pin places between groups. The groups run from west to east in the order below. The clock, reset and test pins come first because the top brings them down the channel between its two columns, which lies at the west end of a partition in the south-east column. The link groups follow in the order of the data flow.
+
+.. list-table:: Pin groups, west to east
+   :header-rows: 1
+
+   * - group
+     - pins
+     - count
+   * - clock, reset and test
+     - ``clk_core``, ``rst_core_n``, ``test_mode``, ``scan_en``
+     - 4
+   * - scan
+     - ``scan_in[i]`` and ``scan_out[i]`` side by side, from chain 0
+     - 32
+   * - ``ul_``
+     - ``ul_valid``, ``ul_ready``, ``ul_last``, ``ul_data[63:0]``
+     - 67
+   * - ``cfg_``
+     - ``cfg_valid``, ``cfg_ready``, ``cfg_rvalid``, ``cfg_data[7:0]``, ``cfg_rdata[7:0]``
+     - 19
+   * - ``re_``
+     - ``re_valid``, ``re_ready``, ``re_last``, ``re_symbol[3:0]``, ``re_sc[11:0]``, ``re_data[63:0]``
+     - 83
+
+The x order of the pins is the same in an MX instance, whose pins face north.
+
+Power grid
+~~~~~~~~~~
+
+The standard cells have rails on M1 and M2 along every row. Straps run north to south on M5 (0.12 um wide) and east to west on M6 (0.288 um wide), both as a VDD and VSS pair every 5.4 um, and the M6 straps are the partition's supply pins. The top reaches them from its M7 straps. The SRAMs have their supply rails on M4, which are joined to the M5 straps above them. Well taps stand every 25 um along each row, so no cell is more than 12.5 um from a tap.
+
+Clocking and reset
+~~~~~~~~~~~~~~~~~~
+
+``clk_core`` enters at its pin on the south edge and is the only clock. The clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``urc_clock_gate``, and their test enable is ``scan_en``. ``rst_core_n`` is synchronized by ``urc_reset_sync``, whose two flops are the only ones with an asynchronous reset. In test the reset port drives the logic directly.
+
+Scan
+~~~~
+
+After synthesis every ``DFFHQNx1_ASAP7_75t_L`` outside the reset synchronizer is replaced by ``SDFHx1_ASAP7_75t_L``, with its scan enable on ``scan_en``. The 16 chains are stitched after global placement, by location. The flops are split by x into 16 strips of equal count, and each chain runs north through the west half of its strip and back south through the east half. Its last flop drives a lockup latch (``DLLx1_ASAP7_75t_L``, open while the clock is low), which drives ``scan_out[i]``, so the next chain's first flop captures half a cycle after the latch opens. No chain ends on the first stage of a synchronizer. The scan flop has only an inverted output, so every chain inverts between flops, which the scan shift simulation allows for.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are ``constraints/urc_part_func.sdc`` and ``constraints/urc_part_shift.sdc``, in ps and fF. Both put a ``BUFx4_ASAP7_75t_L`` driver on every input, the clock included, and 5 fF on every output, and both take their port delays from the mean clock arrival at the registers. Every cell and net is derated by 5% early and late, and the fakeram instances, whose views are typical only, by 10%.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk_core``
+     - ``test_mode``, ``scan_en``
+     - uncertainty, setup and hold
+   * - func
+     - 941 ps
+     - 0, 0
+     - 30 ps, 8 ps
+   * - shift
+     - 10 ns
+     - 1, 1
+     - 30 ps, 8 ps
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - func, input and output
+     - shift, input and output
+   * - ``ul_``, ``re_``, ``cfg_``
+     - 560 ps and 560 ps, minimum 0
+     - 4.0 ns and 4.0 ns, minimum 0
+   * - ``scan_in``, ``scan_out``
+     - 560 ps and 300 ps, minimum 0
+     - 4.0 ns and 4.0 ns, minimum 0
+   * - ``rst_core_n``
+     - at most 941 ps to the synchronizer, hold not checked
+     - 4.0 ns, minimum 0
+
+The 560 ps link budget leaves the partition about 350 ps for an input buffer and wire to its port flop, and for an output flop's clock-to-output and wire to its pin. In func the scan output has 300 ps because its lockup latch opens on the falling edge, half a cycle after the flops launch. The reset port clears only the two flops of ``urc_reset_sync``, asynchronously, so in func it is bounded by a maximum delay without clock latency and its hold is not checked, because the synchronizer retimes its release. In shift ``test_mode`` is 1 and the reset port drives the flops' synchronous resets directly, so it is timed as a tester input.
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+The partition is placed with timing-driven global placement, electrical and setup repair at the slow corner, and detailed placement. Timing is at SS with ideal clocks, the uncertainty and the derates above, so it rests on the typical-only SRAM views and is an estimate. Hold, the clock tree, routing and the fast corner come in later stages.
+
+.. list-table:: Placed partition, ``ROTATION_MULTIPLIERS`` = 2
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - worst setup slack
+     - -2.7 ps
+     - -47 ps or better (5% of the period)
+   * - total negative slack
+     - -16.3 ps
+     -
+   * - placed cells
+     - 88,408
+     -
+   * - utilization
+     - 46.5%
+     -
+   * - SLVT share
+     - 1.8%
+     - at most 32%
+
+The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 to 24 levels), the engine's ``k`` and ``beta`` updates, and the weight applier's 18 by 8 bit products (23 levels). About 750 engine endpoints lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.
+
