@@ -29,6 +29,7 @@ tech.readLef(os.environ["TECH_LEF"])
 for lef in os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
     tech.readLef(lef)
 design = Design(tech)
+design.evalTclString("suppress_message ORD 2011")
 design.readVerilog(f"{part_dir}/1_synth.v")
 design.link("urc_part")
 block = design.getBlock()
@@ -66,8 +67,12 @@ for inst in block.getInsts():
         cell_area += area
 core_area = (cell_area + macro_area) / UTILIZATION
 
-column_height = 84.0 + 42.0
-height = max(math.sqrt(core_area / ASPECT), column_height + SOUTH_MIN)
+factor_master = block.getDb().findMaster("fakeram_256x128")
+sample_master = block.getDb().findMaster("fakeram_256x64")
+factor_height = um(factor_master.getHeight())
+sample_height = um(sample_master.getHeight())
+macro_width = um(factor_master.getWidth())
+height = max(math.sqrt(core_area / ASPECT), factor_height + sample_height + SOUTH_MIN)
 height = snap_up(height, ROW)
 width = snap_up(height * ASPECT, SITE_WIDTH)
 print(f"floorplan: {swapped} scan flops, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
@@ -77,7 +82,7 @@ die = (0, 0, width + 2 * MARGIN, height + 2 * MARGIN)
 design.evalTclString(
     f"initialize_floorplan -site {SITE} -die_area {{{die[0]} {die[1]} {die[2]} {die[3]}}} "
     f"-core_area {{{MARGIN} {MARGIN} {MARGIN + width} {MARGIN + height}}}")
-design.evalTclString(f"source $::env(MAKE_TRACKS)")
+design.evalTclString("source $::env(MAKE_TRACKS)")
 
 # macro banks by unit and index
 banks = {}
@@ -95,7 +100,6 @@ if missing:
     print(f"floorplan: no macro for {' '.join(missing)}")
 
 # four columns, factor bank over sample bank, pairs back to back
-macro_width = 16.72
 free = width - 4 * macro_width
 outer = max(BAND_MIN + HALO, snap(OUTER_SHARE * free, SITE_WIDTH))
 central = free - 2 * outer
@@ -109,9 +113,8 @@ columns = {
     2: (core_x + outer + 2 * macro_width + central, "R0"),
     3: (core_x + outer + 3 * macro_width + central, "MY"),
 }
-factor_y = core_y + snap(height - 84.0, ROW)
-sample_y = factor_y - 42.0
-sample_y = core_y + snap(sample_y - core_y, ROW)
+factor_y = core_y + snap(height - factor_height, ROW)
+sample_y = core_y + snap(factor_y - sample_height - core_y, ROW)
 for index, (x, orient) in columns.items():
     x = core_x + snap(x - core_x, SITE_WIDTH)
     for kind, y in (("F", factor_y), ("S", sample_y)):
@@ -119,7 +122,6 @@ for index, (x, orient) in columns.items():
         if inst is None:
             continue
         inst.setOrient(orient)
-        box = inst.getMaster()
         inst.setLocation(dbu_of(x), dbu_of(y))
         inst.setPlacementStatus("FIRM")
 south_band = sample_y - core_y
@@ -127,14 +129,8 @@ print(f"floorplan: bands west {outer:.2f}, central {central:.2f}, east {outer:.2
 
 design.evalTclString(f"cut_rows -halo_width_x {HALO} -halo_width_y {HALO}")
 
-# ports on the south edge, west to east
-groups = [
-    ("clock", r"clk_core|rst_core_n|test_mode|scan_en$"),
-    ("scan", r"scan_(in|out)\["),
-    ("ul", r"ul_"),
-    ("cfg", r"cfg_"),
-    ("re", r"re_"),
-]
+# ports on the south edge, west to east: clock and test, scan, ul_, cfg_, re_
+groups = [r"clk_core|rst_core_n|test_mode|scan_en$", r"scan_(in|out)\[", r"ul_", r"cfg_", r"re_"]
 
 
 def port_key(name):
@@ -146,7 +142,7 @@ def port_key(name):
 
 
 ordered = []
-for label, pattern in groups:
+for pattern in groups:
     names = sorted((bterm.getName() for bterm in block.getBTerms() if re.match(pattern, bterm.getName())), key=port_key)
     ordered.append(names)
 placed = {name for names in ordered for name in names}
