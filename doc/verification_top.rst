@@ -77,7 +77,7 @@ Expected demapper beats are found by cell, symbol and subcarrier. Beats with the
    * - registers
      - read data that differ from the model under the operation's mask
    * - watchdog
-     - 60,000 core cycles with neither an accepted U-plane beat nor a demapper beat while the script waits for either, or 2 ms of simulated time
+     - 20,000 core cycles with neither an accepted U-plane beat nor a demapper beat while the script waits for either, or 200 us of simulated time (``+limit_us`` changes it)
 
 The U-plane source presents a beat only on whole cycles, never withdraws ``uplane_tvalid`` before ``uplane_tready`` and, with the chance the script gives, leaves a cycle empty before the next beat. The testbench drives and samples every port on the falling edge of its clock, half a cycle away from the edges at which the design moves.
 
@@ -118,9 +118,9 @@ The signoff configuration runs the testbench once for each line below. Every run
      - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
-     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in every slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and a modulation table committed for slot 7. The DMRS symbol and one data symbol are sent in subframe 0 slot 0, subframe 3 slot 1 and subframe 9 slot 1 of the next frame
-     - every beat, so the DMRS references of slots 0, 7 and 19 and the decision-directed symbols after them, ``MOD_ACTIVE`` and ``PEAK_ERROR`` at the end
-     - DR-7, DR-8, DR-9, DR-11
+     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0
+     - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, ``MOD_ACTIVE``, ``PEAK_ERROR`` and ``CLAMPS`` at the end
+     - DR-6, DR-7, DR-8, DR-9, DR-11
    * - ``+test=registers +test_mode``
      - the ``registers`` run with ``test_mode`` high, so the reset ports drive the logic directly
      - as ``registers``

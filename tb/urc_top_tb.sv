@@ -31,7 +31,7 @@ module urc_top_tb;
   localparam int AHB_WAIT_LIMIT = 32;
 
   // no accepted U-plane beat and no demapper beat for this long is a deadlock
-  localparam int STALL_LIMIT = 60000;
+  localparam int STALL_LIMIT = 20000;
 
   localparam int RESET_SETTLE = 4;
   localparam int DRAIN_CYCLES = 500;
@@ -121,14 +121,15 @@ module urc_top_tb;
   int errors;
   int stream_sent;
   int stream_limit;
-  int gap_pct;
-  int ready_pct;
+  int gap_percent;
+  int ready_percent;
   int dm_received;
   int dm_discarded;
   int core_reset_age;
   int fab_reset_age;
   bit core_started;
   bit fab_started;
+  int ahb_longest_wait;
 
   task automatic fail(input string message);
     $display("BENCH FAIL at %0.3f ns (core cycle %0d): %s", $realtime, cycle, message);
@@ -146,6 +147,7 @@ module urc_top_tb;
     end
     void'($value$plusargs("fab_period_ns=%f", fab_period_ns));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+
     // test mode: the reset ports drive the logic directly
     test_mode = $test$plusargs("test_mode");
     clk_core = 1'b0;
@@ -208,7 +210,7 @@ module urc_top_tb;
         last_progress = cycle;
       end
       if (!uplane_tvalid || stream_taken) begin
-        if (stream_sent < stream_limit && $urandom_range(99) >= gap_pct) begin
+        if (stream_sent < stream_limit && $urandom_range(99) >= gap_percent) begin
           uplane_tvalid = 1'b1;
           uplane_tlast = axis_mem[stream_sent + 1][144];
           uplane_tkeep = axis_mem[stream_sent + 1][143:128];
@@ -270,7 +272,7 @@ module urc_top_tb;
 
   // demapper sink
   always @(negedge clk_core) begin
-    dm_ready = $urandom_range(99) < ready_pct;
+    dm_ready = $urandom_range(99) < ready_percent;
     if (!rst_core_n) begin
       held_valid = 1'b0;
       open_block = 1'b0;
@@ -431,7 +433,6 @@ module urc_top_tb;
     end
     watch_count = 0;
   endtask
-  int ahb_longest_wait;
 
   task automatic wait_progress(input string what, input bit stream_part, input int target);
     last_progress = cycle;
@@ -458,7 +459,7 @@ module urc_top_tb;
     logic [11:0]  address;
     logic [31:0]  data;
     logic [31:0]  mask;
-    logic [31:0]  alt;
+    logic [31:0]  extra;
     logic [31:0]  rdata;
     logic         response;
     for (int step = 0; step < SCRIPT_DEPTH; step++) begin
@@ -469,7 +470,7 @@ module urc_top_tb;
       address = entry[107:96];
       data = entry[95:64];
       mask = entry[63:32];
-      alt = entry[31:0];
+      extra = entry[31:0];
       case (op)
         OP_END: begin
           return;
@@ -490,8 +491,8 @@ module urc_top_tb;
         end
         OP_READ_EITHER: begin
           ahb_access(1'b0, address, 3'd2, 32'h0, rdata, response);
-          if (response || ((rdata & mask) != (data & mask) && (rdata & mask) != (alt & mask))) begin
-            fail($sformatf("step %0d read 0x%03h: response %0d data 0x%08h, expected 0x%08h or 0x%08h", step, address, response, rdata, data, alt));
+          if (response || ((rdata & mask) != (data & mask) && (rdata & mask) != (extra & mask))) begin
+            fail($sformatf("step %0d read 0x%03h: response %0d data 0x%08h, expected 0x%08h or 0x%08h", step, address, response, rdata, data, extra));
           end
         end
         OP_WATCH: begin
@@ -504,7 +505,7 @@ module urc_top_tb;
           end
         end
         OP_WATCH_RUN: begin
-          watch_counters(alt, data);
+          watch_counters(extra, data);
         end
         OP_WRITE_ANY: begin
           ahb_access(1'b1, address, size, data, rdata, response);
@@ -518,8 +519,8 @@ module urc_top_tb;
             fail($sformatf("step %0d read 0x%03h: ERROR response", step, address));
           end else if (pending_response == 0 && (rdata & mask) != (data & mask)) begin
             fail($sformatf("step %0d read 0x%03h: 0x%08h, but the write of 0x%08h was answered OKAY", step, address, rdata, data));
-          end else if (pending_response != 0 && (rdata & mask) != (alt & mask)) begin
-            fail($sformatf("step %0d read 0x%03h: 0x%08h, but the write was answered ERROR and 0x%08h was held", step, address, rdata, alt));
+          end else if (pending_response != 0 && (rdata & mask) != (extra & mask)) begin
+            fail($sformatf("step %0d read 0x%03h: 0x%08h, but the write was answered ERROR and 0x%08h was held", step, address, rdata, extra));
           end
         end
         OP_POLL: begin
@@ -548,25 +549,25 @@ module urc_top_tb;
           wait_progress("demapper beats", 1'b0, data);
         end
         OP_CORE_RESET: begin
-          core_reset(response_expected, address, data, mask, alt);
+          core_reset(response_expected, address, data, mask, extra);
         end
         OP_CORE_RELEASE: begin
           core_release();
         end
         OP_FAB_RESET: begin
-          fab_reset(address, data, alt);
+          fab_reset(address, data, extra);
         end
         OP_IDLE: begin
           repeat (data) @(negedge clk_fab);
         end
         OP_FIGURES: begin
-          figures(alt[15:8], alt[7:0], data[23:16], data[15:8], data[7:0]);
+          figures(extra[15:8], extra[7:0], data[23:16], data[15:8], data[7:0]);
         end
         OP_DM_READY: begin
-          ready_pct = data;
+          ready_percent = data;
         end
         OP_GAPS: begin
-          gap_pct = data;
+          gap_percent = data;
         end
         default: begin
           fail($sformatf("step %0d: unknown operation 0x%02h", step, op));
@@ -675,23 +676,24 @@ module urc_top_tb;
   // The merge hands a block on only when it is whole, so the demapper port shows a partition's
   // RE interval as the period of its blocks. Cell 0 alone without updates is paced by its applier.
   function automatic real re_interval(input int first, input int last);
-    longint times [$];
-    int blocks [$];
+    longint finished [$];
     longint sum;
     int count;
+
+    // finishing time above the block number, so that sorting orders the blocks in time
     for (int s = first; s <= last; s++) begin
       for (int b = 0; b < 137; b++) begin
         if (block_done[0][s][b] != 0) begin
-          times.push_back(block_done[0][s][b]);
-          blocks.push_back(b);
+          finished.push_back(block_done[0][s][b] * 256 + b);
         end
       end
     end
+    finished.sort();
     sum = 0;
     count = 0;
-    for (int i = 2; i < times.size(); i++) begin
-      if (blocks[i] != 136 && blocks[i - 1] != 136) begin
-        sum = sum + times[i] - times[i - 1];
+    for (int i = 2; i < finished.size(); i++) begin
+      if (finished[i] % 256 != 136 && finished[i - 1] % 256 != 136) begin
+        sum = sum + finished[i] / 256 - finished[i - 1] / 256;
         count = count + 1;
       end
     end
@@ -761,8 +763,8 @@ module urc_top_tb;
     errors = 0;
     stream_sent = 0;
     stream_limit = 0;
-    gap_pct = 20;
-    ready_pct = 100;
+    gap_percent = 20;
+    ready_percent = 100;
     dm_received = 0;
     dm_discarded = 0;
     core_reset_age = 0;
@@ -841,7 +843,7 @@ module urc_top_tb;
   // watchdog on simulated time
   initial begin
     longint limit_us;
-    limit_us = 2000;
+    limit_us = 200;
     void'($value$plusargs("limit_us=%d", limit_us));
     #(real'(limit_us) * 1000.0);
     fail($sformatf("watchdog: %0d us of simulated time", limit_us));

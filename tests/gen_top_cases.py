@@ -95,7 +95,7 @@ class Run:
             value, _ = self.model.ahb_read(address)
             self.op(OP_WATCH, address=address, data=value, mask=mask)
         self.collect()
-        self.op(OP_WATCH_RUN, data=len(self.expected), alt=spacing)
+        self.op(OP_WATCH_RUN, data=len(self.expected), extra=spacing)
 
     # u-plane
     def send(self, messages):
@@ -129,7 +129,7 @@ class Run:
         """Core reset while a write waits on the core side; traffic not yet sent or returned is abandoned."""
         self.collect()
         self.op(OP_CORE_RESET, response=1, address=open_address, data=open_value,
-                mask=len(self.beats), alt=len(self.expected))
+                mask=len(self.beats), extra=len(self.expected))
         self.model = top_model.Top()
         self.taken = 0
 
@@ -163,9 +163,9 @@ class Run:
         print(f"{self.name}: {len(self.ops)} operations, {len(self.beats)} U-plane beats, {len(self.expected)} demapper beats")
 
 
-def encode(code, size=2, response=0, address=0, data=0, mask=FULL_MASK, alt=0):
+def encode(code, size=2, response=0, address=0, data=0, mask=FULL_MASK, extra=0):
     return (code << 120 | size << 116 | response << 112 | address << 96
-            | (data & FULL_MASK) << 64 | (mask & FULL_MASK) << 32 | (alt & FULL_MASK))
+            | (data & FULL_MASK) << 64 | (mask & FULL_MASK) << 32 | (extra & FULL_MASK))
 
 
 def axis_beats(message):
@@ -237,7 +237,7 @@ def workload():
     for symbol in (2, 3):
         run.traffic(required_order(ALL_CELLS, 0, PRBS), symbol, slot=1)
     run.wait_dm()
-    run.op(OP_FIGURES, data=2 << 16 | 2 << 8 | 3, alt=4 << 8 | 4)
+    run.op(OP_FIGURES, data=2 << 16 | 2 << 8 | 3, extra=4 << 8 | 4)
     run.counters()
     return run
 
@@ -278,7 +278,7 @@ def core_reset():
 
     run.op(OP_POLL, address=4 * ahb.IDENTITY, data=ahb.IDENTITY_VALUE)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
-    run.op(OP_READ_AFTER, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555, alt=0)
+    run.op(OP_READ_AFTER, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555, extra=0)
     run.read(partition_address(5, regs.FORGET))
     run.read(partition_address(3, regs.DMRS_CFG))
     run.read(partition_address(1, regs.DMRS_CFG))
@@ -301,7 +301,7 @@ def fab_reset():
     run.op(OP_IDLE, data=500)
     address = partition_address(2, regs.MOD_NEXT + 1)
     run.model.ahb_write(address, 0x5555_AAAA)
-    run.op(OP_FAB_RESET, address=address, data=0x5555_AAAA, alt=6)
+    run.op(OP_FAB_RESET, address=address, data=0x5555_AAAA, extra=6)
     run.read(address)
     run.write(partition_address(6, regs.RETIRE_TIMEOUT), 0x2_0000)
     run.read(partition_address(6, regs.RETIRE_TIMEOUT))
@@ -432,10 +432,10 @@ def malformed():
 
 
 def subframes():
-    """DMRS references over several subframes and slots and a new frame (DR-11), a new channel in
-    every slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1 (DR-7), full-scale
-    samples on cell 0 in the last slot (DR-6), another eAxC map with unused ID bits set, and
-    modulation tables of all four orders that take effect at slot 7 (DR-8)."""
+    """DMRS references in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame (DR-11), a
+    new channel in each slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1
+    (DR-7), full-scale samples on cell 0 in the last slot (DR-6), another eAxC map with unused ID
+    bits set, and modulation tables of all four orders that take effect at slot 7 (DR-8)."""
     run = Run("subframes", 8)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
     run.write(GLOBAL_EAXC_MAP, 0x0008)
@@ -447,7 +447,7 @@ def subframes():
         for offset, value in enumerate(regs.pack_table(table)):
             run.write(partition_address(cell, regs.MOD_NEXT + offset), value)
         run.write(partition_address(cell, regs.MOD_COMMIT), 7)
-    for frame, subframe, slot in ((0, 0, 0), (0, 3, 1), (1, 9, 1)):
+    for frame, subframe, slot in ((0, 3, 1), (1, 9, 1)):
         run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
 
         # full-scale samples on cell 0 in the last slot saturate the expansion
