@@ -332,20 +332,20 @@ Hardware
 
 Every multiplier is split over two pipeline stages at the middle of its second operand. A complex product takes three stages, and its rounding shift and accumulation take two more. The final add of an accumulation is 20 bits wide, because a shifted product beyond 19 bits saturates the result from a flag computed with the shift. The complex multipliers are busy in 26 of every 40 cycles per multiplier at N = 1, and in 26 of 40 cycle slots of the pair at N = 2.
 
-.. list-table:: Engine alone, Yosys generic synthesis (``synth -flatten``)
+.. list-table:: Engine alone, mapped to ASAP7 at the slow corner (estimate)
    :header-rows: 1
 
    * - N
      - cells
      - flops
    * - 1
-     - 37,830
-     - 4,330
+     - 32,531
+     - 4,408
    * - 2
-     - 48,679
-     - 5,760
+     - 43,238
+     - 5,850
 
-These counts are generic gates before technology mapping. Most of the flops hold the banks of updates in flight.
+These counts come from Yosys (``synth -booth``, ``dfflibmap`` and ``abc -D 941`` on the LVT and SLVT libraries) on the engine alone, before buffering. Most of the flops hold the banks of updates in flight, because every bank carries a whole factor word besides the intermediate terms. After OpenROAD's ``repair_design`` (2,286 buffers) and ``repair_timing`` without wire parasitics, the worst setup slack at SS with 30 ps uncertainty is 0 ps, from -142 ps before sizing. The first halves of the 18 x 18 multipliers are the tightest stages and have no margin left for wires.
 
 Convergence
 ~~~~~~~~~~~
