@@ -103,6 +103,12 @@ for name, inst in sorted(macros.items()):
             facing.append(other_box[0])
     band = min(abs(pin_x - edge) for edge in facing)
     check(band >= BAND_MIN, f"{name} pin edge faces {band:.1f} um of logic")
+boxes = {name: microns(block, inst.getBBox()) for name, inst in macros.items()}
+outside = [name for name, box in boxes.items() if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
+check(not outside, f"macros inside the core ({' '.join(outside)})")
+overlaps = [f"{a}/{b}" for a in boxes for b in boxes if a < b and boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2]
+            and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+check(not overlaps, f"macros overlap nothing ({' '.join(overlaps)})")
 for column in range(4):
     factor, sample = microns(block, macros[f"F{column}"].getBBox()), microns(block, macros[f"S{column}"].getBBox())
     check(factor[1] >= sample[3] and factor[0] == sample[0], f"column {column}: factor bank over sample bank")

@@ -107,16 +107,21 @@ if central < 2 * (BAND_MIN + HALO):
     sys.exit(f"floorplan: central band {central:.1f} um is too narrow")
 core_x = MARGIN
 core_y = MARGIN
+
+# The macro width is no whole number of sites, so the second macro of a pair is
+# rounded away from the first to avoid an overlap.
+west = snap(outer, SITE_WIDTH)
+east = snap(west + 2 * macro_width + central, SITE_WIDTH)
 columns = {
-    0: (core_x + outer, "R0"),
-    1: (core_x + outer + macro_width, "MY"),
-    2: (core_x + outer + 2 * macro_width + central, "R0"),
-    3: (core_x + outer + 3 * macro_width + central, "MY"),
+    0: (west, "R0"),
+    1: (snap_up(west + macro_width, SITE_WIDTH), "MY"),
+    2: (east, "R0"),
+    3: (snap_up(east + macro_width, SITE_WIDTH), "MY"),
 }
 factor_y = core_y + snap(height - factor_height, ROW)
 sample_y = core_y + snap(factor_y - sample_height - core_y, ROW)
-for index, (x, orient) in columns.items():
-    x = core_x + snap(x - core_x, SITE_WIDTH)
+for index, (offset, orient) in columns.items():
+    x = core_x + offset
     for kind, y in (("F", factor_y), ("S", sample_y)):
         inst = banks.get(f"{kind}{index}")
         if inst is None:
