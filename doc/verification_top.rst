@@ -159,7 +159,7 @@ For a run outside the signoff command, the testbench is built with the RTL in th
 Results
 ~~~~~~~
 
-The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 2 and run one after another on a shared machine with a load of three to six. Simulation proceeds at about 3.5 us of simulated time a second, so the run times scale with the load.
+The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 2 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 5.5, and the same set took 32 s at a load of 3.
 
 .. list-table::
    :header-rows: 1
@@ -171,39 +171,41 @@ The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) 
    * - ``workload``
      - pass
      - 68
-     - 18.4
+     - 27.7
    * - ``serial``
      - pass
      - 8
-     - 2.3
+     - 4.4
    * - ``core_reset``
      - pass
      - 7
-     - 1.6
+     - 2.8
    * - ``fab_reset``
      - pass
      - 7
-     - 1.9
+     - 3.5
    * - ``registers``
      - pass
      - 5
-     - 1.3
+     - 2.7
    * - ``malformed``
      - pass
-     - 10
-     - 2.6
+     - 11
+     - 5.8
    * - ``subframes``
      - pass
-     - 10
-     - 2.7
+     - 7
+     - 2.9
    * - ``registers`` in test mode
      - pass
      - 5
-     - 1.5
+     - 2.1
    * - all eight
      -
-     - 120
-     - 32.2
+     - 118
+     - 51.8
+
+The eight runs fit the 40 s budget of the signoff bench only on a lightly loaded machine. The workload alone takes 58% of the simulated time, because its two full symbols of 32,840 cycles each are the least that gives ``symbol_cycles``.
 
 .. list-table:: Workload figures
    :header-rows: 1
