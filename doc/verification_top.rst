@@ -103,7 +103,7 @@ The signoff configuration runs the testbench once for each line below. Every run
      - DR-1, DR-2, DR-17
    * - ``+test=core_reset``
      - ``rst_core_n`` alone after about a third of the traffic, while a partition write waits on the core side. A global and a partition register are written and read during the reset. A U-plane beat (a message of another type, dropped whatever the configuration) and a partition write come in the first cycle after the release, and new traffic follows
-     - ERROR during the reset, OKAY or ERROR for the open write and the reset value afterwards, the first write's outcome consistent with a read-back, ERROR answers ending within 33 reads, every beat sent before the reset that does come out, every beat after it
+     - ERROR during the reset, OKAY or ERROR for the open write, reset values afterwards in the registers written during the reset, the first write's outcome consistent with a read-back, ERROR answers ending within 33 reads, every beat sent before the reset that does come out, every beat after it
      - the specification (Resets), DR-5 after a reset
    * - ``+test=fab_reset``
      - ``rst_fab_n`` alone for six cycles in mid-traffic, asserted two cycles into the data phase of a partition write. The U-plane stream pauses and resumes in the first cycle after the release, and a read of the written register is presented in the same cycle. Throughout the run ``dm_ready`` is high in 30% of the cycles and 40% of the U-plane beats follow a gap
@@ -114,11 +114,11 @@ The signoff configuration runs the testbench once for each line below. Every run
      - every response and value, ERROR and unchanged registers for narrow and unmapped accesses
      - DR-16
    * - ``+test=malformed``
-     - valid traffic on cells 0 to 5 with seven kinds of malformed message or section, a message of another type and sections for disabled cells 6 and 7 among it, a section cut inside its fourth PRB and a lost section, followed by a second round on the same PRBs, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000
+     - valid traffic on cells 0 to 5 with seven kinds of malformed message or section, a message of another type and sections for disabled cells 6 and 7 among it, a section cut inside its fourth PRB and a lost section, followed by a second round on the same PRBs, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
      - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
-     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0
+     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0
      - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, ``MOD_ACTIVE``, ``PEAK_ERROR`` and ``CLAMPS`` at the end
      - DR-6, DR-7, DR-8, DR-9, DR-11
    * - ``+test=registers +test_mode``

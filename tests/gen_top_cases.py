@@ -277,6 +277,7 @@ def core_reset():
     run.op(OP_WRITE_ANY, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555)
 
     run.op(OP_POLL, address=4 * ahb.IDENTITY, data=ahb.IDENTITY_VALUE)
+    run.read(GLOBAL_CELL_ENABLE)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
     run.op(OP_READ_AFTER, address=partition_address(4, regs.MOD_NEXT), data=0xAAAA_5555, extra=0)
     run.read(partition_address(5, regs.FORGET))
@@ -378,6 +379,7 @@ def malformed():
     leave incomplete blocks that the next round retires (DR-5), and a lone section at the end is
     retired by the timer."""
     run = Run("malformed", 7)
+    run.op(OP_DM_READY, data=70)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
     order = list(required_order(ALL_CELLS, 0, 24))
     messages = run.messages(order, 2)
@@ -437,6 +439,7 @@ def subframes():
     (DR-7), full-scale samples on cell 0 in the last slot (DR-6), another eAxC map with unused ID
     bits set, and modulation tables of all four orders that take effect at slot 7 (DR-8)."""
     run = Run("subframes", 8)
+    run.op(OP_DM_READY, data=70)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
     run.write(GLOBAL_EAXC_MAP, 0x0008)
     for cell in (0, 1):
