@@ -1,6 +1,6 @@
 # one corner per session, because a view written with several loaded takes the slow clock-to-output
 set corner $::env(VIEW_CORNER)
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
   read_liberty $lib

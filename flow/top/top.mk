@@ -12,6 +12,7 @@ export PART_PLACED := $(PART_DIR)/4_place.odb
 export PART_WIDTH := 195
 export PART_HEIGHT := 150
 export PART_LEF := $(TOP_DIR)/urc_part.lef
+export TYPICAL_LIBS := $(call lib_set,TT)
 PART_FUNC_SDC := constraints/urc_part_func.sdc
 
 # floorplan and grid
@@ -43,7 +44,7 @@ top-abstract: | $(TOP_DIR)/report $(TOP_DIR)/log
 	fi
 	if [ -f $(PART_PLACED) ]; then \
 	  sed '/set_driving_cell/d' $(PART_FUNC_SDC) > $(TOP_DIR)/urc_part_view.sdc; \
-	  for corner in slow fast; do \
+	  for corner in slow fast typical; do \
 	    $(STAMP) $(TOP_DIR)/0_view_$$corner --in $(PART_PLACED) $(TOP_DIR)/urc_part_view.sdc flow/top/part_view.tcl \
 	      --out $(TOP_DIR)/urc_part_$$corner.lib --log $(TOP_DIR)/log/0_view_$$corner.log \
 	      -- env VIEW_CORNER=$$corner $(TOP_TCL) flow/top/part_view.tcl || exit 1; \
