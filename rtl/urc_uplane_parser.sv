@@ -30,8 +30,7 @@ module urc_uplane_parser (
   typedef enum logic [1:0] {
     FIND_MESSAGE,
     FIND_SECTION,
-    PAYLOAD,
-    DISCARD
+    PAYLOAD
   } extract_state_t;
 
   // input beats
@@ -213,13 +212,9 @@ module urc_uplane_parser (
             emit_eom = 1'b1;
             finish = 1'b1;
           end else if (message_ends) begin
-            emit_section = !(message_bad || message_other);
+            emit_section = 1'b1;
             emit_eom = 1'b1;
             finish = 1'b1;
-          end else if (message_bad || message_other) begin
-            consume = 1'b1;
-            amount = 5'd16;
-            state_next = DISCARD;
           end else begin
             emit_section = 1'b1;
             consume = 1'b1;
@@ -249,7 +244,8 @@ module urc_uplane_parser (
           state_next = FIND_MESSAGE;
         end
       end
-      PAYLOAD: begin
+      // payload
+      default: begin
         if (token_ready && (half ? have[3] : have[7])) begin
           emit = 1'b1;
           emit_payload = 1'b1;
@@ -277,11 +273,6 @@ module urc_uplane_parser (
           state_next = FIND_MESSAGE;
         end
       end
-      default: begin
-        if (head_valid && head_last) begin
-          state_next = FIND_MESSAGE;
-        end
-      end
     endcase
   end
 
@@ -302,12 +293,10 @@ module urc_uplane_parser (
         pop_end = token_ready && end_known && !have[6];
         pop_step = token_ready && have[5] && (position >= 3'd5);
       end
-      PAYLOAD: begin
+      // payload
+      default: begin
         pop_end = token_ready && end_known && !(half ? have[4] : have[8]);
         pop_step = token_ready && (half ? (have[3] && (position >= 3'd6)) : (have[7] && (position >= 3'd4)));
-      end
-      default: begin
-        pop_step = head_valid;
       end
     endcase
     if (pop_end) begin
