@@ -42,25 +42,25 @@ module urc_rotation_engine
   // tables hold 6-bit entries, entry i in bits 6i + 5:6i
 
   // complex multiplier issues: error, transformed sample and gain by pair, factor by pair, weight
-  localparam logic [23:0] T_ERROR = {6'd14, 6'd13, 6'd12, 6'd11};
+  localparam logic [35:0] T_ERROR = 36'({6'd14, 6'd13, 6'd12, 6'd11});
   localparam logic [35:0] T_SAMPLE = {6'd10, 6'd9, 6'd8, 6'd7, 6'd6, 6'd5};
   localparam logic [35:0] T_GAIN = {6'd23, 6'd22, 6'd21, 6'd19, 6'd20, 6'd17};
   localparam logic [35:0] T_FACTOR = {6'd44, 6'd39, 6'd38, 6'd37, 6'd36, 6'd29};
-  localparam logic [23:0] T_WEIGHT = {6'd43, 6'd42, 6'd41, 6'd40};
+  localparam logic [35:0] T_WEIGHT = 36'({6'd43, 6'd42, 6'd41, 6'd40});
 
   // boundary cell issues
-  localparam logic [23:0] T_SCALED = {6'd16, 6'd14, 6'd12, 6'd5};
-  localparam logic [23:0] T_ENERGY = {6'd21, 6'd19, 6'd17, 6'd10};
-  localparam logic [23:0] T_PIVOT = {6'd33, 6'd31, 6'd24, 6'd0};
+  localparam logic [35:0] T_SCALED = 36'({6'd16, 6'd14, 6'd12, 6'd5});
+  localparam logic [35:0] T_ENERGY = 36'({6'd21, 6'd19, 6'd17, 6'd10});
+  localparam logic [35:0] T_PIVOT = 36'({6'd33, 6'd31, 6'd24, 6'd0});
   localparam int T_STEP = 35;
 
   // reciprocal issues: forgetting factor, then beta 1 to 4
-  localparam logic [29:0] T_RECIPROCAL = {6'd26, 6'd24, 6'd22, 6'd15, 6'd1};
+  localparam logic [35:0] T_RECIPROCAL = 36'({6'd26, 6'd24, 6'd22, 6'd15, 6'd1});
 
   // scale term issues: beta ratio, forgetting factor, new scale
-  localparam logic [23:0] T_RATIO = {6'd36, 6'd33, 6'd31, 6'd24};
-  localparam logic [23:0] T_FORGET_RATIO = {6'd40, 6'd37, 6'd35, 6'd28};
-  localparam logic [23:0] T_SCALE = {6'd45, 6'd41, 6'd39, 6'd32};
+  localparam logic [35:0] T_RATIO = 36'({6'd36, 6'd33, 6'd31, 6'd24});
+  localparam logic [35:0] T_FORGET_RATIO = 36'({6'd40, 6'd37, 6'd35, 6'd28});
+  localparam logic [35:0] T_SCALE = 36'({6'd45, 6'd41, 6'd39, 6'd32});
 
   // boundary cell shifts: 18 for g, 3 for beta, 17 for p and the step
   localparam logic [1:0] KIND_PRODUCT = 2'd0;
@@ -390,6 +390,8 @@ module urc_rotation_engine
     logic signed [17:0] last_imag;
     logic signed [17:0] base_real;
     logic signed [17:0] base_imag;
+    logic signed [20:0] sum_real;
+    logic signed [20:0] sum_imag;
     logic               saturated_real;
     logic               saturated_imag;
 
@@ -482,8 +484,10 @@ module urc_rotation_engine
     assign base_real = forward ? last_real : addend_real;
     assign base_imag = forward ? last_imag : addend_imag;
     // the rounding bit rides below the lsb of both operands, as the adder's carry
-    assign total_real = 39'((21'(signed'({base_real, round_real})) + 21'(signed'({part_real, round_real}))) >>> 1);
-    assign total_imag = 39'((21'(signed'({base_imag, round_imag})) + 21'(signed'({part_imag, round_imag}))) >>> 1);
+    assign sum_real = 21'(signed'({base_real, round_real})) + 21'(signed'({part_real, round_real}));
+    assign sum_imag = 21'(signed'({base_imag, round_imag})) + 21'(signed'({part_imag, round_imag}));
+    assign total_real = 39'(signed'(sum_real[20:1]));
+    assign total_imag = 39'(signed'(sum_imag[20:1]));
 
     always_comb begin
       if (beyond_real) begin
