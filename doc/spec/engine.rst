@@ -345,7 +345,7 @@ Every multiplier is split over two pipeline stages at the middle of its second o
      - 43,238
      - 5,850
 
-These counts come from Yosys (``synth -booth``, ``dfflibmap`` and ``abc -D 941`` on the LVT and SLVT libraries) on the engine alone, before buffering. Most of the flops hold the banks of updates in flight, because every bank carries a whole factor word besides the intermediate terms. After OpenROAD's ``repair_design`` (2,286 buffers) and ``repair_timing`` without wire parasitics, the worst setup slack at SS with 30 ps uncertainty is 0 ps, from -142 ps before sizing. The first halves of the 18 x 18 multipliers are the tightest stages and have no margin left for wires.
+These counts come from Yosys (``synth -booth``, ``dfflibmap`` and ``abc -D 941`` on the LVT and SLVT libraries) on the engine alone, before buffering. At N = 2, 3,217 of the flops hold the banks of updates in flight, because every bank carries a whole factor word besides the intermediate terms, and 461 form the write-back register. The rest are pipeline registers of the arithmetic units. After OpenROAD's ``repair_design`` (2,286 buffers) and ``repair_timing`` without wire parasitics, the worst setup slack at SS with 30 ps uncertainty is 0 ps, from -142 ps before sizing. The first halves of the 18 x 18 multipliers are the tightest stages and have no margin left for wires.
 
 Convergence
 ~~~~~~~~~~~
