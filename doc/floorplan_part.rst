@@ -81,7 +81,7 @@ Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or M
 
 Each pin edge faces at least 20 um of logic, which holds the address, write-data and read-data flops of the bank and the hold buffers that its 50 ps hold requirement will need (about five on each input). The central band holds the rotation engine and the weight applier, which read all four factor banks and all four sample banks. The south band holds the port flops, the decompressor and its FIFO, and the configuration registers. Buses from the outer bands cross the column pairs on M5 and M6, since the macros block M1 to M4 only.
 
-Rows are cut 2 um around every macro, and the two macros of a pair abut, so no row runs between them.
+Rows are cut 2 um around every macro. The two macros of a pair stand less than one site (0.054 um) apart, since their width is not a whole number of sites, so no row runs between them.
 
 Pins
 ~~~~

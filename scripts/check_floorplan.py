@@ -154,8 +154,20 @@ check(len(groups) == len(set(groups)), f"pins grouped by interface, west to east
 
 # scan chains
 flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-enables = {inst.findITerm("SE").getNet().getName() if inst.findITerm("SE").getNet() else None for inst in flops.values()}
-check(enables == {"scan_en"}, f"scan enables on {sorted(map(str, enables))}")
+
+
+def source_port(net):
+    while net is not None and not net.getBTerms():
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers or not re.match(r"BUF", drivers[0].getInst().getMaster().getName()):
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+    return net.getBTerms()[0].getName() if net is not None else None
+
+
+enable_nets = {inst.findITerm("SE").getNet() for inst in flops.values()}
+sources = {source_port(net) for net in enable_nets}
+check(sources == {"scan_en"}, f"scan enables driven from {sorted(map(str, sources))}")
 visited = set()
 lengths = []
 for index in range(CHAINS):
