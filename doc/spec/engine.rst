@@ -241,6 +241,8 @@ A complex multiplier result is written 6 cycles after issue, a boundary cell res
 
 Every unit uses each cycle of the update interval at most once: all issue cycles of a unit are distinct modulo 20, and the complex multiplier's are distinct modulo 40 on one multiplier or modulo 20 on each of two. The sequencer issues on a grid of ``UPDATE_INTERVAL`` cycles, so overlapping updates never meet in a unit. The engine keeps the state of an update in one of ``ceil(51 / UPDATE_INTERVAL)`` banks (three at N = 2, two at N = 1), and every bank moves on to the next at the end of each interval, so each operation reads and writes a fixed bank. An assertion checks that ``upd_valid`` falls on the grid whenever an update is in flight. The first issue after the engine has been idle may fall on any cycle and restarts the grid.
 
+A reset (``rst_n`` low for at least one cycle) drops every update in flight, and none of them is written back, so their blocks keep their previous words. ``fs_rd_valid``, ``wb_valid`` and ``clamp_pulse`` are low during reset, and an issue is accepted in the first cycle after it.
+
 N = 3 is excluded. Its intervals of 13 and 14 cycles require a 40-cycle update, which leaves 33 cycles from the word's arrival to the write register. The serial path of this engine (three chained products of f\ :sub:`3`, g, beta, the reciprocal, s and w') alone takes 38 cycles with multipliers split over two stages at 941 ps, and a schedule that repeats every 13 or 14 cycles cannot give each unit a fixed slot. The engine therefore fails elaboration for any ``ROTATION_MULTIPLIERS`` other than 1 or 2.
 
 Ports
@@ -415,3 +417,6 @@ Verification
    * - ``extremes``
      - 360
      - zero and one-LSB samples, forgetting factors from 0 to 0x3FFFF, gaps
+   * - ``reset``
+     - 120
+     - six resets, each 10 cycles into an update that is then dropped, with the next issue in the first cycle after the reset

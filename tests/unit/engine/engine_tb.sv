@@ -37,6 +37,7 @@ module engine_tb;
   int           count;
   int           issued;
   int           checked;
+  int           dropped;
   int           errors;
   longint       cycle;
   longint       issue_cycle [$];
@@ -125,7 +126,9 @@ module engine_tb;
     $readmemh({"tests/cases/engine/", name, ".updates.hex"}, records);
     $readmemh({"tests/cases/engine/", name, ".preload.hex"}, preload);
     count = 0;
+    dropped = 0;
     while (count < RECORDS && records[count] != '1) begin
+      dropped += int'(records[count][218]);
       count++;
     end
 
@@ -152,19 +155,27 @@ module engine_tb;
       upd_block = record[206:199];
       upd_init = record[207];
       upd_dd = record[208];
-      issue_cycle.push_back(cycle);
-      issue_record.push_back(index);
       issued++;
       @(negedge clk);
       upd_valid = 1'b0;
       upd_x = 'x;
       upd_ref = 'x;
-      repeat (UPDATE_INTERVAL - 1) @(negedge clk);
+      if (record[218]) begin
+        // reset in mid-update, and the next issue in the first cycle after it ends
+        repeat (10) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+      end else begin
+        issue_cycle.push_back(cycle - 1);
+        issue_record.push_back(index);
+        repeat (UPDATE_INTERVAL - 1) @(negedge clk);
+      end
     end
     repeat (ENGINE_WRITE_CYCLE + 4) @(negedge clk);
 
-    if (checked != count) begin
-      $display("FAIL %0d of %0d write-backs seen", checked, count);
+    if (checked != count - dropped) begin
+      $display("FAIL %0d of %0d write-backs seen", checked, count - dropped);
       errors++;
     end
     $display("case %s: %0d updates at interval %0d, %0d write-backs checked, %0d mismatches",

@@ -34,9 +34,13 @@ class Case:
         self.words[block] = word
         self.preload[block] = word
 
-    def issue(self, block, x, ref, forget, init=False, dd=False, slot_id=0, error=0, gap=0):
+    def issue(self, block, x, ref, forget, init=False, dd=False, slot_id=0, error=0, gap=0, reset=False):
         word, clamped = engine.update(self.words.get(block, 0), x, ref, forget, init, slot_id)
-        self.words[block] = word
+        if reset:
+            # a reset while the update is in flight drops it, so the block keeps its word
+            word, clamped = 0, False
+        else:
+            self.words[block] = word
         record = pack_x(x)
         record |= ((ref[0] & 0xFFFF) | (ref[1] & 0xFFFF) << 16) << 128
         record |= forget << 160
@@ -47,6 +51,7 @@ class Case:
         record |= int(dd) << 208
         record |= gap << 209
         record |= int(clamped) << 217
+        record |= int(reset) << 218
         record |= word << RECORD_PAD
         self.records.append(record)
         return word, clamped
@@ -151,6 +156,23 @@ def case_extremes(seed):
     return case
 
 
+def case_reset(seed):
+    case = Case("reset", seed)
+    rng = case.rng
+    for block in range(3):
+        case.load(block, init_free_word(rng))
+    for k in range(120):
+        # the update before a reset comes after a gap, so it is the only one in flight
+        reset = k % 20 == 19
+        case.issue(k % 3, random_x(rng, 12), (int(rng.integers(-8192, 8192)), int(rng.integers(-8192, 8192))),
+                   0x1FAE1, init=k < 3, gap=3 if reset else 0, reset=reset)
+    return case
+
+
+def init_free_word(rng):
+    return engine.init_word(int(rng.integers(0, 1 << 13)), int(rng.integers(0, 15)))
+
+
 def build(folder):
     cases = [
         case_random(11),
@@ -159,6 +181,7 @@ def build(folder):
         channel_case("silent", 14, symbols=84, level=3000, snr_db=20, silent=2),
         case_full_scale(15),
         case_extremes(16),
+        case_reset(17),
     ]
     return {case.name: case.write(folder) for case in cases}
 
