@@ -191,7 +191,6 @@ module urc_rotation_engine
   logic [14:0] sample_bits;
   logic [3:0]  sample_shift;
   logic [17:0] forget_clamped;
-
   logic [3:0]  sample_zeros;
 
   always_comb begin
