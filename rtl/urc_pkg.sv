@@ -1,7 +1,7 @@
 package urc_pkg;
 
   // sizing: complex multipliers in the rotation engine (1 to 3)
-  parameter int ROTATION_MULTIPLIERS = 2;
+  parameter int ROTATION_MULTIPLIERS = 1;
 
   // carrier
   localparam int PRBS = 273;

@@ -3,6 +3,7 @@ import importlib
 from urc_model import combine
 from urc_model import dmrs
 from urc_model import regs
+from urc_model import sizing
 from urc_model import slicer
 
 BLOCKS = 137
@@ -49,7 +50,7 @@ class PartitionConfig:
 
     def __init__(self, forget=0x1FAE1, dmrs_map=0x0004, n_id=0, cdm2=False,
                  retire_timeout=0x10000, mod_table=None, mod_commit_slot=0,
-                 rotation_multipliers=2):
+                 rotation_multipliers=None):
         self.forget = forget
         self.dmrs_map = dmrs_map
         self.n_id = n_id
@@ -57,6 +58,8 @@ class PartitionConfig:
         self.retire_timeout = retire_timeout
         self.mod_table = list(mod_table) if mod_table is not None else [0] * BLOCKS
         self.mod_commit_slot = mod_commit_slot
+        if rotation_multipliers is None:
+            rotation_multipliers = sizing.rotation_multipliers()
         self.rotation_multipliers = rotation_multipliers
 
     def register_writes(self):
