@@ -172,8 +172,13 @@ visited = set()
 lengths = []
 for index in range(CHAINS):
     net = block.findBTerm(f"scan_out[{index}]").getNet()
-    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-    latch = drivers[0].getInst() if drivers else None
+    latch = None
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        latch = drivers[0].getInst() if drivers else None
+        if latch is None or not re.match(r"BUF", latch.getMaster().getName()):
+            break
+        net = latch.findITerm("A").getNet()
     if latch is None or not latch.getMaster().getName().startswith("DLL"):
         check(False, f"chain {index} ends on a lockup latch")
         continue

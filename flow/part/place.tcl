@@ -2,9 +2,6 @@ set input_db 4_2_scan.odb
 source flow/common/load.tcl
 set report_dir $part_dir/report
 
-# new scan cells join the supplies
-global_connect
-
 # electrical repair, then setup at the slow corner
 estimate_parasitics -placement
 repair_design
@@ -12,6 +9,9 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# repair buffers join the supplies
+global_connect
 
 # reports
 estimate_parasitics -placement

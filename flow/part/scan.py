@@ -7,6 +7,7 @@ from openroad import Design, Tech
 FLOP = "DFFHQNx1_ASAP7_75t_L"
 SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
 LOCKUP = "DLLx1_ASAP7_75t_L"
+PORT_BUFFER = "BUFx2_ASAP7_75t_L"
 CHAINS = 16
 
 
@@ -95,6 +96,15 @@ def chain_order(flops):
     return chains
 
 
+# a buffer at the pin, placed at the south edge of the core below it
+def port_buffer(block, name, input_net, output_net, pin):
+    buffer = odb.dbInst_create(block, block.getDb().findMaster(PORT_BUFFER), name)
+    buffer.findITerm("A").connect(input_net)
+    buffer.findITerm("Y").connect(output_net)
+    buffer.setLocation(pin.xMin(), block.getCoreArea().yMin())
+    buffer.setPlacementStatus("PLACED")
+
+
 def stitch_chains(block):
     db = block.getDb()
     lockup_master = db.findMaster(LOCKUP)
@@ -103,7 +113,10 @@ def stitch_chains(block):
     freed = []
     lengths = []
     for index, chain in enumerate(chain_order(flops)):
-        previous = port_net(block, f"scan_in[{index}]")
+        in_term = block.findBTerm(f"scan_in[{index}]")
+        previous = odb.dbNet_create(block, f"scan_in_{index}_buffered")
+        port_buffer(block, f"scan_in_{index}_buffer", port_net(block, f"scan_in[{index}]"), previous,
+                    in_term.getBPins()[0].getBBox())
         for inst in chain:
             inst.findITerm("SI").connect(previous)
             previous = output_net(block, inst, "QN")
@@ -117,13 +130,15 @@ def stitch_chains(block):
                 driven = odb.dbNet_create(block, f"scan_out_{index}_freed")
                 iterm.connect(driven)
                 freed.append(driven)
+        pin = out_term.getBPins()[0].getBBox()
+        latched = odb.dbNet_create(block, f"scan_out_{index}_latched")
         latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}")
         latch.findITerm("CLK").connect(clock)
         latch.findITerm("D").connect(previous)
-        latch.findITerm("Q").connect(out_net)
-        pin = out_term.getBPins()[0].getBBox()
+        latch.findITerm("Q").connect(latched)
         latch.setLocation(pin.xMin(), block.getCoreArea().yMin())
         latch.setPlacementStatus("PLACED")
+        port_buffer(block, f"scan_out_{index}_buffer", latched, out_net, pin)
         lengths.append(len(chain))
     sweep_constant_drivers(block, freed)
     block.globalConnect(False, False)
