@@ -23,6 +23,7 @@ module urc_output_merge (
   logic [7:0]   read_pair;
   logic [127:0] pair_data [8];
   logic [7:0]   pair_last;
+  logic [7:0]   second_last;
   logic [3:0]   block_symbol [8];
   logic [11:0]  block_sc [8];
   logic         busy;
@@ -30,6 +31,7 @@ module urc_output_merge (
   logic [7:0]   granted;
   logic [127:0] grant_data;
   logic         grant_last;
+  logic         grant_second_last;
   logic [3:0]   grant_symbol;
   logic [11:0]  grant_sc;
   logic [2:0]   pair_count;
@@ -54,6 +56,7 @@ module urc_output_merge (
       .read_pair    (read_pair[k]),
       .pair_data    (pair_data[k]),
       .pair_last    (pair_last[k]),
+      .second_last  (second_last[k]),
       .block_symbol (block_symbol[k]),
       .block_sc     (block_sc[k])
     );
@@ -86,9 +89,11 @@ module urc_output_merge (
         busy <= 1'b1;
         grant <= pick;
         granted <= 8'd1 << pick;
+        grant_last <= pair_last[pick];
       end
     end else if (send) begin
       pair_count <= pair_count + 3'd1;
+      grant_last <= grant_second_last;
       if (grant_last) begin
         busy <= 1'b0;
         granted <= 8'd0;
@@ -96,15 +101,17 @@ module urc_output_merge (
     end
   end
 
-  // one-hot grant for the wide selection
+  // One-hot grant for the wide selection. The last flag of the pair on offer is held in a
+  // register, loaded from the buffer's head at the grant and from the pair behind it at
+  // each send, so that the end of a block is known from a flop.
   always_comb begin
     grant_data = '0;
-    grant_last = 1'b0;
+    grant_second_last = 1'b0;
     grant_symbol = '0;
     grant_sc = '0;
     for (int k = 0; k < 8; k++) begin
       grant_data = grant_data | (granted[k] ? pair_data[k] : 128'd0);
-      grant_last = grant_last | (granted[k] && pair_last[k]);
+      grant_second_last = grant_second_last | (granted[k] && second_last[k]);
       grant_symbol = grant_symbol | (granted[k] ? block_symbol[k] : 4'd0);
       grant_sc = grant_sc | (granted[k] ? block_sc[k] : 12'd0);
     end

@@ -14,6 +14,7 @@ module urc_top_block_buffer (
   input  logic         read_pair,
   output logic [127:0] pair_data,
   output logic         pair_last,
+  output logic         second_last,
   output logic [3:0]   block_symbol,
   output logic [11:0]  block_sc
 );
@@ -50,9 +51,11 @@ module urc_top_block_buffer (
   always_comb begin
     pair_data = '0;
     pair_last = 1'b0;
+    second_last = 1'b0;
     for (int e = 0; e < PAIRS; e++) begin
       pair_data = pair_data | (read_select[e] ? pairs[e] : 128'd0);
       pair_last = pair_last | (read_select[e] && last_flags[e]);
+      second_last = second_last | (read_select[(e + PAIRS - 1) % PAIRS] && last_flags[e]);
     end
   end
 
