@@ -145,7 +145,7 @@ The workload run prints the figures of the specification's goals, measured at th
    * - ``FIGURE update_latency_cycles``
      - ``urc_pkg::ENGINE_WRITE_CYCLE``, printed as it stands, since the latency itself is checked by the rotation engine's unit testbench
    * - ``FIGURE symbol_cycles``
-     - cycles from the last beat of the DMRS symbol on any cell to the last beat of the next symbol. The run also prints this span divided by the 1,638 updates of a carrier symbol, which is the update interval including the turn from one symbol to the next
+     - cycles from the last beat of the DMRS symbol on any cell to the last beat of the next symbol. The run also prints this span divided by the updates of a carrier symbol (``UPDATES_PER_BLOCK`` for each of 136 blocks and half of it for block 136), which is the update interval including the turn from one symbol to the next
    * - ``FIGURE cycles``
      - core cycles of the whole run
 
@@ -159,7 +159,7 @@ For a run outside the signoff command, the testbench is built with the RTL in th
 Results
 ~~~~~~~
 
-The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 2 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 5.5, and the same set took 32 s at a load of 3.
+The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 1 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 7, and the set has taken between 32 s and 52 s at other times.
 
 .. list-table::
    :header-rows: 1
@@ -170,42 +170,42 @@ The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) 
      - run time (s)
    * - ``workload``
      - pass
-     - 68
-     - 27.7
+     - 67
+     - 19.5
    * - ``serial``
      - pass
      - 8
-     - 4.4
+     - 2.2
    * - ``core_reset``
      - pass
      - 7
-     - 2.8
+     - 2.0
    * - ``fab_reset``
      - pass
      - 7
-     - 3.5
+     - 2.2
    * - ``registers``
      - pass
      - 5
-     - 2.7
+     - 1.3
    * - ``malformed``
      - pass
      - 11
-     - 5.8
+     - 2.9
    * - ``subframes``
      - pass
-     - 7
-     - 2.9
+     - 6
+     - 1.7
    * - ``registers`` in test mode
      - pass
      - 5
-     - 2.1
+     - 1.3
    * - all eight
      -
-     - 118
-     - 51.8
+     - 116
+     - 33.1
 
-The eight runs fit the 40 s budget of the signoff bench only on a lightly loaded machine. The workload alone takes 58% of the simulated time, because its two full symbols of 32,840 cycles each are the least that gives ``symbol_cycles``.
+The eight runs fit the 40 s budget of the signoff bench only while the machine is not heavily loaded. The workload alone takes 58% of the simulated time, because its two full symbols of about 32,800 cycles each are the least that gives ``symbol_cycles``.
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -214,10 +214,10 @@ The eight runs fit the 40 s budget of the signoff bench only on a lightly loaded
      - measured
      - goal
    * - ``update_cycles``
-     - 19.97 (20.05 over the symbol turn)
-     - at most 40 / N = 20
+     - 39.76 (40.05 over the symbol turn)
+     - at most 40 / N = 40
    * - ``rotation_multipliers``
-     - 2
+     - 1
      -
    * - ``re_cycles``
      - 8.33
@@ -226,7 +226,7 @@ The eight runs fit the 40 s budget of the signoff bench only on a lightly loaded
      - 51 (the package constant)
      - at most 56
    * - ``symbol_cycles``
-     - 32,840
+     - 32,803
      - at most 37,946
 
 The ``re_cycles`` figure misses its goal at this level. Cell 0 without updates finishes one block of 24 REs every 200 cycles, so the figure includes whatever time the weight applier spends between blocks. The goal counts only the spacing inside a block, which the partition testbench measures at ``re_`` and which the top's ports cannot show.
