@@ -43,15 +43,17 @@ The script runs on ``clk_fab`` and is the only sequencer of a run.
      - core reset in mid-traffic with a partition write waiting on the core side, and its release
    * - 0x0C
      - fabric reset in mid-traffic with a partition write open, and its release after a given number of cycles
-   * - 0x12
-     - read repeated until it is answered OKAY, at most 33 times, then checked (the first access after a core reset)
    * - 0x0D, 0x0E, 0x0F, 0x10
      - idle cycles, the workload figures, the chance of ``dm_ready`` high and the chance of a U-plane gap, in percent
+   * - 0x12
+     - read repeated until it is answered OKAY, at most 33 times, then checked (the first access after a core reset)
+   * - 0x00
+     - end of the script
 
 Checks
 ~~~~~~
 
-Expected demapper beats are found by cell, symbol and subcarrier. Beats with the same key (the same block in a later slot) are taken in model order, while the order of blocks across cells and within a cell is free, as the Interface manual states. A run fails at the first of the errors below and stops after ten.
+Expected demapper beats are found by cell, symbol and subcarrier. Beats with the same key (the same block in a later slot) are taken in model order, while the order of blocks across cells and within a cell is free, as the Interface manual states. Each error below prints a ``BENCH FAIL`` line, and a run stops after ten of them. A run passes when it ends with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +106,11 @@ The signoff configuration runs the testbench once for each line below. Every run
    * - ``+test=core_reset``
      - ``rst_core_n`` alone after about a third of the traffic, while a partition write waits on the core side. A global and a partition register are written and read during the reset. A U-plane beat (a message of another type, dropped whatever the configuration) and a partition write come in the first cycle after the release, and new traffic follows
      - ERROR during the reset, OKAY or ERROR for the open write, reset values afterwards in the registers written during the reset, the first write's outcome consistent with a read-back, ERROR answers ending within 33 reads, every beat sent before the reset that does come out, every beat after it
-     - the specification (Resets), DR-5 after a reset
+     - the specification (Resets), the requirements' test of each reset alone
    * - ``+test=fab_reset``
      - ``rst_fab_n`` alone for six cycles in mid-traffic, asserted two cycles into the data phase of a partition write. The U-plane stream pauses and resumes in the first cycle after the release, and a read of the written register is presented in the same cycle. Throughout the run ``dm_ready`` is high in 30% of the cycles and 40% of the U-plane beats follow a gap
      - the open write performed exactly once, the first read waiting for ``ahb_hreadyout`` and returning it, traffic and core registers untouched, the demapper protocol under stalls
-     - the specification (AHB-Lite port, Output merge, Resets)
+     - the specification (AHB-Lite port, Output merge, Resets), the requirements' test of each reset alone
    * - ``+test=registers``
      - reset values of both pages, read-back of four registers in every partition page, writes to a read-only and an unlisted word, HSIZE 0 and 1 writes and reads to two global and two partition registers, accesses to unmapped pages, counters counted, cleared and counted again
      - every response and value, ERROR and unchanged registers for narrow and unmapped accesses
