@@ -115,8 +115,8 @@ module urc_ahb_bridge (
     end
   end
 
-  // The request and its held word carry no fabric reset, so that a request open at a
-  // fabric reset is still finished by the core side. A core reset withdraws it.
+  // the request and its held word carry no fabric reset, so a request open at a fabric
+  // reset is still finished by the core side, and a core reset withdraws it
   always_ff @(posedge clk_fab) begin
     if (start) begin
       request <= 1'b1;

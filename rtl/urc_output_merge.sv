@@ -101,9 +101,8 @@ module urc_output_merge (
     end
   end
 
-  // One-hot grant for the wide selection. The last flag of the pair on offer is held in a
-  // register, loaded from the buffer's head at the grant and from the pair behind it at
-  // each send, so that the end of a block is known from a flop.
+  // one-hot grant for the wide selection, and the last flag of the pair on offer held in a
+  // register, loaded at the grant and from the pair behind it at each send
   always_comb begin
     grant_data = '0;
     grant_second_last = 1'b0;

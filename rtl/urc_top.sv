@@ -231,7 +231,7 @@ module urc_top #(
     .dm_last     (dm_last)
   );
 
-  // partitions; top chain i runs through u_part0 to u_part7 in order
+  // partitions, with top chain i through u_part0 to u_part7 in order
   logic [15:0] chain [9];
 
   assign chain[0] = scan_in;

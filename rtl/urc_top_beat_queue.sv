@@ -32,10 +32,8 @@ module urc_top_beat_queue (
   logic [16:0]      candidate [DEPTH];
   logic             push;
 
-  // A pop only moves the read pointers, so the consumer's late decision reaches no data
-  // register. The data is selected by a one-hot pointer. Keep and last of the head and
-  // next entries are held in registers of their own, because the consumer's decision
-  // depends on them and must not wait for a selection.
+  // a pop moves only the read pointers, and keep and last of the head and next entries
+  // have registers of their own, so the consumer's late decision starts and ends at flops
   assign push = in_valid && in_ready;
   assign head_valid = (count != 3'd0);
   assign next_valid = (count > 3'd1);

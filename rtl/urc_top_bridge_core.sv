@@ -60,8 +60,8 @@ module urc_top_bridge_core (
     .q     (request_core)
   );
 
-  // Alive rises four cycles after reset so that the fabric side always sees a core
-  // reset, however short. A request already high at reset is ignored until it falls.
+  // alive rises four cycles after reset so that the fabric side sees even a short core
+  // reset, and a request already high at reset is ignored until it falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle <= 2'd0;
@@ -187,8 +187,8 @@ module urc_top_bridge_core (
 
   assign cmd_data = queue_data;
 
-  // Only the addressed partition returns bytes, so the returns are merged without the
-  // page and registered in the hub before use.
+  // only the addressed partition returns bytes, so the returns are merged without the
+  // page and registered in the hub before use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       returned_valid <= 1'b0;

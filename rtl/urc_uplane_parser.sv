@@ -85,8 +85,8 @@ module urc_uplane_parser (
   assign window_bytes = {next_bytes, head_bytes};
   assign end_known = head_valid && (head_last || (next_valid && next_last));
 
-  // Every field starts on an even byte, so the position counts byte pairs. A one-hot copy
-  // selects the bytes, which keeps their fan-out off the binary position's decisions.
+  // every field starts on an even byte, so the position counts byte pairs, and a one-hot
+  // copy selects the bytes to keep their fan-out off the binary position
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       window[j] = 8'd0;
@@ -276,8 +276,8 @@ module urc_uplane_parser (
     endcase
   end
 
-  // Beat movement, decided apart from the tokens with each state's fixed amount, because
-  // it closes the loop through the byte window in one cycle.
+  // beat movement is decided apart from the tokens, from each state's fixed amount, because
+  // it closes the loop through the byte window in one cycle
   logic       pop_end;
   logic       pop_step;
 
@@ -456,8 +456,7 @@ module urc_uplane_parser (
   assign token_antenna = eaxc_for_antenna[1:0];
   assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
 
-  // A skid buffer holds the checked token, so the verdict's back-pressure stops at a flop
-  // and does not reach the byte window.
+  // a skid buffer holds the checked token, so the feed's back-pressure stops at a flop
   logic [129:0] checked;
 
   assign checked = {
@@ -537,8 +536,8 @@ module urc_uplane_parser (
   assign section_forward = !dropping_now && !section_malformed && check_enabled;
   assign forward_now = check_section ? section_forward : (check_payload && forwarding);
   assign route_now = check_section ? check_cell : route;
-  // Dropped beats also wait for their feed's ready, which keeps the verdict out of the
-  // back-pressure path at the cost of a few cycles on dropped sections.
+  // dropped beats also wait for their feed's ready, which keeps the verdict out of the
+  // back-pressure path at the cost of a few cycles on dropped sections
   assign check_ready = sec_ready[route_now];
   assign check_take = check_valid && check_ready;
 

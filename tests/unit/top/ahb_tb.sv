@@ -153,7 +153,7 @@ module ahb_tb;
     end
   endtask
 
-  // pipelined master; a fabric reset drops whatever it holds
+  // pipelined master, which a fabric reset empties
   always_ff @(posedge clk_fab) begin
     fab_cycle <= fab_cycle + 1;
     if (!rst_fab_n) begin
@@ -314,7 +314,7 @@ module ahb_tb;
     push(0, 12'h000, 0);
     drain();
 
-    // counters: read while messages of another type arrive, then clear
+    // counters read while messages of another type arrive, then cleared
     other_target = 80;
     for (int k = 0; k < 6; k++) begin
       push(0, 12'h024, 0, 3'd2, 1'b0, 1'b1);

@@ -1,5 +1,4 @@
-// bench stand-in for the partition: configuration registers, and one block of patterned
-// combined beats for each section of two or more PRBs that starts on an even PRB
+// stand-in partition for the top's unit benches
 module urc_part (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -36,7 +35,7 @@ module urc_part (
   logic        stall;
 
   assign scan_out = scan_in;
-  // section headers and the blocks they ask for
+  // one patterned block for each section of two or more PRBs that starts on an even PRB
   logic        header_next;
   logic [63:0] header;
   logic [15:0] pending [$];
