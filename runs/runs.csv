@@ -2,3 +2,11 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 001,urc_part,placement,2,93621,47.5,-204.3,-171843,,,,13458,7.9,001_part_placement.rst
 002,urc_part,global placement (stopped),2,,,,,,,,,,001_part_placement.rst
 003,urc_part,placement,2,88408,46.5,-2.7,-16.3,,,,13064,1.8,001_part_placement.rst
+004,urc_top,power grid (failed),2,,,,,,,,,,004_top_grid_edge_rails.rst
+005,urc_top,placement,2,33478,83.3,-447.2,-22432,,,,5411,,005_top_placement.rst
+006,urc_top,placement,2,30268,84.1,-577.7,-40469,,,,5344,,005_top_placement.rst
+007,urc_top,placement,2,30981,,-494.6,-62587,,,,5482,,005_top_placement.rst
+008,urc_top,global placement (stopped),2,,,,,,,,,,005_top_placement.rst
+009,urc_top,placement,2,33506,,-736.5,-39074,,,,5970,,005_top_placement.rst
+010,urc_top,placement,2,33400,84.3,-574.5,-39689,,,,5965,4.2,005_top_placement.rst
+011,urc_top,placement,2,33262,84.3,-773.5,-63202,,,,5919,0.0,005_top_placement.rst

@@ -1,5 +1,5 @@
-Top power grid: rails on the die edge
-=====================================
+Top power grid, rails on the die edge (run 004)
+===============================================
 
 The first grid of the L floorplan failed its own connectivity check. The core polygon was the die polygon, so the lowest row of the channel between the columns and the highest row of the channel under the notch had a rail on the die edge. pdngen dropped the vias from those rails to the M7 straps and left them open.
 
