@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -13,6 +14,7 @@ from urc_model import dmrs  # noqa: E402
 from urc_model import link  # noqa: E402
 from urc_model import regs  # noqa: E402
 from urc_model import partition  # noqa: E402
+from urc_model import sizing  # noqa: E402
 from urc_model import slicer  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "control")
@@ -236,7 +238,7 @@ BUSY_SCHEDULE = [(9, 3, 2), (9, 3, 3), (9, 3, 4), (9, 3, 5)]
 SMALL_SCHEDULE = [(9, 3, symbol) for symbol in range(14)] + [(10, 0, symbol) for symbol in range(4)]
 
 
-def control_case(seed, schedule=FULL_SCHEDULE, retire_rate=0.03, blocks_used=None, multipliers=2):
+def control_case(seed, schedule=FULL_SCHEDULE, retire_rate=0.03, blocks_used=None, multipliers=None):
     generator = random.Random(seed)
     config = partition.PartitionConfig(dmrs_map=0x0804, n_id=generator.randrange(1 << 16), cdm2=bool(seed & 1),
                                        mod_table=[generator.randrange(4) for _ in range(partition.BLOCKS)],
@@ -302,16 +304,17 @@ def run_control(corrupt):
     write_files(files)
     passed &= simulate(binary, plusargs + ["+ready=80", "+seed=3"])
 
-    # one multiplier: a copy of the package with N = 1
+    # the other size: a copy of the package with N = 2 where it has 1, and 1 where it has 2
+    other = 3 - sizing.rotation_multipliers()
     folder = os.path.join(BUILD, "single")
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(ROOT, "rtl", "urc_pkg.sv")) as handle:
         package = handle.read()
-    package = package.replace("ROTATION_MULTIPLIERS = 2;", "ROTATION_MULTIPLIERS = 1;")
+    package = re.sub(r"ROTATION_MULTIPLIERS = \d+;", "ROTATION_MULTIPLIERS = %d;" % other, package)
     with open(os.path.join(folder, "urc_pkg.sv"), "w") as handle:
         handle.write(package)
     single = build("control_single", "control_tb", [os.path.join(folder, "urc_pkg.sv")] + sources[1:])
-    files, plusargs, _ = control_case(14, BUSY_SCHEDULE[:2], 0.02, multipliers=1)
+    files, plusargs, _ = control_case(14, BUSY_SCHEDULE[:2], 0.02, multipliers=other)
     write_files(files)
     passed &= simulate(single, plusargs + ["+ready=100"])
     return passed
