@@ -35,8 +35,6 @@ module urc_top_beat_queue (
   // a pop moves only the read pointers, and keep and last of the head and next entries
   // have registers of their own, so the consumer's late decision starts and ends at flops
   assign push = in_valid && in_ready;
-  assign head_valid = (count != 3'd0);
-  assign next_valid = (count > 3'd1);
   assign next_select = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
 
   always_comb begin
@@ -72,11 +70,15 @@ module urc_top_beat_queue (
       read_index <= 2'd0;
       read_select <= DEPTH'(1);
       count <= 3'd0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       write_index <= write_index + 2'(push);
       read_index <= read_index + pop_count;
       count <= count_after[pop_count];
+      head_valid <= (count_after[pop_count] != 3'd0);
+      next_valid <= (count_after[pop_count] > 3'd1);
       in_ready <= (count_after[pop_count] != 3'(DEPTH));
       if (pop_count == 2'd1) begin
         read_select <= next_select;
