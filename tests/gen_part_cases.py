@@ -2,7 +2,6 @@
 """Partition testbench vectors from the reference model. Run from the repository root with PYTHONPATH=model."""
 
 import os
-import re
 
 import numpy as np
 
@@ -10,7 +9,6 @@ from urc_model import dmrs
 from urc_model import regs
 from urc_model import slicer
 from urc_model.partition import Partition
-from urc_model.partition import PartitionConfig
 
 OP_END = 0x00
 OP_BEAT = 0x01
@@ -22,17 +20,6 @@ OP_SYNC = 0x06
 OP_MODE = 0x07
 
 OUTPUT_DIR = os.path.join("tests", "cases", "part")
-PACKAGE = os.path.join("rtl", "urc_pkg.sv")
-
-
-def rotation_multipliers():
-    """The sizing parameter as the RTL has it, since it sets the updates per block."""
-    with open(PACKAGE) as package:
-        return int(re.search(r"parameter\s+int\s+ROTATION_MULTIPLIERS\s*=\s*(\d+)", package.read()).group(1))
-
-
-def new_partition():
-    return Partition(PartitionConfig(rotation_multipliers=rotation_multipliers()))
 
 
 class Run:
@@ -271,7 +258,7 @@ def read_status(run):
 
 def workload():
     """273-PRB carrier at full rate, DMRS symbol and three data symbols at mixed modulation."""
-    run = Run("workload", new_partition)
+    run = Run("workload", Partition)
     run.mode(ul_gap=8, ul_gap_max=2, measure=True)
     traffic = Traffic(run, Air(seed=101))
     traffic.orders = [(block // 9) % 4 for block in range(BLOCKS)]
@@ -287,7 +274,7 @@ def workload():
 
 def reset():
     """Reset in mid-traffic, with a ul_ beat and a cfg_ write held from reset into its first free cycle."""
-    run = Run("reset", new_partition)
+    run = Run("reset", Partition)
     run.mode(ul_gap=40, ul_gap_max=3, re_stall=60, cfg_gap=60)
     traffic = Traffic(run, Air(seed=102))
     run.write(regs.FORGET, 0x1F000)
@@ -314,7 +301,7 @@ def reset():
 
 def traffic_commands():
     """Strong re_ back-pressure and ul_ gaps, with configuration commands between the sections."""
-    run = Run("traffic", new_partition)
+    run = Run("traffic", Partition)
     run.mode(ul_gap=80, ul_gap_max=8, re_stall=60, cfg_gap=40, re_hold=240)
     traffic = Traffic(run, Air(seed=103))
     traffic.orders = [block % 4 for block in range(BLOCKS)]
@@ -342,7 +329,7 @@ def traffic_commands():
 def window():
     """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a
     full round, then incomplete blocks at the end of a burst retired by the timer."""
-    run = Run("window", new_partition)
+    run = Run("window", Partition)
     run.mode(ul_gap=30, ul_gap_max=4, re_stall=50)
     traffic = Traffic(run, Air(seed=104))
     run.write(regs.DMRS_MAP, 1 << 2 | 1 << 5 | 1 << 8)
@@ -384,7 +371,7 @@ def window():
 def value_range():
     """Silent antenna and full-scale input at the largest forgetting factor, then at the smallest, then
     saturated samples with forgetting factors outside the range that the engine takes."""
-    run = Run("range", new_partition)
+    run = Run("range", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     air = Air(seed=106)
     air.silent.append((3, 0, 96))
@@ -420,7 +407,7 @@ def value_range():
 
 def boost():
     """Two CDM groups without data, so a boosted DMRS, with 64QAM data."""
-    run = Run("boost", new_partition)
+    run = Run("boost", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     traffic = Traffic(run, Air(seed=107, noise=0.01))
     traffic.orders = [slicer.QAM64] * BLOCKS
@@ -436,7 +423,7 @@ def boost():
 
 def modulation():
     """Two allocations at different orders, a committed table change between slots, and a partial table."""
-    run = Run("modulation", new_partition)
+    run = Run("modulation", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30, cfg_gap=30)
     traffic = Traffic(run, Air(seed=108, noise=0.01))
     first = [slicer.QAM64] * 4 + [slicer.QAM16] * 4 + [slicer.QPSK] * (BLOCKS - 8)
@@ -474,7 +461,7 @@ def modulation():
 def slots():
     """First slot after reset with a DMRS section lost, a channel change between slots, and DMRS on two
     symbols of slots in several subframes and frames."""
-    run = Run("slots", new_partition)
+    run = Run("slots", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     air = Air(seed=110)
     traffic = Traffic(run, air)
