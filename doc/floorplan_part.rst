@@ -39,22 +39,22 @@ The core is sized at 46% utilization on the synthesized netlist. Every flop is c
      - value
    * - standard cells
      - synthesized cells, flops at the scan flop's area
-     - 12,758 um2
+     - 12,747 um2
    * - macros
      - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0
      - 8,427 um2
    * - core area
-     - (12,758 + 8,427) / 0.46
-     - 46,054 um2
+     - (12,747 + 8,427) / 0.46
+     - 46,030 um2
    * - core
      - height from the area and the aspect, rounded up
-     - 245.00 um by 188.46 um
+     - 244.67 um by 188.19 um
    * - die
      - core and 1.08 um on each side
-     - 247.16 um by 190.62 um
+     - 246.83 um by 190.35 um
    * - starting utilization
      - cells and macros over the core
-     - 45.9%
+     - 46.0%
 
 The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 85,438 cells (79,890 without buffers and ties, 15,252 of them flops), so the partition has grown to the size above. The figure is replaced at every synthesis, and the top's floorplan reads it from the partition's own view.
 
@@ -71,13 +71,13 @@ Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or M
      - width or height
    * - west and east
      - one fifth of the core width left after the four columns, at least 22 um
-     - 35.59 um each
+     - 35.53 um each
    * - central
      - the rest of the width
-     - 106.95 um
+     - 106.73 um
    * - south
      - core height less the 126 um column
-     - 62.10 um
+     - 61.83 um
 
 Each pin edge faces at least 20 um of logic, which holds the address, write-data and read-data flops of the bank and the hold buffers that its 50 ps hold requirement will need (about five on each input). The central band holds the rotation engine and the weight applier, which read all four factor banks and all four sample banks. The south band holds the port flops, the decompressor and its FIFO, and the configuration registers. Buses from the outer bands cross the column pairs on M5 and M6, since the macros block M1 to M4 only.
 
@@ -125,7 +125,7 @@ Clocking and reset
 Scan
 ~~~~
 
-After synthesis every ``DFFHQNx1_ASAP7_75t_L`` outside the reset synchronizer is replaced by ``SDFHx1_ASAP7_75t_L``, with its scan enable on ``scan_en``. The 16 chains are stitched after global placement, by location. The flops are split by x into 16 strips of equal count, and each chain runs north through the west half of its strip and back south through the east half. Its last flop drives a lockup latch (``DLLx1_ASAP7_75t_L``, open while the clock is low), which drives ``scan_out[i]``, so the next chain's first flop captures half a cycle after the latch opens. No chain ends on the first stage of a synchronizer. The scan flop has only an inverted output, so every chain inverts between flops, which the scan shift simulation allows for.
+After synthesis every ``DFFHQNx1_ASAP7_75t_L`` outside the reset synchronizer is replaced by ``SDFHx1_ASAP7_75t_L``, with its scan enable on ``scan_en``. The 16 chains are stitched after global placement, by location. The flops are split by x into 16 strips of equal count, and each chain runs north through the west half of its strip and back south through the east half. Its last flop drives a lockup latch (``DLLx1_ASAP7_75t_L``, open while the clock is low), which drives ``scan_out[i]``, so the next chain's first flop captures half a cycle after the latch opens. Every port but the clock has a buffer at its pin, the scan ports and the test pins included. No chain ends on the first stage of a synchronizer. The scan flop has only an inverted output, so every chain inverts between flops, which the scan shift simulation allows for.
 
 Constraints
 ~~~~~~~~~~~
@@ -178,19 +178,19 @@ The partition is placed with timing-driven global placement, electrical and setu
      - value
      - goal
    * - worst setup slack
-     - -2.7 ps
+     - -3.7 ps
      - -47 ps or better (5% of the period)
    * - total negative slack
-     - -16.3 ps
+     - -23.8 ps
      -
    * - placed cells
-     - 88,408
+     - 87,783
      -
    * - utilization
      - 46.5%
      -
    * - SLVT share
-     - 1.8%
+     - 1.3%
      - at most 32%
 
 The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 to 24 levels), the engine's ``k`` and ``beta`` updates, and the weight applier's 18 by 8 bit products (23 levels). About 750 engine endpoints lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.

@@ -23,3 +23,6 @@ The second macro of each pair is now rounded away from the first, which leaves a
      - 20 nm gap
 
 The check now also holds every macro inside the core. Nothing else about the floorplan changed.
+
+Run 005, on the corrected floorplan and with buffers on the test and scan ports, placed with a worst slack of -3.7 ps and a TNS of -23.8 ps at SS (87,783 cells, 46.5% utilization, 1.3% SLVT), against -2.7 ps and -16.3 ps in run 003 on slightly older RTL. The floorplan check passed on it with no failure.
+
