@@ -116,8 +116,8 @@ The signoff configuration runs the testbench once for each line below. Every run
      - every response and value, ERROR and unchanged registers for narrow and unmapped accesses
      - DR-16
    * - ``+test=malformed``
-     - valid traffic on cells 0 to 5 with seven kinds of malformed message or section, a message of another type and sections for disabled cells 6 and 7 among it, a section cut inside its fourth PRB and a lost section, followed by a second round on the same PRBs, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
-     - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``
+     - valid traffic on cells 0 to 5 with ten kinds of malformed message or section (among them a bad second section, and an ``ecpriPayload`` longer and shorter than the message), a message of another type, sections for disabled cells 6 and 7, a section cut inside its fourth PRB and a lost section. A second round on the same PRBs follows in two-section messages, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
+     - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, the order breaks of the multi-section messages
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
      - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0

@@ -376,8 +376,8 @@ def registers():
 def malformed():
     """Malformed sections, other message types and disabled cells among valid traffic, dropped
     and counted, with the counters read while it runs (DR-17); a truncated and a lost section
-    leave incomplete blocks that the next round retires (DR-5), and a lone section at the end is
-    retired by the timer."""
+    leave incomplete blocks that the next round, sent as two-section messages, retires (DR-5),
+    and cell 3's stray PRBs are retired by the timer at the end."""
     run = Run("malformed", 7)
     run.op(OP_DM_READY, data=70)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
@@ -385,20 +385,32 @@ def malformed():
     messages = run.messages(order, 2)
     prb = run.channels[0].prb(1)
 
-    def bad_section(comp_header=0x91, start=0, count=1, rb=0):
-        header = bytearray(parser.section_header(start, count, comp_header=comp_header, rb=rb))
-        return header
+    def message(cell, antenna, sections, symbol=2, **fields):
+        return parser.uplane_message(parser.eaxc_id(cell, antenna), 0, 0, 0, symbol, sections, **fields)
 
-    variants = []
-    base = parser.uplane_message(parser.eaxc_id(1, 2), 0, 0, 0, 2, [(200, 1, prb)])
-    variants.append(base[:12] + bytes(bad_section(comp_header=0x81)) + prb)
-    variants.append(base[:12] + bytes(bad_section(rb=1)) + prb)
-    variants.append(parser.uplane_message(parser.eaxc_id(1, 2), 0, 0, 0, 2, [(270, 4, prb * 4)]))
-    variants.append(parser.uplane_message(parser.eaxc_id(2, 0), 0, 0, 0, 2, [(100, 1, prb)], message_type=1))
-    variants.append(parser.uplane_message(parser.eaxc_id(2, 0), 0, 0, 0, 2, [(100, 1, prb)], revision=2))
-    variants.append(parser.uplane_message(parser.eaxc_id(2, 0), 0, 10, 0, 2, [(100, 1, prb)]))
-    variants.append(bytes(17))
-    variants.append(base[:12] + bytes(bad_section()))
+    # cell 3's stray PRBs lie in window slots that no round uses, so only the timer retires them
+    bad_header = bytearray(parser.section_header(200, 1))
+    bad_header[4] = 0x81
+    bad_rb = bytearray(parser.section_header(200, 1))
+    bad_rb[1] |= 0x08
+    second_bad = bytearray(message(3, 0, [(30, 1, prb), (31, 1, prb)]))
+    second_bad[12 + 6 + 28 + 4] = 0x81
+    short_payload = message(3, 0, [(34, 2, prb * 2)], payload_size=8 + 6 + 28)
+    long_payload = message(3, 0, [(32, 1, prb)], payload_size=8 + 6 + 28 * 2)
+    variants = [
+        message(1, 2, [(200, 1, prb)])[:12] + bytes(bad_header) + prb,
+        message(1, 2, [(200, 1, prb)])[:12] + bytes(bad_rb) + prb,
+        message(1, 2, [(270, 4, prb * 4)]),
+        message(2, 0, [(100, 1, prb)], message_type=1),
+        message(2, 0, [(100, 1, prb)], revision=2),
+        parser.uplane_message(parser.eaxc_id(2, 0), 0, 10, 0, 2, [(100, 1, prb)]),
+        bytes(17),
+        message(1, 2, [(200, 1, prb)])[:12] + parser.section_header(200, 1),
+        bytes(second_bad),
+        message(7, 1, [(0, 2, prb * 2), (2, 2, prb * 2)]),
+        long_payload,
+        short_payload,
+    ]
 
     # a truncated section and a lost one leave blocks short of an antenna
     cut = {}
@@ -408,19 +420,25 @@ def malformed():
         if (cell, antenna, start) == (4, 2, 8):
             cut[index] = True
     stream = []
-    for index, message in enumerate(messages):
+    for index, message_bytes in enumerate(messages):
         if index in cut:
             continue
-        stream.append(message)
-        if index % 12 == 5:
-            stream.append(variants[(index // 12) % len(variants)])
+        stream.append(message_bytes)
+        if index % 8 == 5:
+            stream.append(variants[(index // 8) % len(variants)])
             stream.extend(run.messages([(6 + index % 2, index % 4, 8 * (index % 30), 2)], 2))
     run.send(stream)
     run.watch([4 * word for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED)])
     run.wait_dm()
 
     # the next round meets the incomplete blocks in their window slots and retires them
-    run.traffic(required_order(ALL_CELLS[:6], 0, 24), 3)
+    second = []
+    for cell, antenna, start, count in required_order(ALL_CELLS[:6], 0, 24):
+        channel = run.channels[cell]
+        sections = [(start, 4, b"".join(channel.prb(antenna) for _ in range(4))),
+                    (start + 4, 4, b"".join(channel.prb(antenna) for _ in range(4)))]
+        second.append(message(cell, antenna, sections, symbol=3))
+    run.send(second)
     run.wait_dm()
 
     # a lone antenna's section is retired by the timer once cell 3 has been idle long enough
