@@ -46,6 +46,8 @@ set_output_delay {*}$fab_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # scan outputs
+set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}] ;# chain data leaves only in shift, which times it at 10 ns
 
 # resets
