@@ -198,7 +198,7 @@ Clocking
 
 ``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree is built as a trunk north and south along the west column, with a branch east through the channel above E4 and down the channel between the columns. Its leaves are the partitions' clock pins and the top's own flops. The top balances its flops to the partitions' registers with the insertion delay given by the partition's timing view. ``clk_fab`` reaches only the hub.
 
-The partition's timing view is written from its placed database in one session per corner, slow and fast, and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
+The partition's timing view is written from its placed database in one session per corner (slow, fast and typical) and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
 
 The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency. The core reset port is the exception. It runs raw to every partition, which synchronizes it again, so its release is given two core periods to cross the L (about 1,100 um from the west edge to the far corner of E6).
 

@@ -87,3 +87,16 @@ Results
 In run 011 the links to and from the partitions meet timing, and 371 endpoints inside the top fail. The worst is the hub's synchronized core reset, which reaches the feed link beside E6 after 1,669 ps through 21 buffers. The feed links also fail on the parser's section decode (17 levels before the wire in run 010), the output merge on its block buffers (-292 ps) and the parser on its event logic (-213 ps). All of them lie in the RTL: the far feed links need their reset retimed by a register stage or two on the way, and the parser's and merge's deepest paths need a pipeline stage. The top holds 8.7% of its row area in cells, so placement does not limit it.
 
 The register slices of ``u_part4``, ``u_part5`` and ``u_part6`` came into the RTL before run 011. Hold, the clock tree, global routing and IR drop were not run. The partition's views come from its placed database before its clock tree, so its clock pin carries 5.1 pF and its ``scan_en`` pin 18.7 pF, and the top's slew report is dominated by the latter.
+
+Early sign-off
+~~~~~~~~~~~~~~
+
+``signoff run --early`` was run on the synthesized netlist and on the database of run 011, with a configuration that lists ``urc_part`` as a macro (its abstract and the slow, fast and typical views) and both modes. On the placed database, and after ``scan_out`` got an output delay under its false path, it gave SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing (26,302 timed endpoints, 17 exceptions). Before that change it failed two items::
+
+   fail paths: 1 of 17 exceptions match no path in any mode: set_false_path at constraints/urc_top_func.sdc:49
+   fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], scan_out[10], ...
+
+The committed ``signoff/urc_top.toml`` does not list ``urc_part`` as a macro yet, so ``make ci-top-early`` stops when the netlist is read::
+
+   [ERROR ORD-2013] instance u_part0 LEF master urc_part not found.
+
