@@ -38,7 +38,7 @@ The die is a rectilinear polygon in OpenDB, so rows, taps and placement follow t
 Slots
 ~~~~~
 
-W3 is the hub. It holds the parser, the output merge, the AHB-Lite bridge, the feed links and the reset synchronizers. Its west side is the die's west edge, and its east side is the notch's inner edge. The partitions are assigned in scan order, down the west column and back up the east one, so every hop of the scan chains joins two neighbouring slots.
+W3 is the hub. It holds the parser, the output merge, the AHB-Lite bridge, the global registers and the reset synchronizers, and the feed links are placed in the channels beside their partitions' pins. Its west side is the die's west edge, and its east side is the notch's inner edge. The partitions are assigned in scan order, down the west column and back up the east one, so every hop of the scan chains joins two neighbouring slots.
 
 .. list-table:: Slot assignment
    :header-rows: 1
@@ -85,7 +85,7 @@ A partition's pins are on its south edge. W1 and W2 are placed R0, so their pins
 Channels and feeds
 ~~~~~~~~~~~~~~~~~~
 
-A partition's links are 169 wires. Top wires cross partitions vertically on M7 only, because a partition routes M1 to M6. They run horizontally in the hub and in the channels, where their repeaters and register slices are placed. The feeds of E5 and E6 run south on M7 over W4 and W5 and turn east in their own channels. The channel between the columns then carries only the clock, reset, test and scan wires of the south-east column.
+A partition's links are 169 wires. Top wires cross partitions vertically on M7 only, because a partition routes M1 to M6 and its abstract blocks those layers over its whole area. They run horizontally in the hub and in the channels, where their repeaters and register slices are placed. The feeds of E5 and E6 run south on M7 over W4 and W5 and turn east in their own channels. The channel between the columns then carries only the clock, reset, test and scan wires of the south-east column.
 
 Over W4 four feeds cross (W5, W6, E5 and E6), which is 676 wires. W4 is 246.834 um wide, which is 3,856 M7 tracks at a 0.064 um pitch. The supply straps block about one track in eight, so the crossings take a fifth of the free M7 tracks. Over W5 two feeds cross, and over W2 one.
 
