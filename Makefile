@@ -18,7 +18,6 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
-export FLOW_SDC := constraints/urc_part_flow.sdc
 
 .PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part ci
 
