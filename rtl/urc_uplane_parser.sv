@@ -371,9 +371,11 @@ module urc_uplane_parser (
   logic message_clk;
   logic section_clk;
 
+  // the token and section registers load whenever the slot is free, and token_valid says
+  // whether they hold a token, so the late emit decision stays off the gate enables
   urc_clock_gate u_token_gate (
     .clk     (clk),
-    .enable  (token_ready && emit),
+    .enable  (token_ready),
     .scan_en (scan_en),
     .gclk    (token_clk)
   );
@@ -387,7 +389,7 @@ module urc_uplane_parser (
 
   urc_clock_gate u_section_gate (
     .clk     (clk),
-    .enable  (token_ready && emit_section),
+    .enable  (token_ready),
     .scan_en (scan_en),
     .gclk    (section_clk)
   );
