@@ -296,7 +296,7 @@ def run_top(corrupt):
     passed = True
     for seed, ready in ((1, 100), (2, 40)):
         print("top run %d: demapper ready %d%%" % (seed, ready))
-        passed &= simulate(binary, ["+seed=%d" % seed, "+ready=%d" % ready])
+        passed &= simulate(binary, ["+seed=%d" % seed, "+ready=%d" % ready] + (["+corrupt=1"] if corrupt else []))
     return passed
 
 

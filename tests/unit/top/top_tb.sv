@@ -73,6 +73,7 @@ module top_tb;
   int           errors = 0;
   int           beat_in_block = 0;
   int           ready_percent;
+  int           corrupt = 0;
   logic         streaming = 1'b0;
   logic         checking = 1'b1;
   logic         resume = 1'b0;
@@ -157,6 +158,9 @@ module top_tb;
       end else begin
         block = blocks[dm_cell][0];
         sc = 12'(24 * block[7:0] + 4 * beat_in_block);
+        if (corrupt != 0 && dm_blocks == 5) begin
+          sc = sc ^ 12'd4;
+        end
         if (dm_symbol != block[11:8] || dm_sc != sc || dm_last != (beat_in_block == 5)
             || dm_data != {4'hB, sc + 12'd3, 4'h0, 12'(block[11:8]), 4'hA, sc + 12'd2, 4'h0, 12'(block[11:8]),
                            4'hB, sc + 12'd1, 4'h0, 12'(block[11:8]), 4'hA, sc, 4'h0, 12'(block[11:8])}) begin
@@ -199,6 +203,7 @@ module top_tb;
     int   fresh;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 60;
+    void'($value$plusargs("corrupt=%d", corrupt));
     void'($urandom(seed));
     for (int start = 0; start < 40; start += 2) begin
       for (int antenna = 0; antenna < 4; antenna++) begin
