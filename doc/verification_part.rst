@@ -133,8 +133,8 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - ``MOD_ACTIVE`` and ``MOD_COMMIT`` after each slot
      - DR-8, DR-21
    * - ``slots``
-     - first slot after reset with symbols 0 and 1 ahead of the DMRS and antenna 1 missing from PRBs 8 to 15 of the DMRS symbol, a full slot, a new channel between slots 2 and 3 with symbols 0 and 1 sent in both, then DMRS on symbols 2 and 11 in frames 3 and 4 at slots 1, 7, 12, 0 and 19 with scrambling identity 0x2A5
-     - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot
+     - first slot after reset with symbols 0 and 1 ahead of the DMRS and antenna 1 missing from PRBs 8 to 15 of the DMRS symbol, a full slot, a new channel between slots 2 and 3 with symbols 0 and 1 sent in both, then DMRS on symbols 2 and 11 in frames 3 and 4 at slots 1, 7, 12, 0 and 19 with scrambling identity 0x2A5, and last a slot of one block, so that every issue goes to the same block
+     - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot, an update that waits for the write-back of the one before
      - DR-9, DR-11, DR-19
 
 Figures

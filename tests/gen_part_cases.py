@@ -459,8 +459,8 @@ def modulation():
 
 
 def slots():
-    """First slot after reset with a DMRS section lost, a channel change between slots, and DMRS on two
-    symbols of slots in several subframes and frames."""
+    """First slot after reset with a DMRS section lost, a channel change between slots, DMRS on two
+    symbols of slots in several subframes and frames, and a slot of a single block."""
     run = Run("slots", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
     air = Air(seed=110)
@@ -492,6 +492,13 @@ def slots():
         for symbol in (2, 3, 11):
             traffic.symbol(slot, symbol, last=8)
         run.drain()
+    read_status(run)
+
+    # one block alone, so that every issue slot goes to it and each update must wait for the last
+    traffic.frame = 5
+    for symbol in (2, 3, 4):
+        traffic.symbol(3, symbol, last=2)
+    run.drain()
     read_status(run)
     return run
 
