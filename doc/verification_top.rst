@@ -108,7 +108,7 @@ The signoff configuration runs the testbench once for each line below. Every run
      - ERROR during the reset, OKAY or ERROR for the open write, reset values afterwards in the registers written during the reset, the first write's outcome consistent with a read-back, ERROR answers ending within 33 reads, every beat sent before the reset that does come out, every beat after it
      - the specification (Resets), the requirements' test of each reset alone
    * - ``+test=fab_reset``
-     - ``rst_fab_n`` alone for six cycles in mid-traffic, asserted two cycles into the data phase of a partition write. The U-plane stream pauses and resumes in the first cycle after the release, and a read of the written register is presented in the same cycle. Throughout the run ``dm_ready`` is high in 30% of the cycles and 40% of the U-plane beats follow a gap
+     - ``rst_fab_n`` alone for six cycles in mid-traffic, asserted two cycles into the data phase of a partition write. The U-plane stream pauses and resumes in the first cycle after the release, and a read of the written register is presented in the same cycle. ``dm_ready`` stays low for the first 500 fabric cycles, so every block buffer and output register fills, and is then high in 30% of the cycles. 40% of the U-plane beats follow a gap
      - the open write performed exactly once, the first read waiting for ``ahb_hreadyout`` and returning it, traffic and core registers untouched, the demapper protocol under stalls
      - the specification (AHB-Lite port, Output merge, Resets), the requirements' test of each reset alone
    * - ``+test=registers``
@@ -116,7 +116,7 @@ The signoff configuration runs the testbench once for each line below. Every run
      - every response and value, ERROR and unchanged registers for narrow and unmapped accesses
      - DR-16
    * - ``+test=malformed``
-     - valid traffic on cells 0 to 5 with ten kinds of malformed message or section (among them a bad second section, and an ``ecpriPayload`` longer and shorter than the message), a message of another type, sections for disabled cells 6 and 7, a section cut inside its fourth PRB and a lost section. A second round on the same PRBs follows in two-section messages, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
+     - valid traffic on cells 0 to 5 with twelve kinds of malformed message or section (among them a bad second section, a message ending after a later section header or a few bytes into one, and an ``ecpriPayload`` longer and shorter than the message), a message of another type, sections for disabled cells 6 and 7, a section cut inside its fourth PRB and a lost section. A second round on the same PRBs follows in two-section messages, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
      - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, the order breaks of the multi-section messages
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``

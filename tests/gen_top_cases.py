@@ -292,14 +292,18 @@ def core_reset():
 def fab_reset():
     """rst_fab_n alone in mid-traffic with a partition write open, then an AHB access and a U-plane
     beat in the first cycle after the release; traffic and core registers are untouched. The
-    demapper is ready a third of the time and the stream has gaps throughout."""
+    demapper holds off at first and is then ready a third of the time, and the stream has gaps
+    throughout."""
     run = Run("fab_reset", 4)
-    run.op(OP_DM_READY, data=30)
     run.op(OP_GAPS, data=40)
     run.write(GLOBAL_CELL_ENABLE, 0xFF)
+
+    # the demapper holds off long enough for every block buffer and output skid to fill
+    run.op(OP_DM_READY, data=0)
     for symbol in (2, 3):
         run.traffic(required_order(ALL_CELLS, 0, 24), symbol)
     run.op(OP_IDLE, data=500)
+    run.op(OP_DM_READY, data=30)
     address = partition_address(2, regs.MOD_NEXT + 1)
     run.model.ahb_write(address, 0x5555_AAAA)
     run.op(OP_FAB_RESET, address=address, data=0x5555_AAAA, extra=6)
@@ -410,6 +414,8 @@ def malformed():
         message(7, 1, [(0, 2, prb * 2), (2, 2, prb * 2)]),
         long_payload,
         short_payload,
+        message(3, 0, [(36, 1, prb)]) + parser.section_header(37, 1),
+        message(3, 0, [(38, 1, prb)]) + bytes(3),
     ]
 
     # a truncated section and a lost one leave blocks short of an antenna
@@ -424,8 +430,8 @@ def malformed():
         if index in cut:
             continue
         stream.append(message_bytes)
-        if index % 8 == 5:
-            stream.append(variants[(index // 8) % len(variants)])
+        if index % 6 == 5:
+            stream.append(variants[(index // 6) % len(variants)])
             stream.extend(run.messages([(6 + index % 2, index % 4, 8 * (index % 30), 2)], 2))
     run.send(stream)
     run.watch([4 * word for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED)])
