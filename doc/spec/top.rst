@@ -89,7 +89,7 @@ A section that passes every check below goes to its cell's feed as one header be
 Drops and counts
 ~~~~~~~~~~~~~~~~
 
-Checks are made in the order of the table, and the first that fails decides. Each row counts once in one counter of the global page.
+The header checks are made in the order of the table, and the first that fails decides. The last two rows concern where the message ends, and they are counted once for the message in addition to any earlier row. A dropped message or section adds nothing further.
 
 .. list-table::
    :header-rows: 1
