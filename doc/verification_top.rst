@@ -161,7 +161,7 @@ For a run outside the signoff command, the testbench is built with the RTL in th
 Results
 ~~~~~~~
 
-The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 1 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 7, and the set has taken between 32 s and 52 s at other times.
+The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 1 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 10, and the set has taken between 32 s and 52 s at other times.
 
 .. list-table::
    :header-rows: 1
@@ -177,37 +177,37 @@ The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) 
    * - ``serial``
      - pass
      - 8
-     - 2.2
+     - 2.5
    * - ``core_reset``
      - pass
      - 7
-     - 2.0
+     - 2.1
    * - ``fab_reset``
      - pass
      - 7
-     - 2.2
+     - 2.1
    * - ``registers``
      - pass
      - 5
-     - 1.3
+     - 1.2
    * - ``malformed``
      - pass
-     - 11
-     - 2.9
+     - 12
+     - 3.3
    * - ``subframes``
      - pass
      - 6
-     - 1.7
+     - 2.0
    * - ``registers`` in test mode
      - pass
      - 5
-     - 1.3
+     - 1.4
    * - all eight
      -
-     - 116
-     - 33.1
+     - 117
+     - 33.9
 
-The eight runs fit the 40 s budget of the signoff bench only while the machine is not heavily loaded. The workload alone takes 58% of the simulated time, because its two full symbols of about 32,800 cycles each are the least that gives ``symbol_cycles``.
+The eight runs fit the 40 s budget of the signoff bench only while the machine is not heavily loaded. The workload alone takes 57% of the simulated time, because its two full symbols of about 32,800 cycles each are the least that gives ``symbol_cycles``.
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -235,4 +235,4 @@ The ``re_cycles`` figure misses its goal at this level. Cell 0 without updates f
 
 The longest AHB-Lite data phase seen in any run was 11 ``clk_fab`` cycles. After a core reset, the first read answered OKAY came about 33 core cycles after the release, following one ERROR response.
 
-Statement coverage of the RTL over the eight runs, taken with Verilator's line coverage, is about 95%. The lines not reached are mostly constant functions, the saturation of a combined RE and the fabric side's ERROR for a core reset that arrives while an access still waits for the previous handshake. Gate-level runs, mutants and the signoff coverage check were not run here.
+Statement coverage of the RTL over the eight runs, taken with Verilator's line coverage before the last two malformed messages were added, is 95.6%. The statements not reached are mostly in constant functions (the Gold sequence jump, the seed table), the saturation of engine values and combined REs, the weight applier's output register under a stall, and the fabric side's ERROR for a core reset that arrives while an access still waits for the previous handshake. Gate-level runs, mutants and the signoff coverage check were not run here.
