@@ -9,12 +9,14 @@ read_db $part_dir/$::env(CHECK_DB)
 # a name that matches nothing is an STA warning, which make rejects
 read_sdc $::env(CHECK_SDC)
 
-# Endpoints are judged in func only. With scan_en held at 1, OpenSTA passes no clock edge
+# Endpoints and supplies are judged in func only. With scan_en held at 1, OpenSTA passes no clock edge
 # through a clock gate, so in shift every chain link after a gated register reads as unconstrained.
-if {$::env(CHECK_SDC) eq $::env(FUNC_SDC)} {
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+if {$::env(CHECK_SDC) ne $::env(FUNC_SDC)} {
+  exit
 }
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 
-# every cell on both supplies
+# globally placed cells reach no rail, so a legalized copy is checked and not saved
+detailed_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
