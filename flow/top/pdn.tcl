@@ -14,13 +14,14 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.368 -offset 1.728
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+lassign $::env(TOP_POWER_LAYERS) mesh_horizontal mesh_vertical
+add_pdn_stripe -grid top -layer $mesh_horizontal -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer $mesh_vertical -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers [list M7 $mesh_horizontal]
 # V8 arrays at the default pitch break the deck's cut spacing
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers [list $mesh_horizontal $mesh_vertical] -cut_pitch 0.114
 
 # partitions bring their supply up on m6
 define_pdn_grid -name partition -macro -cells urc_part -voltage_domains CORE -halo {1 1 1 1}
