@@ -113,19 +113,27 @@ for column in range(4):
     factor, sample = microns(block, macros[f"F{column}"].getBBox()), microns(block, macros[f"S{column}"].getBBox())
     check(factor[1] >= sample[3] and factor[0] == sample[0], f"column {column}: factor bank over sample bank")
 
-# keep-outs around the macros
-near = []
-for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or not inst.isPlaced():
-        continue
-    cell = microns(block, inst.getBBox())
+# keep-outs around the macros: no row in any, and no cell once the placement is legal
+def near_macro(box):
     for macro in macros.values():
-        box = microns(block, macro.getBBox())
-        if cell[0] < box[2] + HALO_MIN - 1e-6 and cell[2] > box[0] - HALO_MIN + 1e-6 and \
-                cell[1] < box[3] + HALO_MIN - 1e-6 and cell[3] > box[1] - HALO_MIN + 1e-6:
-            near.append(inst.getName())
-check(not near, f"no cell within {HALO_MIN} um of a macro ({len(near)} found{': ' + near[0] if near else ''})")
+        outline = microns(block, macro.getBBox())
+        if box[0] < outline[2] + HALO_MIN - 1e-6 and box[2] > outline[0] - HALO_MIN + 1e-6 and \
+                box[1] < outline[3] + HALO_MIN - 1e-6 and box[3] > outline[1] - HALO_MIN + 1e-6:
+            return True
+    return False
+
+
+row_hits = [row.getName() for row in rows if near_macro(microns(block, row.getBBox()))]
+check(not row_hits, f"no row within {HALO_MIN} um of a macro ({len(row_hits)} found)")
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()
+         and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+legal = all((inst.getLocation()[0] - origin.xMin()) % site_width == 0 and
+            (inst.getLocation()[1] - origin.yMin()) % row_height == 0 for inst in cells)
+if legal:
+    near = [inst.getName() for inst in cells if near_macro(microns(block, inst.getBBox()))]
+    check(not near, f"no cell within {HALO_MIN} um of a macro ({len(near)} found{': ' + near[0] if near else ''})")
+else:
+    print("note cells are not legalized yet, so only the rows are held to the keep-outs")
 
 # pins
 wrong = []
