@@ -29,7 +29,6 @@
     "rtl/urc_output_merge.sv",
     "rtl/urc_ahb_bridge.sv",
     "rtl/urc_top_beat_queue.sv",
-    "rtl/urc_top_block_buffer.sv",
     "rtl/urc_top_bridge_core.sv",
     "rtl/urc_top_counter.sv",
     "rtl/urc_top_regs.sv",

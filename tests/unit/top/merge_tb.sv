@@ -40,6 +40,7 @@ module merge_tb;
 
   logic [80:0]  sources [8][$];
   logic [147:0] expected [8][$];
+  int           completed [8][$];
   int           sent [8];
   int           total_expected = 0;
   int           received = 0;
@@ -47,13 +48,15 @@ module merge_tb;
   int           errors = 0;
   int           cycle = 0;
   int           last_activity = 0;
+  int           longest_wait = 0;
+  int           wait_limit;
   int           gap_percent;
   int           ready_percent;
   int           rotate;
   logic [7:0]   offer;
-  logic         in_block = 1'b0;
-  logic [2:0]   block_cell;
   logic [2:0]   previous_cell = 3'd7;
+  logic         held = 1'b0;
+  logic [147:0] held_beat;
 
   initial begin
     string name;
@@ -65,6 +68,7 @@ module merge_tb;
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 50;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 80;
     if (!$value$plusargs("rotate=%d", rotate)) rotate = 0;
+    if (!$value$plusargs("wait=%d", wait_limit)) wait_limit = 0;
     if (!$value$plusargs("seed=%d", value)) value = 1;
     void'($urandom(value));
     handle = $fopen({name, ".source.hex"}, "r");
@@ -106,7 +110,7 @@ module merge_tb;
     if (cycle == 6) begin
       rst_n <= 1'b1;
     end
-    if (!rst_n && cycle > 1 && dm_valid) begin
+    if (!rst_n && cycle > 1 && (dm_valid || comb_ready != 8'd0)) begin
       $display("FAIL: merge active in reset");
       errors <= errors + 1;
     end
@@ -114,29 +118,50 @@ module merge_tb;
       if (comb_valid[k] && comb_ready[k]) begin
         sent[k] <= sent[k] + 1;
         last_activity <= cycle;
+        if (sent[k] % 2 == 1) begin
+          completed[k].push_back(cycle);
+        end
       end
     end
   end
 
   // demapper side
   always_ff @(posedge clk) begin
+    if (held && held_beat != {dm_cell, dm_symbol, dm_sc, dm_last, dm_data}) begin
+      $display("FAIL: demapper beat changed while dm_ready was low");
+      errors <= errors + 1;
+    end
+    held <= dm_valid && !dm_ready;
+    held_beat <= {dm_cell, dm_symbol, dm_sc, dm_last, dm_data};
     if (dm_valid && dm_ready) begin
+      int waited;
+      logic busy_all;
       last_activity <= cycle;
       received <= received + 1;
-      if (in_block && dm_cell != block_cell) begin
-        $display("FAIL: cell %0d beat inside a block of cell %0d", dm_cell, block_cell);
-        errors <= errors + 1;
-      end
-      if (!in_block && rotate != 0 && blocks >= 8 && dm_cell != 3'(previous_cell + 3'd1)) begin
-        $display("FAIL: block of cell %0d after cell %0d with every partition waiting", dm_cell, previous_cell);
-        errors <= errors + 1;
-      end
-      if (!in_block) begin
-        previous_cell <= dm_cell;
-      end
-      in_block <= !dm_last;
-      block_cell <= dm_cell;
+      previous_cell <= dm_cell;
       blocks <= blocks + int'(dm_last);
+
+      // strict rotation while every partition keeps a pair waiting
+      busy_all = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        busy_all = busy_all && (sources[k].size() > sent[k] + 8);
+      end
+      if (rotate != 0 && received >= 16 && busy_all && dm_cell != 3'(previous_cell + 3'd1)) begin
+        $display("FAIL: pair of cell %0d after cell %0d with every partition waiting", dm_cell, previous_cell);
+        errors <= errors + 1;
+      end
+
+      if (completed[dm_cell].size() != 0) begin
+        waited = cycle - completed[dm_cell].pop_front();
+        if (waited > longest_wait) begin
+          longest_wait <= waited;
+        end
+        if (wait_limit != 0 && waited > wait_limit) begin
+          $display("FAIL: pair of cell %0d waited %0d cycles", dm_cell, waited);
+          errors <= errors + 1;
+        end
+      end
+
       if (expected[dm_cell].size() == 0) begin
         $display("FAIL: unexpected beat of cell %0d", dm_cell);
         errors <= errors + 1;
@@ -157,7 +182,8 @@ module merge_tb;
       if (received != total_expected) begin
         $display("FAIL: %0d of %0d demapper beats", received, total_expected);
       end else if (errors == 0) begin
-        $display("merge: %0d blocks, %0d demapper beats in %0d cycles", blocks, received, cycle);
+        $display("merge: %0d blocks, %0d demapper beats in %0d cycles, longest pair wait %0d cycles", blocks,
+                 received, cycle, longest_wait);
         $display("PASS");
       end
       $finish;

@@ -233,6 +233,9 @@ def run_parser(corrupt):
 
 
 # output merge cases
+PAIR_WAIT = 10
+
+
 def merge_case(seed, blocks_per_cell):
     rng = random.Random(seed)
     sources = []
@@ -256,9 +259,9 @@ def merge_case(seed, blocks_per_cell):
 def run_merge(corrupt):
     folder = os.path.join(BUILD, "merge")
     os.makedirs(folder, exist_ok=True)
-    binary = build("merge", "merge_tb", COMMON + ["rtl/urc_top_block_buffer.sv", "rtl/urc_output_merge.sv",
-                                                  HERE + "/merge_tb.sv"])
+    binary = build("merge", "merge_tb", COMMON + ["rtl/urc_output_merge.sv", HERE + "/merge_tb.sv"])
     passed = True
+    # the longest wait of a pair is only bounded while the demapper is always ready
     settings = [(1, 40, 50, 80, 0), (2, 60, 0, 100, 1), (3, 30, 85, 30, 0)]
     for seed, blocks, gap, ready, rotate in settings:
         sources, expected = merge_case(seed, blocks)
@@ -270,15 +273,16 @@ def run_merge(corrupt):
         with open(prefix + ".dm.hex", "w") as handle:
             handle.write("".join("%x\n" % value for value in expected))
         print("merge run %d: %d blocks a cell, gap %d%%, ready %d%%%s" % (
-            seed, blocks, gap, ready, ", rotation checked" if rotate else ""))
+            seed, blocks, gap, ready, ", rotation and wait checked" if rotate else ""))
         passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+gap=%d" % gap,
-                                    "+ready=%d" % ready, "+rotate=%d" % rotate, "+seed=%d" % seed])
+                                    "+ready=%d" % ready, "+rotate=%d" % rotate, "+seed=%d" % seed,
+                                    "+wait=%d" % (PAIR_WAIT if ready == 100 else 0)])
     return passed
 
 
 # AHB-Lite bridge on the whole top, with stand-in partitions
 TOP_SOURCES = ["rtl/urc_top_counter.sv", "rtl/urc_top_regs.sv", "rtl/urc_top_bridge_core.sv",
-               "rtl/urc_top_block_buffer.sv", "rtl/urc_feed_link.sv", "rtl/urc_output_merge.sv",
+               "rtl/urc_feed_link.sv", "rtl/urc_output_merge.sv",
                "rtl/urc_ahb_bridge.sv", "rtl/urc_top_beat_queue.sv", "rtl/urc_uplane_parser.sv", "rtl/urc_top.sv"]
 
 

@@ -71,7 +71,7 @@ module top_tb;
   int           dm_blocks = 0;
   int           expected_blocks = 0;
   int           errors = 0;
-  int           beat_in_block = 0;
+  int           beat_in_block [8] = '{default: 0};
   int           ready_percent;
   int           corrupt = 0;
   logic         streaming = 1'b0;
@@ -151,17 +151,17 @@ module top_tb;
       logic [11:0] sc;
       logic [15:0] block;
       dm_beats <= dm_beats + 1;
-      beat_in_block <= dm_last ? 0 : beat_in_block + 1;
+      beat_in_block[dm_cell] <= dm_last ? 0 : beat_in_block[dm_cell] + 1;
       if (blocks[dm_cell].size() == 0) begin
         $display("FAIL: unexpected block beat of cell %0d", dm_cell);
         errors <= errors + 1;
       end else begin
         block = blocks[dm_cell][0];
-        sc = 12'(24 * block[7:0] + 4 * beat_in_block);
+        sc = 12'(24 * block[7:0] + 4 * beat_in_block[dm_cell]);
         if (corrupt != 0 && dm_blocks == 5) begin
           sc = sc ^ 12'd4;
         end
-        if (dm_symbol != block[11:8] || dm_sc != sc || dm_last != (beat_in_block == 5)
+        if (dm_symbol != block[11:8] || dm_sc != sc || dm_last != (beat_in_block[dm_cell] == 5)
             || dm_data != {4'hB, sc + 12'd3, 4'h0, 12'(block[11:8]), 4'hA, sc + 12'd2, 4'h0, 12'(block[11:8]),
                            4'hB, sc + 12'd1, 4'h0, 12'(block[11:8]), 4'hA, sc, 4'h0, 12'(block[11:8])}) begin
           $display("FAIL: cell %0d symbol %0d sc %0d last %b data %h, expected symbol %0d sc %0d",
