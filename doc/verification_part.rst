@@ -168,7 +168,7 @@ The ``workload`` run prints the figures of the specification as ``FIGURE name va
 Sign-off runs
 ~~~~~~~~~~~~~
 
-The testbench entry of the partition's sign-off design file builds ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too.
+The testbench entry of the partition's sign-off design file builds ``tb/urc_part_tb.sv`` with the RTL, takes its data from ``tests/cases/part``, and runs these plusargs sets. The second ``reset`` run holds ``test_mode`` at 1, so that the reset synchronizer's bypass is exercised too. The figures below are for the committed size, N = 1.
 
 .. list-table::
    :header-rows: 1
@@ -179,69 +179,69 @@ The testbench entry of the partition's sign-off design file builds ``tb/urc_part
      - reads checked
      - seconds
    * - ``+test=workload``
-     - 133,662
+     - 133,582
      - 13,104
      - 14
-     - 1.69
+     - 1.21
    * - ``+test=reset +seed=2``
-     - 12,565
+     - 12,330
      - 864 of 1,056
      - 33
-     - 0.17
+     - 0.16
    * - ``+test=traffic +seed=3``
      - 14,058
      - 864
      - 86
-     - 0.12
+     - 0.11
    * - ``+test=window +seed=4``
-     - 35,272
+     - 34,672
      - 2,832
      - 58
-     - 0.45
+     - 0.25
    * - ``+test=range +seed=5``
-     - 24,838
+     - 24,078
      - 1,728
      - 57
-     - 0.29
+     - 0.21
    * - ``+test=boost +seed=6``
-     - 10,278
+     - 10,198
      - 768
      - 14
-     - 0.13
+     - 0.09
    * - ``+test=modulation +seed=7``
-     - 18,006
+     - 17,566
      - 1,344
      - 44
-     - 0.24
+     - 0.23
    * - ``+test=slots +seed=8``
-     - 59,958
-     - 4,320
-     - 42
-     - 0.74
+     - 59,038
+     - 4,392
+     - 56
+     - 0.77
    * - ``+test=reset +seed=9 +test_mode``
-     - 12,544
+     - 12,306
      - 864 of 1,056
      - 33
-     - 0.16
+     - 0.09
 
 The REs of the ``reset`` run that are not checked belong to the phases that its two resets cut short.
 
 Results
 ~~~~~~~
 
-Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The seconds above are the simulator's own wall time on a shared machine, 4.0 s for the nine runs against the 40 s that the sign-off allows. Each run also passes with seeds 11 to 13 and 21 to 23. The workload gives these figures at N = 2.
+Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The seconds above are the simulator's own wall time on a shared machine, 3.1 s for the nine runs against the 40 s that the sign-off allows. Each run also passes with seeds 11 to 13. The workload gives these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - value at N = 1
      - limit
    * - ``update_cycles``
-     - 20.000
-     - 20 (40 / N)
+     - 40.000
+     - 40 (40 / N)
    * - ``rotation_multipliers``
-     - 2
+     - 1
      -
    * - ``re_cycles``
      - 8.000
@@ -253,6 +253,14 @@ Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on on
      - 32,800
      - 37,946
 
-The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 1,638 updates at 20 cycles. The two later pairs take 65,520 cycles together. Within a symbol, blocks finish in groups of three spaced 200, 200 and 320 cycles, which is 240 cycles a block.
+The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 819 updates at 40 cycles. The two later pairs take 65,520 cycles together. Before the size was set, every run also passed at N = 2, with ``update_cycles`` at 20.000 and the other figures as above. At N = 3 (tried on a copy of the RTL) the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows.
 
-The sign-off checks of design, bench, coverage and mutants pass on this testbench. The nine runs cover 98.1% of the partition's RTL lines and 95.8% of its branches, and most of what they miss is in the engine: the saturation flags of intermediate products, and schedule branches that N = 2 does not take. Two mutants survive: the factor store's request with the write valid stuck at 1, which adds idle reads only, and the DMRS generator's start condition inverted, which changes no RE, register or figure in any run. Two sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update are caught by the rate check of the ``workload`` run. On a copy of the RTL with ``ROTATION_MULTIPLIERS`` set to 1, and vectors written for it, every run passes and ``update_cycles`` reads 40.000 (``symbol_cycles`` 32,800). At 3 the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows. On the synthesized netlist of the flow's build folder, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 31 s a start). The final netlist has not been simulated, because no routed database exists yet.
+The sign-off checks of design, bench, coverage and mutants pass on this testbench at N = 1. The nine runs cover 97.5% of the partition's RTL lines and 92.8% of its branches. Of the 47 branches missed, 44 are in the engine: the saturation flags of intermediate products, and schedule branches that N = 1 does not take. Three mutants survive, and none of them changes an RE, a register or a figure in any run, the slot of one block included:
+
+- the factor store's request with the write valid stuck at 1, which adds idle reads;
+- the DMRS generator's start condition inverted;
+- the sequencer's busy flag ignored in the choice of the lane to issue.
+
+At N = 2 the busy-flag mutant did not appear in the draw, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run.
+
+At N = 2, on the synthesized netlist then in the flow's build folder, the sign-off gate-level check passed all nine runs from three random starts and from all ones (about 31 s a start). The gate-level check has not been run at N = 1, and the final netlist has not been simulated, because no routed database exists yet.
