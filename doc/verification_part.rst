@@ -117,7 +117,7 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - register reads during traffic, unlisted word reads zero and ignores writes
      - back-pressure, configuration during traffic
    * - ``window``
-     - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot; slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst
+     - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot. Slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst
      - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB
      - DR-5, DR-18
    * - ``range``
@@ -257,10 +257,10 @@ The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles
 
 The sign-off checks of design, bench, coverage and mutants pass on this testbench at N = 1. The nine runs cover 97.5% of the partition's RTL lines and 92.8% of its branches. Of the 47 branches missed, 44 are in the engine: the saturation flags of intermediate products, and schedule branches that N = 1 does not take. Three mutants survive, and none of them changes an RE, a register or a figure in any run, the slot of one block included:
 
-- the factor store's request with the write valid stuck at 1, which adds idle reads;
-- the DMRS generator's start condition inverted;
-- the sequencer's busy flag ignored in the choice of the lane to issue.
+- the factor store's request with the write valid stuck at 1, which adds idle reads
+- the DMRS generator's start condition inverted
+- the sequencer's busy flag ignored in the choice of the lane to issue
 
-At N = 2 the busy-flag mutant did not appear in the draw, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run.
+At N = 2 the ``window`` run caught the same busy-flag mutant, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run.
 
 At N = 2, on the synthesized netlist then in the flow's build folder, the sign-off gate-level check passed all nine runs from three random starts and from all ones (about 31 s a start). The gate-level check has not been run at N = 1, and the final netlist has not been simulated, because no routed database exists yet.
