@@ -261,6 +261,13 @@ Top ports
 
 The U-plane message format, the global register page and the AHB-Lite behaviour are given in the sections below on the top's units.
 
+Demapper link (``dm_``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beat carries four combined REs of one block of cell ``dm_cell`` in symbol ``dm_symbol``, for subcarriers ``dm_sc`` to ``dm_sc`` + 3 from bits 31:0 upward. It holds two consecutive beats of the cell's combined link, the first in bits 63:0 and the second in bits 127:64. A block gives six beats (three for block 136 of a 273-PRB carrier), and ``dm_last`` marks the last of them.
+
+Beats of different cells can interleave in any pattern, also within a block. The beats of one cell keep the order in which its partition sent them, so each block of a cell is contiguous among that cell's beats, in subcarrier order and ending with ``dm_last``, and the order of blocks is that of the cell's combined link. A receiver sorts beats by ``dm_cell`` and identifies REs by symbol and subcarrier.
+
 Partition registers
 -------------------
 

@@ -13,7 +13,7 @@ Top level
    * - ``urc_feed_link`` (x8)
      - launch and capture flops of one partition's ``ul_``, ``re_`` and ``cfg_`` links, with an optional register slice
    * - ``urc_output_merge``
-     - one block buffer for each partition, round-robin over whole blocks, packing into demapper beats
+     - pairing registers for each partition, round-robin over complete pairs, skid buffer at the ``dm_`` port
    * - ``urc_ahb_bridge``
      - AHB-Lite slave on ``clk_fab``, request and acknowledge crossing, global page access and configuration bus master on ``clk_core``
    * - ``urc_top_regs``
@@ -143,9 +143,29 @@ Each partition has its own ``urc_feed_link``. It holds the top's launch flops of
 Output merge
 ~~~~~~~~~~~~
 
-The demapper link never interleaves the beats of two blocks. A partition gives a block's twelve beats 16 cycles apart, so each partition has its own buffer of one block (six pairs of beats) in front of the arbiter. The arbiter grants whole blocks in round-robin order, starting after the partition that was granted last, and it takes one cycle to grant. A granted block leaves at one demapper beat a cycle.
+Each partition's combined beats enter a pairing stage of two registers. The first beat of a pair is held in the low register together with its symbol and subcarrier, and the second goes to the high register with its ``re_last`` flag. The pair is then offered to the arbiter as one demapper beat. The first beat gives ``dm_data`` bits 63:0 and ``dm_sc``, and the second gives bits 127:64 and ``dm_last``. The stage's ready toward the feed link is a flop, and it is low while a pair is on offer, because the low register is part of the pair. A pair never spans two blocks, since a block has twelve beats and block 136 has six.
 
-Two consecutive partition beats of a block form one demapper beat. The first gives ``dm_data`` bits 63:0 (subcarriers ``dm_sc`` and ``dm_sc`` + 1) and the second bits 127:64. ``dm_sc`` is the subcarrier of the block's first beat plus four for each earlier demapper beat of the block, and ``dm_last`` marks the beat that holds the partition's ``re_last`` beat. A block of twelve beats gives six demapper beats and block 136 gives three. Blocks have an even number of beats, which the partition guarantees. A partition whose buffer is full waits with ``re_ready`` low until its block is granted, which takes at most 50 cycles (seven other blocks of seven cycles each, then its own grant) while ``dm_ready`` is high.
+The arbiter grants one complete pair a cycle, in round-robin order over the partitions that offer one, starting after the partition granted last. The grant is registered, so the 145-bit selection of the granted pair starts from flops. The selected pair enters a two-entry skid buffer at the ``dm_`` port on the next edge, which also frees the partition's pairing stage. Every ``dm_`` output comes from a flop and ``dm_ready`` goes only into flops. While the skid buffer is full, the granted pair waits in the selection stage and no new grant is made.
+
+Beats of different cells leave in grant order and can interleave anywhere, within blocks too. The pairs of one cell leave in the order in which its partition sent them, so the beats of a block are consecutive among that cell's beats and ``dm_last`` marks the last beat of each block. A block of twelve beats gives six demapper beats and block 136 gives three.
+
+A partition sends a combined beat at most once every 16 cycles, so the eight partitions together offer at most one pair every four cycles, a quarter of the link's rate. While ``dm_ready`` is high, a pair waits behind at most the seven other partitions. It is granted at most eight cycles after the edge that takes its second beat and is taken by the demapper at most ten cycles after that edge. The stage's ready is low for at most nine cycles after the second beat, which is less than the 16 cycles between partition beats, so a partition never waits on the merge while the demapper is ready. While ``dm_ready`` is low the skid buffer, the selection stage and then each pairing stage fill, and the feed links and partitions hold their beats.
+
+.. list-table:: Merge registers
+   :header-rows: 1
+
+   * - stage
+     - contents
+     - flops
+   * - pairing stage (x8)
+     - two beats, symbol, subcarrier, last flag and three control flops
+     - 148 each, 1,184 in all
+   * - grant
+     - one-hot grant, its valid flag and the partition granted last
+     - 12
+   * - skid buffer at the ``dm_`` port
+     - two 148-bit entries and three control flops
+     - 299
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -250,4 +270,4 @@ Both resets are asserted asynchronously and released on the second clock edge of
 Test
 ~~~~
 
-Top chain i is ``scan_in[i]`` to ``u_part0.scan_in[i]``, ``u_partk.scan_out[i]`` to ``u_partk+1.scan_in[i]`` and ``u_part7.scan_out[i]`` to ``scan_out[i]``. The top's own flops are stitched in front of ``u_part0`` after placement. The top's clock gates sit on wide register banks (skid buffers, block buffers and the parser's stages), and their test enable is ``scan_en``.
+Top chain i is ``scan_in[i]`` to ``u_part0.scan_in[i]``, ``u_partk.scan_out[i]`` to ``u_partk+1.scan_in[i]`` and ``u_part7.scan_out[i]`` to ``scan_out[i]``. The top's own flops are stitched in front of ``u_part0`` after placement. The top's clock gates sit on wide register banks (skid buffers, pairing registers and the parser's stages), and their test enable is ``scan_en``.
