@@ -16,22 +16,22 @@ The netlist is synthesized by Yosys at the slow corner, with the hierarchy kept,
      - without buffers and ties
      - flops
    * - 1
-     - 71,798
-     - 67,023
+     - 71,717
+     - 66,968
      - 13,265
    * - 2
-     - 85,438
-     - 79,890
+     - 85,422
+     - 79,878
      - 15,252
 
-Both are far above the 28,000 cells that the requirements estimate, and the value of 1 comes nearest. The value 3 is refused by the rotation engine.
+Both are far above the 28,000 cells that the requirements estimate. The package sets 1, the value that comes nearest, and the figures below are for it. The rotation engine refuses the value 3.
 
 Core size
 ~~~~~~~~~
 
 The core is sized at 46% utilization on the synthesized netlist. Every flop is counted at the area of the scan flop ``SDFHx1_ASAP7_75t_L`` (0.3645 um2), because all of them are swapped before placement. The height is the square root of the core area over 1.3, rounded up to the row height of 0.27 um, and the width is 1.3 times the height, rounded up to the site width of 0.054 um. The die is the core with a margin of 1.08 um on every side.
 
-.. list-table:: Core size of the current netlist (``ROTATION_MULTIPLIERS`` = 2)
+.. list-table:: Core size of the current netlist
    :header-rows: 1
 
    * - figure
@@ -39,24 +39,24 @@ The core is sized at 46% utilization on the synthesized netlist. Every flop is c
      - value
    * - standard cells
      - synthesized cells, flops at the scan flop's area
-     - 12,747 um2
+     - 10,743 um2
    * - macros
      - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0
      - 8,427 um2
    * - core area
-     - (12,747 + 8,427) / 0.46
-     - 46,030 um2
+     - (10,743 + 8,427) / 0.46
+     - 41,674 um2
    * - core
      - height from the area and the aspect, rounded up
-     - 244.67 um by 188.19 um
+     - 233.06 um by 179.28 um
    * - die
      - core and 1.08 um on each side
-     - 246.83 um by 190.35 um
+     - 235.22 um by 181.44 um
    * - starting utilization
      - cells and macros over the core
-     - 46.0%
+     - 45.9%
 
-The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 85,438 cells (79,890 without buffers and ties, 15,252 of them flops), so the partition has grown to the size above. The figure is replaced at every synthesis, and the top's floorplan reads it from the partition's own view.
+The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 71,717 cells (66,968 without buffers and ties, 13,265 of them flops), so the partition has grown to the size above. The figure is replaced at every synthesis, and the top's floorplan reads it from the partition's own view.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -71,13 +71,13 @@ Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or M
      - width or height
    * - west and east
      - one fifth of the core width left after the four columns, at least 22 um
-     - 35.53 um each
+     - 33.21 um each
    * - central
      - the rest of the width
-     - 106.73 um
+     - 99.76 um
    * - south
      - core height less the 126 um column
-     - 61.83 um
+     - 52.92 um
 
 Each pin edge faces at least 20 um of logic, which holds the address, write-data and read-data flops of the bank and the hold buffers that its 50 ps hold requirement will need (about five on each input). The central band holds the rotation engine and the weight applier, which read all four factor banks and all four sample banks. The south band holds the port flops, the decompressor and its FIFO, and the configuration registers. Buses from the outer bands cross the column pairs on M5 and M6, since the macros block M1 to M4 only.
 
@@ -171,27 +171,27 @@ Placement results
 
 The partition is placed with timing-driven global placement, electrical and setup repair at the slow corner, and detailed placement. Timing is at SS with ideal clocks, the uncertainty and the derates above, so it rests on the typical-only SRAM views and is an estimate. Hold, the clock tree, routing and the fast corner come in later stages.
 
-.. list-table:: Placed partition, ``ROTATION_MULTIPLIERS`` = 2
+.. list-table:: Placed partition
    :header-rows: 1
 
    * - figure
      - value
      - goal
    * - worst setup slack
-     - -3.7 ps
+     - -1.3 ps
      - -47 ps or better (5% of the period)
    * - total negative slack
-     - -23.8 ps
+     - -4.6 ps
      -
    * - placed cells
-     - 87,783
+     - 72,876
      -
    * - utilization
-     - 46.5%
+     - 46.2%
      -
    * - SLVT share
-     - 1.3%
+     - 0.9%
      - at most 32%
 
-The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 to 24 levels), the engine's ``k`` and ``beta`` updates, and the weight applier's 18 by 8 bit products (23 levels). About 750 engine endpoints lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.
+The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 levels) and the weight applier's 18 by 8 bit products (21 levels). About 300 engine endpoints and 22 of the weight applier lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.
 
