@@ -49,6 +49,8 @@ module merge_tb;
   int           cycle = 0;
   int           last_activity = 0;
   int           longest_wait = 0;
+  int           held_off [8] = '{default: 0};
+  int           longest_hold_off = 0;
   int           wait_limit;
   int           gap_percent;
   int           ready_percent;
@@ -115,6 +117,14 @@ module merge_tb;
       errors <= errors + 1;
     end
     for (int k = 0; k < 8; k++) begin
+      held_off[k] <= (rst_n && cycle > 7 && !comb_ready[k]) ? held_off[k] + 1 : 0;
+      if (held_off[k] > longest_hold_off) begin
+        longest_hold_off <= held_off[k];
+      end
+      if (wait_limit != 0 && held_off[k] > wait_limit - 1) begin
+        $display("FAIL: partition %0d held off for %0d cycles", k, held_off[k]);
+        errors <= errors + 1;
+      end
       if (comb_valid[k] && comb_ready[k]) begin
         sent[k] <= sent[k] + 1;
         last_activity <= cycle;
@@ -182,8 +192,8 @@ module merge_tb;
       if (received != total_expected) begin
         $display("FAIL: %0d of %0d demapper beats", received, total_expected);
       end else if (errors == 0) begin
-        $display("merge: %0d blocks, %0d demapper beats in %0d cycles, longest pair wait %0d cycles", blocks,
-                 received, cycle, longest_wait);
+        $display("merge: %0d blocks, %0d demapper beats in %0d cycles, longest pair wait %0d cycles, ready low %0d",
+                 blocks, received, cycle, longest_wait, longest_hold_off);
         $display("PASS");
       end
       $finish;
