@@ -3,7 +3,7 @@ Partition placement at full size (runs 001 to 003)
 
 .. image:: 001_part_placement.png
 
-Run 005 after detailed placement, on the corrected floorplan of record 002. Macros are dark grey, and the cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green. Pins are the red marks on the south edge.
+Run 013 after detailed placement, on the corrected floorplan of record 002. Macros are dark grey, and the cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green. Pins are the red marks on the south edge.
 
 The first placement of the whole partition (run 001, ``ROTATION_MULTIPLIERS`` = 2) closed at -204 ps after repair, with 1,796 endpoints failing. Repair had resized 2,865 gates, 2,253 of them to a faster threshold flavour, and then stopped::
 

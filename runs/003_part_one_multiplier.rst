@@ -1,9 +1,9 @@
-Partition at one complex multiplier (run 006)
+Partition at one complex multiplier (run 014)
 =============================================
 
 .. image:: 003_part_one_multiplier.png
 
-``urc_pkg`` now sets ``ROTATION_MULTIPLIERS`` to 1, the value whose partition comes nearest the planned size. Run 006 is the first placement at that value, from the same scripts as run 005. The netlist lost 13,700 cells and 1,987 flops, the core shrank from 244.67 um by 188.19 um to 233.06 um by 179.28 um, and the south band from 61.83 um to 52.92 um. Repair met every endpoint before detailed placement, which left 1.3 ps::
+``urc_pkg`` now sets ``ROTATION_MULTIPLIERS`` to 1, the value whose partition comes nearest the planned size. Run 014 is the first placement at that value, from the same scripts as run 013. The netlist lost 13,700 cells and 1,987 flops, the core shrank from 244.67 um by 188.19 um to 233.06 um by 179.28 um, and the south band from 61.83 um to 52.92 um. Repair met every endpoint before detailed placement, which left 1.3 ps::
 
     0*    | ... |  -81.150 |  -4122.1 |  -4722.0 |  153 | u_engine/...
     final | ... |    0.071 |      0.0 |      0.0 |    0 | u_engine/...
@@ -14,8 +14,8 @@ Partition at one complex multiplier (run 006)
    :header-rows: 1
 
    * - figure
-     - run 005, two multipliers
-     - run 006, one multiplier
+     - run 013, two multipliers
+     - run 014, one multiplier
    * - synthesized cells
      - 85,422
      - 71,717

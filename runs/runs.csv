@@ -10,6 +10,6 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 009,urc_top,placement,2,33506,,-736.5,-39074,,,,5970,,005_top_placement.rst
 010,urc_top,placement,2,33400,84.3,-574.5,-39689,,,,5965,4.2,005_top_placement.rst
 011,urc_top,placement,2,33262,84.3,-773.5,-63202,,,,5919,0.0,005_top_placement.rst
-004,urc_part,global placement (stopped),2,,,,,,,,,,002_part_macro_pairs.rst
-005,urc_part,placement,2,87783,46.5,-3.7,-23.8,,,,13005,1.3,002_part_macro_pairs.rst
-006,urc_part,placement,1,72876,46.2,-1.3,-4.6,,,,10890,0.9,003_part_one_multiplier.rst
+012,urc_part,global placement (stopped),2,,,,,,,,,,002_part_macro_pairs.rst
+013,urc_part,placement,2,87783,46.5,-3.7,-23.8,,,,13005,1.3,002_part_macro_pairs.rst
+014,urc_part,placement,1,72876,46.2,-1.3,-4.6,,,,10890,0.9,003_part_one_multiplier.rst
