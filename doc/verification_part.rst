@@ -263,4 +263,4 @@ The sign-off checks of design, bench, coverage and mutants pass on this testbenc
 
 At N = 2 the ``window`` run caught the same busy-flag mutant, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run.
 
-On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 30 s a start), as it did at N = 2. The final netlist has not been simulated, because no routed database exists yet.
+On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 36 s a start), as it did at N = 2. The final netlist has not been simulated, because no routed database exists yet.
