@@ -169,7 +169,7 @@ The 560 ps link budget leaves the partition about 350 ps for an input buffer and
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The partition is placed with timing-driven global placement, electrical and setup repair at the slow corner, and detailed placement. Timing is at SS with ideal clocks, the uncertainty and the derates above, so it rests on the typical-only SRAM views and is an estimate. Hold, the clock tree, routing and the fast corner come in later stages.
+The partition is placed with timing-driven global placement, electrical and setup repair at the slow corner, and detailed placement. Setup is repaired to 20 ps beyond the uncertainty, as a margin for the clock tree's skew and the routed wires. Timing is at SS with ideal clocks, the uncertainty and the derates above, so it rests on the typical-only SRAM views and is an estimate. Hold, the clock tree, routing and the fast corner come in later stages.
 
 .. list-table:: Placed partition
    :header-rows: 1
@@ -178,19 +178,19 @@ The partition is placed with timing-driven global placement, electrical and setu
      - value
      - goal
    * - worst setup slack
-     - -1.3 ps
+     - 17.7 ps
      - -47 ps or better (5% of the period)
    * - total negative slack
-     - -4.6 ps
+     - 0
      -
    * - placed cells
-     - 72,876
+     - 72,889
      -
    * - utilization
      - 46.2%
      -
    * - SLVT share
-     - 0.9%
+     - 1.8%
      - at most 32%
 
 The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 levels) and the weight applier's 18 by 8 bit products (21 levels). About 300 engine endpoints and 22 of the weight applier lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.

@@ -1,5 +1,5 @@
-Partition at one complex multiplier (run 014)
-=============================================
+Partition at one complex multiplier (runs 014 and 015)
+======================================================
 
 .. image:: 003_part_one_multiplier.png
 
@@ -37,5 +37,30 @@ Partition at one complex multiplier (run 014)
    * - SLVT share
      - 1.3%
      - 0.9%
+
+Run 015 repairs setup to 20 ps beyond the uncertainty, which the clock tree's skew and the routed wires will take. It cost 13 cells, 4 um2 and 0.9 points of SLVT, and left 17.7 ps after detailed placement::
+
+    final | ... |   20.041 |      0.0 |      0.0 |    0 | u_engine/...
+    worst slack max 17.73
+    tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 014, no margin
+     - run 015, 20 ps margin
+   * - placed cells
+     - 72,876
+     - 72,889
+   * - WNS at SS, ideal clock
+     - -1.3 ps
+     - 17.7 ps
+   * - TNS
+     - -4.6 ps
+     - 0
+   * - SLVT share
+     - 0.9%
+     - 1.8%
 
 The worst paths are unchanged in kind: the first stage of an engine multiplier (22 levels) and a weight applier product (21 levels). About 300 engine endpoints lie within 30 ps of failing. The figures rest on the typical-only SRAM views and ideal clocks. Hold, the clock tree, routing and the fast corner were not run.

@@ -1,4 +1,4 @@
-Top placement (runs 005 to 011)
+Top placement (runs 005 to 012)
 ===============================
 
 .. image:: 011_top_placement.png
@@ -83,8 +83,16 @@ Results
      - 5,919
      - -774
      - -63,202
+   * - 012
+     - as 011, later RTL and partition
+     - 33,735
+     - 6,018
+     - -516
+     - -24,197
 
 In run 011 the links to and from the partitions meet timing, and 371 endpoints inside the top fail. The worst is the hub's synchronized core reset, which reaches the feed link beside E6 after 1,669 ps through 21 buffers. The feed links also fail on the parser's section decode (17 levels before the wire in run 010), the output merge on its block buffers (-292 ps) and the parser on its event logic (-213 ps). All of them lie in the RTL: the far feed links need their reset retimed by a register stage or two on the way, and the parser's and merge's deepest paths need a pipeline stage. The top holds 8.7% of its row area in cells, so placement does not limit it.
+
+Run 012 took the RTL of an hour later, whose merge and core reset no longer fail, and the partition's later floorplan, which is again 246.834 um by 190.35 um. Of its 187 failing endpoints, 85 lie in the parser (worst -224 ps), 97 in the feed links behind the parser's section decode (worst -516 ps, at the first stage of ``u_part5``'s slice) and 5 in the bridge (-180 ps).
 
 The register slices of ``u_part4``, ``u_part5`` and ``u_part6`` came into the RTL before run 011. Hold, the clock tree, global routing and IR drop were not run. The partition's views come from its placed database before its clock tree, so its clock pin carries 5.1 pF and its ``scan_en`` pin 18.7 pF, and the top's slew report is dominated by the latter.
 

@@ -13,3 +13,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 012,urc_part,global placement (stopped),2,,,,,,,,,,002_part_macro_pairs.rst
 013,urc_part,placement,2,87783,46.5,-3.7,-23.8,,,,13005,1.3,002_part_macro_pairs.rst
 014,urc_part,placement,1,72876,46.2,-1.3,-4.6,,,,10890,0.9,003_part_one_multiplier.rst
+015,urc_part,placement,1,72889,46.2,17.7,0.0,,,,10894,1.8,003_part_one_multiplier.rst

@@ -3,9 +3,10 @@ source flow/common/load.tcl
 set report_dir $part_dir/report
 
 # electrical repair, then setup at the slow corner
+# Setup is repaired to 20 ps beyond the uncertainty, which the clock tree's skew and the routed wires will take.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose
