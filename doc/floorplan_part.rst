@@ -193,5 +193,5 @@ The partition is placed with timing-driven global placement, electrical and setu
      - 1.8%
      - at most 32%
 
-The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 levels) and the weight applier's 18 by 8 bit products (21 levels). About 300 engine endpoints and 22 of the weight applier lie within 30 ps of failing, so these stages will set the margin once the clock tree and the wires are real.
+The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 levels) and the weight applier's 18 by 8 bit products (21 levels). With the margin, 66 engine endpoints and 12 of the weight applier lie within 30 ps of failing, so these stages will set the slack once the clock tree and the wires are real.
 
