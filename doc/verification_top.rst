@@ -235,4 +235,4 @@ The ``re_cycles`` figure misses its goal at this level. Cell 0 without updates f
 
 The longest AHB-Lite data phase seen in any run was 11 ``clk_fab`` cycles. After a core reset, the first read answered OKAY came about 33 core cycles after the release, following one ERROR response.
 
-Statement coverage of the RTL over the eight runs, taken with Verilator's line coverage before the last changes to the ``malformed`` and ``fab_reset`` runs, is 95.6%. The statements not reached are mostly in constant functions (the Gold sequence jump, the seed table), the saturation of engine values and combined REs, the weight applier's output register under a stall, and the fabric side's ERROR for a core reset that arrives while an access still waits for the previous handshake. Gate-level runs, mutants and the signoff coverage check were not run here.
+Statement coverage of the RTL over the eight runs, taken with Verilator's line coverage, is 96.3%. The statements not reached are mostly in constant functions (the Gold sequence jump, the seed table, the frame-slot search), the saturation of engine values and combined REs, and the fabric side's ERROR for a core reset that arrives while an access still waits for the previous handshake. Gate-level runs, mutants and the signoff coverage check were not run here.
