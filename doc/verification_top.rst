@@ -100,7 +100,7 @@ The signoff configuration runs the testbench once for each line below. Every run
      - every beat, zero drop and order-break counts, the figures below
      - requirement 2, DR-1, DR-3, DR-4, DR-12
    * - ``+test=serial``
-     - cells 0 and 1 each send their 48 PRBs before the next cell (cell-serial order), so a partition's window fills and holds the shared stream
+     - cells 0 and 1 each send their 48 PRBs before the next cell (cell-serial order), so a partition's window fills and holds the common U-plane stream
      - every beat with no deadlock, ``ORDER_BREAK`` read during the traffic and equal to the model at the end (46)
      - DR-1, DR-2, DR-17
    * - ``+test=core_reset``
@@ -161,7 +161,7 @@ For a run outside the signoff command, the testbench is built with the RTL in th
 Results
 ~~~~~~~
 
-The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 1 and run one after another on a shared machine. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 10, and the set has taken between 32 s and 52 s at other times.
+The runs below were built with Verilator 5.046 (``-O3``, one simulation thread) on the committed RTL at ``ROTATION_MULTIPLIERS`` = 1 and run one after another on a machine busy with other jobs. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The run times below were taken at a load average of about 10, and the set has taken between 32 s and 52 s at other times.
 
 .. list-table::
    :header-rows: 1

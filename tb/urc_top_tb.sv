@@ -114,7 +114,7 @@ module urc_top_tb;
   int axis_count;
   int dm_count;
 
-  // shared state
+  // bench state
   longint cycle;
   longint fab_cycle;
   longint last_progress;

@@ -243,7 +243,7 @@ def workload():
 
 
 def serial():
-    """Cell-serial order: each cell's window fills and holds the shared stream (DR-1, DR-2)."""
+    """Cell-serial order: each cell's window fills and holds the common U-plane stream (DR-1, DR-2)."""
     run = Run("serial", 2)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
     run.traffic(cell_serial_order([0, 1], 0, 48), 2)
