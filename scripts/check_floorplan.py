@@ -210,7 +210,7 @@ for index in range(CHAINS):
     starts = net is not None and any(bterm.getName() == f"scan_in[{index}]" for bterm in net.getBTerms())
     if not starts:
         check(False, f"chain {index} runs from scan_in[{index}] to scan_out[{index}]")
-    if last is not None and re.search(r"u_sync\w*/.*stage1", last.getName()):
+    if last is not None and re.search(r"(^|/)stage1(\[|\$|$)", last.getName()):
         check(False, f"chain {index} ends on a synchronizer's first stage")
     lengths.append(length)
 check(visited == set(flops), f"every scan flop on a chain ({len(visited)} of {len(flops)})")

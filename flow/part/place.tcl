@@ -20,6 +20,7 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -format end > $report_dir/4_place_endpoints.txt
 report_worst_slack -max > $report_dir/4_place_summary.txt
 report_tns >> $report_dir/4_place_summary.txt
+report_worst_slack -min >> $report_dir/4_place_summary.txt
 check_setup -verbose > $report_dir/4_place_check_setup.txt
 
 # cell count, slvt share and utilization, taps and macros apart

@@ -76,7 +76,7 @@ def sweep_constant_drivers(block, nets):
 
 
 def synchronizer_first_stage(inst):
-    return re.search(r"u_sync\w*/.*stage1", inst.getName()) is not None
+    return re.search(r"(^|/)stage1(\[|\$|$)", inst.getName()) is not None
 
 
 # one vertical strip a chain, north through its west half and back south through its east half
