@@ -265,17 +265,27 @@ module urc_top_tb;
 
   logic         held_valid;
   logic [147:0] held_beat;
-  logic         open_block;
-  logic [2:0]   open_cell;
-  logic [3:0]   open_symbol;
-  logic [11:0]  open_sc;
+  logic         open_block [8];
+  logic [3:0]   open_symbol [8];
+  logic [11:0]  open_sc [8];
+  longint       open_cycle [8];
+  logic         open_stalled [8];
+  longint       re_gap_sum;
+  int           re_gap_count;
 
   // demapper sink
   always @(negedge clk_core) begin
     dm_ready = $urandom_range(99) < ready_percent;
+    if (!dm_ready) begin
+      for (int c = 0; c < 8; c++) begin
+        open_stalled[c] = 1'b1;
+      end
+    end
     if (!rst_core_n) begin
       held_valid = 1'b0;
-      open_block = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        open_block[c] = 1'b0;
+      end
       if (core_reset_age >= RESET_SETTLE) begin
         if (dm_valid) begin
           fail("dm_valid high in core reset");
@@ -305,13 +315,19 @@ module urc_top_tb;
     key = dm_key(dm_cell, dm_symbol, dm_sc);
     index = key_head[key];
     last_progress = cycle;
-    if (open_block && (dm_cell != open_cell || dm_symbol != open_symbol || dm_sc != open_sc + 12'd4)) begin
-      fail($sformatf("beat cell %0d symbol %0d sc %0d inside the open block of cell %0d symbol %0d sc %0d", dm_cell, dm_symbol, dm_sc, open_cell, open_symbol, open_sc));
+    // beats of other cells may come between, but a cell's block stays in order
+    if (open_block[dm_cell] && (dm_symbol != open_symbol[dm_cell] || dm_sc != open_sc[dm_cell] + 12'd4)) begin
+      fail($sformatf("beat cell %0d symbol %0d sc %0d inside the open block of that cell at symbol %0d sc %0d", dm_cell, dm_symbol, dm_sc, open_symbol[dm_cell], open_sc[dm_cell]));
     end
-    open_block = !dm_last;
-    open_cell = dm_cell;
-    open_symbol = dm_symbol;
-    open_sc = dm_sc;
+    if (open_block[dm_cell] && !open_stalled[dm_cell]) begin
+      re_gap_sum = re_gap_sum + (cycle - open_cycle[dm_cell]);
+      re_gap_count = re_gap_count + 1;
+    end
+    open_block[dm_cell] = !dm_last;
+    open_symbol[dm_cell] = dm_symbol;
+    open_sc[dm_cell] = dm_sc;
+    open_cycle[dm_cell] = cycle;
+    open_stalled[dm_cell] = 1'b0;
     if (dm_last && dm_symbol < 14 && dm_sc / 24 < 137) begin
       block_done[dm_cell][dm_symbol][dm_sc / 24] = cycle;
     end
@@ -561,7 +577,7 @@ module urc_top_tb;
           repeat (data) @(negedge clk_fab);
         end
         OP_FIGURES: begin
-          figures(extra[15:8], extra[7:0], data[23:16], data[15:8], data[7:0]);
+          figures(data[23:16], data[15:8], data[7:0]);
         end
         OP_DM_READY: begin
           ready_percent = data;
@@ -675,36 +691,7 @@ module urc_top_tb;
 
   // The merge hands a block on only when it is whole, so the demapper port shows a partition's
   // RE interval as the period of its blocks. Cell 0 alone without updates is paced by its applier.
-  function automatic real re_interval(input int first, input int last);
-    longint finished [$];
-    longint sum;
-    int count;
-
-    // finishing time above the block number, so that sorting orders the blocks in time
-    for (int s = first; s <= last; s++) begin
-      for (int b = 0; b < 137; b++) begin
-        if (block_done[0][s][b] != 0) begin
-          finished.push_back(block_done[0][s][b] * 256 + b);
-        end
-      end
-    end
-    finished.sort();
-    sum = 0;
-    count = 0;
-    for (int i = 2; i < finished.size(); i++) begin
-      if (finished[i] % 256 != 136 && finished[i - 1] % 256 != 136) begin
-        sum = sum + finished[i] / 256 - finished[i - 1] / 256;
-        count = count + 1;
-      end
-    end
-    if (count == 0) begin
-      return 0.0;
-    end
-    $display("cell 0 without updates: %0.2f cycles between blocks of 24 REs over %0d pairs", real'(sum) / real'(count), count);
-    return real'(sum) / real'(count) / 24.0;
-  endfunction
-
-  task automatic figures(input int combine_first, input int combine_last, input int first, input int steady, input int last);
+  task automatic figures(input int first, input int steady, input int last);
     longint symbol_done [0:13];
     longint worst;
     real update_sum;
@@ -731,7 +718,9 @@ module urc_top_tb;
         cells = cells + 1;
       end
     end
-    re_cycles = re_interval(combine_first, combine_last);
+    // four REs a beat, so the spacing of a block's beats is four RE intervals
+    re_cycles = (re_gap_count == 0) ? 0.0 : real'(re_gap_sum) / real'(re_gap_count) / 4.0;
+    $display("re_cycles over %0d beat pairs inside blocks with dm_ready high", re_gap_count);
     if (cells == 0 || re_cycles == 0.0) begin
       fail("too few finished blocks for the figures");
       return;
@@ -775,7 +764,12 @@ module urc_top_tb;
     watch_count = 0;
     ahb_longest_wait = 0;
     held_valid = 1'b0;
-    open_block = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      open_block[c] = 1'b0;
+      open_stalled[c] = 1'b1;
+    end
+    re_gap_sum = 0;
+    re_gap_count = 0;
     uplane_tvalid = 1'b0;
     uplane_tdata = '0;
     uplane_tkeep = '0;

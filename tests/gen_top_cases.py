@@ -225,9 +225,9 @@ ALL_CELLS = list(range(CELLS))
 
 
 def workload():
-    """Cell 0 alone on the carrier's last 21 blocks in a symbol without updates gives the
-    RE interval, then a full carrier on all eight cells over the DMRS symbol and the next gives
-    the update and symbol figures."""
+    """Cell 0 alone on the carrier's last 21 blocks in a symbol without updates, then a full
+    carrier on all eight cells over the DMRS symbol and the next, which gives the update and
+    symbol figures. The RE interval is taken from the beats of every block."""
     run = Run("workload", 1)
     run.op(OP_GAPS, data=0)
     run.write(GLOBAL_CELL_ENABLE, 0x01)
@@ -237,7 +237,7 @@ def workload():
     for symbol in (2, 3):
         run.traffic(required_order(ALL_CELLS, 0, PRBS), symbol, slot=1)
     run.wait_dm()
-    run.op(OP_FIGURES, data=2 << 16 | 2 << 8 | 3, extra=4 << 8 | 4)
+    run.op(OP_FIGURES, data=2 << 16 | 2 << 8 | 3)
     run.counters()
     return run
 
