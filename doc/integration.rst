@@ -37,7 +37,7 @@ Inputs are characterized with a ``BUFx4_ASAP7_75t_L`` driver and outputs with a 
 Clocks and resets
 -----------------
 
-``clk_core`` (1.0625 GHz) and ``clk_fab`` (400 MHz) are asynchronous to each other. Each reset may be asserted at any time, without a clock, and is released synchronously inside the block. The core reset may be held while the fabric runs. Every AHB-Lite access that needs the core side then completes with an ERROR response, so a boot processor can poll the block and release the core reset over the same bus without hanging it. While the fabric reset is held, the core side sees no request.
+``clk_core`` (1.0625 GHz) and ``clk_fab`` (400 MHz) are asynchronous to each other. Each reset may be asserted at any time, without a clock, and is released synchronously inside the block. The core reset may be held while the fabric runs. Every AHB-Lite access that needs the core side then completes with an ERROR response, so a boot processor can poll the block and release the core reset over the same bus without hanging it. While the fabric reset is held, the core side sees no request, and ``ahb_hreadyout`` is low so that no transfer completes while the slave is in reset. This differs from the usual AHB-Lite convention of a high HREADYOUT in reset, so the master must not start a transfer to the block while ``rst_fab_n`` is low. After the core reset ends, accesses that need the core side keep their ERROR response until the released reset has crossed to the fabric side (about 33 ``clk_core`` cycles in the top's bench), so software should poll a global register for an OKAY response.
 
 Required U-plane order
 ----------------------

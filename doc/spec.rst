@@ -144,3 +144,15 @@ Reset of one domain
 A core reset (``rst_core_n``) clears every partition's window, queues, counters and per-block flags, and the top's parser, links and output merge. The SRAM contents are not cleared, and the per-block valid flags make sure that none of them is used before it is written again. No port accepts a transfer while the logic behind it is in reset: ``uplane_tready``, ``ul_ready``, ``cfg_ready`` and ``dm_valid`` are low. While the core side is in reset, every AHB-Lite access that needs it completes with an ERROR response and changes nothing, including one open when the reset arrives.
 
 A fabric reset (``rst_fab_n``) clears only the AHB-Lite slave's state. The core side sees no request while it lasts, and a request that was open when it arrived is finished on the core side and its acknowledge discarded. Traffic on the U-plane and demapper links goes on.
+
+.. include:: spec/ingest.rst
+
+.. include:: spec/control.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/top.rst
+
+.. include:: floorplan_part.rst
+
+.. include:: floorplan_top.rst
