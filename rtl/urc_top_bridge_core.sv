@@ -155,8 +155,9 @@ module urc_top_bridge_core (
     if (state == CORE_GLOBAL) begin
       rdata <= access_rdata;
     end
+    // bytes come least significant first and exactly four are taken, so each one shifts in from the top
     if (state == CORE_READ && returned_valid) begin
-      rdata[8*byte_index +: 8] <= returned_data;
+      rdata <= {returned_data, rdata[31:8]};
     end
   end
 
