@@ -11,12 +11,12 @@ The partition testbench ``urc_part_tb`` checks ``urc_part`` at its ports against
      tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv tb/urc_part_tb.sv
    build/bench_part/obj/Vurc_part_tb +test=workload +seed=1 +period_ns=0.941
 
-``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). ``+test_mode`` holds ``test_mode`` at 1 for the whole run, so the reset port drives the logic directly. The generated files must be written again whenever the model changes, and they are committed with the generator.
+``+test`` selects the run (``workload`` if absent), ``+seed`` the random gaps and back-pressure (1 if absent), and ``+period_ns`` the period of ``clk_core`` (0.941 if absent). ``+test_mode`` holds ``test_mode`` at 1 for the whole run, so the reset port drives the logic directly. The generated files must be written again whenever the model or ``ROTATION_MULTIPLIERS`` changes, and they are committed with the generator.
 
 Traffic
 ~~~~~~~
 
-Every run sends its sections in the required U-plane order. A symbol is sent in groups of 8 PRBs, and each group is one section for each antenna in turn, so the four antennas of a PRB are never more than 8 PRBs apart. The REs are generated at the unit power of the slicer (8192 in each part). A DMRS symbol carries the model's DMRS sequence on its even subcarriers and QPSK on its odd ones, or nothing there with two CDM groups without data. A data symbol carries random points of each block's modulation order. Each antenna sees a three-tap channel, drawn from the run's seed, and Gaussian noise (3% of unit amplitude unless noted). Each PRB is then compressed to 9-bit mantissas with the smallest exponent that holds them.
+Every run sends its sections in the required U-plane order. A symbol is sent in groups of 8 PRBs, and each group is one section for each antenna in turn, so the four antennas of a PRB are never more than 8 PRBs apart. The REs are generated at the unit power of the slicer (8192 in each part). A DMRS symbol carries the model's DMRS sequence on its even subcarriers and QPSK on its odd ones, or nothing there with two CDM groups without data. A data symbol carries random points of each block's modulation order. Each antenna sees a three-tap channel, drawn from a seed that the generator fixes for each run, and Gaussian noise (3% of unit amplitude unless noted). Each PRB is then compressed to 9-bit mantissas with the smallest exponent that holds them.
 
 Random gaps on ``ul_valid`` and ``cfg_valid`` and random low cycles of ``re_ready`` are drawn from three xorshift generators seeded by ``+seed``, so a run repeats exactly. Their rates are set by the run.
 
