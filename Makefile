@@ -66,7 +66,7 @@ ci: ci-part ci-top-early
 	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_2_scan.odb --out build/signoff/urc_part.early
 
 part-early:
-	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early
+	signoff run signoff/urc_part.toml -j $(THREADS) --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early
 
 part-picture:
 	openroad -python -exit flow/part/picture.py $(PART_DIR)/4_place.odb $(PART_DIR)/report/4_place.png
