@@ -143,13 +143,13 @@ Each partition has its own ``urc_feed_link``. It holds the top's launch flops of
 Output merge
 ~~~~~~~~~~~~
 
-Each partition's combined beats enter a pairing stage of three registers. The first beat of a pair is held in one of two low registers together with its symbol and subcarrier, and the second goes to the high register with its ``re_last`` flag. The pair is then offered to the arbiter as one demapper beat. The first beat gives ``dm_data`` bits 63:0 and ``dm_sc``, and the second gives bits 127:64 and ``dm_last``. The two low registers are used in turn, so the first beat of the next pair can be taken while a pair is on offer. The stage's ready toward the feed link is a flop. It is low only while a pair is on offer and the first beat of the next pair is already held, because the high register is then still part of the offered pair. A pair never spans two blocks, since a block has twelve beats and block 136 has six.
+Each partition's combined beats enter a pairing stage of two registers. The first beat of a pair is held in the low register together with its symbol and subcarrier, and the second goes to the high register with its ``re_last`` flag. The pair is then offered to the arbiter as one demapper beat. The first beat gives ``dm_data`` bits 63:0 and ``dm_sc``, and the second gives bits 127:64 and ``dm_last``. The stage's ready toward the feed link is a flop, and it is low while a pair is on offer, because the low register is part of the pair. A pair never spans two blocks, since a block has twelve beats and block 136 has six.
 
-The arbiter grants one complete pair a cycle, in round-robin order over the partitions that offer one, starting after the partition granted last. The grant is registered, so the 145-bit selection of the granted pair starts from flops. The low half of the pair is selected among all sixteen low registers by the grant and the stage's register pointer. The selected pair enters a two-entry skid buffer at the ``dm_`` port on the next edge, which also frees the partition's pairing stage. Every ``dm_`` output comes from a flop and ``dm_ready`` goes only into flops. While the skid buffer is full, the granted pair waits in the selection stage and no new grant is made.
+The arbiter grants one complete pair a cycle, in round-robin order over the partitions that offer one, starting after the partition granted last. The grant is registered, so the 145-bit selection of the granted pair starts from flops. The selected pair enters a two-entry skid buffer at the ``dm_`` port on the next edge, which also frees the partition's pairing stage. Every ``dm_`` output comes from a flop and ``dm_ready`` goes only into flops. While the skid buffer is full, the granted pair waits in the selection stage and no new grant is made.
 
 Beats of different cells leave in grant order and can interleave anywhere, within blocks too. The pairs of one cell leave in the order in which its partition sent them, so the beats of a block are consecutive among that cell's beats and ``dm_last`` marks the last beat of each block. A block of twelve beats gives six demapper beats and block 136 gives three.
 
-A partition sends a combined beat at most once every 16 cycles, so the eight partitions together offer at most one pair every four cycles, a quarter of the link's rate. While ``dm_ready`` is high, a pair waits behind at most the seven other partitions. It is granted at most eight cycles after the edge that takes its second beat and is taken by the demapper at most ten cycles after that edge. The next pair's first beat can arrive during that wait, and the stage's ready falls only if it arrives less than nine cycles after the second beat. At one beat every 16 cycles the ready therefore stays high, and a partition never waits on the merge while the demapper is ready. A partition that offers a beat in every cycle sees the ready low for at most eight cycles at a time. While ``dm_ready`` is low the skid buffer, the selection stage and then each pairing stage fill, and the feed links and partitions hold their beats.
+A partition sends a combined beat at most once every 16 cycles, so the eight partitions together offer at most one pair every four cycles, a quarter of the link's rate. While ``dm_ready`` is high, a pair waits behind at most the seven other partitions. It is granted at most eight cycles after the edge that takes its second beat and is taken by the demapper at most ten cycles after that edge. The stage's ready is low for at most nine cycles after the second beat, which is less than the 16 cycles between partition beats, so a partition never waits on the merge while the demapper is ready. While ``dm_ready`` is low the skid buffer, the selection stage and then each pairing stage fill, and the feed links and partitions hold their beats.
 
 .. list-table:: Merge registers
    :header-rows: 1
@@ -158,8 +158,8 @@ A partition sends a combined beat at most once every 16 cycles, so the eight par
      - contents
      - flops
    * - pairing stage (x8)
-     - three beats, two symbols and subcarriers, last flag and four control flops
-     - 229 each, 1,832 in all
+     - two beats, symbol, subcarrier, last flag and three control flops
+     - 148 each, 1,184 in all
    * - grant
      - one-hot grant, its valid flag and the partition granted last
      - 12
