@@ -20,9 +20,7 @@ module urc_output_merge (
 );
 
   logic [7:0]   pair_valid;
-  logic [15:0]  low_select;
-  logic [79:0]  low_beat [16];
-  logic [64:0]  high_beat [8];
+  logic [144:0] pair [8];
   logic [7:0]   granted;
   logic         busy;
   logic [2:0]   previous;
@@ -31,65 +29,48 @@ module urc_output_merge (
   logic [2:0]   pick;
   logic         load;
   logic         out_ready;
-  logic [79:0]  grant_low;
-  logic [64:0]  grant_high;
+  logic [144:0] grant_pair;
 
   // pairing stage of each partition
   for (genvar k = 0; k < 8; k++) begin : g_pair
     logic        second;
     logic        offered;
-    logic        side;
     logic        ready;
     logic        accept;
     logic        release_pair;
-    logic        first_side;
-    logic        second_next;
     logic        pair_next;
-    logic [1:0]  low_clk;
+    logic        low_clk;
     logic        high_clk;
-    logic [1:0][15:0] low_place;
-    logic [1:0][63:0] low_data;
+    logic [15:0] low_place;
+    logic [63:0] low_data;
     logic [63:0] high_data;
     logic        high_last;
 
     assign accept = comb_valid[k] && ready;
     assign release_pair = granted[k] && out_ready;
-    assign first_side = side ^ offered;
-    assign second_next = second ^ accept;
     assign pair_next = (offered && !release_pair) || (accept && second);
 
-    // the two low registers alternate, so the first beat of the next pair can enter while a pair is on offer
+    // ready is low while a pair is on offer, because the first beat register is part of it
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         second <= 1'b0;
         offered <= 1'b0;
-        side <= 1'b0;
         ready <= 1'b0;
       end else begin
-        second <= second_next;
-        offered <= pair_next;
-        if (release_pair) begin
-          side <= !side;
+        if (accept) begin
+          second <= !second;
         end
-        ready <= !(pair_next && second_next);
+        offered <= pair_next;
+        ready <= !pair_next;
       end
     end
 
-    for (genvar s = 0; s < 2; s++) begin : g_low
-      urc_clock_gate u_low_gate (
-        .clk     (clk),
-        .enable  (accept && !second && first_side == 1'(s)),
-        .scan_en (scan_en),
-        .gclk    (low_clk[s])
-      );
-
-      always_ff @(posedge low_clk[s]) begin
-        low_place[s] <= {comb_symbol[4*k +: 4], comb_sc[12*k +: 12]};
-        low_data[s] <= comb_data[64*k +: 64];
-      end
-
-      assign low_beat[2*k + s] = {low_place[s], low_data[s]};
-    end
+    urc_clock_gate u_low_gate (
+      .clk     (clk),
+      .enable  (accept && !second),
+      .scan_en (scan_en),
+      .gclk    (low_clk)
+    );
 
     urc_clock_gate u_high_gate (
       .clk     (clk),
@@ -98,6 +79,11 @@ module urc_output_merge (
       .gclk    (high_clk)
     );
 
+    always_ff @(posedge low_clk) begin
+      low_place <= {comb_symbol[4*k +: 4], comb_sc[12*k +: 12]};
+      low_data <= comb_data[64*k +: 64];
+    end
+
     always_ff @(posedge high_clk) begin
       high_last <= comb_last[k];
       high_data <= comb_data[64*k +: 64];
@@ -105,8 +91,7 @@ module urc_output_merge (
 
     assign pair_valid[k] = offered;
     assign comb_ready[k] = ready;
-    assign low_select[2*k +: 2] = {granted[k] && side, granted[k] && !side};
-    assign high_beat[k] = {high_last, high_data};
+    assign pair[k] = {high_last, low_place, high_data, low_data};
   end
 
   // round robin from the partition after the last grant
@@ -140,18 +125,10 @@ module urc_output_merge (
     end
   end
 
-  // the low half selects among all sixteen low registers, so the side of each stage needs no mux of its own
   always_comb begin
-    grant_low = '0;
-    for (int n = 0; n < 16; n++) begin
-      grant_low = grant_low | (low_select[n] ? low_beat[n] : 80'd0);
-    end
-  end
-
-  always_comb begin
-    grant_high = '0;
+    grant_pair = '0;
     for (int k = 0; k < 8; k++) begin
-      grant_high = grant_high | (granted[k] ? high_beat[k] : 65'd0);
+      grant_pair = grant_pair | (granted[k] ? pair[k] : 145'd0);
     end
   end
 
@@ -163,7 +140,7 @@ module urc_output_merge (
     .scan_en   (scan_en),
     .in_valid  (busy),
     .in_ready  (out_ready),
-    .in_data   ({grant_high[64], grant_low[75:64], grant_low[79:76], previous, grant_high[63:0], grant_low[63:0]}),
+    .in_data   ({grant_pair[144], grant_pair[139:128], grant_pair[143:140], previous, grant_pair[127:0]}),
     .out_valid (dm_valid),
     .out_ready (dm_ready),
     .out_data  ({dm_last, dm_sc, dm_symbol, dm_cell, dm_data})

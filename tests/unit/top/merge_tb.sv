@@ -52,9 +52,6 @@ module merge_tb;
   int           held_off [8] = '{default: 0};
   int           longest_hold_off = 0;
   int           wait_limit;
-  int           hold_limit;
-  int           pace;
-  int           next_offer [8];
   int           gap_percent;
   int           ready_percent;
   int           rotate;
@@ -74,8 +71,6 @@ module merge_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 80;
     if (!$value$plusargs("rotate=%d", rotate)) rotate = 0;
     if (!$value$plusargs("wait=%d", wait_limit)) wait_limit = 0;
-    if (!$value$plusargs("hold=%d", hold_limit)) hold_limit = -1;
-    if (!$value$plusargs("pace=%d", pace)) pace = 0;
     if (!$value$plusargs("seed=%d", value)) value = 1;
     void'($urandom(value));
     handle = $fopen({name, ".source.hex"}, "r");
@@ -91,16 +86,13 @@ module merge_tb;
     $fclose(handle);
     for (int k = 0; k < 8; k++) begin
       sent[k] = 0;
-      next_offer[k] = (pace == 0) ? 0 : 8 + $urandom_range(pace - 1);
     end
   end
 
-  // partition sources: {last, sc, symbol, data}, at random or one beat every pace cycles
+  // partition sources: {last, sc, symbol, data}
   always_ff @(negedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (pace != 0) begin
-        offer[k] <= rst_n && cycle >= next_offer[k];
-      end else if (!(comb_valid[k] && !comb_ready[k])) begin
+      if (!(comb_valid[k] && !comb_ready[k])) begin
         offer[k] <= rst_n && ($urandom_range(99) >= gap_percent);
       end
     end
@@ -129,13 +121,12 @@ module merge_tb;
       if (held_off[k] > longest_hold_off) begin
         longest_hold_off <= held_off[k];
       end
-      if (hold_limit >= 0 && held_off[k] > hold_limit) begin
+      if (wait_limit != 0 && held_off[k] > wait_limit - 1) begin
         $display("FAIL: partition %0d held off for %0d cycles", k, held_off[k]);
         errors <= errors + 1;
       end
       if (comb_valid[k] && comb_ready[k]) begin
         sent[k] <= sent[k] + 1;
-        next_offer[k] <= cycle + pace + (($urandom_range(99) < gap_percent) ? $urandom_range(pace) : 0);
         last_activity <= cycle;
         if (sent[k] % 2 == 1) begin
           completed[k].push_back(cycle);

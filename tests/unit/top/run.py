@@ -232,10 +232,8 @@ def run_parser(corrupt):
     return passed
 
 
-# output merge cases, with the bounds that hold while the demapper is always ready
+# output merge cases
 PAIR_WAIT = 10
-READY_LOW = 8
-PARTITION_PACE = 16
 
 
 def merge_case(seed, blocks_per_cell):
@@ -263,10 +261,9 @@ def run_merge(corrupt):
     os.makedirs(folder, exist_ok=True)
     binary = build("merge", "merge_tb", COMMON + ["rtl/urc_output_merge.sv", HERE + "/merge_tb.sv"])
     passed = True
-    # a paced run sends one beat every PARTITION_PACE cycles, with a pause of up to as long again at gap %
-    settings = [(1, 40, 50, 80, 0, 0), (2, 60, 0, 100, 1, 0), (3, 30, 85, 30, 0, 0),
-                (4, 40, 30, 100, 0, PARTITION_PACE)]
-    for seed, blocks, gap, ready, rotate, pace in settings:
+    # the longest wait of a pair is only bounded while the demapper is always ready
+    settings = [(1, 40, 50, 80, 0), (2, 60, 0, 100, 1), (3, 30, 85, 30, 0)]
+    for seed, blocks, gap, ready, rotate in settings:
         sources, expected = merge_case(seed, blocks)
         if corrupt:
             expected[7] ^= 1 << 70
@@ -275,17 +272,11 @@ def run_merge(corrupt):
             handle.write("".join("%x\n" % value for value in sources))
         with open(prefix + ".dm.hex", "w") as handle:
             handle.write("".join("%x\n" % value for value in expected))
-        plusargs = ["+vectors=" + os.path.relpath(prefix, ROOT), "+gap=%d" % gap, "+ready=%d" % ready,
-                    "+rotate=%d" % rotate, "+seed=%d" % seed, "+pace=%d" % pace]
-        checks = ""
-        if ready == 100:
-            hold = 0 if pace else READY_LOW
-            plusargs += ["+wait=%d" % PAIR_WAIT, "+hold=%d" % hold]
-            checks = ", %swait and ready low checked" % ("rotation, " if rotate else "")
-        print("merge run %d: %d blocks a cell, %s, ready %d%%%s" % (
-            seed, blocks, "a beat every %d cycles, pause %d%%" % (pace, gap) if pace else "gap %d%%" % gap,
-            ready, checks))
-        passed &= simulate(binary, plusargs)
+        print("merge run %d: %d blocks a cell, gap %d%%, ready %d%%%s" % (
+            seed, blocks, gap, ready, ", rotation and wait checked" if rotate else ""))
+        passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+gap=%d" % gap,
+                                    "+ready=%d" % ready, "+rotate=%d" % rotate, "+seed=%d" % seed,
+                                    "+wait=%d" % (PAIR_WAIT if ready == 100 else 0)])
     return passed
 
 
