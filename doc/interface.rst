@@ -153,7 +153,7 @@ The PRBs follow as a byte stream, byte 0 of each beat in bits 7:0. A PRB is 28 b
 Combined link (``re_``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat carries the combined REs of subcarriers ``re_sc`` and ``re_sc`` + 1 of one block in one symbol. A block gives twelve beats in subcarrier order (the last block of a 273-PRB carrier gives six), and ``re_last`` marks its final beat. Beats of different blocks never interleave, but the order of blocks on the link is free; a receiver identifies REs by symbol and subcarrier.
+Each beat carries the combined REs of subcarriers ``re_sc`` and ``re_sc`` + 1 of one block in one symbol. A block gives twelve beats in subcarrier order (the last block of a 273-PRB carrier gives six), and ``re_last`` marks its final beat. Beats of different blocks never interleave, but the order of blocks on the link is free, and a receiver identifies REs by symbol and subcarrier.
 
 Configuration bus (``cfg_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

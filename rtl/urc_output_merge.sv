@@ -23,7 +23,8 @@ module urc_output_merge (
   logic [144:0] pair [8];
   logic [7:0]   granted;
   logic         busy;
-  logic [2:0]   previous;
+  logic [2:0]   slot;
+  logic [2:0]   granted_cell;
   logic [7:0]   request;
   logic         pick_valid;
   logic [2:0]   pick;
@@ -94,19 +95,21 @@ module urc_output_merge (
     assign pair[k] = {high_last, low_place, high_data, low_data};
   end
 
-  // round robin from the partition after the last grant
+  // pairs on offer, less the one granted last cycle
   assign request = pair_valid & ~granted;
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick = previous;
-    for (int step = 8; step >= 1; step--) begin
-      if (request[3'(previous + 3'(step))]) begin
-        pick_valid = 1'b1;
-        pick = 3'(previous + 3'(step));
-      end
+  // grant slots in a fixed rotation, so each cell's pairs leave on a steady 32-cycle beat
+  // and a block's RE spacing at dm_ stays that of its partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot <= 3'd0;
+    end else begin
+      slot <= slot + 3'd1;
     end
   end
+
+  assign pick_valid = request[slot];
+  assign pick = slot;
 
   // the grant is registered, so the wide selection starts from flops
   assign load = !busy || out_ready;
@@ -115,13 +118,10 @@ module urc_output_merge (
     if (!rst_n) begin
       busy <= 1'b0;
       granted <= 8'd0;
-      previous <= 3'd7;
     end else if (load) begin
       busy <= pick_valid;
       granted <= pick_valid ? 8'd1 << pick : 8'd0;
-      if (pick_valid) begin
-        previous <= pick;
-      end
+      granted_cell <= pick;
     end
   end
 
@@ -140,7 +140,7 @@ module urc_output_merge (
     .scan_en   (scan_en),
     .in_valid  (busy),
     .in_ready  (out_ready),
-    .in_data   ({grant_pair[144], grant_pair[139:128], grant_pair[143:140], previous, grant_pair[127:0]}),
+    .in_data   ({grant_pair[144], grant_pair[139:128], grant_pair[143:140], granted_cell, grant_pair[127:0]}),
     .out_valid (dm_valid),
     .out_ready (dm_ready),
     .out_data  ({dm_last, dm_sc, dm_symbol, dm_cell, dm_data})

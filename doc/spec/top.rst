@@ -13,7 +13,7 @@ Top level
    * - ``urc_feed_link`` (x8)
      - launch and capture flops of one partition's ``ul_``, ``re_`` and ``cfg_`` links, with an optional register slice
    * - ``urc_output_merge``
-     - pairing registers for each partition, round-robin over complete pairs, skid buffer at the ``dm_`` port
+     - pairing registers for each partition, grant slots in a fixed rotation over the partitions, skid buffer at the ``dm_`` port
    * - ``urc_ahb_bridge``
      - AHB-Lite slave on ``clk_fab``, request and acknowledge crossing, global page access and configuration bus master on ``clk_core``
    * - ``urc_top_regs``
@@ -145,11 +145,11 @@ Output merge
 
 Each partition's combined beats enter a pairing stage of two registers. The first beat of a pair is held in the low register together with its symbol and subcarrier, and the second goes to the high register with its ``re_last`` flag. The pair is then offered to the arbiter as one demapper beat. The first beat gives ``dm_data`` bits 63:0 and ``dm_sc``, and the second gives bits 127:64 and ``dm_last``. The stage's ready toward the feed link is a flop, and it is low while a pair is on offer, because the low register is part of the pair. A pair never spans two blocks, since a block has twelve beats and block 136 has six.
 
-The arbiter grants one complete pair a cycle, in round-robin order over the partitions that offer one, starting after the partition granted last. The grant is registered, so the 145-bit selection of the granted pair starts from flops. The selected pair enters a two-entry skid buffer at the ``dm_`` port on the next edge, which also frees the partition's pairing stage. Every ``dm_`` output comes from a flop and ``dm_ready`` goes only into flops. While the skid buffer is full, the granted pair waits in the selection stage and no new grant is made.
+The arbiter has one grant slot a cycle, and the slots rotate over the partitions in a fixed order (0 to 7, from a free-running counter). A partition whose slot comes while it offers a complete pair is granted; otherwise the slot stays unused. A fixed rotation, unlike a round-robin that skips idle partitions, gives each partition's pairs the same delay, so the beats of a block leave on the demapper link 32 cycles apart exactly as the partition sends them, and the RE interval seen at ``dm_`` is that of the partition. The grant is registered, so the 145-bit selection of the granted pair starts from flops. The selected pair enters a two-entry skid buffer at the ``dm_`` port on the next edge, which also frees the partition's pairing stage. Every ``dm_`` output comes from a flop and ``dm_ready`` goes only into flops. While the skid buffer is full, the granted pair waits in the selection stage and no new grant is made.
 
 Beats of different cells leave in grant order and can interleave anywhere, within blocks too. The pairs of one cell leave in the order in which its partition sent them, so the beats of a block are consecutive among that cell's beats and ``dm_last`` marks the last beat of each block. A block of twelve beats gives six demapper beats and block 136 gives three.
 
-A partition sends a combined beat at most once every 16 cycles, so the eight partitions together offer at most one pair every four cycles, a quarter of the link's rate. While ``dm_ready`` is high, a pair waits behind at most the seven other partitions. It is granted at most eight cycles after the edge that takes its second beat and is taken by the demapper at most ten cycles after that edge. The stage's ready is low for at most nine cycles after the second beat, which is less than the 16 cycles between partition beats, so a partition never waits on the merge while the demapper is ready. While ``dm_ready`` is low the skid buffer, the selection stage and then each pairing stage fill, and the feed links and partitions hold their beats.
+A partition sends a combined beat at most once every 16 cycles, so the eight partitions together offer at most one pair every four cycles, a quarter of the link's rate. While ``dm_ready`` is high, a pair waits at most for one turn of the slots. It is granted at most eight cycles after the edge that takes its second beat and is taken by the demapper at most ten cycles after that edge. The stage's ready is low for at most nine cycles after the second beat, which is less than the 16 cycles between partition beats, so a partition never waits on the merge while the demapper is ready. While ``dm_ready`` is low the skid buffer, the selection stage and then each pairing stage fill, and the feed links and partitions hold their beats.
 
 .. list-table:: Merge registers
    :header-rows: 1
