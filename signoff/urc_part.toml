@@ -1,6 +1,59 @@
 include = "signoff/urc_part.limits.toml"
 design = "designs/urc_part.json"
 
+[files]
+synth = "build/urc_part/1_synth.v"
+odb = "build/urc_part/6_final.odb"
+gds = "build/urc_part/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/urc_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/urc_part_shift.sdc"]
+
+# partition budgets of the specification (Partition ports)
+[[timing.port]]
+name = ["ul_*", "re_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+
+# the lockup latch opens on the falling edge, so scan_out leaves half a cycle early
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the chains end on lockup latches, so hold between partitions does not depend on their insertion delays"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
