@@ -14,3 +14,8 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 013,urc_part,placement,2,87783,46.5,-3.7,-23.8,,,,13005,1.3,002_part_macro_pairs.rst
 014,urc_part,placement,1,72876,46.2,-1.3,-4.6,,,,10890,0.9,003_part_one_multiplier.rst
 015,urc_part,placement,1,72889,46.2,17.7,0.0,,,,10894,1.8,003_part_one_multiplier.rst
+016,urc_top,placement,2,33735,84.3,-516.4,-24197,,,,6018,0.0,016_top_feed_stages.rst
+017,urc_top,placement,1,27229,83.9,-877.3,-134766,,,,4886,0.0,016_top_feed_stages.rst
+018,urc_top,placement,1,27229,83.9,-877.3,-134766,,,,4886,0.0,016_top_feed_stages.rst
+019,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
+020,urc_top,placement,1,27786,83.9,-495.0,-68603,,,,5009,0.0,016_top_feed_stages.rst
