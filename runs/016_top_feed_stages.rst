@@ -1,6 +1,10 @@
 Top placement at one multiplier, and the feed stages (runs 016 to 020)
 =====================================================================
 
+.. image:: 020_top_placement.png
+
+Run 020 after detailed placement, coloured as in runs 005 to 011. The feed links of the south-east column fill the channel between the columns.
+
 Run 016 placed the top on the RTL of an hour after run 011 and on the partition's floorplan at two multipliers, 246.834 um by 190.35 um. The merge and the core reset no longer failed. Of the 187 failing endpoints, 85 lay in the parser (worst -224 ps), 97 in the feed links behind the parser's section decode (worst -516 ps, at the first stage of ``u_part5``'s slice) and 5 in the bridge (-180 ps).
 
 Run 017 followed the partition to one multiplier, 235.224 um by 181.44 um, and the die shrank to 482.328 um by 1,148.04 um. It failed 455 endpoints at -877 ps. Most lay in the parser (293, its input stage at -823 ps), but 58 were inputs of ``u_part5`` in E6. The feed link's stage that drives ``re_ready`` had been placed far up the column, and one wire took 922 ps::
