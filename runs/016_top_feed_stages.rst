@@ -1,4 +1,4 @@
-Top placement at one multiplier, and the feed stages (runs 016 to 020)
+Top placement at one multiplier, and the feed stages (runs 016 to 021)
 =====================================================================
 
 .. image:: 020_top_placement.png
@@ -67,6 +67,22 @@ The regions were taken out again, and run 020 is the committed flow on a slightl
      - -495
      - -68,603
      - 504
+   * - 021
+     - as 020, soft blockage between the columns
+     - stopped in detailed placement
+     -
+     -
+     -
+     -
 
-All five passed the floorplan check except run 019, which stopped before it. Hold, the clock tree, global routing and IR drop were not run.
+Run 021 tried to keep the placer out of the channel between the columns with a soft placement blockage over it, from the south edge to the top of E4. Global placement diverged again and detailed placement left two feed-link flops that it could not legalize::
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.188916, HPWL increase: 80.687%.
+   [INFO DPL-0035]  g_feed\[6\].u_link/g_stage\[1\].u_re/spare_data\[43\]$_DFF_P_
+   [INFO DPL-0035]  g_feed\[5\].u_link/g_stage\[1\].u_ul/spare_data\[31\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+The blockage was taken out again. Both attempts point the same way: the feed stages need fixed places in their channels before the rest is placed, which a script on OpenDB can set after global placement.
+
+Runs 016 to 018 and 020 passed the floorplan check, and runs 019 and 021 stopped before it. Hold, the clock tree, global routing and IR drop were not run.
 

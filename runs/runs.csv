@@ -19,3 +19,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 018,urc_top,placement,1,27229,83.9,-877.3,-134766,,,,4886,0.0,016_top_feed_stages.rst
 019,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
 020,urc_top,placement,1,27786,83.9,-495.0,-68603,,,,5009,0.0,016_top_feed_stages.rst
+021,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
