@@ -19,7 +19,7 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part ci
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part ci ci-units ci-cases ci-function
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -59,11 +59,31 @@ ci-part: part-scan
 	@! grep -E "not found|no valid objects|Warning: There (is|are)|ERROR" $(PART_DIR)/log/ci_urc_part_*.log
 	openroad -python -exit scripts/check_floorplan.py $(PART_DIR)/2_floorplan.odb $(PART_DIR)/4_2_scan.odb
 
-# every landing: sources and benches of both levels, the partition through global placement, early checks
-ci: ci-part ci-top-early
-	signoff run signoff/urc_part.toml --only lock,design,bench
-	signoff run signoff/urc_top.toml --only lock,design,bench
-	signoff run signoff/urc_part.toml --early $(PART_DIR)/4_2_scan.odb --out build/signoff/urc_part.early
+# every landing: unit benches, vectors, function checks of both levels, the partition through
+# global placement and the early checks of both levels
+PYTHON ?= python3
+SIGNOFF_THREADS ?= 8
+UNIT_BENCHES := tests/unit/engine/run.py tests/unit/ingest/run.py tests/unit/control/run.py tests/unit/top/run.py
+
+ci: ci-units ci-cases ci-function ci-part ci-top-early
+	signoff run signoff/urc_part.toml -j $(THREADS) --early $(PART_DIR)/4_2_scan.odb --out build/signoff/urc_part.early
+
+ci-units:
+	@for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench $$bench"; \
+	  PYTHONPATH=model $(PYTHON) $$bench || exit 1; \
+	done
+
+# the committed vectors must be what the model writes now
+ci-cases:
+	PYTHONPATH=model $(PYTHON) tests/gen_part_cases.py
+	PYTHONPATH=model $(PYTHON) tests/gen_top_cases.py
+	PYTHONPATH=model $(PYTHON) tests/unit/engine/gen_vectors.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/urc_part.function
+	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/urc_top.function
 
 part-early:
 	signoff run signoff/urc_part.toml -j $(THREADS) --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early
