@@ -1,14 +1,14 @@
 Top floorplan and clocking
 --------------------------
 
-The top is an L-shaped die that holds the eight partitions and, in the slot left between them, the top's own logic. Its north-east quarter is left out for the fronthaul MAC, which abuts the notch. Every partition is the same hardened block of w by h, and the slots are laid out from those two figures and a channel of 12 um. The floorplan script reads w and h from the partition's abstract, so the outline follows the partition's floorplan. The figures below are for the partition's first floorplan, 246.834 um by 190.35 um (1.30 to 1). The plan's estimate was 195 um by 150 um.
+The top is an L-shaped die that holds the eight partitions and, in the slot left between them, the top's own logic. Its north-east quarter is left out for the fronthaul MAC, which abuts the notch. Every partition is the same hardened block of w by h, and the slots are laid out from those two figures and a channel of 12 um. The floorplan script reads w and h from the partition's abstract, so the outline follows the partition's floorplan. The figures below are for the partition's floorplan at one complex multiplier, 235.224 um by 181.44 um (1.30 to 1). The plan's estimate was 195 um by 150 um, and the first floorplan at two multipliers was 246.834 um by 190.35 um.
 
 Outline
 ~~~~~~~
 
 The west column holds six slots stacked from W1 in the north to W6 in the south. The south-east column holds three slots, E4 to E6, level with W4 to W6. Slots are separated by channels of at most 12 um, so the bounding box is 2w + 12 wide and 6h + 60 tall. The notch takes the east half of the three northern rows and starts 12 um above E4, so the channel above E4 runs on east under the notch.
 
-.. list-table:: Outline for w = 246.834 um and h = 190.35 um
+.. list-table:: Outline for w = 235.224 um and h = 181.44 um
    :header-rows: 1
 
    * - figure
@@ -16,24 +16,24 @@ The west column holds six slots stacked from W1 in the north to W6 in the south.
      - value
    * - die width
      - 2w + 12, with the east column's left edge on a 0.432 um step
-     - 505.602 um
+     - 482.328 um
    * - die height
      - 6h + 60, with each row on a 0.27 um step
-     - 1,201.500 um
+     - 1,148.040 um
    * - notch
      - x from w to the east edge, y from 3h + 36 to the north edge
-     - 258.768 um by 594.810 um
+     - 247.104 um by 568.080 um
    * - die area
      - bounding box less the notch
-     - 453,563 um2
+     - 413,357 um2
    * - partition area
      - 8wh
-     - 375,879 um2
+     - 341,432 um2
    * - area for the top's cells
      - the hub slot and the channels
-     - 77,684 um2
+     - 71,925 um2
 
-The die is a rectilinear polygon in OpenDB, so rows, taps and placement follow the L and no blockage covers the notch. Rows stop two rows short of each horizontal die edge. A rail on the die edge would lose its vias to the straps and stay open. The east column's left edge steps in units of 0.432 um, which keeps both the site and the M5 track grid, so the channel between the columns is 11.934 um. The slot rows step in units of 0.27 um, so the horizontal channels are 11.88 um.
+The die is a rectilinear polygon in OpenDB, so rows, taps and placement follow the L and no blockage covers the notch. Rows stop two rows short of each horizontal die edge. A rail on the die edge would lose its vias to the straps and stay open. The east column's left edge steps in units of 0.432 um, which keeps both the site and the M5 track grid, so the channel between the columns is 11.88 um. The slot rows step in units of 0.27 um, so the horizontal channels are 11.88 um.
 
 Slots
 ~~~~~
@@ -50,19 +50,19 @@ W3 is the hub. It holds the parser, the output merge, the AHB-Lite bridge, the g
    * - ``u_part0``
      - W1
      - R0
-     - 0, 1011.15
+     - 0, 966.6
    * - ``u_part1``
      - W2
      - R0
-     - 0, 808.92
+     - 0, 773.28
    * - ``u_part2``
      - W4
      - MX
-     - 0, 404.46
+     - 0, 386.64
    * - ``u_part3``
      - W5
      - MX
-     - 0, 202.23
+     - 0, 193.32
    * - ``u_part4``
      - W6
      - MX
@@ -70,15 +70,15 @@ W3 is the hub. It holds the parser, the output merge, the AHB-Lite bridge, the g
    * - ``u_part5``
      - E6
      - MX
-     - 258.768, 0
+     - 247.104, 0
    * - ``u_part6``
      - E5
      - MX
-     - 258.768, 202.23
+     - 247.104, 193.32
    * - ``u_part7``
      - E4
      - MX
-     - 258.768, 404.46
+     - 247.104, 386.64
 
 A partition's pins are on its south edge. W1 and W2 are placed R0, so their pins face the hub. The six partitions below the hub are mirrored about the x axis, so their pins are on their north edges. Every horizontal channel therefore carries the pins of at most one west and one south-east partition.
 
@@ -87,11 +87,11 @@ Channels and feeds
 
 A partition's links are 169 wires. Top wires cross partitions vertically on M7 only, because a partition routes M1 to M6 and its abstract blocks those layers over its whole area. They run horizontally in the hub and in the channels, where their repeaters and register slices are placed. The feeds of E5 and E6 run south on M7 over W4 and W5 and turn east in their own channels. The channel between the columns then carries only the clock, reset, test and scan wires of the south-east column.
 
-Over W4 four feeds cross (W5, W6, E5 and E6), which is 676 wires. W4 is 246.834 um wide, which is 3,856 M7 tracks at a 0.064 um pitch. The supply straps block about one track in eight, so the crossings take a fifth of the free M7 tracks. Over W5 two feeds cross, and over W2 one.
+Over W4 four feeds cross (W5, W6, E5 and E6), which is 676 wires. W4 is 235.224 um wide, which is 3,675 M7 tracks at a 0.064 um pitch. The supply straps block about one track in eight, so the crossings take a fifth of the free M7 tracks. Over W5 two feeds cross, and over W2 one.
 
 The top's side of a link is given 560 ps from the mean clock arrival, the partition's port budget. A launch flop (75 ps clock to output) and 400 um of wire buffered on M5 or M7 (0.6 ps/um with BUFx12f at SS, so 240 ps) take 315 ps, and 331 ps with 5% OCV. The remaining 229 ps cover the uncommon clock and the spread of the placed repeaters. A feed whose far pin lies more than 400 um of Manhattan distance from the hub therefore gets a register slice (the ``SLICE`` parameter of ``urc_feed_link``) in the channel where it turns. The floorplan script measures each feed from the middle of the hub's nearer edge to the partition's farthest ``ul_``, ``re_`` or ``cfg_`` pin and prints the result.
 
-.. list-table:: Feed lengths on the pins of the partition's first floorplan
+.. list-table:: Feed lengths on the partition's pins
    :header-rows: 1
 
    * - instance
@@ -100,35 +100,35 @@ The top's side of a link is given 560 ps from the mean clock arrival, the partit
      - register slice
    * - ``u_part0``
      - W1
-     - 312
+     - 299
      - no
    * - ``u_part1``
      - W2
-     - 110
+     - 105
      - no
    * - ``u_part2``
      - W4
-     - 110
+     - 105
      - no
    * - ``u_part3``
      - W5
-     - 312
+     - 299
      - no
    * - ``u_part4``
      - W6
-     - 515
+     - 492
      - yes
    * - ``u_part5``
      - E6
-     - 773
+     - 739
      - yes
    * - ``u_part6``
      - E5
-     - 571
+     - 546
      - yes
    * - ``u_part7``
      - E4
-     - 369
+     - 353
      - no
 
 These lengths follow the partition's pins, and the script prints them again whenever the partition's floorplan changes. ``FEED_SLICES`` of ``urc_top`` must then have bits 4, 5 and 6 set (8'h70).
@@ -160,7 +160,7 @@ Ports are placed on M4 tracks and spread evenly over the hub's sides, 2 um clear
      - west
      - last
 
-The 147 ``uplane_`` ports stand 1.248 um apart and the 274 west ports 0.672 um apart.
+The 147 ``uplane_`` ports stand 1.2 um apart and the 274 west ports 0.624 um apart.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,7 +200,7 @@ Clocking
 
 The partition's timing view is written from its placed database in one session per corner (slow, fast and typical) and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
 
-The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency. The core reset port is the exception. It runs raw to every partition, which synchronizes it again, so its release is given two core periods to cross the L (about 1,100 um from the west edge to the far corner of E6).
+The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency. The core reset port is the exception. It runs raw to every partition, which synchronizes it again, so its release is given two core periods to cross the L (over 1,000 um from the west edge to the far corner of E6).
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-Top placement at one multiplier, and the feed stages (runs 016 to 021)
+Top placement at one multiplier, and the feed stages (runs 016 to 022)
 =====================================================================
 
 .. image:: 020_top_placement.png
@@ -74,6 +74,13 @@ The regions were taken out again, and run 020 is the committed flow on a slightl
      -
      -
      -
+   * - 022
+     - 235.224 x 181.44
+     - 21,097
+     - 3,420
+     - -524
+     - -46,925
+     -
 
 Run 021 tried to keep the placer out of the channel between the columns with a soft placement blockage over it, from the south edge to the top of E4. Global placement diverged again and detailed placement left two feed-link flops that it could not legalize::
 
@@ -84,5 +91,7 @@ Run 021 tried to keep the placer out of the channel between the columns with a s
 
 The blockage was taken out again. Both attempts point the same way: the feed stages need fixed places in their channels before the rest is placed, which a script on OpenDB can set after global placement.
 
-Runs 016 to 018 and 020 passed the floorplan check, and runs 019 and 021 stopped before it. Hold, the clock tree, global routing and IR drop were not run.
+Run 022 repeated the committed flow on the RTL of 11:00, which synthesizes to fewer cells. Its worst path again starts at the parser's section check and ends in the feed link of ``u_part5`` (-524 ps).
+
+Runs 016 to 018, 020 and 022 passed the floorplan check, and runs 019 and 021 stopped before it. Hold, the clock tree, global routing and IR drop were not run.
 

@@ -20,3 +20,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 019,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
 020,urc_top,placement,1,27786,83.9,-495.0,-68603,,,,5009,0.0,016_top_feed_stages.rst
 021,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
+022,urc_top,placement,1,21097,83.5,-523.7,-46925,,,,3420,0.0,016_top_feed_stages.rst
