@@ -91,7 +91,7 @@ Run 021 tried to keep the placer out of the channel between the columns with a s
 
 The blockage was taken out again. Both attempts point the same way: the feed stages need fixed places in their channels before the rest is placed, which a script on OpenDB can set after global placement.
 
-Run 022 repeated the committed flow on the RTL of 11:00, which synthesizes to fewer cells. Its worst path again starts at the parser's section check and ends in the feed link of ``u_part5`` (-524 ps).
+Run 022 repeated the committed flow on a later RTL, which synthesizes to fewer cells. Its worst path again starts at the parser's section check and ends in the feed link of ``u_part5`` (-524 ps).
 
 Runs 016 to 018, 020 and 022 passed the floorplan check, and runs 019 and 021 stopped before it. Hold, the clock tree, global routing and IR drop were not run.
 
