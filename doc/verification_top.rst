@@ -20,7 +20,7 @@ Each run has three files, read with ``$readmemh``. The first line of each is a c
    * - ``NAME.dm.hex``
      - beat count, then one line per expected demapper beat in model order: cell in 147:145, symbol in 144:141, subcarrier in 140:129, ``dm_last`` in 128, data in 127:0
    * - ``NAME.ahb.hex``
-     - the run's script, one operation per line: code in 127:120, HSIZE in 118:116, expected response in 112, address in 107:96, data in 95:64, mask in 63:32, a further value in 31:0
+     - the run's script, one operation per line: code in 127:120, HSIZE in 118:116, the timing flag in 113, expected response in 112, address in 107:96, data in 95:64, mask in 63:32, a further value in 31:0
 
 The script runs on ``clk_fab`` and is the only sequencer of a run.
 
@@ -30,7 +30,7 @@ The script runs on ``clk_fab`` and is the only sequencer of a run.
    * - code
      - operation
    * - 0x01, 0x02
-     - AHB-Lite write or read with the given HSIZE, checking the response and, for an OKAY read, the data under the mask
+     - AHB-Lite write or read with the given HSIZE, checking the response and, for an OKAY read, the data under the mask. A write with the timing flag set also records its wait states for the write timing check
    * - 0x03
      - read that may return either of two values (an access that a reset may have cut)
    * - 0x05, 0x06
@@ -78,8 +78,14 @@ Expected demapper beats are found by cell, symbol and subcarrier. Beats with the
      - a data phase longer than 32 ``clk_fab`` cycles, which is well above the 12 that the specification reports from the bridge's own testbench
    * - registers
      - read data that differ from the model under the operation's mask
+   * - AHB-Lite write timing
+     - a partition write with the timing flag that has no more wait states than the slowest global write with the flag in the same run
    * - watchdog
      - 20,000 core cycles with neither an accepted U-plane beat nor a demapper beat while the script waits for either, or 200 us of simulated time (``+limit_us`` changes it)
+
+A partition write is acknowledged once its command byte and four data bytes have entered the command queue in the hub, four ``clk_core`` cycles after a global access that started at the same time. At the bench's clocks that is 3.76 ns, and less the core cycle of jitter of the request synchronizer it is still 2.82 ns, more than one ``clk_fab`` cycle, so a partition write always has more wait states than the slowest global write. The timed writes follow eight idle ``clk_fab`` cycles, so that the previous handshake has closed and does not lengthen them.
+
+Every run ends by reading the four global counters and, on every partition, ``INCOMPLETE``, ``DROPPED`` and ``PEAK_ERROR``.
 
 The U-plane source presents a beat only on whole cycles, never withdraws ``uplane_tvalid`` before ``uplane_tready`` and, with the chance the script gives, leaves a cycle empty before the next beat. The testbench drives and samples every port on the falling edge of its clock, half a cycle away from the edges at which the design moves.
 

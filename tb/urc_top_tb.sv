@@ -130,6 +130,9 @@ module urc_top_tb;
   bit core_started;
   bit fab_started;
   int ahb_longest_wait;
+  int ahb_last_wait;
+  int timed_global_longest;
+  int timed_partition_shortest;
 
   task automatic fail(input string message);
     $display("BENCH FAIL at %0.3f ns (core cycle %0d): %s", $realtime, cycle, message);
@@ -403,6 +406,7 @@ module urc_top_tb;
     if (waits > ahb_longest_wait) begin
       ahb_longest_wait = waits;
     end
+    ahb_last_wait = waits;
     rdata = ahb_hrdata;
     response = ahb_hresp;
   endtask
@@ -472,6 +476,7 @@ module urc_top_tb;
     logic [7:0]   op;
     logic [2:0]   size;
     logic         response_expected;
+    logic         timed;
     logic [11:0]  address;
     logic [31:0]  data;
     logic [31:0]  mask;
@@ -483,6 +488,7 @@ module urc_top_tb;
       op = entry[127:120];
       size = entry[118:116];
       response_expected = entry[112];
+      timed = entry[113];
       address = entry[107:96];
       data = entry[95:64];
       mask = entry[63:32];
@@ -495,6 +501,12 @@ module urc_top_tb;
           ahb_access(1'b1, address, size, data, rdata, response);
           if (response != response_expected) begin
             fail($sformatf("step %0d write 0x%03h size %0d: response %0d, expected %0d", step, address, size, response, response_expected));
+          end
+          if (timed && address[11:8] == 4'd0 && ahb_last_wait > timed_global_longest) begin
+            timed_global_longest = ahb_last_wait;
+          end
+          if (timed && address[11:8] != 4'd0 && ahb_last_wait < timed_partition_shortest) begin
+            timed_partition_shortest = ahb_last_wait;
           end
         end
         OP_READ: begin
@@ -763,6 +775,9 @@ module urc_top_tb;
     pending_response = 0;
     watch_count = 0;
     ahb_longest_wait = 0;
+    ahb_last_wait = 0;
+    timed_global_longest = -1;
+    timed_partition_shortest = AHB_WAIT_LIMIT + 1;
     held_valid = 1'b0;
     for (int c = 0; c < 8; c++) begin
       open_block[c] = 1'b0;
@@ -828,6 +843,17 @@ module urc_top_tb;
       fail($sformatf("%0d demapper beats received and %0d discarded at reset, %0d expected", dm_received, dm_discarded, dm_count));
     end
     $display("longest AHB data phase %0d wait states", ahb_longest_wait);
+
+    // A partition write is acknowledged once its command and four data bytes are in the command
+    // queue, four core cycles after a global access. Less the request synchronizer's cycle of
+    // jitter that is still more than one clk_fab cycle, so from an idle handshake every partition
+    // write has more wait states than the slowest global write.
+    if (timed_global_longest >= 0 && timed_partition_shortest <= AHB_WAIT_LIMIT) begin
+      $display("writes from an idle handshake: global at most %0d, partition at least %0d wait states", timed_global_longest, timed_partition_shortest);
+      if (timed_partition_shortest <= timed_global_longest) begin
+        fail("a partition write had no more wait states than a global write");
+      end
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end

@@ -67,9 +67,9 @@ class Run:
         self.ops.append(encode(code, **fields))
 
     # ahb-lite
-    def write(self, address, value):
+    def write(self, address, value, timed=0):
         self.model.ahb_write(address, value)
-        self.op(OP_WRITE, address=address, data=value)
+        self.op(OP_WRITE, timed=timed, address=address, data=value)
 
     def write_narrow(self, address, value, size):
         self.op(OP_WRITE, size=size, response=1, address=address, data=value)
@@ -137,7 +137,7 @@ class Run:
         for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED, ahb.ORDER_BREAK):
             self.read(4 * word)
         for cell in range(CELLS):
-            for word in (regs.INCOMPLETE, regs.DROPPED):
+            for word in (regs.INCOMPLETE, regs.DROPPED, regs.PEAK_ERROR):
                 self.read(partition_address(cell, word))
 
     def save(self):
@@ -163,8 +163,8 @@ class Run:
         print(f"{self.name}: {len(self.ops)} operations, {len(self.beats)} U-plane beats, {len(self.expected)} demapper beats")
 
 
-def encode(code, size=2, response=0, address=0, data=0, mask=FULL_MASK, extra=0):
-    return (code << 120 | size << 116 | response << 112 | address << 96
+def encode(code, size=2, timed=0, response=0, address=0, data=0, mask=FULL_MASK, extra=0):
+    return (code << 120 | size << 116 | timed << 113 | response << 112 | address << 96
             | (data & FULL_MASK) << 64 | (mask & FULL_MASK) << 32 | (extra & FULL_MASK))
 
 
@@ -344,8 +344,22 @@ def registers():
     run.write(4 * ahb.IDENTITY, 0)
     run.read(4 * ahb.IDENTITY)
 
+    # next table of cell 0, and a read alone that commits nothing on cell 6
+    for offset in range(regs.MOD_WORDS):
+        run.write(partition_address(0, regs.MOD_NEXT + offset), 0x9E37_79B9 * (offset + 1) & FULL_MASK)
+    for offset in range(regs.MOD_WORDS):
+        run.read(partition_address(0, regs.MOD_NEXT + offset))
+    for _ in range(2):
+        run.read(partition_address(6, regs.MOD_COMMIT))
+
+    # global and partition writes from an idle handshake, each at another phase of the clocks
+    for step in range(12):
+        run.op(OP_IDLE, data=8)
+        run.write(GLOBAL_CELL_ENABLE, 0x03, timed=1)
+        run.op(OP_IDLE, data=8 + step % 3)
+        run.write(partition_address(step % 8, regs.FORGET), values[step % 8][0], timed=1)
+
     # narrow accesses to both pages complete with ERROR and change nothing
-    run.write(GLOBAL_CELL_ENABLE, 0x03)
     for address in (GLOBAL_CELL_ENABLE, GLOBAL_EAXC_MAP, partition_address(1, regs.FORGET),
                      partition_address(6, regs.DMRS_CFG)):
         run.write_narrow(address + 1, 0xFFFF_FFFF, 0)
@@ -366,6 +380,8 @@ def registers():
     run.send([short, other, other, short] + disabled)
     run.op(OP_WAIT_STREAM)
     for word in (ahb.MALFORMED, ahb.OTHER_TYPE, ahb.DISABLED):
+        run.read(4 * word)
+        run.write(4 * (word | 0x20), 0x1234)
         run.read(4 * word)
         run.write(4 * word, 0x1234)
         run.read(4 * word)
@@ -491,10 +507,32 @@ def subframes():
     run.wait_dm()
     for cell in (0, 1):
         run.read(partition_address(cell, regs.MOD_COMMIT))
-        run.read(partition_address(cell, regs.MOD_ACTIVE))
-        run.read(partition_address(cell, regs.MOD_ACTIVE + 8))
+        for offset in range(regs.MOD_WORDS):
+            run.read(partition_address(cell, regs.MOD_ACTIVE + offset))
         run.read(partition_address(cell, regs.PEAK_ERROR))
         run.read(partition_address(cell, regs.CLAMPS))
+
+    # Cell 4 meets frames 0 and 8 in subframe 2 slot 1, so only bit 3 of the frame makes the
+    # second a new slot, whose data symbols come before its DMRS and must not update.
+    run.write(GLOBAL_CELL_ENABLE, 0x93)
+    table = [3 * block % 4 for block in range(137)]
+    for offset, value in enumerate(regs.pack_table(table)):
+        run.write(partition_address(4, regs.MOD_NEXT + offset), value)
+    run.write(partition_address(4, regs.MOD_COMMIT), 5)
+    run.write(partition_address(7, regs.DMRS_CFG), 0x02C5)
+    run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
+    messages = []
+    for frame, symbols in ((0, (2, 3)), (8, (3, 4))):
+        for symbol in symbols:
+            for cell, antenna, start, count in required_order([4, 7], 72, 8):
+                prbs = b"".join(run.channels[cell].prb(antenna) for _ in range(count))
+                eaxc = parser.eaxc_id(cell, antenna, cell_position=0, antenna_position=8, other=0x30F0)
+                messages.append(parser.uplane_message(eaxc, frame, 2, 1, symbol, [(start, count, prbs)]))
+    run.send(messages)
+    run.wait_dm()
+    run.read(partition_address(4, regs.MOD_COMMIT))
+    for offset in range(regs.MOD_WORDS):
+        run.read(partition_address(4, regs.MOD_ACTIVE + offset))
     run.counters()
     return run
 
