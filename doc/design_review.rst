@@ -16,12 +16,12 @@ The plan was reviewed before design work against the requirements, by working co
      - A section belongs to one antenna, so all its PRBs go to one single-port sample bank, which takes a PRB in 6 cycles while the link brings one in 3.5 beats. Sent antenna by antenna or cell by cell, a symbol takes 52,000 to 59,000 cycles against 37,946.
      - serious
      - The required U-plane order (sections of at most 8 PRBs, consecutive sections for different cells, antennas of a cell within 8 PRBs) and a 16-beat input FIFO in ``urc_decompress``.
-     - ``top:workload`` (``symbol_cycles``), ``top:cell_serial``
+     - ``top:workload`` (``symbol_cycles``), ``top:serial``
    * - DR-2
      - A DU sends cell 0's whole symbol before cell 1. Partition 0's window fills and the shared ``uplane_tready`` follows one engine, so eight cells take about 223,000 cycles a symbol.
      - serious
      - The cell rotation of the required order, with the parser counting sections that break it.
-     - ``top:cell_serial``
+     - ``top:serial``
    * - DR-3
      - At N = 3 the rotation returns to a block after 40 cycles, before its write-back, and at N = 1 a symbol needs 65,520 cycles.
      - serious
@@ -91,12 +91,12 @@ The plan was reviewed before design work against the requirements, by working co
      - A halfword write to 0x202 also wrote the undefined lower half of the word.
      - minor
      - Any access narrower than a word completes with an ERROR response and changes nothing.
-     - ``top:ahb``
+     - ``top:registers``
    * - DR-17
      - A counter read while it moves from 0x00FF to 0x0100 could return 0x01FF.
      - minor
      - Every register that core logic reads or updates lives on the core side behind one handshake.
-     - ``top:ahb``, crossings check (not yet run)
+     - ``top:registers`` and ``top:malformed`` (counter reads in traffic), crossings check (not yet run)
    * - DR-18
      - In a TDD cell with uplink in slots 4 and 9, antenna 3's last section of slot 4 is lost. Its blocks are retired only when slot 9's PRBs need their window slots, 2 ms late and tagged with the wrong slot's symbol.
      - serious
