@@ -68,4 +68,4 @@ Both modes share the functional clocks. In scan shift ``test_mode`` and ``scan_e
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty (slow and fast corners), netlist, SPEF and SDC of both levels under ``build/handoff``.
+The hand-off views of both levels (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC) come from the routed databases. Neither level is routed in this revision, so no view is delivered yet. The partition's abstract LEF and its Liberty views at placement, which the top's flow uses, are estimates.
