@@ -126,8 +126,8 @@ The signoff configuration runs the testbench once for each line below. Every run
      - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, the order breaks of the multi-section messages
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
-     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0. Cells 4 and 7 then take PRBs 72 to 79 in subframe 2 slot 1, the DMRS symbol and symbol 3 in frame 0 and symbols 3 and 4 in frame 8, so that only bit 3 of the frame number makes the second slot new and its data symbols come before its DMRS. Cell 4 commits a table for that slot in which every fourth block from block 1 is 256QAM, and cell 7 has scrambling identity 0x02C5
-     - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, the absence of updates in frame 8, every ``MOD_ACTIVE`` word of cells 0, 1 and 4, ``PEAK_ERROR`` and ``CLAMPS`` at the end
+     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0. Cells 4 and 7 then take PRBs 72 to 79 in subframe 2 slot 1, the DMRS symbol and symbol 3 in frame 0 and symbols 5 and 6 in frame 8, so that only bit 3 of the frame number makes the second slot new and its data symbols come before its DMRS. Cell 4 commits a table of all four orders for that slot, in which block 37 is 256QAM, and cell 7 has scrambling identity 0x02C5. Cells 5 and 6 take PRBs 72 to 75 in the same symbols, with ``dm_ready`` high in 30% of the cycles. Cell 6 also sends one antenna of block 25 in frame 0, and in frame 8 both blocks 25 and 26, so that the retire of window slot 4 meets slot 5 while it fills
+     - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, the absence of updates in frame 8, one incomplete block on cell 6, every ``MOD_ACTIVE`` word of cells 0, 1 and 4, ``PEAK_ERROR`` and ``CLAMPS`` at the end
      - DR-6, DR-7, DR-8, DR-9, DR-11
    * - ``+test=registers +test_mode``
      - the ``registers`` run with ``test_mode`` high, so the reset ports drive the logic directly
@@ -177,15 +177,15 @@ The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4
    * - ``workload``
      - pass
      - 68
-     - 14.4
+     - 15.8
    * - ``serial``
      - pass
      - 8
-     - 1.9
+     - 2.2
    * - ``core_reset``
      - pass
      - 7
-     - 1.7
+     - 1.9
    * - ``fab_reset``
      - pass
      - 8
@@ -193,23 +193,23 @@ The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4
    * - ``registers``
      - pass
      - 7
-     - 1.5
+     - 1.7
    * - ``malformed``
      - pass
      - 12
-     - 2.9
+     - 2.8
    * - ``subframes``
      - pass
      - 13
-     - 2.7
+     - 3.2
    * - ``registers`` in test mode
      - pass
      - 7
-     - 1.8
+     - 1.6
    * - all eight
      -
      - 130
-     - 28.6
+     - 30.9
 
 The workload alone takes about half of the simulated time, because its two full symbols of about 32,800 cycles each are the least that gives ``symbol_cycles``. The set fits the 40 s budget of the signoff bench only while the machine is not heavily loaded.
 
@@ -240,12 +240,12 @@ The workload alone takes about half of the simulated time, because its two full 
 
 The timed writes of the ``registers`` run had at most 5 wait states for a global write and at least 7 for a partition write.
 
-The longest AHB-Lite data phase was 12 ``clk_fab`` cycles, in ``core_reset`` and ``subframes``. After the core reset, the first poll was answered OKAY at once, 26 core cycles after the release. Statement coverage and gate-level runs were not repeated for this set.
+The longest AHB-Lite data phase was 12 ``clk_fab`` cycles. After the core reset, the first poll was answered OKAY at once, 28 core cycles after the release. Statement coverage and gate-level runs were not repeated for this set.
 
 Mutants
 ~~~~~~~
 
-The signoff mutant check of the top caught 25 of the 30 mutants of its full draw, one short of its bar, and passed its control draw. The five survivors of the full draw and one control survivor now fail a run of the bench. Each was rerun alone on a bench rebuilt from the mutant check's own netlist with the current testbench, and every run on that bench passes with no mutant on.
+On the earlier testbench the signoff mutant check of the top caught 25 of the 30 mutants of its full draw, short of its bar of 85%, and passed its control draw. The five survivors of the full draw and one control survivor now fail a run of the bench. Each was rerun alone on a bench built from the mutant check's netlist with the current testbench, on which the same runs pass with no mutant on.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ The signoff mutant check of the top caught 25 of the 30 mutants of its full draw
    * - 1
      - ``u_part4.u_decompress.hold_frame[3]`` stuck at 1
      - ``subframes``
-     - watchdog, 312 of 336 demapper beats
+     - data of cell 4 in symbol 6, after symbol 5 updated the weights of a slot taken as initialized
    * - 10
      - ``access_word[5]`` stuck at 0 in the clear of ``OTHER_TYPE``
      - ``registers``
@@ -281,4 +281,4 @@ The signoff mutant check of the top caught 25 of the 30 mutants of its full draw
 
 Control mutants 94 (the symbol compare of the peak slicer error in ``u_part2``), 101 (the DMRS generator's ``done`` in ``u_part7``), 105 (the skid symbol of the weight applier in ``u_part5``) and 110 (a window slot constant of the retire in ``u_part6``) still pass every run.
 
-The whole mutant check was not rerun on this testbench, so its counts above are those of the earlier bench.
+The full mutant check (``signoff run signoff/urc_top.toml --only mutants``) then caught all 30 mutants of the full draw, one of them by a hang, and 16 of the 20 control mutants, with one more of each draw proved equivalent and replaced. It ran before cells 5 and 6 joined the ``subframes`` run, after which mutants 1, 11 and 18 were rerun alone and still fail it.

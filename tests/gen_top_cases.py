@@ -512,24 +512,35 @@ def subframes():
         run.read(partition_address(cell, regs.PEAK_ERROR))
         run.read(partition_address(cell, regs.CLAMPS))
 
-    # Cell 4 meets frames 0 and 8 in subframe 2 slot 1, so only bit 3 of the frame makes the
-    # second a new slot, whose data symbols come before its DMRS and must not update.
-    run.write(GLOBAL_CELL_ENABLE, 0x93)
+    # Cells 4 and 7 meet frames 0 and 8 in subframe 2 slot 1, so only bit 3 of the frame makes
+    # the second a new slot, whose data symbols come before its DMRS and must not update. Cells
+    # 5 and 6 take four PRBs each under a slow demapper. Cell 6 leaves block 25 short of three
+    # antennas in frame 0, and frame 8 retires it from window slot 4 while block 26 fills slot 5.
+    run.write(GLOBAL_CELL_ENABLE, 0xF3)
     table = [3 * block % 4 for block in range(137)]
     for offset, value in enumerate(regs.pack_table(table)):
         run.write(partition_address(4, regs.MOD_NEXT + offset), value)
     run.write(partition_address(4, regs.MOD_COMMIT), 5)
     run.write(partition_address(7, regs.DMRS_CFG), 0x02C5)
+    run.op(OP_DM_READY, data=30)
     run.channels = [Channel(run.rng, 2000.0) for _ in range(CELLS)]
     messages = []
-    for frame, symbols in ((0, (2, 3)), (8, (3, 4))):
+    for frame, symbols in ((0, (2, 3)), (8, (5, 6))):
         for symbol in symbols:
-            for cell, antenna, start, count in required_order([4, 7], 72, 8):
+            order = [(cell, antenna, 72, 8 if cell in (4, 7) else 4)
+                     for antenna in range(ANTENNAS) for cell in (4, 5, 6, 7)]
+            if symbol == 2:
+                order.append((6, 0, 50, 2))
+            if symbol == 5:
+                for antenna in range(ANTENNAS):
+                    order.extend([(6, antenna, 52, 2), (6, antenna, 50, 2)])
+            for cell, antenna, start, count in order:
                 prbs = b"".join(run.channels[cell].prb(antenna) for _ in range(count))
                 eaxc = parser.eaxc_id(cell, antenna, cell_position=0, antenna_position=8, other=0x30F0)
                 messages.append(parser.uplane_message(eaxc, frame, 2, 1, symbol, [(start, count, prbs)]))
     run.send(messages)
     run.wait_dm()
+    run.op(OP_DM_READY, data=100)
     run.read(partition_address(4, regs.MOD_COMMIT))
     for offset in range(regs.MOD_WORDS):
         run.read(partition_address(4, regs.MOD_ACTIVE + offset))
