@@ -273,7 +273,7 @@ On the earlier testbench the signoff mutant check of the top caught 25 of the 30
    * - 18
      - ``u_part4.u_regs.mod_active[74]`` stuck at 0
      - ``subframes``
-     - data of block 37 of cell 4 in symbol 6, whose weights were updated with decisions of another order
+     - data of block 37 of cell 4 in symbol 5, whose weights were updated with decisions of another order
    * - 99 (control)
      - ``write_strobe`` stuck at 1 in the commit of ``u_part6``
      - ``registers``
