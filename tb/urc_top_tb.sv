@@ -701,8 +701,7 @@ module urc_top_tb;
     return covariance / variance;
   endfunction
 
-  // The merge hands a block on only when it is whole, so the demapper port shows a partition's
-  // RE interval as the period of its blocks. Cell 0 alone without updates is paced by its applier.
+  // workload figures
   task automatic figures(input int first, input int steady, input int last);
     longint symbol_done [0:13];
     longint worst;
