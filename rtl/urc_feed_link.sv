@@ -52,6 +52,12 @@ module urc_feed_link #(
   logic [7:0]           cfg_stage_data [STAGES+1];
   logic [STAGES-1:0]    read_valid;
   logic [8*STAGES-1:0]  read_data;
+  logic                 link_rst_n;
+
+  // the core reset is registered beside the link, because it crosses the die to reach it
+  always_ff @(posedge clk) begin
+    link_rst_n <= rst_n;
+  end
 
   // section beats toward the partition
   assign ul_stage_valid[0] = sec_valid;
@@ -79,7 +85,7 @@ module urc_feed_link #(
 
   // read bytes have no back-pressure
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!link_rst_n) begin
       read_valid <= '0;
     end else begin
       read_valid <= STAGES'({read_valid, cfg_rvalid});
@@ -98,7 +104,7 @@ module urc_feed_link #(
       .WIDTH (65)
     ) u_ul (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (link_rst_n),
       .scan_en   (scan_en),
       .in_valid  (ul_stage_valid[s]),
       .in_ready  (ul_stage_ready[s]),
@@ -108,33 +114,65 @@ module urc_feed_link #(
       .out_data  (ul_stage_data[s+1])
     );
 
-    urc_top_skid #(
-      .WIDTH (81)
-    ) u_re (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (re_stage_valid[s]),
-      .in_ready  (re_stage_ready[s]),
-      .in_data   (re_stage_data[s]),
-      .out_valid (re_stage_valid[s+1]),
-      .out_ready (re_stage_ready[s+1]),
-      .out_data  (re_stage_data[s+1])
+    // combined beats come at most once every 16 cycles and configuration bytes at most once
+    // every three, so each of their stages is a single register that takes a beat only
+    // while empty
+    logic        re_full;
+    logic        re_empty;
+    logic        re_next;
+    logic [80:0] re_hold;
+    logic        re_clk;
+    logic        cfg_full;
+    logic        cfg_empty;
+    logic        cfg_next;
+    logic [7:0]  cfg_hold;
+    logic        cfg_clk;
+
+    assign re_next = re_full ? !re_stage_ready[s+1] : (re_stage_valid[s] && re_empty);
+    assign cfg_next = cfg_full ? !cfg_stage_ready[s+1] : (cfg_stage_valid[s] && cfg_empty);
+
+    always_ff @(posedge clk) begin
+      if (!link_rst_n) begin
+        re_full <= 1'b0;
+        re_empty <= 1'b0;
+        cfg_full <= 1'b0;
+        cfg_empty <= 1'b0;
+      end else begin
+        re_full <= re_next;
+        re_empty <= !re_next;
+        cfg_full <= cfg_next;
+        cfg_empty <= !cfg_next;
+      end
+    end
+
+    urc_clock_gate u_re_gate (
+      .clk     (clk),
+      .enable  (re_stage_valid[s] && re_empty),
+      .scan_en (scan_en),
+      .gclk    (re_clk)
     );
 
-    urc_top_skid #(
-      .WIDTH (8)
-    ) u_cfg (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .in_valid  (cfg_stage_valid[s]),
-      .in_ready  (cfg_stage_ready[s]),
-      .in_data   (cfg_stage_data[s]),
-      .out_valid (cfg_stage_valid[s+1]),
-      .out_ready (cfg_stage_ready[s+1]),
-      .out_data  (cfg_stage_data[s+1])
+    urc_clock_gate u_cfg_gate (
+      .clk     (clk),
+      .enable  (cfg_stage_valid[s] && cfg_empty),
+      .scan_en (scan_en),
+      .gclk    (cfg_clk)
     );
+
+    always_ff @(posedge re_clk) begin
+      re_hold <= re_stage_data[s];
+    end
+
+    always_ff @(posedge cfg_clk) begin
+      cfg_hold <= cfg_stage_data[s];
+    end
+
+    assign re_stage_valid[s+1] = re_full;
+    assign re_stage_ready[s] = re_empty;
+    assign re_stage_data[s+1] = re_hold;
+    assign cfg_stage_valid[s+1] = cfg_full;
+    assign cfg_stage_ready[s] = cfg_empty;
+    assign cfg_stage_data[s+1] = cfg_hold;
   end
 
 endmodule

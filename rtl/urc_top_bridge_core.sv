@@ -48,6 +48,9 @@ module urc_top_bridge_core (
   logic        queue_valid;
   logic [2:0]  queue_target;
   logic [7:0]  queue_data;
+  logic [7:0]  command_room;
+  logic [1:0]  command_recent;
+  logic        command_launch;
   logic        returned_valid;
   logic [7:0]  returned_data;
   logic [7:0]  merged_data;
@@ -177,16 +180,34 @@ module urc_top_bridge_core (
     .in_ready  (byte_ready),
     .in_data   ({target, byte_data}),
     .out_valid (queue_valid),
-    .out_ready (cmd_ready[queue_target]),
+    .out_ready (command_launch),
     .out_data  ({queue_target, queue_data})
   );
 
-  always_comb begin
-    cmd_valid = '0;
-    cmd_valid[queue_target] = queue_valid;
+  // the feeds' ready crosses the die, so it is registered here and cmd_valid is a flop. A
+  // byte goes out only after two cycles without one, which keeps the registered ready true
+  // when the byte arrives, since a feed's ready only falls after it takes a byte.
+  assign command_launch = queue_valid && (command_recent == 2'b00) && command_room[queue_target];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_room <= '0;
+      command_recent <= 2'b00;
+      cmd_valid <= '0;
+    end else begin
+      command_room <= cmd_ready;
+      command_recent <= {command_recent[0], command_launch};
+      for (int k = 0; k < 8; k++) begin
+        cmd_valid[k] <= command_launch && (queue_target == 3'(k));
+      end
+    end
   end
 
-  assign cmd_data = queue_data;
+  always_ff @(posedge clk) begin
+    if (command_launch) begin
+      cmd_data <= queue_data;
+    end
+  end
 
   // only the addressed partition returns bytes, so the returns are merged without the
   // page and registered in the hub before use

@@ -36,13 +36,13 @@ module urc_uplane_parser (
   // input beats
   logic         head_valid;
   logic [127:0] head_data;
-  logic [15:0]  head_keep;
   logic         head_last;
   logic         next_valid;
   logic [127:0] next_data;
-  logic [15:0]  next_keep;
-  logic         next_last;
   logic [1:0]   pop_count;
+  logic [15:0]  head_bytes;
+  logic [15:0]  next_bytes;
+  logic         end_known;
 
   urc_top_beat_queue u_input (
     .clk        (clk),
@@ -55,12 +55,12 @@ module urc_uplane_parser (
     .in_last    (uplane_tlast),
     .head_valid (head_valid),
     .head_data  (head_data),
-    .head_keep  (head_keep),
     .head_last  (head_last),
     .next_valid (next_valid),
     .next_data  (next_data),
-    .next_keep  (next_keep),
-    .next_last  (next_last),
+    .head_bytes (head_bytes),
+    .next_bytes (next_bytes),
+    .end_known  (end_known),
     .pop_count  (pop_count)
   );
 
@@ -71,19 +71,13 @@ module urc_uplane_parser (
   logic [8:0]   prbs_left;
   logic         final_prb;
   logic [2:0]   phase;
-  logic [15:0]  head_bytes;
-  logic [15:0]  next_bytes;
   logic [255:0] window_data;
   logic [31:0]  window_bytes;
   logic [7:0]   window [8];
   logic [8:0]   have;
-  logic         end_known;
 
-  assign head_bytes = !head_valid ? 16'h0000 : (head_last ? head_keep : 16'hFFFF);
-  assign next_bytes = (!head_valid || head_last || !next_valid) ? 16'h0000 : (next_last ? next_keep : 16'hFFFF);
   assign window_data = {next_data, head_data};
   assign window_bytes = {next_bytes, head_bytes};
-  assign end_known = head_valid && (head_last || (next_valid && next_last));
 
   // every field starts on an even byte, so the position counts byte pairs, and a one-hot
   // copy selects the bytes to keep their fan-out off the binary position
@@ -114,8 +108,10 @@ module urc_uplane_parser (
     message_byte[17] = next_data[15:8];
   end
 
-  assign message_short = head_last || (next_last && !next_keep[1]);
-  assign message_ends = next_last && !next_keep[2];
+  // both are read only while the head beat is valid and the next beat is too, unless the
+  // head is the last
+  assign message_short = head_last || !next_bytes[1];
+  assign message_ends = !next_bytes[2];
   assign message_other = (message_byte[1] != 8'h00);
   assign message_bad = (message_byte[0][7:4] != 4'd1)
                     || message_byte[0][0]
@@ -131,9 +127,6 @@ module urc_uplane_parser (
   // section header fields
   logic [7:0] section_byte [6];
   logic [9:0] section_start;
-  logic [7:0] section_prbs;
-  logic [8:0] section_count;
-  logic       section_bad;
 
   always_comb begin
     for (int j = 0; j < 6; j++) begin
@@ -142,9 +135,6 @@ module urc_uplane_parser (
   end
 
   assign section_start = {section_byte[1][1:0], section_byte[2]};
-  assign section_prbs = section_byte[3];
-  assign section_count = (section_prbs == 8'd0) ? CARRIER_PRBS[8:0] : {1'b0, section_prbs};
-  assign section_bad = (section_byte[4] != COMP_HEADER) || section_byte[1][3] || section_byte[1][2];
 
   // extraction tokens
   logic        token_valid;
@@ -166,8 +156,14 @@ module urc_uplane_parser (
   logic        token_slot;
   logic [3:0]  token_symbol;
   logic [9:0]  token_start;
+  logic [7:0]  token_prbs;
+  logic [7:0]  token_compression;
+  logic [1:0]  token_increments;
+  logic        token_full;
   logic [8:0]  token_count;
   logic        token_section_bad;
+  logic        token_range_bad;
+  logic [12:0] token_need;
   logic [63:0] token_data;
 
   logic        emit;
@@ -315,6 +311,18 @@ module urc_uplane_parser (
     end
   end
 
+  // the PRB count is taken from the section register a cycle after the header, because
+  // the byte window leaves no time to load it directly, and it is not read before phase 3
+  logic count_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_load <= 1'b0;
+    end else begin
+      count_load <= emit_section;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FIND_MESSAGE;
@@ -332,9 +340,11 @@ module urc_uplane_parser (
         position <= position + amount[3:1];
         position_select <= (position_select << amount[3:1]) | (position_select >> (4'd8 - {1'b0, amount[3:1]}));
       end
+      if (count_load) begin
+        prbs_left <= token_count;
+        final_prb <= (token_count == 9'd1);
+      end
       if (emit_section) begin
-        prbs_left <= section_count;
-        final_prb <= (section_count == 9'd1);
         phase <= 3'd0;
       end else if (emit_payload) begin
         phase <= (phase == 3'd6) ? 3'd0 : phase + 3'd1;
@@ -420,8 +430,9 @@ module urc_uplane_parser (
 
   always_ff @(posedge section_clk) begin
     token_start <= section_start;
-    token_count <= section_count;
-    token_section_bad <= section_bad;
+    token_prbs <= section_byte[3];
+    token_compression <= section_byte[4];
+    token_increments <= section_byte[1][3:2];
   end
 
   // header checks that need arithmetic
@@ -456,6 +467,14 @@ module urc_uplane_parser (
   assign eaxc_for_antenna = token_eaxc >> antenna_position;
   assign token_cell = eaxc_for_cell[2:0];
   assign token_antenna = eaxc_for_antenna[1:0];
+
+  // the section fields are decoded from the raw header bytes here, off the byte window's path
+  assign token_full = (token_prbs == 8'd0);
+  assign token_count = token_full ? CARRIER_PRBS[8:0] : {1'b0, token_prbs};
+  assign token_section_bad = (token_compression != COMP_HEADER) || (token_increments != 2'b00);
+  assign token_range_bad = token_full ? (token_start != 10'd0) : ((11'(token_start) + 11'(token_prbs)) > 11'(CARRIER_PRBS));
+  assign token_need = token_full ? 13'(28 * CARRIER_PRBS + 6) : (13'({token_prbs, 5'd0}) - 13'({token_prbs, 2'd0}) + 13'd6);
+
   assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
 
   // a skid buffer holds the checked token, so the feed's back-pressure stops at a flop
@@ -472,11 +491,11 @@ module urc_uplane_parser (
     token_short || (token_bad && !token_other),
     token_other && !token_short,
     token_section_bad,
-    (11'(token_start) + 11'(token_count)) > 11'(CARRIER_PRBS),
+    token_range_bad,
     cell_enable[token_cell],
     token_cell,
     token_size - 16'd8,
-    13'({token_count, 5'd0}) - 13'({token_count, 2'd0}) + 13'd6,
+    token_need,
     token_section ? header_beat : token_data,
     token_symbol,
     token_start[8:0],
@@ -522,34 +541,91 @@ module urc_uplane_parser (
   logic        dropping;
   logic        forwarding;
   logic [2:0]  route;
-  logic [15:0] left_now;
   logic        dropping_now;
-  logic [16:0] difference;
+  logic        size_short;
+  logic        left_short;
   logic        section_malformed;
   logic        section_forward;
   logic        forward_now;
   logic [2:0]  route_now;
   logic        check_take;
+  logic        forward_take;
+  logic [7:0]  take_cells;
+  logic        out_any;
+  logic        out_load;
+  logic        spare_any;
+  logic [7:0]  spare_cells;
+  logic [63:0] spare_data;
+  logic        spare_last;
+  logic        out_clk;
+  logic        spare_clk;
 
-  assign left_now = check_message ? check_size_left : left;
+  // both room checks start at flops and the message bit picks one, because the
+  // verdict closes the cycle into the one-hot valid flops
+  assign size_short = check_size_left < 16'(check_need);
+  assign left_short = left < 16'(check_need);
   assign dropping_now = check_message ? (check_drop || check_other) : dropping;
-  assign difference = {1'b0, left_now} - {4'd0, check_need};
-  assign section_malformed = check_section_bad || check_range_bad || difference[16] || check_eom;
+  assign section_malformed = check_section_bad || check_range_bad || (check_message ? size_short : left_short) || check_eom;
   assign section_forward = !dropping_now && !section_malformed && check_enabled;
   assign forward_now = check_section ? section_forward : (check_payload && forwarding);
   assign route_now = check_section ? check_cell : route;
-  // dropped beats also wait for their feed's ready, which keeps the verdict out of the
-  // back-pressure path at the cost of a few cycles on dropped sections
-  assign check_ready = sec_ready[route_now];
+
+  // output skid, with a valid flop for each feed. Dropped beats pass it unmarked, and its
+  // ready comes from the spare flop, so the feeds' ready stays out of the verdict.
+  assign check_ready = !spare_any;
   assign check_take = check_valid && check_ready;
+  assign forward_take = check_take && forward_now;
+  assign out_load = !out_any || ((sec_valid & sec_ready) != 8'd0);
 
   always_comb begin
-    sec_valid = '0;
-    sec_valid[route_now] = check_valid && forward_now;
+    for (int c = 0; c < 8; c++) begin
+      take_cells[c] = forward_take && (route_now == 3'(c));
+    end
   end
 
-  assign sec_data = check_data;
-  assign sec_last = check_last;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_any <= 1'b0;
+      sec_valid <= '0;
+      spare_any <= 1'b0;
+    end else if (out_load) begin
+      out_any <= spare_any || forward_take;
+      sec_valid <= spare_any ? spare_cells : take_cells;
+      spare_any <= 1'b0;
+    end else if (forward_take) begin
+      spare_any <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_load && forward_take) begin
+      spare_cells <= take_cells;
+    end
+  end
+
+  urc_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  urc_clock_gate u_spare_gate (
+    .clk     (clk),
+    .enable  (!out_load && !spare_any),
+    .scan_en (scan_en),
+    .gclk    (spare_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    sec_data <= spare_any ? spare_data : check_data;
+    sec_last <= spare_any ? spare_last : check_last;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= check_data;
+    spare_last <= check_last;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -569,7 +645,7 @@ module urc_uplane_parser (
         if (!dropping_now && section_malformed) begin
           dropping <= 1'b1;
         end else if (!dropping_now) begin
-          left <= difference[15:0];
+          left <= (check_message ? check_size_left : left) - 16'(check_need);
         end
       end
     end
@@ -616,18 +692,21 @@ module urc_uplane_parser (
     end
   end
 
+  // the cell's lead is read with the section, a cycle before its check, since the
+  // stage only writes it back on the next edge and a cell's next section is at least
+  // five beats later
   always_ff @(posedge clk) begin
     if (check_take && check_section) begin
       order_cell <= check_cell;
       order_symbol <= check_symbol;
       order_start <= check_start;
       order_count <= check_count;
+      lead <= lead_start[check_cell];
+      same_lead <= lead_seen[check_cell] && (lead_symbol[check_cell] == check_symbol);
     end
   end
 
   assign several_cells = (cell_enable & (cell_enable - 8'd1)) != 8'd0;
-  assign lead = lead_start[order_cell];
-  assign same_lead = lead_seen[order_cell] && (lead_symbol[order_cell] == order_symbol);
   assign far = same_lead && ((10'(order_start) > 10'(lead) + 10'd8) || (10'(lead) > 10'(order_start) + 10'd8));
   assign order_break = (order_count > 9'd8) || (several_cells && previous_seen && (previous_cell == order_cell)) || far;
 
