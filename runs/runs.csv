@@ -21,3 +21,9 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 020,urc_top,placement,1,27786,83.9,-495.0,-68603,,,,5009,0.0,016_top_feed_stages.rst
 021,urc_top,detailed placement (failed),1,,,,,,,,,,016_top_feed_stages.rst
 022,urc_top,placement,1,21097,83.5,-523.7,-46925,,,,3420,0.0,016_top_feed_stages.rst
+023,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
+024,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
+025,urc_top,placement,1,29006,,-903.0,-141242,,,,,,023_top_pipelining.rst
+026,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
+027,urc_top,placement,1,18967,,-186.8,-5419,,,,,,023_top_pipelining.rst
+028,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
