@@ -19,7 +19,7 @@ The design is at its trial netlist. The RTL, the reference model and both testbe
 | update latency | at most 56 cycles | 51 (the engine's fixed latency, checked cycle by cycle in its unit bench) | engine unit bench |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells | 71,717 synthesized, 72,889 placed, at N = 1 | sizing record, run 015 |
-| top size | about 14,000 cells | about 21,000 placed | runs 022 to 027 |
+| top size | about 14,000 cells | 18,967 placed | run 027 |
 | SLVT share | at most 32% of cells | 1.8% (partition) | run 015 |
 | start utilization | 46% | 45.9% on the synthesized netlist, 46.2% placed (partition) | run 015 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | open |
@@ -30,8 +30,8 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 ## Open items
 
 - Clock trees, hold repair, routing, GDS, the hand-off views and the full sign-off run of both levels.
-- The top's placed timing (-187 ps against the -47 ps goal): the failing paths are on the beat queue's pop path in the parser.
-- The partition is 2.6 times its planned size at the smallest sizing value, and the top about 1.5 times.
+- The top's placed timing (-187 ps against the -47 ps goal): 49 of the 53 failing endpoints are on the beat queue's pop path in the parser, and four of six placements of the latest RTL stopped in detailed placement on feed-link cells in the channels, which need a placement of their own.
+- The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - The rows of `signoff/pending`.
 - CI takes about an hour, against the 20 minutes aimed at; the top's mutant check is 25 minutes of it.
 
