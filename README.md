@@ -62,6 +62,6 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench` and `mutants` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top.
 
-Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), and the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`).
+Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, and the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`).
 
 Other targets are `make part-place` and `make top-place` (placement of each level), `make part-early` and `make part-picture`. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
