@@ -83,6 +83,7 @@
   "spec": "doc/spec.rst",
   "model": "model/urc_model/top.py",
   "macros": [
+    "urc_part",
     "fakeram_256x64",
     "fakeram_256x128"
   ],
