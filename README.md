@@ -33,7 +33,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 - The top's placed timing (-187 ps against the -47 ps goal): 49 of the 53 failing endpoints are on the beat queue's pop path in the parser, and four of six placements of the latest RTL stopped in detailed placement on feed-link cells in the channels, which need a placement of their own.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - The rows of `signoff/pending`.
-- CI takes about an hour, against the 20 minutes aimed at; the top's mutant check is 25 minutes of it.
+- CI takes about 45 minutes on this machine, against the 20 minutes aimed at. The top's mutant check is 16 minutes of it and the partition's flow through global placement about 17.
 
 ## Layout of the repository
 
