@@ -19,7 +19,7 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-early part-picture ci-part ci ci-units ci-cases ci-function
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-early part-picture ci-part ci ci-units ci-cases ci-function
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -49,6 +49,33 @@ part-scan: part-global-place
 part-place: part-scan
 	@$(STAMP) $(PART_DIR)/4_place --in $(PART_DIR)/4_2_scan.odb flow/part/place.tcl flow/common/load.tcl $(FUNC_SDC) \
 	  --out $(PART_DIR)/4_place.odb --log $(PART_DIR)/log/4_place.log -- openroad -exit -no_init flow/part/place.tcl
+
+part-cts: part-place
+	@$(STAMP) $(PART_DIR)/5_1_cts_tree --in $(PART_DIR)/4_place.odb flow/part/cts.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  --out $(PART_DIR)/5_1_cts_tree.odb --log $(PART_DIR)/log/5_1_cts_tree.log -- openroad -exit -no_init flow/part/cts.tcl
+	@$(STAMP) $(PART_DIR)/5_2_tree_sinks --in $(PART_DIR)/5_1_cts_tree.odb flow/part/tree_sinks.py flow/part/scan.py \
+	  --out $(PART_DIR)/5_2_tree_sinks.odb --log $(PART_DIR)/log/5_2_tree_sinks.log -- openroad -python -exit flow/part/tree_sinks.py
+	@$(STAMP) $(PART_DIR)/5_3_cts_repair --in $(PART_DIR)/5_2_tree_sinks.odb flow/part/cts_repair.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  --out $(PART_DIR)/5_cts.odb --log $(PART_DIR)/log/5_3_cts_repair.log -- openroad -exit -no_init flow/part/cts_repair.tcl
+
+part-global-route: part-cts
+	@$(STAMP) $(PART_DIR)/6_1_global_route --in $(PART_DIR)/5_cts.odb flow/part/global_route.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  --out $(PART_DIR)/6_1_global_route.odb $(PART_DIR)/6_1_route.guide --log $(PART_DIR)/log/6_1_global_route.log \
+	  -- openroad -exit -no_init flow/part/global_route.tcl
+
+part-route: part-global-route
+	@$(STAMP) $(PART_DIR)/6_2_route --in $(PART_DIR)/6_1_global_route.odb $(PART_DIR)/6_1_route.guide flow/part/detail_route.tcl \
+	  --out $(PART_DIR)/6_2_route.odb --log $(PART_DIR)/log/6_2_route.log -- openroad -exit -no_init flow/part/detail_route.tcl
+
+# fill, then the database, DEF, netlist and GDS
+part-final: part-route
+	@$(STAMP) $(PART_DIR)/6_3_final --in $(PART_DIR)/6_2_route.odb flow/part/finish.tcl \
+	  --out $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v --log $(PART_DIR)/log/6_3_final.log \
+	  -- openroad -exit -no_init flow/part/finish.tcl
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(PART_DIR)/stream.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --reference-dir $(PART_DIR)
+	@$(STAMP) $(PART_DIR)/6_4_stream --in $(PART_DIR)/6_final.def $(PART_DIR)/stream.lyt flow/part/stream.py \
+	  --out $(PART_DIR)/6_final.gds --log $(PART_DIR)/log/6_4_stream.log -- klayout -zz -r flow/part/stream.py
 
 # constraints, macros and supplies on the globally placed, stitched partition
 ci-part: part-scan

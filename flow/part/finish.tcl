@@ -1,0 +1,13 @@
+set input_db 6_2_route.odb
+source flow/common/load_corners.tcl
+set report_dir $part_dir/report
+
+# fill the empty sites, then join the new cells to the supplies
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# the database, DEF and netlist go out before extraction, which drops the router's patches
+write_db $part_dir/6_final.odb
+write_def $part_dir/6_final.def
+write_verilog $part_dir/6_final.v
