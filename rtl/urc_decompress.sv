@@ -1,7 +1,7 @@
 module urc_decompress (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en = 1'b0,
+  input  logic        scan_en,
   input  logic        ul_valid,
   output logic        ul_ready,
   input  logic [63:0] ul_data,

@@ -92,6 +92,7 @@ module urc_part (
   urc_decompress u_decompress (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .ul_valid      (ul_valid),
     .ul_ready      (ul_ready),
     .ul_data       (ul_data),
@@ -125,6 +126,7 @@ module urc_part (
   urc_sample_buffer u_sample_buffer (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .prb_valid      (prb_valid),
     .prb_ready      (prb_ready),
     .prb_antenna    (prb_antenna),

@@ -3,7 +3,7 @@ module urc_sample_buffer
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en = 1'b0,
+  input  logic         scan_en,
   input  logic         prb_valid,
   output logic         prb_ready,
   input  logic [1:0]   prb_antenna,

@@ -432,12 +432,14 @@ module urc_weight_apply (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       re_valid <= 1'b0;
+      re_last <= 1'b0;
       skid_valid <= 1'b0;
       ready_q <= 1'b0;
       valid_q <= 1'b0;
     end else begin
       if (port_free) begin
         re_valid <= skid_valid || beat_valid;
+        re_last <= skid_valid ? skid_last : beat_last;
         skid_valid <= skid_valid && beat_valid;
       end else if (beat_valid) begin
         skid_valid <= 1'b1;
@@ -453,12 +455,10 @@ module urc_weight_apply (
         re_data <= skid_data;
         re_symbol <= skid_symbol;
         re_sc <= skid_sc;
-        re_last <= skid_last;
       end else begin
         re_data <= beat_data;
         re_symbol <= beat_symbol;
         re_sc <= beat_sc;
-        re_last <= beat_last;
       end
     end
     if (beat_valid && (skid_valid || !port_free)) begin

@@ -35,6 +35,7 @@ module ingest_tb;
 
   urc_decompress u_decompress (
     .clk           (clk),
+    .scan_en       (1'b0),
     .rst_n         (rst_n),
     .ul_valid      (ul_valid),
     .ul_ready      (ul_ready),
@@ -54,6 +55,7 @@ module ingest_tb;
 
   urc_sample_buffer u_buffer (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .prb_valid      (prb_valid),
     .prb_ready      (prb_ready),
