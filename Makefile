@@ -19,7 +19,7 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-early part-picture ci-part ci ci-units ci-cases ci-function
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-views part-targets part-early part-picture ci-part ci ci-units ci-cases ci-function
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -77,6 +77,28 @@ part-final: part-route
 	@$(STAMP) $(PART_DIR)/6_4_stream --in $(PART_DIR)/6_final.def $(PART_DIR)/stream.lyt flow/part/stream.py \
 	  --out $(PART_DIR)/6_final.gds --log $(PART_DIR)/log/6_4_stream.log -- klayout -zz -r flow/part/stream.py
 
+# hand-off views of the routed partition
+PART_VIEWS := $(PART_DIR)/views
+
+part-views: part-final
+	mkdir -p $(PART_VIEWS)
+	@$(STAMP) $(PART_DIR)/7_spef --in $(PART_DIR)/6_final.odb flow/part/spef.tcl \
+	  --out $(PART_VIEWS)/urc_part.spef --log $(PART_DIR)/log/7_spef.log -- openroad -exit -no_init flow/part/spef.tcl
+	sed '/set_driving_cell/d' $(FUNC_SDC) > $(PART_VIEWS)/urc_part_view.sdc
+	@for corner in slow fast typical; do \
+	  $(STAMP) $(PART_DIR)/7_view_$$corner --in $(PART_DIR)/6_final.odb $(PART_VIEWS)/urc_part.spef $(PART_VIEWS)/urc_part_view.sdc flow/part/views.tcl \
+	    --out $(PART_VIEWS)/urc_part_$$corner.lib --log $(PART_DIR)/log/7_view_$$corner.log \
+	    -- env VIEW_CORNER=$$corner openroad -exit -no_init flow/part/views.tcl || exit 1; \
+	done
+	cp $(PART_DIR)/6_final.gds $(PART_VIEWS)/urc_part.gds
+	cp $(PART_DIR)/6_final.v $(PART_VIEWS)/urc_part.v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(PART_VIEWS)/
+
+# targets that sign-off does not measure, on the routed partition
+part-targets: part-views
+	TARGET_DB=$(PART_DIR)/6_final.odb TARGET_SPEF=$(PART_VIEWS)/urc_part.spef openroad -exit -no_init scripts/check_targets.tcl \
+	  | tee $(PART_DIR)/report/targets.txt
+
 # constraints, macros and supplies on the globally placed, stitched partition
 ci-part: part-scan
 	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
@@ -119,3 +141,4 @@ part-picture:
 	openroad -python -exit flow/part/picture.py $(PART_DIR)/4_place.odb $(PART_DIR)/report/4_place.png
 
 -include flow/top/top.mk
+include flow/common/sims.mk

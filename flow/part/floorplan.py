@@ -13,6 +13,7 @@ UTILIZATION = 0.46
 ASPECT = 1.3
 SITE = "asap7sc7p5t"
 ROW = 0.270
+MACRO_GRID = 2.160
 SITE_WIDTH = 0.054
 MARGIN = 1.08
 HALO = 2.0
@@ -22,6 +23,7 @@ OUTER_SHARE = 0.2
 PIN_LAYER = "M5"
 PIN_PITCH = 0.048
 PIN_OFFSET = 0.012
+PIN_DEPTH = 0.240
 
 part_dir = os.environ["PART_DIR"]
 tech = Tech()
@@ -118,8 +120,10 @@ columns = {
     2: (east, "R0"),
     3: (snap_up(east + macro_width, SITE_WIDTH), "MY"),
 }
-factor_y = core_y + snap(height - factor_height, ROW)
-sample_y = core_y + snap(factor_y - sample_height - core_y, ROW)
+# The macro pins lie on M4 every 0.048 um. An origin on a whole number of 2.16 um (eight rows,
+# 45 tracks) puts every pin on a track and the macro on the rows.
+factor_y = snap(core_y + height - factor_height, MACRO_GRID)
+sample_y = snap(factor_y - sample_height, MACRO_GRID)
 for index, (offset, orient) in columns.items():
     x = core_x + offset
     for kind, y in (("F", factor_y), ("S", sample_y)):
@@ -165,7 +169,7 @@ for names in ordered:
     for name in names:
         track = round((MARGIN + BAND_MIN - PIN_OFFSET) / PIN_PITCH) + slot * step
         x = PIN_OFFSET + track * PIN_PITCH
-        design.evalTclString(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x:.3f} 0}} -pin_size {{0.024 0.240}}")
+        design.evalTclString(f"place_pin -pin_name {{{name}}} -layer {PIN_LAYER} -location {{{x:.3f} {PIN_DEPTH / 2:.3f}}} -pin_size {{0.024 {PIN_DEPTH:.3f}}}")
         slot += 1
     slot += gap
 

@@ -6,6 +6,12 @@ set report_dir $part_dir/report
 # Setup is repaired to 20 ps beyond the uncertainty, which the clock tree's skew and the routed wires will take.
 estimate_parasitics -placement
 repair_design
+
+# The test pins are constant under both modes' case analysis, so repair leaves their nets as they are.
+# Their fan-out trees are built with the case lifted, on electrical limits alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
