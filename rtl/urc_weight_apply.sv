@@ -439,7 +439,7 @@ module urc_weight_apply (
     end else begin
       if (port_free) begin
         re_valid <= skid_valid || beat_valid;
-        re_last <= skid_valid ? skid_last : beat_last;
+        re_last <= skid_valid ? skid_last : beat_valid && beat_last;
         skid_valid <= skid_valid && beat_valid;
       end else if (beat_valid) begin
         skid_valid <= 1'b1;
