@@ -19,7 +19,7 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-views part-targets part-early part-picture ci-part ci ci-units ci-cases ci-function
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-views part-targets signoff part-early part-picture ci-part ci ci-units ci-cases ci-function
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -98,6 +98,18 @@ part-views: part-final
 part-targets: part-views
 	TARGET_DB=$(PART_DIR)/6_final.odb TARGET_SPEF=$(PART_VIEWS)/urc_part.spef openroad -exit -no_init scripts/check_targets.tcl \
 	  | tee $(PART_DIR)/report/targets.txt
+
+# Every level from a clean checkout to GDS, the sign-off run of each and the project's own checks.
+# A level that fails does not stop the others, and the target fails at the end.
+signoff:
+	status=0; \
+	$(MAKE) part-targets || status=1; \
+	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_part || status=1; \
+	$(MAKE) part-scan-shift part-four-state || status=1; \
+	$(MAKE) top-place top-four-state || status=1; \
+	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_top || status=1; \
+	$(MAKE) top-scan-shift || status=1; \
+	exit $$status
 
 # constraints, macros and supplies on the globally placed, stitched partition
 ci-part: part-scan

@@ -61,7 +61,7 @@ The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 71
 Macro columns
 ~~~~~~~~~~~~~
 
-Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or MY and never turned. The columns are placed in back-to-back pairs: F0 and S0 in R0 with their pins to the west, F1 and S1 in MY with their pins to the east, and F2, S2, F3 and S3 likewise. Two pin edges thus face the central band and one faces each outer band. In each column the factor bank (``fakeram_256x128``, 84.0 um) stands over the sample bank (``fakeram_256x64``, 42.0 um), and the factor bank's top edge is flush with the north edge of the core, so no row thinner than a macro's halo is left above it. The banks are matched to their instances by name: bank j of ``u_factor_store`` is Fj and antenna a of ``u_sample_buffer`` is Sa.
+Every pin of a fakeram lies on its left edge on M4, so a macro is placed R0 or MY and never turned. The columns are placed in back-to-back pairs: F0 and S0 in R0 with their pins to the west, F1 and S1 in MY with their pins to the east, and F2, S2, F3 and S3 likewise. Two pin edges thus face the central band and one faces each outer band. In each column the factor bank (``fakeram_256x128``, 84.0 um) stands over the sample bank (``fakeram_256x64``, 42.0 um), and the factor bank's top edge is flush with the north edge of the core, so no row thinner than a macro's halo is left above it. The banks are matched to their instances by name: bank j of ``u_factor_store`` is Fj and antenna a of ``u_sample_buffer`` is Sa. A macro's pins lie on M4 every 0.048 um, so every macro origin is on a whole number of 2.16 um (eight rows and 45 M4 tracks), which puts the pins on the tracks and the macro on the rows.
 
 .. list-table:: Bands of the current core
    :header-rows: 1
@@ -86,7 +86,7 @@ Rows are cut 2 um around every macro. The two macros of a pair stand less than o
 Pins
 ~~~~
 
-Every signal pin is on the south edge on M5, 0.24 um long, on an M5 track. The pins are spread evenly over the edge between two margins of 20 um, with a gap of four pin places between groups. The groups run from west to east in the order below. The clock, reset and test pins come first because the top brings them down the channel between its two columns, which lies at the west end of a partition in the south-east column. The link groups follow in the order of the data flow.
+Every signal pin is on the south edge on M5, on an M5 track, 0.24 um long and inside the die. The pins are spread evenly over the edge between two margins of 20 um, with a gap of four pin places between groups. The groups run from west to east in the order below. The clock, reset and test pins come first because the top brings them down the channel between its two columns, which lies at the west end of a partition in the south-east column. The link groups follow in the order of the data flow.
 
 .. list-table:: Pin groups, west to east
    :header-rows: 1
@@ -125,7 +125,7 @@ Clocking and reset
 Scan
 ~~~~
 
-After synthesis every ``DFFHQNx1_ASAP7_75t_L`` outside the reset synchronizer is replaced by ``SDFHx1_ASAP7_75t_L``, with its scan enable on ``scan_en``. The 16 chains are stitched after global placement, by location. The flops are split by x into 16 strips of equal count, and each chain runs north through the west half of its strip and back south through the east half. Its last flop drives a lockup latch (``DLLx1_ASAP7_75t_L``, open while the clock is low), which drives ``scan_out[i]``, so the next chain's first flop captures half a cycle after the latch opens. Every port but the clock has a buffer at its pin, the scan ports and the test pins included. No chain ends on the first stage of a synchronizer. The scan flop has only an inverted output, so every chain inverts between flops, which the scan shift simulation allows for.
+After synthesis every ``DFFHQNx1_ASAP7_75t_L`` outside the reset synchronizer is replaced by ``SDFHx1_ASAP7_75t_L``, with its scan enable on ``scan_en``. The 16 chains are first stitched after global placement, by location, so that the early checks see whole chains, and stitched again once the clock tree is built (see Clock tree). Each chain's last flop drives a lockup latch (``DLLx1_ASAP7_75t_L``, open while the clock is low), which drives ``scan_out[i]``, so the next chain's first flop captures half a cycle after the latch opens. Every port but the clock has a buffer at its pin, the scan ports and the test pins included, and ``scan_en`` and ``test_mode`` get buffer trees in placement. No chain ends on the first stage of a synchronizer. The scan flop has only an inverted output, so a chain inverts between flops, which the scan shift simulation allows for.
 
 Constraints
 ~~~~~~~~~~~
@@ -195,3 +195,15 @@ The partition is placed with timing-driven global placement, electrical and setu
 
 The paths nearest to failing are the first stage of each engine multiplier (a 19 by 10 bit product in one cycle, 22 levels) and the weight applier's 18 by 8 bit products (21 levels). With the margin, 66 engine endpoints and 12 of the weight applier lie within 30 ps of failing, so these stages will set the slack once the clock tree and the wires are real.
 
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the clock pin by the tree builder with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells, a ``BUFx12f`` root, leaves of at most 30 sinks within 60 um, and levels balanced across the clock gates. Its wires are estimated at M5's resistance, where it is routed (M4 to M6). Four changes to its sinks follow, each made by ``flow/part/tree_sinks.py`` or the repair stage, because the stock tree needed more than 13,000 hold buffers (``runs/029_part_clock_tree.rst``).
+
+- The SRAMs are left off the tree while it is built, because the builder would give them a tree of their own, about 95 ps later than their input registers. Each SRAM then joins the leaf that clocks most of its wrapper's registers.
+- The chains are stitched again along the leaves. All scan flops are ordered leaf by leaf, with the leaves by the x of their centre, and cut into 16 chains of equal length. Each chain runs north through its western leaves and back south through its eastern ones. Flops that share a leaf see no skew between them, so a shift needs a hold cell only where a chain changes leaf.
+- The 16 lockup latches are clocked from the root through one ``BUFx8``. An early latch still closes before its chain's last flop launches again, and ``scan_out`` then leaves well inside its 300 ps budget.
+- A register on a link port whose arrival is more than 20 ps from the mean arrival moves to the nearest leaf, within 40 um, whose own mean lies within 10 ps of it, because the port budgets count from the mean and these registers must sit within 30 ps of it.
+
+Setup is then repaired at SS with a 10 ps margin and hold at SS and FF with a 15 ps margin. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of unused cells bars, because one of them replaces three or four buffers. Most of the delay cells sit at the SRAM inputs, whose 50 ps hold requirement holds at every corner, at the link inputs, whose minimum delay of 0 counts from the mean arrival, and at the leaf changes of the chains. ``scripts/check_targets.tcl`` reports the insertion delay and the registers at the ports against the mean (``make part-targets``).

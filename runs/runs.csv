@@ -27,3 +27,15 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 026,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
 027,urc_top,placement,1,18967,,-186.8,-5419,,,,,,023_top_pipelining.rst
 028,urc_top,detailed placement (failed),1,,,,,,,,,,023_top_pipelining.rst
+029,urc_part,clock tree and hold repair,1,89421,,8.2,0,-8.2,,,,,029_part_clock_tree.rst
+030,urc_part,clock tree and hold repair,1,85731,,-47.1,-1192,-6.0,,,,,029_part_clock_tree.rst
+031,urc_part,clock tree and hold repair,1,80463,,0.0,0,-7.3,,,,,029_part_clock_tree.rst
+032,urc_part,clock tree and hold repair,1,,,0.0,0,-32.3,,,,,029_part_clock_tree.rst
+033,urc_part,clock tree and hold repair,1,78389,,-1.1,-1,-1.6,,,,,029_part_clock_tree.rst
+034,urc_part,placement,1,73268,46.5,15.0,0,,,,,1.9,034_part_route.rst
+035,urc_part,clock tree and hold repair,1,,,3.0,0,0.4,,,,,034_part_route.rst
+036,urc_part,global route,1,,,-7.8,-25,0.3,0,,,,034_part_route.rst
+036,urc_part,detailed route (stopped after one iteration),1,,,,,,,23685,,,034_part_route.rst
+037,urc_part,placement,1,72924,46.4,16.5,0,,,,10971,1.7,034_part_route.rst
+038,urc_part,clock tree and hold repair,1,78377,,0.0,0,-30.3,,,,,034_part_route.rst
+039,urc_part,global route,1,78500,,-12.4,-38,7.7,0,,,,034_part_route.rst

@@ -19,6 +19,25 @@ foreach path [find_timing_paths -to $link_outputs -group_path_count 5000 -endpoi
 }
 set port_registers [lsort -unique $port_registers]
 
+# the clock gate above a clock net, or the root
+proc clock_gate_of {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
 # mean arrival of every leaf at the slow corner, and where its sinks are
 set block [ord::get_db_block]
 set latencies [dict get [::clock_arrival::latencies] clk_core]
@@ -32,9 +51,14 @@ dict for {pin corners} $latencies {
   dict lappend leaves [[$iterm getNet] getName] [list $time $x $y]
 }
 set mean [expr {$total / [dict size $latencies]}]
+set gates [dict create]
+foreach leaf [dict keys $leaves] {
+  dict set gates $leaf [clock_gate_of [$block findNet $leaf]]
+}
 
-# A port register far from the mean moves to the nearest leaf within 10 ps of it, because its
-# budget counts from the mean and the registers at the ports must sit within 30 ps of it.
+# A port register far from the mean moves to the nearest leaf within 10 ps of it behind the same
+# clock gate, because its budget counts from the mean and the registers at the ports must sit
+# within 30 ps of it.
 set scale [$block getDbUnitsPerMicron]
 set moved 0
 dict for {pin corners} $latencies {
@@ -42,6 +66,7 @@ dict for {pin corners} $latencies {
   set iterm [sta::sta_to_db_pin $pin]
   if {abs([dict get $corners slow] - $mean) < 20e-12} continue
   lassign [$iterm getAvgXY] found x y
+  set gate [clock_gate_of [$iterm getNet]]
   set best ""
   set best_distance [expr {40.0 * $scale}]
   dict for {leaf sinks} $leaves {
@@ -56,6 +81,7 @@ dict for {pin corners} $latencies {
     }
     set count [llength $sinks]
     if {abs($sum / $count - $mean) > 10e-12 || $count > 34} continue
+    if {[dict get $gates $leaf] ne $gate} continue
     set distance [expr {abs($cx / $count - $x) + abs($cy / $count - $y)}]
     if {$distance < $best_distance} {
       set best $leaf
