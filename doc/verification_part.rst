@@ -264,3 +264,32 @@ The sign-off checks of design, bench, coverage and mutants pass on this testbenc
 At N = 2 the ``window`` run caught the same busy-flag mutant, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run.
 
 On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 36 s a start), as it did at N = 2. The final netlist has not been simulated, because no routed database exists yet.
+
+Scan shift and four-state simulations
+-------------------------------------
+
+Two simulations of the project's own cover what the sign-off checks leave out. ``make part-scan-shift`` writes the netlist of a placed or routed partition (or takes the sign-off run's ``layout/final.v``), traces each chain from ``scan_in[i]`` through the scan flops' ``SI`` to ``QN`` and the lockup latch to ``scan_out[i]``, and counts the chain's length and whether it inverts. It then shifts a pseudo-random pattern 64 bits longer than the longest chain through all 16 chains at once in Icarus, with ``test_mode`` and ``scan_en`` at 1, and compares every bit that leaves each chain with the bit that entered it. A chain that cannot be traced, a cell type without a model, a clock gate whose test enable is not driven from ``scan_en`` and any wrong bit each fail the run. The cell models in ``tb/cells/asap7_cells.sv`` are generated from the Liberty functions (``make cell-models``).
+
+``make part-four-state`` runs the RTL in Icarus with every input at its idle value and the clock running, holds the reset for 16 cycles, releases it and samples every control output (``ul_ready``, ``re_valid``, ``re_last``, ``cfg_ready``, ``cfg_rvalid``) on each of the next 400 cycles. An X or a Z fails the run.
+
+Both failed on the design before it was changed, and both were also seen to fail on damaged inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - placed partition before the fix of ``scan_en`` to the decompressor and sample buffer
+     - 95 clock gates with the test enable tied low, chains 0 to 8 wrong
+   * - a copy with chains 3 and 4 swapped at their inputs (``--break swap``)
+     - chains 3 and 4 cannot be traced
+   * - a copy with one scan input tied (``--break tie-si``)
+     - chain 3 stops after 414 flops
+   * - a copy with one cell renamed to an unknown type
+     - no model for the cell
+   * - RTL before ``re_last`` was held low without a beat
+     - ``re_last`` unknown on 397 of 400 cycles
+   * - RTL with the reset never asserted (``--no-reset``)
+     - every control output unknown
+
+On the globally routed partition of run 039 every chain passes: 15 chains of 829 flops that invert and chain 8 with 830 that does not, 895 bits checked on each, and only the two flops of the reset synchronizer on no chain. The four-state simulation of the RTL passes. The shift was not run on the final netlist, and the capture cycle is not simulated.

@@ -2,8 +2,8 @@ set input_db 6_2_route.odb
 source flow/common/load_corners.tcl
 set report_dir $part_dir/report
 
-# fill the empty sites, then join the new cells to the supplies
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# fill the empty sites in every threshold flavour, then join the new cells to the supplies
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

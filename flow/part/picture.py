@@ -48,13 +48,14 @@ def fill(box, color):
 
 
 # cells coloured by unit, macros dark, pins red
-units = sorted({inst.getName().split("/")[0] for inst in block.getInsts() if "/" in inst.getName()})
+# units are the partition's own instances; tree buffers carry escaped unit names and stay grey
+units = sorted({inst.getName().split("/")[0] for inst in block.getInsts() if inst.getName().startswith("u_")})
 colors = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
 for inst in block.getInsts():
     if not inst.isPlaced() or inst.getMaster().isBlock():
         continue
     name = inst.getName()
-    fill(inst.getBBox(), colors.get(name.split("/")[0], OTHER) if "/" in name else OTHER)
+    fill(inst.getBBox(), colors.get(name.split("/")[0], OTHER) if name.startswith("u_") else OTHER)
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), MACRO)
