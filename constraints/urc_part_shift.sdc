@@ -23,6 +23,11 @@ set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 4000 $tester_outputs
 set_output_delay {*}$outside -min 0 $tester_outputs
 
+# With test_mode at 1 the reset port drives every synchronous reset directly and the reset
+# synchronizer's output is not selected, so the release of its asynchronous clear reaches no
+# register in this mode and its removal check is left out. Its recovery check stays.
+set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_reset_sync/stage1* u_reset_sync/stage2*}]
+
 # on-chip variation, and more on the typical-only SRAM views
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -207,3 +207,12 @@ The tree is built from the clock pin by the tree builder with ``BUFx4``, ``BUFx8
 - A register on a link port whose arrival is more than 20 ps from the mean arrival moves to the nearest leaf, within 40 um, whose own mean lies within 10 ps of it, because the port budgets count from the mean and these registers must sit within 30 ps of it.
 
 Setup is then repaired at SS with a 10 ps margin and hold at SS and FF with a 15 ps margin. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of unused cells bars, because one of them replaces three or four buffers. Most of the delay cells sit at the SRAM inputs, whose 50 ps hold requirement holds at every corner, at the link inputs, whose minimum delay of 0 counts from the mean arrival, and at the leaf changes of the chains. ``scripts/check_targets.tcl`` reports the insertion delay and the registers at the ports against the mean (``make part-targets``).
+
+Routing and views
+~~~~~~~~~~~~~~~~~
+
+Signal nets are routed on M2 to M6 and the clock on M4 to M6. Global routing repairs electrical limits, setup at SS and hold at SS and FF once more on its own parasitics, then routes again what moved. Detailed routing follows, then fill in every threshold flavour, and the database, DEF, netlist and GDS are written before any extraction. The GDS takes the cells' layouts from the platform, and the fakerams stay as their outlines, since the platform has no layout for them.
+
+The hand-off views come from the final database (``make part-views``). The SPEF is extracted with the platform's one set of rules. Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers, because a view written with several corners loaded takes the slow corner's clock-to-output, and one written with a driver counts it into every arc. The LEF is the abstract of the final database.
+
+Run 060 routed with no violation, met setup and hold in ``func`` at every corner, and drops 0.494% of the supply statically. Its sign-off results and what they left open are in ``runs/060_part_signoff.rst``.

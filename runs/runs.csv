@@ -39,3 +39,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 037,urc_part,placement,1,72924,46.4,16.5,0,,,,10971,1.7,034_part_route.rst
 038,urc_part,clock tree and hold repair,1,78377,,0.0,0,-30.3,,,,,034_part_route.rst
 039,urc_part,global route,1,78500,,-12.4,-38,7.7,0,,,,034_part_route.rst
+060,urc_part,routed and signed off (SIGNOFF FAIL),1,78492,48.6,4.7,0,1.0,0,0,11708,3.1,060_part_signoff.rst

@@ -61,3 +61,11 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+
+# the raw reset clears only the two stages of the reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "rst_core_n is asserted asynchronously and released through the two-stage synchronizer in clk_core"

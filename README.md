@@ -2,38 +2,47 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_part after placement](runs/003_part_one_multiplier.png)
+![urc_part routed](runs/060_part_routed.png)
 
-The partition after placement (run 014; run 015 differs by 13 cells). Macros are dark grey and cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green.
+The partition routed (run 060). Macros are dark grey and cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green. Fill, taps and the clock tree are light grey.
 
 ## Status
 
-The design is at its trial netlist. The RTL, the reference model and both testbenches are complete at full size, and both levels are placed at the slow corner with ideal clocks. Nothing is routed, so no level is signed off, and the top's placed timing is still open. The figures below are those of the commit that last changed this table, from the runs named.
+The partition is routed to GDS with no router violation, and its first whole sign-off run gave `SIGNOFF FAIL` with 23 checks passed and 6 failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, partition | 941 ps at SS, 0.63 V, 100 C | placed WNS +17.7 ps, TNS 0 (ideal clock, SRAM views typical only) | run 015 |
-| core clock, top | 941 ps at SS | placed WNS -187 ps, 53 failing endpoints | run 027 |
+| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +4.7 ps at SS, hold +1.0 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 060 |
+| scan shift, partition | 10 ns, hold met | setup +1.09 ns; hold -70 ps, removal at the reset synchronizer (constraints changed since) | sign-off run, run 060 |
+| core clock, top | 941 ps at SS | placed WNS -187 ps, 53 failing endpoints (ideal clock) | run 027 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
-| update latency | at most 56 cycles | 51 (the engine's fixed latency, checked cycle by cycle in its unit bench) | engine unit bench |
+| update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
-| partition size | about 28,000 cells | 71,717 synthesized, 72,889 placed, at N = 1 | sizing record, run 015 |
+| partition size | about 28,000 cells | 71,649 synthesized, 78,492 placed with the tree and hold cells, at N = 1 | sign-off run, run 060 |
 | top size | about 14,000 cells | 18,967 placed | run 027 |
-| SLVT share | at most 32% of cells | 1.8% (partition) | run 015 |
-| start utilization | 46% | 45.9% on the synthesized netlist, 46.2% placed (partition) | run 015 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | not measured | open |
-| testbench | self-checking at both levels | 9 partition runs and 8 top runs pass; mutants pass at both levels | sign-off checks bench and mutants |
+| SLVT share | at most 32% of cells | 3.1% (partition) | `make part-targets`, run 060 |
+| start utilization | 46% | 45.9% on the synthesized netlist; 48.6% routed with fill and taps excluded, taps and hold cells counted (partition) | floorplan, sign-off run 060 |
+| partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 060 |
+| port-register skew | 5% of the period (47 ps) | link registers within 21.4 ps of the mean; the lockup latches 198 ps early | `make part-targets` and sign-off clocks check, run 060 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.494% in the partition; top not measured | sign-off run, run 060 |
+| DRC and LVS | clean | both pass (partition) | sign-off run, run 060 |
+| power | | 82.6 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 060 |
+| testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants and coverage pass at both levels | sign-off checks |
+| scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist) | `make part-scan-shift` |
+| four-state after reset | no unknown control output | partition passes; top fails on `dm_last` | `make part-four-state`, `make top-four-state` |
 
-The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`). Coverage of the partition's RTL is 97.5% of lines and 92.8% of branches, and the top's coverage check passes. The partition's synthesized netlist passes the gate-level check from three random starts and from all ones; the final netlists are not simulated yet.
+The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
 
 ## Open items
 
-- Clock trees, hold repair, routing, GDS, the hand-off views and the full sign-off run of both levels.
-- The top's placed timing (-187 ps against the -47 ps goal): 49 of the 53 failing endpoints are on the beat queue's pop path in the parser, and four of six placements of the latest RTL stopped in detailed placement on feed-link cells in the channels, which need a placement of their own.
+The rows of `signoff/pending`, each with its figure, are what is open. In short:
+
+- Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, nine pins over the slew limit by up to 11 ps, and the first `runs/signoff.csv`. The crossing entry and the shift-mode removal exception were added after run 060 and have not been through a whole run.
+- The top: placed timing (-187 ps against -47 ps), scan flops and chains through the top's own flops, `dm_last` after reset, and the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
-- The rows of `signoff/pending`.
-- CI takes about 45 minutes on this machine, against the 20 minutes aimed at. The top's mutant check is 16 minutes of it and the partition's flow through global placement about 17.
+- RTL freeze has not been declared.
+- CI took 43 minutes on this machine in a clean run of commit `b431962`, against the 20 minutes aimed at.
 
 ## Layout of the repository
 
@@ -45,14 +54,14 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 | `tests/` | vector generators, their vectors (`tests/cases/`, generated) and unit benches (`tests/unit/`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD stages, with Python on OpenDB for floorplans, pins and scan |
-| `scripts/` | floorplan and scan checks of the placed levels |
+| `scripts/` | floorplan, scan and target checks, and the scan shift and four-state simulations |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `doc/` | specification, interface manual, floorplans, verification plans, design review, integration notes |
 | `runs/` | runs table (`runs.csv`) and run records |
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it counts as signed off. It also uses Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, GNU make, git, and Python 3 with NumPy. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`$FLOW_HOME/platforms/asap7`), and no kit file is copied into the repository.
+The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it counts as signed off. It also uses Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog (version 13 or later, for the four-state simulation), KLayout (the GDS stream), GNU make, git, and Python 3 with NumPy. The ASAP7 platform of OpenROAD-flow-scripts is read where it is installed (`$FLOW_HOME/platforms/asap7`), and no kit file is copied into the repository.
 
 ## Building and testing
 
@@ -64,4 +73,6 @@ which `.ci/run` calls after installing what is missing. It runs the unit benches
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, and the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`).
 
-Other targets are `make part-place` and `make top-place` (placement of each level), `make part-early` and `make part-picture`. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place` places the top. `make signoff` rebuilds from a clean checkout, runs the whole sign-off of each level and the project's checks, and fails if any of them fails; it takes several hours, and its top level fails for now because the top is not routed. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+
+The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
