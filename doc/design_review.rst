@@ -86,7 +86,7 @@ The plan was reviewed before design work against the requirements, by working co
      - Hold buffers, taps and the clock tree add a point or two of utilization after the 46% start.
      - minor
      - 46% is taken on the synthesized netlist, and the final figure is reported beside it.
-     - floorplan check script
+     - floorplan check script (45.9% at the start), sign-off run of run 060 (48.6% routed)
    * - DR-16
      - A halfword write to 0x202 also wrote the undefined lower half of the word.
      - minor
