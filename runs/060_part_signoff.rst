@@ -30,6 +30,10 @@ Placement, macros, grid, routing, DRC, LVS, power, IR drop, equivalence with the
 - ``rtl``: 1,534 of 13,026 registers' next states differ from the RTL, with 364 registers of the RTL and 379 of the netlist unpaired, the two-dimensional ``u_engine.beta`` among them. Equivalence between the final and the synthesized netlists is proved and the testbench passes on both, so the pairing is suspected. This is not shown yet.
 - ``record``: no ``runs/signoff.csv`` existed before this run.
 
+A second whole run on the same database and GDS, with the crossing entry and the shift exception added (commit ``91352ed``) and ``--record``, passed ``crossings`` and ``slack`` (42 of 42 items, every mode and corner) and wrote ``runs/signoff.csv``::
+
+    SIGNOFF FAIL urc_part (not signed off): 25 passed; failed: rtl, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 .. list-table:: Figures of the sign-off run
    :header-rows: 1
 

@@ -8,12 +8,12 @@ The partition routed (run 060). Macros are dark grey and cells are coloured by u
 
 ## Status
 
-The partition is routed to GDS with no router violation, and its first whole sign-off run gave `SIGNOFF FAIL` with 23 checks passed and 6 failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
+The partition is routed to GDS with no router violation. Its second whole sign-off run, on the same database after the crossing entry and the shift-mode removal exception were added (commit `91352ed`), gave `SIGNOFF FAIL` with 25 checks passed and `rtl`, `clocks` and `electrical` failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +4.7 ps at SS, hold +1.0 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 060 |
-| scan shift, partition | 10 ns, hold met | setup +1.09 ns; hold -70 ps, removal at the reset synchronizer (constraints changed since) | sign-off run, run 060 |
+| scan shift, partition | 10 ns, hold met | met at every corner in the second run; the first missed removal at the reset synchronizer by 70 ps | sign-off runs, run 060 |
 | core clock, top | 941 ps at SS | placed WNS -187 ps, 53 failing endpoints (ideal clock) | run 027 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
@@ -38,7 +38,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, nine pins over the slew limit by up to 11 ps, and the first `runs/signoff.csv`. The crossing entry and the shift-mode removal exception were added after run 060 and have not been through a whole run.
+- Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, and nine pins over the slew limit by up to 11 ps. `runs/signoff.csv` holds the figures of the second run.
 - The top: placed timing (-187 ps against -47 ps), scan flops and chains through the top's own flops, `dm_last` after reset, and the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - RTL freeze has not been declared.
