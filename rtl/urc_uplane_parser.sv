@@ -449,6 +449,7 @@ module urc_uplane_parser (
   logic        check_other;
   logic        check_section_bad;
   logic        check_range_bad;
+  logic        check_size_short;
   logic        check_enabled;
   logic [2:0]  check_cell;
   logic [15:0] check_size_left;
@@ -478,7 +479,7 @@ module urc_uplane_parser (
   assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
 
   // a skid buffer holds the checked token, so the feed's back-pressure stops at a flop
-  logic [129:0] checked;
+  logic [130:0] checked;
 
   assign checked = {
     token_message,
@@ -492,6 +493,7 @@ module urc_uplane_parser (
     token_other && !token_short,
     token_section_bad,
     token_range_bad,
+    (token_size - 16'd8) < 16'(token_need),
     cell_enable[token_cell],
     token_cell,
     token_size - 16'd8,
@@ -503,7 +505,7 @@ module urc_uplane_parser (
   };
 
   urc_top_skid #(
-    .WIDTH (130)
+    .WIDTH (131)
   ) u_check (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -525,6 +527,7 @@ module urc_uplane_parser (
       check_other,
       check_section_bad,
       check_range_bad,
+      check_size_short,
       check_enabled,
       check_cell,
       check_size_left,
@@ -542,7 +545,6 @@ module urc_uplane_parser (
   logic        forwarding;
   logic [2:0]  route;
   logic        dropping_now;
-  logic        size_short;
   logic        left_short;
   logic        section_malformed;
   logic        section_forward;
@@ -561,11 +563,11 @@ module urc_uplane_parser (
   logic        spare_clk;
 
   // both room checks start at flops and the message bit picks one, because the
-  // verdict closes the cycle into the one-hot valid flops
-  assign size_short = check_size_left < 16'(check_need);
+  // verdict closes the cycle into the one-hot valid flops. The message's own check
+  // is made before the skid.
   assign left_short = left < 16'(check_need);
   assign dropping_now = check_message ? (check_drop || check_other) : dropping;
-  assign section_malformed = check_section_bad || check_range_bad || (check_message ? size_short : left_short) || check_eom;
+  assign section_malformed = check_section_bad || check_range_bad || (check_message ? check_size_short : left_short) || check_eom;
   assign section_forward = !dropping_now && !section_malformed && check_enabled;
   assign forward_now = check_section ? section_forward : (check_payload && forwarding);
   assign route_now = check_section ? check_cell : route;
@@ -678,6 +680,8 @@ module urc_uplane_parser (
   logic [7:0] lead_seen;
   logic [3:0] lead_symbol [8];
   logic [8:0] lead_start [8];
+  logic       lead_seen_read;
+  logic [3:0] lead_symbol_read;
   logic       several_cells;
   logic       same_lead;
   logic [8:0] lead;
@@ -694,7 +698,8 @@ module urc_uplane_parser (
 
   // the cell's lead is read with the section, a cycle before its check, since the
   // stage only writes it back on the next edge and a cell's next section is at least
-  // five beats later
+  // five beats later. The symbols are compared in the check's own cycle, because the
+  // read already fills the section's cycle.
   always_ff @(posedge clk) begin
     if (check_take && check_section) begin
       order_cell <= check_cell;
@@ -702,10 +707,12 @@ module urc_uplane_parser (
       order_start <= check_start;
       order_count <= check_count;
       lead <= lead_start[check_cell];
-      same_lead <= lead_seen[check_cell] && (lead_symbol[check_cell] == check_symbol);
+      lead_seen_read <= lead_seen[check_cell];
+      lead_symbol_read <= lead_symbol[check_cell];
     end
   end
 
+  assign same_lead = lead_seen_read && (lead_symbol_read == order_symbol);
   assign several_cells = (cell_enable & (cell_enable - 8'd1)) != 8'd0;
   assign far = same_lead && ((10'(order_start) > 10'(lead) + 10'd8) || (10'(lead) > 10'(order_start) + 10'd8));
   assign order_break = (order_count > 9'd8) || (several_cells && previous_seen && (previous_cell == order_cell)) || far;

@@ -1,4 +1,4 @@
-"""Hold the top's floorplan and flow settings to the floorplan targets.
+"""Hold the top's floorplan, scan chains and flow settings to the floorplan and scan targets.
 
 Run under OpenROAD's Python:
     openroad -python -exit -no_init scripts/check_floorplan_top.py build/urc_top/3_place.odb
@@ -12,6 +12,9 @@ import odb
 
 CHANNEL_LIMIT_UM = 12.0
 SLOT_ORDER = ["W1", "W2", "W4", "W5", "W6", "E6", "E5", "E4"]
+CHAINS = 16
+RESET_SYNCHRONIZERS = r"u_(core|fab)_reset/"
+FIRST_STAGE = r"(^|/)stage1(\[|\$|$)"
 WEST_EDGE_PORTS = r"(dm_|ahb_|clk_|rst_|scan_|test_mode)"
 NOTCH_PORTS = r"uplane_"
 
@@ -142,6 +145,97 @@ for net in block.getNets():
 # placement
 unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
 expect(not unplaced, f"every instance placed ({len(unplaced)} not)")
+
+
+# scan
+def driver(net):
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            inputs = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+            return inputs[0] if inputs else None
+        inst = drivers[0].getInst()
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
+            return drivers[0]
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def clock_port(net):
+    while net is not None and not net.getBTerms():
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        net = drivers[0].findITerm("CLK" if drivers[0].getMaster().getName().startswith("ICG") else "A").getNet()
+    return net.getBTerms()[0].getName() if net is not None else None
+
+
+def named(item):
+    if item is None:
+        return "nothing"
+    if isinstance(item, odb.dbBTerm):
+        return item.getName()
+    return f"{item.getInst().getName()}/{item.getMTerm().getName()}"
+
+
+flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+plain = [inst.getName() for inst in block.getInsts()
+         if re.match(r"(DFF|DHL|DLH)", inst.getMaster().getName()) and not re.match(RESET_SYNCHRONIZERS, inst.getName())]
+expect(flops and not plain, f"{len(flops)} scan flops, every flop outside the reset synchronizers ({len(plain)} not: {' '.join(plain[:3])})")
+gates = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("ICG")]
+enables = {named(driver(inst.findITerm("SE").getNet())) for inst in list(flops.values()) + gates}
+expect(enables == {"scan_en"}, f"scan and clock gate test enables driven from {' '.join(sorted(enables))}")
+
+visited = []
+lengths = []
+for index in range(CHAINS):
+    links = [(f"u_part7/scan_out[{index}]", block.findBTerm(f"scan_out[{index}]").getNet())]
+    links += [(f"u_part{number - 1}/scan_out[{index}]", block.findInst(f"u_part{number}").findITerm(f"scan_in[{index}]").getNet())
+              for number in range(1, 8)]
+    wrong = [f"{named(driver(net))} for {expected}" for expected, net in links if named(driver(net)) != expected]
+    expect(not wrong, f"chain {index} through u_part0 to u_part7 in order" + (f" ({'; '.join(wrong)})" if wrong else ""))
+
+    # back from u_part0 through top flops and lockup latches to the chain's port
+    item = driver(block.findInst("u_part0").findITerm(f"scan_in[{index}]").getNet())
+    length = 0
+    problems = []
+    seen = set()
+    if isinstance(item, odb.dbBTerm) or item is None or item.getInst().getName() not in flops:
+        problems.append(f"{named(item)} drives u_part0, not a top scan flop")
+    elif re.search(FIRST_STAGE, item.getInst().getName()):
+        problems.append(f"chain ends on the synchronizer stage {item.getInst().getName()}")
+    elif clock_port(item.getInst().findITerm("CLK").getNet()) != "clk_core":
+        problems.append(f"chain leaves the top from {item.getInst().getName()}, not clocked by clk_core")
+    while item is not None and not isinstance(item, odb.dbBTerm):
+        inst = item.getInst()
+        if inst.getName() in seen:
+            problems.append(f"loops at {inst.getName()}")
+            break
+        seen.add(inst.getName())
+        if inst.getMaster().getName().startswith("DLL"):
+            source = driver(inst.findITerm("D").getNet())
+            launch = source.getInst().findITerm("CLK").getNet() if source is not None and not isinstance(source, odb.dbBTerm) else None
+            if launch is None or clock_port(launch) != clock_port(inst.findITerm("CLK").getNet()):
+                problems.append(f"lockup {inst.getName()} on another clock than the flop before it")
+            elif re.search(FIRST_STAGE, source.getInst().getName()):
+                problems.append(f"segment ends on the synchronizer stage {source.getInst().getName()}")
+            item = source
+        elif inst.getName() in flops:
+            visited.append(inst.getName())
+            length += 1
+            item = driver(inst.findITerm("SI").getNet())
+        else:
+            problems.append(f"{named(item)} drives the chain")
+            break
+    if item is None or named(item) != f"scan_in[{index}]":
+        problems.append(f"starts at {named(item)}")
+    expect(not problems, f"chain {index} from scan_in[{index}] through {length} top flops to u_part0" +
+           (f" ({'; '.join(problems[:2])})" if problems else ""))
+    lengths.append(length)
+twice = len(visited) - len(set(visited))
+expect(set(visited) == set(flops) and not twice,
+       f"every top scan flop on exactly one chain ({len(set(visited))} of {len(flops)}, {twice} twice)")
+print(f"chains: {len(lengths)}, {min(lengths)} to {max(lengths)} top flops")
 
 print(f"{len(failures)} failures")
 sys.exit(1 if failures else 0)

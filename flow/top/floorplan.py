@@ -1,8 +1,12 @@
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, "flow/part")
+import scan
 
 top_dir = os.environ["TOP_DIR"]
 channel_um = float(os.environ["TOP_CHANNEL"])
@@ -17,6 +21,10 @@ design.readVerilog(f"{top_dir}/1_synth.v")
 design.link("urc_top")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+
+# scan flops before anything is placed, as in the partition
+swapped = scan.swap_flops(block)
+print(f"{swapped} scan flops")
 
 
 def micron(value):

@@ -31,4 +31,4 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
-write_db $::env(TOP_DIR)/2_floorplan.odb
+write_db $::env(TOP_DIR)/2_2_pdn.odb

@@ -21,6 +21,7 @@ export TOP_MIN_LAYER := M2
 export TOP_MAX_LAYER := M7
 export TOP_POWER_LAYERS := M8 M9
 export TOP_PLACE_DENSITY := 0.55
+export TOP_FEED_DENSITY := 0.5
 
 TOP_PY := openroad -python -exit -no_init -threads $(TOP_THREADS)
 TOP_TCL := openroad -exit -no_init -threads $(TOP_THREADS)
@@ -52,13 +53,21 @@ top-abstract: | $(TOP_DIR)/report $(TOP_DIR)/log
 	fi
 
 top-floorplan: top-synth top-abstract
-	$(STAMP) $(TOP_DIR)/2_1_floorplan --in $(TOP_DIR)/1_synth.v $(PART_LEF) flow/top/floorplan.py flow/top/top.mk \
+	$(STAMP) $(TOP_DIR)/2_1_floorplan --in $(TOP_DIR)/1_synth.v $(PART_LEF) flow/top/floorplan.py flow/part/scan.py flow/top/top.mk \
 	  --out $(TOP_DIR)/2_1_floorplan.odb --log $(TOP_DIR)/log/2_1_floorplan.log -- $(TOP_PY) flow/top/floorplan.py
 	$(STAMP) $(TOP_DIR)/2_2_pdn --in $(TOP_DIR)/2_1_floorplan.odb flow/top/pdn.tcl \
-	  --out $(TOP_DIR)/2_floorplan.odb --log $(TOP_DIR)/log/2_2_pdn.log -- $(TOP_TCL) flow/top/pdn.tcl
+	  --out $(TOP_DIR)/2_2_pdn.odb --log $(TOP_DIR)/log/2_2_pdn.log -- $(TOP_TCL) flow/top/pdn.tcl
+	$(STAMP) $(TOP_DIR)/2_3_feeds --in $(TOP_DIR)/2_2_pdn.odb flow/top/feeds.py --set TOP_FEED_DENSITY=$(TOP_FEED_DENSITY) \
+	  --out $(TOP_DIR)/2_floorplan.odb --log $(TOP_DIR)/log/2_3_feeds.log -- $(TOP_PY) flow/top/feeds.py
 
 top-place: top-floorplan
-	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) flow/top/place.tcl \
+	$(STAMP) $(TOP_DIR)/3_1_global_place --in $(TOP_DIR)/2_floorplan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
+	  flow/top/load.tcl flow/top/global_place.tcl --set TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	  --out $(TOP_DIR)/3_1_global_place.odb --log $(TOP_DIR)/log/3_1_global_place.log -- $(TOP_TCL) flow/top/global_place.tcl
+	$(STAMP) $(TOP_DIR)/3_2_scan --in $(TOP_DIR)/3_1_global_place.odb flow/top/chains.py flow/part/scan.py \
+	  --out $(TOP_DIR)/3_2_scan.odb --log $(TOP_DIR)/log/3_2_scan.log -- $(TOP_PY) flow/top/chains.py
+	$(STAMP) $(TOP_DIR)/3_place --in $(TOP_DIR)/3_2_scan.odb $(wildcard $(TOP_DIR)/urc_part_slow.lib) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
+	  flow/top/load.tcl flow/top/place.tcl \
 	  --out $(TOP_DIR)/3_place.odb --log $(TOP_DIR)/log/3_place.log -- $(TOP_TCL) flow/top/place.tcl
 	$(TOP_TCL) flow/top/report.tcl | tee $(TOP_DIR)/log/3_report.log
 	$(TOP_PY) flow/top/picture.py $(TOP_DIR)/3_place.odb $(TOP_DIR)/report/3_place.png
