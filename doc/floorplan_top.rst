@@ -226,5 +226,14 @@ The two clocks are asynchronous. The only paths between them are in the AHB-Lite
    * - ``rst_fab_n`` release
      - 2500 ps
      - reset synchronizer in the hub
+   * - the fabric lockup latch to the next core flop's scan input
+     - 941 ps
+     - read only while ``scan_en`` is high, and timed at 10 ns in the shift mode
 
 In the functional mode ``test_mode``, ``scan_en`` and ``scan_in`` are held low, and the paths to ``scan_out`` are cut, since the chains carry data only in shift. The shift mode runs both clocks at 10 ns from one tester edge and times every port 4.0 ns from it. The placement stage reads the functional constraints and then frees the three test inputs again, because repair leaves a net under case analysis unbuffered, and ``scan_en`` and ``test_mode`` reach every clock gate and reset selector of the top.
+
+Scan chains
+~~~~~~~~~~~
+
+Every top flop outside the two reset synchronizers is a scan flop. After global placement the 16 chains are stitched by location. The core flops are taken in 12 um bands, south to north and west to east and back, and that path is cut into chains of equal length, with a synchronizer's second stage kept after its first. Chain i enters at ``scan_in[i]``, ends on the core flop nearest ``u_part0``'s ``scan_in[i]`` pin and then passes through chain i of ``u_part0`` to ``u_part7`` in order. The flops on ``clk_fab`` lead the chain that passes nearest them, behind a ``DLLx1`` lockup latch (``scan_lockup_fabric_*``) clocked by ``clk_fab``. No latch is placed before ``u_part0``, because the top's flops are clocked level with the partition's registers, and a latch there would open half a cycle late and miss the partition's ``scan_in`` budget.
+

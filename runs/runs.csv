@@ -39,4 +39,14 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 037,urc_part,placement,1,72924,46.4,16.5,0,,,,10971,1.7,034_part_route.rst
 038,urc_part,clock tree and hold repair,1,78377,,0.0,0,-30.3,,,,,034_part_route.rst
 039,urc_part,global route,1,78500,,-12.4,-38,7.7,0,,,,034_part_route.rst
+040,urc_top,placement,1,18967,83.3,-186.8,-5419,,,,3022,0.0,040_top_placed_timing.rst
+041,urc_top,placement,1,20673,83.5,7.8,0,,,,3523,0.5,040_top_placed_timing.rst
+042,urc_top,placement,1,21469,83.4,19.6,0,,,,3486,0.1,040_top_placed_timing.rst
+043,urc_top,placement check (failed),1,,,,,,,,,,040_top_placed_timing.rst
+044,urc_top,placement,1,21469,83.4,6.7,0,,,,3486,0.3,040_top_placed_timing.rst
+045,urc_top,placement,1,21900,83.6,-509.1,-5040,,,,4014,2.0,045_top_scan.rst
+046,urc_top,placement,1,20552,83.6,-117.2,-867,,,,4009,1.9,045_top_scan.rst
+047,urc_top,placement,1,21357,83.5,-10.3,-19,,,,3775,0.2,045_top_scan.rst
+048,urc_top,placement,1,21343,83.5,23.9,0,,,,3753,0.3,045_top_scan.rst
+049,urc_top,placement,1,21381,83.5,23.9,0,,,,3770,0.3,045_top_scan.rst
 060,urc_part,routed and signed off (SIGNOFF FAIL),1,78492,48.6,4.7,0,1.0,0,0,11708,3.1,060_part_signoff.rst

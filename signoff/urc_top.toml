@@ -28,3 +28,8 @@ model = ["tb/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_fabric_*"]
+reason = "the fabric flops lead one scan chain, and a lockup latch on clk_fab hands that chain to the core flops"

@@ -8,19 +8,19 @@ The partition routed (run 060). Macros are dark grey and cells are coloured by u
 
 ## Status
 
-The partition is routed to GDS with no router violation. Its second whole sign-off run, on the same database after the crossing entry and the shift-mode removal exception were added (commit `91352ed`), gave `SIGNOFF FAIL` with 25 checks passed and `rtl`, `clocks` and `electrical` failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
+The partition is routed to GDS with no router violation. Its second whole sign-off run, on the same database after the crossing entry and the shift-mode removal exception were added (commit `91352ed`), gave `SIGNOFF FAIL` with 25 checks passed and `rtl`, `clocks` and `electrical` failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed with its scan chains and meets the core clock with ideal clocks (run 049), but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +4.7 ps at SS, hold +1.0 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 060 |
 | scan shift, partition | 10 ns, hold met | met at every corner in the second run; the first missed removal at the reset synchronizer by 70 ps | sign-off runs, run 060 |
-| core clock, top | 941 ps at SS | placed WNS -187 ps, 53 failing endpoints (ideal clock) | run 027 |
+| core clock, top | 941 ps at SS | placed WNS +23.9 ps, TNS 0, with scan flops and chains (ideal clocks) | run 049 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells | 71,649 synthesized, 78,492 placed with the tree and hold cells, at N = 1 | sign-off run, run 060 |
-| top size | about 14,000 cells | 18,967 placed | run 027 |
+| top size | about 14,000 cells | 21,381 placed with scan flops | run 049 |
 | SLVT share | at most 32% of cells | 3.1% (partition) | `make part-targets`, run 060 |
 | start utilization | 46% | 45.9% on the synthesized netlist; 48.6% routed with fill and taps excluded, taps and hold cells counted (partition) | floorplan, sign-off run 060 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 060 |
@@ -29,7 +29,7 @@ The partition is routed to GDS with no router violation. Its second whole sign-o
 | DRC and LVS | clean | both pass (partition) | sign-off run, run 060 |
 | power | | 82.6 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 060 |
 | testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants and coverage pass at both levels | sign-off checks |
-| scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist) | `make part-scan-shift` |
+| scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist); 16 top chains through 364 or 365 top flops and the eight partitions pass (placed top, run 049) | `make part-scan-shift`, `make top-scan-shift` |
 | four-state after reset | no unknown control output | partition passes; top fails on `dm_last` | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
@@ -39,7 +39,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
 - Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, and nine pins over the slew limit by up to 11 ps. `runs/signoff.csv` holds the figures of the second run.
-- The top: placed timing (-187 ps against -47 ps), scan flops and chains through the top's own flops, `dm_last` after reset, and the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top.
+- The top: `dm_last` after reset, and the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top. The placed top still has 11 slew violations (worst 445 ps on `scan_en` over W4, estimated at the platform's average wire resistance), and its hold has not been repaired.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - RTL freeze has not been declared.
 - CI took 43 minutes on this machine in a clean run of commit `b431962`, against the 20 minutes aimed at.
