@@ -217,7 +217,7 @@ Top ports
    * - ``dm_last``
      - out
      - 1
-     - last beat of a block in this symbol
+     - last beat of a block in this symbol, low while ``dm_valid`` is low
    * - ``ahb_hsel``
      - in
      - 1

@@ -279,6 +279,11 @@ On the earlier testbench the signoff mutant check of the top caught 25 of the 30
      - ``registers``
      - ``MOD_COMMIT`` of cell 6 read 0x8000001F, 0 expected
 
-Control mutants 94 (the symbol compare of the peak slicer error in ``u_part2``), 101 (the DMRS generator's ``done`` in ``u_part7``), 105 (the skid symbol of the weight applier in ``u_part5``) and 110 (a window slot constant of the retire in ``u_part6``) still pass every run.
+Four control mutants still pass every run. In the mutant check of the RTL that qualifies ``dm_last`` with ``dm_valid`` they are numbered 93 (the symbol compare of the peak slicer error in ``u_part2``), 100 (the DMRS generator's ``done`` in ``u_part7``), 104 (the skid symbol of the weight applier in ``u_part5``) and 108 (a window slot constant of the retire in ``u_part6``), and the check passed with 16 of 20 control mutants caught.
 
 The full mutant check (``signoff run signoff/urc_top.toml --only mutants``) then caught all 30 mutants of the full draw, one of them by a hang, and 16 of the 20 control mutants, with one more of each draw proved equivalent and replaced. It ran before cells 5 and 6 joined the ``subframes`` run, after which mutants 1, 11 and 18 were rerun alone and still fail it.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make top-four-state`` runs the top's RTL in Icarus with every input at its idle value and both clocks running, holds both resets for 16 cycles, releases them and samples every control output on each of the next 400 cycles. An X or a Z fails the run. It failed on ``dm_last``, which came straight from the data register of the output skid buffer, and that register has no reset. ``dm_last`` is now qualified by ``dm_valid`` in ``urc_output_merge``, and the run passes. The bench and mutant checks were run again on that RTL and pass.

@@ -93,6 +93,7 @@ module urc_dmrs_gen (
   logic [30:0] init;
   logic        same_sequence;
 
+  assign odd_id = {key_id[12:0], 1'b1};
   assign same_sequence = key_valid && (key_id == n_id) && (key_slot == frame_slot) && (key_symbol == symbol);
 
   always_ff @(posedge clk) begin
@@ -114,7 +115,6 @@ module urc_dmrs_gen (
               key_slot <= frame_slot;
               key_symbol <= symbol;
               symbol_count <= {frame_slot, 4'd0} - {3'd0, frame_slot, 1'b0} + 9'(symbol) + 9'd1;
-              odd_id <= {n_id[12:0], 1'b1};
               state <= PRODUCT;
             end
           end

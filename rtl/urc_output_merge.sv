@@ -28,6 +28,7 @@ module urc_output_merge (
   logic [7:0]   request;
   logic         pick_valid;
   logic [2:0]   pick;
+  logic         port_last;
   logic         load;
   logic         out_ready;
   logic [144:0] grant_pair;
@@ -143,7 +144,10 @@ module urc_output_merge (
     .in_data   ({grant_pair[144], grant_pair[139:128], grant_pair[143:140], granted_cell, grant_pair[127:0]}),
     .out_valid (dm_valid),
     .out_ready (dm_ready),
-    .out_data  ({dm_last, dm_sc, dm_symbol, dm_cell, dm_data})
+    .out_data  ({port_last, dm_sc, dm_symbol, dm_cell, dm_data})
   );
+
+  // The skid's data registers have no reset, so last is qualified by valid to be low after reset.
+  assign dm_last = dm_valid && port_last;
 
 endmodule

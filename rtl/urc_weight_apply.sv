@@ -64,6 +64,7 @@ module urc_weight_apply (
   logic [1:0]   order;
   logic [7:0]   base_addr;
   logic [11:0]  sc_base;
+  logic         short_block;
   logic [4:0]   last_re;
   logic         block_start;
 
@@ -85,6 +86,7 @@ module urc_weight_apply (
   logic         wait_odd;
   tag_t         tag_compute;
 
+  assign last_re = short_block ? 5'd11 : 5'd23;
   assign block_start = !active && next_valid;
   assign phase_done = !computing || (phase == 3'd7);
   assign advance = active && phase_done && operand_next_valid && (compute_re[0] || credits != 2'd0);
@@ -151,7 +153,7 @@ module urc_weight_apply (
     order <= next_order;
     base_addr <= next_base_addr;
     sc_base <= next_sc_base;
-    last_re <= next_short ? 5'd11 : 5'd23;
+    short_block <= next_short;
   end
 
   // sample fetch, one RE of four antennas ahead of the multipliers

@@ -27,8 +27,16 @@ if {[info exists ::env(ROTATION_MULTIPLIERS)] && $::env(ROTATION_MULTIPLIERS) ne
 read_slang --top urc_part --keep-hierarchy --ignore-assertions {*}$sources
 hierarchy -check -top urc_part
 
+# Unpacked arrays are mapped to flops element by element before synthesis, because memory_share
+# joined elements into wider words (u_engine.flag[0][1] for flag[1]) and the RTL names were lost.
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis, hierarchy kept
-synth -top urc_part -noabc -booth -run :fine
+# State registers keep their RTL encoding, since fsm recoded u_sequencer.gen_lane to five one-hot
+# flops under the binary register's name and the RTL check paired the wrong bits.
+synth -top urc_part -noabc -booth -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
@@ -36,8 +44,11 @@ opt -full
 # Carry chains become Kogge-Stone prefix trees, because the default ripple of the final adder
 # held an 18-bit multiplier half at 900 ps where the prefix tree takes 700 ps.
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-opt -fast
-opt -purge
+
+# Bit-level flops are neither merged nor tied to a constant (-keepdc). Both steps rely on the undefined
+# start of unreset registers, which the RTL check leaves free, so the merged RTL register had no partner.
+opt -fast -keepdc
+opt -purge -keepdc
 splitnets
 yosys rename -wire t:*DFF*
 

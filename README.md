@@ -30,7 +30,7 @@ The partition is routed to GDS with no router violation. Its second whole sign-o
 | power | | 82.6 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 060 |
 | testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants and coverage pass at both levels | sign-off checks |
 | scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist); 16 top chains through 364 or 365 top flops and the eight partitions pass (placed top, run 049) | `make part-scan-shift`, `make top-scan-shift` |
-| four-state after reset | no unknown control output | partition passes; top fails on `dm_last` | `make part-four-state`, `make top-four-state` |
+| four-state after reset | no unknown control output | both levels pass (400 cycles after reset) | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
 
@@ -39,7 +39,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
 - Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, and nine pins over the slew limit by up to 11 ps. `runs/signoff.csv` holds the figures of the second run.
-- The top: `dm_last` after reset, and the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top. The placed top still has 11 slew violations (worst 445 ps on `scan_en` over W4, estimated at the platform's average wire resistance), and its hold has not been repaired.
+- The top: the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top. The placed top still has 11 slew violations (worst 445 ps on `scan_en` over W4, estimated at the platform's average wire resistance), and its hold has not been repaired.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - RTL freeze has not been declared.
 - CI took 43 minutes on this machine in a clean run of commit `b431962`, against the 20 minutes aimed at.
