@@ -66,16 +66,21 @@ part-global-route: part-cts
 part-route: part-global-route
 	@$(STAMP) $(PART_DIR)/6_2_route --in $(PART_DIR)/6_1_global_route.odb $(PART_DIR)/6_1_route.guide flow/part/detail_route.tcl \
 	  --out $(PART_DIR)/6_2_route.odb --log $(PART_DIR)/log/6_2_route.log -- openroad -exit -no_init flow/part/detail_route.tcl
+	@$(STAMP) $(PART_DIR)/6_3_route_spef --in $(PART_DIR)/6_2_route.odb flow/part/spef.tcl \
+	  --out $(PART_DIR)/6_2_route.spef --log $(PART_DIR)/log/6_3_route_spef.log \
+	  -- env SPEF_DB=6_2_route.odb SPEF_OUT=$(PART_DIR)/6_2_route.spef openroad -exit -no_init flow/part/spef.tcl
+	@$(STAMP) $(PART_DIR)/6_3_route_repair --in $(PART_DIR)/6_2_route.odb $(PART_DIR)/6_2_route.spef flow/part/route_repair.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  --out $(PART_DIR)/6_3_route_repair.odb --log $(PART_DIR)/log/6_3_route_repair.log -- openroad -exit -no_init flow/part/route_repair.tcl
 
 # fill, then the database, DEF, netlist and GDS
 part-final: part-route
-	@$(STAMP) $(PART_DIR)/6_3_final --in $(PART_DIR)/6_2_route.odb flow/part/finish.tcl \
-	  --out $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v --log $(PART_DIR)/log/6_3_final.log \
+	@$(STAMP) $(PART_DIR)/6_4_final --in $(PART_DIR)/6_3_route_repair.odb flow/part/finish.tcl \
+	  --out $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v --log $(PART_DIR)/log/6_4_final.log \
 	  -- openroad -exit -no_init flow/part/finish.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PART_DIR)/stream.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --reference-dir $(PART_DIR)
-	@$(STAMP) $(PART_DIR)/6_4_stream --in $(PART_DIR)/6_final.def $(PART_DIR)/stream.lyt flow/part/stream.py \
-	  --out $(PART_DIR)/6_final.gds --log $(PART_DIR)/log/6_4_stream.log -- klayout -zz -r flow/part/stream.py
+	@$(STAMP) $(PART_DIR)/6_5_stream --in $(PART_DIR)/6_final.def $(PART_DIR)/stream.lyt flow/part/stream.py \
+	  --out $(PART_DIR)/6_final.gds --log $(PART_DIR)/log/6_5_stream.log -- klayout -zz -r flow/part/stream.py
 
 # hand-off views of the routed partition
 PART_VIEWS := $(PART_DIR)/views
@@ -83,7 +88,8 @@ PART_VIEWS := $(PART_DIR)/views
 part-views: part-final
 	mkdir -p $(PART_VIEWS)
 	@$(STAMP) $(PART_DIR)/7_spef --in $(PART_DIR)/6_final.odb flow/part/spef.tcl \
-	  --out $(PART_VIEWS)/urc_part.spef --log $(PART_DIR)/log/7_spef.log -- openroad -exit -no_init flow/part/spef.tcl
+	  --out $(PART_VIEWS)/urc_part.spef --log $(PART_DIR)/log/7_spef.log \
+	  -- env SPEF_DB=6_final.odb SPEF_OUT=$(PART_VIEWS)/urc_part.spef openroad -exit -no_init flow/part/spef.tcl
 	sed '/set_driving_cell/d' $(FUNC_SDC) > $(PART_VIEWS)/urc_part_view.sdc
 	@for corner in slow fast typical; do \
 	  $(STAMP) $(PART_DIR)/7_view_$$corner --in $(PART_DIR)/6_final.odb $(PART_VIEWS)/urc_part.spef $(PART_VIEWS)/urc_part_view.sdc flow/part/views.tcl \

@@ -43,6 +43,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
+# Scan_out leaves early in the low phase because its lockup latches are clocked at the root, ahead of
+# the tree. Each latch still closes before the last flop of its chain launches again.
+[[timing.offset]]
+name = ["scan_lockup_*"]
+reason = "lockup latches clocked at the root, ahead of the tree, so that scan_out leaves early in the low phase"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

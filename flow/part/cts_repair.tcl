@@ -102,6 +102,7 @@ report_worst_slack -min >> $report_dir/5_cts_before_repair.txt
 # setup at the slow corner, then hold at both; the SRAM inputs need 50 ps of hold
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

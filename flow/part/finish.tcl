@@ -1,4 +1,4 @@
-set input_db 6_2_route.odb
+set input_db 6_3_route_repair.odb
 source flow/common/load_corners.tcl
 set report_dir $part_dir/report
 

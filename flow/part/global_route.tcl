@@ -12,8 +12,13 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_1_
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/6_1_before_repair.txt
 report_worst_slack -min >> $report_dir/6_1_before_repair.txt
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+
+# Hold buffers on long wires to the SRAM pins came out up to 11 ps over the 320 ps slew limit once
+# extracted, so slew is repaired again with a margin and hold checked once more.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_route -start_incremental
 detailed_placement

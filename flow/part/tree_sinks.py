@@ -116,8 +116,10 @@ def lockup_clock(block):
 
 
 # The SRAMs were left off the tree, which would have clocked them on a tree of their own, late
-# against their input registers. Each joins the leaf that clocks most of its wrapper's registers,
-# so its 50 ps hold needs no more than that.
+# against their input registers. Each SRAM takes the leaf that clocks most of its wrapper's registers,
+# through a buffer of its own of the leaf driver's type, fed from the same net as that driver, so
+# it is clocked level with those registers. Its clock pin is as heavy as some 40 flops, and on the
+# leaf itself it slowed the clock edge to 121 ps at the typical corner.
 def sram_clocks(block):
     joined = []
     for inst in block.getInsts():
@@ -128,9 +130,27 @@ def sram_clocks(block):
         for flop in block.getInsts():
             if flop.getName().startswith(wrapper) and flop.getMaster().getName() == scan.SCAN_FLOP:
                 leaves[flop.findITerm("CLK").getNet().getName()] += 1
-        leaf = leaves.most_common(1)[0][0]
-        inst.findITerm("clk").connect(block.findNet(leaf))
-        joined.append(leaf)
+        leaf = block.findNet(leaves.most_common(1)[0][0])
+        driver = [iterm.getInst() for iterm in leaf.getITerms() if iterm.isOutputSignal()][0]
+        parent = driver.findITerm("A").getNet()
+
+        name = inst.getName().replace("/", "_")
+        net = odb.dbNet_create(block, f"{name}_clock")
+        net.setSigType("CLOCK")
+        buffer = odb.dbInst_create(block, driver.getMaster(), f"{name}_clock_buffer")
+        buffer.findITerm("A").connect(parent)
+        buffer.findITerm("Y").connect(net)
+        inst.findITerm("clk").connect(net)
+
+        pin = inst.findITerm("clk").getBBox()
+        micron = block.getDbUnitsPerMicron()
+        if inst.getOrient() == "R0":
+            x = inst.getBBox().xMin() - 3 * micron
+        else:
+            x = inst.getBBox().xMax() + micron
+        buffer.setLocation(x, (pin.yMin() + pin.yMax()) // 2)
+        buffer.setPlacementStatus("PLACED")
+        joined.append(f"{inst.getName()} {leaf.getName()} {driver.getMaster().getName()}")
     return joined
 
 
@@ -142,7 +162,8 @@ if __name__ == "__main__":
     lengths, breaks, removed = restitch(design.getBlock())
     root = lockup_clock(design.getBlock())
     leaves = sram_clocks(design.getBlock())
-    print(f"SRAM clocks on leaves {' '.join(leaves)}")
+    for line in leaves:
+        print(f"SRAM clock beside leaf: {line}")
     design.evalTclString("detailed_placement")
     print(f"lockup latches clocked from {root}")
     print(f"scan chains {len(lengths)}, flops {sum(lengths)}, longest {max(lengths)}, shortest {min(lengths)}")
