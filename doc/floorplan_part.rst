@@ -6,7 +6,7 @@ The partition is a rectangle 1.3 times as wide as it is tall. Its eight SRAMs st
 Netlist
 ~~~~~~~
 
-The netlist is synthesized by Yosys at the slow corner, with the hierarchy kept, so that every cell's name begins with its unit's instance. Carry chains are built as Kogge-Stone prefix trees and multipliers are Booth encoded. Logic is mapped to LVT cells for the 941 ps clock, and placement repair moves critical gates to SLVT. The only flop is ``DFFHQNx1_ASAP7_75t_L``, which has a scan twin, apart from the two ``DFFASRHQNx1_ASAP7_75t_L`` of the reset synchronizer. The SRAMs and the clock gates are black boxes taken from their Liberty views.
+The netlist is synthesized by Yosys at the slow corner, with the hierarchy kept, so that every cell's name begins with its unit's instance. Carry chains are built as Kogge-Stone prefix trees and multipliers are Booth encoded. Logic is mapped to LVT cells for the 941 ps clock, and placement repair moves critical gates to SLVT. The only flop is ``DFFHQNx1_ASAP7_75t_L``, which has a scan twin, apart from the two ``DFFASRHQNx1_ASAP7_75t_L`` of the reset synchronizer. The SRAMs and the clock gates are black boxes taken from their Liberty views. Registers keep the names and encoding of the RTL, so that the equivalence check can pair them: unpacked arrays are mapped to flops element by element before the memories could be merged, state machines are not recoded, and flops are neither merged with each other nor tied to the constant that an unreset register's undefined start would allow. With these settings the check passed on the synthesized netlist of run 062, where it had found 1,534 registers that differ and 364 without a partner before.
 
 .. list-table:: Size of the partition by ``ROTATION_MULTIPLIERS``
    :header-rows: 1
@@ -201,9 +201,9 @@ Clock tree
 
 The tree is built from the clock pin by the tree builder with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` cells, a ``BUFx12f`` root, leaves of at most 30 sinks within 60 um, and levels balanced across the clock gates. Its wires are estimated at M5's resistance, where it is routed (M4 to M6). Four changes to its sinks follow, each made by ``flow/part/tree_sinks.py`` or the repair stage, because the stock tree needed more than 13,000 hold buffers (``runs/029_part_clock_tree.rst``).
 
-- The SRAMs are left off the tree while it is built, because the builder would give them a tree of their own, about 95 ps later than their input registers. Each SRAM then joins the leaf that clocks most of its wrapper's registers.
+- The SRAMs are left off the tree while it is built, because the builder would give them a tree of their own, about 95 ps later than their input registers. Each SRAM is then clocked beside the leaf that clocks most of its wrapper's registers, by a buffer of the leaf driver's type fed from the same net. The SRAM's clock pin (25 fF) is as heavy as some 40 flops, and hung on the leaf itself it slowed that leaf's edge to 121 ps at the typical corner (run 060), twice the limit.
 - The chains are stitched again along the leaves. All scan flops are ordered leaf by leaf, with the leaves by the x of their centre, and cut into 16 chains of equal length. Each chain runs north through its western leaves and back south through its eastern ones. Flops that share a leaf see no skew between them, so a shift needs a hold cell only where a chain changes leaf.
-- The 16 lockup latches are clocked from the root through one ``BUFx8``. An early latch still closes before its chain's last flop launches again, and ``scan_out`` then leaves well inside its 300 ps budget.
+- The 16 lockup latches are clocked from the root through one ``BUFx8``. An early latch still closes before its chain's last flop launches again, and ``scan_out`` then leaves well inside its 300 ps budget. In a trial with the latches on the tree, ``scan_out`` missed that budget by up to 74 ps (run 060 record). The sign-off configuration lists them as registers clocked apart from the mean (``[[timing.offset]]``), so they are not held to the port-register skew limit.
 - A register on a link port whose arrival is more than 20 ps from the mean arrival moves to the nearest leaf, within 40 um, whose own mean lies within 10 ps of it, because the port budgets count from the mean and these registers must sit within 30 ps of it.
 
 Setup is then repaired at SS with a 10 ps margin and hold at SS and FF with a 15 ps margin. Hold repair may use the delay cells ``HB1xp67`` to ``HB4xp67``, which the platform's list of unused cells bars, because one of them replaces three or four buffers. Most of the delay cells sit at the SRAM inputs, whose 50 ps hold requirement holds at every corner, at the link inputs, whose minimum delay of 0 counts from the mean arrival, and at the leaf changes of the chains. ``scripts/check_targets.tcl`` reports the insertion delay and the registers at the ports against the mean (``make part-targets``).
@@ -211,7 +211,7 @@ Setup is then repaired at SS with a 10 ps margin and hold at SS and FF with a 15
 Routing and views
 ~~~~~~~~~~~~~~~~~
 
-Signal nets are routed on M2 to M6 and the clock on M4 to M6. Global routing repairs electrical limits, setup at SS and hold at SS and FF once more on its own parasitics, then routes again what moved. Detailed routing follows, then fill in every threshold flavour, and the database, DEF, netlist and GDS are written before any extraction. The GDS takes the cells' layouts from the platform, and the fakerams stay as their outlines, since the platform has no layout for them.
+Signal nets are routed on M2 to M6 and the clock on M4 to M6. Global routing repairs electrical limits, setup at SS and hold at SS and FF once more on its own parasitics, then routes again what moved. Detailed routing follows. The routed wires are then extracted in a session of their own, and a repair stage times them at SS and FF. On every setup path within 5 ps of failing, it moves the gate with the largest delay to its SLVT twin, until no such path is left or no gate on it can move (``flow/part/route_repair.tcl``). The twin has the same outline and pins, so the routing stays as it is. Repair that adds cells was not used there, because the detailed route after it stopped on pins that the existing wires left without an access point, and repair limited to threshold swaps crashed. Fill follows in every threshold flavour, and the database, DEF, netlist and GDS are written before any extraction. The GDS takes the cells' layouts from the platform, and the fakerams stay as their outlines, since the platform has no layout for them.
 
 The hand-off views come from the final database (``make part-views``). The SPEF is extracted with the platform's one set of rules. Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers, because a view written with several corners loaded takes the slow corner's clock-to-output, and one written with a driver counts it into every arc. The LEF is the abstract of the final database.
 

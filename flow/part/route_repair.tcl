@@ -32,7 +32,9 @@ for {set pass 1} {$pass <= 40} {incr pass} {
       set previous $arrival
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
+      # a port is no gate
+      if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
+      set inst [$db_pin getInst]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} continue
       if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
