@@ -49,7 +49,8 @@ def fill(box, color):
 
 # cells coloured by unit, macros dark, pins red
 # units are the partition's own instances; tree buffers carry escaped unit names and stay grey
-units = sorted({inst.getName().split("/")[0] for inst in block.getInsts() if inst.getName().startswith("u_")})
+units = sorted({inst.getName().split("/")[0] for inst in block.getInsts()
+                if inst.getName().startswith("u_") and "/" in inst.getName()})
 colors = {unit: PALETTE[index % len(PALETTE)] for index, unit in enumerate(units)}
 for inst in block.getInsts():
     if not inst.isPlaced() or inst.getMaster().isBlock():

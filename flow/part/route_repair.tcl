@@ -1,14 +1,15 @@
 set input_db 6_2_route.odb
 source flow/common/load_corners.tcl
 set report_dir $part_dir/report
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
 # Timing on the routed wires, extracted in a session of its own, because extraction drops the
-# router's patches.
+# router's patches. The constraints are read again after the parasitics, because the port budgets
+# take their reference register from the clock arrivals at that moment.
 read_spef -corner slow $part_dir/6_2_route.spef
 read_spef -corner fast $part_dir/6_2_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 report_worst_slack -max > $report_dir/6_3_before_repair.txt
 report_worst_slack -min >> $report_dir/6_3_before_repair.txt
 
