@@ -149,8 +149,8 @@ ci-cases:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/urc_part.function
-	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out build/signoff/urc_top.function
+	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/urc_part.function
+	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/urc_top.function
 
 part-early:
 	signoff run signoff/urc_part.toml -j $(THREADS) --early $(PART_DIR)/4_place.odb --out build/signoff/urc_part.early
