@@ -50,3 +50,5 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 048,urc_top,placement,1,21343,83.5,23.9,0,,,,3753,0.3,045_top_scan.rst
 049,urc_top,placement,1,21381,83.5,23.9,0,,,,3770,0.3,045_top_scan.rst
 060,urc_part,routed and signed off (SIGNOFF FAIL),1,78492,48.6,4.7,0,1.0,0,0,11708,3.1,060_part_signoff.rst
+062,urc_part,detailed route (database lost before sign-off),1,,,-12.5,,1.3,0,0,,,063_part_route_repair.rst
+063,urc_part,routed and signed off (SIGNOFF OPEN),1,79624,48.7,5.1,0,1.3,0,0,11778,5.2,063_part_route_repair.rst

@@ -2,33 +2,34 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_part routed](runs/060_part_routed.png)
+![urc_part routed](runs/063_part_routed.png)
 
-The partition routed (run 060). Macros are dark grey and cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green. Fill, taps and the clock tree are light grey.
+The partition routed (run 063). Macros are dark grey and cells are coloured by unit: rotation engine orange, weight applier olive, sequencer pink, sample buffer brown, decompressor blue, registers red, factor store green. Fill, taps and the clock tree are light grey.
 
 ## Status
 
-The partition is routed to GDS with no router violation. Its second whole sign-off run, on the same database after the crossing entry and the shift-mode removal exception were added (commit `91352ed`), gave `SIGNOFF FAIL` with 25 checks passed and `rtl`, `clocks` and `electrical` failed (run 060, from commit `a484bdf`'s RTL and the flow of commit `aa76a18`). The top is placed with its scan chains and meets the core clock with ideal clocks (run 049), but has no clock tree or routing, so no level is signed off. The RTL is not frozen. The figures below are from the runs named.
+The RTL is frozen at commit `83a720a`. The partition is routed to GDS with no router violation, and its whole sign-off run gave `SIGNOFF OPEN`: 27 checks pass, and the clock slew at the typical corner on 17 pins behind two clock gates is open (run 063, flow of commit `5aab3c6`). The top is placed with its scan chains and meets the core clock with ideal clocks (run 049); its clock tree and routing are under way, so no level is signed off. The figures below are from the runs named.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +4.7 ps at SS, hold +1.0 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 060 |
-| scan shift, partition | 10 ns, hold met | met at every corner in the second run; the first missed removal at the reset synchronizer by 70 ps | sign-off runs, run 060 |
+| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.1 ps at SS, hold +1.3 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 063 |
+| scan shift, partition | 10 ns, hold met | met at every corner (setup +1.05 ns, hold +1.3 ps) | sign-off run, run 063 |
 | core clock, top | 941 ps at SS | placed WNS +23.9 ps, TNS 0, with scan flops and chains (ideal clocks) | run 049 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
-| partition size | about 28,000 cells | 71,649 synthesized, 78,492 placed with the tree and hold cells, at N = 1 | sign-off run, run 060 |
+| partition size | about 28,000 cells | 72,129 synthesized, 79,624 placed with the tree and hold cells, at N = 1 | sign-off run, run 063 |
 | top size | about 14,000 cells | 21,381 placed with scan flops | run 049 |
-| SLVT share | at most 32% of cells | 3.1% (partition) | `make part-targets`, run 060 |
-| start utilization | 46% | 45.9% on the synthesized netlist; 48.6% routed with fill and taps excluded, taps and hold cells counted (partition) | floorplan, sign-off run 060 |
-| partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 060 |
-| port-register skew | 5% of the period (47 ps) | link registers within 21.4 ps of the mean; the lockup latches 198 ps early | `make part-targets` and sign-off clocks check, run 060 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.494% in the partition; top not measured | sign-off run, run 060 |
-| DRC and LVS | clean | both pass (partition) | sign-off run, run 060 |
-| power | | 82.6 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 060 |
-| testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants and coverage pass at both levels | sign-off checks |
+| SLVT share | at most 32% of cells | 5.2% (partition) | `make part-targets`, run 063 |
+| start utilization | 46% | 45.9% on the synthesized netlist; 48.7% routed with fill and taps excluded, taps and hold cells counted (partition) | floorplan, sign-off run 063 |
+| partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 063 |
+| port-register skew | 5% of the period (47 ps) | link registers within 30.7 ps of the mean at SS (the flow's own margin of 30 ps missed by 0.7 ps); the lockup latches are listed apart | sign-off clocks check and `make part-targets`, run 063 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.400% in the partition; top not measured | sign-off run, run 063 |
+| DRC and LVS | clean | both pass (partition) | sign-off run, run 063 |
+| power | | 82.8 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 063 |
+| testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants pass at both levels | sign-off checks, run 063 and commit `83a720a` |
+| coverage | 90% of lines and branches | partition 97.5% of lines, 92.9% of branches; top 98.3% and 95.1% | sign-off coverage check, RTL of commit `83a720a` |
 | scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist); 16 top chains through 364 or 365 top flops and the eight partitions pass (placed top, run 049) | `make part-scan-shift`, `make top-scan-shift` |
 | four-state after reset | no unknown control output | both levels pass (400 cycles after reset) | `make part-four-state`, `make top-four-state` |
 
@@ -38,10 +39,11 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Partition sign-off: the register pairing of the `rtl` check, the clocks of the lockup latches and of the SRAM leaves, and nine pins over the slew limit by up to 11 ps. `runs/signoff.csv` holds the figures of the second run.
-- The top: the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top. The placed top still has 11 slew violations (worst 445 ps on `scan_en` over W4, estimated at the platform's average wire resistance), and its hold has not been repaired.
+- Partition sign-off: the clock slew at the typical corner on 17 pins behind two clock gates (up to 97.0 ps against 60 ps), where the leaves' wires need a new route, and the link registers' own 30 ps margin, missed by 0.7 ps (sign-off's 47 ps limit is met).
+- The top: the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top.
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
-- RTL freeze has not been declared.
+- The locked cell limits are twice the requirements' estimates (`limits_cells`).
+- Three branches of the top's bridge and command path are not covered by any run (the top's verification manual lists them), and three partition mutants and four top control mutants survive.
 - CI took 43 minutes on this machine in a clean run of commit `b431962`, against the 20 minutes aimed at.
 
 ## Layout of the repository
@@ -69,7 +71,7 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench` and `mutants` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top.
+which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top.
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, and the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`).
 
