@@ -292,4 +292,4 @@ Both failed on the design before it was changed, and both were also seen to fail
    * - RTL with the reset never asserted (``--no-reset``)
      - every control output unknown
 
-On the globally routed partition of run 039 every chain passes: 15 chains of 829 flops that invert and chain 8 with 830 that does not, 895 bits checked on each, and only the two flops of the reset synchronizer on no chain. The four-state simulation of the RTL passes. The shift was not run on the final netlist, and the capture cycle is not simulated.
+On the globally routed partition of run 039 every chain passes: 15 chains of 829 flops that invert and chain 8 with 830 that does not, 895 bits checked on each, and only the two flops of the reset synchronizer on no chain. On the final netlist of run 063, as its sign-off run wrote it, every chain passes again: 15 chains of 830 flops and one of 829, each ending on its lockup latch and none inverting, 894 bits checked on each. The four-state simulation of the frozen RTL passes. The capture cycle is not simulated.

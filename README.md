@@ -30,7 +30,7 @@ The RTL is frozen at commit `83a720a`. The partition is routed to GDS with no ro
 | power | | 82.8 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 063 |
 | testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants pass at both levels | sign-off checks, run 063 and commit `83a720a` |
 | coverage | 90% of lines and branches | partition 97.5% of lines, 92.9% of branches; top 98.3% and 95.1% | sign-off coverage check, RTL of commit `83a720a` |
-| scan chains | shift intact through every chain | 16 chains of 829 or 830 flops pass (partition, run 039 netlist); 16 top chains through 364 or 365 top flops and the eight partitions pass (placed top, run 049) | `make part-scan-shift`, `make top-scan-shift` |
+| scan chains | shift intact through every chain | 16 chains of 829 or 830 flops and a lockup latch each pass (partition, final netlist of run 063's sign-off run); 16 top chains through 364 or 365 top flops and the eight partitions pass (placed top, run 049) | `make part-scan-shift`, `make top-scan-shift` |
 | four-state after reset | no unknown control output | both levels pass (400 cycles after reset) | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
