@@ -112,9 +112,11 @@ signoff:
 	$(MAKE) part-targets || status=1; \
 	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_part || status=1; \
 	$(MAKE) part-scan-shift part-four-state || status=1; \
-	$(MAKE) top-place top-four-state || status=1; \
+	$(MAKE) top-views top-four-state || status=1; \
 	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_top || status=1; \
 	$(MAKE) top-scan-shift || status=1; \
+	$(MAKE) -k -j2 flat-timing || status=1; \
+	$(MAKE) ir-split || status=1; \
 	exit $$status
 
 # constraints, macros and supplies on the globally placed, stitched partition

@@ -61,7 +61,7 @@ The plan was reviewed before design work against the requirements, by working co
      - Three partitions' links need more than the vertical tracks of a 12 um channel.
      - serious
      - E5 and E6 feeds on M7 over W4 and W5, partitions below the hub placed MX, a byte-wide configuration bus (169 wires a partition), and only clock, reset, test and scan in the column channel.
-     - top floorplan check, top global route (not yet run)
+     - top floorplan check, top global and detailed route of run 080 (347 overflow at global route, most of it in one gcell column over W4, and no violation after detailed routing)
    * - DR-11
      - The section header has no slot, and the application header's slotId counts within a subframe, so subframe 3 slot 1 would seed the DMRS with 1 instead of 7.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed before design work against the requirements, by working co
      - Hold buffers, taps and the clock tree add a point or two of utilization after the 46% start.
      - minor
      - 46% is taken on the synthesized netlist, and the final figure is reported beside it.
-     - floorplan check script (45.9% at the start), sign-off run of run 060 (48.6% routed)
+     - floorplan check script (45.9% at the start), sign-off run of run 063 (48.7% routed)
    * - DR-16
      - A halfword write to 0x202 also wrote the undefined lower half of the word.
      - minor

@@ -133,6 +133,8 @@ The top's side of a link is given 560 ps from the mean clock arrival, the partit
 
 These lengths follow the partition's pins, and the script prints them again whenever the partition's floorplan changes. ``FEED_SLICES`` of ``urc_top`` must then have bits 4, 5 and 6 set (8'h70).
 
+The two ends of a sliced link are placed by the floorplan script before global placement and fixed for the placer only. The turn end lies in the channel in front of the partition's pins, or at the mouth of the channel between the columns for a south-east partition. The hub end lies in a 12 um band along the hub's edge toward the partition. The south-east feeds take the band nearest the notch, the nearer partition's feed first, so that the farther feed comes down west of the nearer one's turn. The hub ends stop 11.88 um (one channel) short of the hub's corner at the notch. That corner is the only way from the hub into the channel under the notch, which carries the link of E4, and hub ends packed into it overflowed the global route there (run 077).
+
 Ports
 ~~~~~
 
@@ -165,7 +167,7 @@ The 147 ``uplane_`` ports stand 1.2 um apart and the 274 west ports 0.624 um apa
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
+Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The global router treats the top routing layer over a block as blocked whenever the block's obstructions reach the layer below it, which would leave no layer over the partitions. Global routing therefore names M8 as its top layer and gives M8 no capacity, and detailed routing keeps to M2 to M7. The global router derates M2 by 25%, as the partition does, for the cells' pin access, and M3 to M7 by 10%, because the top's congestion lies in its channels. It takes the tree builder's wide-spacing rule off the clock nets and runs at most five extra iterations, since more did not converge (run 079). Over a partition a net can change its track only in the channel before it, so an overflow there runs along the partition's whole height. Run 080 ended with 347 overflow, 317 of it in one gcell column over W4 where an M7 strap leaves 3 tracks for 4 nets, and went on to detailed routing with overflow allowed (``TOP_ALLOW_CONGESTION=1``), which ended with no violation after 37 passes. The global-route stage fails on any overflow unless that setting is given. The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +195,20 @@ Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The su
 
 The V6 arrays to the partitions' pins use a cut pitch of 0.34 um by 0.08 um, and the V8 arrays a cut pitch of 0.114 um. The default arrays place cuts closer than the rule deck allows. The static IR-drop limit of 2% per rail is shared out as 0.5% inside a partition and 1.5% from the bumps to the partitions' pins and the top's own cells.
 
+The grid is fed from a bump array over the whole L. Each rail has a 16 um bump on every other M9 strap of its own, every 43.2 um along the strap, and the two rails' rows are offset by half that pitch. The sign-off configuration of the top lists the feed points, three on the strap under each bump, 6 um apart. ``flow/top/bumps.py`` writes that list from a database with the grid, and it is written again whenever the grid changes::
+
+   openroad -python -exit -no_init flow/top/bumps.py build/urc_top/2_floorplan.odb bumps.toml
+
 Clocking
 ~~~~~~~~
 
-``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree is built as a trunk north and south along the west column, with a branch east through the channel above E4 and down the channel between the columns. Its leaves are the partitions' clock pins and the top's own flops. The top balances its flops to the partitions' registers with the insertion delay given by the partition's timing view. ``clk_fab`` reaches only the hub.
+``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree starts at a root buffer beside the port and runs as a trunk north and south along the west column, with a ``BUFx12f`` in each channel that holds a west partition's pins. Where the same channel holds a south-east partition's pins, a branch runs east along it. Every partition pin gets a leaf buffer of its own beside it, so that each branch can be padded alone. The tree builder is not used for the trunk, because it takes the eight partition pins as one sink. ``clk_fab`` reaches only the hub.
 
-The partition's timing view is written from its placed database in one session per corner (slow, fast and typical) and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. Until a placed partition exists the partition is a port-only black box, and paths through it are not timed at the top.
+The top's own flops and clock gates hang on taps, one for the registers and one for the gates nearest each partition leaf, each fed from the trunk or branch above that leaf. The tree builder makes the trees below the taps and below every clock gate, with clusters of at most 20 sinks and 25 um. Its obstruction handling is turned off, because it treated the partitions around the hub as obstructions and moved tree buffers to the die's west edge and the hub's lowest row, which spread the registers of one tap over 245 ps (run 077). Buffers that land on a partition are moved to the nearest rows by the legalizer. The partition's 30 sinks over 60 um left the top's sparser flops on leaves with over 50 fF and 390 ps of slew. Synthesis leaves ``ICGx1`` on every gate, which took 130 to 220 ps into the wire to its subtree, so every gate is sized to ``ICGx3`` before the trees are built.
+
+The top's registers are balanced to the partitions' registers, whose clock arrives at the partition pin plus the partition's own insertion delay. That delay is the mean clock arrival over the partition's registers, measured at each corner on the partition's hand-off netlist and parasitics with its own constraints. The registers fall into groups, one for each clock gate and one for the registers on each tap's own tree. First the partition leaves are padded until the partition pins arrive together, then each tap until its latest group is on time, then each gate whose registers are still early, ahead of its clock pin. Last, each leaf buffer whose registers are still early is padded ahead of its input, if it drives no other clock buffer. A pad is a ``BUFx4``, and a tap, gate or leaf is padded only while it is early by more than half a buffer. Padding a gate also moves its own clock towards its registers', which its enable's setup check needs. The taps are attached to the trunk and branch nets after the partition leaves have been padded, and the leaves are not padded again, so the partition pins drift apart (424.1 to 511.4 ps at SS in run 080, against 443.9 to 463.1 ps before the taps). From the repair after the tree on, every buffer of both clock trees is kept from sizing, because repair gave trunk buffers the SLVT threshold and moved the partition pins 75 ps apart (run 078). The clock gates stay free, so that repair can buffer their enables. Clock wires are estimated with M5's resistance in every stage, because the platform's 51 ohm/um does not match the tree's M4 to M7 wires.
+
+The partition's timing view is written from its routed database in one session per corner (slow, fast and typical) and from its own constraints without their input drivers. A view written with several corners loaded takes the slow clock-to-output at every corner, and a driver on the clock port would be counted into every arc. A top balanced to a view from an earlier stage of the partition misses hold on the final views, so the top's back end reads only the routed partition's hand-off views, copied under a stamp.
 
 The two clocks are asynchronous. The only paths between them are in the AHB-Lite bridge, and each class has a bounded delay with its hold check removed. The bound is the destination clock's period, counted from the launch without clock latency. The core reset port is the exception. It runs raw to every partition, which synchronizes it again, so its release is given two core periods to cross the L (over 1,000 um from the west edge to the far corner of E6).
 

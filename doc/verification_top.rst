@@ -283,7 +283,149 @@ Four control mutants still pass every run. In the mutant check of the RTL that q
 
 The full mutant check (``signoff run signoff/urc_top.toml --only mutants``) then caught all 30 mutants of the full draw, one of them by a hang, and 16 of the 20 control mutants, with one more of each draw proved equivalent and replaced. It ran before cells 5 and 6 joined the ``subframes`` run, after which mutants 1, 11 and 18 were rerun alone and still fail it.
 
+Coverage
+~~~~~~~~
+
+The coverage check of sign-off (``signoff run signoff/urc_top.toml --only coverage``) was run on the RTL of commit ``83a720a`` with the eight runs of the bench. It passed with 98.3% of 2,203 lines and 95.1% of 898 branches, against a bar of 90% for each. No code is excluded. Of the 44 branches missed, 41 are in the partitions and are the partition's own gaps, which its verification manual lists (the engine's saturation flags of intermediate products, schedule branches that N = 1 does not take, and the DMRS generator's default state). Three lie in the top, and no run covers them yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - case not reached
+   * - ``urc_ahb_bridge``, ``FAB_WAIT``, core not alive
+     - a core reset that begins after an access is taken and before it is passed to the core
+   * - ``urc_top_bridge_core``, ``CORE_COMMAND``, byte not ready
+     - a command byte that finds the command skid buffer not ready, which no run produces
+
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make top-four-state`` runs the top's RTL in Icarus with every input at its idle value and both clocks running, holds both resets for 16 cycles, releases them and samples every control output on each of the next 400 cycles. An X or a Z fails the run. It failed on ``dm_last``, which came straight from the data register of the output skid buffer, and that register has no reset. ``dm_last`` is now qualified by ``dm_valid`` in ``urc_output_merge``, and the run passes. The bench and mutant checks were run again on that RTL and pass.
+
+Flat timing
+~~~~~~~~~~~
+
+The top's sign-off times each partition by its Liberty view. It does not see the paths inside a partition under the top's clock tree, and it times the links to the partitions through the view's arcs. ``make flat-timing`` times the whole design flat in OpenSTA (``scripts/flat_timing.tcl``), in one session for each mode (``func``, ``shift``) and corner (slow, fast), as sign-off does. A session reads the corner's cell Liberty and the SRAM views, then the partition's netlist and the top's final netlist, and links ``urc_top``. Fill and tap cells have no Liberty cell and no signal pin, so make first copies both netlists into ``build/flat_timing/`` without them. The partition's netlist alone holds about 700,000 of them, and left in they would become black boxes in eight copies. It reads the top's SPEF and then the partition's SPEF once under each of ``u_part0`` to ``u_part7`` (``read_spef -path``). OpenSTA joins a net that crosses a partition's edge at the partition's pin, so the net carries the wire of both levels. The top's SDC of the mode is read with ``clock_tree_built`` set, every clock is propagated, and recovery, removal and clock-gating checks are on. The SDC sets the 5% derates. The script adds what the partitions' own constraints set inside a partition, because the top's SDC names nothing there:
+
+- the 10% derate of the SRAMs, whose views are typical only;
+- in the ``shift`` mode, no removal check from ``rst_core_n`` to the two stages of each partition's reset synchronizer. With ``test_mode`` at 1 the reset port drives every synchronous reset directly and the synchronizer's output is not selected, as the partition's shift constraints state.
+
+The inputs are make variables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/urc_top/6_final.v``
+   * - ``FLAT_TOP_SPEF``
+     - ``build/urc_top/views/urc_top.spef``
+   * - ``FLAT_PART_NETLIST``
+     - ``build/urc_part/views/urc_part.v``
+   * - ``FLAT_PART_SPEF``
+     - ``build/urc_part/views/urc_part.spef``
+   * - ``TOP_REPORT``, ``PART_REPORT``
+     - ``build/signoff/urc_top/report.json``, ``build/signoff/urc_part/report.json``
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``, ``FLAT_THREADS``
+     - ``func shift``, ``slow fast``, 2
+
+``{corner}`` in a path is replaced by the sign-off name of the session's corner (``SS`` or ``FF``), so that a sign-off run's own parasitics (``parasitics/{corner}.spef``) can be named. Each session is a target of its own (``flat-timing-func-slow`` and so on), and ``make -k -j2 flat-timing`` runs all four, two at a time. A session writes its log to ``build/flat_timing/MODE-CORNER.log`` and its reports into ``build/flat_timing/MODE-CORNER/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``summary.txt``
+     - WNS and TNS of setup and hold over every path group, and the WNS and TNS of both levels' sign-off runs in the same mode and corner, read from their reports
+   * - ``regions.rpt``
+     - for each partition and for the top, the worst setup and hold slack at its own endpoints, and of the paths that cross its edge
+   * - ``setup_paths.rpt``, ``hold_paths.rpt``
+     - the five worst paths of each path group
+   * - ``setup_links.rpt``, ``hold_links.rpt``
+     - the five worst paths of each path group through the ``ul_``, ``re_``, ``cfg_``, ``scan_in`` and ``scan_out`` pins of the partitions
+   * - ``link.rpt``, ``annotation.rpt``
+     - the black boxes left by the link, and the drivers without parasitics
+
+``regions.rpt`` is built from the worst path to every endpoint. That path counts for the region of its endpoint and, when it starts in another region, as a crossing path of both.
+
+A session fails on negative setup or hold slack. It also fails, whatever the slack, when an input file is missing, when a cell has neither a module nor a Liberty cell, when the instances of ``urc_part`` are not exactly ``u_part0`` to ``u_part7``, when a driver with loads has no parasitics or only part of them, and when a path report holds no path. Clock-tree dummy loads and unused inputs drive nothing, so they are counted but do not fail the run.
+
+Note that the top's SDC places its port budgets against the mean clock arrival over all registers of the session, and in a flat session that mean includes the partitions' registers. The top's port budgets are judged by its own sign-off, and the flat slack of paths from and to the top's ports is only a comparison. The top's SPEF is read only once, because a second read after the SDC drops the wire that was joined at the partitions' pins.
+
+The routed top does not exist yet, so ``make flat-timing`` has not run on the design, and no flat figure stands beside the levels' own. The partition's sign-off of run 063 gives these figures, and the top's sign-off has not run.
+
+.. list-table:: Sign-off slack of ``urc_part``, run 063 (TNS 0 throughout)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - ``func``
+     - SS
+     - +5.1
+     - +8.9
+   * - ``func``
+     - FF
+     - +167.1
+     - +1.3
+   * - ``shift``
+     - SS
+     - +1,075.9
+     - +8.9
+   * - ``shift``
+     - FF
+     - +1,049.7
+     - +1.3
+
+The script was seen to fail on each of these inputs, in the ``func`` mode at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - a partition SPEF path that does not exist
+     - ``FLAT_PART_SPEF names no file``
+   * - the top netlist with the instance ``u_part3`` removed
+     - the ``urc_part`` instances are listed without ``u_part3``
+   * - the top netlist given as the partition netlist
+     - ``cell types without a module or Liberty cell: 1, the first: module urc_part not found``
+   * - the top's SPEF given as the partition's
+     - 630,800 loaded drivers without parasitics and 9,084 partly without
+
+Each was run as ``make flat-timing-func-slow`` with the bad input in its make variable and ``FLAT_DIR`` in a folder of its own. The other inputs were the partition's hand-off views of run 063 and, for the top, the clock-tree database of a trial on stand-in partition views (``build/top_trial``), whose netlist and placement-estimated SPEF were written for the purpose. A session on those same inputs with no fault stops at the annotation check, with 30 clock drivers partly without parasitics. The estimated SPEF names internal nodes after their nets, some of these nets share their name with a buffer, and OpenSTA reads such a node as a pin of that buffer. The negative-slack failure was seen on a copy of the script in which the annotation check only prints its counts, on the same inputs (setup WNS -293.2 ps).
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The static IR-drop limit of 2% per rail is shared between the levels, because the drop inside a partition adds to the drop from the bumps to the partition's pins. Each level's sign-off holds it to its own share, which its limits file gives as ``ir_drop_pct`` (0.5% for ``urc_part`` and 1.5% for ``urc_top``). ``make ir-split`` (``scripts/check_ir_split.py``) reads the ``ir`` check of both sign-off reports and takes each level's worst drop on each rail (``drop/VDD`` and ``drop/VSS``). It requires the two shares to add up to at most 2%, and the two levels' drops on each rail to add up to at most 2%. The top's worst drop may lie at one of its own cells rather than at a partition's pin, so the sum is an upper bound of the drop at any partition cell.
+
+The check fails when either report is missing or is not JSON, when it is the report of another design, when it has no ``ir`` check or that check did not finish, when a rail's drop is missing or its text cannot be read, and when a limits file has no ``ir_drop_pct``.
+
+The check was seen to fail on each of the inputs below, built in ``build/flat_timing_ir_split/`` from the partition's sign-off report of run 063 (``P``). The top's report did not exist yet, so a report of the top was made from ``P`` where one was needed (``T``, made by ``jq '.top = "urc_top" | .checks.ir.items[0].text |= sub("^[0-9.]+ %"; "1.65 %") | .checks.ir.items[1].text |= sub("^[0-9.]+ %"; "1.1 %")'``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - no report of the top
+     - ``FAIL urc_top: ...: no sign-off report``
+   * - ``P`` given as the top's report
+     - ``FAIL urc_top: ...: a report of urc_part, not of urc_top``
+   * - ``P`` without its ``ir`` check (``jq 'del(.checks.ir)'``)
+     - ``FAIL urc_part: ...: the ir check is not in the report``
+   * - ``P`` with the ``ir`` check's status ``error`` (``jq '.checks.ir.status = "error"'``)
+     - ``FAIL urc_part: ...: the ir check did not finish (status error)``
+   * - ``P`` and ``T``, whose VDD drop of 1.65% brings the sum over the limit
+     - ``sum VDD 2.040% over 2.0%``
+   * - ``P``, ``T`` made with 1.2% on VDD, and the top's limits file with ``ir_drop_pct = 1.6``
+     - ``FAIL the shares add up to 2.1%, over 2.0%``
+
+Every case ended with ``IR SPLIT FAIL`` and exit status 1. ``P`` and ``T`` made with 1.2% on VDD passed with the locked limits.
+
+In the partition's sign-off of run 063 the worst static drop was 0.390% on VDD and 0.400% on VSS. The top's sign-off has not run, so ``make ir-split`` fails on its missing report and no sum is formed yet.

@@ -52,3 +52,18 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 060,urc_part,routed and signed off (SIGNOFF FAIL),1,78492,48.6,4.7,0,1.0,0,0,11708,3.1,060_part_signoff.rst
 062,urc_part,detailed route (database lost before sign-off),1,,,-12.5,,1.3,0,0,,,063_part_route_repair.rst
 063,urc_part,routed and signed off (SIGNOFF OPEN),1,79624,48.7,5.1,0,1.3,0,0,11778,5.2,063_part_route_repair.rst
+070,urc_top,placement (stand-in partition views),1,21424,83.5,22.5,0,,,,3804,,070_top_back_end_trial.rst
+070,urc_top,clock tree and hold repair (stand-in partition views),1,,,-197.8,-21890,-169.8,,,,,070_top_back_end_trial.rst
+071,urc_top,clock tree and hold repair (stand-in partition views),1,,,-185.0,-13484,-26.7,,,,,070_top_back_end_trial.rst
+072,urc_top,clock tree and hold repair (stand-in partition views),1,,,-358.1,-27044,-46.7,,,,,070_top_back_end_trial.rst
+073,urc_top,clock tree and hold repair (stand-in partition views),1,,,-91.6,-3781,-3.3,,,,,070_top_back_end_trial.rst
+073,urc_top,global route trial (stand-in partition views),1,,,,,,4900,,,,070_top_back_end_trial.rst
+077,urc_top,placement (stand-in partition views),1,21454,83.5,21.4,0,,,,3805,0.1,077_top_tree_and_corner.rst
+077,urc_top,clock tree and hold repair (stand-in partition views),1,,,-145.4,-7267,-5.8,,,,,077_top_tree_and_corner.rst
+077,urc_top,global route trial (stand-in partition views),1,,,,,,391,,,,077_top_tree_and_corner.rst
+078,urc_top,placement (stand-in partition views),1,21519,83.5,-12.7,-29,,,,3794,0.1,077_top_tree_and_corner.rst
+078,urc_top,clock tree and hold repair (stand-in partition views),1,,,-86.0,-96,3.3,,,,,077_top_tree_and_corner.rst
+079,urc_top,global route trial (stand-in partition views),1,,,,,,351,,,,077_top_tree_and_corner.rst
+080,urc_top,placement,1,21472,83.5,25.3,0,,,,3790,0.1,080_top_routed.rst
+080,urc_top,clock tree and hold repair,1,,,-53.0,-439,3.6,,,,,080_top_routed.rst
+080,urc_top,global route (overflow allowed),1,,,-18.0,-24,-5.4,347,,,,080_top_routed.rst

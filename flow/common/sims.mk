@@ -29,3 +29,49 @@ top-four-state:
 
 cell-models:
 	$(PYTHON) scripts/sims/cell_models.py --out tb/cells/asap7_cells.sv $(SLOW_LIBS)
+
+# flat timing across the hierarchy, one session for each mode and corner
+FLAT_DIR ?= build/flat_timing
+FLAT_THREADS ?= 2
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_TOP_NETLIST ?= build/urc_top/6_final.v
+FLAT_TOP_SPEF ?= build/urc_top/views/urc_top.spef
+FLAT_PART_NETLIST ?= build/urc_part/views/urc_part.v
+FLAT_PART_SPEF ?= build/urc_part/views/urc_part.spef
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# the levels' sign-off reports
+TOP_REPORT ?= build/signoff/urc_top/report.json
+PART_REPORT ?= build/signoff/urc_part/report.json
+
+.PHONY: flat-timing $(FLAT_SESSIONS) ir-split
+
+flat-timing: $(FLAT_SESSIONS)
+
+# Fill and taps have no Liberty cell and no signal pin. Left in, they would make millions of black boxes
+# over the eight copies, so they are dropped ahead of the link.
+PHYSICAL_ONLY := '^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$'
+$(FLAT_DIR)/urc_top.v: $(FLAT_TOP_NETLIST)
+	@mkdir -p $(FLAT_DIR)
+	grep -v -E $(PHYSICAL_ONLY) $< > $@
+$(FLAT_DIR)/urc_part.v: $(FLAT_PART_NETLIST)
+	@mkdir -p $(FLAT_DIR)
+	grep -v -E $(PHYSICAL_ONLY) $< > $@
+
+# a session passes on its exit status and its own pass line
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_DIR)/urc_top.v $(FLAT_DIR)/urc_part.v
+	@FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(FLAT_DIR)/$* \
+	  FLAT_SDC=constraints/urc_top_$(word 1,$(subst -, ,$*)).sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_DIR)/urc_top.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PART_NETLIST=$(FLAT_DIR)/urc_part.v FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	  FLAT_SIGNOFF_TOP=$(TOP_REPORT) FLAT_SIGNOFF_PART=$(PART_REPORT) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1; \
+	status=$$?; \
+	grep -h -e "^FLAT" -e "sign-off" -e "^Error" $(FLAT_DIR)/$*.log; \
+	grep -q "^FLAT TIMING" $(FLAT_DIR)/$*.log || echo "FLAT TIMING FAIL $*: no result in $(FLAT_DIR)/$*.log"; \
+	test $$status -eq 0 && grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$*.log
+
+# static IR drop of both levels against the split of the limit
+ir-split:
+	$(PYTHON) scripts/check_ir_split.py --part $(PART_REPORT) --top $(TOP_REPORT)

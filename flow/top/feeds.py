@@ -258,13 +258,18 @@ def spread_over(cells, low, high, x_low, x_high):
     return [(x_low + (x - low) * (x_high - x_low) // max(high - low, 1), inst) for x, inst in cells]
 
 
-# slice links, the east column's first and the farthest first, so that it takes the hub's corner
+# Slice links, the east column's first and the nearest first, so that it lies nearest the hub's corner. A farther
+# feed then comes down west of the nearer one's turn and crosses the column's junctions clear of it.
 sliced = [number for number in partitions
           if any(plain(inst.getName()).startswith(f"g_feed[{number}].u_link/g_stage[1].") for inst in block.getInsts())]
 sliced.sort(key=lambda number: (partitions[number].getBBox().xMin() == die.xMin(),
-                                -abs(partitions[number].getBBox().yMin() - hub_south)))
+                                abs(partitions[number].getBBox().yMin() - hub_south)))
 hub_band = int(HUB_BAND_UM * dbu)
-hub_limit = hub_east
+
+# The hub ends stop one channel short of the hub's corner at the notch. The corner is the only way from the hub
+# into the channel under the notch, which the link of the partition below the notch takes, and hub ends packed
+# into it overflowed the global route there.
+hub_limit = hub_east - channel
 for number in sliced:
     part = partitions[number]
     box = part.getBBox()

@@ -1,0 +1,58 @@
+set input_db 5_cts.odb
+source flow/top/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FUNC_SDC)
+
+# The global router blocks the top routing layer over a block whose obstructions reach the layer below, which
+# left M7 unusable over the partitions. M8 is therefore named as the top layer here and given no capacity, so the
+# router keeps every wire on M7 and below.
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-M8 -clock M4-$::env(TOP_MAX_LAYER)
+set_global_routing_layer_adjustment M8 1.0
+
+# M2 keeps its 25% for the cells' pin access, and the layers above it are derated by 10%. The top's congestion
+# lies in its channels, where 25% took M6 into overflow at the junctions with the channel between the columns.
+set_global_routing_layer_adjustment M3-$::env(TOP_MAX_LAYER) 0.10
+
+# The tree builder's wide-spacing rule is taken off the clock nets. The router dropped it net by net to relieve
+# congestion, each time after a whole set of extra iterations, which kept one run going for over 25 minutes.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Global route, with the congestion report kept for the record. The router's extra iterations do not converge
+# here, and 30 of them ended with twice the overflow of 5, so they are bounded at 5. A run may go on with overflow
+# only when asked to.
+pin_access
+set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 5 {*}$allow_congestion -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
+
+# repair on global-route parasitics, setup with the test pins held and hold and slew with them free,
+# then route what moved
+estimate_parasitics -global_routing
+report_worst_slack -max > $report_dir/6_1_before_repair.txt
+report_worst_slack -min >> $report_dir/6_1_before_repair.txt
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+read_sdc $::env(TOP_FLOW_SDC)
+repair_design
+repair_timing -hold -hold_margin 8 -max_buffer_percent 25
+global_route -start_incremental
+detailed_placement -max_displacement {30 100}
+global_route -end_incremental {*}$allow_congestion -congestion_report_file $report_dir/6_1_congestion_repair.rpt
+global_connect
+check_placement -verbose
+write_guides $top_dir/6_1_route.guide
+write_db $top_dir/6_1_global_route.odb
+
+# reports, with the functional constraints alone
+read_sdc $::env(TOP_FUNC_SDC)
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/6_1_setup.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/6_1_hold.txt
+report_worst_slack -max > $report_dir/6_1_summary.txt
+report_tns >> $report_dir/6_1_summary.txt
+report_worst_slack -min >> $report_dir/6_1_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_1_electrical.txt
+set clock_report $report_dir/6_1_clock.txt
+source flow/top/clock_report.tcl

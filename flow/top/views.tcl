@@ -1,0 +1,22 @@
+set top_dir $::env(TOP_DIR)
+set views $top_dir/views
+set corner $::env(VIEW_CORNER)
+
+# one corner per session, because a view written with several loaded takes the slow clock-to-output
+set libs [dict get [dict create slow $::env(SLOW_LIBS) fast $::env(FAST_LIBS) typical $::env(TYPICAL_LIBS)] $corner]
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib [concat $libs $top_dir/urc_part_$corner.lib] {
+  read_liberty $lib
+}
+read_db $top_dir/6_final.odb
+read_spef $views/urc_top.spef
+
+# The top's constraints without their input drivers, because the view would count the clock ports'
+# driver into every arc.
+set ::clock_tree_built 1
+read_sdc $views/urc_top_view.sdc
+write_timing_model -library_name urc_top_$corner -cell_name urc_top $views/urc_top_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/urc_top.lef
+}
