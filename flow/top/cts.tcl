@@ -43,9 +43,11 @@ proc place_buffer {name master x y} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+# A net takes its driver's name with a suffix, because Yosys refuses a netlist where a cell and a wire
+# share one name (the sign-off run on run 080's netlist stopped there).
 proc drive {inst name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
