@@ -355,7 +355,7 @@ A session fails on negative setup or hold slack. It also fails, whatever the sla
 
 Note that the top's SDC places its port budgets against the mean clock arrival over all registers of the session, and in a flat session that mean includes the partitions' registers. The top's port budgets are judged by its own sign-off, and the flat slack of paths from and to the top's ports is only a comparison. The top's SPEF is read only once, because a second read after the SDC drops the wire that was joined at the partitions' pins.
 
-The routed top does not exist yet, so ``make flat-timing`` has not run on the design, and no flat figure stands beside the levels' own. The partition's sign-off of run 063 gives these figures, and the top's sign-off has not run.
+``make flat-timing`` ran on the routed top of run 080 with the partition of run 063, and every session failed before timing. The top's netlist and SPEF name a clock buffer and the net it drives alike (``clock_branch_u_part5`` and the other trunk buffers), so OpenSTA read the SPEF's nodes of those nets as the buffers' pins, and 30 clock drivers were only partly annotated. The trunk's nets are now named apart from their buffers, and the run waits for the top to be rebuilt from its clock tree. No flat figure stands beside the levels' own yet. The partition's sign-off of run 063 gives these figures.
 
 .. list-table:: Sign-off slack of ``urc_part``, run 063 (TNS 0 throughout)
    :header-rows: 1
@@ -428,4 +428,4 @@ The check was seen to fail on each of the inputs below, built in ``build/flat_ti
 
 Every case ended with ``IR SPLIT FAIL`` and exit status 1. ``P`` and ``T`` made with 1.2% on VDD passed with the locked limits.
 
-In the partition's sign-off of run 063 the worst static drop was 0.390% on VDD and 0.400% on VSS. The top's sign-off has not run, so ``make ir-split`` fails on its missing report and no sum is formed yet.
+In the partition's sign-off of run 063 the worst static drop was 0.390% on VDD and 0.400% on VSS. The top's sign-off run on run 080 could not read its netlist, for the reason given under flat timing, and its ``ir`` check ended in an error, so ``make ir-split`` fails and no sum is formed yet.

@@ -87,6 +87,13 @@ The checks that need no layout ran on the RTL (``--only lock,design,bench,covera
 
 A run of the layout and timing checks on the final database (``--only placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, 6 cores) was stopped at the time limit of the session, 14 minutes in, with no verdict. It had passed ``placement`` (4 of 4 items) and found ``antenna`` not applicable (the kit has no antenna rules). Its tool reports at that point, which are not sign-off figures, showed hold at FF in the functional mode at -57.2 ps (``g_feed[3].u_link/g_stage[0].u_ul/out_data[51]`` to ``g_feed[2].u_link/g_stage[0].u_ul/out_data[51]``) and 272 pins over the slew limit, the worst 730 ps on ``g_feed[5].u_link/place8232/A``. The top has no repair after routing. DRC, LVS, power, IR drop, the logic checks on the final netlist, ``levels``, ``goals`` and ``record`` did not run.
 
+A second run on the same database ran every check but ``drc`` and the function checks above (``-j 6``). ``placement``, ``size``, ``lvs`` and ``grid`` passed, and every check that reads the final netlist stopped, because Yosys refused it::
+
+   ERROR rtl          0 of 1 items passed, 38 s
+           error run: yosys exited with 1: .../layout/final.v:28524: ERROR: Cannot add cell `\clock_branch_u_part5' because a signal with the same name was already created at .../layout/final.v:22221.7-22221.27!
+
+The trunk script named each buffer and the net it drives alike. OpenSTA took the same names in the SPEF for the buffers' pins, so ``make flat-timing`` found 30 clock drivers only partly annotated and stopped in every session. The trunk's nets now carry a suffix (commit ``61092d0``), which needs the top rebuilt from its clock tree. The same run's ``gatesim`` also failed on the synthesized netlist, where the partitions run from RTL: from random starts 1 and 2, seven of the eight bench runs stopped at time 0 on the engine's assertion that no two updates share a unit (``urc_rotation_engine.sv`` line 140) in ``u_part4``, before any reset. Every run passed from random start 3 and from all ones. That assertion must wait for a reset, which is an RTL change with this run as its reason.
+
 .. image:: 080_top_global_route.png
 
 The top after global routing (run 080), drawn by ``flow/top/picture.py``. Partitions are dark grey and the notch is black. The top's cells are coloured by unit: parser blue, output merge orange, bridge green, feed links red, registers purple, and the rest brown. The sliced feeds' hub ends lie along the hub's south edge, short of its corner at the notch, and their turn ends in the channels in front of W5 and W6 and at the mouth of the channel between the columns.

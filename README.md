@@ -8,25 +8,25 @@ The partition routed (run 063). Macros are dark grey and cells are coloured by u
 
 ## Status
 
-The RTL is frozen at commit `83a720a`. The partition is routed to GDS with no router violation, and its whole sign-off run gave `SIGNOFF OPEN`: 27 checks pass, and the clock slew at the typical corner on 17 pins behind two clock gates is open (run 063, flow of commit `5aab3c6`). The top is placed with its scan chains and meets the core clock with ideal clocks (run 049); its clock tree and routing are under way, so no level is signed off. The figures below are from the runs named.
+The RTL is frozen at commit `83a720a`. The partition is routed to GDS with no router violation, and its whole sign-off run gave `SIGNOFF OPEN`: 27 checks pass, and the clock slew at the typical corner on 17 pins behind two clock gates is open (run 063, flow of commit `5aab3c6`). The top is routed to GDS with no router violation and has its hand-off views (run 080, flow of commit `ce14a9e`), but its first sign-off run could not read its netlist, whose clock trunk names a buffer and its net alike, so no level is signed off. The trunk's nets are now named apart (commit `61092d0`), and the top must be rebuilt from its clock tree. The figures below are from the runs named.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.1 ps at SS, hold +1.3 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 063 |
 | scan shift, partition | 10 ns, hold met | met at every corner (setup +1.05 ns, hold +1.3 ps) | sign-off run, run 063 |
-| core clock, top | 941 ps at SS | placed WNS +23.9 ps, TNS 0, with scan flops and chains (ideal clocks) | run 049 |
+| core clock, top | 941 ps at SS | placed WNS +25.3 ps (ideal clocks); after the tree -53.0 ps and at global route -18.0 ps, both on the scan hops between partitions; no sign-off figure yet | run 080 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells | 72,129 synthesized, 79,624 placed with the tree and hold cells, at N = 1 | sign-off run, run 063 |
-| top size | about 14,000 cells | 21,381 placed with scan flops | run 049 |
+| top size | about 14,000 cells | 17,276 synthesized, 21,472 placed with scan flops | sign-off size check and run 080 |
 | SLVT share | at most 32% of cells | 5.2% (partition) | `make part-targets`, run 063 |
 | start utilization | 46% | 45.9% on the synthesized netlist; 48.7% routed with fill and taps excluded, taps and hold cells counted (partition) | floorplan, sign-off run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 063 |
 | port-register skew | 5% of the period (47 ps) | link registers within 30.7 ps of the mean at SS (the flow's own margin of 30 ps missed by 0.7 ps); the lockup latches are listed apart | sign-off clocks check and `make part-targets`, run 063 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.400% in the partition; top not measured | sign-off run, run 063 |
-| DRC and LVS | clean | both pass (partition) | sign-off run, run 063 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | 0.400% in the partition; the top's ir check stopped with an error (run 080) | sign-off runs, runs 063 and 080 |
+| DRC and LVS | clean | both pass (partition); LVS passes at the top, whose DRC has not run | sign-off runs, runs 063 and 080 |
 | power | | 82.8 mW on the workload, 55.9 mW of it in the SRAMs (partition, estimate) | sign-off run, run 063 |
 | testbench | self-checking at both levels | 9 partition runs and 8 top runs pass on RTL; the partition's also on its synthesized and final netlists; mutants pass at both levels | sign-off checks, run 063 and commit `83a720a` |
 | coverage | 90% of lines and branches | partition 97.5% of lines, 92.9% of branches; top 98.3% and 95.1% | sign-off coverage check, RTL of commit `83a720a` |
@@ -40,7 +40,8 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
 - Partition sign-off: the clock slew at the typical corner on 17 pins behind two clock gates (up to 97.0 ps against 60 ps), where the leaves' wires need a new route, and the link registers' own 30 ps margin, missed by 0.7 ps (sign-off's 47 ps limit is met).
-- The top: the clock tree, routing, GDS, views, full sign-off, flat timing across the hierarchy and the IR-drop split at the top.
+- The top: a rebuild from its clock tree with the trunk's nets renamed, then its whole sign-off, flat timing across the hierarchy, the IR-drop split and the scan shift on its routed netlist. Run 080 showed the scan hops between partitions failing setup, 272 pins over the slew limit and hold misses at FF before its run was stopped, and the top has no repair on routed parasitics yet.
+- The engine's assertion that no two updates share a unit fires at time 0 in the top's gate-level runs from two random starts, before any reset (`urc_top:gatesim`).
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.4 times.
 - The locked cell limits are twice the requirements' estimates (`limits_cells`).
 - Three branches of the top's bridge and command path are not covered by any run (the top's verification manual lists them), and three partition mutants and four top control mutants survive.
@@ -75,6 +76,6 @@ which `.ci/run` calls after installing what is missing. It runs the unit benches
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, and the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`).
 
-Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place` places the top. `make signoff` rebuilds from a clean checkout, runs the whole sign-off of each level and the project's checks, and fails if any of them fails; it takes several hours, and its top level fails for now because the top is not routed. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, and `make ir-split` adds the two levels' static drops. `make signoff` rebuilds from a clean checkout, runs the whole sign-off of each level and the project's checks, and fails if any of them fails; it takes several hours, and it fails for now on the open items below. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
 The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
