@@ -94,6 +94,8 @@ A second run on the same database ran every check but ``drc`` and the function c
 
 The trunk script named each buffer and the net it drives alike. OpenSTA took the same names in the SPEF for the buffers' pins, so ``make flat-timing`` found 30 clock drivers only partly annotated and stopped in every session. The trunk's nets now carry a suffix (commit ``61092d0``), which needs the top rebuilt from its clock tree. The same run's ``gatesim`` also failed on the synthesized netlist, where the partitions run from RTL: from random starts 1 and 2, seven of the eight bench runs stopped at time 0 on the engine's assertion that no two updates share a unit (``urc_rotation_engine.sv`` line 140) in ``u_part4``, before any reset. Every run passed from random start 3 and from all ones. That assertion must wait for a reset, which is an RTL change with this run as its reason.
 
+The timing checks of that run read the 30 trunk nets as only partly extracted, so their figures are not final. Setup in the functional mode missed by up to 174.7 ps at SS on 41 endpoints, the worst from ``g_feed[5]``'s ``cfg_full`` into the enable of its stage-1 clock gate. Hold missed by up to 57.2 ps at FF on 142 endpoints, along the chain from feed 3 to feed 2. In the shift mode, hold missed by up to 516 ps on 73 endpoints where the bridge's held address and data enter ``clk_core``, which the shift constraints leave unbounded, and removal missed by 28.5 ps at the fabric reset synchronizer. 315 pins broke the slew limit at SS, the worst at 745 ps.
+
 .. image:: 080_top_global_route.png
 
 The top after global routing (run 080), drawn by ``flow/top/picture.py``. Partitions are dark grey and the notch is black. The top's cells are coloured by unit: parser blue, output merge orange, bridge green, feed links red, registers purple, and the rest brown. The sliced feeds' hub ends lie along the hub's south edge, short of its corner at the notch, and their turn ends in the channels in front of W5 and W6 and at the mouth of the channel between the columns.
