@@ -109,18 +109,47 @@ part-targets: part-views
 	  | tee $(PART_DIR)/report/targets.txt
 
 # Every level from a clean checkout to GDS, the sign-off run of each and the project's own checks.
-# A level that fails does not stop the others, and the target fails at the end.
+# Once the partition is built, its sign-off run and simulations go on beside the top's build, and the
+# top's own checks go on beside each other once its sign-off run is written. A step that fails does not
+# stop the others: it leaves its name in build/signoff/failed, and the target fails at the end.
+SIGNOFF_FAILED := build/signoff/failed
+SIGNOFF_PART_THREADS ?= 4
+
+.PHONY: signoff-part-checks signoff-top-build signoff-top-run signoff-top-checks
+
 signoff:
-	status=0; \
-	$(MAKE) part-targets || status=1; \
-	signoff run signoff/urc_part.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_part || status=1; \
-	$(MAKE) part-scan-shift part-four-state || status=1; \
-	$(MAKE) top-views top-four-state || status=1; \
-	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/urc_top || status=1; \
-	$(MAKE) top-scan-shift || status=1; \
-	$(MAKE) -k -j2 flat-timing || status=1; \
-	$(MAKE) ir-split || status=1; \
-	exit $$status
+	rm -rf $(SIGNOFF_FAILED) && mkdir -p $(SIGNOFF_FAILED)
+	$(MAKE) part-targets || touch $(SIGNOFF_FAILED)/part-build
+	$(MAKE) -j2 signoff-part-checks signoff-top-build
+	$(MAKE) signoff-top-run
+	$(MAKE) -j3 signoff-top-checks
+	@failed=$$(ls $(SIGNOFF_FAILED)); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-part-checks:
+	signoff run signoff/urc_part.toml -j $(SIGNOFF_PART_THREADS) --record --out build/signoff/urc_part \
+	  || touch $(SIGNOFF_FAILED)/urc_part-signoff
+	$(MAKE) part-scan-shift || touch $(SIGNOFF_FAILED)/part-scan-shift
+	$(MAKE) part-four-state || touch $(SIGNOFF_FAILED)/part-four-state
+
+signoff-top-build:
+	$(MAKE) top-views || touch $(SIGNOFF_FAILED)/top-build
+	$(MAKE) top-four-state || touch $(SIGNOFF_FAILED)/top-four-state
+
+signoff-top-run:
+	signoff run signoff/urc_top.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/urc_top \
+	  || touch $(SIGNOFF_FAILED)/urc_top-signoff
+
+# the scan shift reads the sign-off run's netlists, and flat timing and the drop split its reports
+signoff-top-checks: top-scan-shift-step flat-timing-step ir-split-step
+top-scan-shift-step:
+	$(MAKE) top-scan-shift || touch $(SIGNOFF_FAILED)/top-scan-shift
+flat-timing-step:
+	$(MAKE) -k -j2 flat-timing || touch $(SIGNOFF_FAILED)/flat-timing
+ir-split-step:
+	$(MAKE) ir-split || touch $(SIGNOFF_FAILED)/ir-split
+.PHONY: top-scan-shift-step flat-timing-step ir-split-step
 
 # constraints, macros and supplies on the globally placed, stitched partition
 ci-part: part-scan
