@@ -86,3 +86,5 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 084,urc_top,global route (two repair rounds),1,,,20.8,0,10.3,0,,,,084_top_rebuild.rst
 084,urc_top,detailed route and route repair,1,,,15.8,0,-5.5,,3,,,084_top_rebuild.rst
 084,urc_top,sign-off (extracted; func setup at SS; worst hold),1,,,15.8,0,-4.3,,3,4587,,084_top_rebuild.rst
+085,urc_part,make signoff: sign-off on run 083's layout (extracted; setup at SS; hold at FF),1,79567,,6.2,0,5.1,,0,11790,4.8,085_make_signoff.rst
+085,urc_top,make signoff: sign-off on run 084's layout (extracted; func setup at SS; worst hold),1,,,15.8,0,-4.3,,3,4587,,085_make_signoff.rst
