@@ -53,4 +53,63 @@ Rebuild from a fresh clone
 
 To show that the stamps stand for a rebuild, the partition was rebuilt from a fresh clone of commit ``5cf101a`` with an empty build folder (``make part-views THREADS=8``). The synthesized netlist and the floorplan, placement and clock-tree databases are byte for byte those of run 083, and so are the global route's guides; the global-route database differs in its bytes, but the DEF written from it is identical.
 
-The first two detailed routes of that rebuild ran beside the sign-off run and the flat timing sessions and were stopped by the kernel's out-of-memory killer at 24 GB (the rebuild ran at the lowest priority for it on purpose); the stages from detailed routing on are being rebuilt alone, and their comparison is added below when they end.
+The first two detailed routes of that rebuild ran beside the sign-off run and the flat timing sessions and were stopped by the kernel's out-of-memory killer at 24 GB (the rebuild ran at the lowest priority for it on purpose); the third, beside only the top's rebuild up to its global route, took 64 minutes (peak 30.6 GB) and ended with no violation, as run 083's did. Compared with run 083's files:
+
+.. list-table:: Partition rebuilt from a fresh clone against run 083
+   :header-rows: 1
+
+   * - file
+     - comparison
+     - result
+   * - ``1_synth.v``, ``2_floorplan.odb``, ``4_place.odb``, ``5_cts.odb``, ``6_1_route.guide``
+     - bytes
+     - equal
+   * - ``6_1_global_route.odb``
+     - bytes; DEF written from each
+     - bytes differ; DEFs equal
+   * - ``6_final.def``, ``6_final.v``
+     - bytes
+     - equal
+   * - ``views/urc_part.lef``, ``urc_part_slow.lib``, ``urc_part_fast.lib``, ``urc_part_typical.lib``, ``urc_part.v``
+     - bytes
+     - equal
+   * - ``views/urc_part.spef``
+     - bytes after the header's ``*DATE`` line
+     - equal
+   * - ``6_final.gds``
+     - KLayout's ``strmcmp`` (which returns 1 on the top's GDS against it)
+     - equal (status 0)
+
+Since the databases' bytes differ from global routing on, the later stage stamps of a fresh clone differ from those of run 083, while every file that a later stage or the top reads is equal in content.
+
+The top was rebuilt from a second fresh clone of ``5cf101a`` (``make top-global-route``, then ``make top-views``, ``TOP_THREADS=6 TOP_ROUTE_THREADS=12``), started on copies of run 083's partition views before the partition's rebuild ended; by the table above, those views equal the rebuilt ones in content. Synthesis, the floorplan, placement and the tree's first two steps (``5_1_cts_trunk.odb``, ``5_2_cts_balance.odb``) are byte for byte run 084's. After the tree's timing repair the DEFs written from the two ``5_cts.odb`` differ in one line: the scan flop ``u_bridge/address[4]`` is placed at the same spot but flipped (``S`` against ``FS``), so the top's build does not repeat bit for bit from its tree repair on, and the routes that follow differ. The rebuilt top's picture came out byte for byte equal to run 084's.
+
+.. list-table:: Top rebuilt from a fresh clone against run 084
+   :header-rows: 1
+
+   * - figure
+     - run 084
+     - fresh clone
+   * - route repair: gates to SLVT / slew drivers to SLVT / hold gates slowed
+     - 4 / 153 / 25
+     - 4 / 155 / 43
+   * - the flow's own timing after the route repair: setup / hold
+     - +15.8 ps / -5.5 ps
+     - +17.2 ps / -8.5 ps
+   * - router violations (detailed route's report)
+     - 3
+     - 1 (the short of g_feed[5].u_link/net14745 at u_part3's edge)
+   * - sign-off setup, func at SS
+     - +15.8 ps
+     - +17.2 ps
+   * - sign-off hold, func: SS / FF
+     - -4.3 ps (2 endpoints) / -2.6 ps (5)
+     - -4.8 ps (2) / -8.1 ps (13)
+   * - sign-off hold, shift: SS / FF
+     - -4.3 ps / -4.0 ps
+     - -7.5 ps (4) / -8.4 ps (14)
+   * - pins over the slew limit at SS
+     - 143
+     - 143
+
+The fresh clone's figures come from ``signoff run signoff/urc_top.toml --only slack,electrical,routing -j 10`` on its own build, which is no sign-off (the other checks were not run on it, for time). The hold misses move by a few picoseconds with the routes, and they stay on the same paths: the parser into the merge's scan inputs, feed 1 into the merge, and ``scan_in[7]`` into feed 2.

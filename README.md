@@ -8,7 +8,7 @@ The partition routed (run 083). Macros are dark grey and cells are coloured by u
 
 ## Status
 
-The RTL was frozen at commit `83a720a`; its one later change, with its reason from the top's gate-level runs, is described in the specification, and the RTL of commit `1abac77` stands frozen. The partition was rebuilt from synthesis in run 083 and the top in run 084 on run 083's partition views. Run 085 is one `make signoff` at commit `5cf101a`: every build stage of both levels found its inputs unchanged, so its layouts are those of runs 083 and 084, and it ran the whole sign-off run of each level, every check in one run, and the project's own checks. The partition's run gives `SIGNOFF OPEN` with 27 checks passing and the static VSS drop (0.512% against 0.5%) open. The top's run gives `SIGNOFF OPEN` with 25 checks passing, DRC, the function checks, setup, static IR drop, clock slew and the gate-level runs among them; hold misses by at most 4.3 ps, 143 feed pins are over the slew limit, the router left 3 violations at the partitions' edges, and the partition's open run leaves the top open, so no level is signed off. The scan shift and four-state simulations and the IR-drop split pass at both levels; flat timing fails (see Open items). A rebuild of the partition from a fresh clone of `5cf101a` is described in `runs/085_make_signoff.rst`. The figures below are from the runs named, and the rows of `signoff/pending` were written from run 085.
+The RTL was frozen at commit `83a720a`; its one later change, with its reason from the top's gate-level runs, is described in the specification, and the RTL of commit `1abac77` stands frozen. The partition was rebuilt from synthesis in run 083 and the top in run 084 on run 083's partition views. Run 085 is one `make signoff` at commit `5cf101a`: every build stage of both levels found its inputs unchanged, so its layouts are those of runs 083 and 084, and it ran the whole sign-off run of each level, every check in one run, and the project's own checks. The partition's run gives `SIGNOFF OPEN` with 27 checks passing and the static VSS drop (0.512% against 0.5%) open. The top's run gives `SIGNOFF OPEN` with 25 checks passing, DRC, the function checks, setup, static IR drop, clock slew and the gate-level runs among them; hold misses by at most 4.3 ps, 143 feed pins are over the slew limit, the router left 3 violations at the partitions' edges, and the partition's open run leaves the top open, so no level is signed off. The scan shift and four-state simulations and the IR-drop split pass at both levels; flat timing fails (see Open items). Rebuilt from fresh clones of `5cf101a` (`runs/085_make_signoff.rst`), the partition's DEF, netlist, LEF, Liberty and SPEF equal run 083's and its GDS compares equal; the top repeats run 084 up to its tree's timing repair, where one flop comes out flipped, and its routed result then differs slightly (1 router violation instead of 3, hold -8.4 ps instead of -4.3 ps, setup +17.2 ps; no full sign-off run of that copy). The figures below are from the runs named, and the rows of `signoff/pending` were written from run 085.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -45,8 +45,9 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - The partition is 2.6 times its planned size at the smallest sizing value, and the top 1.2 times.
 - The locked cell limits are twice the requirements' estimates (`limits_cells`).
 - Three branches of the top's bridge and command path are not covered by any run (the top's verification manual lists them), and three partition mutants and four top control mutants survive.
+- The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone, and its hold misses grew to 8.4 ps (run 085). The cause inside the repair has not been found.
 - The setup threshold-swap loop of the route repair is written twice, once for each level (`flow/part/route_repair.tcl`, `flow/top/route_repair.tcl`).
-- CI passed in 60 minutes in a clean run of commit `209b04d`, beside other runs, against the 20 minutes aimed at. The commits after it change only documents, run records, `runs/signoff.csv` and rows of `signoff/pending` that name no check CI runs.
+- CI passed in 40 minutes in a clean run of commit `2f24f8c`, beside a detailed route of the top, against the 20 minutes aimed at. The commits after it change only documents and run records.
 
 ## Layout of the repository
 
