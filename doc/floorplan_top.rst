@@ -214,7 +214,9 @@ Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The gl
 
 On the global route's parasitics, setup is repaired with the test pins held, and slew and hold with them free, and the cells that moved are routed again incrementally. The incremental route moves nets out of crowded channels, and in run 081 it left feed 5 with wires of about 190 um and no buffer (315 pins over the slew limit and setup -117.7 ps at SS after detailed routing). The repair and the incremental route therefore run twice, with a setup margin of 20 ps, a hold margin of 12 ps and a slew and capacitance margin of 10%. A hold margin of 20 ps reached so many scan hops that the repair, which routes again after every buffer, had not ended after 35 minutes (run 082). In run 082 both rounds took 22 minutes and left no overflow, but some feed wires still run 190 um down the channel between the columns with no buffer. That path is already in the global route. Against run 082's extraction, the global route's estimate of those wires was within 10% on resistance but 1.28 times too low on capacitance at the median and up to 1.55 times, since they run side by side down the channel; across all nets over 15 fF the extracted capacitance was 0.83 of the estimate at the median. The slew repair on the global route therefore takes M5 at 1.5 times the platform's capacitance, so that those wires get a repeater in the channel between the columns; on run 082's tree it raised the first round's slew repairs from 255 to 421 buffers. Timing repair keeps the platform's figure, because the clock tree's M5 wires take the raised figure too: with it raised for the whole stage, the hold repair put a 184 ps delay cell on an input path and setup ended the stage at -126.1 ps.
 
-Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a failing hold path, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the flow does not add cells after routing.
+Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a failing hold path, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
+
+The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times.
 
 The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
 

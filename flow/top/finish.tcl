@@ -1,4 +1,4 @@
-set input_db 6_4_hold_eco.odb
+set input_db 6_4_route_eco.odb
 source flow/top/load_corners.tcl
 
 # The clock buffers were kept from repair since the tree, and global_connect skips such cells, which left

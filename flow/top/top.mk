@@ -129,13 +129,13 @@ top-route-repair: top-route
 	$(STAMP) $(TOP_DIR)/6_3_route_repair --in $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
 	  flow/top/route_repair.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_3_route_repair.odb --log $(TOP_DIR)/log/6_3_route_repair.log -- $(TOP_TCL) flow/top/route_repair.tcl
-	$(STAMP) $(TOP_DIR)/6_4_hold_eco --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FLOW_SDC) \
-	  flow/top/hold_eco.tcl $(TOP_LOAD) \
-	  --out $(TOP_DIR)/6_4_hold_eco.odb --log $(TOP_DIR)/log/6_4_hold_eco.log -- $(TOP_TCL) flow/top/hold_eco.tcl
+	$(STAMP) $(TOP_DIR)/6_4_route_eco --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
+	  flow/top/route_eco.tcl $(TOP_LOAD) \
+	  --out $(TOP_DIR)/6_4_route_eco.odb --log $(TOP_DIR)/log/6_4_route_eco.log -- $(TOP_TCL) flow/top/route_eco.tcl
 
 # fill, then the database, DEF and netlist, and the GDS with the partition's own
 top-final: top-route-repair
-	$(STAMP) $(TOP_DIR)/6_4_final --in $(TOP_DIR)/6_4_hold_eco.odb flow/top/finish.tcl $(TOP_LOAD) \
+	$(STAMP) $(TOP_DIR)/6_4_final --in $(TOP_DIR)/6_4_route_eco.odb flow/top/finish.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v --log $(TOP_DIR)/log/6_4_final.log \
 	  -- $(TOP_TCL) flow/top/finish.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

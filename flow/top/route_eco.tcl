@@ -1,0 +1,227 @@
+set input_db 6_3_route_repair.odb
+source flow/top/load_corners.tcl
+set_thread_count $::env(TOP_ROUTE_THREADS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The last hold misses of the routed top are mended here by inserting delay buffers, and only the nets
+# that changed are routed again. Every cell that was there before keeps its place, so no other wire moves.
+read_spef -corner slow $top_dir/6_2_route.spef
+read_spef -corner fast $top_dir/6_2_route.spef
+set ::clock_tree_built 1
+
+# the flow's constraints add to the functional ones, as in the route repair; read alone they leave the
+# clocks ideal, and run 087 read hold +15.9 ps where the repair had left -1.3 ps
+read_sdc $::env(TOP_FUNC_SDC)
+read_sdc $::env(TOP_FLOW_SDC)
+report_worst_slack -min > $report_dir/6_4_hold_before.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 >> $report_dir/6_4_hold_before.txt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_4_electrical_before.txt
+
+proc net_pins {net} {
+  set names {}
+  foreach term [$net getITerms] {
+    lappend names [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  foreach term [$net getBTerms] {
+    lappend names [$term getName]
+  }
+  return [lsort $names]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set masters {}
+set unlocked {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend unlocked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Slew is not mended here. In run 088 repair_design on the extracted wires buffered the 32 nets that
+# were over the limit with HB1xp67 delay cells beside their drivers, since the new nets had no parasitics,
+# and the route of the changed nets ended with 787 violations on those nets.
+
+# Hold: the route repair's threshold swaps leave a few misses of up to 8 ps, where no gate on the path had
+# a faster twin left to slow. Each such endpoint gets delay buffers ahead of its pin, placed beside it.
+set delay_cell BUFx2_ASAP7_75t_R
+set delay_master [[ord::get_db] findMaster $delay_cell]
+set hold_margin 4.0
+set setup_floor 10.0
+set most_per_pin 3
+
+# one endpoint at a time, worst first, each checked again after every buffer
+set added 0
+set reverted 0
+set touched {}
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach name $endpoints {
+  set pin [get_pins $name]
+  if {[catch {sta::sta_to_db_pin $pin} target] || $target eq "NULL"} {
+    puts "hold eco: $name is not a cell pin, left as it is"
+    continue
+  }
+  set owner [$target getInst]
+  set location [$owner getLocation]
+  set buffers {}
+  while {[get_property $pin slack_min] < $hold_margin && [llength $buffers] < $most_per_pin} {
+    set feeding [$target getNet]
+    set label hold_eco_[expr {$added + [llength $buffers]}]
+    set buffer [odb::dbInst_create $block $delay_master $label]
+    set out [odb::dbNet_create $block ${label}_out]
+    $target disconnect
+    [$buffer findITerm A] connect $feeding
+    [$buffer findITerm Y] connect $out
+    $target connect $out
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    lappend buffers [list $buffer $feeding $out]
+  }
+
+  # a buffer that costs the setup check is taken out again, with the ones after it
+  while {[llength $buffers] && [get_property $pin slack_max] < $setup_floor} {
+    lassign [lindex $buffers end] buffer feeding out
+    set buffers [lrange $buffers 0 end-1]
+    $target disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    $target connect $feeding
+    incr reverted
+  }
+  foreach entry $buffers {
+    lassign $entry buffer feeding out
+    lappend touched $feeding $out
+  }
+  incr added [llength $buffers]
+  puts [format "hold eco: %s %d buffers, hold %.1f ps, setup %.1f ps" $name [llength $buffers] \
+    [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+puts "hold eco: $added delay buffers on [llength $endpoints] endpoints, $reverted taken out for setup"
+detailed_placement -max_displacement {10 4}
+check_placement -verbose
+
+# every net whose pins changed, and every net of a resized cell, is routed again
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL"} {
+        lappend touched [$term getNet]
+      }
+    }
+  }
+}
+
+# A new cell that abuts an old one can take the access points of its pins, and the router then stops on
+# DRT-1231 (run 088, on a flop's scan enable beside a hold buffer), so the old cell's signal nets are
+# routed again too.
+set fresh {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend fresh [list [expr {[$box xMin] - $dbu}] [$box yMin] [expr {[$box xMax] + $dbu}] [$box yMax]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach near $fresh {
+    lassign $near x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] && ![$term isClocked]} {
+          lappend touched $net
+        }
+      }
+      break
+    }
+  }
+}
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+set added_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "route eco: $added_cells cells added, [llength [lsort -unique $touched]] nets to route"
+
+# nothing to route when nothing changed
+if {[llength $touched] == 0} {
+  write_db $top_dir/6_4_route_eco.odb
+  report_worst_slack -min > $report_dir/6_4_hold_after.txt
+  exit
+}
+global_connect
+
+# guides for the detailed router, with the global route stage's layers and derating
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-M8 -clock M4-$::env(TOP_MAX_LAYER)
+set_global_routing_layer_adjustment M8 1.0
+set_global_routing_layer_adjustment M3-$::env(TOP_MAX_LAYER) 0.10
+pin_access
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/6_4_congestion.rpt
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+
+# the changed nets lose their old wires and are routed again; the router's first pass still checks the
+# whole die, which took 35 minutes on run 082
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: [llength $touched] nets routed again"
+# The router names the pin or net that stops it only in its log, so each attempt's log is kept and read.
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  set attempt_log $report_dir/6_4_route_attempt_$attempt.log
+  set route [list detailed_route -output_drc $report_dir/6_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+  if {![catch {tee -file $attempt_log $route} message]} {
+    break
+  }
+
+  # nets that the router names when it stops lose their wires too, and the route is tried again
+  set stream [open $attempt_log]
+  set text [join [lsearch -all -inline [split [read $stream] "\n"] {*ERROR*}] "\n"]
+  close $stream
+  set nets {}
+  foreach {_ pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$inst ne "NULL"} {
+      set term [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lappend nets [$term getNet]
+      }
+    }
+  }
+  foreach {_ net_name} [regexp -all -inline {[Nn]et (\S+)} $text] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  set named 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr named
+    }
+  }
+  puts "route eco: detailed route stopped ($message), $named wires destroyed"
+  if {$named == 0 || $attempt == 4} {
+    error "route eco: detailed route failed: $message"
+  }
+}
+write_db $top_dir/6_4_route_eco.odb
+report_worst_slack -min > $report_dir/6_4_hold_after.txt
