@@ -237,7 +237,15 @@ Plans are found on the patterns, which cannot show a difference that none of the
 
 New cells are placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. The detailed placer legalizes them with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A new register is an ``SDFHx1``. It joins the leaf of the nearest sink among the ungated leaves that clock no port register, at most six new sinks on a leaf, and follows that sink in its scan chain, with the sink's scan-enable net. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
 
-The global route is started in incremental mode before any change and ended after them, so the changed nets, and only they, get new guides. These nets lose their old wires. Every other net's guides are cleared before the detailed route (``flow/part/eco_route.tcl``), and the router keeps the wires of nets that it does not route. A net that the router names when it stops loses its wires too, and the route is tried again, three times at most.
+The changed nets lose their old wires in the eco, and only they are routed again (``eco-X-route``). A detailed route on the revision's database itself, with the guides of every other net cleared, still visits every worker of the die and loads every wire into it. On revision A its first pass reached 27 GB at 30% and was stopped. The route is therefore made in a scratch session, and only its result is carried back.
+
+The revision's database is written as DEF (``flow/part/eco_route.tcl``), and the scratch session reads that DEF with the technology, cell and SRAM LEFs and the slow Liberty files (``flow/part/eco_route.py``). A scratch session from the database was not tried, because this method is known to crash there. Every net that is not routed again is made special, and each shape of its wire, the router's patches included, becomes a special wire of the same layer and size, so the router takes it as a fixed obstruction. The routed nets get guides from a global route with the base's layers (M2 to M6, clock M4 to M6) and derating (0.25), and are routed in at most ten iterations. Liberty is read because the global router takes a clock net as a leaf, and routes it on the signal layers as the base's leaves were routed, only when Liberty marks a register clock pin on it.
+
+The routed nets' wiring is then encoded by name into the revision's own database (``flow/part/eco_route_splice.py``), so that placement, every other net, the power grid and the clock tree in ``6_2_route.odb`` are exactly those of the eco's database.
+
+The router cannot move a held wire, so a violation against one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). The router also keeps no corner spacing to a special wire. The sign-off check found 44 corner spacing violations between revision A's new wires and held ones on a route made without the next step. The splice stage therefore runs the router's checker over the extent of the routed nets on the spliced database, in a session of its own because it takes about 11 GB. A held net that the router or the checker names beside a routed net is released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). Clock nets are never released, so the tree keeps its wires, and their markers are counted and left. After the fourth attempt the remaining violations are left for sign-off to list.
+
+``flow/part/eco_route_check.py`` then compares the spliced database with the eco's. Every net outside the routed list must keep exactly its wire shapes (segments, vias and patches), every special net its special wires, and every routed net with two or more pins must have a wire, or the stage fails. It failed, as it must, on a copy of revision A's routed database in which one held net had lost a patch on M3. An earlier form of the check, which read shapes through the wire path iterator alone, passed that copy, because the iterator leaves the patches out.
 
 .. list-table:: The eco on the base's final database (``make eco-a-place``, ``make eco-b-place``)
    :header-rows: 1
@@ -266,4 +274,51 @@ The global route is started in incremental mode before any change and ended afte
 
 Every endpoint of both revisions was proved equal to the revision's netlist in the eco itself. On the placed and unrouted databases, without fill, the sign-off ``equiv`` check passed for both revisions, ``frozen`` passed for B with the exceptions that its configuration lists (45 removed cells, 23 new clock sinks), and the scan shift passed on B with chains 5 and 6 six flops longer and chain 7 eleven longer. A's ``frozen`` run on that database preceded the full exception list and failed on the removed cells only.
 
-The detailed route has not been completed for either revision. The router's first pass visits every worker of the die even when few nets have guides. With four threads, revision A's first pass reached 30% after about 16 minutes with 381 violations, at 27 GB and still growing, and was stopped because the machine had 6 GB left. The route, repair, fill, GDS and views of both revisions, and their sign-off on a routed database, are therefore still open.
+Revision A was routed so (``make eco-a-route``, four threads). Its eco listed 356 nets, of which 65 belonged to removed cells and were gone. The other 291 were routed in four attempts, as the table shows, and 38 held nets were released on the way. The stage took 41 minutes, most of it in the router's pin access and iterations of each attempt. The scratch sessions stayed below 7.7 GB, but the whole target reached 12.7 GB in one session, most likely the checker's.
+
+.. list-table:: Route of revision A's changed nets (``make eco-a-route``)
+   :header-rows: 1
+
+   * - attempt
+     - nets routed
+     - held nets
+     - router violations
+     - checker markers, routed and held
+     - checker markers, routed and clock
+     - released for the next attempt
+   * - 1
+     - 291
+     - 79,966
+     - 3
+     - not run
+     - not run
+     - 2, named by the router
+   * - 2
+     - 293
+     - 79,964
+     - 0
+     - 40
+     - 4
+     - 35, met by the checker
+   * - 3
+     - 328
+     - 79,929
+     - 4
+     - not run
+     - not run
+     - 1, named by the router
+   * - 4
+     - 329
+     - 79,928
+     - 0
+     - 39
+     - 2
+     - none, last attempt
+
+Releasing the held nets that the checker names does not clear its markers, because the rerouted nets meet other held nets in the same way. The count stayed near 40 from the second attempt to the fourth, so the checker's step only adds rerouted nets and time and must be replaced by a route that sees corner spacing to the held wires. The checker also reported 4 markers between routed nets alone and 80 between held nets alone in the fourth attempt, which were left as they are.
+
+The wire check compared 79,930 nets (1,731,759 shapes) with the eco's database and found no difference. Run against the base's final database with the eco's list added to the routed one, it found none either, so outside the eco's own nets every wire, and the power grid, is the base's. No clock net was released. The route repair then read a setup slack of -171.1 ps on the spliced wires, moved 37 gates to SLVT and left +5.4 ps of setup and +4.5 ps of hold. It left 25 pins over the 320 ps slew limit, all on the net that ``done_3`` in the weight applier drives from its ``SDFHx1``, which the eco gave 24 loads (worst 446.3 ps at ``eco_a_cell529``). Fill and the GDS followed (``make eco-a-final``).
+
+The sign-off checks ``routing``, ``frozen``, ``equiv`` and ``goals`` were run on revision A's final database and GDS (``signoff run signoff/urc_part_eco_a.toml -j 4 --only routing,frozen,equiv,goals``). ``equiv`` passed all 6 items and ``frozen`` all 7. ``routing`` failed on 41 corner spacing violations, 12 on M2 and 29 on M3, each between a routed net and a held one (2 of the held ones are clock leaves). It found no open, no short and no wire outside the die. A route of the same revision without the checker's step had given 44 such violations. ``goals`` could not judge the bench figures, which this selection of checks does not measure, and read 152 cells added and moved against the limit of 300. Slack, electrical and the other checks were not run on revision A, and neither were its views.
+
+Revision B is not routed. Its eco listed 396 nets, 351 of which were routed (79,958 held nets). In every try the scratch session passed 12 GB in the router's first iteration and was stopped: 13.9 GB with four threads and no Liberty (2,011 violations after that iteration), 12.3 GB at half of it with four threads and Liberty (758 violations at 30%), and 12.1 GB at 40% with two threads. Revision A's first iteration stayed near 4.5 GB. The cause has not been found. Revision B's routed nets include four clock leaves, which gain its new registers, and nets of up to 71 pins, where revision A's largest had 25. The route, repair, fill, GDS and views of revision B, and its sign-off on a routed database, are still open, and so are the views and the whole sign-off of revision A.

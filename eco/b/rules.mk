@@ -53,11 +53,21 @@ eco-b-place: eco-b-synth part-final
 	  -- $(ECO_B_RUN) ECO_LABEL=b ECO_BASE_DB=$(PART_DIR)/6_final.odb ECO_SYNTH_DB=$(ECO_B_PART_DIR)/1_synth.odb \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) flow/part/eco.py
 
+# The changed nets are routed in a scratch session read from DEF, in which every other net is held as
+# special wires, and their wiring is then spliced into the revision's database, each in a session of
+# its own that starts the other as needed. The check compares every other net's wires with the eco's.
 eco-b-route: eco-b-place
-	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route --in $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt \
-	  flow/part/eco_route.tcl flow/common/load_corners.tcl \
-	  --out $(ECO_B_PART_DIR)/6_2_route.odb --log $(ECO_B_PART_DIR)/log/6_2_route.log \
-	  -- $(ECO_B_RUN) openroad -exit -no_init flow/part/eco_route.tcl
+	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route_in --in $(ECO_B_PART_DIR)/6_1_eco.odb flow/part/eco_route.tcl \
+	  --out $(ECO_B_PART_DIR)/6_2_route_in.def --log $(ECO_B_PART_DIR)/log/6_2_route_in.log \
+	  -- $(ECO_B_RUN) openroad -exit -no_init -threads 1 flow/part/eco_route.tcl
+	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route --in $(ECO_B_PART_DIR)/6_2_route_in.def $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt \
+	  flow/part/eco_route.py flow/part/eco_route_splice.py flow/part/eco_route_drc.tcl \
+	  --out $(ECO_B_PART_DIR)/6_2_route.odb $(ECO_B_PART_DIR)/6_2_route_wires.json $(ECO_B_PART_DIR)/report/6_2_route_nets.txt --log $(ECO_B_PART_DIR)/log/6_2_route.log \
+	  -- $(ECO_B_RUN) openroad -python -exit -no_init -threads $(ECO_THREADS) flow/part/eco_route.py
+	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route_check --in $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/6_2_route.odb $(ECO_B_PART_DIR)/report/6_2_route_nets.txt \
+	  flow/part/eco_route_check.py --log $(ECO_B_PART_DIR)/report/6_2_route_check.txt \
+	  -- openroad -python -exit -no_init -threads 1 flow/part/eco_route_check.py \
+	  $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/6_2_route.odb $(ECO_B_PART_DIR)/report/6_2_route_nets.txt
 	@$(STAMP) $(ECO_B_PART_DIR)/6_3_route_spef --in $(ECO_B_PART_DIR)/6_2_route.odb flow/part/spef.tcl \
 	  --out $(ECO_B_PART_DIR)/6_2_route.spef --log $(ECO_B_PART_DIR)/log/6_3_route_spef.log \
 	  -- $(ECO_B_RUN) SPEF_DB=6_2_route.odb SPEF_OUT=$(ECO_B_PART_DIR)/6_2_route.spef openroad -exit -no_init flow/part/spef.tcl

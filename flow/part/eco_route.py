@@ -1,0 +1,214 @@
+import glob
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+# Every net that is not routed again becomes a special net whose shapes are special wires, so the
+# router takes them as fixed and works on the changed nets alone.
+part_dir = os.environ["PART_DIR"]
+report_dir = f"{part_dir}/report"
+attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
+tech = Tech()
+for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+
+# The global router takes a clock net as a leaf, and routes it on the signal layers as the base's
+# leaves were routed, only when Liberty marks a register clock pin on it.
+for lib in os.environ["SLOW_LIBS"].split() + os.environ["MACRO_LIBS"].split():
+    design.evalTclString(f"read_liberty {lib}")
+
+design.readDef(f"{part_dir}/6_2_route_in.def")
+design.evalTclString(f"set_thread_count {os.environ['THREADS']}")
+block = design.getBlock()
+
+# the eco lists the nets of the cells that it removed too, which are gone
+with open(f"{report_dir}/6_1_eco_nets.txt") as names:
+    listed = {line.strip() for line in names if line.strip()}
+released_list = f"{report_dir}/6_2_route_released.txt"
+released = set()
+if attempt > 1:
+    with open(released_list) as names:
+        released = {line.strip() for line in names if line.strip()}
+elif os.path.exists(released_list):
+    os.remove(released_list)
+routed = {name for name in listed | released if block.findNet(name) is not None}
+
+
+# The path iterator leaves out the router's patches, so they are read from the decoder, each at the
+# last point before it.
+def patches(wire):
+    rects = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return rects
+        if opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + offset) for offset in range(4))
+            rects.append((decoder.getLayer(), x + x1, y + y1, x + x2, y + y2))
+
+
+def hold(net):
+    wire = net.getWire()
+    net.setSpecial()
+    if wire is None:
+        return 0
+    swire = odb.dbSWire_create(net, "ROUTED")
+    shapes = 0
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                  shape.xMax(), shape.yMax(), "NONE")
+            shapes += 1
+    for layer, x1, y1, x2, y2 in patches(wire):
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        shapes += 1
+    odb.dbWire_destroy(wire)
+    return shapes
+
+
+# held nets, and the released ones without their old wires
+held = 0
+shapes = 0
+for net in block.getNets():
+    if net.isSpecial():
+        continue
+    if net.getName() in routed:
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        continue
+    shapes += hold(net)
+    held += 1
+print(f"eco route: attempt {attempt}, {len(routed)} nets to route ({len(listed - routed)} listed nets removed, "
+      f"{len(released)} released), {held} held as special wires with {shapes} shapes")
+
+# guides, with the layers and derating of the base's global route
+design.evalTclString("set_routing_layers -signal M2-M6 -clock M4-M6")
+design.evalTclString("set_global_routing_layer_adjustment M2-M6 0.25")
+design.evalTclString("global_route -congestion_iterations 100 -verbose")
+
+# A Tcl error inside evalTclString is only logged, so the router's stop is caught in Tcl.
+drc_report = f"{report_dir}/6_2_route_drc.rpt"
+for name in glob.glob(f"{drc_report}*"):
+    os.remove(name)
+stopped = design.evalTclString(
+    f"if {{[catch {{detailed_route -output_drc {drc_report} -output_maze {part_dir}/log/6_2_maze.log "
+    f"-drc_report_iter_step 5 -droute_end_iter 10 -verbose 1}} message]}} {{set message}} else {{set message {{}}}}")
+markers = open(drc_report).read() if os.path.exists(drc_report) else ""
+violations = markers.count("violation type:")
+print(f"eco route: attempt {attempt}, {violations} router violations" + (f", router stopped: {stopped}" if stopped else ""))
+
+# The router cannot move a held wire, so a violation against one outlasts every iteration, and a pin
+# that only a held wire could reach stops the router (DRT-1231). The held nets that it names are then
+# released and routed with the others in a fresh session, because a second global route in the same
+# session left their guides off their pins (DRT-0218). Ten iterations cleared every other violation
+# on revision A. Clock nets are never released, and after the fourth attempt the violations are
+# left for sign-off to list.
+named = {name for name in re.findall(r"net:?\s*(\S+)", stopped + markers)
+         if block.findNet(name) is not None and name not in routed and block.findNet(name).getSigType() != "CLOCK"}
+if named:
+    print(f"eco route: attempt {attempt}, held nets named by the router: {' '.join(sorted(named))}")
+if named and attempt < 4:
+    with open(released_list, "w") as output:
+        output.write("".join(f"{name}\n" for name in sorted(released | named)))
+    sys.stdout.flush()
+    os.environ["ECO_ROUTE_ATTEMPT"] = str(attempt + 1)
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-threads", os.environ["THREADS"], __file__])
+if stopped:
+    sys.exit(f"eco route: detailed route failed: {stopped}")
+
+
+def layer_rule(decoder):
+    if decoder.peek() != odb.dbWireDecoder.RULE:
+        return None
+    decoder.next()
+    rule = decoder.getRule()
+    return [rule.getNonDefaultRule().getName(), rule.getLayer().getName()]
+
+
+# the routed nets' wiring by name, for the splice into the revision's database
+def wiring(net):
+    wire = net.getWire()
+    if wire is None:
+        return []
+    steps = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        junction = decoder.getJunctionId()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return steps
+        if opcode == odb.dbWireDecoder.PATH:
+            steps.append(["path", decoder.getLayer().getName(), str(decoder.getWireType()), layer_rule(decoder)])
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            start = decoder.getJunctionValue()
+            kind = str(decoder.getWireType())
+            rule = layer_rule(decoder)
+            following = decoder.next()
+            if following == odb.dbWireDecoder.POINT_EXT:
+                steps.append(["junction", start, kind, rule, decoder.getPoint_ext()[2], decoder.getJunctionId()])
+            elif following == odb.dbWireDecoder.POINT:
+                steps.append(["junction", start, kind, rule, None, decoder.getJunctionId()])
+            else:
+                raise RuntimeError(f"eco route: {net.getName()} has a junction without its point")
+        elif opcode == odb.dbWireDecoder.POINT:
+            steps.append(["point", *decoder.getPoint(), junction])
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            steps.append(["point_ext", *decoder.getPoint_ext(), junction])
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            steps.append(["tech_via", decoder.getTechVia().getName(), junction])
+        elif opcode == odb.dbWireDecoder.VIA:
+            steps.append(["via", decoder.getVia().getName(), junction])
+        elif opcode == odb.dbWireDecoder.RECT:
+            # getRect has no Python form, and its four offsets are the data from the opcode on
+            steps.append(["rect", *[wire.getData(junction + index) for index in range(4)]])
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            steps.append(["iterm", iterm.getInst().getName(), iterm.getMTerm().getName()])
+        elif opcode == odb.dbWireDecoder.BTERM:
+            steps.append(["bterm", decoder.getBTerm().getName()])
+        else:
+            raise RuntimeError(f"eco route: {net.getName()} has wire opcode {opcode}, which the splice does not take")
+
+
+vias = {}
+for via in block.getVias():
+    vias[via.getName()] = [[box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+                           for box in via.getBoxes()]
+nets = {name: wiring(block.findNet(name)) for name in sorted(routed)}
+unwired = [name for name, steps in nets.items()
+           if not steps and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+print(f"eco route: {len(nets)} nets routed, {len(unwired)} of them with two or more pins left without wires")
+if unwired:
+    sys.exit(f"eco route: left without wires: {' '.join(unwired)}")
+with open(f"{part_dir}/6_2_route_wires.json", "w") as output:
+    json.dump({"nets": nets, "vias": vias}, output)
+with open(f"{report_dir}/6_2_route_nets.txt", "w") as output:
+    output.write("".join(f"{name}\n" for name in sorted(routed)))
+
+# the splice and its check run in a session of their own, with this one's memory given back
+sys.stdout.flush()
+os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-threads", os.environ["THREADS"],
+                       os.path.join(os.path.dirname(__file__), "eco_route_splice.py")])

@@ -1,0 +1,138 @@
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+# The routed nets' wiring from the scratch session goes into the revision's own database, which
+# otherwise stays as the eco wrote it.
+part_dir = os.environ["PART_DIR"]
+report_dir = f"{part_dir}/report"
+attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
+database = odb.dbDatabase.create()
+odb.read_db(database, f"{part_dir}/6_1_eco.odb")
+tech = database.getTech()
+block = database.getChip().getBlock()
+with open(f"{part_dir}/6_2_route_wires.json") as source:
+    routing = json.load(source)
+
+
+def block_via(name):
+    via = block.findVia(name)
+    if via is not None:
+        return via
+    via = odb.dbVia_create(block, name)
+    for layer, x1, y1, x2, y2 in routing["vias"][name]:
+        odb.dbBox_create(via, tech.findLayer(layer), x1, y1, x2, y2)
+    print(f"eco route splice: via {name} added")
+    return via
+
+
+def layer_rule(net, rule):
+    if rule is None:
+        return None
+    own = net.getNonDefaultRule()
+    if own is None or own.getName() != rule[0]:
+        sys.exit(f"eco route splice: {net.getName()} was routed with rule {rule[0]}, which it does not carry")
+    return own.getLayerRule(tech.findLayer(rule[1]))
+
+
+def rebuild(net, steps):
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if not steps:
+        return
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    for step in steps:
+        kind = step[0]
+        if kind == "path":
+            _, layer, wire_type, rule = step
+            rule = layer_rule(net, rule)
+            if rule is None:
+                encoder.newPath(tech.findLayer(layer), wire_type)
+            else:
+                encoder.newPath(tech.findLayer(layer), wire_type, rule)
+        elif kind == "junction":
+            _, start, wire_type, rule, extension, point = step
+            rule = layer_rule(net, rule)
+            arguments = [junctions[start]] + ([extension] if extension is not None else []) + [wire_type]
+            arguments += [rule] if rule is not None else []
+            (encoder.newPathExt if extension is not None else encoder.newPath)(*arguments)
+            junctions[point] = junctions[start]
+        elif kind == "point":
+            junctions[step[3]] = encoder.addPoint(step[1], step[2])
+        elif kind == "point_ext":
+            junctions[step[4]] = encoder.addPoint(step[1], step[2], step[3])
+        elif kind == "tech_via":
+            junctions[step[2]] = encoder.addTechVia(tech.findVia(step[1]))
+        elif kind == "via":
+            junctions[step[2]] = encoder.addVia(block_via(step[1]))
+        elif kind == "rect":
+            encoder.addRect(*step[1:])
+        elif kind == "iterm":
+            encoder.addITerm(block.findInst(step[1]).findITerm(step[2]))
+        elif kind == "bterm":
+            encoder.addBTerm(block.findBTerm(step[1]))
+    encoder.end()
+
+
+for name, steps in sorted(routing["nets"].items()):
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"eco route splice: {name} is not in the revision's database")
+    rebuild(net, steps)
+print(f"eco route splice: attempt {attempt}, {len(routing['nets'])} nets spliced")
+
+# The router in the scratch session keeps no corner spacing to a special wire, and the sign-off
+# checker found 44 such violations between revision A's new wires and held ones. The router's checker
+# therefore looks again over the routed nets' extent, now that every wire is a plain one, and the held
+# nets that meet a routed one in a marker are released and routed again from the scratch session.
+# On revision A this moved the markers to other held nets and did not reduce them (40, then 39).
+# Clock nets are never released, so the tree keeps its wires, and their markers are only counted.
+# The checker took 11 GB in a session of its own, so it does not run beside the splice.
+xs = [step[1] for steps in routing["nets"].values() for step in steps if step[0] in ("point", "point_ext")]
+ys = [step[2] for steps in routing["nets"].values() for step in steps if step[0] in ("point", "point_ext")]
+margin = 2 * block.getDbUnitsPerMicron()
+check_report = f"{report_dir}/6_2_route_check_drc.rpt"
+for name in glob.glob(f"{check_report}*"):
+    os.remove(name)
+odb.write_db(database, f"{part_dir}/6_2_route.odb")
+os.environ["ECO_ROUTE_BOX"] = f"{min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}"
+sys.stdout.flush()
+subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", os.path.join(os.path.dirname(__file__), "eco_route_drc.tcl")],
+               check=True)
+routed = set(routing["nets"])
+named = set()
+markers = {"routed": 0, "routed and held": 0, "routed and clock": 0, "held": 0}
+for marker in open(check_report).read().split("violation type:")[1:]:
+    nets = set(re.findall(r"net:(\S+)", marker))
+    held = nets - routed
+    clocks = {name for name in held if block.findNet(name) is not None and block.findNet(name).getSigType() == "CLOCK"}
+    if nets & routed and clocks:
+        markers["routed and clock"] += 1
+    elif nets & routed and held:
+        markers["routed and held"] += 1
+        named |= held
+    elif nets & routed:
+        markers["routed"] += 1
+    else:
+        markers["held"] += 1
+print(f"eco route splice: attempt {attempt}, checker markers " + ", ".join(f"{kind} {count}" for kind, count in markers.items()))
+if named:
+    print(f"eco route splice: attempt {attempt}, held nets met by routed ones: {' '.join(sorted(named))}")
+if named and attempt < 4:
+    released_list = f"{report_dir}/6_2_route_released.txt"
+    released = set(open(released_list).read().split()) if os.path.exists(released_list) else set()
+    with open(released_list, "w") as output:
+        output.write("".join(f"{name}\n" for name in sorted(released | named)))
+    sys.stdout.flush()
+    os.environ["ECO_ROUTE_ATTEMPT"] = str(attempt + 1)
+    os.remove(f"{part_dir}/6_2_route.odb")
+    os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-threads", os.environ["THREADS"],
+                           os.path.join(os.path.dirname(__file__), "eco_route.py")])
