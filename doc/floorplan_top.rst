@@ -216,7 +216,7 @@ On the global route's parasitics, setup is repaired with the test pins held, and
 
 Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a failing hold path, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
-The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times.
+The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 the stage placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. The stage is therefore off by default (``TOP_ROUTE_ECO=0``) and passes the route repair's database on, with the hold misses that the repair leaves.
 
 The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
 

@@ -18,6 +18,12 @@ report_worst_slack -min > $report_dir/6_4_hold_before.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $report_dir/6_4_hold_before.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_4_electrical_before.txt
 
+if {!$::env(TOP_ROUTE_ECO)} {
+  puts "route eco: off (TOP_ROUTE_ECO=0), the route repair's database is passed on"
+  write_db $top_dir/6_4_route_eco.odb
+  exit
+}
+
 proc net_pins {net} {
   set names {}
   foreach term [$net getITerms] {

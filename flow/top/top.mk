@@ -120,6 +120,11 @@ top-route: top-global-route
 	$(STAMP) $(TOP_DIR)/6_2_route --in $(TOP_DIR)/6_1_global_route.odb $(TOP_DIR)/6_1_route.guide flow/top/detail_route.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_2_route.odb --log $(TOP_DIR)/log/6_2_route.log -- $(TOP_TCL) flow/top/detail_route.tcl
 
+# The route ECO's hold buffers are off by default: in run 088 the route of their nets left 169 violations
+# in the channel of feed 5's hub stage that 64 iterations did not clear.
+TOP_ROUTE_ECO ?= 0
+export TOP_ROUTE_ECO
+
 # the last repair, on the routed wires extracted in a session of their own, then delay buffers on the
 # hold misses that it leaves, routed again incrementally
 top-route-repair: top-route
@@ -130,7 +135,7 @@ top-route-repair: top-route
 	  flow/top/route_repair.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_3_route_repair.odb --log $(TOP_DIR)/log/6_3_route_repair.log -- $(TOP_TCL) flow/top/route_repair.tcl
 	$(STAMP) $(TOP_DIR)/6_4_route_eco --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
-	  flow/top/route_eco.tcl $(TOP_LOAD) \
+	  flow/top/route_eco.tcl $(TOP_LOAD) --set TOP_ROUTE_ECO=$(TOP_ROUTE_ECO) \
 	  --out $(TOP_DIR)/6_4_route_eco.odb --log $(TOP_DIR)/log/6_4_route_eco.log -- $(TOP_TCL) flow/top/route_eco.tcl
 
 # fill, then the database, DEF and netlist, and the GDS with the partition's own
