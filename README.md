@@ -2,13 +2,13 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_top placed](runs/087_top_placed.png)
+![urc_top routed](runs/088_top_routed.png)
 
-The top placed (run 087, before its clock tree). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree, drawn in black by the same script, does not exist yet at this stage. The routed partition is `runs/086_part_routed.png`.
+The final top (run 088, run 087's route repair). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Its latest whole sign-off run is still that of run 085 (`SIGNOFF OPEN`, 25 checks passing, on run 084's layout and run 083's partition). Run 087 rebuilds the top on run 086's partition views with repeater stations on the feeds, the south-east feeds turning east in their own channels, and a scripted hold ECO stage after the route repair; it routed with one router violation (an M2 spacing at the notch's edge) and none at the partitions' edges, and after the route repair the flow's own timing on the extracted wires read setup +43.2 ps and hold -1.3 ps, with 82 pins over the slew limit before the repair (`runs/087_top_rebuild.rst`). The run stopped in its hold ECO stage, so it has no final database, views or sign-off run. No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 087 rebuilt it on run 086's partition views with repeater stations on the feeds and the south-east feeds turning east in their own channels, and routed it with one router violation (an M2 spacing at the notch's edge) and none at the partitions' edges (`runs/087_top_rebuild.rst`). Run 088 tried a route ECO stage on its routed database: a slew repair there left 787 router violations, and 41 hold delay buffers left 169, so the stage is off by default (commit `02bb759`) and the final top is run 087's route repair (`runs/088_top_route_eco.rst`). Its whole sign-off run (run 088, on run 086's partition views) reads setup +43.2 ps at SS, hold -1.3 ps at FF on one scan hop in the merge, and 33 pins at SS over the slew limit (worst 570.5 ps). Its clock slew at TT is 60.9 ps against 60 ps on 5 clock pins of the bridge, a miss that no row covered, and its routing and levels checks had not ended when this revision was written, so it has no verdict. LVS, DRC, IR drop (1.15% VDD, 0.96% VSS) and the other checks that ended pass. No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
 
 Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their revision benches pass the sign-off checks lock, design, bench, coverage and mutants; their physical ECO scripts, views and sign-off on routed databases are not finished (see Open items).
 
@@ -18,19 +18,19 @@ The figures below are from the runs named, at the commits those runs name.
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 086 |
 | scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
-| core clock, top | 941 ps at SS | setup +15.8 ps at SS; hold -4.3 ps at SS and -2.6 ps at FF on a few endpoints, and in shift mode -4.0 ps at FF, extracted parasitics (not yet measured on run 087) | sign-off runs, runs 084 and 085 |
+| core clock, top | 941 ps at SS | setup +43.2 ps at SS; hold +6.3 ps at SS and -1.3 ps at FF (one scan hop in the merge, func and shift), extracted parasitics | sign-off run, run 088 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells estimated, corrected to about 72,000 synthesized at N = 1 | 72,079 synthesized, 79,632 in the final layout with the tree and hold cells, at N = 1 | estimate from the requirements, plan from the first synthesis (71,798 at N = 1, `runs/sizing_rotation_multipliers.rst`), measured in the sign-off run, run 086 |
-| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized, 21,661 placed with scan flops | estimate from the requirements, plan from the first synthesis (specification, Partition size), measured in the sign-off run and the placement report, run 084 |
-| SLVT share | at most 32% of cells | 4.8% (partition); the chip's share over the top and eight partitions is checked by `make top-targets`, not yet run on a routed top | `make part-targets`, run 086 |
+| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized; 27,997 cells counted by `make top-targets` in the final layout | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 084, final layout of run 088 (`make top-targets`) |
+| SLVT share | at most 32% of cells | 4.8% (partition); 4.7% of the chip's 664,549 cells (top 2.0% of 27,997) | `make part-targets`, run 086; `make top-targets` on run 088's final top |
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails; top 1.057% VDD, 1.114% VSS (run 084); sums with run 086's partition 1.397% and 1.454% (added by hand, `make ir-split` not run on them) | sign-off runs, runs 084, 085 and 086 |
-| DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 3 violations on M6 at the partitions' edges (run 084) | sign-off runs, runs 084, 085 and 086 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (added by hand, `make ir-split` not run on them) | sign-off runs, runs 086 and 088 |
+| DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 1 violation, an M2 spacing at the notch's edge (runs 087 and 088; the routing check of run 088 had not ended) | sign-off runs, runs 086 and 088 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
@@ -43,11 +43,11 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Top, last judged whole in run 085 (`runs/084_top_rebuild.rst`, `runs/085_make_signoff.rst`): hold misses by at most 4.3 ps (`urc_top:slack`); 143 pins at SS over the slew limit on feed wires that crossed a partition or ran down the channel between the columns with no repeater (`urc_top:electrical`); 3 router violations on M6 at the partitions' east edges, inside the 1.08 um that the partition's abstract left unobstructed (`urc_top:routing`); and `levels`, on run 083's open partition run (`urc_top:levels`). Run 087 carries a fix for each: repeater stations on every feed wire at spans derived from the slow corner (`flow/top/span.tcl`, `flow/top/feeds.py`), the partition's obstruction to its outline (run 086), a hold ECO stage that adds delay buffers on the routed database and routes only the changed nets (`flow/top/hold_eco.tcl`), and run 086's passing partition. None of them is judged by sign-off until run 087 reaches it. Its global route reported 3,014 overflow (four nets, each over the whole height of W4 in a column where an M7 strap leaves too few tracks), which detailed routing cleared; the router left one violation at the notch's edge. On its extracted wires 82 pins were over the slew limit before the route repair, the worst on repair buffers outside the stations' spans and on a net up the channel between the columns (577.4 ps).
-- The hold ECO stage was tried on a placed database (2,036 buffers on 1,015 endpoints at a 30 ps margin, no routing). In run 087 it read the flow's constraints without the functional ones, saw ideal clocks and added nothing; that is fixed, and on run 087's routed database the fixed stage placed 41 delay buffers on 29 endpoints, whose route has not been run. The clock arrivals of the top's failing hold paths have not been read and balanced at their cause.
-- Flat timing (`make flat-timing`) now applies the top's setup exception on the partitions' scan inputs through their hierarchical pins; it has not been run since, so the -151.1 ps of run 085 is the last figure (`flat_timing`).
+- Top, judged whole in run 088 on run 087's route repair (`runs/087_top_rebuild.rst`, `runs/088_top_route_eco.rst`): hold misses by 1.3 ps at FF on one scan hop in the merge (`urc_top:slack`). On the failing hold paths the capture register's clock arrives 60 to 80 ps after the launch register's at FF, because each gate group in the hub is balanced to the tap of its own partition; balancing the hub's groups to one target needs the tree built again and has not been run. 33 pins at SS are over the slew limit (worst 570.5 ps), each the only load of a 190 to 250 um net from a repair buffer in the channel between the columns or from a station to a repair buffer in the next channel: the stations bound their own spans, not those that the global route's repair makes around them (`urc_top:electrical`). The router left one violation, an M2 spacing at the notch's edge (`urc_top:routing`). Clock slew at TT is 60.9 ps on 5 pins of the bridge's registers, against 60 ps (`urc_top:clocks`), and the leaf that drives them has not been examined.
+- The route ECO stage (`flow/top/route_eco.tcl`) is off by default. On run 087's routed database a slew repair in it chose delay cells beside the drivers and its route left 787 violations, and 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. Each attempt stopped once on DRT-1231 on a scan enable pin beside a new cell.
+- Flat timing (`make flat-timing`) now applies the top's setup exception on the partitions' scan inputs through their hierarchical pins; it has not been run since, so the -151.1 ps of run 085 is the last figure (`flat_timing`). The top's scan shift, four-state run and IR split have not been run on run 088's top either.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found.
-- Late changes A and B: the physical ECO scripts on the routed partition, the revisions' views, their `[frozen]` and goal tables, equivalence on the routed netlists, and the top's sign-off on each revision's views are not done; revision B's timing of its new compare is unchecked. Each revision bench leaves one mutant in unchanged base logic alive, explained in the partition's verification manual.
+- Late changes A and B: the ECO route now routes only the changed nets in a scratch session with every other net held as special wires (`flow/part/eco_route.py`). Revision A is routed, repaired and finished: its wires outside the changed nets equal the base's, `equiv` (6 of 6) and `frozen` (7 of 7) pass, and `routing` fails on 41 corner-spacing violations between new and held wires, which the router does not see against special wires; 25 pins are over the slew limit on the net of `done_3` in the weight applier, which the ECO gave 24 loads (doc/floorplan_part.rst, Physical ECO). Revision B's route passed 12 GB in its first iteration and was stopped. Neither revision has views, a whole sign-off run or a top sign-off on its views; revision B's timing of its new compare is unchecked. Each revision bench leaves one mutant in unchanged base logic alive, explained in the partition's verification manual.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Five mutants survive, all explained in the verification manuals as equivalent or unreachable at their level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and three top control mutants. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
@@ -79,10 +79,10 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In a clean clone of commit `50d6079`, with an empty HOME and beside a build of the top, it passed in 19.6 minutes (1,175 s), and in a clean clone of commit `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s).
+which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), and at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s).
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, and the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
-Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the hold ECO stage), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run since run 085, and the top's open items would fail it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, off unless `TOP_ROUTE_ECO=1`), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run since run 085, and the top's open items would fail it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
 The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
