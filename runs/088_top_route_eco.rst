@@ -58,7 +58,7 @@ The launch registers hang on gate groups with no pad: ``u_merge/g_pair[1]``'s ga
 Sign-off
 --------
 
-The whole sign-off run of the top (``signoff run signoff/urc_top.toml -j 12 --record``) started at 05:29 UTC on the final database, GDS and views of commit ``02bb759``, with every stage up to the route repair unchanged from run 087 (flow ``50d6079`` and later; the stamps of every stage up to ``6_3_route_repair`` read "inputs unchanged"). By 06:50 UTC, 26 of its checks had ended: ``slack`` and ``electrical`` are OPEN under their rows, ``clocks`` FAILS on a miss that no row covered (clock slew at TT 60.9 ps against 60 ps on 5 of 5,833 clock pins, worst the clock pin of ``u_bridge/hold_write``, in both modes; now the row ``urc_top:clocks``), and lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, mutants, grid, crossings, macros, lvs, power, parasitics, corners, ir, constrained, exceptions, sdc and drc PASS (antenna, frozen and rebuilt do not apply). The static drop is 1.15% on VDD and 0.96% on VSS, against the top's 1.5% share. ``routing`` and ``levels`` had not ended when this record was written, so the run has no verdict here; with ``clocks`` failing it cannot be SIGNOFF PASS or OPEN.
+The whole sign-off run of the top (``signoff run signoff/urc_top.toml -j 12 --record``) started at 05:29 UTC on the final database, GDS and views of commit ``02bb759``, with every stage up to the route repair unchanged from run 087 (flow ``50d6079`` and later; the stamps of every stage up to ``6_3_route_repair`` read "inputs unchanged"). By 06:50 UTC, 26 of its checks had ended: ``slack`` and ``electrical`` are OPEN under their rows, ``clocks`` FAILS on a miss that no row covered (clock slew at TT 60.9 ps against 60 ps on 5 of 5,833 clock pins, worst the clock pin of ``u_bridge/hold_write``, in both modes; now the row ``urc_top:clocks``), and lock, size, design, structure, equiv, rtl, bench, coverage, gatesim, placement, mutants, grid, crossings, macros, lvs, power, parasitics, corners, ir, constrained, exceptions, sdc and drc PASS (antenna, frozen and rebuilt do not apply). The static drop is 1.15% on VDD and 0.96% on VSS, against the top's 1.5% share. The run ended at 06:58 UTC with ``SIGNOFF FAIL``, 24 checks passing. ``routing`` is OPEN on the router's one M2 spacing at the notch's edge, under its row. ``levels`` passed its own item, since it read run 086's passing partition run, and failed only because the row ``urc_top:levels`` still stood for a miss that no longer exists; the row is removed, so the next run of this layout is expected to end OPEN, on slack, electrical, clocks and routing.
 
 .. list-table:: Top, before and after the stations (sign-off timing reports, extracted)
    :header-rows: 1

@@ -8,7 +8,7 @@ The final top (run 088, run 087's route repair). The eight partitions are outlin
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 087 rebuilt it on run 086's partition views with repeater stations on the feeds and the south-east feeds turning east in their own channels, and routed it with one router violation (an M2 spacing at the notch's edge) and none at the partitions' edges (`runs/087_top_rebuild.rst`). Run 088 tried a route ECO stage on its routed database: a slew repair there left 787 router violations, and 41 hold delay buffers left 169, so the stage is off by default (commit `02bb759`) and the final top is run 087's route repair (`runs/088_top_route_eco.rst`). Its whole sign-off run (run 088, on run 086's partition views) reads setup +43.2 ps at SS, hold -1.3 ps at FF on one scan hop in the merge, and 33 pins at SS over the slew limit (worst 570.5 ps). Its clock slew at TT is 60.9 ps against 60 ps on 5 clock pins of the bridge, a miss that no row covered, and its routing and levels checks had not ended when this revision was written, so it has no verdict. LVS, DRC, IR drop (1.15% VDD, 0.96% VSS) and the other checks that ended pass. No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 087 rebuilt it on run 086's partition views with repeater stations on the feeds and the south-east feeds turning east in their own channels, and routed it with one router violation (an M2 spacing at the notch's edge) and none at the partitions' edges (`runs/087_top_rebuild.rst`). Run 088 tried a route ECO stage on its routed database: a slew repair there left 787 router violations, and 41 hold delay buffers left 169, so the stage is off by default (commit `02bb759`) and the final top is run 087's route repair (`runs/088_top_route_eco.rst`). Its whole sign-off run (run 088, on run 086's partition views) reads setup +43.2 ps at SS, hold -1.3 ps at FF on one scan hop in the merge, and 33 pins at SS over the slew limit (worst 570.5 ps). Its clock slew at TT is 60.9 ps against 60 ps on 5 clock pins of the bridge, a miss that no row covered, and `levels` failed only on a stale pending row, now removed, so the run ended `SIGNOFF FAIL` with 24 checks passing, among them LVS, DRC and IR drop (1.15% VDD, 0.96% VSS). No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
 
 Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their revision benches pass the sign-off checks lock, design, bench, coverage and mutants; their physical ECO scripts, views and sign-off on routed databases are not finished (see Open items).
 
@@ -30,7 +30,7 @@ The figures below are from the runs named, at the commits those runs name.
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (added by hand, `make ir-split` not run on them) | sign-off runs, runs 086 and 088 |
-| DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 1 violation, an M2 spacing at the notch's edge (runs 087 and 088; the routing check of run 088 had not ended) | sign-off runs, runs 086 and 088 |
+| DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 1 violation, an M2 spacing at the notch's edge (routing check OPEN, runs 087 and 088) | sign-off runs, runs 086 and 088 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
