@@ -93,4 +93,19 @@ The one hold miss at FF is the path of the table above, in both modes::
 
 The worst slew pins are those listed at the top of this record, unchanged by the route repair's threshold swaps. ``make top-targets`` on the final database passed: the chip's SLVT share is 4.7% of 664,549 cells (top 548 of 27,997, partition 3,816 of 79,569 in each instance), against 32%.
 
-Not run on this top: the scan shift, four-state run, flat timing and IR split (``make signoff-top-checks``, ``make top-four-state``).
+Project checks on this top
+--------------------------
+
+The project's own checks were run afterwards on the final database of this run and its sign-off run's netlists and reports (``make top-four-state``, ``make top-scan-shift SIMS_THREADS=4``, ``make ir-split`` and ``make -k -j2 flat-timing FLAT_THREADS=2``, on the build tree of commit ``ea6bd83``). The four-state run passes (400 cycles after reset), the scan shift passes its 16 chains (7,004 flops and 8 lockup latches each, 364 of them the top's), and the drop split passes::
+
+   sum VDD 1.490% within 2.0%
+   sum VSS 1.298% within 2.0%
+
+Flat timing now times the scan hops between partitions as the two levels do, since the top's exception on the partitions' scan inputs is applied through their hierarchical pins. Setup passes in every mode and corner. The functional session at FF fails on the top's own hold miss, figure for figure::
+
+   FLAT func slow setup WNS 13.1 ps TNS 0.0 ps, hold WNS 6.3 ps TNS 0.0 ps
+   FLAT func fast setup WNS 202.8 ps TNS 0.0 ps, hold WNS -1.3 ps TNS -1.3 ps
+   FLAT shift slow setup WNS 601.9 ps TNS 0.0 ps, hold WNS 18.1 ps TNS 0.0 ps
+   FLAT shift fast setup WNS 748.5 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+
+In the shift mode at FF the flat session reads a hold slack of +3.5 ps, where the top's sign-off run reads -1.3 ps on the merge's scan hop in that mode. The cause of this difference has not been looked into.
