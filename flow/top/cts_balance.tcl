@@ -32,6 +32,52 @@ clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -root_buf B
   -repair_clock_nets
 detailed_placement -max_displacement {30 100}
 
+# The fabric clock has too few registers for the builder to cluster them, so the H-tree's last buffers drive
+# them straight. In run 088 clkbuf_3_4_0_clk_fab at (41.7, 656.6) um drove 15 registers over 54 um, and the five
+# bridge registers at its far end (y = 603 um) had a clock slew of 60.9 ps at TT against the 60 ps limit. The
+# registers of a fabric leaf that lie more than 30 um from its buffer get a buffer of their own among them.
+# They are later than the leaf's other registers by that buffer, well within the fabric clock's port skew.
+set fabric_nets [list [[$block findBTerm clk_fab] getNet]]
+set fabric_splits 0
+for {set index 0} {$index < [llength $fabric_nets]} {incr index} {
+  set net [lindex $fabric_nets $index]
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend fabric_nets [$output getNet]
+    } elseif {$driver ne ""} {
+      lassign [$driver getAvgXY] found x0 y0
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) > 30 * $scale} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  if {[llength $far] > 0} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]) / $scale}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]) / $scale}]
+    set loads [lmap sink $far {
+      set iterm [lindex $sink 0]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_fabric_far_$fabric_splits
+    puts [format "fabric leaf %s: %d registers beyond 30 um get a buffer at (%.1f, %.1f)" [$net getName] [llength $far] $x $y]
+    incr fabric_splits
+  }
+}
+detailed_placement -max_displacement {30 100}
+
 # arrivals at the partition pins and at the registers behind each tap
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FUNC_SDC)

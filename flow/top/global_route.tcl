@@ -28,22 +28,32 @@ pin_access
 set allow_congestion [expr {$::env(TOP_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -congestion_iterations 5 {*}$allow_congestion -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
 
-# The slew repair takes M5 at 1.5 times the platform's capacitance. In run 082, the nets that ran most of their
-# length on M5, down the channel between the columns, came out of extraction with a median of 1.28 and up to
-# 1.55 times this estimate's capacitance, their resistance within 10% of it, since they run there side by side;
-# 43 of the pins over the slew limit, by up to 288 ps, were on such nets, with no repeater in the 190 um between
-# two horizontal channels. Seen at their real load, they get one in the channel between the columns. Timing
-# repair keeps the platform's figure, since the clock tree's M5 wires would take the raised one too: with it
-# raised for the whole stage on run 082's tree, the hold repair put a 184 ps delay cell on an input path, and
-# setup ended the stage at -126.1 ps, against -11.8 ps in run 082.
+# The slew repair takes every signal layer at 1.5 times the platform's capacitance. In run 082, the nets that
+# ran most of their length on M5, down the channel between the columns, came out of extraction with a median of
+# 1.28 and up to 1.55 times this estimate's capacitance, their resistance within 10% of it, since they run there
+# side by side; 43 of the pins over the slew limit, by up to 288 ps, were on such nets. Run 087 raised M5 alone,
+# and 33 pins were still over the limit after its route repair, every one the only load of a 190 to 250 um net
+# that the global router had put mostly on M3 or M4 (net10356 from the repair buffer wire10357 in the channel
+# between the columns: 148 um of M3 in its guide, 570.5 ps at its load at SS once extracted). Seen at their real
+# load on any layer, they get a repeater. Timing repair keeps the platform's figures, since the clock tree's
+# wires would take the raised ones too: with M5 raised for the whole stage on run 082's tree, the hold repair
+# put a 184 ps delay cell on an input path, and setup ended the stage at -126.1 ps, against -11.8 ps in run 082.
 set rc_file [open $::env(SET_RC)]
-if {![regexp -line {^set_layer_rc -layer M5 -resistance (\S+) -capacitance (\S+)$} [read $rc_file] -> m5_r m5_c]} {
-  error "no M5 line in $::env(SET_RC)"
-}
+set rc_text [read $rc_file]
 close $rc_file
-proc m5_capacitance {factor} {
-  global m5_r m5_c
-  set_layer_rc -layer M5 -resistance $m5_r -capacitance [expr {$factor * $m5_c}]
+set signal_layers {M2 M3 M4 M5 M6 M7}
+foreach layer $signal_layers {
+  if {![regexp -line "^set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)\$" $rc_text -> r c]} {
+    error "no $layer line in $::env(SET_RC)"
+  }
+  set layer_rc($layer) [list $r $c]
+}
+proc signal_capacitance {factor} {
+  global signal_layers layer_rc
+  foreach layer $signal_layers {
+    lassign $layer_rc($layer) r c
+    set_layer_rc -layer $layer -resistance $r -capacitance [expr {$factor * $c}]
+  }
   estimate_parasitics -global_routing
 }
 
@@ -66,9 +76,9 @@ proc repair_round {round} {
   report_worst_slack -min >> $report_dir/6_1_before_repair_$round.txt
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10
   read_sdc $::env(TOP_FLOW_SDC)
-  m5_capacitance 1.5
+  signal_capacitance 1.5
   repair_design -slew_margin 10 -cap_margin 10
-  m5_capacitance 1.0
+  signal_capacitance 1.0
   repair_timing -hold -hold_margin 12 -max_buffer_percent 25
   global_route -start_incremental
   detailed_placement -max_displacement {30 100}

@@ -87,13 +87,21 @@ puts "route repair: slew drivers moved to SLVT $slew_swapped"
 # minutes and left 81 violations, so it is not part of the flow.
 read_sdc $::env(TOP_FLOW_SDC)
 set slower [dict create SL L L R]
+# A path is mended up to a margin of 2 ps, since the launch register's swap alone took run 088's one miss from
+# -1.3 ps to +0.2 ps.
+set hold_margin 2
 set hold_swapped 0
 set hold_reverted 0
 set kept {}
 for {set pass 1} {$pass <= 10} {incr pass} {
   # one gate a failing path, chosen before any change, since a change makes the paths stale
+  # A path with no gate to slow down, such as a scan hop from one register's output straight into the next
+  # one's scan input, slows down its launch register instead: the register's twin of the slower threshold has
+  # the same outline and pins and a longer clock-to-output delay. In run 088 the one hold miss left at FF
+  # (-1.3 ps) was such a hop, from u_merge/g_pair[1].high_data[46] into g_pair[2].low_data[61].
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set launch ""
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
@@ -102,10 +110,20 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       set master [[$inst getMaster] getName]
       if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [lsearch -exact $kept [$inst getName]] >= 0} continue
       if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} continue
-      if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} continue
-      if {[[ord::get_db] findMaster ${stem}[dict get $slower $flavour]] eq "NULL"} continue
-      dict set candidates [$inst getName] [list [[$db_pin getMTerm] getName] $master ${stem}[dict get $slower $flavour]]
+      if {[string match ICG* $master] || [[ord::get_db] findMaster ${stem}[dict get $slower $flavour]] eq "NULL"} continue
+      set swap [list [[$db_pin getMTerm] getName] $master ${stem}[dict get $slower $flavour]]
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        if {$launch eq ""} {
+          set launch [list [$inst getName] $swap]
+        }
+        continue
+      }
+      dict set candidates [$inst getName] $swap
+      set launch ""
       break
+    }
+    if {$launch ne ""} {
+      dict set candidates {*}$launch
     }
   }
   if {[dict size $candidates] == 0} break
@@ -121,6 +139,6 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     }
   }
 }
-puts "route repair: hold gates moved to a slower threshold $hold_swapped, kept for setup $hold_reverted"
+puts "route repair: hold gates and launch registers moved to a slower threshold $hold_swapped, kept for setup $hold_reverted"
 write_db $top_dir/6_3_route_repair.odb
 report_slack $report_dir/6_3_after_repair.txt
