@@ -212,9 +212,9 @@ Routing layers and power grid
 
 Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The global router treats the top routing layer over a block as blocked whenever the block's obstructions reach the layer below it, which would leave no layer over the partitions. Global routing therefore names M8 as its top layer and gives M8 no capacity, and detailed routing keeps to M2 to M7. The global router derates M2 by 25%, as the partition does, for the cells' pin access, and M3 to M7 by 10%, because the top's congestion lies in its channels. It takes the tree builder's wide-spacing rule off the clock nets and runs at most five extra iterations, since more did not converge (run 079). Over a partition a net can change its track only in the channel before it, so an overflow there runs along the partition's whole height. Run 080 ended with 347 overflow, 317 of it in one gcell column over W4 where an M7 strap leaves 3 tracks for 4 nets, and went on to detailed routing with overflow allowed (``TOP_ALLOW_CONGESTION=1``), which ended with no violation after 37 passes. The global-route stage fails on any overflow unless that setting is given.
 
-On the global route's parasitics, setup is repaired with the test pins held, and slew and hold with them free, and the cells that moved are routed again incrementally. The incremental route moves nets out of crowded channels, and in run 081 it left feed 5 with wires of about 190 um and no buffer (315 pins over the slew limit and setup -117.7 ps at SS after detailed routing). The repair and the incremental route therefore run twice, with a setup margin of 20 ps, a hold margin of 12 ps and a slew and capacitance margin of 10%. A hold margin of 20 ps reached so many scan hops that the repair, which routes again after every buffer, had not ended after 35 minutes (run 082). In run 082 both rounds took 22 minutes and left no overflow, but some feed wires still run 190 um down the channel between the columns with no buffer. That path is already in the global route. Against run 082's extraction, the global route's estimate of those wires was within 10% on resistance but 1.28 times too low on capacitance at the median and up to 1.55 times, since they run side by side down the channel; across all nets over 15 fF the extracted capacitance was 0.83 of the estimate at the median. The slew repair on the global route therefore takes M5 at 1.5 times the platform's capacitance, so that those wires get a repeater in the channel between the columns; on run 082's tree it raised the first round's slew repairs from 255 to 421 buffers. Timing repair keeps the platform's figure, because the clock tree's M5 wires take the raised figure too: with it raised for the whole stage, the hold repair put a 184 ps delay cell on an input path and setup ended the stage at -126.1 ps.
+On the global route's parasitics, setup is repaired with the test pins held, and slew and hold with them free, and the cells that moved are routed again incrementally. The incremental route moves nets out of crowded channels, and in run 081 it left feed 5 with wires of about 190 um and no buffer (315 pins over the slew limit and setup -117.7 ps at SS after detailed routing). The repair and the incremental route therefore run twice, with a setup margin of 20 ps, a hold margin of 12 ps and a slew and capacitance margin of 10%. A hold margin of 20 ps reached so many scan hops that the repair, which routes again after every buffer, had not ended after 35 minutes (run 082). In run 082 both rounds took 22 minutes and left no overflow, but some feed wires still run 190 um down the channel between the columns with no buffer. That path is already in the global route. Against run 082's extraction, the global route's estimate of those wires was within 10% on resistance but 1.28 times too low on capacitance at the median and up to 1.55 times, since they run side by side down the channel; across all nets over 15 fF the extracted capacitance was 0.83 of the estimate at the median. The slew repair on the global route therefore takes every signal layer (M2 to M7) at 1.5 times the platform's capacitance. Runs 083 to 087 raised M5 alone, which on run 082's tree raised the first round's slew repairs from 255 to 421 buffers, but run 087's route still left 33 pins over the limit at SS, each the only load of a net of 190 to 250 um that the global router had put mostly on M3 or M4 (148 um of M3 in the guide of the worst, 570.5 ps once extracted). Timing repair keeps the platform's figures, because the clock tree's wires take the raised figure too: with M5 raised for the whole stage, the hold repair put a 184 ps delay cell on an input path and setup ended the stage at -126.1 ps.
 
-Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a failing hold path, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
+Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a hold path under 2 ps of slack, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. A path with no gate, such as a scan hop from one flop's output straight into the next one's scan input, slows its launch flop instead, whose twin of the slower threshold has a longer clock-to-output delay. On run 087's routed database this took the one hold miss at FF, a scan hop in the merge, from -1.3 ps to +2.3 ps with 12 swaps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
 The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 the stage placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. The stage is therefore off by default (``TOP_ROUTE_ECO=0``) and passes the route repair's database on, with the hold misses that the repair leaves.
 
@@ -253,7 +253,7 @@ The grid is fed from a bump array over the whole L. Each rail has a 16 um bump o
 Clocking
 ~~~~~~~~
 
-``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree starts at a root buffer beside the port and runs as a trunk north and south along the west column, with a ``BUFx12f`` in each channel that holds a west partition's pins. Where the same channel holds a south-east partition's pins, a branch runs east along it. Every partition pin gets a leaf buffer of its own beside it, so that each branch can be padded alone. The tree builder is not used for the trunk, because it takes the eight partition pins as one sink. ``clk_fab`` reaches only the hub.
+``clk_core`` and ``clk_fab`` enter the hub from the west edge. The core clock's tree starts at a root buffer beside the port and runs as a trunk north and south along the west column, with a ``BUFx12f`` in each channel that holds a west partition's pins. Where the same channel holds a south-east partition's pins, a branch runs east along it. Every partition pin gets a leaf buffer of its own beside it, so that each branch can be padded alone. The tree builder is not used for the trunk, because it takes the eight partition pins as one sink. ``clk_fab`` reaches only the hub. Its registers are too few for the tree builder's clusters, so the builder's last buffers drive them straight. The registers of such a leaf that lie more than 30 um from its buffer get a ``BUFx4`` of their own among them, because in run 088 a leaf drove 15 registers over 54 um and the five bridge registers at its far end had a clock slew of 60.9 ps at TT, against 60 ps. They are then later than the leaf's other registers by that buffer, well within the fabric clock's port skew.
 
 The top's own flops and clock gates hang on taps, one for the registers and one for the gates nearest each partition leaf, each fed from the trunk or branch above that leaf. The tree builder makes the trees below the taps and below every clock gate, with clusters of at most 20 sinks and 25 um. Its obstruction handling is turned off, because it treated the partitions around the hub as obstructions and moved tree buffers to the die's west edge and the hub's lowest row, which spread the registers of one tap over 245 ps (run 077). Buffers that land on a partition are moved to the nearest rows by the legalizer. The partition's 30 sinks over 60 um left the top's sparser flops on leaves with over 50 fF and 390 ps of slew. Synthesis leaves ``ICGx1`` on every gate, which took 130 to 220 ps into the wire to its subtree, so every gate is sized to ``ICGx3`` before the trees are built.
 
