@@ -2,13 +2,13 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_top routed](runs/088_top_routed.png)
+![urc_top routed](runs/089_top_routed.png)
 
-The final top (run 088, run 087's route repair). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
+The final top (run 089). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 087 rebuilt it on run 086's partition views with repeater stations on the feeds and the south-east feeds turning east in their own channels, and routed it with one router violation (an M2 spacing at the notch's edge) and none at the partitions' edges (`runs/087_top_rebuild.rst`). Run 088 tried a route ECO stage on its routed database: a slew repair there left 787 router violations, and 41 hold delay buffers left 169, so the stage is off by default (commit `02bb759`) and the final top is run 087's route repair (`runs/088_top_route_eco.rst`). Its whole sign-off run (run 088, on run 086's partition views) reads setup +43.2 ps at SS, hold -1.3 ps at FF on one scan hop in the merge, and 33 pins at SS over the slew limit (worst 570.5 ps). Its clock slew at TT is 60.9 ps against 60 ps on 5 clock pins of the bridge, a miss that no row covered, and `levels` failed only on a stale pending row, now removed, so the run ended `SIGNOFF FAIL` with 24 checks passing, among them LVS, DRC and IR drop (1.15% VDD, 0.96% VSS). No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 089 rebuilt it from its clock tree at commit `9c6f2cc` on run 086's partition views, with the fabric clock's far registers on a buffer of their own, the global route's slew repair at 1.5 times the capacitance of every layer, and hold swaps that may slow a launch register (`runs/089_top_tree_rebuild.rst`). The router left no violation, and its whole sign-off run ends `SIGNOFF OPEN` with 28 checks passing: setup +20.3 ps at SS, hold +2.1 ps at FF, clocks, routing, DRC, LVS and IR drop pass, and `electrical` is open on 13 pins at SS over the slew limit (worst 515.4 ps, 33 in run 088). No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
 
 Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their revision benches pass the sign-off checks lock, design, bench, coverage and mutants; their physical ECO scripts, views and sign-off on routed databases are not finished (see Open items).
 
@@ -18,7 +18,7 @@ The figures below are from the runs named, at the commits those runs name.
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 086 |
 | scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
-| core clock, top | 941 ps at SS | setup +43.2 ps at SS; hold +6.3 ps at SS and -1.3 ps at FF (one scan hop in the merge, func and shift), extracted parasitics | sign-off run, run 088 |
+| core clock, top | 941 ps at SS | setup +20.3 ps at SS, hold +2.1 ps at FF, extracted parasitics | sign-off run, run 089 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
@@ -29,7 +29,7 @@ The figures below are from the runs named, at the commits those runs name.
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (added by hand, `make ir-split` not run on them) | sign-off runs, runs 086 and 088 |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (`make ir-split` on run 088) | sign-off runs, runs 086 and 088 |
 | DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 1 violation, an M2 spacing at the notch's edge (routing check OPEN, runs 087 and 088) | sign-off runs, runs 086 and 088 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
@@ -43,10 +43,11 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Top, judged whole in run 088 on run 087's route repair (`runs/087_top_rebuild.rst`, `runs/088_top_route_eco.rst`): hold misses by 1.3 ps at FF on one scan hop in the merge (`urc_top:slack`). On the failing hold paths the capture register's clock arrives 60 to 80 ps after the launch register's at FF, because each gate group in the hub is balanced to the tap of its own partition; balancing the hub's groups to one target needs the tree built again and has not been run. 33 pins at SS are over the slew limit (worst 570.5 ps), each the only load of a 190 to 250 um net from a repair buffer in the channel between the columns or from a station to a repair buffer in the next channel: the stations bound their own spans, not those that the global route's repair makes around them (`urc_top:electrical`). The router left one violation, an M2 spacing at the notch's edge (`urc_top:routing`). Clock slew at TT is 60.9 ps on 5 pins of the bridge's registers, against 60 ps (`urc_top:clocks`), and the leaf that drives them has not been examined.
+- Top, judged whole in run 089 (`runs/089_top_tree_rebuild.rst`): 13 pins at SS, 13 at TT and 11 at FF are over the slew limit (worst 515.4 ps on feed 3's repair buffer `wire5861`), on nets that the global route stage already leaves over the limit on its own estimate after its last incremental route (`urc_top:electrical`). A closing slew repair on the final global route has not been written. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the route repair's threshold swaps mend the hold paths that this leaves. The scan shift, four-state run, flat timing, IR split and `make top-targets` have not been run on run 089's top; on run 088's top they passed, but for flat timing's FF hold miss, the top's own.
+- Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) is off by default. On run 087's routed database a slew repair in it chose delay cells beside the drivers and its route left 787 violations, and 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. Each attempt stopped once on DRT-1231 on a scan enable pin beside a new cell.
-- Flat timing (`make flat-timing`) now applies the top's setup exception on the partitions' scan inputs through their hierarchical pins; it has not been run since, so the -151.1 ps of run 085 is the last figure (`flat_timing`). The top's scan shift, four-state run and IR split have not been run on run 088's top either.
-- The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found.
+- Flat timing passes setup in every mode and corner on run 088's top, with the top's exception on the partitions' scan inputs applied through their hierarchical pins; its FF hold missed by 1.3 ps, the top's own miss of that run (`runs/088_top_route_eco.rst`). It has not been run on run 089's top (`flat_timing`).
+- The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
 - Late changes A and B: the ECO route now routes only the changed nets in a scratch session with every other net held as special wires (`flow/part/eco_route.py`). Revision A is routed, repaired and finished: its wires outside the changed nets equal the base's, `equiv` (6 of 6) and `frozen` (7 of 7) pass, and `routing` fails on 41 corner-spacing violations between new and held wires, which the router does not see against special wires; 25 pins are over the slew limit on the net of `done_3` in the weight applier, which the ECO gave 24 loads (doc/floorplan_part.rst, Physical ECO). Revision B's route passed 12 GB in its first iteration and was stopped. Neither revision has views, a whole sign-off run or a top sign-off on its views; revision B's timing of its new compare is unchecked. Each revision bench leaves one mutant in unchanged base logic alive, explained in the partition's verification manual.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
