@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels are routed. The partition was built in run 083 and the top on the partition's views in run 084, and run 085 repeated the sign-off of both with ``make signoff``. Neither level is signed off (see Open items). Ports and registers are specified in the Interface manual and the function in the specification.
+Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels are routed. The partition was built in run 086 and is signed off (``SIGNOFF PASS``). The top was built on the partition's views and last rebuilt from its clock tree in run 089, whose sign-off run ends ``SIGNOFF OPEN`` on 13 pins over the slew limit, so the top is not signed off (see the README's open items). Ports and registers are specified in the Interface manual and the function in the specification.
 
 Placement and pins
 ------------------
