@@ -237,13 +237,17 @@ Plans are found on the patterns, which cannot show a difference that none of the
 
 New cells are placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. The detailed placer legalizes them with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A new register is an ``SDFHx1``. It joins the leaf of the nearest sink among the ungated leaves that clock no port register, at most six new sinks on a leaf, and follows that sink in its scan chain, with the sink's scan-enable net. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
 
+A base net that the eco gives more than eight new loads gets a ``BUFx4f_ASAP7_75t_L`` that takes those loads over, because its driver was sized for the base's loads alone. The buffer starts at the mean of its loads and is legalized on a free site with every other cell held firm. On revision A this is the inverted output of ``done_3`` in the weight applier, an ``SDFHx1`` to which the new rounding logic added 21 loads. Without the buffer, 25 pins on that net were over the specification's slew limit (320 ps) at SS after the route repair, the worst at 446.3 ps. Revision B gets three such buffers, on ``take_valid`` (12 new loads), ``u_regs/net11062`` (9) and ``u_regs/net9949`` (12).
+
 The changed nets lose their old wires in the eco, and only they are routed again (``eco-X-route``). A detailed route on the revision's database itself, with the guides of every other net cleared, still visits every worker of the die and loads every wire into it. On revision A its first pass reached 27 GB at 30% and was stopped. The route is therefore made in a scratch session, and only its result is carried back.
 
-The revision's database is written as DEF (``flow/part/eco_route.tcl``), and the scratch session reads that DEF with the technology, cell and SRAM LEFs and the slow Liberty files (``flow/part/eco_route.py``). A scratch session from the database was not tried, because this method is known to crash there. Every net that is not routed again is made special, and each shape of its wire, the router's patches included, becomes a special wire of the same layer and size, so the router takes it as a fixed obstruction. The routed nets get guides from a global route with the base's layers (M2 to M6, clock M4 to M6) and derating (0.25), and are routed in at most ten iterations. Liberty is read because the global router takes a clock net as a leaf, and routes it on the signal layers as the base's leaves were routed, only when Liberty marks a register clock pin on it.
+The revision's database is written as DEF (``flow/part/eco_route.tcl``), and the scratch session reads that DEF with the technology, cell and SRAM LEFs and the slow Liberty files (``flow/part/eco_route.py``). A scratch session from the database was not tried, because this method is known to crash there. Every net that is not routed again is made special, and each rectangle of its wire, the router's patches included, becomes a special wire of the same layer and extent, so the router takes it as a fixed obstruction. The router reads a special wire of shape ``NONE`` as a path that runs on past both ends by half its width, so each rectangle is written with the shape ``COREWIRE``, which the router does not extend, and with its direction along a side of even length, which the router takes as the width. The routed nets get guides from a global route with the base's layers (M2 to M6, clock M4 to M6) and derating (0.25), and are routed in at most ten iterations. Liberty is read because the global router takes a clock net as a leaf, and routes it on the signal layers as the base's leaves were routed, only when Liberty marks a register clock pin on it.
 
 The routed nets' wiring is then encoded by name into the revision's own database (``flow/part/eco_route_splice.py``), so that placement, every other net, the power grid and the clock tree in ``6_2_route.odb`` are exactly those of the eco's database.
 
-The router cannot move a held wire, so a violation against one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). The router also keeps no corner spacing to a special wire. The sign-off check found 44 corner spacing violations between revision A's new wires and held ones on a route made without the next step. The splice stage therefore runs the router's checker over the extent of the routed nets on the spliced database, in a session of its own because it takes about 11 GB. A held net that the router or the checker names beside a routed net is released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). Clock nets are never released, so the tree keeps its wires, and their markers are counted and left. After the fourth attempt the remaining violations are left for sign-off to list.
+The router cannot move a held wire, so a short with one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). A held net that the router names is therefore released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). A released net that kept its wires as a plain net was not enough, because the router left its three shorts in place over ten iterations. The splice stage then runs the router's checker over the extent of the routed nets on the spliced database, where every wire is a plain one (``flow/part/eco_route_drc.tcl``), and a held net that it finds in a marker with a routed net is released in the same way. Clock nets are never released, so the tree keeps its wires, and there are at most four attempts. The stage fails when the router's last report or the checker leaves a marker between a routed net and any other net, as it did on the route whose released nets kept their wires (3 router violations and 3 checker markers). Markers on a single net are counted and left, because the checker also reports them on base nets that sign-off passes, where a via ends inside the wire below it.
+
+The checker runs in a session of its own after the splice has given its database back. Its memory follows the number of gcells in its box, so it uses a grid of 2.28 um instead of the global route's 0.57 um. On an earlier route of revision A the finer grid took 12 GB and the coarser one 4.9 GB, and both found the same 41 markers between routed and held nets.
 
 ``flow/part/eco_route_check.py`` then compares the spliced database with the eco's. Every net outside the routed list must keep exactly its wire shapes (segments, vias and patches), every special net its special wires, and every routed net with two or more pins must have a wire, or the stage fails. It failed, as it must, on a copy of revision A's routed database in which one held net had lost a patch on M3. An earlier form of the check, which read shapes through the wire path iterator alone, passed that copy, because the iterator leaves the patches out.
 
@@ -260,65 +264,117 @@ The router cannot move a held wire, so a violation against one outlasts its iter
    * - A
      - 32
      - 0
-     - 152
+     - 153 (152 and the load buffer)
      - 65
      - 0
      - 20 whole cones, 11 pins taken over, 1 through a gate
    * - B
      - 58
      - 23
-     - 184 (161 and the 23 registers)
+     - 187 (161, the 23 registers and 3 load buffers)
      - 45
      - 0
      - 56 whole cones, 4 pins taken over, 21 through a gate
 
-Every endpoint of both revisions was proved equal to the revision's netlist in the eco itself. On the placed and unrouted databases, without fill, the sign-off ``equiv`` check passed for both revisions, ``frozen`` passed for B with the exceptions that its configuration lists (45 removed cells, 23 new clock sinks), and the scan shift passed on B with chains 5 and 6 six flops longer and chain 7 eleven longer. A's ``frozen`` run on that database preceded the full exception list and failed on the removed cells only.
+Every endpoint of both revisions was proved equal to the revision's netlist in the eco itself. On the placed and unrouted databases, without fill and before the load buffers, the sign-off ``equiv`` check passed for both revisions, ``frozen`` passed for B with the exceptions that its configuration lists (45 removed cells, 23 new clock sinks), and the scan shift passed on B with chains 5 and 6 six flops longer and chain 7 eleven longer. A's ``frozen`` run on that database preceded the full exception list and failed on the removed cells only.
 
-Revision A was routed so (``make eco-a-route``, four threads). Its eco listed 356 nets, of which 65 belonged to removed cells and were gone. The other 291 were routed in four attempts, as the table shows, and 38 held nets were released on the way. The stage took 41 minutes, most of it in the router's pin access and iterations of each attempt. The scratch sessions stayed below 7.7 GB, but the whole target reached 12.7 GB in one session, most likely the checker's.
+Route of revision A
+^^^^^^^^^^^^^^^^^^^
 
-.. list-table:: Route of revision A's changed nets (``make eco-a-route``)
+The earlier routes of revision A wrote the held wires with the shape ``NONE``, and every one of them left spacing violations between new and held wires. At 183.81 um, 11.24 um, for example, the held ``u_weight_apply/net11348`` ends on M2 at x = 183.811 um and the routed ``net11347`` at 183.808 um, 18 nm above it. The router saw the held wire run on to 183.807 um, took the two ends as side by side at the 18 nm spacing, which is met, and missed the 20 nm corner spacing that the real pair needs. The end-of-line markers came from the same extension, and the checker finds none with the held wires written exactly. The obstructions that a later route put over the checker's markers made matters worse. They covered the pin accesses of routed nets, and the three shorts on M2 that sign-off found (``net11333`` and ``u_weight_apply/net12355``, and ``u_sequencer/_2575_`` with ``u_weight_apply/_00735_`` and ``_00739_``) stand in the router's own report of that route as shorts with the held wires and the obstructions at the same places. That route's checker report listed them too, but the stage passed after its fourth attempt. The obstructions have been taken out, and the stage now fails on such markers.
+
+With the held wires written exactly, the first attempt left only three shorts on M2, where the pins of routed nets lie under the wires of ``net11260``, ``net13082`` and ``u_sequencer/_2575_``. The router named these three, and the second attempt released them and left no violation (``make -o part-final eco-a-route ECO_THREADS=4``, 19.9 minutes, largest session 7.6 GB). The wire check compared 79,965 nets (1,735,025 shapes) with the eco's database and found no difference.
+
+.. list-table:: Routes of revision A's changed nets
    :header-rows: 1
 
-   * - attempt
-     - nets routed
-     - held nets
+   * - route
+     - held wires
+     - attempts
+     - held nets released
      - router violations
-     - checker markers, routed and held
-     - checker markers, routed and clock
-     - released for the next attempt
-   * - 1
-     - 291
-     - 79,966
+     - checker markers, routed and other nets
+     - sign-off ``routing``
+   * - release by name
+     - ``NONE``
+     - 4
+     - 38
+     - 0
+     - 41 (2 with clock leaves)
+     - 41 corner spacing
+   * - obstructions
+     - ``NONE``
+     - 4
+     - 0 (99 obstructions)
+     - 79
+     - 29
+     - 3 shorts, 11 corner spacing, 10 end-of-line keep-out, 4 metal spacing, 1 end-of-line spacing
+   * - exact, attempt 1
+     - ``COREWIRE``
+     - 1
+     - 0
      - 3
+     - 3 (the router's shorts)
      - not run
-     - not run
-     - 2, named by the router
-   * - 2
-     - 293
-     - 79,964
-     - 0
-     - 40
-     - 4
-     - 35, met by the checker
-   * - 3
-     - 328
-     - 79,929
-     - 4
-     - not run
-     - not run
-     - 1, named by the router
-   * - 4
-     - 329
-     - 79,928
-     - 0
-     - 39
+   * - exact
+     - ``COREWIRE``
      - 2
-     - none, last attempt
+     - 3
+     - 0
+     - 0
+     - pass, no violation
 
-Releasing the held nets that the checker names does not clear its markers, because the rerouted nets meet other held nets in the same way. The count stayed near 40 from the second attempt to the fourth, so the checker's step only adds rerouted nets and time and must be replaced by a route that sees corner spacing to the held wires. The checker also reported 4 markers between routed nets alone and 80 between held nets alone in the fourth attempt, which were left as they are.
+The checker also listed 15 markers on single nets, 6 on the routed ``u_weight_apply/_00812_`` and 9 on the held ``u_sequencer/_0600_`` and ``net13071``, each at a via that ends inside the M3 wire below it.
 
-The wire check compared 79,930 nets (1,731,759 shapes) with the eco's database and found no difference. Run against the base's final database with the eco's list added to the routed one, it found none either, so outside the eco's own nets every wire, and the power grid, is the base's. No clock net was released. The route repair then read a setup slack of -171.1 ps on the spliced wires, moved 37 gates to SLVT and left +5.4 ps of setup and +4.5 ps of hold. It left 25 pins over the 320 ps slew limit, all on the net that ``done_3`` in the weight applier drives from its ``SDFHx1``, which the eco gave 24 loads (worst 446.3 ps at ``eco_a_cell529``). Fill and the GDS followed (``make eco-a-final``).
+The route repair read a setup slack of -172.3 ps on the spliced wires, moved 35 gates to SLVT and left +5.4 ps of setup and +4.5 ps of hold, and its report of slew, capacitance and fanout violators is empty. Fill, the GDS and the views followed (``make -o part-final eco-a-views ECO_THREADS=4``, 5 minutes). Outside the eco's own 357 nets and the 3 released ones, every wire and the power grid are the base's. The wire check, run against the base's final database with those 360 nets as the routed list (``openroad -python flow/part/eco_route_check.py build/urc_part/6_final.odb build/eco_a/urc_part/6_2_route.odb NETS``, where ``NETS`` lists them), compared 79,965 nets and found no difference.
 
-The sign-off checks ``routing``, ``frozen``, ``equiv`` and ``goals`` were run on revision A's final database and GDS (``signoff run signoff/urc_part_eco_a.toml -j 4 --only routing,frozen,equiv,goals``). ``equiv`` passed all 6 items and ``frozen`` all 7. ``routing`` failed on 41 corner spacing violations, 12 on M2 and 29 on M3, each between a routed net and a held one (2 of the held ones are clock leaves). It found no open, no short and no wire outside the die. A route of the same revision without the checker's step had given 44 such violations. ``goals`` could not judge the bench figures, which this selection of checks does not measure, and read 152 cells added and moved against the limit of 300. Slack, electrical and the other checks were not run on revision A, and neither were its views.
+The revision's slow and fast timing views were compared with the base's at every port (``scripts/eco_compare_views.py``, 207 ports, 809 tables and 207 pin capacitances in each view). No port or arc is added or lost, and no pin capacitance changes. The largest change is 0.902 ps at SS and 0.458 ps at FF, both in the clock-to-output delay of ``re_data`` bits (``re_data[33]`` and ``re_data[35]``). The script fails when a port or arc is missing from one view, when a line or a view cannot be read to its end, and when ``--limit`` is given and exceeded, and each of these was seen on a cut or edited copy of the revision's slow view.
 
-Revision B is not routed. Its eco listed 396 nets, 351 of which were routed (79,958 held nets). In every try the scratch session passed 12 GB in the router's first iteration and was stopped: 13.9 GB with four threads and no Liberty (2,011 violations after that iteration), 12.3 GB at half of it with four threads and Liberty (758 violations at 30%), and 12.1 GB at 40% with two threads. Revision A's first iteration stayed near 4.5 GB. The cause has not been found. Revision B's routed nets include four clock leaves, which gain its new registers, and nets of up to 71 pins, where revision A's largest had 25. The route, repair, fill, GDS and views of revision B, and its sign-off on a routed database, are still open, and so are the views and the whole sign-off of revision A.
+Sign-off of revision A
+^^^^^^^^^^^^^^^^^^^^^^
+
+The whole sign-off run (``signoff run signoff/urc_part_eco_a.toml -j 4``) could not be held under 12 GB. The command's own process passed 12 GB about five minutes in, twice, and was stopped, the second time with ``routing`` left out. The checks were therefore run in parts with four cores each, all on the same final database and GDS. The parts are ``routing`` alone (9.6 minutes, largest process 11.4 GB), the layout and timing checks (25.2 minutes, 8.2 GB), the function checks (12.7 minutes, 3.5 GB), and ``frozen``, ``placement``, ``size``, ``bench`` and ``goals`` together (2.9 minutes, 5.0 GB), because ``goals`` needs their figures. Every check that the parts ran passed except ``record``. The others (``lock``, ``design``, ``equiv``, ``coverage``, ``structure`` and ``crossings``) passed in the two whole runs before these were stopped, and are not in any finished report. No single run has judged the revision as a whole, and ``record`` fails because ``runs/signoff.csv`` has no row for the revision until a run with ``--record``. Sign-off counts 353 rerouted nets.
+
+.. list-table:: Sign-off checks of revision A before and after the exact held wires
+   :header-rows: 1
+
+   * - check
+     - route with obstructions (whole run)
+     - this route (parts)
+   * - ``routing``
+     - fail, 3 shorts and 26 spacing and end-of-line violations
+     - pass, no violation, 0 of 80,258 signal nets open
+   * - ``drc``
+     - fail, 2 on M2.S.6 and 2 on M3.S.6 (corner to corner)
+     - pass, 258 rules on 92 of the die's 456 windows
+   * - ``lvs``
+     - fail, 2 shorts
+     - pass, 0 shorts, 0 of 80,260 nets open
+   * - ``slack``
+     - pass
+     - pass, setup +5.5 ps at SS, hold +4.5 ps at FF
+   * - ``electrical``
+     - pass
+     - pass, worst slew 308.4 ps at SS and 317.8 ps at FF, both on ``u_engine/_22322_/A2``
+   * - ``ir``
+     - pass
+     - pass, 0.339% on VDD and 0.340% on VSS
+   * - ``equiv``, ``frozen``
+     - pass, 6 and 7 items
+     - pass, 6 and 7 items
+   * - ``mutants``
+     - pass
+     - pass, 29 of 30 and 19 of 20 control
+   * - ``goals``
+     - pass, 153 cells added and moved
+     - pass, 153 cells added and moved
+   * - ``record``
+     - error, no row
+     - error, no row
+
+Every other check passed in both (``bench``, ``gatesim``, ``rtl``, ``coverage``, ``design``, ``lock``, ``size``, ``structure``, ``crossings``, ``placement``, ``macros``, ``grid``, ``power``, ``corners``, ``parasitics``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``), and ``antenna``, ``rebuilt``, ``levels`` and ``faults`` have nothing to judge. The top has not been signed off on the revision's views.
+
+Route of revision B
+^^^^^^^^^^^^^^^^^^^
+
+Revision B is not routed. Its eco, now with the three load buffers, listed 399 nets, of which 354 are routed (79,958 held nets). With the held wires written exactly, the scratch session reached 12.1 GB at about 40% of the router's first iteration and was stopped (``make -o part-final eco-b-route ECO_THREADS=4``), as the earlier tries had between 12.1 and 13.9 GB. Revision B's nets spread over the register file, the sequencer and the factor store, and the router's memory appears to grow with the part of the die that they reach. Counted in tiles of 5 um by 5 um, the pin boxes of revision B's nets cover 885 tiles and those of revision A's 101, and seven new nets of the factor store span 132 um to 172 um. A trial that routed only the 247 nets whose pin box is at most 150 um2 peaked at 7.8 GB in the first iteration, where revision A peaked at 4.8 GB. Routing the nets in groups by region, each group in a scratch session that holds the wires of the groups before it, has not been tried. The route, repair, fill, GDS, views and sign-off of revision B on a routed database remain open.

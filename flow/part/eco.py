@@ -891,6 +891,46 @@ def join_leaves(block, flops, leaves):
     return joined
 
 
+# A base net that the eco gives more than LOADS_ADDED new loads gets a buffer that takes them over,
+# because its driver was sized for the base's loads alone (revision A's done_3 flop, an SDFHx1, gained
+# 21 and broke the slew limit). The buffer is placed among those loads on a free site.
+LOADS_ADDED = 8
+LOAD_BUFFER = "BUFx4f_ASAP7_75t_L"
+
+
+def buffer_new_loads(design, patch, cells):
+    new = {inst.getId() for inst in cells}
+    gained = collections.defaultdict(list)
+    for inst in cells:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if not iterm.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+                continue
+            source = driver(net)
+            if source is not None and source.getInst().getId() not in new:
+                gained[net.getName()].append(iterm)
+
+    buffers = []
+    for name, pins in sorted(gained.items()):
+        if len(pins) <= LOADS_ADDED:
+            continue
+        unit = unit_of(pins[0].getInst().getName())
+        buffer = patch.new_inst(LOAD_BUFFER, unit)
+        buffer.findITerm("A").connect(patch.block.findNet(name))
+        out = patch.new_net(unit)
+        buffer.findITerm("Y").connect(out)
+        for pin in pins:
+            pin.disconnect()
+            pin.connect(out)
+        x, y = mean([centre(pin.getInst()) for pin in pins])
+        buffer.setLocation(int(x - buffer.getMaster().getWidth() / 2), int(y - buffer.getMaster().getHeight() / 2))
+        buffer.setPlacementStatus("PLACED")
+        buffers.append((buffer, name, len(pins)))
+    if buffers:
+        legalize(design, patch.block, [buffer for buffer, _, _ in buffers])
+    return buffers
+
+
 def signal_nets(inst):
     return [iterm.getNet() for iterm in inst.getITerms()
             if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
@@ -961,6 +1001,11 @@ if __name__ == "__main__":
     place_cells(block, new_cells)
     legalize(design, block, new_cells)
     print(f"eco {label}: inputs moved to a nearer copy of their net {nearest_copies(patch, patch.added)}")
+    units = block.getDbUnitsPerMicron()
+    for buffer, name, count in buffer_new_loads(design, patch, new_cells):
+        x, y = centre(buffer)
+        print(f"eco {label}: {buffer.getName()} takes the {count} new loads of {name}, at {x / units:.2f} {y / units:.2f} um")
+        new_cells.append(buffer)
 
     # new flops on ungated leaves without port registers, and into their chains
     avoid = port_registers(block)

@@ -12,6 +12,7 @@ from openroad import Design, Tech
 part_dir = os.environ["PART_DIR"]
 report_dir = f"{part_dir}/report"
 attempt = int(os.environ.get("ECO_ROUTE_ATTEMPT", "1"))
+attempts = int(os.environ.get("ECO_ROUTE_ATTEMPTS", "4"))
 tech = Tech()
 for lef in [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split():
     tech.readLef(lef)
@@ -31,12 +32,22 @@ with open(f"{report_dir}/6_1_eco_nets.txt") as names:
     listed = {line.strip() for line in names if line.strip()}
 released_list = f"{report_dir}/6_2_route_released.txt"
 released = set()
-if attempt > 1:
+if attempt > 1 and os.path.exists(released_list):
     with open(released_list) as names:
         released = {line.strip() for line in names if line.strip()}
-elif os.path.exists(released_list):
+elif attempt == 1 and os.path.exists(released_list):
     os.remove(released_list)
-routed = {name for name in listed | released if block.findNet(name) is not None}
+changed = {name for name in listed if block.findNet(name) is not None}
+routed = changed | {name for name in released if block.findNet(name) is not None}
+
+
+# the router writes a name with its escapes doubled
+def find_net(name):
+    for candidate in (name, name.replace("\\/", "/"), name.replace("\\", "")):
+        net = block.findNet(candidate)
+        if net is not None:
+            return net
+    return None
 
 
 # The path iterator leaves out the router's patches, so they are read from the decoder, each at the
@@ -59,6 +70,21 @@ def patches(wire):
             rects.append((decoder.getLayer(), x + x1, y + y1, x + x2, y + y2))
 
 
+# The router reads a special wire of shape NONE as a path that runs on by half its width at both ends,
+# so a held wire copied as such looked 9 nm longer on M2 and M3 than it is. Routed wires then met its
+# true corners closer than the corner spacing, and its true line ends closer than the end-of-line
+# rules allow. Each rectangle is therefore written with a shape that the router truncates, and with
+# its direction along a side of even length, which the router takes as the width.
+def held_box(swire, layer, x1, y1, x2, y2):
+    if (y2 - y1) % 2 == 0 and ((x2 - x1) >= (y2 - y1) or (x2 - x1) % 2):
+        direction = odb.dbSBox.HORIZONTAL
+    elif (x2 - x1) % 2 == 0:
+        direction = odb.dbSBox.VERTICAL
+    else:
+        sys.exit(f"eco route: {swire.getNet().getName()} has a {layer.getName()} rectangle with two odd sides")
+    odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "COREWIRE", direction)
+
+
 def hold(net):
     wire = net.getWire()
     net.setSpecial()
@@ -78,18 +104,17 @@ def hold(net):
                 via = shape.getTechVia() or shape.getVia()
                 odb.dbSBox_create(swire, via, x, y, "NONE")
             else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                  shape.xMax(), shape.yMax(), "NONE")
+                held_box(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
             shapes += 1
     for layer, x1, y1, x2, y2 in patches(wire):
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        held_box(swire, layer, x1, y1, x2, y2)
         shapes += 1
     odb.dbWire_destroy(wire)
     return shapes
 
 
-# held nets, and the released ones without their old wires
-held = 0
+# held nets, and the routed ones without their old wires
+held = set()
 shapes = 0
 for net in block.getNets():
     if net.isSpecial():
@@ -99,9 +124,9 @@ for net in block.getNets():
             odb.dbWire_destroy(net.getWire())
         continue
     shapes += hold(net)
-    held += 1
-print(f"eco route: attempt {attempt}, {len(routed)} nets to route ({len(listed - routed)} listed nets removed, "
-      f"{len(released)} released), {held} held as special wires with {shapes} shapes")
+    held.add(net.getName())
+print(f"eco route: attempt {attempt}, {len(routed)} nets to route ({len(listed - changed)} listed nets removed, "
+      f"{len(routed - changed)} released), {len(held)} held as special wires with {shapes} shapes")
 
 # guides, with the layers and derating of the base's global route
 design.evalTclString("set_routing_layers -signal M2-M6 -clock M4-M6")
@@ -119,17 +144,18 @@ markers = open(drc_report).read() if os.path.exists(drc_report) else ""
 violations = markers.count("violation type:")
 print(f"eco route: attempt {attempt}, {violations} router violations" + (f", router stopped: {stopped}" if stopped else ""))
 
-# The router cannot move a held wire, so a violation against one outlasts every iteration, and a pin
-# that only a held wire could reach stops the router (DRT-1231). The held nets that it names are then
-# released and routed with the others in a fresh session, because a second global route in the same
-# session left their guides off their pins (DRT-0218). Ten iterations cleared every other violation
-# on revision A. Clock nets are never released, and after the fourth attempt the violations are
-# left for sign-off to list.
-named = {name for name in re.findall(r"net:?\s*(\S+)", stopped + markers)
-         if block.findNet(name) is not None and name not in routed and block.findNet(name).getSigType() != "CLOCK"}
+# The router cannot move a held wire, so a short with one outlasts every iteration, and a pin that
+# only a held wire could reach stops it (DRT-1231). The held nets that it names are then released and
+# routed with the others in a fresh session, because a second global route in the same session left
+# their guides off their pins (DRT-0218). Clock nets are never released, so the tree keeps its wires.
+named = set()
+for name in re.findall(r"net:?\s*(\S+)", stopped + markers):
+    net = find_net(name)
+    if net is not None and net.getName() in held and net.getSigType() != "CLOCK":
+        named.add(net.getName())
 if named:
     print(f"eco route: attempt {attempt}, held nets named by the router: {' '.join(sorted(named))}")
-if named and attempt < 4:
+if named and attempt < attempts:
     with open(released_list, "w") as output:
         output.write("".join(f"{name}\n" for name in sorted(released | named)))
     sys.stdout.flush()

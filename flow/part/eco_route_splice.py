@@ -2,6 +2,7 @@ import glob
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -89,44 +90,52 @@ for name, steps in sorted(routing["nets"].items()):
     rebuild(net, steps)
 print(f"eco route splice: attempt {attempt}, {len(routing['nets'])} nets spliced")
 
-# The router in the scratch session keeps no corner spacing to a special wire, and the sign-off
-# checker found 44 such violations between revision A's new wires and held ones. The router's checker
-# therefore looks again over the routed nets' extent, now that every wire is a plain one, and the held
-# nets that meet a routed one in a marker are released and routed again from the scratch session.
-# On revision A this moved the markers to other held nets and did not reduce them (40, then 39).
-# Clock nets are never released, so the tree keeps its wires, and their markers are only counted.
-# The checker took 11 GB in a session of its own, so it does not run beside the splice.
+# The router's checker looks again over the routed nets' extent on the spliced database, where every
+# wire is a plain one, in a session of its own after this one has given its database back. A held net
+# that meets a routed one in a marker is released for a fresh scratch session, as one that the router
+# names is. The route passes only when neither the router nor the checker leaves a marker between a
+# routed net and any other. Markers of one net alone are counted and left, because the checker also
+# finds them on base nets that sign-off passes, where a via and the wire under it meet.
+attempts = int(os.environ.get("ECO_ROUTE_ATTEMPTS", "4"))
 xs = [step[1] for steps in routing["nets"].values() for step in steps if step[0] in ("point", "point_ext")]
 ys = [step[2] for steps in routing["nets"].values() for step in steps if step[0] in ("point", "point_ext")]
 margin = 2 * block.getDbUnitsPerMicron()
+held = {net.getName().replace("\\", ""): net.getName() for net in block.getNets()
+        if not net.isSpecial() and net.getName() not in routing["nets"] and net.getSigType() != "CLOCK"}
 check_report = f"{report_dir}/6_2_route_check_drc.rpt"
-for name in glob.glob(f"{check_report}*"):
+for name in glob.glob(f"{check_report}*") + (glob.glob(f"{report_dir}/6_2_route_check_drc_*.rpt") if attempt == 1 else []):
     os.remove(name)
 odb.write_db(database, f"{part_dir}/6_2_route.odb")
+odb.dbDatabase.destroy(database)
 os.environ["ECO_ROUTE_BOX"] = f"{min(xs) - margin} {min(ys) - margin} {max(xs) + margin} {max(ys) + margin}"
 sys.stdout.flush()
-subprocess.run(["openroad", "-exit", "-no_init", "-threads", "1", os.path.join(os.path.dirname(__file__), "eco_route_drc.tcl")],
-               check=True)
-routed = set(routing["nets"])
+subprocess.run(["openroad", "-exit", "-no_init", "-threads", os.environ["THREADS"],
+                os.path.join(os.path.dirname(__file__), "eco_route_drc.tcl")], check=True)
+if not os.path.exists(check_report):
+    sys.exit(f"eco route splice: the checker wrote no report {check_report}")
+shutil.copyfile(check_report, f"{report_dir}/6_2_route_check_drc_{attempt}.rpt")
+
+# marker classes
+routed = {name.replace("\\", "") for name in routing["nets"]}
+markers = {"routed and other": 0, "routed alone": 0, "one net": 0, "held alone": 0}
 named = set()
-markers = {"routed": 0, "routed and held": 0, "routed and clock": 0, "held": 0}
 for marker in open(check_report).read().split("violation type:")[1:]:
-    nets = set(re.findall(r"net:(\S+)", marker))
-    held = nets - routed
-    clocks = {name for name in held if block.findNet(name) is not None and block.findNet(name).getSigType() == "CLOCK"}
-    if nets & routed and clocks:
-        markers["routed and clock"] += 1
-    elif nets & routed and held:
-        markers["routed and held"] += 1
-        named |= held
+    if re.search(r"bbox = \([-\d.]+, [-\d.]+\) - \([-\d.]+, [-\d.]+\) on Layer \S+", marker) is None:
+        sys.exit(f"eco route splice: unread marker in {check_report}: {marker.strip()}")
+    nets = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", marker)}
+    if len(nets) == 1:
+        markers["one net"] += 1
+    elif nets & routed and nets - routed:
+        markers["routed and other"] += 1
+        named |= {held[name] for name in nets - routed if name in held}
     elif nets & routed:
-        markers["routed"] += 1
+        markers["routed alone"] += 1
     else:
-        markers["held"] += 1
+        markers["held alone"] += 1
 print(f"eco route splice: attempt {attempt}, checker markers " + ", ".join(f"{kind} {count}" for kind, count in markers.items()))
-if named:
+
+if named and attempt < attempts:
     print(f"eco route splice: attempt {attempt}, held nets met by routed ones: {' '.join(sorted(named))}")
-if named and attempt < 4:
     released_list = f"{report_dir}/6_2_route_released.txt"
     released = set(open(released_list).read().split()) if os.path.exists(released_list) else set()
     with open(released_list, "w") as output:
@@ -136,3 +145,11 @@ if named and attempt < 4:
     os.remove(f"{part_dir}/6_2_route.odb")
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_init", "-threads", os.environ["THREADS"],
                            os.path.join(os.path.dirname(__file__), "eco_route.py")])
+
+router_markers = open(f"{report_dir}/6_2_route_drc.rpt").read().count("violation type:")
+left = router_markers + markers["routed and other"] + markers["routed alone"]
+if left:
+    sys.exit(f"eco route splice: {router_markers} router violations and "
+             f"{markers['routed and other'] + markers['routed alone']} checker markers on routed nets are left "
+             f"after attempt {attempt}")
+print(f"eco route splice: attempt {attempt}, no marker on a routed net")
