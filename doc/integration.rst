@@ -167,3 +167,43 @@ Revisions
 ---------
 
 Revisions A and B are delivered as ECOs on the routed base that this note describes, and each is described in its own section.
+
+Revision A
+~~~~~~~~~~
+
+Revision A changes the rounding of the partition's combined output and nothing else (specification, Revision A: rounding of the combined output). The top's layout, netlist, ports and registers are the base's, and all eight instances take the revision's partition.
+
+``make eco-a-views`` writes the revision's partition views into ``build/eco_a/urc_part/views/``, and ``make eco-a-top-views`` writes the top's into ``build/eco_a/urc_top/views/``. The views have the base's file names. The top's database, DEF and netlist are copied from the base's final top, and its GDS, SPEF and Liberty views are written again, so that its GDS holds the revision's partition in every instance and its Liberty views take the revision's partition views. The target passes through the base's own targets, whose stages are redone only when their inputs or commands change, so it must be given the thread counts that built the base's top (run 089)::
+
+   make eco-a-top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12
+
+The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
+
+Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
+
+Neither level of revision A is signed off. Its top was built on the views of the partition's first routed attempt, whose wiring is not clean, and the top's whole sign-off run has not been made.
+
+Revision B
+~~~~~~~~~~
+
+Revision B adds a threshold on decision-directed updates to each partition (specification, Revision B: threshold on decision-directed updates). The top's logic does not change, because its bridge already forwards every word of a partition page. ``make eco-b-views`` and ``make eco-b-top-views`` write the views into ``build/eco_b/urc_part/views/`` and ``build/eco_b/urc_top/views/``, with the thread counts given for revision A.
+
+.. list-table:: Revision B register on AHB-Lite
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x110 + 0x100 x k
+     - ``DD_THRESHOLD`` of partition k (cell k, 0 to 7)
+     - RW
+     - 0x0000FFFF
+     - 7:0 threshold as written; 15:8 threshold in use, RO; 31 a written value is pending, RO
+
+Software writes the threshold into bits 7:0 with a word access, as for every partition register. The value is used from the first block of the next slot, and bit 31 reads 1 until then, so bits 15:8 show the threshold in use once bit 31 is clear. A write made before traffic starts applies from the first block. One unit of the threshold is 16 LSBs of the slicer error, the sum of the absolute differences of the two parts from their decisions, which is the measure that ``PEAK_ERROR`` reports. A decision-directed update whose error is above the threshold in use is not written back, and an update on a DMRS symbol is never skipped. The reset value 0xFF skips nothing, so the revision behaves as the base until the register is written.
+
+A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
+
+Neither level of revision B is signed off. Its partition is not routed to the end, so neither its views nor its top have been built.
