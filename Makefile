@@ -234,6 +234,8 @@ ci-cases:
 	PYTHONPATH=model $(PYTHON) tests/gen_part_cases.py --revision b
 	PYTHONPATH=model $(PYTHON) tests/gen_part_cases.py --revision a
 	PYTHONPATH=model $(PYTHON) tests/gen_top_cases.py
+	PYTHONPATH=model $(PYTHON) tests/gen_top_cases.py --revision a
+	PYTHONPATH=model $(PYTHON) tests/gen_top_cases.py --revision b
 	PYTHONPATH=model $(PYTHON) tests/unit/engine/gen_vectors.py
 	git diff --exit-code --stat -- tests/cases
 
@@ -255,3 +257,4 @@ part-picture:
 include flow/common/sims.mk
 
 -include $(wildcard eco/*/rules.mk)
+include eco/top.mk

@@ -341,6 +341,80 @@ Of the branches missed after the new runs, 42 of 43 are in the partitions and ar
    * - ``urc_top_bridge_core``, ``CORE_COMMAND``, byte not ready
      - not reachable at the specified clocks. After a partition write is acknowledged the command skid buffer holds at most two bytes, which leave within 12 core cycles even when each waits 6 cycles for its feed. The next command byte comes only after the acknowledge has crossed to ``clk_fab`` and back, the request has crossed to ``clk_core`` again and the access has been decoded, more than 20 core cycles at a ``clk_fab`` of 2.5 ns. In the ``registers`` run with ``clk_fab`` at 0.9, 1.0, 1.5, 2.5 and 10 ns the wait was never taken. The branch is not excluded, because exclusions belong in the sign-off configuration.
 
+Revisions
+~~~~~~~~~
+
+Late changes A and B change only the partition, so the top of each revision is tested with this testbench on the revision's RTL. ``make eco-a-source`` and ``make eco-b-source`` apply the revision's testbench patch, which besides the partition's testbench points this one at ``tests/cases/top_eco_a/`` or ``tests/cases/top_eco_b/``. The generator writes those folders through ``Top(revision="a")`` or ``Top(revision="b")``, whose partitions are the revision's model, and ``make ci-cases`` runs it for both revisions:
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 tests/gen_top_cases.py --revision a
+   PYTHONPATH=model python3 tests/gen_top_cases.py --revision b
+
+Revision A has the seven runs of the base. Their scripts and U-plane beats are the base's, and the demapper beats of ``workload``, ``fab_reset``, ``malformed`` and ``subframes`` differ where a part rounds up. ``serial`` and ``core_reset`` send only the DMRS symbol of each slot, whose blocks are combined with zero weights, so their beats equal the base's and do not test the rounding.
+
+Revision B has the seven runs of the base and ``threshold``. The base runs never write ``DD_THRESHOLD``, so their files equal the base's apart from the first line. ``designs/urc_top_eco_b.json`` runs the eight plusargs sets of the base and ``+test=threshold``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - ``threshold`` drives
+     - checks beyond every beat
+     - covers
+   * - ``FORGET`` of every partition written with its reset value. Cells 2 and 5 on PRBs 0 to 7 with DMRS on symbol 2, in slots 0 and 1 and subframe 1 slot 0 of frame 0, and in slot 0 of frame 1. Cell 2's ``DD_THRESHOLD`` written with 211 ahead of the traffic and with 100 once two beats of symbol 3 of slot 0 have come out. In subframe 1 ``rst_core_n`` is asserted in mid-traffic with a write of 0x11 to the field open, a write of 0x22 and a read are made during the reset, and a write of 0x33 comes in the first ``clk_fab`` cycle after the release. Once the core side answers, 150 is written and frame 1 is sent. Cell 5 keeps the reset value
+     - ``DD_THRESHOLD`` of every page at 0x0000FFFF after the ``FORGET`` writes and at the end (0x00009696 on cell 2). Cell 2 read back after each write: 0x8000FFD3, then 0x8000D364 until slot 1 takes the new value, 0x00006464 after slot 1. ERROR during the reset, and the read after the release 0x8000FF33 if the write of 0x33 was answered OKAY and 0x0000FFFF if ERROR
+     - E-8, E-3 through AHB-Lite, ``DD_THRESHOLD`` around a core reset (Interface manual)
+
+The generator checks the run before it writes it. In each of the three slots that cell 2 completes it needs decision-directed updates both skipped and written, an update of slot 0 with an error of exactly 211 must be written, and cell 5 must skip none. It then builds the run again under each of four wrong rules (never skip, skip at an error equal to the threshold, skip DMRS updates too, use a written value at once) and stops unless the demapper beats differ under each. The rule that skips only above the threshold plus one is not exposed at the top.
+
+The generator was seen to stop on each check: with 212 in place of 211 it stops on the missing update of slot 0 with that error, and with the specified rule added to the wrong rules it stops because the beats stay the same.
+
+The function checks of both revisions were run on the revision's RTL with Verilator 5.046, and the base's bench was run again on the unchanged base vectors:
+
+.. code-block:: sh
+
+   make eco-a-source eco-b-source
+   signoff run signoff/urc_top_eco_a.toml -j 2 --only lock,design,bench,coverage,mutants --out build/eco_topbench/fn_a
+   signoff run signoff/urc_top_eco_b.toml -j 2 --only lock,design,bench,coverage,mutants --out build/eco_topbench/fn_b2
+   signoff run signoff/urc_top.toml -j 2 --only bench --out build/eco_topbench/base_bench
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision A
+     - revision B
+     - base
+   * - runs passing
+     - 8 of 8
+     - 9 of 9
+     - 8 of 8
+   * - simulation time of all runs (s)
+     - 24.9
+     - 25.0
+     - 21.8
+   * - lines covered
+     - 98.47% (2,188 of 2,222)
+     - 98.49% (2,211 of 2,245)
+     - not run
+   * - branches covered
+     - 95.36% (864 of 906)
+     - 95.43% (878 of 920)
+     - not run
+   * - mutants of the full draw caught
+     - 30 of 30, one more proved equivalent
+     - 30 of 30, one more proved equivalent
+     - not run
+   * - control mutants caught
+     - 17 of 20, one more proved equivalent
+     - 18 of 20, one more proved equivalent
+     - not run
+
+Every check run passes, and the workload gives the base's figures in both revisions (``update_cycles`` 39.74, ``re_cycles`` 8.00, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,840). ``threshold`` takes 15 us of simulated time. No line or branch that revision B adds is among the uncovered ones. No mutant of revision A's draw falls in the rounding. The control survivors are 93, 100 and 104 of the base in revision A, and 100 and 104 in revision B, where ``threshold`` catches 93 on its last read of cell 2's ``PEAK_ERROR`` (0x000003DB against 0x000003FF). Mutant 93 is therefore not equivalent, as the table of survivors above takes it to be, and the base's runs simply do not reach a case that shows it. Revision B's first run left mutant 7 alive, the decode of ``DD_THRESHOLD`` inverted in ``u_part6``, so that every other word's write lands in the threshold. No run then wrote another word of that page and read the threshold back. ``threshold`` now writes ``FORGET`` on every page and reads every page's ``DD_THRESHOLD``, and the mutant fails it on the read of cell 6 (0x8000FFE1 against 0x0000FFFF).
+
+Not run for either revision: the gate-level runs and every check that needs the revision's netlist or routed database. The mutants check of the top needs about 9 GB at its peak, in the proof that a mutant is equivalent.
+
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
 

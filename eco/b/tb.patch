@@ -112,3 +112,14 @@
      load_expected();
  
      // a falling edge on the reset port, since an async reset that starts low may never be seen
+--- a/tb/urc_top_tb.sv
++++ b/tb/urc_top_tb.sv
+@@ -824,7 +824,7 @@
+       end
+     end
+ 
+-    prefix = "tests/cases/top";
++    prefix = "tests/cases/top_eco_b";
+     void'($value$plusargs("cases=%s", prefix));
+     prefix = {prefix, "/", test_name};
+     for (int i = 0; i < SCRIPT_DEPTH; i++) begin

@@ -30,10 +30,10 @@ def dm_beats(cell, emitted):
 
 class Top:
 
-    def __init__(self, configs=None):
+    def __init__(self, configs=None, revision="base"):
         self.parser = parser_model.Parser()
         self.global_page = ahb.GlobalPage(self.parser)
-        self.partitions = [Partition(configs[k] if configs else None) for k in range(CELLS)]
+        self.partitions = [Partition(configs[k] if configs else None, revision=revision) for k in range(CELLS)]
         self.ul_beats = [[] for _ in range(CELLS)]
         self.dm_beats = []
         self.taken_blocks = [len(partition.blocks) for partition in self.partitions]
