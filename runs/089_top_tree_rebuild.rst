@@ -66,4 +66,18 @@ Repeatability
 
 Two runs of the tree repair stage on run 089's balanced tree, at 4 threads in two folders and at 6 threads, wrote databases byte for byte equal to the build's own at 8 threads. The flipped scan flop of run 085 therefore does not come from this stage's thread count or folder, and its cause is still not found. A build at another thread count does differ: ``make top-targets`` at the default ``TOP_THREADS=4`` started to rebuild the top from its floorplan, because each stage's stamp holds its command with the thread count, and its tree came out different from run 089's. It was stopped, and the stages from the floorplan to the tree were restored from run 087's files and rebuilt at 8 threads, which gave a tree database equal to run 089's. Later targets on this build must be given the same thread settings.
 
-Not run on this top: the scan shift, four-state run, flat timing, IR split and ``make top-targets``.
+Project checks on this top
+--------------------------
+
+The project's own checks ran afterwards on this top and its sign-off run's netlists and reports (``make -j4 signoff-top-checks TOP_THREADS=8 TOP_ROUTE_THREADS=12``, 21 minutes, every stage stamp "inputs unchanged", and ``make top-four-state``). All pass::
+
+   SCAN SHIFT PASS                      16 chains, 364 or 365 top flops each
+   FLAT func slow   setup WNS 13.1 ps, hold WNS 5.2 ps
+   FLAT func fast   setup WNS 202.8 ps, hold WNS 2.1 ps
+   FLAT shift slow  setup WNS 593.1 ps, hold WNS 4.4 ps
+   FLAT shift fast  setup WNS 748.5 ps, hold WNS 5.9 ps
+   sum VDD 1.495% within 2.0%, sum VSS 1.277% within 2.0%   (IR SPLIT PASS)
+   SLVT share of the chip 4.7% of 665,408 cells, at most 32%  (top 453 of 28,856, partition 3,816 of 79,569)
+   FOUR STATE PASS 400 cycles after reset
+
+The flat functional hold at FF (+2.1 ps) equals the top's sign-off figure, and the shift mode's hold at FF reads +5.9 ps flat against +2.1 ps at the top's sign-off (run 088 showed the same kind of gap, +3.5 against -1.3 ps); its cause has not been looked into.
