@@ -171,7 +171,7 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - The bridge might not decode the new partition word.
      - minor
      - None needed. The bridge forwards every word of a partition page and the base partition reads an unlisted word as zero, so B needs no logic at the top.
-     - ``part:threshold`` and ``part:threshold_reset`` over ``cfg_``, and an access through AHB-Lite in the top's revision run, not yet run
+     - ``part:threshold`` and ``part:threshold_reset`` over ``cfg_``, and ``top:threshold`` on revision B's top bench, which writes and reads the field of every partition through AHB-Lite and checks the skips of cell 2 against the model (sign-off checks bench, coverage and mutants of ``signoff/urc_top_eco_b.toml``)
    * - E-9
      - The top's revision run could read the base partition's netlist and GDS and still pass.
      - minor

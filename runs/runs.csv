@@ -92,3 +92,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 087,urc_top,route repair (extracted; flow's own timing; stopped in the hold ECO stage),1,,,43.2,0,-1.3,3014,1,,,087_top_rebuild.rst
 088,urc_top,sign-off on run 087's route repair (extracted; func setup at SS; worst hold at FF),1,27997,,43.2,0,-1.3,,1,,2.0,088_top_route_eco.rst
 089,urc_top,sign-off of the top rebuilt from its tree (extracted; func setup at SS; worst hold at FF; SIGNOFF OPEN on electrical),1,,,20.3,0,2.1,,0,,,089_top_tree_rebuild.rst
+091,urc_part_eco_a,sign-off of revision A (extracted; func setup at SS; worst hold at FF; SIGNOFF PASS),1,79720,48.8,5.5,0,4.5,,0,,,091_part_eco_a.rst

@@ -18,6 +18,26 @@ urc_part,synth_cells,72079
 urc_part,timed_endpoints,55267
 urc_part,update_cycles_times_multipliers,40
 urc_part,wire_length_um,494264
+urc_part_eco_a,bench_re_cycles,8
+urc_part_eco_a,bench_rotation_multipliers,1
+urc_part_eco_a,bench_symbol_cycles,32800
+urc_part_eco_a,bench_update_cycles,40
+urc_part_eco_a,bench_update_latency_cycles,51
+urc_part_eco_a,cell_area_um2,11799.9
+urc_part_eco_a,core_area_um2,41783.7
+urc_part_eco_a,die_area_um2,42679
+urc_part_eco_a,eco_cells_added_and_moved,153
+urc_part_eco_a,excepted_endpoints,8
+urc_part_eco_a,exceptions,7
+urc_part_eco_a,hold_slack_ns,0.004531
+urc_part_eco_a,max_delays_ns,0.941
+urc_part_eco_a,period_ns,0.941
+urc_part_eco_a,power_mw,82.8905
+urc_part_eco_a,setup_slack_ns,0.005489
+urc_part_eco_a,synth_cells,72301
+urc_part_eco_a,timed_endpoints,55267
+urc_part_eco_a,update_cycles_times_multipliers,40
+urc_part_eco_a,wire_length_um,496044
 urc_top,bench_cycles,70506
 urc_top,bench_re_cycles,8
 urc_top,bench_rotation_multipliers,1

@@ -48,7 +48,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - The route ECO stage (`flow/top/route_eco.tcl`) is off by default. On run 087's routed database a slew repair in it chose delay cells beside the drivers and its route left 787 violations, and 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. Each attempt stopped once on DRT-1231 on a scan enable pin beside a new cell.
 - Flat timing passes setup in every mode and corner on run 088's top, with the top's exception on the partitions' scan inputs applied through their hierarchical pins; its FF hold missed by 1.3 ps, the top's own miss of that run (`runs/088_top_route_eco.rst`). It has not been run on run 089's top (`flat_timing`).
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
-- Late changes A and B: the ECO route now routes only the changed nets in a scratch session with every other net held as special wires (`flow/part/eco_route.py`). Revision A is routed, repaired and finished: its wires outside the changed nets equal the base's, `equiv` (6 of 6) and `frozen` (7 of 7) pass, and `routing` fails on 41 corner-spacing violations between new and held wires, which the router does not see against special wires; 25 pins are over the slew limit on the net of `done_3` in the weight applier, which the ECO gave 24 loads (doc/floorplan_part.rst, Physical ECO). Revision B's route passed 12 GB in its first iteration and was stopped. Neither revision has views, a whole sign-off run or a top sign-off on its views; revision B's timing of its new compare is unchecked. Each revision bench leaves one mutant in unchanged base logic alive, explained in the partition's verification manual.
+- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO). Revision A now routes with no violation (two attempts, three held nets released and routed again), its wires outside the changed nets equal the base's, and its partition views differ from the base's by at most 0.9 ps at any port (`scripts/eco_compare_views.py`). Its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added and 0 moved against the goal of 300, routing, drc and lvs clean (run 091, `runs/091_part_eco_a.rst`). The top has not been signed off on revision A's views, and the revision's scan shift, four-state run and flat timing have not been run. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one. Revision B's route passed 12 GB in the router's first iteration again and was stopped, so B has no routed database, views or layout sign-off. Both revisions' top benches (vectors from `tests/gen_top_cases.py --revision`) pass bench, coverage and mutants, and revision B's `threshold` run writes its register through AHB-Lite. That run also kills the base's top control mutant 93, which the top verification manual lists as equivalent; the base bench has no test that kills it.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Five mutants survive, all explained in the verification manuals as equivalent or unreachable at their level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and three top control mutants. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
