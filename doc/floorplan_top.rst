@@ -214,6 +214,13 @@ Signals route on M2 to M7, and M1 carries only the cells' pins and rails. The gl
 
 On the global route's parasitics, setup is repaired with the test pins held, and slew and hold with them free, and the cells that moved are routed again incrementally. The incremental route moves nets out of crowded channels, and in run 081 it left feed 5 with wires of about 190 um and no buffer (315 pins over the slew limit and setup -117.7 ps at SS after detailed routing). The repair and the incremental route therefore run twice, with a setup margin of 20 ps, a hold margin of 12 ps and a slew and capacitance margin of 10%. A hold margin of 20 ps reached so many scan hops that the repair, which routes again after every buffer, had not ended after 35 minutes (run 082). In run 082 both rounds took 22 minutes and left no overflow, but some feed wires still run 190 um down the channel between the columns with no buffer. That path is already in the global route. Against run 082's extraction, the global route's estimate of those wires was within 10% on resistance but 1.28 times too low on capacitance at the median and up to 1.55 times, since they run side by side down the channel; across all nets over 15 fF the extracted capacitance was 0.83 of the estimate at the median. The slew repair on the global route therefore takes every signal layer (M2 to M7) at 1.5 times the platform's capacitance. Runs 083 to 087 raised M5 alone, which on run 082's tree raised the first round's slew repairs from 255 to 421 buffers, but run 087's route still left 33 pins over the limit at SS, each the only load of a net of 190 to 250 um that the global router had put mostly on M3 or M4 (148 um of M3 in the guide of the worst, 570.5 ps once extracted). Timing repair keeps the platform's figures, because the clock tree's wires take the raised figure too: with M5 raised for the whole stage, the hold repair put a 184 ps delay cell on an input path and setup ended the stage at -126.1 ps.
 
+A stage of its own follows the global route stage (``flow/top/slew_plan.tcl``, stage ``6_1_2_slew_plan``), and detailed routing takes its database and guides. It has two parts, both from run 089's extracted wires, where 13 pins were over the slew limit at SS after the route repair.
+
+- The global route stage ends on an incremental route that moves nets after its last repair, and in run 089 that left 5 pins over the limit on its own estimate (up to 442 ps). Four of them came to 438 to 515 ps once extracted, on nets that the router had taken up the channel between the columns on M2 and M3. The stage therefore routes the design globally again with the same layers and derating, and repairs slew on that route with the global route stage's capacitance (1.5 times the platform's), at most three times, each followed by an incremental route.
+- The other nine pins were at the far end of spans from one channel to the next over a partition, 192 to 240 um and almost all of it on M7, the one layer that the partitions leave to the top (327 to 378 ps). Their extracted capacitance was 1.75 times the platform's figure, four fifths of it coupling to the wires beside them, above the 1.55 that the stations' span was derived with. A driver of twice the strength (``BUFx24`` for ``BUFx12f``) gained only 12 ps on the extracted wires, since the wire's own delay dominates, and no repeater can stand over a partition. A net that runs more than 150 um over the partitions (by the shorter L between its driver and each load), and whose slew on the global route's estimate at 1.75 times the platform's capacitance is over 288 ps, therefore takes a routing rule that keeps a free track beside it on M7 (spacing 0.096 um for the layer's 0.032 um). The rule is set after global routing. With it set before, on every layer or on M7 alone, the global router gave it up net by net to relieve congestion elsewhere (169 nets in 13 minutes, and still going). Given after global routing to all 1,072 nets over the partitions, it made the detailed router's first pass about four times as slow (50% of it in 38 minutes, against 9 in run 089), so that route was stopped.
+
+In run 090 the stage took 6 minutes. Its repair inserted 58, 10 and 8 buffers in three rounds and left 2 pins over the limit on its estimate, and 30 of the 1,072 crossing nets took the rule. Once extracted, no net up the channel between the columns and none of the 30 ruled nets is over the limit. Six other crossing nets are (322 to 403 ps at SS), and the estimate had put them at only 190 to 284 ps. Over every load pin the estimate read above 150 ps, extraction gave 0.63 times the estimate at the median, but 1.4 to 1.7 times on these six, so the estimate cannot pick out the crossings that will miss (a threshold of 200 ps would select 8,422 pins and still leave two of the six). The rule belongs on every crossing net, which needs a detailed route of about two hours, or the crossings must be shortened.
+
 Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a hold path under 2 ps of slack, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. A path with no gate, such as a scan hop from one flop's output straight into the next one's scan input, slows its launch flop instead, whose twin of the slower threshold has a longer clock-to-output delay. On run 087's routed database this took the one hold miss at FF, a scan hop in the merge, from -1.3 ps to +2.3 ps with 12 swaps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
 The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 the stage placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. The stage is therefore off by default (``TOP_ROUTE_ECO=0``) and passes the route repair's database on, with the hold misses that the repair leaves.

@@ -93,3 +93,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 088,urc_top,sign-off on run 087's route repair (extracted; func setup at SS; worst hold at FF),1,27997,,43.2,0,-1.3,,1,,2.0,088_top_route_eco.rst
 089,urc_top,sign-off of the top rebuilt from its tree (extracted; func setup at SS; worst hold at FF; SIGNOFF OPEN on electrical),1,,,20.3,0,2.1,,0,,,089_top_tree_rebuild.rst
 091,urc_part_eco_a,sign-off of revision A (extracted; func setup at SS; worst hold at FF; SIGNOFF PASS),1,79720,48.8,5.5,0,4.5,,0,,,091_part_eco_a.rst
+090,urc_top,sign-off of the top rebuilt from its global route with the slew plan stage (extracted; func setup at SS; worst hold at FF; routing FAIL on one corner spacing),1,28856,,33.4,0,2.3,,1,,1.6,090_top_slew_plan.rst

@@ -115,9 +115,13 @@ top-global-route: top-cts
 	  flow/top/global_route.tcl flow/top/clock_report.tcl $(TOP_LOAD) --set TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) \
 	  --out $(TOP_DIR)/6_1_global_route.odb $(TOP_DIR)/6_1_route.guide --log $(TOP_DIR)/log/6_1_global_route.log \
 	  -- $(TOP_TCL) flow/top/global_route.tcl
+	$(STAMP) $(TOP_DIR)/6_1_2_slew_plan --in $(TOP_DIR)/6_1_global_route.odb $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
+	  flow/top/slew_plan.tcl $(TOP_LOAD) --set TOP_ALLOW_CONGESTION=$(TOP_ALLOW_CONGESTION) \
+	  --out $(TOP_DIR)/6_1_2_slew_plan.odb $(TOP_DIR)/6_1_2_route.guide --log $(TOP_DIR)/log/6_1_2_slew_plan.log \
+	  -- $(TOP_TCL) flow/top/slew_plan.tcl
 
 top-route: top-global-route
-	$(STAMP) $(TOP_DIR)/6_2_route --in $(TOP_DIR)/6_1_global_route.odb $(TOP_DIR)/6_1_route.guide flow/top/detail_route.tcl $(TOP_LOAD) \
+	$(STAMP) $(TOP_DIR)/6_2_route --in $(TOP_DIR)/6_1_2_slew_plan.odb $(TOP_DIR)/6_1_2_route.guide flow/top/detail_route.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_2_route.odb --log $(TOP_DIR)/log/6_2_route.log -- $(TOP_TCL) flow/top/detail_route.tcl
 
 # The route ECO's hold buffers are off by default: in run 088 the route of their nets left 169 violations

@@ -2,15 +2,15 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_top routed](runs/089_top_routed.png)
+![urc_top routed](runs/090_top_routed.png)
 
-The final top (run 089). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
+The final top (run 090). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 089 rebuilt it from its clock tree at commit `9c6f2cc` on run 086's partition views, with the fabric clock's far registers on a buffer of their own, the global route's slew repair at 1.5 times the capacitance of every layer, and hold swaps that may slow a launch register (`runs/089_top_tree_rebuild.rst`). The router left no violation, and its whole sign-off run ends `SIGNOFF OPEN` with 28 checks passing: setup +20.3 ps at SS, hold +2.1 ps at FF, clocks, routing, DRC, LVS and IR drop pass, and `electrical` is open on 13 pins at SS over the slew limit (worst 515.4 ps, 33 in run 088). No level above the partition, and neither late change, is signed off, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 090 rebuilt it from its global route at the commit that adds the slew plan stage (closing slew repair on the final global route and an M7 spacing rule on the crossings over the partitions nearest the slew limit), on run 086's partition views (`runs/090_top_slew_plan.rst`). Its whole sign-off run gives setup +33.4 ps at SS and hold +2.3 ps at FF, and clocks, LVS and IR drop pass; `electrical` is open on 4 pins at SS over the slew limit (worst 392.8 ps, 13 in run 089), and `routing` fails on one M3 corner spacing in the hub that the router did not report. Run 089's top (`runs/089_top_tree_rebuild.rst`) ended `SIGNOFF OPEN` on 13 slew pins and passed the scan shift, four-state run, flat timing, IR split and `make top-targets`. The top is not signed off, revision A's partition is (run 091), revision B is not routed, and release 1.0 is not declared.
 
-Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their revision benches pass the sign-off checks lock, design, bench, coverage and mutants; their physical ECO scripts, views and sign-off on routed databases are not finished (see Open items).
+Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Revision A's partition is routed by the ECO script and signed off whole (`SIGNOFF PASS`, run 091); the top on its views, and revision B's route, views and sign-off, are open (see Open items).
 
 The figures below are from the runs named, at the commits those runs name.
 
@@ -18,7 +18,7 @@ The figures below are from the runs named, at the commits those runs name.
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 086 |
 | scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
-| core clock, top | 941 ps at SS | setup +20.3 ps at SS, hold +2.1 ps at FF, extracted parasitics | sign-off run, run 089 |
+| core clock, top | 941 ps at SS | setup +33.4 ps at SS, hold +2.3 ps at FF, extracted parasitics | sign-off run, run 090 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
@@ -30,7 +30,7 @@ The figures below are from the runs named, at the commits those runs name.
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (`make ir-split` on run 088) | sign-off runs, runs 086 and 088 |
-| DRC and LVS | clean | pass at both levels; the partition's router left no violation (run 086); at the top the router left 1 violation, an M2 spacing at the notch's edge (routing check OPEN, runs 087 and 088) | sign-off runs, runs 086 and 088 |
+| DRC and LVS | clean | partition: pass, the router left no violation (run 086). Top: LVS passes; the router left no violation, but sign-off's routing check finds one M3 corner spacing in the hub (run 090); DRC as the run record gives | sign-off runs, runs 086 and 090 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
@@ -43,10 +43,10 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Top, judged whole in run 089 (`runs/089_top_tree_rebuild.rst`): 13 pins at SS, 13 at TT and 11 at FF are over the slew limit (worst 515.4 ps on feed 3's repair buffer `wire5861`), on nets that the global route stage already leaves over the limit on its own estimate after its last incremental route (`urc_top:electrical`). A closing slew repair on the final global route has not been written. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the route repair's threshold swaps mend the hold paths that this leaves. The scan shift, four-state run, flat timing, IR split and `make top-targets` have not been run on run 089's top; on run 088's top they passed, but for flat timing's FF hold miss, the top's own.
+- Top, judged whole in run 090 (`runs/090_top_slew_plan.rst`): 4 pins at SS, 4 at TT and 3 at FF are over the slew limit (worst 392.8 ps on `wire375/A`), each at the far end of a span of 191 to 244 um of M7 over a partition that the spacing rule did not reach, because the global route's estimate put them at only 190 to 284 ps (`urc_top:electrical`). The rule on all 1,072 crossings made the detailed router's first pass four times as slow and was not run to the end. `routing` fails on one M3 corner spacing between `net5405` and `net5406` at (101.4, 602.8) um in the hub, which the detailed router did not report (`urc_top:routing`). The scan shift, four-state run, flat timing, IR split and `make top-targets` passed on run 089's top and have not been run on run 090's. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the route repair's threshold swaps mend the hold paths that this leaves.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) is off by default. On run 087's routed database a slew repair in it chose delay cells beside the drivers and its route left 787 violations, and 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. Each attempt stopped once on DRT-1231 on a scan enable pin beside a new cell.
-- Flat timing passes setup in every mode and corner on run 088's top, with the top's exception on the partitions' scan inputs applied through their hierarchical pins; its FF hold missed by 1.3 ps, the top's own miss of that run (`runs/088_top_route_eco.rst`). It has not been run on run 089's top (`flat_timing`).
+- Flat timing passes in every mode and corner on run 089's top (func setup +13.1 ps at SS, hold +2.1 ps at FF; `runs/089_top_tree_rebuild.rst`), with the top's exception on the partitions' scan inputs applied through their hierarchical pins. It has not been run on run 090's top (`flat_timing`), and in the shift mode at FF it reads +5.9 ps of hold against +2.1 ps at the top's sign-off, a gap that has not been explained.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
 - Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO). Revision A now routes with no violation (two attempts, three held nets released and routed again), its wires outside the changed nets equal the base's, and its partition views differ from the base's by at most 0.9 ps at any port (`scripts/eco_compare_views.py`). Its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added and 0 moved against the goal of 300, routing, drc and lvs clean (run 091, `runs/091_part_eco_a.rst`). The top has not been signed off on revision A's views, and the revision's scan shift, four-state run and flat timing have not been run. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one. Revision B's route passed 12 GB in the router's first iteration again and was stopped, so B has no routed database, views or layout sign-off. Both revisions' top benches (vectors from `tests/gen_top_cases.py --revision`) pass bench, coverage and mutants, and revision B's `threshold` run writes its register through AHB-Lite. That run also kills the base's top control mutant 93, which the top verification manual lists as equivalent; the base bench has no test that kills it.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
