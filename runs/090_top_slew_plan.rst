@@ -36,7 +36,16 @@ The stage took 6 minutes. Detailed routing took 61.5 minutes on 12 threads (peak
 Sign-off
 --------
 
-The whole sign-off run of the top (``signoff run signoff/urc_top.toml -j 11 --record``, from 19:11 UTC) gave the figures below.
+The whole sign-off run of the top (``signoff run signoff/urc_top.toml -j 11 --record``, 19:11 to 20:48 UTC) ended::
+
+   SIGNOFF FAIL urc_top (not signed off): 26 passed; failed: routing, drc; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``routing`` and ``drc`` fail on one corner spacing that the detailed router did not report and that no row covered::
+
+   Corner Spacing/M3: net5405 and net5406 at 101.403 602.775 um
+   rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (101.40, 602.78) in urc_top
+
+It lies in the hub, away from the 30 nets with the spacing rule; its cause has not been looked into, and the rows ``urc_top:routing`` and ``urc_top:drc`` now list it.
 
 .. list-table:: Top sign-off, run 089 against run 090
    :header-rows: 1
@@ -58,7 +67,10 @@ The whole sign-off run of the top (``signoff run signoff/urc_top.toml -j 11 --re
      - 392.8 ps
    * - router violations
      - 0
-     - 0
+     - 0 (one corner spacing found by sign-off)
+   * - verdict
+     - SIGNOFF OPEN (electrical)
+     - SIGNOFF FAIL (routing, drc; electrical open)
 
 The pins still over the limit are crossings that the rule did not reach::
 

@@ -44,17 +44,17 @@ urc_top,bench_rotation_multipliers,1
 urc_top,bench_symbol_cycles,32840
 urc_top,bench_update_cycles,39.74
 urc_top,bench_update_latency_cycles,51
-urc_top,cell_area_um2,5341.22
+urc_top,cell_area_um2,5368.72
 urc_top,core_area_um2,553211
 urc_top,die_area_um2,553732
 urc_top,excepted_endpoints,408
 urc_top,exceptions,25
-urc_top,hold_slack_ns,0.002077
+urc_top,hold_slack_ns,0.002286
 urc_top,max_delays_ns,5.323
 urc_top,period_ns,0.941
-urc_top,power_mw,673.275
-urc_top,setup_slack_ns,0.020338
+urc_top,power_mw,673.311
+urc_top,setup_slack_ns,0.033365
 urc_top,synth_cells,17256
 urc_top,timed_endpoints,25182
 urc_top,update_cycles_times_multipliers,39.74
-urc_top,wire_length_um,910820
+urc_top,wire_length_um,912028

@@ -8,7 +8,7 @@ The final top (run 090). The eight partitions are outlined and labelled with ins
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 090 rebuilt it from its global route at the commit that adds the slew plan stage (closing slew repair on the final global route and an M7 spacing rule on the crossings over the partitions nearest the slew limit), on run 086's partition views (`runs/090_top_slew_plan.rst`). Its whole sign-off run gives setup +33.4 ps at SS and hold +2.3 ps at FF, and clocks, LVS and IR drop pass; `electrical` is open on 4 pins at SS over the slew limit (worst 392.8 ps, 13 in run 089), and `routing` fails on one M3 corner spacing in the hub that the router did not report. Run 089's top (`runs/089_top_tree_rebuild.rst`) ended `SIGNOFF OPEN` on 13 slew pins and passed the scan shift, four-state run, flat timing, IR split and `make top-targets`. The top is not signed off, revision A's partition is (run 091), revision B is not routed, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 090 rebuilt it from its global route at the commit that adds the slew plan stage (closing slew repair on the final global route and an M7 spacing rule on the crossings over the partitions nearest the slew limit), on run 086's partition views (`runs/090_top_slew_plan.rst`). Its whole sign-off run gives setup +33.4 ps at SS and hold +2.3 ps at FF, and clocks, LVS and IR drop pass; `electrical` is open on 4 pins at SS over the slew limit (worst 392.8 ps, 13 in run 089), and `routing` and `drc` fail on one M3 corner spacing in the hub that the router did not report, so the run ends `SIGNOFF FAIL` with 26 checks passing. Run 089's top (`runs/089_top_tree_rebuild.rst`) ended `SIGNOFF OPEN` on 13 slew pins and passed the scan shift, four-state run, flat timing, IR split and `make top-targets`. The top is not signed off, revision A's partition is (run 091), revision B is not routed, and release 1.0 is not declared.
 
 Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Revision A's partition is routed by the ECO script and signed off whole (`SIGNOFF PASS`, run 091); the top on its views, and revision B's route, views and sign-off, are open (see Open items).
 
@@ -30,7 +30,7 @@ The figures below are from the runs named, at the commits those runs name.
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (`make ir-split` on run 088) | sign-off runs, runs 086 and 088 |
-| DRC and LVS | clean | partition: pass, the router left no violation (run 086). Top: LVS passes; the router left no violation, but sign-off's routing check finds one M3 corner spacing in the hub (run 090); DRC as the run record gives | sign-off runs, runs 086 and 090 |
+| DRC and LVS | clean | partition: pass, the router left no violation (run 086). Top: LVS passes; the router left no violation, but sign-off's routing check finds one M3 corner spacing in the hub (run 090), and DRC fails on the same marker (M3.S.6) | sign-off runs, runs 086 and 090 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
