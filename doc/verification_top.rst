@@ -128,9 +128,9 @@ The signoff configuration runs the testbench once for each line below. Every run
      - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, the order breaks of the multi-section messages
      - the specification (Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
-     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0. Cells 4 and 7 then take PRBs 72 to 79 in subframe 2 slot 1, the DMRS symbol and symbol 3 in frame 0 and symbols 5 and 6 in frame 8, so that only bit 3 of the frame number makes the second slot new and its data symbols come before its DMRS. Cell 4 commits a table of all four orders for that slot, in which block 37 is 256QAM, and cell 7 has scrambling identity 0x02C5. Cells 5 and 6 take PRBs 72 to 75 in the same symbols, with ``dm_ready`` high in 30% of the cycles. Cell 6 also sends one antenna of blocks 25 and 22 in frame 0, and in frame 8 blocks 25, 26 and 22, so that the retire of window slot 4 meets slot 5 while it fills and window slot 1 is retired too
-     - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, the absence of updates in frame 8, two incomplete blocks on cell 6, every ``MOD_ACTIVE`` word of cells 0, 1 and 4, ``PEAK_ERROR`` and ``CLAMPS`` at the end
-     - DR-6, DR-7, DR-8, DR-9, DR-11
+     - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0. Cells 4 and 7 then take PRBs 72 to 79 in subframe 2 slot 1, the DMRS symbol and symbol 3 in frame 0 and symbols 5 and 6 in frame 8, so that only bit 3 of the frame number makes the second slot new and its data symbols come before its DMRS. Cell 4 commits a table of all four orders for that slot, in which block 37 is 256QAM, and cell 7 has scrambling identity 0x02C5. Cells 5 and 6 take PRBs 72 to 75 in the same symbols, with ``dm_ready`` high in 30% of the cycles. Cell 6 also sends one antenna of blocks 25 and 22 in frame 0, and in frame 8 blocks 25, 26 and 22, so that the retire of window slot 4 meets slot 5 while it fills and window slot 1 is retired too. Last, cell 2 alone sends block 0 in its DMRS symbol 2 and in symbols 3, 4 and 5 under a 256QAM table, whose slicer errors stay below saturation
+     - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, the absence of updates in frame 8, two incomplete blocks on cell 6, every ``MOD_ACTIVE`` word of cells 0, 1 and 4, ``PEAK_ERROR`` and ``CLAMPS`` at the end. Cell 2's ``PEAK_ERROR`` is read after symbol 5 (0x0000043F), and the generator stops unless the error of symbol 4's last RE (0x0F) is below that peak
+     - DR-6, DR-7, DR-8, DR-9, DR-11, ``PEAK_ERROR`` (Interface manual)
    * - ``+test=registers +test_mode``
      - the ``registers`` run with ``test_mode`` high, so the reset ports drive the logic directly
      - as ``registers``
@@ -214,6 +214,8 @@ The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4
      - 30.9
 
 The workload alone takes about half of the simulated time, because its two full symbols of about 32,800 cycles each are the least that gives ``symbol_cycles``. The set fits the 40 s budget of the signoff bench only while the machine is not heavily loaded.
+
+The ``subframes`` run was later extended with cell 2's symbols (Mutants). In ``signoff run signoff/urc_top.toml -j 2 --only lock,design,bench,coverage,mutants`` it took 16 us of simulated time and 3.1 s, and the eight runs took 26.1 s together (the figure ``rtl_simulation_s``).
 
 .. list-table:: Workload figures
    :header-rows: 1
@@ -308,7 +310,11 @@ The check of the first run printed 17 of 20 control mutants, but its catches of 
 
 Mutant 108 compares the retire with window slot 0 where it means slot 1, so slot 1 becomes ready when slot 0 is retired and is not made ready by its own retire. The ``subframes`` run now also leaves block 22 of cell 6 (window slot 1) short of three antennas in frame 0 and retires it in frame 8. With the mutant the retired block is never combined, and the bench reports beats of cell 6 that the model does not have.
 
-The other three survivors change no output of the top in any case that a run can reach:
+Mutant 93 holds true the whole condition that starts a new symbol in the peak logic of ``u_part2``'s weight applier, so ``peak_running`` takes every slicer error instead of the larger one, and ``peak_error`` is loaded at every result. ``peak_valid`` has its own compare and still rises in the cycle after a symbol's first result, so the registers take ``peak_error`` on the same edge as without the mutant, but it then holds the finished symbol's last error instead of its largest. Before ``subframes`` was extended, every read of cell 2's ``PEAK_ERROR`` in the base's runs came before cell 2 had finished a symbol (0 in ``serial``, ``core_reset``, ``registers`` and ``subframes``) or after DMRS symbol 2, whose blocks are combined with zero weights, so that every error saturates at 0xFF and the last equals the largest (0x000002FF in ``workload``, ``fab_reset`` and ``malformed``). The ``subframes`` run now ends with cell 2's block 0 under a 256QAM table, and symbol 5 publishes the peak of symbol 4, 0x3F at its first RE, while its last RE has an error of 0x0F. With the mutant both reads of cell 2's ``PEAK_ERROR`` that follow give 0x0000040F against 0x0000043F. The generator stops unless the peak lies above the error of the last RE of every block of that symbol, so the read tells the two apart in any order of the blocks. The same failure was seen on a copy of the RTL in which only ``u_part2`` carries the change.
+
+The function checks were then run as ``signoff run signoff/urc_top.toml -j 2 --only lock,design,bench,coverage,mutants``, with the address space of every process limited to 3.5 GB (``prlimit --as``). Every check passes, with 98.47% of lines (2,184 of 2,218) and 95.36% of branches (864 of 906) covered. Mutant 93 fails ``subframes``, and the check catches 29 of the 30 mutants of its full draw and 17 of 20 control mutants. Its proofs of equivalence stopped for lack of memory (``std::bad_alloc`` in Yosys, where the check needs about 9 GB at its peak), so mutants 0 and 107, which earlier runs proved equivalent and replaced, count as survivors in these figures, and the control survivors are 100, 104 and 107.
+
+The other two survivors change no output of the top in any case that a run can reach:
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +322,6 @@ The other three survivors change no output of the top in any case that a run can
    * - mutant
      - change
      - why no run of the top can catch it
-   * - 93
-     - in ``u_part2``, the compare of the slicer error's symbol with the running peak's held true in the logic of ``peak_error``, which is then loaded at every slicer result
-     - ``peak_error`` is read only by the partition's registers, in the cycle after ``peak_valid``, and it is loaded with the finished symbol's peak on the same edge as ``peak_valid`` whether or not the mutant is on. The mutant is equivalent.
    * - 100
      - in ``u_part7``, the DMRS generator's ``done`` raised in every cycle of its advance instead of the last only
      - The early pulses mark the lane's DMRS bits ready and load them with the previous block's bits, and the last pulse loads the right ones. The bits are only read once the block has been combined and joins the window, and a block takes at least 12 beats of 16 cycles to combine while the generator needs at most 141 cycles. In the nine partition runs the bits were final at least 141 cycles before their block's last RE was combined.
@@ -411,7 +414,9 @@ The function checks of both revisions were run on the revision's RTL with Verila
      - 18 of 20, one more proved equivalent
      - not run
 
-Every check run passes, and the workload gives the base's figures in both revisions (``update_cycles`` 39.74, ``re_cycles`` 8.00, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,840). ``threshold`` takes 15 us of simulated time. No line or branch that revision B adds is among the uncovered ones. No mutant of revision A's draw falls in the rounding. The control survivors are 93, 100 and 104 of the base in revision A, and 100 and 104 in revision B, where ``threshold`` catches 93 on its last read of cell 2's ``PEAK_ERROR`` (0x000003DB against 0x000003FF). Mutant 93 is therefore not equivalent, as the table of survivors above takes it to be, and the base's runs simply do not reach a case that shows it. Revision B's first run left mutant 7 alive, the decode of ``DD_THRESHOLD`` inverted in ``u_part6``, so that every other word's write lands in the threshold. No run then wrote another word of that page and read the threshold back. ``threshold`` now writes ``FORGET`` on every page and reads every page's ``DD_THRESHOLD``, and the mutant fails it on the read of cell 6 (0x8000FFE1 against 0x0000FFFF).
+Every check run passes, and the workload gives the base's figures in both revisions (``update_cycles`` 39.74, ``re_cycles`` 8.00, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,840). ``threshold`` takes 15 us of simulated time. No line or branch that revision B adds is among the uncovered ones. No mutant of revision A's draw falls in the rounding. The control survivors were 93, 100 and 104 of the base in revision A, and 100 and 104 in revision B, where ``threshold`` caught 93 on its last read of cell 2's ``PEAK_ERROR`` (0x000003DB against 0x000003FF). That read follows symbol 4 of frame 1, which publishes the peak of symbol 3, and the error of symbol 3's last RE is below its peak. No read of the base's runs then met such a symbol on cell 2 (Mutants), so mutant 93 was wrongly listed as equivalent. Revision B's first run left mutant 7 alive, the decode of ``DD_THRESHOLD`` inverted in ``u_part6``, so that every other word's write lands in the threshold. No run then wrote another word of that page and read the threshold back. ``threshold`` now writes ``FORGET`` on every page and reads every page's ``DD_THRESHOLD``, and the mutant fails it on the read of cell 6 (0x8000FFE1 against 0x0000FFFF).
+
+With the extended ``subframes`` run, ``signoff run signoff/urc_top_eco_a.toml -j 2 --only lock,design,bench,coverage,mutants`` and the same command on ``signoff/urc_top_eco_b.toml``, under the 3.5 GB limit of the base's run in Mutants, pass every check. Mutant 93 fails ``subframes`` in both revisions with the base's values (0x0000040F against 0x0000043F). Their proofs of equivalence stopped for lack of memory as the base's did, so each catches 29 of 30 mutants of its full draw and 17 of 20 control mutants, with 100, 104 and 107 as the control survivors. Lines and branches covered are 98.47% and 95.36% in revision A and 98.49% and 95.43% in revision B.
 
 Not run for either revision: the gate-level runs and every check that needs the revision's netlist or routed database. The mutants check of the top needs about 9 GB at its peak, in the proof that a mutant is equivalent.
 

@@ -13,6 +13,7 @@ from urc_model import ahb
 from urc_model import decompress
 from urc_model import parser
 from urc_model import regs
+from urc_model import slicer
 from urc_model import top as top_model
 
 OUTPUT_DIR = os.path.join("tests", "cases", "top")
@@ -503,7 +504,8 @@ def subframes():
     """DMRS references in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame (DR-11), a
     new channel in each slot (DR-9), a boosted DMRS with two CDM groups without data on cell 1
     (DR-7), full-scale samples on cell 0 in the last slot (DR-6), another eAxC map with unused ID
-    bits set, and modulation tables of all four orders that take effect at slot 7 (DR-8)."""
+    bits set, modulation tables of all four orders that take effect at slot 7 (DR-8), and a peak
+    slicer error on cell 2 that the last RE of its symbol does not reach."""
     run = Run("subframes", 8)
     run.op(OP_DM_READY, data=70)
     run.write(GLOBAL_CELL_ENABLE, 0x03)
@@ -571,8 +573,53 @@ def subframes():
     run.read(partition_address(4, regs.MOD_COMMIT))
     for offset in range(regs.MOD_WORDS):
         run.read(partition_address(4, regs.MOD_ACTIVE + offset))
+
+    # Cell 2 sends one block in its DMRS symbol and three data symbols, and symbol 5 publishes the
+    # peak of symbol 4. The block is sliced as 256QAM, whose errors stay below saturation here, so the
+    # peak can lie above the error of the symbol's last RE, which a peak that only follows the latest
+    # error would report instead.
+    run.write(GLOBAL_CELL_ENABLE, 1 << PEAK_CELL)
+    run.write(partition_address(PEAK_CELL, regs.MOD_NEXT), FULL_MASK)
+    run.write(partition_address(PEAK_CELL, regs.MOD_COMMIT), 0)
+    messages = []
+    for symbol in (2, 3, PEAK_SYMBOL, 5):
+        for antenna in range(ANTENNAS):
+            prbs = b"".join(run.channels[PEAK_CELL].prb(antenna) for _ in range(2))
+            eaxc = parser.eaxc_id(PEAK_CELL, antenna, cell_position=0, antenna_position=8, other=0x30F0)
+            messages.append(parser.uplane_message(eaxc, 0, 0, 0, symbol, [(0, 2, prbs)]))
+    run.send(messages)
+    run.wait_dm()
+    check_peak(run.model.partitions[PEAK_CELL], PEAK_SYMBOL)
+    run.read(partition_address(PEAK_CELL, regs.PEAK_ERROR))
     run.counters()
     return run
+
+
+PEAK_CELL = 2
+PEAK_SYMBOL = 4
+
+
+def check_peak(partition, symbol):
+    """Stops unless PEAK_ERROR holds the symbol's largest slicer error and the last RE of each of its
+    blocks has a smaller one, so the read tells the peak from the latest error in any block order."""
+    registers = partition.registers
+    errors = symbol_errors(partition, symbol)
+    if (registers.peak_symbol, registers.peak_error) != (symbol, max(max(block) for block in errors)):
+        raise SystemExit(f"subframes: PEAK_ERROR does not hold the largest error of symbol {symbol}")
+    last_errors = [block[-1] for block in errors]
+    if max(last_errors) >= registers.peak_error:
+        raise SystemExit(f"subframes: the last RE of a block of symbol {symbol} reaches the peak {registers.peak_error}"
+                         f" (last errors {last_errors})")
+
+
+def symbol_errors(partition, symbol):
+    """Slicer errors of the even REs of each block of a symbol, at the modulation table in use at the end."""
+    errors = []
+    for block, block_symbol, emitted in partition.blocks:
+        if block_symbol == symbol:
+            order = partition.registers.mod_active[block]
+            errors.append([slicer.slice_parts(real, imag, order)[2] for _, _, real, imag in emitted[::2]])
+    return errors
 
 
 # revision b: cell 2 takes the thresholds below over AHB-Lite, and cell 5 keeps the reset value
