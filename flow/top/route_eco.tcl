@@ -18,8 +18,8 @@ report_worst_slack -min > $report_dir/6_4_hold_before.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 >> $report_dir/6_4_hold_before.txt
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_4_electrical_before.txt
 
-if {!$::env(TOP_ROUTE_ECO)} {
-  puts "route eco: off (TOP_ROUTE_ECO=0), the route repair's database is passed on"
+if {!$::env(TOP_ROUTE_ECO) && !$::env(TOP_SLEW_ECO)} {
+  puts "route eco: off (TOP_ROUTE_ECO=0, TOP_SLEW_ECO=0), the route repair's database is passed on"
   write_db $top_dir/6_4_route_eco.odb
   exit
 }
@@ -48,70 +48,114 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew is not mended here. In run 088 repair_design on the extracted wires buffered the 32 nets that
-# were over the limit with HB1xp67 delay cells beside their drivers, since the new nets had no parasitics,
-# and the route of the changed nets ended with 787 violations on those nets.
-
-# Hold: the route repair's threshold swaps leave a few misses of up to 8 ps, where no gate on the path had
-# a faster twin left to slow. Each such endpoint gets delay buffers ahead of its pin, placed beside it.
-set delay_cell BUFx2_ASAP7_75t_R
-set delay_master [[ord::get_db] findMaster $delay_cell]
-set hold_margin 4.0
-set setup_floor 10.0
-set most_per_pin 3
-
-# one endpoint at a time, worst first, each checked again after every buffer
-set added 0
-set reverted 0
-set touched {}
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+# Slew is not mended with cells here. In run 088 repair_design on the extracted wires buffered the 32 nets
+# that were over the limit with HB1xp67 delay cells beside their drivers, since the new nets had no
+# parasitics, and the route of the changed nets ended with 787 violations on those nets.
+#
+# Spans over a partition that the slew plan's estimate did not pick out take its M7 spacing rule here, on the
+# extracted wires, and are routed again. In run 090 the 30 nets with the rule came out of extraction at 103 to
+# 210 ps, from 288 to 510 ps on the plan's estimate, while four without it were 326 to 393 ps against the
+# 320 ps limit at SS and 21 more were within 10% of it; the estimate told them apart from the rest no better
+# than their length did. Every signal net whose slew on the extracted wires comes within 15% of the limit
+# therefore loses its wires and takes the rule, which is set after the stage's global route, as in the plan.
+set slew_nets {}
+if {$::env(TOP_SLEW_ECO)} {
+  set crossing_rule [$block findNonDefaultRule crossing_spacing]
+  if {$crossing_rule eq "NULL"} {
+    error "slew eco: the slew plan's rule crossing_spacing is not in the database"
+  }
+  # the limit, from the worst pin's line, in the units of the timing session, as the slews below
+  report_check_types -max_slew > $report_dir/6_4_slew_limit.txt
+  set stream [open $report_dir/6_4_slew_limit.txt]
+  set limit_report [read $stream]
+  close $stream
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $limit_report -> worst_pin slew_limit worst_slew]} {
+    error "slew eco: no slew limit in the report:\n$limit_report"
+  }
+  set slew_floor [expr {0.85 * $slew_limit}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getNonDefaultRule] ne "NULL"} continue
+    set slew 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+      set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+      if {[llength $pin] != 1} {
+        error "slew eco: no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]"
+      }
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$slew > $slew_floor} {
+      lappend slew_nets $net
+      puts [format "slew eco: %s %.1f ps on the extracted wires, takes the spacing rule" [$net getName] $slew]
+    }
+  }
+  puts [format "slew eco: %d nets over %.1f ps (85%% of the %.1f ps limit; worst %s %.1f ps)" [llength $slew_nets] \
+    $slew_floor $slew_limit $worst_pin $worst_slew]
 }
-foreach name $endpoints {
-  set pin [get_pins $name]
-  if {[catch {sta::sta_to_db_pin $pin} target] || $target eq "NULL"} {
-    puts "hold eco: $name is not a cell pin, left as it is"
-    continue
-  }
-  set owner [$target getInst]
-  set location [$owner getLocation]
-  set buffers {}
-  while {[get_property $pin slack_min] < $hold_margin && [llength $buffers] < $most_per_pin} {
-    set feeding [$target getNet]
-    set label hold_eco_[expr {$added + [llength $buffers]}]
-    set buffer [odb::dbInst_create $block $delay_master $label]
-    set out [odb::dbNet_create $block ${label}_out]
-    $target disconnect
-    [$buffer findITerm A] connect $feeding
-    [$buffer findITerm Y] connect $out
-    $target connect $out
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    lappend buffers [list $buffer $feeding $out]
-  }
 
-  # a buffer that costs the setup check is taken out again, with the ones after it
-  while {[llength $buffers] && [get_property $pin slack_max] < $setup_floor} {
-    lassign [lindex $buffers end] buffer feeding out
-    set buffers [lrange $buffers 0 end-1]
-    $target disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out
-    $target connect $feeding
-    incr reverted
+set touched $slew_nets
+if {$::env(TOP_ROUTE_ECO)} {
+  # Hold: the route repair's threshold swaps leave a few misses of up to 8 ps, where no gate on the path had
+  # a faster twin left to slow. Each such endpoint gets delay buffers ahead of its pin, placed beside it.
+  set delay_cell BUFx2_ASAP7_75t_R
+  set delay_master [[ord::get_db] findMaster $delay_cell]
+  set hold_margin 4.0
+  set setup_floor 10.0
+  set most_per_pin 3
+
+  # one endpoint at a time, worst first, each checked again after every buffer
+  set added 0
+  set reverted 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
   }
-  foreach entry $buffers {
-    lassign $entry buffer feeding out
-    lappend touched $feeding $out
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    if {[catch {sta::sta_to_db_pin $pin} target] || $target eq "NULL"} {
+      puts "hold eco: $name is not a cell pin, left as it is"
+      continue
+    }
+    set owner [$target getInst]
+    set location [$owner getLocation]
+    set buffers {}
+    while {[get_property $pin slack_min] < $hold_margin && [llength $buffers] < $most_per_pin} {
+      set feeding [$target getNet]
+      set label hold_eco_[expr {$added + [llength $buffers]}]
+      set buffer [odb::dbInst_create $block $delay_master $label]
+      set out [odb::dbNet_create $block ${label}_out]
+      $target disconnect
+      [$buffer findITerm A] connect $feeding
+      [$buffer findITerm Y] connect $out
+      $target connect $out
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      lappend buffers [list $buffer $feeding $out]
+    }
+
+    # a buffer that costs the setup check is taken out again, with the ones after it
+    while {[llength $buffers] && [get_property $pin slack_max] < $setup_floor} {
+      lassign [lindex $buffers end] buffer feeding out
+      set buffers [lrange $buffers 0 end-1]
+      $target disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      $target connect $feeding
+      incr reverted
+    }
+    foreach entry $buffers {
+      lassign $entry buffer feeding out
+      lappend touched $feeding $out
+    }
+    incr added [llength $buffers]
+    puts [format "hold eco: %s %d buffers, hold %.1f ps, setup %.1f ps" $name [llength $buffers] \
+      [get_property $pin slack_min] [get_property $pin slack_max]]
   }
-  incr added [llength $buffers]
-  puts [format "hold eco: %s %d buffers, hold %.1f ps, setup %.1f ps" $name [llength $buffers] \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
+  puts "hold eco: $added delay buffers on [llength $endpoints] endpoints, $reverted taken out for setup"
+  detailed_placement -max_displacement {10 4}
+  check_placement -verbose
 }
-puts "hold eco: $added delay buffers on [llength $endpoints] endpoints, $reverted taken out for setup"
-detailed_placement -max_displacement {10 4}
-check_placement -verbose
 
 # every net whose pins changed, and every net of a resized cell, is routed again
 foreach net [$block getNets] {
@@ -178,6 +222,9 @@ set_global_routing_layer_adjustment M3-$::env(TOP_MAX_LAYER) 0.10
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/6_4_congestion.rpt
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
+foreach net $slew_nets {
+  $net setNonDefaultRule $crossing_rule
+}
 
 # the changed nets lose their old wires and are routed again; the router's first pass still checks the
 # whole die, which took 35 minutes on run 082

@@ -128,6 +128,9 @@ top-route: top-global-route
 # in the channel of feed 5's hub stage that 64 iterations did not clear.
 TOP_ROUTE_ECO ?= 0
 export TOP_ROUTE_ECO
+# The route ECO's spacing rule on the nets within 15% of the slew limit on the extracted wires is on.
+TOP_SLEW_ECO ?= 1
+export TOP_SLEW_ECO
 
 # the last repair, on the routed wires extracted in a session of their own, then delay buffers on the
 # hold misses that it leaves, routed again incrementally
@@ -139,7 +142,7 @@ top-route-repair: top-route
 	  flow/top/route_repair.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_3_route_repair.odb --log $(TOP_DIR)/log/6_3_route_repair.log -- $(TOP_TCL) flow/top/route_repair.tcl
 	$(STAMP) $(TOP_DIR)/6_4_route_eco --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
-	  flow/top/route_eco.tcl $(TOP_LOAD) --set TOP_ROUTE_ECO=$(TOP_ROUTE_ECO) \
+	  flow/top/route_eco.tcl $(TOP_LOAD) --set TOP_ROUTE_ECO=$(TOP_ROUTE_ECO) TOP_SLEW_ECO=$(TOP_SLEW_ECO) \
 	  --out $(TOP_DIR)/6_4_route_eco.odb --log $(TOP_DIR)/log/6_4_route_eco.log -- $(TOP_TCL) flow/top/route_eco.tcl
 
 # fill, then the database, DEF and netlist, and the GDS with the partition's own
