@@ -219,11 +219,13 @@ A stage of its own follows the global route stage (``flow/top/slew_plan.tcl``, s
 - The global route stage ends on an incremental route that moves nets after its last repair, and in run 089 that left 5 pins over the limit on its own estimate (up to 442 ps). Four of them came to 438 to 515 ps once extracted, on nets that the router had taken up the channel between the columns on M2 and M3. The stage therefore routes the design globally again with the same layers and derating, and repairs slew on that route with the global route stage's capacitance (1.5 times the platform's), at most three times, each followed by an incremental route.
 - The other nine pins were at the far end of spans from one channel to the next over a partition, 192 to 240 um and almost all of it on M7, the one layer that the partitions leave to the top (327 to 378 ps). Their extracted capacitance was 1.75 times the platform's figure, four fifths of it coupling to the wires beside them, above the 1.55 that the stations' span was derived with. A driver of twice the strength (``BUFx24`` for ``BUFx12f``) gained only 12 ps on the extracted wires, since the wire's own delay dominates, and no repeater can stand over a partition. A net that runs more than 150 um over the partitions (by the shorter L between its driver and each load), and whose slew on the global route's estimate at 1.75 times the platform's capacitance is over 288 ps, therefore takes a routing rule that keeps a free track beside it on M7 (spacing 0.096 um for the layer's 0.032 um). The rule is set after global routing. With it set before, on every layer or on M7 alone, the global router gave it up net by net to relieve congestion elsewhere (169 nets in 13 minutes, and still going). Given after global routing to all 1,072 nets over the partitions, it made the detailed router's first pass about four times as slow (50% of it in 38 minutes, against 9 in run 089), so that route was stopped.
 
-In run 090 the stage took 6 minutes. Its repair inserted 58, 10 and 8 buffers in three rounds and left 2 pins over the limit on its estimate, and 30 of the 1,072 crossing nets took the rule. Once extracted, no net up the channel between the columns and none of the 30 ruled nets is over the limit. Six other crossing nets are (322 to 403 ps at SS), and the estimate had put them at only 190 to 284 ps. Over every load pin the estimate read above 150 ps, extraction gave 0.63 times the estimate at the median, but 1.4 to 1.7 times on these six, so the estimate cannot pick out the crossings that will miss (a threshold of 200 ps would select 8,422 pins and still leave two of the six). The rule belongs on every crossing net, which needs a detailed route of about two hours, or the crossings must be shortened.
+In run 090 the stage took 6 minutes. Its repair inserted 58, 10 and 8 buffers in three rounds and left 2 pins over the limit on its estimate, and 30 of the 1,072 crossing nets took the rule. Once extracted, no net up the channel between the columns and none of the 30 ruled nets is over the limit. Six other crossing nets are (322 to 403 ps at SS), and the estimate had put them at only 190 to 284 ps. Over every load pin the estimate read above 150 ps, extraction gave 0.63 times the estimate at the median, but 1.4 to 1.7 times on these six, so the estimate cannot pick out the crossings that will miss (a threshold of 200 ps would select 8,422 pins and still leave two of the six). The nets that extraction puts near the limit therefore take the rule in the route ECO stage below.
 
 Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a hold path under 2 ps of slack, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. A path with no gate, such as a scan hop from one flop's output straight into the next one's scan input, slows its launch flop instead, whose twin of the slower threshold has a longer clock-to-output delay. On run 087's routed database this took the one hold miss at FF, a scan hop in the merge, from -1.3 ps to +2.3 ps with 12 swaps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
-The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``). Every cell already placed is locked. The resizer buffers the nets still over the slew limit on the extracted wires, and the legalizer moves the new buffers into the channels' rows. Each endpoint whose hold slack is under 4 ps then gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. Only the nets whose pins changed, the nets of resized cells and the signal nets of the old cells that abut a new one lose their wires and are routed again. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 the stage placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. The stage is therefore off by default (``TOP_ROUTE_ECO=0``) and passes the route repair's database on, with the hold misses that the repair leaves.
+The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``), on the same extracted wires. Every signal net whose slew there comes within 15% of the limit (272 ps of 320 ps at SS) takes the slew plan's M7 spacing rule. A net already over the limit, or one that has the rule and still comes within 15% of it, takes a second rule that also doubles its width on M7 (0.064 um), which halves the resistance of a wire that no repeater can break. The nets lose their wires and are routed again, with guides from a global route of the whole design and the rules set after it, as in the slew plan. On run 090's routed database, 33 nets took a rule. With the spacing rule alone (run 092) the detailed router went from 48 violations after its first pass to none after its fifth, in 62 minutes on 12 threads, and the worst pin came down from 392.8 to 365.0 ps on a straight M7 wire of 244 um, with one other pin at 320.2 ps. The wide rule on the nets over the limit came next (run 093). The stage also routes again the two scan enable nets of the hub on which the sign-off of run 090 found a corner spacing on M3 that the router had not reported.
+
+The stage can also mend hold with delay cells (``TOP_ROUTE_ECO=1``). Every cell already placed is locked, each endpoint whose hold slack is under 4 ps gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. The nets whose pins changed and the signal nets of the old cells that abut a new one are routed again with the rest. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 this part placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. It is therefore off by default, and the hold misses that the threshold swaps leave stay as they are.
 
 The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
 

@@ -58,12 +58,18 @@ foreach inst [$block getInsts] {
 # 320 ps limit at SS and 21 more were within 10% of it; the estimate told them apart from the rest no better
 # than their length did. Every signal net whose slew on the extracted wires comes within 15% of the limit
 # therefore loses its wires and takes the rule, which is set after the stage's global route, as in the plan.
+# The rule alone took the worst of them, 244 um of M7, from 392.8 to 365.0 ps (run 092), so a net already
+# over the limit, or one that has the rule and still comes within 15% of it, takes a wire of twice the
+# width on M7 as well, which halves its resistance.
 set slew_nets {}
+set rules {}
 if {$::env(TOP_SLEW_ECO)} {
   set crossing_rule [$block findNonDefaultRule crossing_spacing]
   if {$crossing_rule eq "NULL"} {
     error "slew eco: the slew plan's rule crossing_spacing is not in the database"
   }
+  create_ndr -name crossing_wide -spacing {M7 0.096} -width {M7 0.064}
+  set wide_rule [$block findNonDefaultRule crossing_wide]
   # the limit, from the worst pin's line, in the units of the timing session, as the slews below
   report_check_types -max_slew > $report_dir/6_4_slew_limit.txt
   set stream [open $report_dir/6_4_slew_limit.txt]
@@ -75,7 +81,8 @@ if {$::env(TOP_SLEW_ECO)} {
   set slew_floor [expr {0.85 * $slew_limit}]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getNonDefaultRule] ne "NULL"} continue
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] ne "crossing_spacing"} continue
     set slew 0
     foreach term [$net getITerms] {
       if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
@@ -85,8 +92,13 @@ if {$::env(TOP_SLEW_ECO)} {
       }
       set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {$slew > $slew_floor} {
+    if {$slew > $slew_limit || ($rule ne "NULL" && $slew > $slew_floor)} {
       lappend slew_nets $net
+      lappend rules $wide_rule
+      puts [format "slew eco: %s %.1f ps on the extracted wires, takes the wide rule" [$net getName] $slew]
+    } elseif {$slew > $slew_floor} {
+      lappend slew_nets $net
+      lappend rules $crossing_rule
       puts [format "slew eco: %s %.1f ps on the extracted wires, takes the spacing rule" [$net getName] $slew]
     }
   }
@@ -95,6 +107,18 @@ if {$::env(TOP_SLEW_ECO)} {
 }
 
 set touched $slew_nets
+
+# Two scan enable nets of the hub meet corner to corner on M3 at (101.403, 602.775) um, beside a patch that
+# the router added at the end of one of them. The sign-off's routing and drc checks both report it on run
+# 090 (M3.S.6, 20 nm), and run 092 kept both wires, while the router reported no violation, so both nets
+# are routed again.
+foreach name {net5405 net5406} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "route eco: no net $name"
+  }
+  lappend touched $net
+}
 if {$::env(TOP_ROUTE_ECO)} {
   # Hold: the route repair's threshold swaps leave a few misses of up to 8 ps, where no gate on the path had
   # a faster twin left to slow. Each such endpoint gets delay buffers ahead of its pin, placed beside it.
@@ -222,8 +246,8 @@ set_global_routing_layer_adjustment M3-$::env(TOP_MAX_LAYER) 0.10
 pin_access
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $report_dir/6_4_congestion.rpt
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) -clock M4-$::env(TOP_MAX_LAYER)
-foreach net $slew_nets {
-  $net setNonDefaultRule $crossing_rule
+foreach net $slew_nets rule $rules {
+  $net setNonDefaultRule $rule
 }
 
 # the changed nets lose their old wires and are routed again; the router's first pass still checks the
