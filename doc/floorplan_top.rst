@@ -223,7 +223,7 @@ In run 090 the stage took 6 minutes. Its repair inserted 58, 10 and 8 buffers in
 
 Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a hold path under 2 ps of slack, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. A path with no gate, such as a scan hop from one flop's output straight into the next one's scan input, slows its launch flop instead, whose twin of the slower threshold has a longer clock-to-output delay. On run 087's routed database this took the one hold miss at FF, a scan hop in the merge, from -1.3 ps to +2.3 ps with 12 swaps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
-The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``), on the same extracted wires. Every signal net whose slew there comes within 15% of the limit (272 ps of 320 ps at SS) takes the slew plan's M7 spacing rule. A net already over the limit, or one that has the rule and still comes within 15% of it, takes a second rule that also doubles its width on M7 (0.064 um), which halves the resistance of a wire that no repeater can break. The nets lose their wires and are routed again, with guides from a global route of the whole design and the rules set after it, as in the slew plan. On run 090's routed database, 33 nets took a rule. With the spacing rule alone (run 092) the detailed router went from 48 violations after its first pass to none after its fifth, in 62 minutes on 12 threads, and the worst pin came down from 392.8 to 365.0 ps on a straight M7 wire of 244 um, with one other pin at 320.2 ps. The wide rule on the nets over the limit came next (run 093). The stage also routes again the two scan enable nets of the hub on which the sign-off of run 090 found a corner spacing on M3 that the router had not reported.
+The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``), on the same extracted wires. Every signal net whose slew there comes within 15% of the limit (272 ps of 320 ps at SS) takes the slew plan's M7 spacing rule. A net already over the limit whose one load is a buffer on the far side of a partition also has that buffer moved to the partition's edge (its outline's edge nearest the buffer, on the side away from the driver), so that the span ends where the partition does; the detailed placer then legalises it within 10 um, and the moved buffer's nets are routed again with the others. The nets lose their wires and are routed again, with guides from a global route of the whole design and the rules set after it, as in the slew plan. On run 090's routed database, 33 nets took the rule. With the rule alone (run 092) the detailed router went from 48 violations after its first pass to none after its fifth, in 62 minutes on 12 threads, and the worst pin came down from 392.8 to 365.0 ps on a straight M7 wire of 244 um from the channel below ``u_part2`` to ``wire375``, a repeater 62 um into the hub, with one other pin at 320.2 ps. Run 093 gave the nets over the limit a rule of twice the M7 width (0.064 um) in place of the move, and the router again ended with no violation (98 violations after its first pass, none after its fifth, 56 minutes), but the two pins read 365.0 and 320.3 ps: extraction takes each layer's resistance per length whatever the wire's width (3,279 ohm for the 244 um net, 13.4 ohm/um), so a wider wire gains nothing that sign-off can see, and the wide rule was dropped. The move replaces it. On run 090's route repair database, a trial of the stage up to its route (stopped before the router) moved ``wire375`` 62.5 um to ``u_part2``'s north edge and three other buffers 6 to 10 um, legalised with at most 4.3 um of displacement, and left 47 nets to route; the move has not been routed or timed yet. The stage also routes again the two scan enable nets of the hub on which the sign-off of run 090 found a corner spacing on M3 that the router had not reported; in run 093 the router reported no violation on them, and the sign-off's routing check has not been run on that route.
 
 The stage can also mend hold with delay cells (``TOP_ROUTE_ECO=1``). Every cell already placed is locked, each endpoint whose hold slack is under 4 ps gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. The nets whose pins changed and the signal nets of the old cells that abut a new one are routed again with the rest. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 this part placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear. It is therefore off by default, and the hold misses that the threshold swaps leave stay as they are.
 

@@ -58,18 +58,27 @@ foreach inst [$block getInsts] {
 # 320 ps limit at SS and 21 more were within 10% of it; the estimate told them apart from the rest no better
 # than their length did. Every signal net whose slew on the extracted wires comes within 15% of the limit
 # therefore loses its wires and takes the rule, which is set after the stage's global route, as in the plan.
-# The rule alone took the worst of them, 244 um of M7, from 392.8 to 365.0 ps (run 092), so a net already
-# over the limit, or one that has the rule and still comes within 15% of it, takes a wire of twice the
-# width on M7 as well, which halves its resistance.
+#
+# The rule alone took the worst of them from 392.8 to 365.0 ps (run 092), a straight M7 wire of 244 um from
+# the channel below u_part2 to a repeater 62 um into the hub, and a rule of twice the width did no better,
+# since extraction takes the layer's resistance per length whatever the width (run 093). A net over the
+# limit whose one load is a buffer beyond a partition therefore has that buffer moved to the partition's
+# edge, so that the span ends where the partition does.
 set slew_nets {}
 set rules {}
+set moved {}
+set moved_insts {}
 if {$::env(TOP_SLEW_ECO)} {
   set crossing_rule [$block findNonDefaultRule crossing_spacing]
   if {$crossing_rule eq "NULL"} {
     error "slew eco: the slew plan's rule crossing_spacing is not in the database"
   }
-  create_ndr -name crossing_wide -spacing {M7 0.096} -width {M7 0.064}
-  set wide_rule [$block findNonDefaultRule crossing_wide]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
   # the limit, from the worst pin's line, in the units of the timing session, as the slews below
   report_check_types -max_slew > $report_dir/6_4_slew_limit.txt
   set stream [open $report_dir/6_4_slew_limit.txt]
@@ -92,21 +101,84 @@ if {$::env(TOP_SLEW_ECO)} {
       }
       set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {$slew > $slew_limit || ($rule ne "NULL" && $slew > $slew_floor)} {
-      lappend slew_nets $net
-      lappend rules $wide_rule
-      puts [format "slew eco: %s %.1f ps on the extracted wires, takes the wide rule" [$net getName] $slew]
-    } elseif {$slew > $slew_floor} {
+    if {$slew > $slew_floor} {
       lappend slew_nets $net
       lappend rules $crossing_rule
       puts [format "slew eco: %s %.1f ps on the extracted wires, takes the spacing rule" [$net getName] $slew]
     }
+    if {$slew > $slew_limit} {
+      lappend moved [list $net $slew]
+    }
+  }
+
+  # the far buffer of a span over the limit moves to the edge of the partition it crosses
+  foreach entry $moved {
+    lassign $entry net slew
+    set driver ""
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        lappend loads [$term getInst]
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || $driver eq "" || ![string match BUF* [[$load getMaster] getName]]} {
+      puts [format "slew eco: %s %.1f ps has no single buffer load, left to the rule alone" [$net getName] $slew]
+      continue
+    }
+    set from [$driver getBBox]
+    set to [$load getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+    set x1 [expr {([$to xMin] + [$to xMax]) / 2}]
+    set y1 [expr {([$to yMin] + [$to yMax]) / 2}]
+    set target ""
+    set best 0
+    foreach box $partitions {
+      if {$x1 > [$box xMin] && $x1 < [$box xMax] && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
+        set edge [expr {$y1 > $y0 ? [$box yMax] : [$box yMin] - [$to getDY]}]
+        set candidate [list [$to xMin] $edge]
+        set gain [expr {abs($y1 - $edge)}]
+      } elseif {$y1 > [$box yMin] && $y1 < [$box yMax] && min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax]} {
+        set edge [expr {$x1 > $x0 ? [$box xMax] : [$box xMin] - [$to getDX]}]
+        set candidate [list $edge [$to yMin]]
+        set gain [expr {abs($x1 - $edge)}]
+      } else {
+        continue
+      }
+      if {$target eq "" || $gain < $best} {
+        set target $candidate
+        set best $gain
+      }
+    }
+    if {$target eq ""} {
+      puts [format "slew eco: %s %.1f ps crosses no partition, left to the rule alone" [$net getName] $slew]
+      continue
+    }
+    $load setPlacementStatus PLACED
+    $load setLocation {*}$target
+    lappend moved_insts $load
+    puts [format "slew eco: %s moved %.1f um to the partition's edge for %s (%.1f ps)" [$load getName] \
+      [expr {$best / double($dbu)}] [$net getName] $slew]
   }
   puts [format "slew eco: %d nets over %.1f ps (85%% of the %.1f ps limit; worst %s %.1f ps)" [llength $slew_nets] \
     $slew_floor $slew_limit $worst_pin $worst_slew]
 }
 
 set touched $slew_nets
+if {[llength $moved_insts]} {
+  detailed_placement -max_displacement {10 10}
+  check_placement -verbose
+  foreach inst $moved_insts {
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$term getNet]
+      }
+    }
+  }
+}
 
 # Two scan enable nets of the hub meet corner to corner on M3 at (101.403, 602.775) um, beside a patch that
 # the router added at the end of one of them. The sign-off's routing and drc checks both report it on run
@@ -204,7 +276,7 @@ foreach inst [$block getInsts] {
 # routed again too.
 set fresh {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
+  if {![dict exists $masters [$inst getName]] || [lsearch -exact $moved_insts $inst] >= 0} {
     set box [$inst getBBox]
     lappend fresh [list [expr {[$box xMin] - $dbu}] [$box yMin] [expr {[$box xMax] + $dbu}] [$box yMax]]
   }
