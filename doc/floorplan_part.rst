@@ -224,7 +224,7 @@ Run 060 routed with no violation, met setup and hold in ``func`` at every corner
 Physical ECO
 ~~~~~~~~~~~~
 
-Revisions A and B are made on the base's final database by ``flow/part/eco.py``, with the revision's synthesized netlist linked into a database of its own (``flow/part/eco_link.tcl``). Floorplan, macros, pins, power grid and clock buffers are left as they are, and no base cell is moved. ``make eco-a-views`` and ``make eco-b-views`` rebuild each revision from the base in four steps: the eco itself (``eco-X-place``), the route of the changed nets with extraction and the base's threshold-swap repair (``eco-X-route``), fill and the GDS (``eco-X-final``), and the hand-off views under the base's file names in ``build/eco_X/urc_part/views`` (``eco-X-views``). The stages after the route are the base's own scripts, run with ``PART_DIR`` set to the revision's folder.
+Revisions A and B are made on the base's final database by ``flow/part/eco.py``, with the revision's synthesized netlist linked into a database of its own (``flow/part/eco_link.tcl``). Floorplan, macros, pins, power grid and clock buffers are left as they are, and no base cell is moved. ``make eco-a-views`` and ``make eco-b-views`` rebuild each revision from the base in four steps: the eco itself (``eco-X-place``), the route of the changed nets with extraction and the base's threshold-swap repair (``eco-X-route``), fill and the GDS (``eco-X-final``), and the hand-off views under the base's file names in ``build/eco_X/urc_part/views`` (``eco-X-views``). The stages after the route are the base's own scripts, run with ``PART_DIR`` set to the revision's folder. The threshold-swap repair of a revision leaves the gates of every path that starts or ends at a port as they are (``REPAIR_PORT_PATHS=0``), because the top was signed off on the base's port timing: in the first route of revision B it had moved the hold buffer on ``ul_data[52]`` to SLVT, which took that input's setup constraint in the slow view from +21.9 to -32.1 ps and its hold constraint up by 53.5 ps, against at most 2.8 ps at any other port. Revision A's run 091 was built before this rule; its views differ from the base's by at most 0.9 ps at any port.
 
 The changed logic is found by comparing the two netlists at their registers, macros, clock gates and output ports, which keep their names in synthesis. Every register, macro and port output is driven with the same 4,096 patterns in both netlists, seeded by its name, and every net takes the value of its driving cell's Liberty function. The patterns come in blocks whose ones fall at a rate of 1/2, 3/4, 1/4, 7/8, 1/8, 31/32 and 1/32, because uniform patterns almost never carry a rounding increment through the upper bits of a sum. An endpoint whose input differs on any pattern is changed, and a register that the base lacks is new.
 

@@ -60,7 +60,7 @@ eco-a-route: eco-a-place
 	@$(STAMP) $(ECO_A_PART_DIR)/6_3_route_repair --in $(ECO_A_PART_DIR)/6_2_route.odb $(ECO_A_PART_DIR)/6_2_route.spef \
 	  flow/part/route_repair.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
 	  --out $(ECO_A_PART_DIR)/6_3_route_repair.odb --log $(ECO_A_PART_DIR)/log/6_3_route_repair.log \
-	  -- $(ECO_A_RUN) openroad -exit -no_init flow/part/route_repair.tcl
+	  -- $(ECO_A_RUN) REPAIR_PORT_PATHS=0 openroad -exit -no_init flow/part/route_repair.tcl
 
 eco-a-final: eco-a-route
 	@$(STAMP) $(ECO_A_PART_DIR)/6_4_final --in $(ECO_A_PART_DIR)/6_3_route_repair.odb flow/part/finish.tcl \

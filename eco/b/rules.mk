@@ -74,7 +74,7 @@ eco-b-route: eco-b-place
 	@$(STAMP) $(ECO_B_PART_DIR)/6_3_route_repair --in $(ECO_B_PART_DIR)/6_2_route.odb $(ECO_B_PART_DIR)/6_2_route.spef \
 	  flow/part/route_repair.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
 	  --out $(ECO_B_PART_DIR)/6_3_route_repair.odb --log $(ECO_B_PART_DIR)/log/6_3_route_repair.log \
-	  -- $(ECO_B_RUN) openroad -exit -no_init flow/part/route_repair.tcl
+	  -- $(ECO_B_RUN) REPAIR_PORT_PATHS=0 openroad -exit -no_init flow/part/route_repair.tcl
 
 eco-b-final: eco-b-route
 	@$(STAMP) $(ECO_B_PART_DIR)/6_4_final --in $(ECO_B_PART_DIR)/6_3_route_repair.odb flow/part/finish.tcl \

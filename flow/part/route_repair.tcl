@@ -17,13 +17,25 @@ report_worst_slack -min >> $report_dir/6_3_before_repair.txt
 # and pins and so needs no new routing. A detailed route after repair_timing with new cells stopped
 # on pins that the existing wires left without an access point (DRT-1231), and repair_timing with
 # only threshold swaps crashed.
+#
+# An ECO leaves the gates of paths that start or end at a port as they are (REPAIR_PORT_PATHS=0), since
+# the top was signed off on the base's port timing: revision B's repair had moved a hold buffer on
+# ul_data[52] to SLVT, which raised that input's hold constraint in the slow view by 53.5 ps (design
+# review, E-7).
 set setup_margin 5
 set swapped 0
+set port_paths_kept 0
+set repair_ports [expr {[info exists ::env(REPAIR_PORT_PATHS)] ? $::env(REPAIR_PORT_PATHS) : 1}]
 for {set pass 1} {$pass <= 40} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin]
   if {[llength $paths] == 0} break
   set progress 0
   foreach path $paths {
+    if {!$repair_ports && ([get_property [get_property $path startpoint] is_port]
+                           || [get_property [get_property $path endpoint] is_port])} {
+      incr port_paths_kept
+      continue
+    }
     set best ""
     set best_delay 0
     set previous 0
@@ -53,6 +65,9 @@ for {set pass 1} {$pass <= 40} {incr pass} {
   if {$progress == 0} break
 }
 puts "route repair: gates moved to SLVT $swapped"
+if {!$repair_ports} {
+  puts "route repair: port paths left as they are $port_paths_kept (in all passes)"
+}
 write_db $part_dir/6_3_route_repair.odb
 
 # reports
