@@ -312,7 +312,7 @@ Mutant 108 compares the retire with window slot 0 where it means slot 1, so slot
 
 Mutant 93 holds true the whole condition that starts a new symbol in the peak logic of ``u_part2``'s weight applier, so ``peak_running`` takes every slicer error instead of the larger one, and ``peak_error`` is loaded at every result. ``peak_valid`` has its own compare and still rises in the cycle after a symbol's first result, so the registers take ``peak_error`` on the same edge as without the mutant, but it then holds the finished symbol's last error instead of its largest. Before ``subframes`` was extended, every read of cell 2's ``PEAK_ERROR`` in the base's runs came before cell 2 had finished a symbol (0 in ``serial``, ``core_reset``, ``registers`` and ``subframes``) or after DMRS symbol 2, whose blocks are combined with zero weights, so that every error saturates at 0xFF and the last equals the largest (0x000002FF in ``workload``, ``fab_reset`` and ``malformed``). The ``subframes`` run now ends with cell 2's block 0 under a 256QAM table, and symbol 5 publishes the peak of symbol 4, 0x3F at its first RE, while its last RE has an error of 0x0F. With the mutant both reads of cell 2's ``PEAK_ERROR`` that follow give 0x0000040F against 0x0000043F. The generator stops unless the peak lies above the error of the last RE of every block of that symbol, so the read tells the two apart in any order of the blocks. The same failure was seen on a copy of the RTL in which only ``u_part2`` carries the change.
 
-The function checks were then run as ``signoff run signoff/urc_top.toml -j 2 --only lock,design,bench,coverage,mutants``, with the address space of every process limited to 3.5 GB (``prlimit --as``). Every check passes, with 98.47% of lines (2,184 of 2,218) and 95.36% of branches (864 of 906) covered. Mutant 93 fails ``subframes``, and the check catches 29 of the 30 mutants of its full draw and 17 of 20 control mutants. Its proofs of equivalence stopped for lack of memory (``std::bad_alloc`` in Yosys, where the check needs about 9 GB at its peak), so mutants 0 and 107, which earlier runs proved equivalent and replaced, count as survivors in these figures, and the control survivors are 100, 104 and 107. Without that limit, the same checks in a clean clone of commit ``0db1350`` (``make ci``, ``--only lock,design,bench,mutants,coverage`` with ``-j 5``, 18 minutes) proved mutants 0 and 107 equivalent again, caught mutant 93 on ``subframes`` and the other 28 of the full draw, and left 100 and 104 as the only control survivors (17 of 20 caught, one equivalent).
+The function checks were then run as ``signoff run signoff/urc_top.toml -j 2 --only lock,design,bench,coverage,mutants``, with the address space of every process limited to 3.5 GB (``prlimit --as``). Every check passes, with 98.47% of lines (2,184 of 2,218) and 95.36% of branches (864 of 906) covered. Mutant 93 fails ``subframes``, and the check catches 29 of the 30 mutants of its full draw and 17 of 20 control mutants. Its proofs of equivalence stopped for lack of memory (``std::bad_alloc`` in Yosys, where the check needs about 9 GB at its peak), so mutants 0 and 107, which earlier runs proved equivalent and replaced, count as survivors in these figures, and the control survivors are 100, 104 and 107. Without that limit, the same checks in a clean clone of commit ``0db1350`` (``make ci``, ``--only lock,design,bench,mutants,coverage`` with ``-j 5``, 18 minutes) proved mutants 0 and 107 equivalent again, caught the other 30 mutants of the full draw (22 and 25 by stopping a run) and mutant 93 on ``subframes``, and left 100 and 104 as the only control survivors (17 of 20 caught, one equivalent).
 
 The other two survivors change no output of the top in any case that a run can reach:
 
