@@ -124,6 +124,7 @@ signoff:
 	$(MAKE) -j2 signoff-part-checks signoff-top-build
 	$(MAKE) signoff-top-run
 	$(MAKE) -j4 signoff-top-checks
+	$(MAKE) $(SIGNOFF_ECO_STEPS)
 	@failed=$$(ls $(SIGNOFF_FAILED)); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:" $$failed; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -153,6 +154,49 @@ ir-split-step:
 top-targets-step:
 	$(MAKE) top-targets || touch $(SIGNOFF_FAILED)/top-targets
 .PHONY: top-scan-shift-step flat-timing-step ir-split-step top-targets-step
+
+# Each late change is built from the base's databases once the base is done, and signed off at both
+# levels. Its checks read the revision's own sign-off netlists and reports, in folders of their own.
+ECO_REVISIONS := a b
+SIGNOFF_ECO_STEPS := $(addprefix signoff-eco-,$(ECO_REVISIONS))
+SIGNOFF_ECO_CHECKS := eco-scan-shift-step eco-four-state-step eco-flat-timing-step eco-ir-split-step eco-targets-step
+ECO_PART_REPORT = build/signoff/urc_part_eco_$(ECO)/report.json
+ECO_TOP_REPORT = build/signoff/urc_top_eco_$(ECO)/report.json
+ECO_PART_NETLIST = build/signoff/urc_part_eco_$(ECO)/layout/final.v
+ECO_TOP_NETLIST = build/signoff/urc_top_eco_$(ECO)/layout/final.v
+ECO_FOUR_STATE_BENCH = $(wildcard build/eco_$(ECO)/source/tb/four_state/urc_part_four_state_tb.sv)
+
+.PHONY: $(SIGNOFF_ECO_STEPS) signoff-eco-checks $(SIGNOFF_ECO_CHECKS)
+
+$(SIGNOFF_ECO_STEPS): signoff-eco-%:
+	$(MAKE) eco-$*-views || touch $(SIGNOFF_FAILED)/eco-$*-part-build
+	signoff run signoff/urc_part_eco_$*.toml -j $(SIGNOFF_PART_THREADS) --record --out build/signoff/urc_part_eco_$* \
+	  || touch $(SIGNOFF_FAILED)/urc_part_eco_$*-signoff
+	$(MAKE) eco-$*-top-views || touch $(SIGNOFF_FAILED)/eco-$*-top-build
+	signoff run signoff/urc_top_eco_$*.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/urc_top_eco_$* \
+	  || touch $(SIGNOFF_FAILED)/urc_top_eco_$*-signoff
+	$(MAKE) -j4 ECO=$* signoff-eco-checks
+
+signoff-eco-checks: $(SIGNOFF_ECO_CHECKS)
+eco-scan-shift-step:
+	$(MAKE) top-scan-shift TOP_FINAL_NETLIST=$(ECO_TOP_NETLIST) PART_FINAL_NETLIST=$(ECO_PART_NETLIST) \
+	  SIMS_DIR=build/sims/eco_$(ECO) || touch $(SIGNOFF_FAILED)/eco-$(ECO)-scan-shift
+eco-four-state-step:
+	$(PYTHON) scripts/four_state.py --top urc_part --netlist $(ECO_PART_NETLIST) \
+	  $(if $(ECO_FOUR_STATE_BENCH),--bench $(ECO_FOUR_STATE_BENCH)) --out build/sims/eco_$(ECO)/part_four_state \
+	  || touch $(SIGNOFF_FAILED)/eco-$(ECO)-four-state
+eco-flat-timing-step:
+	$(MAKE) -k -j2 flat-timing FLAT_DIR=build/flat_timing_eco_$(ECO) \
+	  FLAT_TOP_NETLIST=build/eco_$(ECO)/urc_top/6_final.v FLAT_TOP_SPEF=build/eco_$(ECO)/urc_top/views/urc_top.spef \
+	  FLAT_PART_NETLIST=build/eco_$(ECO)/urc_part/views/urc_part.v FLAT_PART_SPEF=build/eco_$(ECO)/urc_part/views/urc_part.spef \
+	  TOP_REPORT=$(ECO_TOP_REPORT) PART_REPORT=$(ECO_PART_REPORT) || touch $(SIGNOFF_FAILED)/eco-$(ECO)-flat-timing
+eco-ir-split-step:
+	$(PYTHON) scripts/check_ir_split.py --part $(ECO_PART_REPORT) --top $(ECO_TOP_REPORT) \
+	  || touch $(SIGNOFF_FAILED)/eco-$(ECO)-ir-split
+eco-targets-step:
+	openroad -python -exit -no_init scripts/check_targets_top.py build/eco_$(ECO)/urc_top/6_final.odb \
+	  build/eco_$(ECO)/urc_part/6_final.odb | tee build/eco_$(ECO)/urc_top/report/targets.txt \
+	  || touch $(SIGNOFF_FAILED)/eco-$(ECO)-targets
 
 # constraints, macros and supplies on the globally placed, stitched partition
 ci-part: part-scan
