@@ -155,13 +155,12 @@ In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released
 Open items
 ----------
 
-No level is signed off. The partition's sign-off run is open on its static VSS drop, 0.512% against its 0.5% share (runs 083 and 085), which also leaves the top open. The top's own run (runs 084 and 085) is open on these figures:
+The partition is signed off (run 086). The top is not. Its last whole sign-off run (run 090) passes setup (+33.4 ps at SS), hold (+2.3 ps at FF), clocks, LVS and IR drop, and ends ``SIGNOFF FAIL`` on these items:
 
-* hold misses by at most 4.3 ps on a few merge and scan inputs,
-* 143 pins at SS are over the slew limit on feed wires that cross a partition or run down the channel between the columns, where no repeater can stand,
-* the router left 3 violations on M6 at the partitions' east edges, where the obstruction of the partition's abstract ends 1.08 um short of its outline, while DRC passes on the merged GDS.
+* 4 pins at SS are over the 320 ps slew limit (worst 392.8 ps), each at the far end of a span of 191 to 244 um of M7 over a partition, where no repeater can stand,
+* the routing and DRC checks find one M3 corner spacing between two scan enable nets in the hub, which the router did not report.
 
-Flat timing of both levels fails on functional setup at SS (-151.1 ps) on the scan hops between partitions, which the top's setup exception on the partitions' ``scan_in`` pins does not reach in a flat netlist. Its hold misses are those of the top's own run. The top's build does not repeat bit for bit from its clock tree's timing repair on, and a fresh clone gave hold misses of up to 8.4 ps. Three branches of the top's bridge and command path are not covered by any run, and three partition mutants and four top control mutants survive. The chip holds 593,888 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+The route ECO stage of runs 092 and 093 routed those nets again with a spacing rule, which left 2 pins over the limit (365.0 and 320.3 ps on the flow's own extraction) and no router violation. Neither run has a sign-off verdict, and the stage now moves the buffer at the far end of such a span to the partition's edge, which has not been routed yet. Flat timing of both levels passes in every mode and corner on run 089's top, with the top's exception on the partitions' scan inputs applied through their hierarchical pins. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 593,888 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------
@@ -181,7 +180,7 @@ The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
 
 Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
 
-Neither level of revision A is signed off. Its top was built on the views of the partition's first routed attempt, whose wiring is not clean, and the top's whole sign-off run has not been made.
+Revision A's partition is signed off (run 091: ``SIGNOFF PASS``, setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added). Its views differ from the base's by at most 0.9 ps at any port. The top has not been signed off on them.
 
 Revision B
 ~~~~~~~~~~
