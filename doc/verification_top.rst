@@ -327,7 +327,26 @@ The other two survivors change no output of the top in any case that a run can r
      - The early pulses mark the lane's DMRS bits ready and load them with the previous block's bits, and the last pulse loads the right ones. The bits are only read once the block has been combined and joins the window, and a block takes at least 12 beats of 16 cycles to combine while the generator needs at most 141 cycles. In the nine partition runs the bits were final at least 141 cycles before their block's last RE was combined.
    * - 104
      - in ``u_part5``, the weight applier's skid register never loads its symbol
-     - The output merge joins two beats of a cell into one ``dm_`` beat and takes the symbol and subcarrier of the first only. The skid of a partition at the top took only second beats: once in the ``fab_reset`` run, and 178 times in three trials of that run with ``dm_ready`` high in 10, 15 and 20% of the cycles. The same fault makes the partition's own ``traffic`` run fail on the block form of its first skid beat (tried on a copy of the RTL).
+     - The output merge joins two beats of a cell into one ``dm_`` beat and takes the symbol and subcarrier of the first only. Every beat that enters the skid of ``u_part5`` becomes the second beat of its pair, whatever the traffic and ``dm_ready`` do, because feed 5 has a register slice (below). The same fault makes the partition's own ``traffic`` run fail on the block form of its first skid beat (tried on a copy of the RTL).
+
+Mutant 104 disables only the load of ``skid_symbol``. The skid's data, subcarrier and last flag still load, so the fault can only show in the symbol of a beat that leaves the weight applier through its skid. In a cell whose feed link has two stages (cells 4, 5 and 6, ``FEED_SLICES``) every such beat is the second of its pair at the merge. The applier holds at most two beats that have started and not yet left its port, so a beat b starts only after beat b-2 has left. Beat b reaches the skid at least 22 cycles after it starts, while beat b-1 is ready at most 6 cycles after that start. The skid takes b only while the output register holds b-1 and ``re_ready`` is low, so b-1 has then waited at the port for at least 16 cycles. A stage of the feed link passes its beat on only when the next stage is empty, so over those cycles the first stage holds b-2, the second holds b-3, and the merge refuses b-3 for at least 15 cycles. The merge's pairing stage refuses a beat for two cycles running only while it offers a complete pair, whose second beat is b-4. Counting on from there, b-3 and b-1 are first beats, and b-2 and b are second beats. A core reset empties the applier, the link and the merge together, because the partition and the top release it through equal synchronizers from the same pin, and b is then never sent. With a one-stage link the same count makes b a first beat, so the fault is visible in cells 0 to 3 and 7. The argument needs ``scan_en`` low, as in the functional mode. With ``scan_en`` high every clock gate is open and the merge's first-beat register loads in every cycle, but the specification gives no output for traffic in that state.
+
+This was checked on copies of the RTL and the testbench outside the repository, and no run was added. A copy of the bench that follows each beat from the applier's port to the merge ran the seven test scripts with ``dm_ready`` as the script sets it, and with ``dm_ready`` alternating between low spells of 1 to 20, 40 or 200 cycles and high spells of 1 to 20, 4 or 40 cycles, two seeds each (56 runs). The skids of cells 4, 5 and 6 took 11,082 beats, and the 11,066 of them that reached the merge were all second beats (3,787 of cell 5). The skids of the other five cells passed 20,107 beats to the merge, all as first beats. The same 56 runs were made with the mutant in one partition only, starting from all ones as in the mutant check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant in
+     - runs passing
+     - first failure
+   * - ``u_part5``
+     - 56 of 56
+     -
+   * - ``u_part0``
+     - 30 of 56
+     - in each of the 26 failing runs a beat of cell 0 with symbol 15, the register's start value. ``fab_reset`` fails with the script's own ``dm_ready``
+
+A property check in SymbiYosys (``abc pdr``) of the weight applier, a two-stage feed link and the output merge with its skid buffer, with every input free, a core reset allowed in any cycle and the skid's symbol free, proves that this symbol never reaches ``dm_symbol`` while ``dm_valid`` is high. In that check each clock gate was replaced by the enable of its registers. With a one-stage link the same check finds a failing trace of 129 cycles. Mutant 104 therefore remains a survivor of the mutant check, which still meets its bar with 17 of 20 control mutants.
 
 Coverage
 ~~~~~~~~
