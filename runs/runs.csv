@@ -96,3 +96,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 090,urc_top,sign-off of the top rebuilt from its global route with the slew plan stage (extracted; func setup at SS; worst hold at FF; routing FAIL on one corner spacing),1,28856,,33.4,0,2.3,,1,,1.6,090_top_slew_plan.rst
 092,urc_top,route ECO with the M7 spacing rule on 33 nets near the slew limit (flow's own timing on extracted wires; 2 slew pins),1,,,33.4,0,2.2,,0,,,093_top_slew_eco.rst
 093,urc_top,route ECO with a double-width M7 rule on the nets over the slew limit (flow's own timing on extracted wires; 2 slew pins; sign-off lost),1,,,33.4,0,2.2,,0,,,093_top_slew_eco.rst
+095,urc_part,rebuild on an empty build folder and sign-off (extracted; setup at SS; hold at FF; SIGNOFF PASS),1,79632,48.8,5.3,0,4.5,0,0,11790,4.8,095_part_rebuild.rst
