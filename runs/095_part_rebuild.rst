@@ -30,4 +30,12 @@ Sign-off
 
 The run's figures line (setup +5.293 ps at SS, hold +4.53 ps at FF, 72,079 synthesized cells, 11,790 um2 of cell area, 494,260 um of wire, 82.864 mW) is run 086's, and ``--record`` left ``runs/signoff.csv`` unchanged. The mutant check leaves the two survivors of run 086 (18 of the full draw and 92 of the control draw). No file of run 086 was left to compare bytes with, so the repeat is shown by the figures and the router's iterations only.
 
+The project's checks on this partition pass: ``make part-scan-shift`` (16 chains of 830 flops and a lockup latch on the sign-off run's netlist), ``make part-four-state`` (400 cycles after reset) and ``make part-targets``::
+
+   ok   cells counted: 79569
+   ok   SLVT share 4.8% of 79569 cells, at most 32%
+   ok   die 235.22 x 181.44 um, aspect 1.296, 1.3 within 1%
+   ok   slow port registers -0.5 to 21.1 ps from the mean, within 30 ps
+   ok   fast port registers 0.9 to 21.1 ps from the mean, within 30 ps
+
 The layout picture of run 086 stands for this run; no new picture was drawn.
