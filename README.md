@@ -32,7 +32,7 @@ The figures below are from the runs named, at the commits those runs name.
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (`make ir-split` on run 088) | sign-off runs, runs 086 and 088 |
 | DRC and LVS | clean | partition: pass, the router left no violation (run 086). Top: LVS passes; the router left no violation, but sign-off's routing check finds one M3 corner spacing in the hub (run 090), and DRC fails on the same marker (M3.S.6) | sign-off runs, runs 086 and 090 |
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
-| testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (run 086), top 30 of 30 and 17 of 20 control (function checks of commit `e6eb006`) | sign-off checks |
+| testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (runs 086 and 095), top 30 of 30 with one more proved equivalent, and 17 of 20 control with one proved equivalent (CI function checks at commit `0db1350`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
 | scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlist of run 086's first sign-off run); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084 and 085) | `make part-scan-shift`, `make top-scan-shift` |
 | four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition run 086, top runs 084 and 085) | `make part-four-state`, `make top-four-state` |
@@ -45,13 +45,13 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
 - Top, judged whole in run 090 (`runs/090_top_slew_plan.rst`): 4 pins at SS, 4 at TT and 3 at FF are over the slew limit (worst 392.8 ps on `wire375/A`), each at the far end of a span of 191 to 244 um of M7 over a partition that the spacing rule did not reach, because the global route's estimate put them at only 190 to 284 ps (`urc_top:electrical`). The rule on all 1,072 crossings made the detailed router's first pass four times as slow and was not run to the end. `routing` fails on one M3 corner spacing between `net5405` and `net5406` at (101.4, 602.8) um in the hub, which the detailed router did not report (`urc_top:routing`). The scan shift, four-state run, flat timing, IR split and `make top-targets` passed on run 089's top and have not been run on run 090's. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the route repair's threshold swaps mend the hold paths that this leaves.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
-- The route ECO stage (`flow/top/route_eco.tcl`) is off by default. On run 087's routed database a slew repair in it chose delay cells beside the drivers and its route left 787 violations, and 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. Each attempt stopped once on DRT-1231 on a scan enable pin beside a new cell.
+- The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
 - Flat timing passes in every mode and corner on run 089's top (func setup +13.1 ps at SS, hold +2.1 ps at FF; `runs/089_top_tree_rebuild.rst`), with the top's exception on the partitions' scan inputs applied through their hierarchical pins. It has not been run on run 090's top (`flat_timing`), and in the shift mode at FF it reads +5.9 ps of hold against +2.1 ps at the top's sign-off, a gap that has not been explained.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
 - Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO). Revision A now routes with no violation (two attempts, three held nets released and routed again), its wires outside the changed nets equal the base's, and its partition views differ from the base's by at most 0.9 ps at any port (`scripts/eco_compare_views.py`). Its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added and 0 moved against the goal of 300, routing, drc and lvs clean (run 091, `runs/091_part_eco_a.rst`). The top has not been signed off on revision A's views, and the revision's scan shift, four-state run and flat timing have not been run. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one. Revision B's route passed 12 GB in the router's first iteration again and was stopped, so B has no routed database, views or layout sign-off. Both revisions' top benches (vectors from `tests/gen_top_cases.py --revision`) pass bench, coverage and mutants, and revision B's `threshold` run writes its register through AHB-Lite. That run also kills the base's top control mutant 93, which the top verification manual lists as equivalent; the base bench has no test that kills it.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
-- Five mutants survive, all explained in the verification manuals as equivalent or unreachable at their level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and three top control mutants. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
+- Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
 - The setup threshold-swap loop of the route repair is written twice, once for each level (`flow/part/route_repair.tcl`, `flow/top/route_repair.tcl`).
 - The hand-off SDC files source the `signoff` command's helper for `at_mean_arrival`, so a reader of them needs that command installed.
 
