@@ -377,4 +377,14 @@ Every other check passed in both (``bench``, ``gatesim``, ``rtl``, ``coverage``,
 Route of revision B
 ^^^^^^^^^^^^^^^^^^^
 
-Revision B is not routed. Its eco, now with the three load buffers, listed 399 nets, of which 354 are routed (79,958 held nets). With the held wires written exactly, the scratch session reached 12.1 GB at about 40% of the router's first iteration and was stopped (``make -o part-final eco-b-route ECO_THREADS=4``), as the earlier tries had between 12.1 and 13.9 GB. Revision B's nets spread over the register file, the sequencer and the factor store, and the router's memory appears to grow with the part of the die that they reach. Counted in tiles of 5 um by 5 um, the pin boxes of revision B's nets cover 885 tiles and those of revision A's 101, and seven new nets of the factor store span 132 um to 172 um. A trial that routed only the 247 nets whose pin box is at most 150 um2 peaked at 7.8 GB in the first iteration, where revision A peaked at 4.8 GB. Routing the nets in groups by region, each group in a scratch session that holds the wires of the groups before it, has not been tried. The route, repair, fill, GDS, views and sign-off of revision B on a routed database remain open.
+Revision B's eco changes 58 endpoints, adds 23 registers and 161 cells with three load buffers, and removes 45 cells. Its route ran without a memory limit (``make -o part-final eco-b-views ECO_THREADS=4``, run 096, 2 hours 9 minutes) and took four attempts::
+
+   attempt 1: 354 nets routed, 36 router violations
+   attempt 2: 387 nets (33 held nets that the router named released); the splice finds the held net6722 met by a routed one
+   attempt 3: 388 nets (net6722 released too); the splice finds the held u_regs/_1319_
+   attempt 4: 389 nets, no marker on a routed net
+   wire check: 79,925 held nets, 1,728,960 shapes equal to the eco's database
+
+The route repair then moved 52 gates to SLVT and left 5 port paths as they were, but it cannot close timing: setup ends at -151.4 ps at SS (TNS -2,829.6 ps) and 36 pins are over the slew limit, the worst at 454.0 ps. Every failing path ends at an address register of the factor banks (``addr_q``) through new cells. Because the gated write valid selects between the read and write addresses, the eco rebuilt the address select of all four banks from the revision's netlist (47 new cells for ``addr_q`` alone, by whole-cone plans) and removed the base's placement buffers on those nets (``place9705`` to ``place9720``). The new cells are the synthesized netlist's small gates (an ``AO21x1`` drives 34 fF across the die at 396 ps of slew), and the threshold swaps cannot mend a wire that its gate is too weak to drive. A plan that gates the base's shared write valid once, ahead of the base's own address select and buffers, or buffering and sizing of the new cells with their nets routed again, is needed. Neither has been tried.
+
+The revision's views differ from the base's by at most 2.8 ps at SS (the hold and setup constraints of ``ul_data[52]``) and 3.1 ps at FF (the clock tree path), with pin capacitance changed by at most 0.10 fF. The route of run 094, before the repair left port paths alone, had moved the hold buffer on ``ul_data[52]`` to SLVT and changed that input's constraints by 53.9 ps.
