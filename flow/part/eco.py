@@ -981,6 +981,7 @@ if __name__ == "__main__":
 
     # fill out, routing state in, then the logic
     print(f"eco {label}: fill cells removed {remove_fill(block)}")
+    wired = {net.getName() for net in block.getNets() if net.getWire() is not None}
     design.evalTclString("global_route -start_incremental")
     changed, flops, patch, removed = change_logic(block, revision, functions, label, f"{part_dir}/log/eco_proof")
     removed = [name for name in removed if f"eco_{label}_" not in name]
@@ -1020,6 +1021,12 @@ if __name__ == "__main__":
     # the changed nets lose their old wires, so that the detailed route takes them up again
     touched = {net.getName() for inst in new_cells for net in signal_nets(inst)}
     touched |= patch.touched
+
+    # The incremental global route takes the wires off base nets that it routes again around the new
+    # cells. In revision B's first eco 14 such nets were left out of the list and stayed open.
+    unwired = {name for name in wired if block.findNet(name) is not None and block.findNet(name).getWire() is None}
+    print(f"eco {label}: base nets whose wires the incremental global route took off {len(unwired - touched)}")
+    touched |= unwired
     rewired = 0
     for name in sorted(touched):
         net = block.findNet(name)
