@@ -97,3 +97,5 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 092,urc_top,route ECO with the M7 spacing rule on 33 nets near the slew limit (flow's own timing on extracted wires; 2 slew pins),1,,,33.4,0,2.2,,0,,,093_top_slew_eco.rst
 093,urc_top,route ECO with a double-width M7 rule on the nets over the slew limit (flow's own timing on extracted wires; 2 slew pins; sign-off lost),1,,,33.4,0,2.2,,0,,,093_top_slew_eco.rst
 095,urc_part,rebuild on an empty build folder and sign-off (extracted; setup at SS; hold at FF; SIGNOFF PASS),1,79632,48.8,5.3,0,4.5,0,0,11790,4.8,095_part_rebuild.rst
+096,urc_part_eco_b,sign-off of revision B rebuilt on run 095 (extracted; func setup at SS; hold at FF; SIGNOFF FAIL on slack electrical routing lvs drc parasitics clocks),1,,,-151.4,-2830,5.5,,1,11809,,096_part_eco_rebuild.rst
+097,urc_top,rebuild on an empty build folder through the route ECO's placement (not finished; figures equal to run 090 up to the route repair),1,,,,,,,0,,,097_top_rebuild.rst

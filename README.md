@@ -8,9 +8,11 @@ The final top (run 090). The eight partitions are outlined and labelled with ins
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, with straps at the row ends beside the SRAM pairs and an abstract whose obstruction reaches the outline, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`; bench and vectors of commit `e6eb006`). The top is not signed off. Run 090 rebuilt it from its global route at the commit that adds the slew plan stage (closing slew repair on the final global route and an M7 spacing rule on the crossings over the partitions nearest the slew limit), on run 086's partition views (`runs/090_top_slew_plan.rst`). Its whole sign-off run gives setup +33.4 ps at SS and hold +2.3 ps at FF, and clocks, LVS and IR drop pass; `electrical` is open on 4 pins at SS over the slew limit (worst 392.8 ps, 13 in run 089), and `routing` and `drc` fail on one M3 corner spacing in the hub that the router did not report, so the run ends `SIGNOFF FAIL` with 26 checks passing. Run 089's top (`runs/089_top_tree_rebuild.rst`) ended `SIGNOFF OPEN` on 13 slew pins and passed the scan shift, four-state run, flat timing, IR split and `make top-targets`. The top is not signed off, revision A's partition is (run 091), revision B is not routed, and release 1.0 is not declared.
+The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`). Run 095 rebuilt it again on an empty build folder, starting at commit `0db1350`, with the same router iterations and figures, and its sign-off run again gives `SIGNOFF PASS` with 28 checks; the scan shift, four-state run and target check pass on it (`runs/095_part_rebuild.rst`).
 
-Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Revision A's partition is routed by the ECO script and signed off whole (`SIGNOFF PASS`, run 091); the top on its views, and revision B's route, views and sign-off, are open (see Open items).
+The top is not signed off. Its last whole sign-off run is run 090's (`runs/090_top_slew_plan.rst`): setup +33.4 ps at SS and hold +2.3 ps at FF, with clocks, LVS and IR drop passing, and `SIGNOFF FAIL` with 26 checks passing, on 4 pins over the slew limit at SS (worst 392.8 ps) and one M3 corner spacing in the hub. The route ECO stage of runs 092 and 093 left 2 slew pins on the flow's own extraction (365.0 and 320.3 ps) and no router violation, and run 093's sign-off run had no verdict when the machine was shut down (`runs/093_top_slew_eco.rst`). The stage now moves the buffer at the far end of such a span to the partition's edge. A rebuild of the top on run 095's partition views (run 097, `runs/097_top_rebuild.rst`) repeated run 090's figures up to its route repair and moved the four buffers of the route ECO's trial; its route ECO's detailed route had not ended when these figures were written.
+
+Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Revision A's partition is signed off (run 091, `SIGNOFF PASS`), and its rebuild in run 096 repeats that run's route, repair and views. Revision B's partition is routed (run 096) and its whole sign-off run ends `SIGNOFF FAIL` with 22 checks passing (equivalence, frozen, bench, mutants and goals among them, 187 cells added and moved): setup -151.4 ps and 36 slew pins on the eco's new address select of the factor banks, 14 base nets that the eco left unrouted, and a new flop over a held M2 wire (`runs/096_part_eco_rebuild.rst`). Neither revision's top is signed off, and release 1.0 is not declared.
 
 The figures below are from the runs named, at the commits those runs name.
 
@@ -48,7 +50,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
 - Flat timing passes in every mode and corner on run 089's top (func setup +13.1 ps at SS, hold +2.1 ps at FF; `runs/089_top_tree_rebuild.rst`), with the top's exception on the partitions' scan inputs applied through their hierarchical pins. It has not been run on run 090's top (`flat_timing`), and in the shift mode at FF it reads +5.9 ps of hold against +2.1 ps at the top's sign-off, a gap that has not been explained.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
-- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO). Revision A now routes with no violation (two attempts, three held nets released and routed again), its wires outside the changed nets equal the base's, and its partition views differ from the base's by at most 0.9 ps at any port (`scripts/eco_compare_views.py`). Its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added and 0 moved against the goal of 300, routing, drc and lvs clean (run 091, `runs/091_part_eco_a.rst`). The top has not been signed off on revision A's views, and the revision's scan shift, four-state run and flat timing have not been run. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one. Revision B's route passed 12 GB in the router's first iteration again and was stopped, so B has no routed database, views or layout sign-off. Both revisions' top benches (vectors from `tests/gen_top_cases.py --revision`) pass bench, coverage and mutants, and revision B's `threshold` run writes its register through AHB-Lite. That run also kills the base's top control mutant 93, which the top verification manual lists as equivalent; the base bench has no test that kills it.
+- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Revision A routes with no violation, its views differ from the base's by at most 0.9 ps at any port, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing (setup +5.5 ps, hold +4.5 ps, 153 cells added and 0 moved against the goal of 300; run 091, repeated in run 096). Revision B routes in four attempts, and its views differ from the base's by at most 2.8 ps at SS and 3.1 ps at FF, but its sign-off run fails (run 096): setup -151.4 ps at SS and 36 slew pins on the factor banks' address select, which the eco rebuilt from small new gates in place of the base's buffered ones, and 14 base nets in the register file left without wires (LVS opens, partial parasitics) and one short with a new flop. The incremental global route of the eco takes the wires off those nets, and `flow/part/eco.py` now lists every base net that lost its wires for the route; the eco stage was run again with that change, but the route and sign-off were not. The tops of both revisions, their scan shift, four-state run, flat timing and IR split have not been run; `make signoff` now runs them after the base. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
