@@ -205,4 +205,4 @@ Software writes the threshold into bits 7:0 with a word access, as for every par
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Neither level of revision B is signed off. Its partition is not routed to the end, so neither its views nor its top have been built.
+Neither level of revision B is signed off. Its partition is routed (run 096), but its sign-off run fails on setup (-151.4 ps at SS) and slew in the factor banks' address select and on 14 nets that the eco left unrouted, so its views are not for hand-off, and its top has not been built.
