@@ -18,7 +18,7 @@ The figures below are from the runs named, at the commits those runs name.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 086 |
+| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off runs, runs 086 and 095 |
 | scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
 | core clock, top | 941 ps at SS | setup +33.4 ps at SS, hold +2.3 ps at FF, extracted parasitics | sign-off run, run 090 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
@@ -36,8 +36,8 @@ The figures below are from the runs named, at the commits those runs name.
 | power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (runs 086 and 095), top 30 of 30 with one more proved equivalent, and 17 of 20 control with one proved equivalent (CI function checks at commit `0db1350`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
-| scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlist of run 086's first sign-off run); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084 and 085) | `make part-scan-shift`, `make top-scan-shift` |
-| four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition run 086, top runs 084 and 085) | `make part-four-state`, `make top-four-state` |
+| scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlists of runs 086 and 095); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084 and 085) | `make part-scan-shift`, `make top-scan-shift` |
+| four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition runs 086 and 095, top runs 084 and 085) | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
 
