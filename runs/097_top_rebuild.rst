@@ -31,4 +31,4 @@ So far the rebuild repeats run 090 in each of these figures; no file of run 090 
    slew eco: feed4_repeater_42 moved 9.3 um to the partition's edge for net433 (328.9 ps)
    slew eco: wire375 moved 62.5 um to the partition's edge for net6548 (392.8 ps)
 
-and legalised them with at most 4.3 um of displacement. Its detailed route, the final stages and the sign-off run are open.
+and legalised them with at most 4.3 um of displacement. The stage routed 47 nets again, and the detailed router's first pass left 108 violations (run 092: 48, run 093: 98). The rest of that route, the final stages and the sign-off run are open.
