@@ -160,7 +160,7 @@ The plan of the two late changes (revision A, rounding of the combined output, a
    * - E-6
      - A gate on the macro's write-enable pin adds hold paths into the SRAM.
      - minor
-     - The gate acts on ``fs_wr_valid``, which reaches the macros only through the existing chip-enable, write-enable and address registers of the SRAM wrappers.
+     - The skip (``fs_wr_skip``) clears the D inputs of the existing chip-enable and write-enable registers of the SRAM wrappers and nothing else; the address select keeps the write-back's valid. Run 096 gated the shared write valid, which also selects the address, and its rebuilt address select missed setup by 151.4 ps.
      - the revision's hold at FF on the macro pins, not yet run because the revision's routed database is not yet built
    * - E-7
      - New sinks on a clock leaf that also clocks port registers move the partition's boundary timing under the top's frozen tree.

@@ -235,17 +235,21 @@ Each changed endpoint then takes the cheapest of these plans that a proof accept
 
 Plans are found on the patterns, which cannot show a difference that none of them excites. Each plan is therefore proved on its whole cone by a SAT run in Yosys (``sat -prove``) before it is kept, and a refuted plan is taken out again, with its cells, nets and connections. A base net is likewise taken for a revision net only after the two are proved equal. An endpoint with no proved plan takes an exact copy of the revision's cone. The base cells that drive nothing afterwards are removed. The miters are kept in ``log/eco_proof`` of the revision's folder.
 
-New cells are placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. The detailed placer legalizes them with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A new register is an ``SDFHx1``. It joins the leaf of the nearest sink among the ungated leaves that clock no port register, at most six new sinks on a leaf, and follows that sink in its scan chain, with the sink's scan-enable net. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
+New registers are placed first. Each is an ``SDFHx1``, starts where the pins that it joins are, and then joins the leaf of the nearest base sink among the ungated leaves that clock no port register, at most four new sinks on a leaf. It moves beside that sink and follows it in its scan chain, with the sink's scan-enable net. In the first build of revision B (run 096) each register stayed where its logic had placed it, up to 29 um from its leaf, and a leaf that took six such stubs reached 91.4 ps of clock slew at TT against the limit of 60 ps. The new gates are then placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. A gate whose output drives base pins alone joins the base's logic there and stands at the mean of those pins, since averaged with the other new cells revision B's gates into the chip-enable registers of the four factor banks came to rest between the banks, 20 to 50 um from each register. The detailed placer legalizes the new cells with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
 
 A base net that the eco gives more than eight new loads gets a ``BUFx4f_ASAP7_75t_L`` that takes those loads over, because its driver was sized for the base's loads alone. The buffer starts at the mean of its loads and is legalized on a free site with every other cell held firm. On revision A this is the inverted output of ``done_3`` in the weight applier, an ``SDFHx1`` to which the new rounding logic added 21 loads. Without the buffer, 25 pins on that net were over the specification's slew limit (320 ps) at SS after the route repair, the worst at 446.3 ps. Revision B gets three such buffers, on ``take_valid`` (12 new loads), ``u_regs/net11062`` (9) and ``u_regs/net9949`` (12).
+
+The new cells are then sized and buffered for their placed wires by the resizer (``repair_design`` with 20% margins on slew and capacitance, on placement parasitics), with every base cell and base net set dont_touch, so that only new cells change and new buffers go on new nets alone. Run 096 left that to the route repair's threshold swaps, and a new ``AO21x1`` drove 34.1 fF across the die at 396.4 ps of slew.
 
 The changed nets lose their old wires in the eco, and only they are routed again (``eco-X-route``). A detailed route on the revision's database itself, with the guides of every other net cleared, still visits every worker of the die and loads every wire into it. On revision A its first pass reached 27 GB at 30% and was stopped. The route is therefore made in a scratch session, and only its result is carried back.
 
 The revision's database is written as DEF (``flow/part/eco_route.tcl``), and the scratch session reads that DEF with the technology, cell and SRAM LEFs and the slow Liberty files (``flow/part/eco_route.py``). A scratch session from the database was not tried, because this method is known to crash there. Every net that is not routed again is made special, and each rectangle of its wire, the router's patches included, becomes a special wire of the same layer and extent, so the router takes it as a fixed obstruction. The router reads a special wire of shape ``NONE`` as a path that runs on past both ends by half its width, so each rectangle is written with the shape ``COREWIRE``, which the router does not extend, and with its direction along a side of even length, which the router takes as the width. The routed nets get guides from a global route with the base's layers (M2 to M6, clock M4 to M6) and derating (0.25), and are routed in at most ten iterations. Liberty is read because the global router takes a clock net as a leaf, and routes it on the signal layers as the base's leaves were routed, only when Liberty marks a register clock pin on it.
 
+Before the first attempt, every held net with a wire on M1, V1 or M2 over a new cell, or within 0.1 um of one, is released too, and so is a clock leaf (a clock net whose loads are all register clock pins) in that place; clock nets above the leaves stay held and are listed in the log. In run 096 the new flop ``u_regs/last_take_slot[3]`` stood on a held M2 wire of ``net13152``, whose marker named that net alone and so was left, and a new flop stood a corner spacing from the held leaf ``clknet_leaf_276_clk_core_regs``.
+
 The routed nets' wiring is then encoded by name into the revision's own database (``flow/part/eco_route_splice.py``), so that placement, every other net, the power grid and the clock tree in ``6_2_route.odb`` are exactly those of the eco's database.
 
-The router cannot move a held wire, so a short with one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). A held net that the router names is therefore released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). A released net that kept its wires as a plain net was not enough, because the router left its three shorts in place over ten iterations. The splice stage then runs the router's checker over the extent of the routed nets on the spliced database, where every wire is a plain one (``flow/part/eco_route_drc.tcl``), and a held net that it finds in a marker with a routed net is released in the same way. Clock nets are never released, so the tree keeps its wires, and there are at most four attempts. The stage fails when the router's last report or the checker leaves a marker between a routed net and any other net, as it did on the route whose released nets kept their wires (3 router violations and 3 checker markers). Markers on a single net are counted and left, because the checker also reports them on base nets that sign-off passes, where a via ends inside the wire below it.
+The router cannot move a held wire, so a short with one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). A held net that the router names is therefore released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). A released net that kept its wires as a plain net was not enough, because the router left its three shorts in place over ten iterations. The splice stage then runs the router's checker over the extent of the routed nets on the spliced database, where every wire is a plain one (``flow/part/eco_route_drc.tcl``), and a held net that it finds in a marker with a routed net is released in the same way. Clock nets that the router or the checker names are never released, so the tree keeps its wires, and there are at most four attempts. The stage fails when the router's last report or the checker leaves a marker between a routed net and any other net, as it did on the route whose released nets kept their wires (3 router violations and 3 checker markers). Markers on a single net are counted and left, because the checker also reports them on base nets that sign-off passes, where a via ends inside the wire below it.
 
 The checker runs in a session of its own after the splice has given its database back. Its memory follows the number of gcells in its box, so it uses a grid of 2.28 um instead of the global route's 0.57 um. On an earlier route of revision A the finer grid took 12 GB and the coarser one 4.9 GB, and both found the same 41 markers between routed and held nets.
 

@@ -204,7 +204,7 @@ Revision B: threshold on decision-directed updates
 
 Revision B does not write back a decision-directed update whose slicer error exceeds a threshold that software sets in ``DD_THRESHOLD`` (Interface manual, Partition registers). The rest of the partition and the top are as in the base. The revision is kept as a patch on the base RTL and testbench in ``eco/b/``, which ``make eco-b-source`` applies to a copy in ``build/eco_b/source``. The reference model gives it with ``Partition(revision="b")``.
 
-The compared error is the slicer's error magnitude of the update's RE, the measure that ``PEAK_ERROR`` reports: the sum of the absolute differences between the parts and their decisions, divided by 16 with truncation and saturated at 255. The engine already carries each update's ``upd_dd`` and ``upd_error`` to its write-back as ``wb_dd`` and ``wb_error``, so no flag is added. The sequencer drives ``fs_wr_valid`` low in the cycle of ``wb_valid`` when ``wb_dd`` is set and ``wb_error`` is above the threshold in use. The factor store then makes no request, so the chip-enable, write-enable and address registers at the SRAM pins load as in an idle cycle and their paths to the macros do not change. An update on a DMRS symbol is never skipped. An error of 255 never exceeds a threshold of 255, so revision B behaves as the base until the field is written.
+The compared error is the slicer's error magnitude of the update's RE, the measure that ``PEAK_ERROR`` reports: the sum of the absolute differences between the parts and their decisions, divided by 16 with truncation and saturated at 255. The engine already carries each update's ``upd_dd`` and ``upd_error`` to its write-back as ``wb_dd`` and ``wb_error``, so no flag is added. In the cycle of ``wb_valid`` the sequencer raises ``fs_wr_skip`` when ``wb_dd`` is set and ``wb_error`` is above the threshold in use, and ``fs_wr_valid`` stays ``wb_valid``. The factor store then makes no request: the skip clears the D inputs of the existing chip-enable and write-enable registers of each bank, so their paths to the macros do not change. The address select keeps ``fs_wr_valid``, since no read is placed in a write-back's slot, and a skipped write-back leaves the address register with the write address, which no access uses. In the first build of the revision (run 096) the skip also gated the address select, whose 32 registers across the four banks the eco then had to rebuild, with setup at -151.4 ps. An update on a DMRS symbol is never skipped. An error of 255 never exceeds a threshold of 255, so revision B behaves as the base until the field is written.
 
 A skipped update is issued and computed as any other and ends its flight at ``wb_valid``, so the issue rate, the window and the return of sample slots are as in the base. Only its word is not written, and the block's next update reads the word that the last written update left. Its reciprocal clamps still count in ``CLAMPS``.
 

@@ -90,50 +90,18 @@ except = [
   "u_sequencer._7592_",
   "u_sequencer._7591_",
   "u_sequencer._7590_",
-  "u_sequencer._7589_",
-  "u_sequencer._7588_",
-  "u_sequencer._7585_",
-  "u_sequencer._7583_",
   "u_sequencer._7547_",
   "u_sequencer._7546_",
-  "u_sequencer._7545_",
   "u_sequencer._7544_",
   "u_sequencer._7541_",
-  "place9705",
-  "place9706",
-  "u_factor_store._29_",
-  "u_factor_store._28_",
-  "place9719",
-  "place9720",
-  "u_factor_store._14_",
-  "u_factor_store._13_",
-  "place9717",
-  "place9718",
-  "u_factor_store._16_",
-  "u_factor_store._15_",
-  "place9715",
-  "place9716",
-  "u_factor_store._18_",
-  "u_factor_store._17_",
-  "place9711",
-  "place9712",
-  "u_factor_store._22_",
-  "u_factor_store._21_",
-  "place9709",
-  "place9710",
-  "u_factor_store._24_",
-  "u_factor_store._23_",
-  "place9707",
-  "place9708",
-  "u_factor_store._26_",
-  "u_factor_store._25_",
-  "place9713",
-  "place9714",
-  "u_factor_store._20_",
-  "u_factor_store._19_",
-  "u_factor_store._12_",
+  "u_sequencer._7510_",
+  "u_sequencer._7509_",
+  "u_sequencer._7508_",
+  "u_sequencer._7507_",
+  "u_sequencer._7502_",
+  "u_sequencer._7501_",
 ]
-reason = "the 23 registers of the threshold join existing ungated clock leaves; the other names are gates and buffers of the old write-enable, address and take cones that drive nothing once their registers take the new logic"
+reason = "the 23 registers of the threshold join existing ungated clock leaves; the other names are base gates in the cones of changed registers (the sequencer's take logic) that drive nothing once those registers take the new logic"
 
 [[goal]]
 figure = "eco_cells_added_and_moved"

@@ -1,3 +1,36 @@
+--- a/rtl/urc_factor_store.sv
++++ b/rtl/urc_factor_store.sv
+@@ -5,6 +5,7 @@
+   input  logic [7:0]   fs_rd_addr,
+   output logic [511:0] fs_rd_data,
+   input  logic         fs_wr_valid,
++  input  logic         fs_wr_skip,
+   input  logic [7:0]   fs_wr_addr,
+   input  logic [511:0] fs_wr_data
+ );
+@@ -13,6 +14,11 @@
+ 
+   assign addr = fs_wr_valid ? fs_wr_addr : fs_rd_addr;
+ 
++  // a skipped write-back leaves the bank idle in its slot
++  logic fs_wr_write;
++
++  assign fs_wr_write = fs_wr_valid && !fs_wr_skip;
++
+   // the sequencer places reads and writes in separate slots of its frame, judged once a reset has acted
+   logic reset_seen = 1'b0;
+ 
+@@ -29,8 +35,8 @@
+     urc_sram_256x128 u_bank (
+       .clk   (clk),
+       .rst_n (rst_n),
+-      .req   (fs_rd_valid | fs_wr_valid),
+-      .write (fs_wr_valid),
++      .req   (fs_rd_valid | fs_wr_write),
++      .write (fs_wr_write),
+       .addr  (addr),
+       .wdata (fs_wr_data[128*bank +: 128]),
+       .rdata (fs_rd_data[128*bank +: 128])
 --- a/rtl/urc_part.sv
 +++ b/rtl/urc_part.sv
 @@ -44,6 +44,9 @@
@@ -20,7 +53,12 @@
      .incomplete_pulse (retired_pulse),
      .dropped_pulses   ({prb_dropped_pulse, slot_dropped_pulse}),
      .clamp_pulse      (clamp_pulse),
-@@ -165,6 +171,8 @@
+@@ -161,10 +167,13 @@
+   logic [7:0]   fs_rd_addr;
+   logic [511:0] fs_rd_data;
+   logic         fs_wr_valid;
++  logic         fs_wr_skip;
+   logic [7:0]   fs_wr_addr;
    logic         wb_valid;
    logic [7:0]   wb_block;
    logic [511:0] wb_data;
@@ -29,7 +67,7 @@
    logic         upd_valid;
    logic [7:0]   upd_block;
    logic [127:0] upd_x;
-@@ -213,6 +221,9 @@
+@@ -213,6 +222,9 @@
      .take_slot           (take_slot),
      .take_block          (take_block),
      .take_order          (take_order),
@@ -39,7 +77,11 @@
      .smp_rd_valid        (smp_rd_valid),
      .smp_rd_addr         (smp_rd_addr),
      .smp_rd_data         (smp_rd_data),
-@@ -225,6 +236,8 @@
+@@ -222,9 +234,12 @@
+     .fs_rd_addr          (fs_rd_addr),
+     .fs_rd_slot_id       (fs_rd_data[444:432]),
+     .fs_wr_valid         (fs_wr_valid),
++    .fs_wr_skip          (fs_wr_skip),
      .fs_wr_addr          (fs_wr_addr),
      .wb_valid            (wb_valid),
      .wb_block            (wb_block),
@@ -48,7 +90,7 @@
      .upd_valid           (upd_valid),
      .upd_block           (upd_block),
      .upd_x               (upd_x),
-@@ -253,7 +266,6 @@
+@@ -253,7 +268,6 @@
      .slice_last          (slice_last)
    );
  
@@ -56,7 +98,7 @@
    urc_rotation_engine u_engine (
      .clk         (clk_core),
      .rst_n       (rst_n),
-@@ -272,8 +284,8 @@
+@@ -272,8 +286,8 @@
      .wb_valid    (wb_valid),
      .wb_block    (wb_block),
      .wb_data     (wb_data),
@@ -67,6 +109,14 @@
      .clamp_pulse (clamp_pulse)
    );
  
+@@ -284,6 +298,7 @@
+     .fs_rd_addr  (fs_rd_addr),
+     .fs_rd_data  (fs_rd_data),
+     .fs_wr_valid (fs_wr_valid),
++    .fs_wr_skip  (fs_wr_skip),
+     .fs_wr_addr  (fs_wr_addr),
+     .fs_wr_data  (wb_data)
+   );
 --- a/rtl/urc_part_regs.sv
 +++ b/rtl/urc_part_regs.sv
 @@ -16,6 +16,9 @@
@@ -146,7 +196,11 @@
    output logic         smp_rd_valid,
    output logic [7:0]   smp_rd_addr,
    input  logic [255:0] smp_rd_data,
-@@ -33,6 +36,8 @@
+@@ -30,9 +33,12 @@
+   output logic [7:0]   fs_rd_addr,
+   input  logic [12:0]  fs_rd_slot_id,
+   output logic         fs_wr_valid,
++  output logic         fs_wr_skip,
    output logic [7:0]   fs_wr_addr,
    input  logic         wb_valid,
    input  logic [7:0]   wb_block,
@@ -155,7 +209,7 @@
    output logic         upd_valid,
    output logic [7:0]   upd_block,
    output logic [127:0] upd_x,
-@@ -190,20 +195,48 @@
+@@ -190,20 +196,48 @@
      end
    end
  
@@ -205,16 +259,14 @@
    always_ff @(posedge clk) begin
      if (taken) begin
        order_lane <= lane_free;
-@@ -518,7 +551,11 @@
+@@ -518,6 +552,10 @@
    assign fs_rd_valid = engine_rd_valid || apply_rd_valid;
    assign fs_rd_addr = apply_rd_valid ? apply_rd_addr : engine_rd_addr;
  
--  assign fs_wr_valid = wb_valid;
-+  // a decision-directed update whose slicer error exceeds the threshold is not written back
-+  logic skip_write;
-+
-+  assign skip_write = wb_dd && (wb_error > skip_threshold);
-+  assign fs_wr_valid = wb_valid && !skip_write;
++  // A decision-directed update whose slicer error exceeds the threshold is not written back. The skip
++  // reaches only the factor banks' chip-enable and write-enable registers; the address select keeps the
++  // write-back's own valid, since a skipped write-back's slot carries no read.
++  assign fs_wr_skip = wb_dd && (wb_error > skip_threshold);
+   assign fs_wr_valid = wb_valid;
    assign fs_wr_addr = wb_block;
  
-   // write-backs: a block's update leaves flight, and a block's last update frees its window slot

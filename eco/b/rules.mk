@@ -49,7 +49,7 @@ eco-b-place: eco-b-synth part-final
 	  -- $(ECO_B_RUN) openroad -exit -no_init -threads 1 flow/part/eco_link.tcl
 	@$(STAMP) $(ECO_B_PART_DIR)/6_1_eco --in $(PART_DIR)/6_final.odb $(ECO_B_PART_DIR)/1_synth.odb flow/part/eco.py flow/part/scan.py scripts/sims/liberty.py \
 	  flow/common/load_corners.tcl $(FUNC_SDC) \
-	  --out $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt --log $(ECO_B_PART_DIR)/log/6_1_eco.log \
+	  --out $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt $(ECO_B_PART_DIR)/report/6_1_eco_cells.txt --log $(ECO_B_PART_DIR)/log/6_1_eco.log \
 	  -- $(ECO_B_RUN) ECO_LABEL=b ECO_BASE_DB=$(PART_DIR)/6_final.odb ECO_SYNTH_DB=$(ECO_B_PART_DIR)/1_synth.odb \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) flow/part/eco.py
 
@@ -60,7 +60,7 @@ eco-b-route: eco-b-place
 	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route_in --in $(ECO_B_PART_DIR)/6_1_eco.odb flow/part/eco_route.tcl \
 	  --out $(ECO_B_PART_DIR)/6_2_route_in.def --log $(ECO_B_PART_DIR)/log/6_2_route_in.log \
 	  -- $(ECO_B_RUN) openroad -exit -no_init -threads 1 flow/part/eco_route.tcl
-	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route --in $(ECO_B_PART_DIR)/6_2_route_in.def $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt \
+	@$(STAMP) $(ECO_B_PART_DIR)/6_2_route --in $(ECO_B_PART_DIR)/6_2_route_in.def $(ECO_B_PART_DIR)/6_1_eco.odb $(ECO_B_PART_DIR)/report/6_1_eco_nets.txt $(ECO_B_PART_DIR)/report/6_1_eco_cells.txt \
 	  flow/part/eco_route.py flow/part/eco_route_splice.py flow/part/eco_route_drc.tcl \
 	  --out $(ECO_B_PART_DIR)/6_2_route.odb $(ECO_B_PART_DIR)/6_2_route_wires.json $(ECO_B_PART_DIR)/report/6_2_route_nets.txt --log $(ECO_B_PART_DIR)/log/6_2_route.log \
 	  -- $(ECO_B_RUN) openroad -python -exit -no_init -threads $(ECO_THREADS) flow/part/eco_route.py

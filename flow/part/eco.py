@@ -739,11 +739,23 @@ def centre(inst):
 
 
 # New cells go where the pins that they join are, found by a few rounds of averaging over their
-# nets; clock, scan enable and other wide nets do not pull.
+# nets; clock, scan enable and other wide nets do not pull. A new cell whose output drives base pins
+# alone joins the base's logic there, and stands beside those pins: averaged with the other new cells,
+# revision B's gates into the four banks' chip-enable registers came to rest between the banks, 20 to
+# 50 um from each register (run 098's first eco).
 def place_cells(block, cells):
     new = {inst.getId() for inst in cells}
     places = {}
+    anchored = set()
     for inst in cells:
+        sinks = [other for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None
+                 for other in loads(iterm.getNet())]
+        if sinks and all(other.getInst().getId() not in new for other in sinks) and not is_state(inst.getMaster()):
+            places[inst.getId()] = mean([centre(other.getInst()) for other in sinks])
+            anchored.add(inst.getId())
+    for inst in cells:
+        if inst.getId() in anchored:
+            continue
         points = []
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -754,6 +766,8 @@ def place_cells(block, cells):
         places[inst.getId()] = mean(points) if points else None
     for _ in range(20):
         for inst in cells:
+            if inst.getId() in anchored:
+                continue
             points = []
             for iterm in inst.getITerms():
                 net = iterm.getNet()
@@ -861,9 +875,11 @@ def ungated_leaves(block, avoid):
     return usable
 
 
-# Each new flop takes the nearest sink's leaf and follows that sink in its scan chain. A leaf takes a few
-# new sinks at most, because its buffer stays as it is.
-LEAF_SINKS_ADDED = 6
+# Each new flop takes the nearest sink's leaf, moves beside that sink and follows it in its scan chain.
+# A leaf takes a few new sinks at most, because its buffer stays as it is. In run 096 each flop stayed
+# where its logic had placed it, up to 29 um from its leaf, and one leaf that took six such stubs rose
+# to 91.4 ps of clock slew at TT against the limit of 60.
+LEAF_SINKS_ADDED = 4
 
 
 def join_leaves(block, flops, leaves):
@@ -873,8 +889,10 @@ def join_leaves(block, flops, leaves):
         x, y = centre(flop)
         distance, leaf, sink = min(((abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y), name, inst)
                                     for name, sinks in leaves.items() if taken[name] < LEAF_SINKS_ADDED
-                                    for inst in sinks), key=lambda item: item[:2])
+                                    for inst in sinks if not inst.getName() in {one.getName() for one in flops}),
+                                   key=lambda item: item[:2])
         taken[leaf] += 1
+        flop.setLocation(*sink.getLocation())
         flop.findITerm("CLK").connect(block.findNet(leaf))
         flop.findITerm("SE").disconnect()
         flop.findITerm("SE").connect(sink.findITerm("SE").getNet())
@@ -929,6 +947,37 @@ def buffer_new_loads(design, patch, cells):
     if buffers:
         legalize(design, patch.block, [buffer for buffer, _, _ in buffers])
     return buffers
+
+
+# The new cells are sized and buffered for their placed wires by the resizer, with every base cell and
+# base net held by dont_touch, so that nothing of the base changes. Revision B's first build (run 096)
+# left that to the route repair's threshold swaps, and a new AO21x1 drove 34.1 fF across the die at
+# 396.4 ps of slew.
+def repair_new_nets(design, block, cells):
+    new = {inst.getId() for inst in cells}
+    driven = set()
+    for inst in cells:
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                driven.add(iterm.getNet().getId())
+    held_insts = [inst for inst in block.getInsts() if inst.getId() not in new]
+    held_nets = [net for net in block.getNets() if net.getId() not in driven]
+    for inst in held_insts:
+        inst.setDoNotTouch(True)
+    for net in held_nets:
+        net.setDoNotTouch(True)
+    names = {inst.getName() for inst in block.getInsts()}
+    masters = {inst.getName(): inst.getMaster().getName() for inst in cells}
+    design.evalTclString("estimate_parasitics -placement")
+    design.evalTclString("repair_design -slew_margin 20 -cap_margin 20")
+    for inst in held_insts:
+        inst.setDoNotTouch(False)
+    for net in held_nets:
+        net.setDoNotTouch(False)
+    added = [inst for inst in block.getInsts() if inst.getName() not in names]
+    resized = [(inst.getName(), masters[inst.getName()], inst.getMaster().getName()) for inst in cells
+               if inst.getMaster().getName() != masters[inst.getName()]]
+    return added, resized
 
 
 def signal_nets(inst):
@@ -997,9 +1046,16 @@ if __name__ == "__main__":
     for name in removed:
         print(f"eco {label}: removed {name}")
 
-    # placement beside the logic that the new cells join
+    # New flops go on ungated leaves without port registers, beside a sink of the leaf, and into its
+    # chain; the new gates then go beside the logic and the flops that they join.
     new_cells = patch.added + flops
     place_cells(block, new_cells)
+    avoid = port_registers(block)
+    leaves = ungated_leaves(block, avoid)
+    print(f"eco {label}: port registers {len(avoid)}, ungated leaves without them {len(leaves)}")
+    for name, leaf, sink, distance in join_leaves(block, flops, leaves):
+        print(f"eco {label}: {name} on {leaf} beside {sink}, after it in its chain, moved {distance:.1f} um")
+    place_cells(block, patch.added)
     legalize(design, block, new_cells)
     print(f"eco {label}: inputs moved to a nearer copy of their net {nearest_copies(patch, patch.added)}")
     units = block.getDbUnitsPerMicron()
@@ -1008,12 +1064,15 @@ if __name__ == "__main__":
         print(f"eco {label}: {buffer.getName()} takes the {count} new loads of {name}, at {x / units:.2f} {y / units:.2f} um")
         new_cells.append(buffer)
 
-    # new flops on ungated leaves without port registers, and into their chains
-    avoid = port_registers(block)
-    leaves = ungated_leaves(block, avoid)
-    print(f"eco {label}: port registers {len(avoid)}, ungated leaves without them {len(leaves)}")
-    for name, leaf, sink, distance in join_leaves(block, flops, leaves):
-        print(f"eco {label}: {name} on {leaf} after {sink} in its chain, {distance:.1f} um apart")
+    added, resized = repair_new_nets(design, block, new_cells)
+    for name, before, after in resized:
+        print(f"eco {label}: {name} resized from {before} to {after} for its placed wires")
+    for inst in added:
+        print(f"eco {label}: {inst.getName()} ({inst.getMaster().getName()}) added by the repair of the new nets")
+    new_cells += added
+    if added or resized:
+        legalize(design, block, new_cells)
+
     block.globalConnect(False, False)
     design.evalTclString("check_placement -verbose")
     design.evalTclString("global_route -end_incremental")
@@ -1036,4 +1095,6 @@ if __name__ == "__main__":
     print(f"eco {label}: nets to route {len(touched)}, of them with old wires {rewired}")
     with open(f"{part_dir}/report/6_1_eco_nets.txt", "w") as report:
         report.write("".join(f"{name}\n" for name in sorted(touched)))
+    with open(f"{part_dir}/report/6_1_eco_cells.txt", "w") as report:
+        report.write("".join(f"{name}\n" for name in sorted(inst.getName() for inst in new_cells)))
     design.writeDb(f"{part_dir}/6_1_eco.odb")

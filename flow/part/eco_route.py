@@ -1,3 +1,4 @@
+import collections
 import glob
 import json
 import os
@@ -39,6 +40,10 @@ elif attempt == 1 and os.path.exists(released_list):
     os.remove(released_list)
 changed = {name for name in listed if block.findNet(name) is not None}
 routed = changed | {name for name in released if block.findNet(name) is not None}
+with open(f"{report_dir}/6_1_eco_cells.txt") as names:
+    new_cells = [block.findInst(line.strip()) for line in names if line.strip()]
+if None in new_cells:
+    sys.exit("eco route: a cell of the eco's list is not in the revision")
 
 
 # the router writes a name with its escapes doubled
@@ -112,6 +117,64 @@ def hold(net):
     odb.dbWire_destroy(wire)
     return shapes
 
+
+# A held wire on M1, V1 or M2 under a new cell, or within a track of it, is released, because the router
+# cannot move it off the cell's pins: in run 096 the new flop u_regs/last_take_slot[3] stood on a held M2
+# wire of net13152, and the checker's marker named that net alone. Clock wires stay held and are counted.
+def near_new_cells():
+    grid = 5 * block.getDbUnitsPerMicron()
+    margin = block.getDbUnitsPerMicron() // 10
+    boxes = collections.defaultdict(list)
+    for inst in new_cells:
+        box = inst.getBBox()
+        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        for gx in range(area[0] // grid, area[2] // grid + 1):
+            for gy in range(area[1] // grid, area[3] // grid + 1):
+                boxes[(gx, gy)].append(area)
+    found = {}
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None or net.getName() in routed:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                layers = [shape.getTechLayer()] if not shape.isVia() else [
+                    box.getTechLayer() for box in (shape.getTechVia() or shape.getVia()).getBoxes()]
+                if not any(layer is not None and layer.getName() in ("M1", "V1", "M2") for layer in layers):
+                    continue
+                x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+                areas = [area for gx in range(x1 // grid, x2 // grid + 1) for gy in range(y1 // grid, y2 // grid + 1)
+                         for area in boxes.get((gx, gy), [])]
+                if any(x1 < area[2] and x2 > area[0] and y1 < area[3] and y2 > area[1] for area in areas):
+                    hit = True
+                if hit:
+                    break
+        if hit:
+            found[net.getName()] = net.getSigType()
+    return found
+
+
+# A clock leaf, whose loads are all register clock pins, is released as a signal net is; in run 096 a new
+# flop stood a corner spacing from the held leaf clknet_leaf_276_clk_core_regs. Nets above the leaves
+# stay held.
+def leaf(name):
+    return all(iterm.isOutputSignal() or iterm.getMTerm().getName() == "CLK" for iterm in block.findNet(name).getITerms())
+
+
+near = near_new_cells()
+near_clock = sorted(name for name, kind in near.items() if kind == "CLOCK" and not leaf(name))
+near_leaves = sorted(name for name, kind in near.items() if kind == "CLOCK" and leaf(name))
+near_signal = sorted(name for name, kind in near.items() if kind != "CLOCK")
+routed |= set(near_signal) | set(near_leaves)
+print(f"eco route: attempt {attempt}, held wires on M1 to M2 at the {len(new_cells)} new cells: "
+      f"{len(near_signal)} signal nets and {len(near_leaves)} clock leaves released, "
+      f"{len(near_clock)} clock nets above the leaves kept ({' '.join(near_clock)})")
 
 # held nets, and the routed ones without their old wires
 held = set()
