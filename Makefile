@@ -173,6 +173,7 @@ $(SIGNOFF_ECO_STEPS): signoff-eco-%:
 	signoff run signoff/urc_part_eco_$*.toml -j $(SIGNOFF_PART_THREADS) --record --out build/signoff/urc_part_eco_$* \
 	  || touch $(SIGNOFF_FAILED)/urc_part_eco_$*-signoff
 	$(MAKE) eco-$*-top-views || touch $(SIGNOFF_FAILED)/eco-$*-top-build
+	$(MAKE) eco-$*-top-same || touch $(SIGNOFF_FAILED)/eco-$*-top-same
 	signoff run signoff/urc_top_eco_$*.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/urc_top_eco_$* \
 	  || touch $(SIGNOFF_FAILED)/urc_top_eco_$*-signoff
 	$(MAKE) -j4 ECO=$* signoff-eco-checks

@@ -235,11 +235,11 @@ Each changed endpoint then takes the cheapest of these plans that a proof accept
 
 Plans are found on the patterns, which cannot show a difference that none of them excites. Each plan is therefore proved on its whole cone by a SAT run in Yosys (``sat -prove``) before it is kept, and a refuted plan is taken out again, with its cells, nets and connections. A base net is likewise taken for a revision net only after the two are proved equal. An endpoint with no proved plan takes an exact copy of the revision's cone. The base cells that drive nothing afterwards are removed. The miters are kept in ``log/eco_proof`` of the revision's folder.
 
-New registers are placed first. Each is an ``SDFHx1``, starts where the pins that it joins are, and then joins the leaf of the nearest base sink among the ungated leaves that clock no port register, at most four new sinks on a leaf. It moves beside that sink and follows it in its scan chain, with the sink's scan-enable net. In the first build of revision B (run 096) each register stayed where its logic had placed it, up to 29 um from its leaf, and a leaf that took six such stubs reached 91.4 ps of clock slew at TT against the limit of 60 ps. The new gates are then placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. A gate whose output drives base pins alone joins the base's logic there and stands at the mean of those pins, since averaged with the other new cells revision B's gates into the chip-enable registers of the four factor banks came to rest between the banks, 20 to 50 um from each register. The detailed placer legalizes the new cells with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
+New registers are placed first. Each is an ``SDFHx1``, starts where the pins that it joins are, and then joins the leaf of the nearest base sink among the ungated leaves that clock no port register and whose base clock slew at SS is at most 48 ps, 80% of the specification's 60 ps limit at TT, with at most four new sinks on a leaf. The base slews come from the base's extracted parasitics (``flow/part/leaf_slews.tcl``, ``build/urc_part/report/7_leaf_slews.txt``, 854 clock nets that drive registers; the highest is 63.3 ps). It moves beside that sink and follows it in its scan chain, with the sink's scan-enable net. In the first build of revision B (run 096) each register stayed where its logic had placed it, up to 29 um from its leaf, and a leaf that took six such stubs reached 91.4 ps of clock slew at TT against the limit of 60 ps. With the registers beside their sinks but without the slew rule (run 098's first build), ``clknet_leaf_268_clk_core_regs``, at 60.4 ps at SS in the base the second highest leaf, took three and still reached 73.4 ps at TT on 11 pins. The new gates are then placed where the pins that they join are, by a few rounds of averaging over their nets (clock, scan enable and nets of more than 30 pins do not pull), on sites freed of fill. A gate whose output drives base pins alone joins the base's logic there and stands at the mean of those pins, since averaged with the other new cells revision B's gates into the chip-enable registers of the four factor banks came to rest between the banks, 20 to 50 um from each register. The detailed placer legalizes the new cells with every base cell held firm. An input taken from a base net that has proved copies behind buffers is moved to the copy whose driver is nearest. A port register is a flop that takes an input port or drives an output port through buffers and inverters alone (166 in the base).
 
 A base net that the eco gives more than eight new loads gets a ``BUFx4f_ASAP7_75t_L`` that takes those loads over, because its driver was sized for the base's loads alone. The buffer starts at the mean of its loads and is legalized on a free site with every other cell held firm. On revision A this is the inverted output of ``done_3`` in the weight applier, an ``SDFHx1`` to which the new rounding logic added 21 loads. Without the buffer, 25 pins on that net were over the specification's slew limit (320 ps) at SS after the route repair, the worst at 446.3 ps. Revision B gets three such buffers, on ``take_valid`` (12 new loads), ``u_regs/net11062`` (9) and ``u_regs/net9949`` (12).
 
-The new cells are then sized and buffered for their placed wires by the resizer (``repair_design`` with 20% margins on slew and capacitance, on placement parasitics), with every base cell and base net set dont_touch, so that only new cells change and new buffers go on new nets alone. Run 096 left that to the route repair's threshold swaps, and a new ``AO21x1`` drove 34.1 fF across the die at 396.4 ps of slew.
+The new cells are then sized and buffered for their placed wires by the resizer (``repair_design`` with 20% margins on slew and capacitance, on placement parasitics), with every base cell and every other base net set dont_touch, so that no base cell changes. Besides the nets that new cells drive, the base nets of 30 pins or fewer that now reach new pins may take buffers too, since their drivers were sized for the base's loads alone. Run 096 left that to the route repair's threshold swaps, and a new ``AO21x1`` drove 34.1 fF across the die at 396.4 ps of slew; in run 098's first build, with only the new nets open to the resizer, the base ``NAND2x1`` on ``fs_rd_valid`` reached four new gates at the factor banks 80 to 90 um away with 504.5 ps of slew at SS.
 
 The changed nets lose their old wires in the eco, and only they are routed again (``eco-X-route``). A detailed route on the revision's database itself, with the guides of every other net cleared, still visits every worker of the die and loads every wire into it. On revision A its first pass reached 27 GB at 30% and was stopped. The route is therefore made in a scratch session, and only its result is carried back.
 

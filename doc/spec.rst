@@ -227,14 +227,18 @@ The new flops have synchronous resets and sit on the ungated clock, as the plain
      - 22: written field 8, threshold in use 8, pending 1, slot of the last take 5
    * - ``urc_sequencer``
      - 4,640
-     - 4,658
+     - 4,653
      - 1: the take decision that may apply the threshold
+   * - ``urc_factor_store``
+     - 19
+     - 21
+     - 0
    * - ``urc_part``, hierarchy total with the eight macros
      - 72,087
-     - 72,117
+     - 72,110
      - 23
 
-The change adds 71 cells and 23 flops in the two modules. The hierarchy total grows by 30 only, because ABC maps the unchanged engine, sample buffer and slicer slightly differently in the second run (the engine has 37 cells fewer). The plan's 100 to 200 cells assumed a flag carried through the engine, which the existing ``wb_dd`` and ``wb_error`` make unnecessary. The cells that the change adds to the routed partition are counted on that database.
+The change adds 68 cells and 23 flops in the three modules (figures of the patch that leaves the address select on the write-back's valid, synthesized for run 098). The hierarchy total grows by 23 only, because ABC maps the unchanged engine, sample buffer and slicer slightly differently in the second run. The plan's 100 to 200 cells assumed a flag carried through the engine, which the existing ``wb_dd`` and ``wb_error`` make unnecessary. The cells that the change adds to the routed partition are counted on that database.
 
 Update schedule
 ---------------

@@ -45,3 +45,15 @@ $(ECO_TOP_VIEWS): eco-%-top-views: eco-%-top-final
 	cp $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/views/urc_top.gds
 	cp $(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/views/urc_top.v
 	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(ECO_TOP_DIR)/views/
+
+# The sign-off command refuses a [frozen] start that is the final layout itself ("frozen.start is the
+# final layout itself"), and a revision's top is the base's final top byte for byte. This check stands in
+# for it: the revision's layout, DEF, netlists and the partition's placement in them must equal the base's.
+ECO_TOP_SAME := eco-a-top-same eco-b-top-same
+.PHONY: $(ECO_TOP_SAME)
+$(ECO_TOP_SAME): eco-%-top-same:
+	@for file in $(ECO_TOP_BASE_FILES); do \
+	  test -s $(TOP_DIR)/$$file || { echo "eco $* top: no base file $(TOP_DIR)/$$file"; exit 1; }; \
+	  cmp $(TOP_DIR)/$$file build/eco_$*/urc_top/$$file || { echo "eco $* top: $$file differs from the base's"; exit 1; }; \
+	done
+	@echo "eco $* top: $(ECO_TOP_BASE_FILES) equal the base's"

@@ -33,10 +33,13 @@ eco-a-place: eco-a-synth part-final
 	@$(STAMP) $(ECO_A_PART_DIR)/1_synth_link --in $(ECO_A_PART_DIR)/1_synth.v flow/part/eco_link.tcl \
 	  --out $(ECO_A_PART_DIR)/1_synth.odb --log $(ECO_A_PART_DIR)/log/1_synth_link.log \
 	  -- $(ECO_A_RUN) openroad -exit -no_init -threads 1 flow/part/eco_link.tcl
-	@$(STAMP) $(ECO_A_PART_DIR)/6_1_eco --in $(PART_DIR)/6_final.odb $(ECO_A_PART_DIR)/1_synth.odb flow/part/eco.py flow/part/scan.py scripts/sims/liberty.py \
+	@$(STAMP) $(PART_DIR)/7_leaf_slews --in $(PART_DIR)/6_final.odb $(PART_VIEWS)/urc_part.spef flow/part/leaf_slews.tcl \
+	  flow/common/load_corners.tcl $(FUNC_SDC) --out $(PART_DIR)/report/7_leaf_slews.txt --log $(PART_DIR)/log/7_leaf_slews.log \
+	  -- env LEAF_SPEF=$(PART_VIEWS)/urc_part.spef LEAF_SLEWS=$(PART_DIR)/report/7_leaf_slews.txt openroad -exit -no_init flow/part/leaf_slews.tcl
+	@$(STAMP) $(ECO_A_PART_DIR)/6_1_eco --in $(PART_DIR)/6_final.odb $(ECO_A_PART_DIR)/1_synth.odb $(PART_DIR)/report/7_leaf_slews.txt flow/part/eco.py flow/part/scan.py scripts/sims/liberty.py \
 	  flow/common/load_corners.tcl $(FUNC_SDC) \
 	  --out $(ECO_A_PART_DIR)/6_1_eco.odb $(ECO_A_PART_DIR)/report/6_1_eco_nets.txt $(ECO_A_PART_DIR)/report/6_1_eco_cells.txt --log $(ECO_A_PART_DIR)/log/6_1_eco.log \
-	  -- $(ECO_A_RUN) ECO_LABEL=a ECO_BASE_DB=$(PART_DIR)/6_final.odb ECO_SYNTH_DB=$(ECO_A_PART_DIR)/1_synth.odb \
+	  -- $(ECO_A_RUN) ECO_LABEL=a ECO_LEAF_SLEWS=$(PART_DIR)/report/7_leaf_slews.txt ECO_BASE_DB=$(PART_DIR)/6_final.odb ECO_SYNTH_DB=$(ECO_A_PART_DIR)/1_synth.odb \
 	  openroad -python -exit -no_init -threads $(ECO_THREADS) flow/part/eco.py
 
 # The changed nets are routed in a scratch session read from DEF, in which every other net is held as

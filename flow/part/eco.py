@@ -881,6 +881,26 @@ def ungated_leaves(block, avoid):
 # to 91.4 ps of clock slew at TT against the limit of 60.
 LEAF_SINKS_ADDED = 4
 
+# A leaf takes new sinks only if its base slew at SS on the routed parasitics is at most 48 ps, 80% of the
+# specification's 60 ps clock slew limit at TT. In run 098's first build, clknet_leaf_268_clk_core_regs
+# (60.4 ps at SS in the base, the second highest of 556 leaves) took three new sinks beside its own and
+# reached 73.4 ps at TT.
+LEAF_SLEW_MAX = 48.0
+
+
+def quiet_leaves(leaves, path):
+    slews = {}
+    with open(path) as lines:
+        for line in lines:
+            fields = line.split()
+            if len(fields) != 2:
+                raise RuntimeError(f"eco: unread line in {path}: {line.strip()}")
+            slews[fields[0]] = float(fields[1])
+    missing = [name for name in leaves if name not in slews]
+    if missing:
+        raise RuntimeError(f"eco: {len(missing)} ungated leaves have no base slew in {path}, first {missing[0]}")
+    return {name: sinks for name, sinks in leaves.items() if slews[name] <= LEAF_SLEW_MAX}
+
 
 def join_leaves(block, flops, leaves):
     joined = []
@@ -950,7 +970,7 @@ def buffer_new_loads(design, patch, cells):
 
 
 # The new cells are sized and buffered for their placed wires by the resizer, with every base cell and
-# base net held by dont_touch, so that nothing of the base changes. Revision B's first build (run 096)
+# every other base net held by dont_touch, so that no base cell changes. Revision B's first build (run 096)
 # left that to the route repair's threshold swaps, and a new AO21x1 drove 34.1 fF across the die at
 # 396.4 ps of slew.
 def repair_new_nets(design, block, cells):
@@ -960,6 +980,16 @@ def repair_new_nets(design, block, cells):
         for iterm in inst.getITerms():
             if iterm.isOutputSignal() and iterm.getNet() is not None:
                 driven.add(iterm.getNet().getId())
+    # A base net that now also drives new pins may be buffered too, since its driver was sized for the
+    # base's loads alone: in run 098's first build the base NAND2x1 on fs_rd_valid reached four new gates at
+    # the factor banks, 80 to 90 um away, with 504.5 ps of slew. Wide nets (scan enable and the like) and
+    # clock nets stay held.
+    for inst in cells:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if (iterm.isInputSignal() and net is not None and net.getSigType() == "SIGNAL"
+                    and net.getITermCount() <= 30 and not net.getBTerms()):
+                driven.add(net.getId())
     held_insts = [inst for inst in block.getInsts() if inst.getId() not in new]
     held_nets = [net for net in block.getNets() if net.getId() not in driven]
     for inst in held_insts:
@@ -1053,6 +1083,8 @@ if __name__ == "__main__":
     avoid = port_registers(block)
     leaves = ungated_leaves(block, avoid)
     print(f"eco {label}: port registers {len(avoid)}, ungated leaves without them {len(leaves)}")
+    leaves = quiet_leaves(leaves, os.environ["ECO_LEAF_SLEWS"])
+    print(f"eco {label}: of them with base slew at SS at most {LEAF_SLEW_MAX} ps {len(leaves)}")
     for name, leaf, sink, distance in join_leaves(block, flops, leaves):
         print(f"eco {label}: {name} on {leaf} beside {sink}, after it in its chain, moved {distance:.1f} um")
     place_cells(block, patch.added)
