@@ -161,7 +161,7 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - A gate on the macro's write-enable pin adds hold paths into the SRAM.
      - minor
      - The skip (``fs_wr_skip``) clears the D inputs of the existing chip-enable and write-enable registers of the SRAM wrappers and nothing else; the address select keeps the write-back's valid. Run 096 gated the shared write valid, which also selects the address, and its rebuilt address select missed setup by 151.4 ps.
-     - the revision's hold at FF on the macro pins, not yet run because the revision's routed database is not yet built
+     - revision B's partition sign-off run of run 098: hold +4.4 ps at FF on every endpoint, the macros' pins among them, and ``SIGNOFF PASS``
    * - E-7
      - New sinks on a clock leaf that also clocks port registers move the partition's boundary timing under the top's frozen tree.
      - minor

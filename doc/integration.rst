@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels are routed. The partition was built in run 086 and is signed off (``SIGNOFF PASS``). The top was built on the partition's views and last rebuilt from its clock tree in run 089, whose sign-off run ends ``SIGNOFF OPEN`` on 13 pins over the slew limit, so the top is not signed off (see the README's open items). Ports and registers are specified in the Interface manual and the function in the specification.
+Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels are routed. The partition was built in run 086, rebuilt on an empty build folder in run 095, and is signed off (``SIGNOFF PASS``). The top was rebuilt on run 095's partition views and finished in run 099, whose whole sign-off run gives ``SIGNOFF PASS`` with 29 checks passing; flat timing of both levels still misses hold at FF by up to 5.5 ps on feed link 4 (see the README's open items). Ports and registers are specified in the Interface manual and the function in the specification.
 
 Placement and pins
 ------------------
@@ -155,12 +155,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released
 Open items
 ----------
 
-The partition is signed off (run 086). The top is not. Its last whole sign-off run (run 090) passes setup (+33.4 ps at SS), hold (+2.3 ps at FF), clocks, LVS and IR drop, and ends ``SIGNOFF FAIL`` on these items:
-
-* 4 pins at SS are over the 320 ps slew limit (worst 392.8 ps), each at the far end of a span of 191 to 244 um of M7 over a partition, where no repeater can stand,
-* the routing and DRC checks find one M3 corner spacing between two scan enable nets in the hub, which the router did not report.
-
-The route ECO stage of runs 092 and 093 routed those nets again with a spacing rule, which left 2 pins over the limit (365.0 and 320.3 ps on the flow's own extraction) and no router violation. Neither run has a sign-off verdict, and the stage now moves the buffer at the far end of such a span to the partition's edge, which has not been routed yet. Flat timing of both levels passes in every mode and corner on run 089's top, with the top's exception on the partitions' scan inputs applied through their hierarchical pins. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 593,888 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+Both levels are signed off: the partition in runs 086 and 095, and the top in run 099 (``SIGNOFF PASS``, 29 checks, setup +33.4 ps at SS and hold +2.3 ps at FF, no pin over the slew limit, routing and DRC clean). On run 099's top the scan shift, the IR split (1.497% on VDD and 1.388% on VSS against 2%) and the SLVT check (4.7% of the chip) pass. Flat timing of both levels passes at SS in both modes, and fails hold at FF by 5.5 ps in the functional mode and 1.3 ps in the shift mode, on three paths from ``u_part4``'s output registers into the first stage of feed link 4, which the top's sign-off run on the partition's fast view reads at +2.3 ps or more; the gap has not been traced. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 593,888 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------
@@ -172,7 +167,7 @@ Revision A
 
 Revision A changes the rounding of the partition's combined output and nothing else (specification, Revision A: rounding of the combined output). The top's layout, netlist, ports and registers are the base's, and all eight instances take the revision's partition.
 
-``make eco-a-views`` writes the revision's partition views into ``build/eco_a/urc_part/views/``, and ``make eco-a-top-views`` writes the top's into ``build/eco_a/urc_top/views/``. The views have the base's file names. The top's database, DEF and netlist are copied from the base's final top, and its GDS, SPEF and Liberty views are written again, so that its GDS holds the revision's partition in every instance and its Liberty views take the revision's partition views. The target passes through the base's own targets, whose stages are redone only when their inputs or commands change, so it must be given the thread counts that built the base's top (run 089)::
+``make eco-a-views`` writes the revision's partition views into ``build/eco_a/urc_part/views/``, and ``make eco-a-top-views`` writes the top's into ``build/eco_a/urc_top/views/``. The views have the base's file names. The top's database, DEF and netlist are copied from the base's final top, and its GDS, SPEF and Liberty views are written again, so that its GDS holds the revision's partition in every instance and its Liberty views take the revision's partition views. The target passes through the base's own targets, whose stages are redone only when their inputs or commands change, so it must be given the thread counts that built the base's top (runs 089 and 099)::
 
    make eco-a-top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12
 
@@ -180,7 +175,7 @@ The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
 
 Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
 
-Revision A's partition is signed off (run 091: ``SIGNOFF PASS``, setup +5.5 ps at SS, hold +4.5 ps at FF, 153 cells added). Its views differ from the base's by at most 0.9 ps at any port. The top has not been signed off on them.
+Revision A's partition is signed off (run 091, and again in run 098 with the reworked eco, whose database for A is the same byte for byte: ``SIGNOFF PASS``, 29 checks, setup +5.3 ps at SS, hold +4.5 ps at FF, 153 cells added and none moved). Its views differ from the base's by at most 0.61 ps at any port (run 098). Its top views are written (``make eco-a-top-views``), and the revision's top is the base's final top byte for byte (``make eco-a-top-same``), but the top's whole sign-off run on revision A's views has not been made.
 
 Revision B
 ~~~~~~~~~~
@@ -205,4 +200,4 @@ Software writes the threshold into bits 7:0 with a word access, as for every par
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Neither level of revision B is signed off. Its partition is routed (run 096), but its sign-off run fails on setup (-151.4 ps at SS) and slew in the factor banks' address select and on 14 nets that the eco left unrouted, so its views are not for hand-off, and its top has not been built.
+Revision B's partition is signed off (run 098: ``SIGNOFF PASS``, 29 checks, setup +5.1 ps at SS, hold +4.4 ps at FF, 169 cells added and none moved). Its views differ from the base's by up to 11.9 ps at SS (``scan_in[7]`` setup) and 4.2 ps at FF (``ul_data[62]`` hold), because the eco's route also rerouted port nets that ran over new cells. The top has not been signed off on them, so the top's timing with revision B's partition is not yet confirmed; its top views are built by ``make eco-b-top-views``.

@@ -99,3 +99,6 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 095,urc_part,rebuild on an empty build folder and sign-off (extracted; setup at SS; hold at FF; SIGNOFF PASS),1,79632,48.8,5.3,0,4.5,0,0,11790,4.8,095_part_rebuild.rst
 096,urc_part_eco_b,sign-off of revision B rebuilt on run 095 (extracted; func setup at SS; hold at FF; SIGNOFF FAIL on slack electrical routing lvs drc parasitics clocks),1,,,-151.4,-2830,5.5,,1,11809,,096_part_eco_rebuild.rst
 097,urc_top,rebuild on an empty build folder through the route ECO's placement (not finished; figures equal to run 090 up to the route repair),1,,,,,,,0,,,097_top_rebuild.rst
+098,urc_part_eco_a,sign-off of revision A on the reworked eco (eco database equal to run 096's; extracted; func setup at SS; hold at FF; SIGNOFF PASS),1,79720,,5.3,0,4.5,,0,11800,,098_part_eco_rework.rst
+098,urc_part_eco_b,sign-off of revision B on the reworked eco and patch (extracted; func setup at SS; hold at FF; SIGNOFF PASS),1,79788,,5.1,0,4.4,,0,11810,,098_part_eco_rework.rst
+099,urc_top,route ECO with buffer moves on run 097's route repair and sign-off (extracted; func setup at SS; hold at FF; SIGNOFF PASS; flat hold -5.5 ps at FF),1,28939,,33.4,0,2.3,,0,5369,1.5,099_top_signoff.rst

@@ -29,35 +29,35 @@ urc_part_eco_a,die_area_um2,42679
 urc_part_eco_a,eco_cells_added_and_moved,153
 urc_part_eco_a,excepted_endpoints,8
 urc_part_eco_a,exceptions,7
-urc_part_eco_a,hold_slack_ns,0.004531
+urc_part_eco_a,hold_slack_ns,0.004541
 urc_part_eco_a,max_delays_ns,0.941
 urc_part_eco_a,period_ns,0.941
-urc_part_eco_a,power_mw,82.8905
-urc_part_eco_a,setup_slack_ns,0.005489
+urc_part_eco_a,power_mw,82.8858
+urc_part_eco_a,setup_slack_ns,0.005294
 urc_part_eco_a,synth_cells,72301
 urc_part_eco_a,timed_endpoints,55267
 urc_part_eco_a,update_cycles_times_multipliers,40
-urc_part_eco_a,wire_length_um,496044
+urc_part_eco_a,wire_length_um,495001
 urc_part_eco_b,bench_re_cycles,8
 urc_part_eco_b,bench_rotation_multipliers,1
 urc_part_eco_b,bench_symbol_cycles,32800
 urc_part_eco_b,bench_update_cycles,40
 urc_part_eco_b,bench_update_latency_cycles,51
-urc_part_eco_b,cell_area_um2,11809
+urc_part_eco_b,cell_area_um2,11810.2
 urc_part_eco_b,core_area_um2,41783.7
 urc_part_eco_b,die_area_um2,42679
-urc_part_eco_b,eco_cells_added_and_moved,187
+urc_part_eco_b,eco_cells_added_and_moved,169
 urc_part_eco_b,excepted_endpoints,8
 urc_part_eco_b,exceptions,7
-urc_part_eco_b,hold_slack_ns,0.005491
+urc_part_eco_b,hold_slack_ns,0.004393
 urc_part_eco_b,max_delays_ns,0.941
 urc_part_eco_b,period_ns,0.941
-urc_part_eco_b,power_mw,82.9321
-urc_part_eco_b,setup_slack_ns,-0.151427
-urc_part_eco_b,synth_cells,72109
+urc_part_eco_b,power_mw,82.9088
+urc_part_eco_b,setup_slack_ns,0.005091
+urc_part_eco_b,synth_cells,72102
 urc_part_eco_b,timed_endpoints,55359
 urc_part_eco_b,update_cycles_times_multipliers,40
-urc_part_eco_b,wire_length_um,500518
+urc_part_eco_b,wire_length_um,498389
 urc_top,bench_cycles,70506
 urc_top,bench_re_cycles,8
 urc_top,bench_rotation_multipliers,1
@@ -69,12 +69,12 @@ urc_top,core_area_um2,553211
 urc_top,die_area_um2,553732
 urc_top,excepted_endpoints,408
 urc_top,exceptions,25
-urc_top,hold_slack_ns,0.002286
+urc_top,hold_slack_ns,0.002289
 urc_top,max_delays_ns,5.323
 urc_top,period_ns,0.941
-urc_top,power_mw,673.311
-urc_top,setup_slack_ns,0.033365
+urc_top,power_mw,673.308
+urc_top,setup_slack_ns,0.033439
 urc_top,synth_cells,17256
 urc_top,timed_endpoints,25182
 urc_top,update_cycles_times_multipliers,39.74
-urc_top,wire_length_um,912028
+urc_top,wire_length_um,911900

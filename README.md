@@ -2,17 +2,17 @@
 
 Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit accelerator, in ASAP7 at 1.0625 GHz. It takes O-RAN U-plane sections for eight 100 MHz cells of four antennas each from the fronthaul MAC. For every resource element it combines the four antennas with weights that an inverse QR-RLS update adapts, first on the DMRS and then on the slicer's decisions. The combined REs of all cells go to the demapper on one 128-bit link, and configuration is AHB-Lite on its own fabric clock. The top level `urc_top` holds the U-plane parser, the feed links, the output merge and the AHB-Lite bridge in an L-shaped die, and places the hardened partition `urc_part` eight times, one per cell. Each partition has four sample banks and four factor banks.
 
-![urc_top routed](runs/090_top_routed.png)
+![urc_top routed](runs/099_top_routed.png)
 
-The final top (run 090). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
+The final top (run 099, signed off). The eight partitions are outlined and labelled with instance and slot, with their signal pins as dark ticks on the edge that holds them. The hub (W3) is coloured by unit: U-plane parser blue, output merge orange, AHB-Lite bridge green, global registers purple, reset synchronizers olive. Feed links are cyan and their repeater stations brown, in the channels; other cells (port, repair and hold buffers) are grey. Bump feed points are small squares, VDD magenta and VSS dark blue, and signal ports are grey ticks at the die's edge. The white north-east corner, which holds the colour key, is the notch for the fronthaul MAC. The clock tree is drawn in black. The routed partition is `runs/086_part_routed.png`.
 
 ## Status
 
 The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`). Run 095 rebuilt it again on an empty build folder, starting at commit `0db1350`, with the same router iterations and figures, and its sign-off run again gives `SIGNOFF PASS` with 28 checks; the scan shift, four-state run and target check pass on it (`runs/095_part_rebuild.rst`).
 
-The top is not signed off. Its last whole sign-off run is run 090's (`runs/090_top_slew_plan.rst`): setup +33.4 ps at SS and hold +2.3 ps at FF, with clocks, LVS and IR drop passing, and `SIGNOFF FAIL` with 26 checks passing, on 4 pins over the slew limit at SS (worst 392.8 ps) and one M3 corner spacing in the hub. The route ECO stage of runs 092 and 093 left 2 slew pins on the flow's own extraction (365.0 and 320.3 ps) and no router violation, and run 093's sign-off run had no verdict when the machine was shut down (`runs/093_top_slew_eco.rst`). The stage now moves the buffer at the far end of such a span to the partition's edge. A rebuild of the top on run 095's partition views (run 097, `runs/097_top_rebuild.rst`) repeated run 090's figures up to its route repair and moved the four buffers of the route ECO's trial; its route ECO's detailed route had not ended when these figures were written.
+The top is signed off. Run 099 finished the top of run 097, rebuilt on run 095's partition views with the top scripts of commit `f30c469`, through the route ECO that moves the far buffer of each span over the slew limit to the edge of the partition it crosses, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +33.4 ps at SS, hold +2.3 ps at FF, no pin over the slew limit, routing, DRC and LVS clean (`runs/099_top_signoff.rst`). On that top the scan shift, the four-state run, the IR split and the SLVT check pass. Flat timing of both levels passes at SS and fails hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode) on three paths from `u_part4`'s output registers into feed link 4, so `make signoff` would still fail on its flat timing step.
 
-Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Revision A's partition is signed off (run 091, `SIGNOFF PASS`), and its rebuild in run 096 repeats that run's route, repair and views. Revision B's partition is routed (run 096) and its whole sign-off run ends `SIGNOFF FAIL` with 22 checks passing (equivalence, frozen, bench, mutants and goals among them, 187 cells added and moved): setup -151.4 ps and 36 slew pins on the eco's new address select of the factor banks, 14 base nets that the eco left unrouted, and a new flop over a held M2 wire (`runs/096_part_eco_rebuild.rst`). Neither revision's top is signed off, and release 1.0 is not declared.
+Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Run 098 reworked the eco after run 096's failures of revision B (`runs/098_part_eco_rework.rst`): B's skip now clears only the D inputs of the factor banks' chip-enable and write-enable registers, as the late-change review's E-6 asks; new flops sit beside a sink of a leaf whose base clock slew leaves room; new cells and the base nets that reach them are buffered by the resizer with every base cell held; and held wires under new cells are routed again. Revision A's eco database is the same byte for byte, and its partition's whole sign-off run gives `SIGNOFF PASS` (29 checks; setup +5.3 ps, hold +4.5 ps, 153 cells added, none moved). Revision B's partition is rebuilt on the reworked eco and signed off (`SIGNOFF PASS`, 29 checks; setup +5.1 ps, hold +4.4 ps, clock slew 54.2 ps at TT, 169 cells added, none moved); its views differ from the base's by up to 11.9 ps at a port, because the release of wires under new cells rerouted port nets too. Neither revision's top has had its whole sign-off run, and release 1.0 is not declared.
 
 The figures below are from the runs named, at the commits those runs name.
 
@@ -20,24 +20,24 @@ The figures below are from the runs named, at the commits those runs name.
 |---|---|---|---|
 | core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off runs, runs 086 and 095 |
 | scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
-| core clock, top | 941 ps at SS | setup +33.4 ps at SS, hold +2.3 ps at FF, extracted parasitics | sign-off run, run 090 |
+| core clock, top | 941 ps at SS | setup +33.4 ps at SS, hold +2.3 ps at FF, extracted parasitics; flat with both levels: setup +13.1 ps at SS, hold -5.5 ps at FF (3 paths into feed link 4) | sign-off run and `make flat-timing`, run 099 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells estimated, corrected to about 72,000 synthesized at N = 1 | 72,079 synthesized, 79,632 in the final layout with the tree and hold cells, at N = 1 | estimate from the requirements, plan from the first synthesis (71,798 at N = 1, `runs/sizing_rotation_multipliers.rst`), measured in the sign-off run, run 086 |
-| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized; 27,997 cells counted by `make top-targets` in the final layout | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 084, final layout of run 088 (`make top-targets`) |
-| SLVT share | at most 32% of cells | 4.8% (partition); 4.7% of the chip's 664,549 cells (top 2.0% of 27,997) | `make part-targets`, run 086; `make top-targets` on run 088's final top |
+| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized; 28,932 cells counted by `make top-targets` in the final layout | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 084, final layout of run 099 (`make top-targets`) |
+| SLVT share | at most 32% of cells | 4.8% (partition); 4.7% of the chip's 665,484 cells (top 1.5% of 28,932) | `make part-targets`, run 086; `make top-targets` on run 099's final top |
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
 | port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.340% on both rails (run 086); top 1.15% VDD, 0.96% VSS (run 088); sums 1.49% and 1.30% (`make ir-split` on run 088) | sign-off runs, runs 086 and 088 |
-| DRC and LVS | clean | partition: pass, the router left no violation (run 086). Top: LVS passes; the router left no violation, but sign-off's routing check finds one M3 corner spacing in the hub (run 090), and DRC fails on the same marker (M3.S.6) | sign-off runs, runs 086 and 090 |
-| power | | 82.9 mW on the workload (partition, run 086); 672.9 mW for the top with its eight partitions (run 085) (estimates) | sign-off runs |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.339% VDD, 0.340% VSS (run 095); top 1.158% VDD, 1.048% VSS (run 099); sums 1.497% and 1.388% (`make ir-split` on run 099) | sign-off runs, runs 095 and 099 |
+| DRC and LVS | clean | partition: pass, the router left no violation (runs 086 and 095). Top: DRC, LVS and routing pass (run 099) | sign-off runs, runs 086, 095 and 099 |
+| power | | 82.9 mW on the workload (partition, run 086); 673.3 mW for the top with its eight partitions (run 099) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (runs 086 and 095), top 30 of 30 with one more proved equivalent, and 17 of 20 control with one proved equivalent (CI function checks at commit `0db1350`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
-| scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlists of runs 086 and 095); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084 and 085) | `make part-scan-shift`, `make top-scan-shift` |
-| four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition runs 086 and 095, top runs 084 and 085) | `make part-four-state`, `make top-four-state` |
+| scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlists of runs 086 and 095); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084, 085 and 099) | `make part-scan-shift`, `make top-scan-shift` |
+| four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition runs 086 and 095, top runs 084, 085 and 099 on the frozen RTL) | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
 
@@ -45,12 +45,12 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Top, judged whole in run 090 (`runs/090_top_slew_plan.rst`): 4 pins at SS, 4 at TT and 3 at FF are over the slew limit (worst 392.8 ps on `wire375/A`), each at the far end of a span of 191 to 244 um of M7 over a partition that the spacing rule did not reach, because the global route's estimate put them at only 190 to 284 ps (`urc_top:electrical`). The rule on all 1,072 crossings made the detailed router's first pass four times as slow and was not run to the end. `routing` fails on one M3 corner spacing between `net5405` and `net5406` at (101.4, 602.8) um in the hub, which the detailed router did not report (`urc_top:routing`). The scan shift, four-state run, flat timing, IR split and `make top-targets` passed on run 089's top and have not been run on run 090's. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the route repair's threshold swaps mend the hold paths that this leaves.
+- Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The gap of about 8 ps between flat and hierarchical hold has not been traced, and the route ECO's hold part was not run on this top. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
-- The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
-- Flat timing passes in every mode and corner on run 089's top (func setup +13.1 ps at SS, hold +2.1 ps at FF; `runs/089_top_tree_rebuild.rst`), with the top's exception on the partitions' scan inputs applied through their hierarchical pins. It has not been run on run 090's top (`flat_timing`), and in the shift mode at FF it reads +5.9 ps of hold against +2.1 ps at the top's sign-off, a gap that has not been explained.
-- The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
-- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Revision A routes with no violation, its views differ from the base's by at most 0.9 ps at any port, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing (setup +5.5 ps, hold +4.5 ps, 153 cells added and 0 moved against the goal of 300; run 091, repeated in run 096). Revision B routes in four attempts, and its views differ from the base's by at most 2.8 ps at SS and 3.1 ps at FF, but its sign-off run fails (run 096): setup -151.4 ps at SS and 36 slew pins on the factor banks' address select, which the eco rebuilt from small new gates in place of the base's buffered ones, and 14 base nets in the register file left without wires (LVS opens, partial parasitics) and one short with a new flop. The incremental global route of the eco takes the wires off those nets, and `flow/part/eco.py` now lists every base net that lost its wires for the route; the eco stage was run again with that change, but the route and sign-off were not. The tops of both revisions, their scan shift, four-state run, flat timing and IR split have not been run; `make signoff` now runs them after the base. `frozen` cannot judge a revision's top, whose database is the base's own file: the command refuses a start database equal to the final one.
+- The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
+- The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). Runs 097 and 099, on an empty build folder, repeated run 090's printed figures up to the route ECO, but no file of run 090 was left to compare bytes with. The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
+- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Both revisions are signed off at the partition (run 098). Revision B's views differ from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7). The tops of both revisions have not had their whole sign-off runs: revision A's top views are written, B's are not. `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes). The flat timing, scan shift and IR split of the revisions have not been run; revision A's partition four-state run on its final netlist is in `runs/098_part_eco_rework.rst`.
+- `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
