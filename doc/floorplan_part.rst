@@ -272,13 +272,20 @@ The checker runs in a session of its own after the splice has given its database
      - 65
      - 0
      - 20 whole cones, 11 pins taken over, 1 through a gate
-   * - B
+   * - B (run 096)
      - 58
      - 23
      - 187 (161, the 23 registers and 3 load buffers)
      - 45
      - 0
      - 56 whole cones, 4 pins taken over, 21 through a gate
+   * - B (run 098)
+     - 26
+     - 23
+     - 169 (135, the 23 registers, 3 load buffers and 8 buffers of the resizer)
+     - 13
+     - 0
+     - 24 whole cones, 4 pins taken over, 21 through a gate
 
 Every endpoint of both revisions was proved equal to the revision's netlist in the eco itself. On the placed and unrouted databases, without fill and before the load buffers, the sign-off ``equiv`` check passed for both revisions, ``frozen`` passed for B with the exceptions that its configuration lists (45 removed cells, 23 new clock sinks), and the scan shift passed on B with chains 5 and 6 six flops longer and chain 7 eleven longer. A's ``frozen`` run on that database preceded the full exception list and failed on the removed cells only.
 
@@ -392,3 +399,5 @@ Revision B's eco changes 58 endpoints, adds 23 registers and 161 cells with thre
 The route repair then moved 52 gates to SLVT and left 5 port paths as they were, but it cannot close timing: setup ends at -151.4 ps at SS (TNS -2,829.6 ps) and 36 pins are over the slew limit, the worst at 454.0 ps. Every failing path ends at an address register of the factor banks (``addr_q``) through new cells. Because the gated write valid selects between the read and write addresses, the eco rebuilt the address select of all four banks from the revision's netlist (47 new cells for ``addr_q`` alone, by whole-cone plans) and removed the base's placement buffers on those nets (``place9705`` to ``place9720``). The new cells are the synthesized netlist's small gates (an ``AO21x1`` drives 34 fF across the die at 396 ps of slew), and the threshold swaps cannot mend a wire that its gate is too weak to drive. A plan that gates the base's shared write valid once, ahead of the base's own address select and buffers, or buffering and sizing of the new cells with their nets routed again, is needed. Neither has been tried.
 
 The sign-off run of run 096 also found 14 base nets without wires (``routing`` and ``lvs`` opens): the eco's incremental global route had taken their wires off, and they were not in the eco's list of nets to route. ``flow/part/eco.py`` now adds every base net that had a wire before the eco and has none after it, which lists exactly those 14 on revision B. A new flop placed over a held M2 wire (``u_regs/last_take_slot[3]`` and ``net13152``) and one corner spacing between a new flop and a held clock leaf remain, since the splice does not release held nets whose markers touch only held wires and new cells. The revision's views differ from the base's by at most 2.8 ps at SS (the hold and setup constraints of ``ul_data[52]``) and 3.1 ps at FF (the clock tree path), with pin capacitance changed by at most 0.10 fF. The route of run 094, before the repair left port paths alone, had moved the hold buffer on ``ul_data[52]`` to SLVT and changed that input's constraints by 53.9 ps.
+
+Run 098 rebuilt revision B on the changed patch, whose skip reaches only the banks' chip-enable and write-enable registers, and on the eco's placement, resizer, leaf and release rules described above. The eco changed 26 endpoints, the route took two attempts (833 nets, 503 of them released held nets and clock leaves), and every other net kept its shapes. Its whole sign-off run gives ``SIGNOFF PASS`` with 29 checks passing: setup +5.1 ps at SS, hold +4.4 ps at FF, no pin over the slew limit, clock slew 54.2 ps at TT, and 169 cells added and none moved (``runs/098_part_eco_rework.rst``). Its views differ from the base's by up to 11.9 ps at a port, against 0.61 ps for revision A, because the release also rerouted port nets.

@@ -76,6 +76,6 @@ The route repair moved no gate and left one port path alone; the flow read setup
 
 The mutant check leaves control mutant 92 (the sequencer's busy lane at N = 1), which the base also leaves. The hold at FF on the SRAM pins, which E-6 of the late-change review asks for, is within the run's ``slack`` check (hold +4.4 ps at FF on every endpoint, the macros' pins among them).
 
-The partition four-state run on each revision's final netlist (``make ECO=a eco-four-state-step``, ``make ECO=b eco-four-state-step``, the latter with revision B's bench, which also reads the threshold after reset) ends ``FOUR STATE PASS 400 cycles after reset`` for A; B's is recorded in the README.
+The partition four-state run on each revision's final netlist (``make ECO=a eco-four-state-step``, ``make ECO=b eco-four-state-step``, the latter with revision B's bench, which also reads the threshold after reset) ends ``FOUR STATE PASS 400 cycles after reset`` for both.
 
 Revision B's views differ from the base's more than revision A's: by at most 11.9 ps at SS (``scan_in[7]`` setup constraint), 4.2 ps at FF (``ul_data[62]`` hold constraint) and 0.237 fF of pin capacitance. The release of held wires under new cells rerouted 503 base nets, port nets among them, and the revision's top has not been signed off on these views (E-7). A release limited to the wires that meet a new cell's pins or obstructions, and that leaves port nets held, has not been tried.
