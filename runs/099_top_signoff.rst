@@ -63,5 +63,5 @@ Project checks on this top
      FLAT func fast setup WNS 202.6 ps TNS 0.0 ps, hold WNS -5.5 ps TNS -8.0 ps
      FLAT shift fast setup WNS 764.7 ps TNS 0.0 ps, hold WNS -1.3 ps TNS -2.5 ps
 
-  The three failing endpoints of the func mode are all in the first stage of feed link 4, from ``u_part4``'s output registers: ``re_data[60]`` into ``g_feed[4].u_link/g_stage[0].re_hold[60]`` (-5.5 ps; launch clock 390.3 ps, capture 468.7 ps, 21.5 ps of reconvergence credit) and ``cfg_rdata[0]`` and ``cfg_rdata[5]`` into ``read_data`` (-1.3 and -1.2 ps). The top's sign-off run, which reads the partition's fast view, has hold +2.3 ps at FF. The gap of about 8 ps between the two has not been traced. Run 089's top passed flat timing with +2.1 ps; the route ECO's hold part (``TOP_ROUTE_ECO=1``) was not run on this top.
+  The three failing endpoints of the func mode are all in the first stage of feed link 4, from ``u_part4``'s output registers: ``re_data[60]`` into ``g_feed[4].u_link/g_stage[0].re_hold[60]`` (-5.5 ps; launch clock 390.3 ps, capture 468.7 ps, 21.5 ps of reconvergence credit) and ``cfg_rdata[0]`` and ``cfg_rdata[5]`` into ``read_data`` (-1.3 and -1.2 ps). The top's sign-off run, which reads the partition's fast view, has hold +2.3 ps at FF, and the same timing session on the top's sign-off database and FF parasitics reads the ``re_hold[60]`` path at +10.8 ps. The difference is inside the partition: the fast view puts ``u_part4/re_data[60]`` 241.7 ps after ``u_part4/clk_core``, while flat the same register reaches that pin 225.2 ps after it (161.1 ps of the partition's clock tree, 64.1 ps of clock to output and buffers). The view, written by ``write_timing_model``, holds one table for each arc, and it takes the latest clock-to-output; the top's hold analysis, and the route ECO's hold part that reads it, are therefore about 16 ps optimistic on this output. Run 089's top passed flat timing with +2.1 ps. A hold fix driven by the flat paths has not been made.
 - ``make top-four-state`` on the RTL: see the README's targets table.

@@ -10,7 +10,7 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`). Run 095 rebuilt it again on an empty build folder, starting at commit `0db1350`, with the same router iterations and figures, and its sign-off run again gives `SIGNOFF PASS` with 28 checks; the scan shift, four-state run and target check pass on it (`runs/095_part_rebuild.rst`).
 
-The top is signed off. Run 099 finished the top of run 097, rebuilt on run 095's partition views with the top scripts of commit `f30c469`, through the route ECO that moves the far buffer of each span over the slew limit to the edge of the partition it crosses, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +33.4 ps at SS, hold +2.3 ps at FF, no pin over the slew limit, routing, DRC and LVS clean (`runs/099_top_signoff.rst`). On that top the scan shift, the four-state run, the IR split and the SLVT check pass. Flat timing of both levels passes at SS and fails hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode) on three paths from `u_part4`'s output registers into feed link 4, so `make signoff` would still fail on its flat timing step.
+The top is signed off. Run 099 finished the top of run 097, rebuilt on run 095's partition views with the top scripts of commit `f30c469`, through the route ECO that moves the far buffer of each span over the slew limit to the edge of the partition it crosses, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +33.4 ps at SS, hold +2.3 ps at FF, no pin over the slew limit, routing, DRC and LVS clean (`runs/099_top_signoff.rst`). On that top the scan shift, the four-state run, the IR split and the SLVT check pass. Flat timing of both levels passes at SS and fails hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode) on three paths from `u_part4`'s output registers into feed link 4, because the partition's fast view is optimistic for hold on its outputs, so `make signoff` would still fail on its flat timing step.
 
 Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Run 098 reworked the eco after run 096's failures of revision B (`runs/098_part_eco_rework.rst`): B's skip now clears only the D inputs of the factor banks' chip-enable and write-enable registers, as the late-change review's E-6 asks; new flops sit beside a sink of a leaf whose base clock slew leaves room; new cells and the base nets that reach them are buffered by the resizer with every base cell held; and held wires under new cells are routed again. Revision A's eco database is the same byte for byte, and its partition's whole sign-off run gives `SIGNOFF PASS` (29 checks; setup +5.3 ps, hold +4.5 ps, 153 cells added, none moved). Revision B's partition is rebuilt on the reworked eco and signed off (`SIGNOFF PASS`, 29 checks; setup +5.1 ps, hold +4.4 ps, clock slew 54.2 ps at TT, 169 cells added, none moved); its views differ from the base's by up to 11.9 ps at a port, because the release of wires under new cells rerouted port nets too. Neither revision's top has had its whole sign-off run, and release 1.0 is not declared.
 
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The gap of about 8 ps between flat and hierarchical hold has not been traced, and the route ECO's hold part was not run on this top. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
+- Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). Runs 097 and 099, on an empty build folder, repeated run 090's printed figures up to the route ECO, but no file of run 090 was left to compare bytes with. The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
