@@ -60,7 +60,7 @@ The views are written from the final database of each level. ``make part-views``
      - 0.70 V
      - 25 C
 
-Each Liberty view is a timing model of the routed level with its extracted parasitics. It is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers (``urc_part_view.sdc``, ``urc_top_view.sdc``). The top's models include the partitions through the partition's model of the same corner. The platform has one set of extraction rules, so each SPEF serves every corner.
+Each Liberty view is a timing model of the routed level with its extracted parasitics. It is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers (``urc_part_view.sdc``, ``urc_top_view.sdc``). The top's models include the partitions through the partition's model of the same corner. The platform has one set of extraction rules, so each SPEF serves every corner. Each arc of a view has one table, which holds the latest delay, so a hold check made on a view is optimistic: on run 099's top the partition's fast view puts ``re_data[60]`` 241.7 ps after ``clk_core``, while the flat path takes 225.2 ps, and flat timing fails hold there by 5.5 ps where the top's own analysis reads +10.8 ps. Hold at the block's boundary should be judged flat, or with a margin of 20 ps on the views.
 
 The SDC files take their port budgets from the mean clock arrival at the port registers. They source the procedure ``at_mean_arrival`` from the installation of the ``signoff`` command (``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file. A flat analysis of the block reads ``urc_top.v``, ``urc_part.v``, the top's SPEF and the partition's SPEF for each of the eight instances, as ``make flat-timing`` does. Fill and tap cells have no Liberty cell and are removed from the netlists before they are linked.
 
