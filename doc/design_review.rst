@@ -166,7 +166,7 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - New sinks on a clock leaf that also clocks port registers move the partition's boundary timing under the top's frozen tree.
      - minor
      - New flops stay off such leaves, each revision's timing views are compared with the base's at every port, and the top is signed off again on each revision's views.
-     - the top's revision sign-off runs for A and B, not yet run
+     - the views' comparison at every port (A at most 0.61 ps, B at most 11.9 ps, run 098); revision A's top sign-off run and revision B's top ``slack`` check on their own views read setup +33.4 ps and hold +2.3 ps, as the base (run 098); B's whole top run has not been made
    * - E-8
      - The bridge might not decode the new partition word.
      - minor
@@ -176,4 +176,4 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - The top's revision run could read the base partition's netlist and GDS and still pass.
      - minor
      - The top's revision run checks by digest that its partition netlist and GDS are the revision's own.
-     - the top's revision sign-off configurations, not yet run
+     - revision A's top sign-off run and revision B's top ``slack`` check of run 098, each reading its revision's views from its own folder

@@ -79,3 +79,12 @@ The mutant check leaves control mutant 92 (the sequencer's busy lane at N = 1), 
 The partition four-state run on each revision's final netlist (``make ECO=a eco-four-state-step``, ``make ECO=b eco-four-state-step``, the latter with revision B's bench, which also reads the threshold after reset) ends ``FOUR STATE PASS 400 cycles after reset`` for both.
 
 Revision B's views differ from the base's more than revision A's: by at most 11.9 ps at SS (``scan_in[7]`` setup constraint), 4.2 ps at FF (``ul_data[62]`` hold constraint) and 0.237 fF of pin capacitance. The release of held wires under new cells rerouted 503 base nets, port nets among them, and the revision's top has not been signed off on these views (E-7). A release limited to the wires that meet a new cell's pins or obstructions, and that leaves port nets held, has not been tried.
+
+Revision tops
+-------------
+
+``make eco-a-top-views`` and ``make eco-b-top-views`` copied the base's final top of run 099 and wrote its GDS, SPEF and Liberty views again on each revision's partition views; ``make eco-a-top-same`` and ``make eco-b-top-same`` find the revision tops' ``1_synth.v``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` equal to the base's. The stand-in was seen to fail on a copy of revision A's top netlist with one added line and with the base's ``1_synth.v`` moved away.
+
+Revision A's top had its whole sign-off run (``signoff run signoff/urc_top_eco_a.toml -j 8 --record``, from 10:22 UTC). ``frozen`` is open under its ``tool:`` row, because the command stops it with ``frozen.start is the final layout itself``. Its checks up to the stop of this record pass: ``equiv`` (6 items), bench, coverage, mutants, gatesim, LVS, electrical, parasitics, clocks, IR and slack with setup +33.4 ps at SS and hold +2.3 ps at FF on revision A's views, the base's figures. Routing passes as well; ``drc`` had not ended when this record was written (11:56 UTC), so the run has no verdict here.
+
+Revision B's top had only its ``slack`` check run (``signoff run signoff/urc_top_eco_b.toml -j 6 --only slack``), which is no sign-off: on revision B's views, whose ports moved by up to 11.9 ps, setup is +33.4 ps at SS and hold +2.3 ps at FF in both modes, the base's figures, so no worst path of the top runs through a port that moved. Its whole sign-off run has not been made.

@@ -12,7 +12,7 @@ The RTL of commit `1abac77` stands frozen (specification, introduction). The par
 
 The top is signed off. Run 099 finished the top of run 097, rebuilt on run 095's partition views with the top scripts of commit `f30c469`, through the route ECO that moves the far buffer of each span over the slew limit to the edge of the partition it crosses, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +33.4 ps at SS, hold +2.3 ps at FF, no pin over the slew limit, routing, DRC and LVS clean (`runs/099_top_signoff.rst`). On that top the scan shift, the four-state run, the IR split and the SLVT check pass. Flat timing of both levels passes at SS and fails hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode) on three paths from `u_part4`'s output registers into feed link 4, because the partition's fast view is optimistic for hold on its outputs, so `make signoff` would still fail on its flat timing step.
 
-Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Run 098 reworked the eco after run 096's failures of revision B (`runs/098_part_eco_rework.rst`): B's skip now clears only the D inputs of the factor banks' chip-enable and write-enable registers, as the late-change review's E-6 asks; new flops sit beside a sink of a leaf whose base clock slew leaves room; new cells and the base nets that reach them are buffered by the resizer with every base cell held; and held wires under new cells are routed again. Revision A's eco database is the same byte for byte, and its partition's whole sign-off run gives `SIGNOFF PASS` (29 checks; setup +5.3 ps, hold +4.5 ps, 153 cells added, none moved). Revision B's partition is rebuilt on the reworked eco and signed off (`SIGNOFF PASS`, 29 checks; setup +5.1 ps, hold +4.4 ps, clock slew 54.2 ps at TT, 169 cells added, none moved); its views differ from the base's by up to 11.9 ps at a port, because the release of wires under new cells rerouted port nets too. Neither revision's top has had its whole sign-off run, and release 1.0 is not declared.
+Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Run 098 reworked the eco after run 096's failures of revision B (`runs/098_part_eco_rework.rst`): B's skip now clears only the D inputs of the factor banks' chip-enable and write-enable registers, as the late-change review's E-6 asks; new flops sit beside a sink of a leaf whose base clock slew leaves room; new cells and the base nets that reach them are buffered by the resizer with every base cell held; and held wires under new cells are routed again. Revision A's eco database is the same byte for byte, and its partition's whole sign-off run gives `SIGNOFF PASS` (29 checks; setup +5.3 ps, hold +4.5 ps, 153 cells added, none moved). Revision B's partition is rebuilt on the reworked eco and signed off (`SIGNOFF PASS`, 29 checks; setup +5.1 ps, hold +4.4 ps, clock slew 54.2 ps at TT, 169 cells added, none moved); its views differ from the base's by up to 11.9 ps at a port, because the release of wires under new cells rerouted port nets too. Revision A's top sign-off run on A's views passes every check that had ended by the time of this commit, slack among them at the base's +33.4 ps and +2.3 ps, with `frozen` open under its `tool:` row and DRC still running. Revision B's top had only its `slack` check, with the same figures. Release 1.0 is not declared.
 
 The figures below are from the runs named, at the commits those runs name.
 
@@ -49,7 +49,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). Runs 097 and 099, on an empty build folder, repeated run 090's printed figures up to the route ECO, but no file of run 090 was left to compare bytes with. The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
-- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Both revisions are signed off at the partition (run 098). Revision B's views differ from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7). The tops of both revisions have not had their whole sign-off runs: revision A's top views are written, B's are not. `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes). The flat timing, scan shift and IR split of the revisions have not been run; revision A's partition four-state run on its final netlist is in `runs/098_part_eco_rework.rst`.
+- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Both revisions are signed off at the partition (run 098). Revision B's views differ from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7). Neither revision's top has a sign-off verdict: revision A's whole top run passed every check that had ended by the time of this commit, DRC was still running, and `frozen` is open; revision B's top had only its `slack` check (setup +33.4 ps, hold +2.3 ps on B's views). `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes). The flat timing, scan shift and IR split of the revisions have not been run; revision A's partition four-state run on its final netlist is in `runs/098_part_eco_rework.rst`.
 - `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
 - The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
