@@ -120,7 +120,7 @@ Clocks and resets
 
 The two clocks are asynchronous to each other, and the AHB-Lite bridge holds the only paths between them. Each reset may be asserted at any time, without a clock, and is released through synchronizers inside the block. The path from ``rst_core_n`` to the synchronizers of the hub and of every partition is bounded at 1,882 ps, and that from ``rst_fab_n`` at 2,500 ps. The effect of each reset alone is given in the specification (Reset of one domain, and Top level, Resets).
 
-The core reset may be held while the fabric runs. Every AHB-Lite access then completes with an ERROR response, so a boot processor can poll the block and release the core reset over the same bus without hanging it. Accesses keep that response for a short time after the core reset ends, so software should poll ``IDENTITY`` until it answers OKAY. While ``rst_fab_n`` is low, ``ahb_hreadyout`` is low, so no transfer completes while the slave is in reset. This differs from the usual AHB-Lite convention of a high HREADYOUT in reset, and the master must not start a transfer to the block while ``rst_fab_n`` is low. After a core reset the U-plane source must restart at a message boundary.
+The core reset may be held while the fabric runs. Every AHB-Lite access then completes with an ERROR response, so a boot processor can poll the block and release the core reset over the same bus without hanging it. Accesses keep that response for a short time after the core reset ends, so software should poll ``IDENTITY`` until it answers OKAY. While ``rst_fab_n`` is low, ``ahb_hreadyout`` is low, so no transfer completes while the slave is in reset. This differs from the usual AHB-Lite convention of a high HREADYOUT in reset, and the master must not start a transfer to the block while ``rst_fab_n`` is low, nor before the third ``clk_fab`` edge after ``rst_fab_n`` rises. An address phase taken by the bus earlier is lost, and its data phase ends OKAY. After a core reset the U-plane source must restart at a message boundary.
 
 Rules of use
 ------------

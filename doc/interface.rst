@@ -273,7 +273,7 @@ Beats of different cells can interleave in any pattern, also within a block. The
 Partition registers
 -------------------
 
-Word addresses on the configuration bus; the AHB-Lite byte address of word w of partition k is 0x100 + 0x100 x k + 4 x w. Unlisted words read zero and ignore writes.
+Word addresses on the configuration bus; the AHB-Lite byte address of word w of partition k is 0x100 + 0x100 x k + 4 x w. Unlisted words read zero and ignore writes. Bits outside the listed fields read zero and ignore writes.
 
 .. list-table::
    :header-rows: 1

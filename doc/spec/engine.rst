@@ -29,7 +29,7 @@ The engine normalizes every update's samples and keeps one block exponent for th
 
 The sample shift n (0 to 14) is the leading-zero count that brings the largest of the eight sample parts into bit 14, with a negative part taken as its complement, and x' = x << n. A sample vector of zeros uses n = 14. The scale terms are stored as 18-bit unsigned mantissas delta\ :sub:`j` with 17 fraction bits, and d\ :sub:`j` = delta\ :sub:`j` 2\ :sup:`E - 17` in units where the samples have 15 fraction bits and n = 0. For the update in progress the exponent is E' = E - 2n, and only the forgetting term depends on it: beta\ :sub:`0` = lambda 2\ :sup:`-E'`. Every other quantity below is taken relative to 2\ :sup:`E'`, so that exponent cancels in U, k / beta and w.
 
-After the four new scale terms are formed, they are renormalized together so that the largest lies in [2\ :sup:`16`, 2\ :sup:`17`), and E moves by the shift. E never rises above the ceiling C that was set at initialization and never falls below -128. A mantissa that comes out as zero is set to 1, so that no antenna stops adapting.
+After the four new scale terms are formed, they are renormalized together so that the largest lies in [2\ :sup:`16`, 2\ :sup:`17`), and E moves by the shift. E never rises above the ceiling C that was set at initialization and never falls below -128. There the mantissas are limited to 2\ :sup:`17` - 1, which counts as a clamp. A right shift truncates, and a mantissa is set from 0 to 1 after the shift, so that no antenna stops adapting.
 
 .. list-table:: Formats
    :header-rows: 1
@@ -170,7 +170,7 @@ An update with ``upd_init`` replaces the word before it is used: U = I, w = 0, d
 Reciprocal
 ~~~~~~~~~~
 
-``urc_reciprocal`` takes a 36-bit unsigned beta. An input below 2\ :sup:`18` (2\ :sup:`-8` in the beta format) is clamped to 2\ :sup:`18` and flagged. The input is then normalized by the leading-zero count z of its upper 18 bits (z = 0 to 17), and the top 18 bits form the mantissa u in [1, 2). Bits 16:10 of u index a seed table of 128 entries of 11 bits, each 2 / (low + high) of its interval rounded half up. One Newton-Raphson step follows: the correction (2 - u y\ :sub:`0`) is truncated to 17 fraction bits, and y = y\ :sub:`0` times the correction is rounded half up to 17 fraction bits and limited to 2\ :sup:`17` - 1. The result and z are valid eight cycles after the input register.
+``urc_reciprocal`` takes a 36-bit unsigned beta. An input below 2\ :sup:`18` (2\ :sup:`-8` in the beta format) is clamped to 2\ :sup:`18` and flagged. The input is then normalized by the leading-zero count z of its upper 18 bits (z = 0 to 17), and the top 18 bits form the mantissa u in [1, 2). Bits 16:10 of u index a seed table of 128 entries of 11 fraction bits, each 2 / (low + high) of its interval rounded half up. One Newton-Raphson step follows: the correction (2 - u y\ :sub:`0`) is truncated to 17 fraction bits, and y = y\ :sub:`0` times the correction is rounded half up to 17 fraction bits and limited to 2\ :sup:`17` - 1. The result and z are valid eight cycles after the input register.
 
 The error bound below was computed over every mantissa by ``urc_model.reciprocal.error_bound()``. It includes the input bits that normalization drops, which lie in [0, 1) LSB of u.
 

@@ -89,7 +89,7 @@ A section that passes every check below goes to its cell's feed as one header be
 Drops and counts
 ~~~~~~~~~~~~~~~~
 
-The header checks are made in the order of the table, and the first that fails decides. The last two rows concern where the message ends, and they are counted once for the message in addition to any earlier row. A dropped message or section adds nothing further.
+The header checks are made in the order of the table, and the first that fails decides. The last two rows concern where the message ends, and they are counted once for the message in addition to any earlier row. A dropped message or section adds nothing further. A message that ends with or inside a section header counts once in ``MALFORMED``. A section of a disabled cell that the message end cuts counts once in ``DISABLED`` and once in ``MALFORMED``.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +133,7 @@ Sections with more than 8 PRBs are valid and are sent, and each is counted as an
 Order breaks
 ~~~~~~~~~~~~
 
-``ORDER_BREAK`` counts each sent section that breaks the required U-plane order of the integration notes. A section breaks it when its count is above 8, when more than one cell is enabled and the previous sent section was for the same cell, or when its startPrbu differs by more than 8 from the cell's lead PRB. The lead PRB of a cell is the highest startPrbu of its sent sections since the first one of the current symbolId. A section with another symbolId starts a new lead. A break costs throughput only.
+``ORDER_BREAK`` counts each sent section that breaks the required U-plane order of the integration notes. A section breaks it when its count is above 8, when more than one cell is enabled and the previous sent section was for the same cell, or when its startPrbu differs by more than 8 from the cell's lead PRB. The lead PRB of a cell is the highest startPrbu of its sent sections since the first one of the current symbolId. A section with another symbolId starts a new lead. A section is compared with the lead of the cell's earlier sent sections. The previous sent section is the last section sent for any cell, across messages. The lead runs per symbolId, so when a cell's consecutive sections of one symbolId come from different slots, the first of the later slot can count as a break. A break costs throughput only.
 
 Feed links
 ~~~~~~~~~~
@@ -170,7 +170,7 @@ A partition sends a combined beat at most once every 16 cycles, so the eight par
 Global registers
 ~~~~~~~~~~~~~~~~
 
-The global page lies at byte address 0x000. Word w is at byte address 4 x w. Unlisted words read zero and ignore writes. Every register is on the core side and returns to its reset value with the core reset.
+The global page lies at byte address 0x000. Word w is at byte address 4 x w. Unlisted words read zero and ignore writes. Bits outside the listed fields read zero and ignore writes. Every register is on the core side and returns to its reset value with the core reset.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Requests that meet are resolved as below.
    * - fabric reset arriving with an access open
      - the core side completes the access and its acknowledge is discarded, and the next access waits until the handshake is idle
    * - address phase in the cycle after a reset ends
-     - taken as soon as ``ahb_hreadyout`` is high, which is the second ``clk_fab`` edge after ``rst_fab_n`` rises
+     - the block takes an address phase from the third ``clk_fab`` edge after ``rst_fab_n`` rises, when ``ahb_hreadyout`` is high
 
 Resets
 ~~~~~~

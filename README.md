@@ -30,7 +30,7 @@ The figures below are from the runs named, at the commits those runs name.
 | SLVT share | at most 32% of cells | 4.8% (partition); 4.7% of the chip's 665,484 cells (top 1.5% of 28,932) | `make part-targets`, run 086; `make top-targets` on run 099's final top |
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
-| port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port registers within 20.2 ps (run 084), and within -16.9 to +11.6 ps after run 087's tree | sign-off clocks check and `make part-targets`, runs 084, 086 and 087 |
+| port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port-register skew 42.6 ps | sign-off clocks check and `make part-targets`, run 086; sign-off run, run 099 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.339% VDD, 0.340% VSS (run 095); top 1.158% VDD, 1.048% VSS (run 099); sums 1.497% and 1.388% (`make ir-split` on run 099) | sign-off runs, runs 095 and 099 |
 | DRC and LVS | clean | partition: pass, the router left no violation (runs 086 and 095). Top: DRC, LVS and routing pass (run 099) | sign-off runs, runs 086, 095 and 099 |
 | power | | 82.9 mW on the workload (partition, run 086); 673.3 mW for the top with its eight partitions (run 099) (estimates) | sign-off runs |
