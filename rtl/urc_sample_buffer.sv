@@ -43,6 +43,7 @@ module urc_sample_buffer
   logic [1:0]          slot_state [SLOTS];
   logic [KEY_BITS-1:0] slot_key [SLOTS];
   logic [7:0]          slot_present [SLOTS];
+  logic [SLOTS-1:0]    slot_aged;
 
   // window slot and turn of the block, taken ahead of the skid to keep them off its select
   logic [7:0] block;
@@ -172,6 +173,9 @@ module urc_sample_buffer
   logic [KEY_BITS-1:0] key_difference;
   logic [7:0]          full_mask;
   logic [1:0]          verdict_state;
+  logic                key_newer;
+  logic                key_same;
+  logic                verdict_aged;
   logic                verdict_newer;
   logic                verdict_same;
   logic                verdict_hit;
@@ -192,11 +196,16 @@ module urc_sample_buffer
 
   always_ff @(posedge clk) begin
     verdict_state <= occupant_state;
-    verdict_newer <= (key_difference != '0) & ~key_difference[KEY_BITS-1];
-    verdict_same <= (key_difference == '0);
+    key_newer <= (key_difference != '0) & ~key_difference[KEY_BITS-1];
+    key_same <= (key_difference == '0);
+    verdict_aged <= |(slot_aged & look_select);
     verdict_hit <= |(occupant_present & look_bit);
     verdict_complete <= ((occupant_present | look_bit) == full_mask);
   end
+
+  // an aged slot takes every PRB as a newer block, applied after the register to keep it off the subtract
+  assign verdict_newer = key_newer | verdict_aged;
+  assign verdict_same = key_same & ~verdict_aged;
 
   // decide stage: word 0 decides for the whole PRB
   logic                decide_valid;
@@ -360,6 +369,7 @@ module urc_sample_buffer
   logic        pipeline_empty;
   logic        idle;
   logic [19:0] idle_count;
+  logic        idle_expired;
   logic [4:0]  sweep_pointer;
   logic        sweep_hit;
 
@@ -370,10 +380,12 @@ module urc_sample_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_count <= '0;
+      idle_expired <= 1'b0;
       sweep_active <= 1'b0;
       sweep_pointer <= '0;
     end else begin
       idle_count <= idle ? idle_count + 20'd1 : '0;
+      idle_expired <= idle & (&idle_count);
       if (sweep_active) begin
         sweep_pointer <= sweep_pointer + 5'd1;
         sweep_active <= (sweep_pointer != 5'(SLOTS - 1));
@@ -391,6 +403,32 @@ module urc_sample_buffer
       retired_pulse <= retire_fire | sweep_hit;
     end
   end
+
+  // Age a slot once the frame of the latest block taken is 64 to 191 frames from its own frame. One slot is
+  // checked a cycle, so a slot is aged long before the key comparison wraps.
+  logic [7:0] latest_frame;
+  logic [4:0] age_pointer;
+  logic [7:0] pointer_frame;
+  logic [7:0] frame_distance;
+  logic       pointer_distant;
+
+  always_ff @(posedge clk) begin
+    if (update_valid && update_new) begin
+      latest_frame <= update_key[19:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_pointer <= '0;
+    end else begin
+      age_pointer <= age_pointer + 5'd1;
+    end
+  end
+
+  assign pointer_frame = slot_key[age_pointer][19:12];
+  assign frame_distance = latest_frame - pointer_frame;
+  assign pointer_distant = (frame_distance >= 8'd64) & (frame_distance < 8'd192);
 
   // slot state
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -413,6 +451,19 @@ module urc_sample_buffer
         end
       end
     end
+
+    // an unused slot takes any PRB, so the aged bit needs no reset
+    logic aged;
+
+    always_ff @(posedge clk) begin
+      if (update_valid && update_new && update_slot == 5'(s)) begin
+        aged <= 1'b0;
+      end else if (idle_expired || (pointer_distant && age_pointer == 5'(s))) begin
+        aged <= 1'b1;
+      end
+    end
+
+    assign slot_aged[s] = aged;
 
     logic key_clk;
     logic present_clk;
