@@ -18,3 +18,8 @@ set_global_routing_layer_adjustment $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) 
 # 51 ohm/um, which the balancing would not match.
 set_wire_rc -clock -layer M5
 unset_dont_use [get_lib_cells */SDFH*]
+
+# The partition's fast view keeps one clock-to-output table an arc, the latest, and in run 099 flat timing
+# reached u_part4's re_data[60] 16.5 ps (6.8%) before the view did. Hold repair therefore takes every arc
+# of the partitions 8% early. The sign-off constraints read the views as they are.
+set_timing_derate -early -cell_delay 0.92 [get_cells u_part*]
