@@ -137,6 +137,8 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot, an update that waits for the write-back of the one before
      - DR-9, DR-11, DR-19
 
+No run ages a window slot, because that takes 2^20 idle cycles or blocks 64 frames apart. The ingest unit testbench (``tests/unit/ingest/run.py``, one of the unit benches of ``make ci``) checks the aging against the window model in two cases. ``pause`` sends PRBs 24 to 67 of frames 10, 110 and 237 and then, after more than 2^20 idle cycles, of frame 121, which compares as older than 237 and must be written. These PRBs fill every slot, and their first and last blocks share slot 12, so the slot of the last update before the pause is the first to take a PRB after it. ``distance`` has no pause and ages slots through the frame of the latest block taken, so that slots whose frame lies 191 or 64 frames before it take a PRB that compares as older, and slots at 192 or 63 frames drop one. Both cases fail on the sample buffer without aging, where ``pause`` drops all 352 PRBs of frame 121 and ``distance`` drops 32 PRBs instead of 16.
+
 Figures
 ~~~~~~~
 
@@ -281,11 +283,13 @@ The function checks were run as ``signoff run signoff/urc_part.toml -j 3 --only 
      - 18 of 20, one more proved equivalent
      - 19 of 20, one more proved equivalent
 
-Of the 47 branches missed, 44 are in the engine: the saturation flags of intermediate products, and schedule branches that N = 1 does not take. The reciprocal's clamp at 0x1FFFF is not reached by any run, and a status counter saturates at 0xFFFF only after 65,535 events, which no run of the 40 s budget gives. The default arm of the DMRS generator's state machine cannot be reached, because no input leads to its three unused state codes. No code is excluded.
+With the aging of window slots, the same command gives 97.4% of lines (1,630 of 1,673) and 92.9% of branches (628 of 676), and it catches 28 of 30 mutants of the full draw, with one more proved equivalent and one set aside, and 19 of 20 control mutants, with one more proved equivalent.
+
+Of the 48 branches missed, 44 are in the engine: the saturation flags of intermediate products, and schedule branches that N = 1 does not take. The reciprocal's clamp at 0x1FFFF is not reached by any run, and a status counter saturates at 0xFFFF only after 65,535 events, which no run of the 40 s budget gives. The default arm of the DMRS generator's state machine cannot be reached, because no input leads to its three unused state codes. No run ages a window slot, so the branch that sets the aged bit is missed too. No code is excluded.
 
 The DMRS generator's start condition, inverted in the logic of ``key_valid`` (mutant 98), was the survivor that a test now catches. The generator then marks its key valid in the first idle cycle after a reset, so the first DMRS block after a reset continues from the state that the generator held before it. That state is wrong only when the reset comes in the three cycles between the take of a new key and the load of the sequence's start state. The third reset of the ``reset`` run is placed there, 32 cycles after the last beat of block 0 of slot 3, and the mutant then gives blocks 4 to 7 of slot 3 the DMRS references of slot 2, so the REs of data symbol 3 differ from the model's. The 32 cycles are the RTL's latency from that beat to the take of the block, found in simulation. Resets 31 to 33 cycles after the beat catch the mutant with seeds 2, 9, 11, 12 and 13, and resets at 30 and 34 do not. A change of that latency leaves the run passing without reaching the case, so the delay must be found again after any change to the decompressor or the sample buffer.
 
-Two mutants survive, and both are equivalent to the design at N = 1:
+Three mutants survive. Two are equivalent to the design at N = 1, and the third lies in the aging of window slots:
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +303,9 @@ Two mutants survive, and both are equivalent to the design at N = 1:
    * - 92 (control)
      - the busy flag ignored in the sequencer's choice of the lane to issue, while the flag still counts in whether any lane is found
      - Decisions are 40 cycles apart and an update is written back 57 cycles after its decision, so at a decision the only busy lane is the one issued at the decision before. That lane is the rotation's own, which the choice takes last. Without the busy flag the choice therefore differs only when no other lane is active, and then no lane is found and the choice is not used.
+   * - 22 (full draw)
+     - the key write's condition inverted in the clear of slot 12's aged bit, so a new block leaves the bit set, and the bit is held clear while slot 12 holds the last update
+     - No run ages a slot, so the bit stays clear whatever clears it. The ``pause`` case of the ingest unit testbench catches the mutant, because slot 12 takes the last PRB before its pause and the first after it.
 
 At N = 2 the ``window`` run caught the busy-flag mutant, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run. These runs at N = 2 were made before the size was set and have not been repeated.
 

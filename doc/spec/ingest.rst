@@ -98,7 +98,7 @@ The PRB number is the header's first PRB plus the position of the PRB in the sec
 Slots and addresses
 ~~~~~~~~~~~~~~~~~~~
 
-PRB p belongs to block b = floor(p / 2) as its half h = p mod 2. Block b lives in window slot s = b mod 21 in its turn t = floor(b / 21), so the 137 blocks of a carrier use the ring 6 or 7 times. Word w of the PRB of antenna a is held in bank a at address 12s + 6h + w. Each slot keeps the state, key and present bits below, and the key and present bits of a free slot are those of the block that used it last.
+PRB p belongs to block b = floor(p / 2) as its half h = p mod 2. Block b lives in window slot s = b mod 21 in its turn t = floor(b / 21), so the 137 blocks of a carrier use the ring 6 or 7 times. Word w of the PRB of antenna a is held in bank a at address 12s + 6h + w. Each slot keeps the state, key, present and aged bits below, and the key and present bits of a free slot are those of the block that used it last.
 
 .. list-table:: Slot bookkeeping
    :header-rows: 1
@@ -115,8 +115,13 @@ PRB p belongs to block b = floor(p / 2) as its half h = p mod 2. Block b lives i
    * - present
      - 8
      - bit 2a + h set once the PRB of antenna a and half h is written
+   * - aged
+     - 1
+     - set when the slot ages, cleared when it takes a new block
 
-A PRB with key K is the same block as the one in its slot when K equals the slot's key Q. It is newer when (K - Q) mod 2^20 lies between 1 and 2^19 - 1, and older otherwise. The comparison is exact for frames within 127 of each other, across the wrap of the frame number from 255 to 0, and the turn orders the blocks of one slot because they differ by multiples of 21. A block is complete when all eight present bits are set, or for block 136, which holds only PRB 272, when bits 0, 2, 4 and 6 are set.
+A PRB with key K is the same block as the one in its slot when K equals the slot's key Q. It is newer when (K - Q) mod 2^20 lies between 1 and 2^19 - 1, and older otherwise. The comparison is exact for frames within 127 of each other, across the wrap of the frame number from 255 to 0, and the turn orders the blocks of one slot because they differ by multiples of 21. In an aged slot every PRB counts as a newer block, whatever its key. A block is complete when all eight present bits are set, or for block 136, which holds only PRB 272, when bits 0, 2, 4 and 6 are set.
+
+A slot remembers its block only until it ages. Without aging, the key of a block taken 128 frames (1.28 s) or more before would make the PRBs of the cell's present traffic compare as older, and they would be dropped until the frame number came round. Every slot ages when the idle count of the retire timer wraps, after 0.99 ms without traffic, a pause far longer than any gap within an uplink burst. A slot also ages when the frame of the latest block taken by any slot lies 64 to 191 frames after the slot's own frame, modulo 256. This covers a slot that traffic without pauses leaves unused. The buffer checks one slot a cycle and every slot within 32 cycles, while the frame number advances once in about 10.6 million cycles, so a slot ages long before its key can wrap against the traffic.
 
 Write, wait, retire and drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,15 +151,19 @@ The sample buffer decides on word 0 of each PRB and applies the decision to all 
      - dropped
      - written, the slot takes the block
      - dropped
+   * - any state, aged
+     - as newer block
+     - as newer block
+     - as newer block
 
 A written PRB that completes its block makes the slot ready at once, and the block enters the block-ready queue when the sixth word has been written. A retire makes the slot ready and queues the block with ``blk_retired`` set and one ``retired_pulse``. It takes effect only after every word ahead of the PRB has been written, so a block completed by an earlier PRB is queued first. Every dropped PRB gives one ``dropped_pulse``.
 
-Because a free slot keeps the key of its last block, the decision never depends on when the sequencer frees a slot. A free only ends a wait. The same PRB stream and the same timeouts give the same writes, drops, retires and queue order whatever the free timing.
+Because a free slot keeps the key and the aged bit of its last block, the decision never depends on when the sequencer frees a slot. A free only ends a wait. The same PRB stream and the same timeouts give the same writes, drops, retires and queue order whatever the free timing.
 
 Retire timer
 ~~~~~~~~~~~~
 
-A cycle is idle when ``prb_valid`` is low and no PRB word is held inside the sample buffer. The buffer counts consecutive idle cycles, and when the count equals ``retire_timeout`` (not zero) it sweeps slots 0 to 20 in order, one a cycle. Every filling slot that the sweep visits is retired and queued, with one ``retired_pulse`` each, so an incomplete block at the end of an uplink burst is combined within that burst's deadline. No PRB word enters the decision pipeline during the 21 cycles of the sweep. The count wraps after 2^20 idle cycles and may then sweep again, which finds no filling slot and changes nothing. A value of 0 disables the timer.
+A cycle is idle when ``prb_valid`` is low and no PRB word is held inside the sample buffer. The buffer counts consecutive idle cycles, and when the count equals ``retire_timeout`` (not zero) it sweeps slots 0 to 20 in order, one a cycle. Every filling slot that the sweep visits is retired and queued, with one ``retired_pulse`` each, so an incomplete block at the end of an uplink burst is combined within that burst's deadline. No PRB word enters the decision pipeline during the 21 cycles of the sweep. The count wraps after 2^20 idle cycles, and every slot then ages (Slots and addresses), whatever ``retire_timeout`` holds. The count may then sweep again, which finds no filling slot and changes nothing. A value of 0 disables the timer.
 
 Block-ready queue and frees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,7 +183,7 @@ A core reset empties the FIFO, the gather and hold registers, the decision pipel
 Reference model
 ~~~~~~~~~~~~~~~
 
-The model package gives ``link.section_beats`` and its inverse ``link.split_sections``, ``decompress.Decompressor`` (whole PRBs from beats, with ``expand_prb`` for the REs) and ``window.Window``. ``Window.prb`` returns ``written``, ``dropped``, ``retired_then_written`` or ``waited_then_written``, ``Window.idle_timeout`` stands for a timer sweep, and ``Window.ready`` lists the offered blocks with their samples (zero where absent) and retired flag. The partition model frees each block as soon as it has processed it, long before the RTL's sequencer does. The model instead treats a slot that would make a PRB wait as freed at that moment. By the rule above this changes only the label that ``Window.prb`` returns, never a block, a sample or a count. The PRBs above 272 that the decompressor drops are counted by the window model, so the model's drop count is the sum of both units' pulses.
+The model package gives ``link.section_beats`` and its inverse ``link.split_sections``, ``decompress.Decompressor`` (whole PRBs from beats, with ``expand_prb`` for the REs) and ``window.Window``. ``Window.prb`` returns ``written``, ``dropped``, ``retired_then_written`` or ``waited_then_written``, ``Window.idle_timeout`` stands for a timer sweep, ``Window.idle_aging`` for the wrap of the idle count, and ``Window.ready`` lists the offered blocks with their samples (zero where absent) and retired flag. The partition model frees each block as soon as it has processed it, long before the RTL's sequencer does. The model instead treats a slot that would make a PRB wait as freed at that moment. By the rule above this changes only the label that ``Window.prb`` returns, never a block, a sample or a count. The model ages a distant slot as soon as a block is taken, and the RTL within 32 cycles, so the two agree on every PRB decided later than that. The PRBs above 272 that the decompressor drops are counted by the window model, so the model's drop count is the sum of both units' pulses.
 
 Performance and size
 ~~~~~~~~~~~~~~~~~~~~

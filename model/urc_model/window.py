@@ -69,6 +69,7 @@ class Slot:
         self.frame = 0
         self.present = 0
         self.res = {}
+        self.aged = False
 
 
 class Window:
@@ -91,7 +92,7 @@ class Window:
         position = block % WINDOW_SLOTS
         entry = self.slots[position]
         key = block_key(frame, slot, symbol, block)
-        order = compare(key, entry.key)
+        order = 1 if entry.aged else compare(key, entry.key)
 
         if entry.state == UNUSED:
             outcome = "written"
@@ -122,12 +123,25 @@ class Window:
         entry.frame = frame
         entry.present = bit
         entry.res = {(antenna, prb_index & 1): list(res)}
+        entry.aged = False
+        self._age_distant(key >> 12)
         return outcome
 
     def idle_timeout(self):
         for position, entry in enumerate(self.slots):
             if entry.state == FILLING:
                 self._offer(position, True)
+
+    def idle_aging(self):
+        """2^20 consecutive idle cycles: every slot takes the next PRB as a newer block."""
+        for entry in self.slots:
+            entry.aged = True
+
+    def _age_distant(self, latest_frame):
+        # the RTL checks one slot a cycle, the model every slot at once
+        for entry in self.slots:
+            if 64 <= (latest_frame - (entry.key >> 12)) % 256 < 192:
+                entry.aged = True
 
     def free(self, slot):
         entry = self.slots[slot]

@@ -26,6 +26,7 @@ SOURCES = [
     HERE + "/ingest_tb.sv",
 ]
 TIMEOUT = 400
+AGING_CYCLES = 1 << 20
 CARRIER_PRBS = 273
 SECTION_PRBS = 8
 
@@ -90,6 +91,12 @@ class Case:
     def quiet(self, resume_in_sweep=False):
         self.commands.append((OP_SWEEP_START if resume_in_sweep else OP_QUIET, 0))
         self.window.idle_timeout()
+
+    def pause(self):
+        """Idle long enough for every slot to age, after the timer's sweep."""
+        self.quiet()
+        self.gap(AGING_CYCLES)
+        self.window.idle_aging()
 
     def reset(self, cycles):
         self.commands.append((OP_RESET, cycles))
@@ -251,6 +258,48 @@ def timer_off():
     return case
 
 
+def pause():
+    """Frames 10, 110 and 237, then frame 121 (377 modulo 256) after an idle pause. Frame 121 compares as older
+    than 237, and only the aging of every slot in the pause lets it be written. PRBs 24 to 67 fill every slot,
+    and their first and last blocks share slot 12, so the slot of the last update before the pause is the
+    first to take a PRB after it."""
+    case = Case("pause", 21)
+    for frame in (10, 110, 237, 121):
+        if frame == 121:
+            case.pause()
+        for symbol in (2, 3):
+            for start in range(24, 68, SECTION_PRBS):
+                for antenna in range(4):
+                    case.section(antenna, symbol, 0, frame, start, min(SECTION_PRBS, 68 - start))
+    case.quiet()
+    return case
+
+
+def distance():
+    """Slots aged by the frame of the latest block taken, with no idle pause. A slot 191 or 64 frames from the
+    latest frame takes a PRB that compares as older, and a slot 192 or 63 frames from it drops one."""
+    case = Case("distance", 22)
+
+    def block(slot, frame):
+        for antenna in range(4):
+            case.section(antenna, 2, 0, frame, 2 * slot, 2)
+
+    block(5, 200)
+    block(6, 201)
+    block(0, 136)
+    # frame 136 lies 192 frames after 200 and 191 after 201
+    block(5, 136)
+    block(6, 136)
+    block(3, 10)
+    block(4, 11)
+    block(1, 74)
+    # frame 74 lies 63 frames after 11 and 64 after 10
+    block(4, 140)
+    block(3, 140)
+    case.quiet()
+    return case
+
+
 def reset():
     case = Case("reset", 16, ["+gap=20", "+extra=10"])
     for start in range(0, 64, SECTION_PRBS):
@@ -281,6 +330,8 @@ def cases():
         short_timer(),
         timer_off(),
         reset(),
+        pause(),
+        distance(),
     ]
 
 
