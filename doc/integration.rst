@@ -196,7 +196,7 @@ Revision B adds a threshold on decision-directed updates to each partition (spec
      - 0x0000FFFF
      - 7:0 threshold as written; 15:8 threshold in use, RO; 31 a written value is pending, RO
 
-Software writes the threshold into bits 7:0 with a word access, as for every partition register. The value is used from the first block of the next slot, and bit 31 reads 1 until then, so bits 15:8 show the threshold in use once bit 31 is clear. A write made before traffic starts applies from the first block. One unit of the threshold is 16 LSBs of the slicer error, the sum of the absolute differences of the two parts from their decisions, which is the measure that ``PEAK_ERROR`` reports. A decision-directed update whose error is above the threshold in use is not written back, and an update on a DMRS symbol is never skipped. The reset value 0xFF skips nothing, so the revision behaves as the base until the register is written.
+Software writes the threshold into bits 7:0 with a word access, as for every partition register. The value is used from the first block of the next slot, in the same frame or a later one, and bit 31 reads 1 until then, so bits 15:8 show the threshold in use once bit 31 is clear. A write made before traffic starts applies from the first block. One unit of the threshold is 16 LSBs of the slicer error, the sum of the absolute differences of the two parts from their decisions, which is the measure that ``PEAK_ERROR`` reports. A decision-directed update whose error is above the threshold in use is not written back, and an update on a DMRS symbol is never skipped. The reset value 0xFF skips nothing, so the revision behaves as the base until the register is written.
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 

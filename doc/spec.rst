@@ -208,11 +208,11 @@ The compared error is the slicer's error magnitude of the update's RE, the measu
 
 A skipped update is issued and computed as any other and ends its flight at ``wb_valid``, so the issue rate, the window and the return of sample slots are as in the base. Only its word is not written, and the block's next update reads the word that the last written update left. Its reciprocal clamps still count in ``CLAMPS``.
 
-A write to ``DD_THRESHOLD`` lands in the written field and leaves it pending. The threshold in use is loaded from the written field at the first block taken after the write whose slot in the frame differs from that of the block taken before it, and the pending flag is then cleared. After a reset no block counts as taken before, so a write made ahead of traffic applies from the first block. A second write before the change replaces the pending value. Blocks of two slots can share the window, so the take of that first block also waits until the sequencer holds no block and no update is in flight. Every write-back of the earlier blocks is therefore judged against the old value, and the model predicts every skip. The wait happens once for each applied write. With ``re_ready`` high it is at most the updates of the five blocks that the sequencer can hold, 30 at N = 1, which take 1,200 cycles, and the 57 cycles from the last decision to its write-back. The sample window keeps filling meanwhile.
+A write to ``DD_THRESHOLD`` lands in the written field and leaves it pending. The threshold in use is loaded from the written field at the first block taken after the write whose frameId or slot in the frame differs from that of the block taken before it, and the pending flag is then cleared. A cell that uses one slot number in every frame thus applies a value written between two of its slots from the first block of the later one. Because frameId has 8 bits, a block whose frameId and slot in the frame equal those of the last take, after a pause of a multiple of 256 frames, does not apply the value. After a reset no block counts as taken before, so a write made ahead of traffic applies from the first block. A second write before the change replaces the pending value. Blocks of two slots can share the window, so the take of that first block also waits until the sequencer holds no block and no update is in flight. Every write-back of the earlier blocks is therefore judged against the old value, and the model predicts every skip. The wait happens once for each applied write. With ``re_ready`` high it is at most the updates of the five blocks that the sequencer can hold, 30 at N = 1, which take 1,200 cycles, and the 57 cycles from the last decision to its write-back. The sample window keeps filling meanwhile.
 
 A write that takes effect in the cycle in which the sequencer decides to take the first block of a slot applies from the slot after it. A write in the cycle of the change leaves its own value pending. A reset, of the core or of the partition alone, returns the written field and the threshold in use to 0xFF and clears the pending flag, so a write pending at the reset is lost.
 
-The new flops have synchronous resets and sit on the ungated clock, as the plain registers of ``urc_part_regs`` do. The flow's synthesis of the patched RTL (``make eco-b-synth``, into ``build/eco_b/urc_part``) gives these figures against the base synthesized the same way (``make part-synth``, into ``build/urc_part``), from ``report/synth_stat.txt`` and the flop cells of ``1_synth.v``.
+The new flops sit on the ungated clock, as the plain registers of ``urc_part_regs`` do. All but the frameId of the last take have synchronous resets, because the reset value 31 of the slot of the last take, which no block carries, alone marks that no block was taken. The flow's synthesis of the patched RTL (``make eco-b-synth``, into ``build/eco_b/urc_part``) gives these figures against the base synthesized the same way (``make part-synth``, into ``build/urc_part``), from ``report/synth_stat.txt`` and the flop cells of ``1_synth.v``.
 
 .. list-table:: Size of revision B
    :header-rows: 1
@@ -223,22 +223,22 @@ The new flops have synchronous resets and sit on the ungated clock, as the plain
      - flops added
    * - ``urc_part_regs``
      - 3,259
-     - 3,312
-     - 22: written field 8, threshold in use 8, pending 1, slot of the last take 5
+     - 3,386
+     - 30: written field 8, threshold in use 8, pending 1, slot in the frame 5 and frameId 8 of the last take
    * - ``urc_sequencer``
-     - 4,640
-     - 4,653
+     - 4,626
+     - 4,679
      - 1: the take decision that may apply the threshold
    * - ``urc_factor_store``
      - 19
      - 21
      - 0
    * - ``urc_part``, hierarchy total with the eight macros
-     - 72,087
-     - 72,110
-     - 23
+     - 72,327
+     - 72,456
+     - 31
 
-The change adds 68 cells and 23 flops in the three modules (figures of the patch that leaves the address select on the write-back's valid, synthesized for run 098). The hierarchy total grows by 23 only, because ABC maps the unchanged engine, sample buffer and slicer slightly differently in the second run. The plan's 100 to 200 cells assumed a flag carried through the engine, which the existing ``wb_dd`` and ``wb_error`` make unnecessary. The cells that the change adds to the routed partition are counted on that database.
+The change adds 182 cells and 31 flops in the three modules. The hierarchy total grows by 129 only, because ABC maps the unchanged engine, sample buffer and slicer slightly differently in the second run. It also maps the whole of ``urc_part_regs`` again, so that module grows by more than its new logic, the 30 flops with their load logic and the 13-bit compare. The plan's 100 to 200 cells assumed a flag carried through the engine, which the existing ``wb_dd`` and ``wb_error`` make unnecessary. The cells that the change adds to the routed partition are counted on that database.
 
 Update schedule
 ---------------

@@ -86,6 +86,7 @@ except = [
   "u_regs.skip_threshold*",
   "u_regs.threshold_pending*",
   "u_regs.last_take_slot*",
+  "u_regs.last_take_frame*",
   "u_sequencer.switch_ready*",
   "u_sequencer._7592_",
   "u_sequencer._7591_",
@@ -101,7 +102,7 @@ except = [
   "u_sequencer._7502_",
   "u_sequencer._7501_",
 ]
-reason = "the 23 registers of the threshold join existing ungated clock leaves; the other names are base gates in the cones of changed registers (the sequencer's take logic) that drive nothing once those registers take the new logic"
+reason = "the 31 registers of the threshold join existing ungated clock leaves; the other names are base gates in the cones of changed registers (the sequencer's take logic) that drive nothing once those registers take the new logic"
 
 [[goal]]
 figure = "eco_cells_added_and_moved"

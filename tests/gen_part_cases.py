@@ -672,18 +672,26 @@ WRONG_SKIPS = {
     "never": lambda self, dd, error: False,
 }
 
+# a take rule that revision b must not follow
+BLOCK_TAKEN = regs.Registers.block_taken
+WRONG_TAKES = {
+    "with the written value applied only at a new slot number":
+        lambda self, frame_slot, frame=0: BLOCK_TAKEN(self, frame_slot),
+}
 
-def expected_under(build, rule):
+
+def expected_under(build, name):
     global WRONG_RULE
-    original = regs.Registers.skips_write
-    regs.Registers.skips_write = rule
+    method, rule = ("block_taken", WRONG_TAKES[name]) if name in WRONG_TAKES else ("skips_write", WRONG_SKIPS[name])
+    original = getattr(regs.Registers, method)
+    setattr(regs.Registers, method, rule)
     WRONG_RULE = True
     try:
         run = build()
         run.collect()
         return run.expected
     finally:
-        regs.Registers.skips_write = original
+        setattr(regs.Registers, method, original)
         WRONG_RULE = False
 
 
@@ -694,7 +702,7 @@ def exposes(*rules):
             run = build()
             run.collect()
             for name in rules:
-                if expected_under(build, WRONG_SKIPS[name]) == run.expected:
+                if expected_under(build, name) == run.expected:
                     raise SystemExit(f"{run.name}: the REs stay the same when updates are skipped {name}")
             return run
         checked.__name__ = build.__name__
@@ -766,13 +774,32 @@ def threshold_middle():
     return run
 
 
-@exposes("at the threshold")
+def require_split(run, frame, slot, threshold):
+    """Decision-directed updates of the slot in the frame, written up to the threshold and skipped above it."""
+    if WRONG_RULE:
+        return
+    updates = [update for update in run.model.updates if update.dd and update.slot_id == frame << 5 | slot]
+    written = {update.skipped for update in updates if update.error <= threshold}
+    skipped = {update.skipped for update in updates if update.error > threshold}
+    if written != {False} or skipped != {True}:
+        raise SystemExit(f"{run.name}: slot {slot} of frame {frame} is not split at threshold {threshold}")
+
+
+THRESHOLD_FRAME_SLOT = 7
+
+
+@exposes("at the threshold", "with the written value at once", "never",
+         "with the written value applied only at a new slot number")
 def threshold_limits():
     """Revision b: 255 written before traffic, with strong noise, so that decision-directed errors of 254
-    and of 255 (saturated) occur and none is skipped."""
+    and of 255 (saturated) occur and none is skipped. Then slot 7 alone in four frames up to the frame
+    number's wrap: 14 written between the first two frames, and 40 in the middle of the third, each of
+    which must apply in the next frame."""
     run = Run("threshold_limits", Partition)
     run.mode(ul_gap=20, ul_gap_max=3, re_stall=30)
-    traffic = Traffic(run, Air(seed=203, noise=0.15))
+    air = Air(seed=203, noise=0.15)
+    # the window takes a key less than half its range ahead as newer, so frames 0xFD to 0x00 follow 0x80
+    traffic = Traffic(run, air, frame=0x80)
     run.write(regs.DD_THRESHOLD, 0xFF)
     run.read(regs.DD_THRESHOLD)
     run.sync()
@@ -781,6 +808,28 @@ def threshold_limits():
     run.drain()
     threshold_status(run)
     require_errors(run, 0, (254, 255), skipped=False)
+
+    # one slot number in every frame
+    def send_frame(frame, between=None):
+        traffic.frame = frame
+        for symbol in (2, 3, 4):
+            write = between if symbol == 3 else None
+            traffic.symbol(THRESHOLD_FRAME_SLOT, symbol, last=THRESHOLD_PRBS, between=write)
+
+    air.noise = 0.05
+    send_frame(0xFD)
+    run.drain()
+    run.write(regs.DD_THRESHOLD, 14)
+    run.read(regs.DD_THRESHOLD)
+    send_frame(0xFE)
+    run.drain()
+    run.read(regs.DD_THRESHOLD)
+    send_frame(0xFF, between=write_threshold_at(run, 40, start=8))
+    send_frame(0x00)
+    run.drain()
+    threshold_status(run)
+    require_split(run, 0xFE, THRESHOLD_FRAME_SLOT, 14)
+    require_split(run, 0x00, THRESHOLD_FRAME_SLOT, 40)
     return run
 
 

@@ -33,8 +33,11 @@
        .rdata (fs_rd_data[128*bank +: 128])
 --- a/rtl/urc_part.sv
 +++ b/rtl/urc_part.sv
-@@ -44,6 +44,9 @@
+@@ -42,8 +42,12 @@
+   logic [19:0] retire_timeout;
+   logic        take_valid;
    logic [4:0]  take_slot;
++  logic [7:0]  take_frame;
    logic [7:0]  take_block;
    logic [1:0]  take_order;
 +  logic        take_switch;
@@ -43,8 +46,11 @@
    logic        retired_pulse;
    logic        prb_dropped_pulse;
    logic        slot_dropped_pulse;
-@@ -70,6 +73,9 @@
+@@ -68,8 +72,12 @@
+     .retire_timeout   (retire_timeout),
+     .take_valid       (take_valid),
      .take_slot        (take_slot),
++    .take_frame       (take_frame),
      .take_block       (take_block),
      .take_order       (take_order),
 +    .take_switch      (take_switch),
@@ -53,7 +59,7 @@
      .incomplete_pulse (retired_pulse),
      .dropped_pulses   ({prb_dropped_pulse, slot_dropped_pulse}),
      .clamp_pulse      (clamp_pulse),
-@@ -161,10 +167,13 @@
+@@ -161,10 +169,13 @@
    logic [7:0]   fs_rd_addr;
    logic [511:0] fs_rd_data;
    logic         fs_wr_valid;
@@ -67,8 +73,11 @@
    logic         upd_valid;
    logic [7:0]   upd_block;
    logic [127:0] upd_x;
-@@ -213,6 +222,9 @@
+@@ -211,8 +222,12 @@
+     .cdm2                (cdm2),
+     .take_valid          (take_valid),
      .take_slot           (take_slot),
++    .take_frame          (take_frame),
      .take_block          (take_block),
      .take_order          (take_order),
 +    .threshold_due       (threshold_due),
@@ -77,7 +86,7 @@
      .smp_rd_valid        (smp_rd_valid),
      .smp_rd_addr         (smp_rd_addr),
      .smp_rd_data         (smp_rd_data),
-@@ -222,9 +234,12 @@
+@@ -222,9 +237,12 @@
      .fs_rd_addr          (fs_rd_addr),
      .fs_rd_slot_id       (fs_rd_data[444:432]),
      .fs_wr_valid         (fs_wr_valid),
@@ -90,7 +99,7 @@
      .upd_valid           (upd_valid),
      .upd_block           (upd_block),
      .upd_x               (upd_x),
-@@ -253,7 +268,6 @@
+@@ -253,7 +271,6 @@
      .slice_last          (slice_last)
    );
  
@@ -98,7 +107,7 @@
    urc_rotation_engine u_engine (
      .clk         (clk_core),
      .rst_n       (rst_n),
-@@ -272,8 +286,8 @@
+@@ -272,8 +289,8 @@
      .wb_valid    (wb_valid),
      .wb_block    (wb_block),
      .wb_data     (wb_data),
@@ -109,7 +118,7 @@
      .clamp_pulse (clamp_pulse)
    );
  
-@@ -284,6 +298,7 @@
+@@ -284,6 +301,7 @@
      .fs_rd_addr  (fs_rd_addr),
      .fs_rd_data  (fs_rd_data),
      .fs_wr_valid (fs_wr_valid),
@@ -119,8 +128,11 @@
    );
 --- a/rtl/urc_part_regs.sv
 +++ b/rtl/urc_part_regs.sv
-@@ -16,6 +16,9 @@
+@@ -14,8 +14,12 @@
+   output logic [19:0] retire_timeout,
+   input  logic        take_valid,
    input  logic [4:0]  take_slot,
++  input  logic [7:0]  take_frame,
    input  logic [7:0]  take_block,
    output logic [1:0]  take_order,
 +  input  logic        take_switch,
@@ -129,7 +141,7 @@
    input  logic        incomplete_pulse,
    input  logic [1:0]  dropped_pulses,
    input  logic        clamp_pulse,
-@@ -31,6 +34,7 @@
+@@ -31,6 +35,7 @@
    localparam logic [5:0] DMRS_MAP = 6'h01;
    localparam logic [5:0] DMRS_CFG = 6'h02;
    localparam logic [5:0] RETIRE_TIMEOUT = 6'h03;
@@ -137,7 +149,7 @@
    localparam logic [5:0] MOD_NEXT = 6'h08;
    localparam logic [5:0] MOD_COMMIT = 6'h11;
    localparam logic [5:0] INCOMPLETE = 6'h20;
-@@ -171,6 +175,38 @@
+@@ -171,6 +176,46 @@
      end
    end
  
@@ -146,8 +158,9 @@
 +  logic [7:0] threshold_active;
 +  logic       threshold_pending;
 +  logic [4:0] last_take_slot;
++  logic [7:0] last_take_frame;
 +
-+  assign threshold_due = threshold_pending && (take_slot != last_take_slot);
++  assign threshold_due = threshold_pending && ({take_frame, take_slot} != {last_take_frame, last_take_slot});
 +  assign skip_threshold = threshold_active;
 +
 +  // slot 31 never occurs, so a write before the first block after reset applies to that block
@@ -173,10 +186,17 @@
 +    end
 +  end
 +
++  // no reset, since the slot's reset value alone marks that no block was taken
++  always_ff @(posedge clk) begin
++    if (take_valid) begin
++      last_take_frame <= take_frame;
++    end
++  end
++
    // the tables on gated clocks, which also tick in reset
    logic active_clock;
  
-@@ -253,6 +289,7 @@
+@@ -253,6 +298,7 @@
        DMRS_MAP: read_value = 32'(dmrs_map);
        DMRS_CFG: read_value = 32'(dmrs_field);
        RETIRE_TIMEOUT: read_value = 32'(retire_field);
@@ -186,8 +206,11 @@
        DROPPED: read_value = 32'(dropped_count);
 --- a/rtl/urc_sequencer.sv
 +++ b/rtl/urc_sequencer.sv
-@@ -21,6 +21,9 @@
+@@ -19,8 +19,12 @@
+   input  logic         cdm2,
+   output logic         take_valid,
    output logic [4:0]   take_slot,
++  output logic [7:0]   take_frame,
    output logic [7:0]   take_block,
    input  logic [1:0]   take_order,
 +  input  logic         threshold_due,
@@ -196,7 +219,7 @@
    output logic         smp_rd_valid,
    output logic [7:0]   smp_rd_addr,
    input  logic [255:0] smp_rd_data,
-@@ -30,9 +33,12 @@
+@@ -30,9 +34,12 @@
    output logic [7:0]   fs_rd_addr,
    input  logic [12:0]  fs_rd_slot_id,
    output logic         fs_wr_valid,
@@ -209,7 +232,7 @@
    output logic         upd_valid,
    output logic [7:0]   upd_block,
    output logic [127:0] upd_x,
-@@ -190,20 +196,48 @@
+@@ -190,20 +197,48 @@
      end
    end
  
@@ -259,7 +282,15 @@
    always_ff @(posedge clk) begin
      if (taken) begin
        order_lane <= lane_free;
-@@ -518,6 +552,10 @@
+@@ -215,6 +250,7 @@
+ 
+   assign take_valid = taken;
+   assign take_slot = blk_frame_slot;
++  assign take_frame = blk_frame;
+   assign take_block = blk_index;
+   assign gen_start = taken && block_dmrs && !blk_retired;
+ 
+@@ -518,6 +554,10 @@
    assign fs_rd_valid = engine_rd_valid || apply_rd_valid;
    assign fs_rd_addr = apply_rd_valid ? apply_rd_addr : engine_rd_addr;
  

@@ -152,7 +152,7 @@ class Partition:
     # one block of one symbol: combine, slice, then update
     def process_block(self, block, symbol, frame_slot, frame, samples, retired):
         registers = self.registers
-        registers.block_taken(frame_slot)
+        registers.block_taken(frame_slot, frame)
         order = registers.mod_active[block]
 
         if self.current_symbol is not None and symbol != self.current_symbol:

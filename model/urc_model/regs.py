@@ -62,7 +62,7 @@ class Registers:
         self.threshold_field = THRESHOLD_RESET
         self.threshold_active = THRESHOLD_RESET
         self.threshold_pending = False
-        self.last_take_slot = NO_SLOT
+        self.last_take = NO_SLOT
 
     # configuration fields
     @property
@@ -131,15 +131,16 @@ class Registers:
         return 0
 
     # events from the data path
-    def block_taken(self, frame_slot):
+    def block_taken(self, frame_slot, frame=0):
         if self.commit_pending and frame_slot == self.commit_slot:
             self.mod_active = list(self.mod_next)
             self.commit_pending = False
-        # revision b: a written threshold applies from the first block of the next slot
-        if self.threshold_pending and frame_slot != self.last_take_slot:
+        # revision b: a written threshold applies from the first block of a new slot or frame
+        take = frame << 5 | frame_slot
+        if self.threshold_pending and take != self.last_take:
             self.threshold_active = self.threshold_field
             self.threshold_pending = False
-        self.last_take_slot = frame_slot
+        self.last_take = take
 
     def skips_write(self, dd, error):
         return self.revision == "b" and dd and error > self.threshold_active
