@@ -148,7 +148,7 @@ Each section is one header beat followed by its PRBs, with ``ul_last`` on the la
    * - 63:37
      - zero
 
-The PRBs follow as a byte stream, byte 0 of each beat in bits 7:0. A PRB is 28 bytes exactly as on the fronthaul: the udCompParam byte (exponent in bits 3:0) and then 27 bytes holding I0, Q0, I1, Q1 to Q11 as 9-bit two's complement mantissas, most significant bit first. Two PRBs fill seven beats. A section ends on the byte where its last PRB ends, and the unused bytes of that beat are zero. A PRB cut short by ``ul_last`` is discarded, as are bytes past the PRB count.
+The PRBs follow as a byte stream, byte 0 of each beat in bits 7:0. A PRB is 28 bytes exactly as on the fronthaul: the udCompParam byte (exponent in bits 3:0) and then 27 bytes holding I0, Q0, I1, Q1 to Q11 as 9-bit two's complement mantissas, most significant bit first. Two PRBs fill seven beats. A section ends on the byte where its last PRB ends, and the unused bytes of that beat are zero. The partition writes a PRB on the beat that holds its last byte, the fourth or seventh beat of a PRB pair, whatever ``ul_last`` says. A PRB is cut short when its section ends with ``ul_last`` before that beat, and it is discarded, as are bytes past the PRB count.
 
 Combined link (``re_``)
 ~~~~~~~~~~~~~~~~~~~~~~~

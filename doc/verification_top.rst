@@ -77,7 +77,7 @@ Expected demapper beats are found by cell, symbol and subcarrier. Beats with the
    * - AHB-Lite response
      - a response other than the expected one, an ERROR without its first cycle (``ahb_hresp`` high with ``ahb_hreadyout`` low), or an ERROR withdrawn in its second cycle
    * - AHB-Lite wait states
-     - a data phase longer than 32 ``clk_fab`` cycles, which is well above the 12 that the specification reports from the bridge's own testbench
+     - a data phase with more than 32 wait states, well above the bound of 14 ``clk_fab`` cycles that the specification gives
    * - registers
      - read data that differ from the model under the operation's mask
    * - AHB-Lite write timing
@@ -124,9 +124,9 @@ The signoff configuration runs the testbench once for each line below. Every run
      - every response and value, ERROR and unchanged registers for narrow and unmapped accesses, counters kept by the write above them, the write timing check
      - DR-16
    * - ``+test=malformed``
-     - valid traffic on cells 0 to 5 with twelve kinds of malformed message or section (among them a bad second section, a message ending after a later section header or a few bytes into one, and an ``ecpriPayload`` longer and shorter than the message), a message of another type, sections for disabled cells 6 and 7, a section cut inside its fourth PRB and a lost section. A second round on the same PRBs follows in two-section messages, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. ``dm_ready`` is high in 70% of the cycles
-     - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, the order breaks of the multi-section messages
-     - the specification (Drops and counts), DR-5, DR-17
+     - valid traffic on cells 0 to 5 with twelve kinds of malformed message or section (among them a bad second section, a message ending after a later section header or a few bytes into one, and an ``ecpriPayload`` longer and shorter than the message), a message of another type, sections for disabled cells 6 and 7, a section cut inside its fourth PRB and a lost section. A second round on the same PRBs follows in two-section messages, and then a lone antenna's section on cell 3 after ``RETIRE_TIMEOUT`` is set to 1,000. Last, cell 0 alone, with ``RETIRE_TIMEOUT`` 1,000, takes PRBs 0 to 7 in DMRS symbol 2 of frame 20, subframe 1 slot 1, and block 0 in symbol 3, where antenna 3's message ends 24 bytes into PRB 1, inside that PRB's last beat on the section link, and then whole in symbol 4. ``dm_ready`` is high in 70% of the cycles
+     - the drop counters read during the traffic and equal to the model at the end, the incomplete blocks retired by the second round and by the timer and counted in ``INCOMPLETE``, among them cell 0's block with the cut PRB, combined with zeros in its place, symbol 4 combined with the weights of the DMRS alone, the order breaks of the multi-section messages
+     - the specification (Section beats, Drops and counts), DR-5, DR-17
    * - ``+test=subframes``
      - two cells with DMRS on symbol 0, their own scrambling identities and two CDM groups without data on cell 1, a new channel in each slot, eAxC IDs under ``EAXC_MAP`` 0x0008 with unused bits set, and modulation tables of all four orders committed for slot 7, with ``dm_ready`` high in 70% of the cycles. The DMRS symbol and one data symbol are sent in subframe 3 slot 1 and in subframe 9 slot 1 of the next frame, the latter with full-scale samples on cell 0. Cells 4 and 7 then take PRBs 72 to 79 in subframe 2 slot 1, the DMRS symbol and symbol 3 in frame 0 and symbols 5 and 6 in frame 8, so that only bit 3 of the frame number makes the second slot new and its data symbols come before its DMRS. Cell 4 commits a table of all four orders for that slot, in which block 37 is 256QAM, and cell 7 has scrambling identity 0x02C5. Cells 5 and 6 take PRBs 72 to 75 in the same symbols, with ``dm_ready`` high in 30% of the cycles. Cell 6 also sends one antenna of blocks 25 and 22 in frame 0, and in frame 8 blocks 25, 26 and 22, so that the retire of window slot 4 meets slot 5 while it fills and window slot 1 is retired too. Last, cell 2 alone sends block 0 in its DMRS symbol 2 and in symbols 3, 4 and 5 under a 256QAM table, whose slicer errors stay below saturation
      - every beat, so the DMRS references of slots 7 and 19 and the decision-directed symbols after them, the absence of updates in frame 8, two incomplete blocks on cell 6, every ``MOD_ACTIVE`` word of cells 0, 1 and 4, ``PEAK_ERROR`` and ``CLAMPS`` at the end. Cell 2's ``PEAK_ERROR`` is read after symbol 5 (0x0000043F), and the generator stops unless the error of symbol 4's last RE (0x0F) is below that peak
@@ -135,6 +135,10 @@ The signoff configuration runs the testbench once for each line below. Every run
      - the ``registers`` run with ``test_mode`` high, so the reset ports drive the logic directly
      - as ``registers``
      - the specification (Resets, test mode)
+
+The clocks of these runs never stop, so a core reset without ``clk_core`` is tested by the bridge's unit testbench (``tests/unit/top/ahb_tb.sv``, run by ``tests/unit/top/run.py ahb``), which drives ``urc_top`` with stand-in partitions. Each of its three runs stops ``clk_core`` with the block idle and then asserts ``rst_core_n``. A read of ``IDENTITY``, a global write and a partition write and read must then end ERROR, none with a data phase over 8 ``clk_fab`` cycles, and reads after the release return the reset values. Eight more runs start from random power-up states with both resets asserted and only ``clk_fab`` running. They make the same accesses once ``rst_fab_n`` is released, and then go through the whole sequence.
+
+The parser's unit testbench (``tests/unit/top/parser_tb.sv``, run by ``tests/unit/top/run.py parser``) compares the section beats and the counted events with the model. Besides random traffic, it sends a section cut after every byte of a PRB pair and after every byte of a last even PRB, each starting at every even byte of a U-plane beat, with and without stalls, and fails unless the model's decompressor takes exactly the whole PRBs before each cut from the expected beats. It also writes ``CELL_ENABLE`` from 0x03 to 0x01 at each of 120 consecutive cycles while a section of cell 1 and then a message of six one-PRB sections of cell 1 pass. The beats sent must be the first sections in full, every sent section after the first must be counted in ``ORDER_BREAK`` and every withheld one in ``DISABLED``, and the sweep must see every count of sent sections from 0 to 7.
 
 Figures
 ~~~~~~~
@@ -244,7 +248,7 @@ The ``subframes`` run was later extended with cell 2's symbols (Mutants). In ``s
 
 The timed writes of the ``registers`` run had at most 5 wait states for a global write and at least 7 for a partition write.
 
-The longest AHB-Lite data phase was 12 ``clk_fab`` cycles. After the core reset, the first poll was answered OKAY at once, 28 core cycles after the release. Statement coverage and gate-level runs were not repeated for this set.
+The longest AHB-Lite data phase was 13 ``clk_fab`` cycles (12 wait states, in a read of ``u_part4`` during the ``core_reset`` run), one below the specification's bound, because the testbench leaves an idle cycle between transfers. After the core reset, the first poll was answered OKAY at once, 28 core cycles after the release. Statement coverage and gate-level runs were not repeated for this set.
 
 Mutants
 ~~~~~~~

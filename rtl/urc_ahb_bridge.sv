@@ -141,10 +141,13 @@ module urc_ahb_bridge (
     .q     (acknowledge_fab)
   );
 
+  // alive is gated with the core reset here because alive clears only on a clk_core edge, and the reset
+  // may arrive with clk_core stopped. Both inputs are clk_core flops that never change in opposite
+  // directions together, which keeps the gate free of glitches.
   urc_sync u_alive_sync (
     .clk   (clk_fab),
     .rst_n (1'b1),
-    .d     (alive),
+    .d     (alive && rst_core_n),
     .q     (alive_fab)
   );
 

@@ -74,7 +74,7 @@ module urc_uplane_parser (
   logic [255:0] window_data;
   logic [31:0]  window_bytes;
   logic [7:0]   window [8];
-  logic [8:0]   have;
+  logic [15:0]  have;
 
   assign window_data = {next_data, head_data};
   assign window_bytes = {next_bytes, head_bytes};
@@ -88,7 +88,7 @@ module urc_uplane_parser (
         window[j] = window[j] | (position_select[p] ? window_data[8*(2*p + j) +: 8] : 8'd0);
       end
     end
-    for (int j = 0; j < 9; j++) begin
+    for (int j = 0; j < 16; j++) begin
       have[j] = window_bytes[{1'b0, position, 1'b0} + 5'(j)];
     end
   end
@@ -180,10 +180,20 @@ module urc_uplane_parser (
   logic        finish;
   logic        half;
   logic        section_end;
+  logic        ahead;
+  logic        beat_held;
+  logic        next_held;
   extract_state_t state_next;
 
   assign half = (phase == 3'd3) && final_prb;
   assign section_end = ((phase == 3'd3) || (phase == 3'd6)) && final_prb;
+
+  // a beat at phase 3 or 6 makes the partition write a PRB whatever ul_last says. The beat before
+  // it waits until the window holds the rest of that PRB or the message end, and a PRB that the
+  // message cuts ends the section on that beat.
+  assign ahead = (phase == 3'd2) || (phase == 3'd5);
+  assign beat_held = half ? have[3] : have[7];
+  assign next_held = half ? have[4] : ((phase == 3'd2) ? have[11] : ((phase == 3'd5) ? have[15] : have[8]));
 
   always_comb begin
     emit = 1'b0;
@@ -242,11 +252,11 @@ module urc_uplane_parser (
       end
       // payload
       default: begin
-        if (token_ready && (half ? have[3] : have[7])) begin
+        if (token_ready && beat_held && (!ahead || next_held || end_known)) begin
           emit = 1'b1;
           emit_payload = 1'b1;
           emit_mask = half ? 8'h0F : 8'hFF;
-          emit_eom = end_known && !(half ? have[4] : have[8]);
+          emit_eom = end_known && !next_held;
           emit_last = section_end || emit_eom;
           emit_cut = emit_eom && !section_end;
           finish = emit_eom;
@@ -291,8 +301,8 @@ module urc_uplane_parser (
       end
       // payload
       default: begin
-        pop_end = token_ready && end_known && !(half ? have[4] : have[8]);
-        pop_step = token_ready && (half ? (have[3] && (position >= 3'd6)) : (have[7] && (position >= 3'd4)));
+        pop_end = token_ready && end_known && !next_held;
+        pop_step = token_ready && (!ahead || next_held) && (half ? (have[3] && (position >= 3'd6)) : (have[7] && (position >= 3'd4)));
       end
     endcase
     if (pop_end) begin
@@ -456,6 +466,7 @@ module urc_uplane_parser (
   logic        check_range_bad;
   logic        check_size_short;
   logic        check_enabled;
+  logic        check_several;
   logic [2:0]  check_cell;
   logic [15:0] check_size_left;
   logic [12:0] check_need;
@@ -467,12 +478,14 @@ module urc_uplane_parser (
   logic [15:0] eaxc_for_antenna;
   logic [2:0]  token_cell;
   logic [1:0]  token_antenna;
+  logic        token_several;
   logic [63:0] header_beat;
 
   assign eaxc_for_cell = token_eaxc >> cell_position;
   assign eaxc_for_antenna = token_eaxc >> antenna_position;
   assign token_cell = eaxc_for_cell[2:0];
   assign token_antenna = eaxc_for_antenna[1:0];
+  assign token_several = (cell_enable & (cell_enable - 8'd1)) != 8'd0;
 
   // the section fields are decoded from the raw header bytes here, off the byte window's path
   assign token_full = (token_prbs == 8'd0);
@@ -484,7 +497,7 @@ module urc_uplane_parser (
   assign header_beat = {27'd0, token_frame, token_count, token_start[8:0], token_subframe, token_slot, token_symbol, token_antenna};
 
   // a skid buffer holds the checked token, so the feed's back-pressure stops at a flop
-  logic [130:0] checked;
+  logic [131:0] checked;
 
   assign checked = {
     token_message,
@@ -500,6 +513,7 @@ module urc_uplane_parser (
     token_range_bad,
     (token_size - 16'd8) < 16'(token_need),
     cell_enable[token_cell],
+    token_several,
     token_cell,
     token_size - 16'd8,
     token_need,
@@ -510,7 +524,7 @@ module urc_uplane_parser (
   };
 
   urc_top_skid #(
-    .WIDTH (131)
+    .WIDTH (132)
   ) u_check (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -534,6 +548,7 @@ module urc_uplane_parser (
       check_range_bad,
       check_size_short,
       check_enabled,
+      check_several,
       check_cell,
       check_size_left,
       check_need,
@@ -680,6 +695,7 @@ module urc_uplane_parser (
   logic [3:0] order_symbol;
   logic [8:0] order_start;
   logic [8:0] order_count;
+  logic       order_several;
   logic       previous_seen;
   logic [2:0] previous_cell;
   logic [7:0] lead_seen;
@@ -687,7 +703,6 @@ module urc_uplane_parser (
   logic [8:0] lead_start [8];
   logic       lead_seen_read;
   logic [3:0] lead_symbol_read;
-  logic       several_cells;
   logic       same_lead;
   logic [8:0] lead;
   logic       far;
@@ -711,6 +726,7 @@ module urc_uplane_parser (
       order_symbol <= check_symbol;
       order_start <= check_start;
       order_count <= check_count;
+      order_several <= check_several;
       lead <= lead_start[check_cell];
       lead_seen_read <= lead_seen[check_cell];
       lead_symbol_read <= lead_symbol[check_cell];
@@ -718,9 +734,8 @@ module urc_uplane_parser (
   end
 
   assign same_lead = lead_seen_read && (lead_symbol_read == order_symbol);
-  assign several_cells = (cell_enable & (cell_enable - 8'd1)) != 8'd0;
   assign far = same_lead && ((10'(order_start) > 10'(lead) + 10'd8) || (10'(lead) > 10'(order_start) + 10'd8));
-  assign order_break = (order_count > 9'd8) || (several_cells && previous_seen && (previous_cell == order_cell)) || far;
+  assign order_break = (order_count > 9'd8) || (order_several && previous_seen && (previous_cell == order_cell)) || far;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

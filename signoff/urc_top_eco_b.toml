@@ -78,7 +78,8 @@ reason = "rst_core_n runs raw to every partition, which releases it through a tw
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.request", "u_bridge.u_core.acknowledge", "u_bridge.u_core.alive"]
-reason = "the request and acknowledge flags and the core side's alive flag, each into a two-flop synchronizer"
+reason = "the request and acknowledge flags and the core side's alive flag, each into a two-flop synchronizer. The core's synchronized reset gates alive, so that the fabric side sees a reset made while clk_core is stopped"
+gated_by = ["u_core_reset.stage2"]
 
 [[crossing]]
 scheme = "qualified"

@@ -424,7 +424,9 @@ def malformed():
     """Malformed sections, other message types and disabled cells among valid traffic, dropped
     and counted, with the counters read while it runs (DR-17); a truncated and a lost section
     leave incomplete blocks that the next round, sent as two-section messages, retires (DR-5),
-    and cell 3's stray PRBs are retired by the timer at the end."""
+    and cell 3's stray PRBs are retired by the timer. Last, a message cut inside a PRB's last
+    section-link beat leaves a block of cell 0 short of that PRB until the timer retires it, and
+    the next symbol shows that the retire made no update."""
     run = Run("malformed", 7)
     run.op(OP_DM_READY, data=70)
     run.write(GLOBAL_CELL_ENABLE, 0x3F)
@@ -495,6 +497,23 @@ def malformed():
     run.traffic([(3, 0, 40, 2)], 4)
     run.op(OP_WAIT_STREAM)
     run.model.idle_timeout()
+    run.wait_dm()
+
+    # antenna 3's message ends 24 bytes into PRB 1, inside the PRB's last beat on the section link,
+    # so block 0 of symbol 3 lacks that PRB until the timer retires it
+    run.write(GLOBAL_CELL_ENABLE, 0x01)
+    run.write(partition_address(0, regs.RETIRE_TIMEOUT), 1000)
+    slot = dict(frame=20, subframe=1, slot=1)
+    run.traffic(required_order([0], 0, 8), 2, **slot)
+    messages = run.messages([(0, antenna, 0, 2) for antenna in range(ANTENNAS)], 3, **slot)
+    messages[3] = messages[3][:70]
+    run.send(messages)
+    run.op(OP_WAIT_STREAM)
+    run.model.idle_timeout()
+    run.wait_dm()
+
+    # symbol 4 shows the weights that the retired block left
+    run.traffic([(0, antenna, 0, 2) for antenna in range(ANTENNAS)], 4, **slot)
     run.wait_dm()
     run.counters()
     return run

@@ -84,7 +84,7 @@ A section covers PRBs startPrbu to startPrbu + count - 1, where count is numPrbu
 Section beats
 ~~~~~~~~~~~~~
 
-A section that passes every check below goes to its cell's feed as one header beat followed by its PRB bytes in the Section link format of the Interface manual. The header beat carries the antenna, symbolId, the slot in the frame (2 x subframeId + slotId), startPrbu, count and frameId. A section that the message's ``uplane_tlast`` cuts short ends with ``ul_last`` on the beat that holds its last byte, so the partition writes only its whole PRBs. The parser takes U-plane beats into a four-beat queue, and ``uplane_tready`` is a flop that is high while the queue has room. It sends one section at a time, one beat a cycle. The message header and the first section header are read together in one cycle, so a message costs no cycle beyond its beats. The checked beats leave through a two-entry skid buffer with one valid flop for each feed, which drive the eight ``sec_valid`` lines. Its ready is the inverse of its spare flop, so a feed's ready goes only into the skid buffer's own flops and never into the header checks. Dropped beats pass the skid buffer without a valid flag. One symbol of a 273-PRB carrier on eight cells in the required order (1,120 single-section messages of at most 8 PRBs) takes 31,712 beats and 31,717 cycles, which is 84% of the 37,946-cycle symbol.
+A section that passes every check below goes to its cell's feed as one header beat followed by its PRB bytes in the Section link format of the Interface manual. The header beat carries the antenna, symbolId, the slot in the frame (2 x subframeId + slotId), startPrbu, count and frameId. A section that the message's ``uplane_tlast`` cuts short ends with ``ul_last`` on the beat that holds its last byte. If that beat would complete the PRB that the cut leaves short (the fourth or seventh beat of a PRB pair), the section ends on the beat before instead, so the partition writes only its whole PRBs. The beat before a completing beat is therefore sent only once the queue holds the rest of that PRB or the end of the message. The parser takes U-plane beats into a four-beat queue, and ``uplane_tready`` is a flop that is high while the queue has room. It sends one section at a time, one beat a cycle. The message header and the first section header are read together in one cycle, so a message costs no cycle beyond its beats. The checked beats leave through a two-entry skid buffer with one valid flop for each feed, which drive the eight ``sec_valid`` lines. Its ready is the inverse of its spare flop, so a feed's ready goes only into the skid buffer's own flops and never into the header checks. Dropped beats pass the skid buffer without a valid flag. One symbol of a 273-PRB carrier on eight cells in the required order (1,120 single-section messages of at most 8 PRBs) takes 31,712 beats and 31,717 cycles, which is 84% of the 37,946-cycle symbol.
 
 Drops and counts
 ~~~~~~~~~~~~~~~~
@@ -133,7 +133,7 @@ Sections with more than 8 PRBs are valid and are sent, and each is counted as an
 Order breaks
 ~~~~~~~~~~~~
 
-``ORDER_BREAK`` counts each sent section that breaks the required U-plane order of the integration notes. A section breaks it when its count is above 8, when more than one cell is enabled and the previous sent section was for the same cell, or when its startPrbu differs by more than 8 from the cell's lead PRB. The lead PRB of a cell is the highest startPrbu of its sent sections since the first one of the current symbolId. A section with another symbolId starts a new lead. A section is compared with the lead of the cell's earlier sent sections. The previous sent section is the last section sent for any cell, across messages. The lead runs per symbolId, so when a cell's consecutive sections of one symbolId come from different slots, the first of the later slot can count as a break. A break costs throughput only.
+``ORDER_BREAK`` counts each sent section that breaks the required U-plane order of the integration notes. A section breaks it when its count is above 8, when more than one cell was enabled as it was checked and the previous sent section was for the same cell, or when its startPrbu differs by more than 8 from the cell's lead PRB. The lead PRB of a cell is the highest startPrbu of its sent sections since the first one of the current symbolId. A section with another symbolId starts a new lead. A section is compared with the lead of the cell's earlier sent sections. The previous sent section is the last section sent for any cell, across messages. The lead runs per symbolId, so when a cell's consecutive sections of one symbolId come from different slots, the first of the later slot can count as a break. A break costs throughput only.
 
 Feed links
 ~~~~~~~~~~
@@ -223,7 +223,7 @@ AHB-Lite port
 
 The slave decodes ``ahb_haddr`` bits 11:8 as the page. Page 0 is the global page and page k + 1 is the 64-word register page of partition k. Pages 9 to 15 are not mapped. Bits 1:0 of the address are ignored.
 
-Every access goes through the bridge's request and acknowledge handshake, so it has at least one wait state. In the data phase ``ahb_hreadyout`` stays low until the core side has acknowledged, and a new request is raised only once the previous handshake has closed. With transfers back to back and a partition that holds ``cfg_ready`` low a quarter of the time, the longest data phase in the unit testbench was 8 ``clk_fab`` cycles for a global access, 13 for a partition write and 13 for a partition read. On the core side a partition write sends the command byte and four data bytes over the configuration bus, and is acknowledged when the last byte has entered the command queue in the hub. The feeds' ``cfg_ready`` is registered in the hub and ``cfg_valid`` leaves it from a flop, because both cross the die. The queue sends a byte only after two cycles without one, so the registered ready is still true when the byte reaches its feed, since a feed's ready falls only after it takes a byte. The configuration bus therefore carries at most one byte every three cycles. A partition read sends the command byte and is acknowledged when the fourth byte has returned. Only the addressed partition returns bytes, so the eight read returns are merged without the page and registered in the hub before use. Writes and reads are performed exactly once and in the order of the AHB-Lite transfers.
+Every access goes through the bridge's request and acknowledge handshake, so it has at least one wait state. In the data phase ``ahb_hreadyout`` stays low until the core side has acknowledged, and a new request is raised only once the previous handshake has closed. At the specified clocks, with transfers back to back, no reset and a partition that raises ``cfg_ready`` in alternate cycles outside a read, a data phase lasts at most 8 ``clk_fab`` cycles for a global access, 13 for a partition write and 14 for a partition read, and the longest seen in simulation were 8, 12 and 14. On the core side a partition write sends the command byte and four data bytes over the configuration bus, and is acknowledged when the last byte has entered the command queue in the hub. The feeds' ``cfg_ready`` is registered in the hub and ``cfg_valid`` leaves it from a flop, because both cross the die. The queue sends a byte only after two cycles without one, so the registered ready is still true when the byte reaches its feed, since a feed's ready falls only after it takes a byte. The configuration bus therefore carries at most one byte every three cycles. A partition read sends the command byte and is acknowledged when the fourth byte has returned. Only the addressed partition returns bytes, so the eight read returns are merged without the page and registered in the hub before use. Writes and reads are performed exactly once and in the order of the AHB-Lite transfers.
 
 An access completes with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high) and changes nothing in these cases:
 
@@ -261,7 +261,7 @@ Resets
    * - reset
      - effect
    * - ``rst_core_n``
-     - Parser, feed links, output merge, global registers and the bridge's core side return to reset, and so do the partitions through their own synchronizers. ``uplane_tready`` and ``dm_valid`` are low from the first ``clk_core`` edge after ``rst_core_n`` falls until the first cycle after release, and every partition link valid and ready from the second edge until the second cycle after release. The U-plane source must restart at a message boundary. The fabric side keeps running and answers every global or partition access with ERROR until four ``clk_core`` cycles after the core side has left reset. A request that is already raised when the core side leaves reset is neither performed nor acknowledged, and the fabric side withdraws it.
+     - Parser, feed links, output merge, global registers and the bridge's core side return to reset, and so do the partitions through their own synchronizers. ``uplane_tready`` and ``dm_valid`` are low from the first ``clk_core`` edge after ``rst_core_n`` falls until the first cycle after release, and every partition link valid and ready from the second edge until the second cycle after release. The U-plane source must restart at a message boundary. The fabric side keeps running and answers every global or partition access with ERROR, also while ``clk_core`` is stopped, until four ``clk_core`` cycles after the core side has left reset. A request that is already raised when the core side leaves reset is neither performed nor acknowledged, and the fabric side withdraws it.
    * - ``rst_fab_n``
      - The AHB-Lite slave returns to idle with ``ahb_hreadyout`` and ``ahb_hresp`` low, and no new request reaches the core side. A request already raised stays raised until the core side acknowledges it. Core registers, counters and traffic are not affected.
 

@@ -155,7 +155,12 @@ class Parser:
                 chunk = data[offset + position:offset + position + size]
                 ends = offset + position + len(chunk) == length
                 last = position + size == total or ends
-                if forward:
+                # a beat that would complete a cut PRB is not sent, and the beat before it ends the section
+                prb_end = PRB_BYTES * (position // PRB_BYTES + 1)
+                short = ends and prb_end <= position + 8 and position + len(chunk) < prb_end
+                if forward and short:
+                    beats[-1] = (beats[-1][0], True)
+                elif forward:
                     beats.append((int.from_bytes(chunk, "little"), last))
                 if ends:
                     cut = position + size != total or len(chunk) != size

@@ -71,7 +71,9 @@ module ahb_tb;
     .ahb_hresp     (hresp)
   );
 
-  always #0.4705 clk_core = !clk_core;
+  logic core_clock_on = 1'b1;
+
+  always #0.4705 clk_core = core_clock_on && !clk_core;
   always #1.25 clk_fab = !clk_fab;
 
   // expected registers, page 0 global and pages 1 to 8 the partitions
@@ -92,6 +94,8 @@ module ahb_tb;
   int          corrupt = 0;
   int          phase_cycles = 0;
   int          slowest [4] = '{0, 0, 0, 0};
+  int          slowest_error = 0;
+  int          powerup = 0;
 
   function automatic logic [31:0] address_of(int page, int word);
     return 32'(page * 256 + word * 4);
@@ -169,6 +173,9 @@ module ahb_tb;
           slowest[{data_op.address[11:8] != 4'd0, data_op.write}] <= phase_cycles;
         end
       end
+      if (data_valid && hresp && phase_cycles > slowest_error) begin
+        slowest_error <= phase_cycles;
+      end
       if (data_valid) begin
         completed <= completed + 1;
         if (!data_op.either && hresp != data_op.error) begin
@@ -230,7 +237,7 @@ module ahb_tb;
   end
 
   // the core side sees no new request while the fabric side is in reset
-  logic request_before;
+  logic request_before = 1'b1;
   always_ff @(posedge clk_fab) begin
     request_before <= dut.u_bridge.request;
     if (!dut.fab_rst_n && dut.u_bridge.request && !request_before) begin
@@ -258,6 +265,27 @@ module ahb_tb;
     #0.3;
   endtask
 
+  // every access must end ERROR while clk_core is stopped, in no more cycles than a global access takes
+  task automatic refused_with_clock_stopped(string situation);
+    int guard;
+    guard = 0;
+    slowest_error = 0;
+    push(0, 12'h000, 0, 3'd2, 1'b1);
+    push(1, address_of(3, 17), 32'h5A5A_0317, 3'd2, 1'b1);
+    push(0, address_of(5, 2), 0, 3'd2, 1'b1);
+    push(1, 12'h004, 32'h0000_0077, 3'd2, 1'b1);
+    while (completed != issued && guard < 100) begin
+      @(posedge clk_fab);
+      guard++;
+    end
+    core_clock_on = 1'b1;
+    drain();
+    if (slowest_error > 8) begin
+      $display("FAIL: %s: ERROR data phase of %0d fabric cycles with clk_core stopped", situation, slowest_error);
+      errors++;
+    end
+  endtask
+
   task automatic release_both();
     fab_cycles(3);
     rst_core_n = 1'b1;
@@ -272,8 +300,24 @@ module ahb_tb;
     int word;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("powerup=%d", powerup));
     void'($urandom(seed));
     reset_core_model();
+
+    // power-up from a random state with both resets asserted and only clk_fab running
+    if (powerup) begin
+      core_clock_on = 1'b0;
+      // the simulator clears an asynchronous flop only on the reset's edge, so both resets fall at time 0.1
+      rst_core_n = 1'b1;
+      rst_fab_n = 1'b1;
+      #0.1;
+      rst_core_n = 1'b0;
+      rst_fab_n = 1'b0;
+      fab_cycles(5);
+      rst_fab_n = 1'b1;
+      fab_cycles(3);
+      refused_with_clock_stopped("power-up");
+    end
     release_both();
 
     // identification and global configuration
@@ -378,6 +422,21 @@ module ahb_tb;
     fab_cycles(20);
     push(0, 12'h004, 0);
     push(0, address_of(7, 11), 0);
+    drain();
+
+    // core reset while clk_core is stopped and the block idle
+    fab_cycles(5);
+    core_clock_on = 1'b0;
+    fab_cycles(4);
+    rst_core_n = 1'b0;
+    refused_with_clock_stopped("core reset");
+    reset_core_model();
+    fab_cycles(3);
+    rst_core_n = 1'b1;
+    fab_cycles(20);
+    push(0, 12'h000, 0);
+    push(0, 12'h004, 0);
+    push(0, address_of(3, 17), 0);
     drain();
 
     fab_cycles(20);

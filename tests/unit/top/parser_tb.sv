@@ -59,6 +59,10 @@ module parser_tb;
   int           last_activity = 0;
   int           first_beat = -1;
   int           last_beat = 0;
+  int           switch_cycle = -1;
+  logic [7:0]   switch_enable;
+  logic [7:0]   open_cells = '0;
+  int           sections = 0;
 
   task automatic load(string name);
     int           handle;
@@ -95,6 +99,10 @@ module parser_tb;
     if (!$value$plusargs("other=%d", counts[1])) counts[1] = 0;
     if (!$value$plusargs("disabled=%d", counts[2])) counts[2] = 0;
     if (!$value$plusargs("order=%d", counts[3])) counts[3] = 0;
+    if ($value$plusargs("switch=%d", switch_cycle)) begin
+      if (!$value$plusargs("switch_enable=%h", value)) value = 0;
+      switch_enable = value[7:0];
+    end
     load(name);
     $display("- %0d U-plane beats, %0d expected section beats", beats.size(), total_expected);
   end
@@ -134,6 +142,13 @@ module parser_tb;
   end
   assign uplane_tvalid = (cycle >= 8) && offer && (beats.size() > sent);
 
+  // a CELL_ENABLE write at a given cycle, which withholds sections from some point on
+  always @(negedge clk) begin
+    if (cycle == switch_cycle) begin
+      cell_enable <= switch_enable;
+    end
+  end
+
   // partition sinks
   always_ff @(negedge clk) begin
     for (int k = 0; k < 8; k++) begin
@@ -152,6 +167,10 @@ module parser_tb;
           last_activity <= cycle;
           last_beat <= cycle;
           received <= received + 1;
+          open_cells[k] <= !sec_last;
+          if (!open_cells[k]) begin
+            sections <= sections + 1;
+          end
           if (expected[k].size() == 0) begin
             $display("FAIL: cell %0d got an unexpected beat %h last %b", k, sec_data, sec_last);
             errors <= errors + 1;
@@ -175,14 +194,18 @@ module parser_tb;
   // end of run
   always_ff @(posedge clk) begin
     if (rst_n && sent == beats.size() && cycle > last_activity + 40) begin
-      if (received != total_expected) begin
+      if (switch_cycle >= 0 && open_cells != 8'd0) begin
+        $display("FAIL: sections left open after the CELL_ENABLE write (%b)", open_cells);
+      end else if (switch_cycle < 0 && received != total_expected) begin
         $display("FAIL: %0d of %0d section beats received", received, total_expected);
-      end else if (seen != counts) begin
+      end else if (switch_cycle < 0 && seen != counts) begin
         $display("FAIL: counts malformed %0d other %0d disabled %0d order %0d, expected %0d %0d %0d %0d",
                  seen[0], seen[1], seen[2], seen[3], counts[0], counts[1], counts[2], counts[3]);
       end else if (errors == 0) begin
         $display("parser: %0d beats in, %0d section beats out in %0d cycles", sent, received,
                  last_beat - first_beat + 1);
+        $display("parser: %0d sections, counts malformed %0d other %0d disabled %0d order %0d", sections,
+                 seen[0], seen[1], seen[2], seen[3]);
         $display("PASS");
       end
       $finish;

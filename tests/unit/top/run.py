@@ -12,6 +12,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+from urc_model import decompress  # noqa: E402
 from urc_model import link  # noqa: E402
 from urc_model import parser as parser_model  # noqa: E402
 from urc_model import top as top_model  # noqa: E402
@@ -34,11 +35,14 @@ def build(name, top, sources):
     return os.path.join(folder, name)
 
 
-def simulate(binary, plusargs):
+def simulate(binary, plusargs, output=None):
     result = subprocess.run([binary] + plusargs, cwd=ROOT, capture_output=True, text=True)
     lines = result.stdout.splitlines()
-    for line in [line for line in lines if not line.startswith("- ")][-6:]:
-        print("  " + line)
+    if output is None:
+        for line in [line for line in lines if not line.startswith("- ")][-6:]:
+            print("  " + line)
+    else:
+        output.extend(lines)
     passed = "PASS" in lines and not any(line.startswith("FAIL") for line in lines)
     return result.returncode == 0 and passed
 
@@ -170,6 +174,44 @@ def parser_case(seed):
     return case
 
 
+def cut_case(seed):
+    """Messages cut after every byte of a PRB pair, and after every byte of a last even PRB, behind
+    zero to seven one-PRB sections so that the cut section starts at every even byte of a beat."""
+    case = ParserCase(seed, 0xFF, 4, 0)
+    cuts = []
+    for lead in range(8):
+        for count, first, kept in ((2, 1, 56), (3, 57, 84)):
+            for size in range(first, kept + 1):
+                sections = case.sections(0, [1] * lead) + case.sections(lead, [count])
+                data = case.message(lead, size % 4, sections)
+                payload = (parser_model.MESSAGE_HEADER_BYTES + parser_model.SECTION_HEADER_BYTES
+                           + (parser_model.SECTION_HEADER_BYTES + parser_model.PRB_BYTES) * lead)
+                case.messages[-1] = data[:payload + size]
+                cuts.append((case.messages[-1], payload))
+    return case, cuts
+
+
+def cuts_keep_whole_prbs(cuts):
+    """The partition's model writes exactly the whole PRBs before each cut."""
+    check = parser_model.Parser()
+    check.cell_enable = 0xFF
+    size = parser_model.PRB_BYTES
+    for data, payload in cuts:
+        beats = check.message(data)[-1][1]
+        written = [prb.data for prb in decompress.parse_beats(beats)]
+        if written != [data[payload + size * n:payload + size * (n + 1)] for n in range((len(data) - payload) // size)]:
+            return False
+    return True
+
+
+def switch_case():
+    """A section of cell 1, then a message of six one-PRB sections of cell 1, with two cells enabled."""
+    case = ParserCase(4, 0x03, 4, 0)
+    case.message(1, 0, case.sections(0, [1]))
+    case.message(1, 1, case.sections(0, [1] * 6))
+    return case
+
+
 def sections_match_link(messages):
     """Valid single-section messages give exactly the beats of link.section_beats."""
     check = parser_model.Parser()
@@ -229,7 +271,58 @@ def run_parser(corrupt):
     print("parser symbol run: %d sections, order breaks %d" % (len(case.messages), case.parser.order_break))
     passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=ff", "+ready=100",
                                 "+gap=0", "+order=%d" % case.parser.order_break])
+
+    # cut PRBs, with and without stalls
+    case, cuts = cut_case(5)
+    lines = case.expect()
+    prefix = os.path.join(folder, "cut")
+    write_vectors(prefix, case.messages, lines)
+    if not cuts_keep_whole_prbs(cuts):
+        print("  FAIL: a cut section's beats make the partition model write other PRBs than the whole ones")
+        passed = False
+    p = case.parser
+    print("parser cut run: %d messages, counts %d %d %d %d" % (len(case.messages), p.malformed, p.other_type,
+                                                              p.disabled, p.order_break))
+    for seed, ready, gap in ((5, 100, 0), (6, 40, 50)):
+        passed &= simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=ff", "+ready=%d" % ready,
+                                    "+gap=%d" % gap, "+seed=%d" % seed, "+malformed=%d" % p.malformed,
+                                    "+order=%d" % p.order_break])
+
+    # CELL_ENABLE falls to one cell at each of 120 cycles. Every section sent after the first
+    # follows one of the same cell while two cells were enabled, so it is an order break.
+    case = switch_case()
+    prefix = os.path.join(folder, "switch")
+    write_vectors(prefix, case.messages, case.expect())
+    found = set()
+    failed = []
+    for switch in range(8, 128):
+        output = []
+        run_passed = simulate(binary, ["+vectors=" + os.path.relpath(prefix, ROOT), "+enable=03", "+ready=100",
+                                       "+gap=0", "+switch=%d" % switch, "+switch_enable=01"], output)
+        counts = [line.split() for line in output if line.startswith("parser:") and "counts" in line]
+        if run_passed and counts:
+            sections, values = int(counts[0][1]), [int(counts[0][k]) for k in (5, 7, 9, 11)]
+            found.add(sections)
+            run_passed = values == [0, 0, 7 - sections, max(sections - 1, 0)]
+        if not run_passed:
+            failed.append(switch)
+            if len(failed) == 1:
+                shown = [line for line in output if not line.startswith("- ")][-2:]
+                print("  FAIL: CELL_ENABLE written at cycle %d: %s" % (switch, " / ".join(shown)))
+    print("parser CELL_ENABLE write at 120 cycles: %d failed, sections sent %s" % (len(failed), sorted(found)))
+    if failed or found != set(range(8)):
+        print("  FAIL: write cycles %s, sent section counts seen %s" % (failed[:8], sorted(found)))
+        passed = False
     return passed
+
+
+def write_vectors(prefix, messages, lines):
+    with open(prefix + ".axis.hex", "w") as handle:
+        for data in messages:
+            for beat in axis_beats(data):
+                handle.write("%037x\n" % beat)
+    with open(prefix + ".expect.hex", "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 # output merge cases
@@ -292,6 +385,11 @@ def run_ahb(corrupt):
     for seed in (1, 2, 3):
         print("ahb run %d" % seed)
         passed &= simulate(binary, ["+seed=%d" % seed] + (["+corrupt=1"] if corrupt else []))
+    # power-up with clk_core stopped, from random states
+    for seed in range(1, 9):
+        print("ahb power-up run %d" % seed)
+        passed &= simulate(binary, ["+seed=%d" % seed, "+powerup=1", "+verilator+rand+reset+2",
+                                    "+verilator+seed+%d" % seed] + (["+corrupt=1"] if corrupt else []))
     return passed
 
 
@@ -308,10 +406,13 @@ RUNS = {"parser": run_parser, "merge": run_merge, "ahb": run_ahb, "top": run_top
 
 
 def main():
+    global BUILD
     arguments = argparse.ArgumentParser()
     arguments.add_argument("benches", nargs="*", default=list(RUNS))
     arguments.add_argument("--corrupt", action="store_true", help="alter one expected value; the bench must fail")
+    arguments.add_argument("--build", default=BUILD, help="folder for the builds and vectors")
     options = arguments.parse_args()
+    BUILD = os.path.abspath(options.build)
     failed = [name for name in options.benches if not RUNS[name](options.corrupt)]
     if options.corrupt:
         print("corrupted expectation: %s" % ("failed as it must" if failed else "NOT detected"))
