@@ -85,7 +85,7 @@ Expected demapper beats are found by cell, symbol and subcarrier. Beats with the
    * - watchdog
      - 20,000 core cycles with neither an accepted U-plane beat nor a demapper beat while the script waits for either, or 200 us of simulated time (``+limit_us`` changes it)
 
-A partition write is acknowledged once its command byte and four data bytes have entered the command queue in the hub, four ``clk_core`` cycles after a global access that started at the same time. At the bench's clocks that is 3.76 ns, and less the core cycle of jitter of the request synchronizer it is still 2.82 ns, more than one ``clk_fab`` cycle, so a partition write always has more wait states than the slowest global write. The timed writes follow eight idle ``clk_fab`` cycles, so that the previous handshake has closed and does not lengthen them.
+A partition write is acknowledged once its command byte and four data bytes have entered the command queue in the hub, 10 or 11 ``clk_core`` cycles after a global access that started at the same time. At the bench's clocks that is at least 9.41 ns, and less the core cycle of jitter of the request synchronizer it is still 8.47 ns, more than one ``clk_fab`` cycle, so a partition write always has more wait states than the slowest global write. The timed writes follow eight idle ``clk_fab`` cycles, so that the previous handshake has closed and does not lengthen them.
 
 Every run ends by reading the four global counters and, on every partition, ``INCOMPLETE``, ``DROPPED`` and ``PEAK_ERROR``.
 
@@ -171,7 +171,7 @@ For a run outside the signoff command, the testbench is built with the RTL in th
 Results
 ~~~~~~~
 
-The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4`` (Verilator 5.046, four runs at a time) at ``ROTATION_MULTIPLIERS`` = 1. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with.
+The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4`` (Verilator 5.046, four runs at a time) at ``ROTATION_MULTIPLIERS`` = 1. The simulator covers 2.5 to 5 us of simulated time a second depending on the machine's load, so the simulated time is the figure to budget with. The ``malformed`` row comes from the function checks (``-j 4``) on the RTL of commit ``104cf9a``, after the run gained the cut PRB of the section link.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +202,8 @@ The runs below are those of ``signoff run signoff/urc_top.toml --only bench -j 4
      - 1.7
    * - ``malformed``
      - pass
-     - 12
-     - 2.8
+     - 15
+     - 1.8
    * - ``subframes``
      - pass
      - 13

@@ -865,7 +865,7 @@ module urc_top_tb;
     $display("longest AHB data phase %0d wait states", ahb_longest_wait);
 
     // A partition write is acknowledged once its command and four data bytes are in the command
-    // queue, four core cycles after a global access. Less the request synchronizer's cycle of
+    // queue, 10 or 11 core cycles after a global access. Less the request synchronizer's cycle of
     // jitter that is still more than one clk_fab cycle, so from an idle handshake every partition
     // write has more wait states than the slowest global write.
     if (timed_global_longest >= 0 && timed_partition_shortest <= AHB_WAIT_LIMIT) begin
