@@ -354,7 +354,9 @@ def traffic_commands():
 
 def window():
     """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a
-    full round, then incomplete blocks at the end of a burst retired by the timer."""
+    full round, then incomplete blocks at the end of a burst retired by the timer. Last, slots aged by the
+    frame of the latest block taken take PRBs that compare as older, and slots just inside the aging
+    distance drop them."""
     run = Run("window", Partition)
     run.mode(ul_gap=30, ul_gap_max=4, re_stall=50)
     traffic = Traffic(run, Air(seed=104))
@@ -389,6 +391,37 @@ def window():
     run.drain(quiet=2000)
     read_status(run)
     traffic.symbol(1, 5, last=12)
+    run.drain(quiet=2000)
+    read_status(run)
+
+    # Slots 16 to 19 in frame 1 and slots 4 to 7 filling in frame 0, then frames 63 and 64 in slots 0 to 3.
+    # Every frame 0 slot is then 64 frames behind and ages, so the late antenna 3 retires its filling block
+    # and starts it again. The RTL checks one slot a cycle, so the late PRBs come a whole group later.
+    traffic.frame = 1
+    traffic.symbol(3, 2, first=32, last=40)
+    traffic.frame = 0
+    filling = traffic.symbol_prbs(4, 2)
+    for antenna in range(3):
+        traffic.section(filling, antenna, 4, 2, 8, 8)
+    traffic.frame = 63
+    traffic.symbol(3, 2, first=0, last=4)
+    traffic.frame = 64
+    traffic.symbol(3, 2, first=4, last=8)
+    traffic.frame = 0
+    traffic.section(filling, 3, 4, 2, 8, 8)
+    run.drain(quiet=2000)
+    read_status(run)
+
+    # older keys: frame 1 slots were 63 behind and drop, frame 0 slots 12 to 15 were 64 behind and take
+    traffic.frame = 1
+    traffic.symbol(2, 2, first=32, last=40)
+    traffic.frame = 255
+    traffic.symbol(0, 8, first=24, last=32)
+    run.drain(quiet=2000)
+    read_status(run)
+
+    # frame 255 latest: slots 0 and 1 (frame 63) lie 192 behind and drop, slots 2 and 3 (frame 64) 191 and take
+    traffic.symbol(3, 2, first=0, last=8)
     run.drain(quiet=2000)
     read_status(run)
     return run
