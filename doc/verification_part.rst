@@ -83,7 +83,7 @@ Checks
    * - reset
      - from the second rising edge of a reset on, any ``ul_`` or ``cfg_`` transfer, ``re_valid`` or ``cfg_rvalid``
    * - watchdog
-     - 60,000 cycles without a transfer on any port (quiet waits aside), or 1,000,000 cycles in all
+     - 60,000 cycles without a transfer on any port (quiet waits aside), or 1,100,000 cycles in all
    * - end
      - a block left open on ``re_`` at the end of the run
    * - rates
@@ -117,8 +117,8 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - register reads during traffic, unlisted word reads zero and ignores writes
      - back-pressure, configuration during traffic
    * - ``window``
-     - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot. Slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst. Last, blocks of frames 0, 1, 63, 64 and 255 that age window slots by their distance from the latest take (below)
-     - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB, a PRB that compares as older written in an aged window slot and dropped in the others
+     - slot 0 with DMRS on symbols 2, 5 and 8: antennas 0 and 1 missing from PRBs 0 to 7 of symbol 2 (a cell enabled in mid-slot), antenna 1 cut 10 bytes into PRB 13 of symbol 4, antenna 2 missing from PRBs 16 to 23 of symbol 6, each followed by a full symbol, then a PRB older than the block in its slot. Slot 1 with ``RETIRE_TIMEOUT`` at 1,200 and antenna 3 missing from PRBs 8 to 11 at the end of a burst. Then blocks of frames 0, 1, 63, 64 and 255 that age window slots by their distance from the latest take, and last a pause of 2^20 quiet cycles between two blocks of window slot 12 (below)
+     - retired blocks combined with zeros and not updated, ``INCOMPLETE`` 10 and ``DROPPED`` 8 and their clearing, timer retirement without a later PRB, a PRB that compares as older written in a window slot aged by distance or by the pause and dropped in the others
      - DR-5, DR-18, aging of window slots
    * - ``range``
      - 16 PRBs, antenna 3 silent on PRBs 0 to 7 and every antenna at full scale on PRBs 8 to 15, four symbols at a forgetting factor of 1.0 (0x20000) and three at 0.5 (0x10000), then two slots of 8 PRBs whose PRBs 4 to 7 carry an exponent 6 above the smallest, so that the expanded samples saturate, at ``FORGET`` values 0x0C000 and 0x3FFFF outside the range that the engine takes
@@ -137,9 +137,9 @@ Each run is checked against the model throughout. Counters, ``PEAK_ERROR``, ``MO
      - zero weights before the first DMRS, an uninitialized block skipping decision-directed updates, previous slot's weights ahead of the DMRS, DMRS references of every slot, an update that waits for the write-back of the one before
      - DR-9, DR-11, DR-19
 
-The last three phases of the ``window`` run age window slots by distance. The first fills window slots 16 to 19 with slot 3 of frame 1, starts blocks 4 to 7 of slot 4 of frame 0 without antenna 3, and then sends frames 63 and 64 to window slots 0 to 3. Every window slot of frame 0 then lies 64 frames behind the latest take and ages, so antenna 3 of slot 4, sent after the 16 PRBs of frame 64, retires the four filling blocks and starts them again. The second sends slot 2 of frame 1, which window slots 16 to 19 drop because they lay only 63 frames behind, and frame 255 to window slots 12 to 15, which take it although it compares as older than their frame 0. With frame 255 the latest, the third sends frame 255 to window slots 0 to 3, which slots 0 and 1 drop (frame 63, 192 frames behind) and slots 2 and 3 take (frame 64, 191 frames behind). The model ages a slot at the take itself and the RTL within 32 cycles, so a PRB that tests a slot's age follows the take that set the distance by a drain, or by 15 PRBs in the first phase. The run ends with ``INCOMPLETE`` at 10 and ``DROPPED`` at 48. Built by hand with the sample buffer without aging, it fails with seed 4 (97 errors, the first ``RE symbol 2 sc 96 is (-5344, -6335), expected (-2598, -4684)`` at cycle 34,887).
+Three phases near the end of the ``window`` run age window slots by distance, and a pause after the third ages them by idle time. The first fills window slots 16 to 19 with slot 3 of frame 1, starts blocks 4 to 7 of slot 4 of frame 0 without antenna 3, and then sends frames 63 and 64 to window slots 0 to 3. Every window slot of frame 0 then lies 64 frames behind the latest take and ages, so antenna 3 of slot 4, sent after the 16 PRBs of frame 64, retires the four filling blocks and starts them again. The second sends slot 2 of frame 1, which window slots 16 to 19 drop because they lay only 63 frames behind, and frame 255 to window slots 12 to 15, which take it although it compares as older than their frame 0. With frame 255 the latest, the third sends frame 255 to window slots 0 to 3, which slots 0 and 1 drop (frame 63, 192 frames behind) and slots 2 and 3 take (frame 64, 191 frames behind). The third phase ends with a block of frame 255 in window slot 12, and its drain waits 2^20 quiet cycles, so every slot ages by the idle count while slot 12 holds the last update. The last phase sends a block of frame 139 to slot 12, which compares as older than frame 255 and is written only because the slot has aged. The model ages a slot at the take itself and the RTL within 35 cycles, so a PRB that tests a slot's age follows the take that set the distance by a drain, or by 15 PRBs in the first phase. The run ends with ``INCOMPLETE`` at 10 and ``DROPPED`` at 48. Built by hand with the sample buffer without aging, it fails with seed 4 (97 errors, the first ``RE symbol 2 sc 96 is (-5344, -6335), expected (-2598, -4684)`` at cycle 34,887).
 
-No partition run ages a slot by an idle pause, which takes more than 2^20 consecutive idle cycles, because the testbench stops every run at 1,000,000 cycles. The ingest unit testbench (``tests/unit/ingest/run.py``, one of the unit benches of ``make ci``) checks the aging against the window model in two cases. ``pause`` sends PRBs 24 to 67 of frames 10, 110 and 237 and then, after more than 2^20 idle cycles, of frame 121, which compares as older than 237 and must be written. These PRBs fill every slot, and their first and last blocks share slot 12, so the slot of the last update before the pause is the first to take a PRB after it. ``distance`` has no pause and ages slots through the frame of the latest block taken, so that slots whose frame lies 191 or 64 frames before it take a PRB that compares as older, and slots at 192 or 63 frames drop one. Both cases fail on the sample buffer without aging, where ``pause`` drops all 352 PRBs of frame 121 and ``distance`` drops 32 PRBs instead of 16.
+That copy stops at cycle 95,705, before the pause, so the pause was also generated by hand as a run of its own. It fails on the same copy, which drops the 8 PRBs of frame 139, and the watchdog stops it with their 24 REs outstanding. The pause makes the ``window`` run 1,094,918 cycles long with seed 4, and the testbench's limit of 1,100,000 cycles is set just above it. The ingest unit testbench (``tests/unit/ingest/run.py``, one of the unit benches of ``make ci``) checks the aging against the window model in two cases. ``pause`` sends PRBs 24 to 67 of frames 10, 110 and 237 and then, after more than 2^20 idle cycles, of frame 121, which compares as older than 237 and must be written. These PRBs fill every slot, and their first and last blocks share slot 12, so the slot of the last update before the pause is the first to take a PRB after it. ``distance`` has no pause and ages slots through the frame of the latest block taken, so that slots whose frame lies 191 or 64 frames before it take a PRB that compares as older, and slots at 192 or 63 frames drop one. Both cases fail on the sample buffer without aging, where ``pause`` drops all 352 PRBs of frame 121 and ``distance`` drops 32 PRBs instead of 16.
 
 Figures
 ~~~~~~~
@@ -186,27 +186,27 @@ The testbench entry of the partition's sign-off design file builds ``tb/urc_part
      - 133,582
      - 13,104
      - 14
-     - 1.10
+     - 1.04
    * - ``+test=reset +seed=2``
      - 16,065
      - 1,056 of 1,272
      - 47
-     - 0.15
+     - 0.13
    * - ``+test=traffic +seed=3``
      - 14,058
      - 864
      - 86
-     - 0.12
+     - 0.11
    * - ``+test=window +seed=4``
-     - 46,976
-     - 3,360
-     - 100
-     - 0.37
+     - 1,094,918
+     - 3,408
+     - 114
+     - 9.33
    * - ``+test=range +seed=5``
      - 24,078
      - 1,728
      - 57
-     - 0.18
+     - 0.23
    * - ``+test=boost +seed=6``
      - 10,198
      - 768
@@ -221,19 +221,19 @@ The testbench entry of the partition's sign-off design file builds ``tb/urc_part
      - 59,038
      - 4,392
      - 56
-     - 0.52
+     - 0.48
    * - ``+test=reset +seed=9 +test_mode``
      - 16,045
      - 1,056 of 1,272
      - 47
-     - 0.14
+     - 0.13
 
 The REs of the ``reset`` run that are not checked belong to the phases that its three resets cut short.
 
 Results
 ~~~~~~~
 
-Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The seconds above are the simulator's own wall time on a shared machine in the bench check of the function checks below (aging phases included), 2.8 s for the nine runs against the 40 s that the sign-off allows. Each run also passes with seeds 11 to 13. The workload gives these figures.
+Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on one thread. The seconds above are the simulator's own wall time on a shared machine in the bench check of the function checks below (the pause of the ``window`` run included), 11.7 s for the nine runs against the 40 s that the sign-off allows. Each run also passes with seeds 11 to 13. The workload gives these figures.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on on
 
 The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 819 updates at 40 cycles. The two later pairs take 65,520 cycles together. Before the size was set, every run also passed at N = 2, with ``update_cycles`` at 20.000 and the other figures as above. At N = 3 (tried on a copy of the RTL) the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows.
 
-On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 36 s a start), as it did at N = 2. The final netlist has not been simulated, because no routed database exists yet.
+On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 36 s a start), as it did at N = 2. That check was made before the ``window`` run gained its aging phases and its pause, and has not been repeated since. The final netlist has not been simulated, because no routed database exists yet.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -285,13 +285,15 @@ The function checks were run as ``signoff run signoff/urc_part.toml -j 3 --only 
      - 18 of 20, one more proved equivalent
      - 19 of 20, one more proved equivalent
 
-With the aging of window slots and the aging phases of the ``window`` run, the same command gives 97.5% of lines (1,632 of 1,673) and 93.0% of branches (629 of 676), and every line and branch of the sample buffer is reached. It catches 28 of 30 mutants of the full draw, with one more proved equivalent and one set aside, and 19 of 20 control mutants, with one more proved equivalent.
+With the aging of window slots and the aging phases of the ``window`` run, the same command gives 97.5% of lines (1,632 of 1,673) and 93.0% of branches (629 of 676), and every line and branch of the sample buffer is reached. It catches 28 of 30 mutants of the full draw, with one more proved equivalent and one set aside, and 19 of 20 control mutants, with one more proved equivalent. With the pause of the ``window`` run, the coverage is unchanged and mutant 22 is caught, so the full draw gives 29 of 30, with one more proved equivalent and one set aside, and the control draw 19 of 20 as before.
 
 Of the 47 branches missed, 44 are in the engine: the saturation flags of intermediate products, and schedule branches that N = 1 does not take. The reciprocal's clamp at 0x1FFFF is not reached by any run, and a status counter saturates at 0xFFFF only after 65,535 events, which no run of the 40 s budget gives. The default arm of the DMRS generator's state machine cannot be reached, because no input leads to its three unused state codes. No code is excluded.
 
 The DMRS generator's start condition, inverted in the logic of ``key_valid`` (mutant 98), was the survivor that a test now catches. The generator then marks its key valid in the first idle cycle after a reset, so the first DMRS block after a reset continues from the state that the generator held before it. That state is wrong only when the reset comes in the three cycles between the take of a new key and the load of the sequence's start state. The third reset of the ``reset`` run is placed there, 32 cycles after the last beat of block 0 of slot 3, and the mutant then gives blocks 4 to 7 of slot 3 the DMRS references of slot 2, so the REs of data symbol 3 differ from the model's. The 32 cycles are the RTL's latency from that beat to the take of the block, found in simulation. Resets 31 to 33 cycles after the beat catch the mutant with seeds 2, 9, 11, 12 and 13, and resets at 30 and 34 do not. A change of that latency leaves the run passing without reaching the case, so the delay must be found again after any change to the decompressor or the sample buffer.
 
-Three mutants survive. Two are equivalent to the design at N = 1, and the third lies in the aging of window slots:
+The key write's condition inverted in the clear of slot 12's aged bit (mutant 22) is caught by the pause of the ``window`` run. The mutant leaves the bit set when slot 12 takes a block and holds it clear while slot 12 holds the last update, so it shows only while slot 12 holds the last update without taking a block. Aging by distance cannot reach that case, because it follows a take in another slot, and the PRB that slot 12 decides next is then a take in both designs. In the pause, slot 12 holds the last update and misses the idle aging, so the mutant drops the block of frame 139 and the watchdog stops the run at 1,100,000 cycles with its 24 REs outstanding. The case needs slot 12 to decide the last PRB before the pause and the first after it, and a change of the run that moves either to another slot can leave the mutant alive.
+
+Two mutants survive, and both are equivalent to the design at N = 1:
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +307,6 @@ Three mutants survive. Two are equivalent to the design at N = 1, and the third 
    * - 92 (control)
      - the busy flag ignored in the sequencer's choice of the lane to issue, while the flag still counts in whether any lane is found
      - Decisions are 40 cycles apart and an update is written back 57 cycles after its decision, so at a decision the only busy lane is the one issued at the decision before. That lane is the rotation's own, which the choice takes last. Without the busy flag the choice therefore differs only when no other lane is active, and then no lane is found and the choice is not used.
-   * - 22 (full draw)
-     - the key write's condition inverted in the clear of slot 12's aged bit, so a new block leaves the bit set, and the bit is held clear while slot 12 holds the last update
-     - The bit differs only while slot 12 holds the last update without taking a block. Aging by distance follows a take in another slot, and slot 12 then holds the last update only once a PRB of its own has been decided. The model takes every PRB of an aged slot, so in a run that agrees with the model that PRB is a take, which clears the bit in both designs and gives the slot the latest frame. Only the idle aging can expose the mutant, and no partition run is long enough for it. The ``pause`` case of the ingest unit testbench catches the mutant, because slot 12 takes the last PRB before its pause and the first after it.
 
 At N = 2 the ``window`` run caught the busy-flag mutant, and two other sequencer mutants that change no RE but slow the rotation to 20.037 cycles an update were caught by the rate check of the ``workload`` run. These runs at N = 2 were made before the size was set and have not been repeated.
 
@@ -406,7 +405,7 @@ These are the runs of the sign-off bench check in ``signoff run signoff/urc_part
      - 768
      - 14
 
-The ``window`` row is that of the run before its aging phases. With them, the revision's ``window`` run, built by hand with the patched testbench, passes with seed 4 in 46,976 cycles, with 3,360 REs and 100 reads checked. The workload's figures are those of the base (``update_cycles`` 40.000, ``re_cycles`` 8.000, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,800). The same run passes ``lock`` and ``design``. The nine runs and ``rounding`` cover 97.7% of the RTL's lines and 93.1% of its branches, and both saturation arms of the rounding are reached. The mutants check catches 29 of 30 mutants over all modules and 19 of 20 in control logic. No mutant of its draw falls in the rounding, and the two survivors are base logic that the base's runs leave alive too:
+The ``window`` row is that of the run before its aging phases. With them and the pause, the revision's ``window`` run, built by hand with the patched testbench, passes with seed 4 in 1,094,918 cycles, with 3,408 REs and 114 reads checked. The workload's figures are those of the base (``update_cycles`` 40.000, ``re_cycles`` 8.000, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,800). The same run passes ``lock`` and ``design``. The nine runs and ``rounding`` cover 97.7% of the RTL's lines and 93.1% of its branches, and both saturation arms of the rounding are reached. The mutants check catches 29 of 30 mutants over all modules and 19 of 20 in control logic. No mutant of its draw falls in the rounding, and the two survivors are base logic that the base's runs leave alive too:
 
 - the factor store's request with the write valid stuck at 1, which adds idle reads
 - the sequencer's busy flag ignored in the choice of the lane to issue
@@ -535,7 +534,7 @@ Every run passes on the revision's RTL in the bench check of the first sign-off 
 .. code-block:: sh
 
    make eco-b-source
-   signoff run signoff/urc_part_eco_b.toml -j 3 --only bench
+   signoff run signoff/urc_part_eco_b.toml -j 3 --only bench,mutants
    signoff run signoff/urc_part_eco_b.toml -j 2 --only lock,design,bench,mutants,coverage --out build/eco_b/signoff_function
 
 .. list-table::
@@ -550,66 +549,66 @@ Every run passes on the revision's RTL in the bench check of the first sign-off 
      - 133,582
      - 13,104
      - 14
-     - 1.15
+     - 1.03
    * - ``+test=reset +seed=2``
      - 16,065
      - 1,056
      - 47
-     - 0.15
+     - 0.11
    * - ``+test=traffic +seed=3``
      - 14,058
      - 864
      - 86
-     - 0.12
+     - 0.13
    * - ``+test=window +seed=4``
-     - 46,976
-     - 3,360
-     - 100
-     - 0.40
+     - 1,094,918
+     - 3,408
+     - 114
+     - 7.31
    * - ``+test=range +seed=5``
      - 24,078
      - 1,728
      - 57
-     - 0.20
+     - 0.15
    * - ``+test=boost +seed=6``
      - 10,198
      - 768
      - 14
-     - 0.09
+     - 0.06
    * - ``+test=modulation +seed=7``
      - 17,566
      - 1,344
      - 44
-     - 0.17
+     - 0.15
    * - ``+test=slots +seed=8``
      - 59,038
      - 4,392
      - 56
-     - 0.52
+     - 0.44
    * - ``+test=threshold +seed=10``
      - 30,328
      - 2,688
      - 18
-     - 0.30
+     - 0.26
    * - ``+test=threshold_limits +seed=11``
      - 51,326
      - 4,608
      - 34
-     - 0.45
+     - 0.32
    * - ``+test=threshold_reset +seed=12``
      - 24,171
      - 2,112 of 2,304
      - 33
-     - 0.21
+     - 0.14
    * - ``+test=threshold_reset +seed=9 +test_mode``
      - 24,194
      - 2,112 of 2,304
      - 33
-     - 0.24
+     - 0.20
 
-The REs of ``threshold_reset`` that are not checked belong to the phases that its two resets cut short. The second sign-off run was made on the vectors before the ``window`` run gained its aging phases, and its checks lock, design, bench, coverage and mutants pass. Its twelve runs cover 97.6% of the revision's RTL lines (1,662 of 1,703) and 93.2% of its branches (645 of 692), and every line and branch that the patch adds is reached. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught. The two survivors are mutants of the base's logic that the base's runs leave alive too:
+The REs of ``threshold_reset`` that are not checked belong to the phases that its two resets cut short. The first sign-off run, made after the ``window`` run gained its pause, takes 10.3 s of simulation for the twelve runs, and its mutants check catches 30 of 30 mutants over all modules, with one more proved equivalent and one set aside, and 19 of 20 in control logic. The second sign-off run was made on the vectors before the ``window`` run gained its aging phases, and its checks lock, design, bench, coverage and mutants pass. Its twelve runs cover 97.6% of the revision's RTL lines (1,662 of 1,703) and 93.2% of its branches (645 of 692), and every line and branch that the patch adds is reached. Of the mutants, 29 of 30 over all modules and 19 of 20 in control logic are caught. The two survivors are mutants of the base's logic that the base's runs leave alive too:
 
-- the aged bit of window slot 12 with the key write's condition inverted in its clear, which only the idle aging exposes (mutant 22 of the base, Coverage and mutants above)
+- the aged bit of window slot 12 with the key write's condition inverted in its clear, which only the idle aging exposes and the pause of the ``window`` run now catches (mutant 22 of the base, Coverage and mutants above)
 - the sequencer's busy flag ignored in the lane chosen for an issue, while the flag still decides whether an issue is made. At N = 1 the rotation always picks the block that issued three decisions ago, 120 cycles back, and an update is in flight for only 57 cycles.
 
 The equivalence check was not run. It compares the final netlist with the synthesized one, and the revision's routed database does not exist yet (a run with ``--only equiv`` stops on the missing ``build/eco_b/urc_part/6_final.odb``). The gate-level runs, the scan shift simulation and every timing and layout check of the revision have not been run either.

@@ -10,7 +10,7 @@ module urc_part_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int STALL_LIMIT = 60000;
   localparam int SETTLE_CYCLES = 1000;
-  localparam longint CYCLE_LIMIT = 1000000;
+  localparam longint CYCLE_LIMIT = 1100000;
   localparam int CARRIER_SC = 12 * PRBS;
   localparam int UPDATES_PER_SYMBOL = (BLOCKS - 1) * UPDATES_PER_BLOCK + UPDATES_PER_BLOCK / 2;
   localparam int SYMBOL_CYCLES = 37946;

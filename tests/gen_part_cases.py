@@ -24,6 +24,8 @@ OP_RESET = 0x05
 OP_SYNC = 0x06
 OP_MODE = 0x07
 
+AGING_CYCLES = 1 << 20
+
 OUTPUT_DIR = os.path.join("tests", "cases", "part")
 CASE_DIRS = {"base": "part", "a": "part_eco_a", "b": "part_eco_b"}
 REVISION = "base"
@@ -80,6 +82,11 @@ class Run:
         self.collect()
         self.command(OP_DRAIN, quiet)
         self.phase += 1
+
+    def pause(self):
+        """A drain whose quiet cycles wrap the sample buffer's idle count, which ages every window slot."""
+        self.drain(quiet=AGING_CYCLES)
+        self.model.window.idle_aging()
 
     def reset(self, cycles, held_beat=True, held_command=False, delay=0):
         """Reset in mid-traffic: REs of the open phase that have not come out are not required. The next
@@ -354,9 +361,9 @@ def traffic_commands():
 
 def window():
     """Cell enabled in mid-slot, a truncated section, a lost section and a stale PRB, each followed by a
-    full round, then incomplete blocks at the end of a burst retired by the timer. Last, slots aged by the
+    full round, then incomplete blocks at the end of a burst retired by the timer. Then slots aged by the
     frame of the latest block taken take PRBs that compare as older, and slots just inside the aging
-    distance drop them."""
+    distance drop them. Last, a slot aged by an idle pause takes a PRB that compares as older."""
     run = Run("window", Partition)
     run.mode(ul_gap=30, ul_gap_max=4, re_stall=50)
     traffic = Traffic(run, Air(seed=104))
@@ -422,7 +429,15 @@ def window():
 
     # frame 255 latest: slots 0 and 1 (frame 63) lie 192 behind and drop, slots 2 and 3 (frame 64) 191 and take
     traffic.symbol(3, 2, first=0, last=8)
-    run.drain(quiet=2000)
+
+    # Slot 12 decides the last PRB before the idle pause and the first after it, a case that only the idle aging
+    # reaches. Frame 139 compares as older than its frame 255, so it is written only if the slot has aged.
+    traffic.symbol(3, 3, first=24, last=26)
+    run.pause()
+    read_status(run)
+    traffic.frame = 139
+    traffic.symbol(3, 2, first=24, last=26)
+    run.drain()
     read_status(run)
     return run
 

@@ -183,7 +183,7 @@ A core reset empties the FIFO, the gather and hold registers, the decision pipel
 Reference model
 ~~~~~~~~~~~~~~~
 
-The model package gives ``link.section_beats`` and its inverse ``link.split_sections``, ``decompress.Decompressor`` (whole PRBs from beats, with ``expand_prb`` for the REs) and ``window.Window``. ``Window.prb`` returns ``written``, ``dropped``, ``retired_then_written`` or ``waited_then_written``, ``Window.idle_timeout`` stands for a timer sweep, ``Window.idle_aging`` for the wrap of the idle count, and ``Window.ready`` lists the offered blocks with their samples (zero where absent) and retired flag. The partition model frees each block as soon as it has processed it, long before the RTL's sequencer does. The model instead treats a slot that would make a PRB wait as freed at that moment. By the rule above this changes only the label that ``Window.prb`` returns, never a block, a sample or a count. The model ages a distant slot as soon as a block is taken, and the RTL within 32 cycles, so the two agree on every PRB decided later than that. The PRBs above 272 that the decompressor drops are counted by the window model, so the model's drop count is the sum of both units' pulses.
+The model package gives ``link.section_beats`` and its inverse ``link.split_sections``, ``decompress.Decompressor`` (whole PRBs from beats, with ``expand_prb`` for the REs) and ``window.Window``. ``Window.prb`` returns ``written``, ``dropped``, ``retired_then_written`` or ``waited_then_written``, ``Window.idle_timeout`` stands for a timer sweep, ``Window.idle_aging`` for the wrap of the idle count, and ``Window.ready`` lists the offered blocks with their samples (zero where absent) and retired flag. The partition model frees each block as soon as it has processed it, long before the RTL's sequencer does. The model instead treats a slot that would make a PRB wait as freed at that moment. By the rule above this changes only the label that ``Window.prb`` returns, never a block, a sample or a count. The model ages a distant slot at every take, by the frame of the block taken, and the RTL when its check reaches the slot, by the frame of the latest block taken at that time. The two agree on every PRB decided 35 cycles or more after the last take that changed the latest frame, as long as such takes are at least 32 cycles apart. The PRBs above 272 that the decompressor drops are counted by the window model, so the model's drop count is the sum of both units' pulses.
 
 Performance and size
 ~~~~~~~~~~~~~~~~~~~~
