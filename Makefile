@@ -19,7 +19,7 @@ export PART_RTL := rtl/urc_pkg.sv $(sort $(filter-out rtl/urc_pkg.sv $(TOP_ONLY)
 export FUNC_SDC := constraints/urc_part_func.sdc
 export SHIFT_SDC := constraints/urc_part_shift.sdc
 
-.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-final part-views part-targets signoff part-early part-picture ci-part ci ci-units ci-cases ci-function
+.PHONY: part-synth part-floorplan part-pdn part-global-place part-scan part-place part-cts part-global-route part-route part-route-eco part-final part-views part-targets signoff part-early part-picture ci-part ci ci-units ci-cases ci-function
 
 $(PART_DIR)/report $(PART_DIR)/log:
 	mkdir -p $@
@@ -72,11 +72,41 @@ part-route: part-global-route
 	@$(STAMP) $(PART_DIR)/6_3_route_repair --in $(PART_DIR)/6_2_route.odb $(PART_DIR)/6_2_route.spef flow/part/route_repair.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
 	  --out $(PART_DIR)/6_3_route_repair.odb --log $(PART_DIR)/log/6_3_route_repair.log -- openroad -exit -no_init flow/part/route_repair.tcl
 
+# The last misses of the routed partition are mended in two passes, shift mode and then the functional
+# mode, and the nets of the placed or moved cells are routed again by the revisions' eco route, with
+# every other net held as it is.
+ROUTE_ECO_DIR := $(PART_DIR)/route_eco
+ROUTE_ECO_RUN := env PART_DIR=$(PART_DIR) THREADS=$(THREADS) ROUTE_ECO_DIR=$(ROUTE_ECO_DIR)
+ROUTE_ECO_ROUTE_RUN := env PART_DIR=$(ROUTE_ECO_DIR) THREADS=$(THREADS)
+
+part-route-eco: part-route
+	mkdir -p $(ROUTE_ECO_DIR)/report $(ROUTE_ECO_DIR)/log
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_1_shift --in $(PART_DIR)/6_3_route_repair.odb $(PART_DIR)/6_2_route.spef flow/part/route_eco.tcl \
+	  flow/common/load_corners.tcl $(SHIFT_SDC) \
+	  --out $(ROUTE_ECO_DIR)/6_1_shift.odb $(ROUTE_ECO_DIR)/report/shift_cells.txt $(ROUTE_ECO_DIR)/report/shift_nets.txt \
+	  --log $(ROUTE_ECO_DIR)/log/6_1_shift.log -- $(ROUTE_ECO_RUN) ROUTE_ECO_MODE=shift openroad -exit -no_init flow/part/route_eco.tcl
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_1_eco --in $(ROUTE_ECO_DIR)/6_1_shift.odb $(ROUTE_ECO_DIR)/report/shift_cells.txt \
+	  $(ROUTE_ECO_DIR)/report/shift_nets.txt $(PART_DIR)/6_2_route.spef flow/part/route_eco.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  --out $(ROUTE_ECO_DIR)/6_1_eco.odb $(ROUTE_ECO_DIR)/report/6_1_eco_nets.txt $(ROUTE_ECO_DIR)/report/6_1_eco_cells.txt \
+	  --log $(ROUTE_ECO_DIR)/log/6_1_eco.log -- $(ROUTE_ECO_RUN) ROUTE_ECO_MODE=func openroad -exit -no_init flow/part/route_eco.tcl
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_2_route_in --in $(ROUTE_ECO_DIR)/6_1_eco.odb flow/part/eco_route.tcl \
+	  --out $(ROUTE_ECO_DIR)/6_2_route_in.def --log $(ROUTE_ECO_DIR)/log/6_2_route_in.log \
+	  -- $(ROUTE_ECO_ROUTE_RUN) openroad -exit -no_init -threads 1 flow/part/eco_route.tcl
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_2_route --in $(ROUTE_ECO_DIR)/6_2_route_in.def $(ROUTE_ECO_DIR)/6_1_eco.odb \
+	  $(ROUTE_ECO_DIR)/report/6_1_eco_nets.txt $(ROUTE_ECO_DIR)/report/6_1_eco_cells.txt \
+	  flow/part/eco_route.py flow/part/eco_route_splice.py flow/part/eco_route_drc.tcl \
+	  --out $(ROUTE_ECO_DIR)/6_2_route.odb $(ROUTE_ECO_DIR)/6_2_route_wires.json $(ROUTE_ECO_DIR)/report/6_2_route_nets.txt \
+	  --log $(ROUTE_ECO_DIR)/log/6_2_route.log -- $(ROUTE_ECO_ROUTE_RUN) openroad -python -exit -no_init -threads $(THREADS) flow/part/eco_route.py
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_2_route_check --in $(ROUTE_ECO_DIR)/6_1_eco.odb $(ROUTE_ECO_DIR)/6_2_route.odb \
+	  $(ROUTE_ECO_DIR)/report/6_2_route_nets.txt flow/part/eco_route_check.py --log $(ROUTE_ECO_DIR)/report/6_2_route_check.txt \
+	  -- openroad -python -exit -no_init -threads 1 flow/part/eco_route_check.py \
+	  $(ROUTE_ECO_DIR)/6_1_eco.odb $(ROUTE_ECO_DIR)/6_2_route.odb $(ROUTE_ECO_DIR)/report/6_2_route_nets.txt
+
 # fill, then the database, DEF, netlist and GDS
-part-final: part-route
-	@$(STAMP) $(PART_DIR)/6_4_final --in $(PART_DIR)/6_3_route_repair.odb flow/part/finish.tcl \
+part-final: part-route-eco
+	@$(STAMP) $(PART_DIR)/6_4_final --in $(ROUTE_ECO_DIR)/6_2_route.odb flow/part/finish.tcl \
 	  --out $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.def $(PART_DIR)/6_final.v --log $(PART_DIR)/log/6_4_final.log \
-	  -- openroad -exit -no_init flow/part/finish.tcl
+	  -- env FINAL_INPUT_DB=route_eco/6_2_route.odb openroad -exit -no_init flow/part/finish.tcl
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(PART_DIR)/stream.lyt --lef-files $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --reference-dir $(PART_DIR)
 	@$(STAMP) $(PART_DIR)/6_5_stream --in $(PART_DIR)/6_final.def $(PART_DIR)/stream.lyt flow/part/stream.py \

@@ -9,7 +9,7 @@ part_dir = os.environ.get("PART_DIR", "build/urc_part")
 floorplan_db = sys.argv[1] if len(sys.argv) > 1 else f"{part_dir}/2_floorplan.odb"
 placed_db = sys.argv[2] if len(sys.argv) > 2 else f"{part_dir}/4_place.odb"
 
-UTILIZATION = (0.455, 0.460)
+UTILIZATION = (0.455, 0.465)
 ASPECT = (1.28, 1.32)
 BAND_MIN = 20.0
 HALO_MIN = 2.0

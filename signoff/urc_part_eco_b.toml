@@ -88,19 +88,21 @@ except = [
   "u_regs.last_take_slot*",
   "u_regs.last_take_frame*",
   "u_sequencer.switch_ready*",
-  "u_sequencer._7592_",
-  "u_sequencer._7591_",
-  "u_sequencer._7590_",
-  "u_sequencer._7547_",
-  "u_sequencer._7546_",
+  "u_sequencer._7565_",
+  "u_sequencer._7564_",
+  "u_sequencer._7551_",
+  "u_sequencer._7550_",
+  "u_sequencer._7549_",
+  "u_sequencer._7548_",
   "u_sequencer._7544_",
   "u_sequencer._7541_",
-  "u_sequencer._7510_",
-  "u_sequencer._7509_",
-  "u_sequencer._7508_",
-  "u_sequencer._7507_",
-  "u_sequencer._7502_",
-  "u_sequencer._7501_",
+  "u_sequencer._7540_",
+  "u_sequencer._7497_",
+  "u_sequencer._7496_",
+  "u_sequencer._7494_",
+  "u_sequencer._7493_",
+  "u_sequencer._7491_",
+  "u_sequencer._7489_",
 ]
 reason = "the 31 registers of the threshold join existing ungated clock leaves; the other names are base gates in the cones of changed registers (the sequencer's take logic) that drive nothing once those registers take the new logic"
 

@@ -902,6 +902,13 @@ def quiet_leaves(leaves, path):
     return {name: sinks for name, sinks in leaves.items() if slews[name] <= LEAF_SLEW_MAX}
 
 
+def scan_successors(inst):
+    return [iterm for iterm in inst.findITerm("QN").getNet().getITerms()
+            if iterm.getMTerm().getName() == "SI" or iterm.getInst().getName().startswith("scan_lockup")]
+
+
+# A new flop goes into the chain right after its sink, so the last flop of a chain, whose output leaves
+# on a scan_out port, cannot be a sink.
 def join_leaves(block, flops, leaves):
     joined = []
     taken = collections.Counter()
@@ -909,7 +916,8 @@ def join_leaves(block, flops, leaves):
         x, y = centre(flop)
         distance, leaf, sink = min(((abs(centre(inst)[0] - x) + abs(centre(inst)[1] - y), name, inst)
                                     for name, sinks in leaves.items() if taken[name] < LEAF_SINKS_ADDED
-                                    for inst in sinks if not inst.getName() in {one.getName() for one in flops}),
+                                    for inst in sinks if not inst.getName() in {one.getName() for one in flops}
+                                    and scan_successors(inst)),
                                    key=lambda item: item[:2])
         taken[leaf] += 1
         flop.setLocation(*sink.getLocation())
@@ -917,8 +925,7 @@ def join_leaves(block, flops, leaves):
         flop.findITerm("SE").disconnect()
         flop.findITerm("SE").connect(sink.findITerm("SE").getNet())
         previous = sink.findITerm("QN").getNet()
-        following = [iterm for iterm in previous.getITerms()
-                     if iterm.getMTerm().getName() == "SI" or iterm.getInst().getName().startswith("scan_lockup")]
+        following = scan_successors(sink)
         if len(following) != 1:
             raise RuntimeError(f"eco: {sink.getName()} has {len(following)} scan successors")
         following[0].disconnect()

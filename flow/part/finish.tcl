@@ -1,4 +1,4 @@
-set input_db 6_3_route_repair.odb
+set input_db [expr {[info exists ::env(FINAL_INPUT_DB)] ? $::env(FINAL_INPUT_DB) : "6_3_route_repair.odb"}]
 source flow/common/load_corners.tcl
 set report_dir $part_dir/report
 

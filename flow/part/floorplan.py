@@ -11,6 +11,8 @@ import scan
 
 UTILIZATION = 0.46
 ASPECT = 1.3
+CORE_WIDTH = 233.064
+CORE_HEIGHT = 179.28
 SITE = "asap7sc7p5t"
 ROW = 0.270
 MACRO_GRID = 2.160
@@ -67,16 +69,20 @@ for inst in block.getInsts():
         macro_area += area
     else:
         cell_area += area
-core_area = (cell_area + macro_area) / UTILIZATION
 
 factor_master = block.getDb().findMaster("fakeram_256x128")
 sample_master = block.getDb().findMaster("fakeram_256x64")
 factor_height = um(factor_master.getHeight())
 sample_height = um(sample_master.getHeight())
 macro_width = um(factor_master.getWidth())
-height = max(math.sqrt(core_area / ASPECT), factor_height + sample_height + SOUTH_MIN)
-height = snap_up(height, ROW)
-width = snap_up(height * ASPECT, SITE_WIDTH)
+
+# The outline was frozen with the RTL, at 46% and 1.3:1 on the synthesized netlist of that time, and
+# stands in the limits as the die-area goal, so a later netlist keeps it and the utilization follows.
+height = CORE_HEIGHT
+width = CORE_WIDTH
+start = (cell_area + macro_area) / (width * height)
+if abs(start - UTILIZATION) > 0.005 or abs(width / height - ASPECT) > 0.02 or height < factor_height + sample_height + SOUTH_MIN:
+    sys.exit(f"floorplan: the frozen core {width} x {height} um no longer suits the netlist ({100 * start:.2f}%)")
 print(f"floorplan: {swapped} scan flops, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
       f"core {width:.2f} x {height:.2f} um, utilization {100 * (cell_area + macro_area) / (width * height):.1f}%")
 
