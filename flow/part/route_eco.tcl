@@ -104,11 +104,11 @@ foreach {_ pin_name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[
 }
 
 # Clock slew: the limit is 60 ps at TT, which the flow does not load. In run 100 a leaf of 67.6 ps at SS
-# read 62.9 ps at TT and one of 63.3 ps passed, so a leaf over 64 ps at SS has its driver, and the
-# tree's dummy loads beside it, moved to the middle of its registers. The store stage's leaf had its
+# read 62.9 ps at TT and one of 63.3 ps read about 60 ps, so a leaf over 60 ps at SS has its driver, and
+# the tree's dummy loads beside it, moved to the middle of its registers. The store stage's leaf had its
 # driver 45 um from its twelve registers, beside the gate's other branch, and a stronger driver took it
-# only to 59.9 ps at TT, since the wire sets the slew.
-set leaf_limit 64.0
+# only to 59.9 ps at TT, since the wire sets the slew. Moved, it read 13.8 ps at TT.
+set leaf_limit 60.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
