@@ -29,7 +29,7 @@ Both are far above the 28,000 cells that the requirements estimate. The package 
 Core size
 ~~~~~~~~~
 
-The core is sized at 46% utilization on the synthesized netlist. Every flop is counted at the area of the scan flop ``SDFHx1_ASAP7_75t_L`` (0.3645 um2), because all of them are swapped before placement. The height is the square root of the core area over 1.3, rounded up to the row height of 0.27 um, and the width is 1.3 times the height, rounded up to the site width of 0.054 um. The die is the core with a margin of 1.08 um on every side.
+The core was sized at 46% utilization on the synthesized netlist of the RTL freeze, and the outline was then frozen. It stands in the limits as the die-area goal (42,680 um2), so ``flow/part/floorplan.py`` keeps it for every later netlist and stops when the netlist no longer suits it: a starting utilization more than half a point from 46%, an aspect more than 0.02 from 1.3, or macro columns that no longer fit. Every flop is counted at the area of the scan flop ``SDFHx1_ASAP7_75t_L`` (0.3645 um2), because all of them are swapped before placement. The height was the square root of the core area over 1.3, rounded up to the row height of 0.27 um, and the width 1.3 times the height, rounded up to the site width of 0.054 um. The die is the core with a margin of 1.08 um on every side.
 
 .. list-table:: Core size of the current netlist
    :header-rows: 1
@@ -55,6 +55,8 @@ The core is sized at 46% utilization on the synthesized netlist. Every flop is c
    * - starting utilization
      - cells and macros over the core
      - 45.9%
+
+On the netlist of the RTL of commit ``104cf9a`` (10,804 um2 of cells) the same core starts at 46.0%. Sized from that netlist, it had grown by a row and seven sites to a die of 42,811 um2 (run 100).
 
 The plan's estimate of 195 um by 150 um assumed 28,000 cells. The netlist has 71,717 cells (66,968 without buffers and ties, 13,265 of them flops), so the partition has grown to the size above. The figure is replaced at every synthesis, and the top's floorplan reads it from the partition's own view.
 
@@ -218,6 +220,8 @@ Signal nets are routed on M2 to M6 and the clock on M4 to M6. Global routing rep
 The hand-off views come from the final database (``make part-views``). The SPEF is extracted with the platform's one set of rules. Each Liberty view is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers, because a view written with several corners loaded takes the slow corner's clock-to-output, and one written with a driver counts it into every arc. The LEF is the abstract of the final database, and every VDD and VSS rectangle on M6 in it is then cut into abutting pieces of equal length near 5.184 um, half the pitch of the top's M7 straps (``flow/part/abstract_lef.py``). The metal stays the same. The cut is made because the top's static IR analysis draws a macro's current at the centre of each of its supply pin shapes, and one shape per strap puts the whole partition's load in a single column at its middle. On the LEF of run 063's views, each strap becomes 45 pieces of 5.179 or 5.180 um. The script stops when either net has no M6 rectangle, as it did on that LEF with its M6 shapes moved to M7.
 
 The abstract writer obstructs each used layer over the area that the layout occupies, which ends 1.08 um short of the outline on three sides. The top's router put M6 via pads into that margin, inside the partition (run 084, three violations). The same script therefore widens the obstruction on M1 to M6 to the whole outline, and writes one on any of those layers that the abstract left out. The obstruction covers the pins too, as the abstract's own did, and the top's router reaches them from outside the edge. The script then compares the LEF with the final database: the outline must equal the LEF's size and every signal pin must have the same layer and rectangle in both. It stopped on an abstract with one pin 0.01 um longer than in the layout.
+
+A route ECO stage on the repaired database mends what the repair cannot (``make part-route-eco``, ``flow/part/route_eco.tcl``). It first reads the shift-mode constraints alone, because the functional ones make the reset port's paths false and the repair never sees them, and puts delay buffers (``BUFx2_ASAP7_75t_R``) ahead of every endpoint within 4 ps of hold. In the functional mode it then moves each driver over the data slew limit at SS to its SLVT twin, and moves the driver of each clock leaf over 60 ps at SS, with the tree's dummy loads beside it, to the middle of the leaf's registers, since the clock slew limit is 60 ps at TT and the flow loads no TT corner. The new and moved cells are legalized with every other cell held, and their nets are routed by the revisions' eco route (Physical ECO), with every other net held as it is and checked unchanged afterwards. On run 100's database the stage added one delay buffer, swapped one hold buffer (341.5 ps to 238.8 ps) and moved the store stage's leaf driver 45 um to its registers, whose clock slew fell from 62.9 ps to 13.8 ps at TT. Fill and the views follow from the stage's database.
 
 Run 060 routed with no violation, met setup and hold in ``func`` at every corner, and drops 0.494% of the supply statically. Its sign-off results and what they left open are in ``runs/060_part_signoff.rst``.
 

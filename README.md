@@ -8,13 +8,13 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 ## Status
 
-The RTL of commit `1abac77` stands frozen (specification, introduction). The partition is signed off: run 086 rebuilt it from its floorplan at commit `01d6121`, and its whole sign-off run gives `SIGNOFF PASS` with 28 checks passing (`runs/086_part_rebuild.rst`). Run 095 rebuilt it again on an empty build folder, starting at commit `0db1350`, with the same router iterations and figures, and its sign-off run again gives `SIGNOFF PASS` with 28 checks; the scan shift, four-state run and target check pass on it (`runs/095_part_rebuild.rst`).
+The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-The top is signed off. Run 099 finished the top of run 097, rebuilt on run 095's partition views with the top scripts of commit `f30c469`, through the route ECO that moves the far buffer of each span over the slew limit to the edge of the partition it crosses, and its whole sign-off run gives `SIGNOFF PASS` with 29 checks passing: setup +33.4 ps at SS, hold +2.3 ps at FF, no pin over the slew limit, routing, DRC and LVS clean (`runs/099_top_signoff.rst`). On that top the scan shift, the four-state run, the IR split and the SLVT check pass. Flat timing of both levels passes at SS and fails hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode) on three paths from `u_part4`'s output registers into feed link 4, because the partition's fast view is optimistic for hold on its outputs, so `make signoff` would still fail on its flat timing step.
+Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilds the partition from its floorplan with both (commit `196de65`, `THREADS=12`); it had not finished at the time of this commit. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
 
-Late changes A (round half to even on the combined output) and B (a threshold that skips decision-directed updates with a large slicer error) are specified, modelled and patched (`eco/a/`, `eco/b/`), and their partition and top benches pass the sign-off checks lock, design, bench, coverage and mutants. Run 098 reworked the eco after run 096's failures of revision B (`runs/098_part_eco_rework.rst`): B's skip now clears only the D inputs of the factor banks' chip-enable and write-enable registers, as the late-change review's E-6 asks; new flops sit beside a sink of a leaf whose base clock slew leaves room; new cells and the base nets that reach them are buffered by the resizer with every base cell held; and held wires under new cells are routed again. Revision A's eco database is the same byte for byte, and its partition's whole sign-off run gives `SIGNOFF PASS` (29 checks; setup +5.3 ps, hold +4.5 ps, 153 cells added, none moved). Revision B's partition is rebuilt on the reworked eco and signed off (`SIGNOFF PASS`, 29 checks; setup +5.1 ps, hold +4.4 ps, clock slew 54.2 ps at TT, 169 cells added, none moved); its views differ from the base's by up to 11.9 ps at a port, because the release of wires under new cells rerouted port nets too. Revision A's top sign-off run on A's views passes every check that had ended by the time of this commit, slack among them at the base's +33.4 ps and +2.3 ps, with `frozen` open under its `tool:` row and DRC still running. Revision B's top had only its `slack` check, with the same figures. Release 1.0 is not declared.
+The layouts that are signed off are those of the RTL of commit `1abac77`, before the mends: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), which has not been run yet. Release 1.0 is not declared.
 
-The figures below are from the runs named, at the commits those runs name.
+The figures below are from the runs named, at the commits those runs name, all on the RTL of commit `1abac77` unless the row says otherwise; run 100's figures on the mended RTL are in its record.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -45,6 +45,8 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
+- The mended RTL (`104cf9a`) is not laid out and signed off at either level: run 100's partition failed its sign-off on the outline, two slew limits and one shift-mode hold path, whose fixes (frozen outline, route ECO stage) wait on run 101; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
+- Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
@@ -84,8 +86,8 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, and at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s).
 
-Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, and the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
+Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
-Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route` and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, off unless `TOP_ROUTE_ECO=1`), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run whole since run 085 (the revision steps were added after it). On the builds of runs 098 and 099 its flat timing step would fail (hold at FF, `flat_timing`), and each revision top's sign-off run would end open on `frozen`, which the command cannot judge there; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, off unless `TOP_ROUTE_ECO=1`), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run whole since run 085 (the revision steps were added after it). On the builds of runs 098 and 099 its flat timing step would fail (hold at FF, `flat_timing`), and each revision top's sign-off run would end open on `frozen`, which the command cannot judge there; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
 The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
