@@ -30,27 +30,35 @@ proc signal_nets {inst} {
   return $found
 }
 
-# Shift mode: the sign-off of run 100 found rst_core_n 7.6 ps short of hold at FF on its way to an
-# input FIFO pointer, a path that the functional constraints make false. Each endpoint within 4 ps of
-# hold in this mode gets delay buffers ahead of its pin, placed beside it.
-if {$mode eq "shift"} {
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set hold_margin 4.0
+# Hold: each endpoint within 4 ps of hold gets delay buffers ahead of its pin, placed beside it, while
+# its setup slack leaves room for them. Shift mode is read alone first: the sign-off of run 100 found
+# rst_core_n 7.6 ps short of hold at FF on its way to an input FIFO pointer, a path that the functional
+# constraints make false. In run 101 the route repair, which moves gates only to faster twins, left the
+# functional mode at -1.3 ps.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set hold_margin 4.0
+set setup_floor 40.0
+proc hold_buffers {prefix} {
+  global block delay_master hold_margin setup_floor cells nets
   set count 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
     if {[get_property $pin is_port]} {
-      puts "route eco: shift hold at port [get_full_name $pin] left as it is"
+      puts "route eco: hold at port $name left as it is"
       continue
     }
-    set name [get_full_name $pin]
+    if {[get_property $pin slack_max] < $setup_floor} {
+      puts [format "route eco: %s hold %.1f ps left as it is, setup %.1f ps" $name [get_property $pin slack_min] [get_property $pin slack_max]]
+      continue
+    }
     set term [sta::sta_to_db_pin $pin]
     set load [$term getInst]
     set added 0
     while {[get_property $pin slack_min] < $hold_margin && $added < 3} {
       set net [$term getNet]
-      set buffer [odb::dbInst_create $block $delay_master shift_hold_$count]
-      set out [odb::dbNet_create $block shift_hold_net_$count]
+      set buffer [odb::dbInst_create $block $delay_master ${prefix}_$count]
+      set out [odb::dbNet_create $block ${prefix}_net_$count]
       incr count
       incr added
       $term disconnect
@@ -62,8 +70,12 @@ if {$mode eq "shift"} {
       lappend cells [$buffer getName]
       lappend nets [$net getName] [$out getName]
     }
-    puts [format "route eco: %s %d delay buffers, shift hold %.1f ps" $name $added [get_property $pin slack_min]]
+    puts [format "route eco: %s %d delay buffers, hold %.1f ps" $name $added [get_property $pin slack_min]]
   }
+}
+
+if {$mode eq "shift"} {
+  hold_buffers shift_hold
   set stream [open $eco_dir/report/shift_cells.txt w]
   puts $stream [join $cells "\n"]
   close $stream
@@ -79,6 +91,7 @@ foreach list {cells nets} {
   set $list [split [string trim [read $stream]] "\n"]
   close $stream
 }
+hold_buffers func_hold
 set moved_insts {}
 foreach name $cells {
   lappend moved_insts [$block findInst $name]
@@ -166,7 +179,7 @@ foreach inst $unlocked {
 # setup in the functional mode through the shift pass's buffers, on estimated wires for the new nets
 foreach name [lsort -unique $cells] {
   set inst [$block findInst $name]
-  if {![string match shift_hold_* $name]} continue
+  if {![string match *_hold_* $name]} continue
   set path [find_timing_paths -path_delay max -through [get_pins $name/Y]]
   if {[llength $path]} {
     puts [format "route eco: %s functional setup %.1f ps" $name [get_property $path slack]]
