@@ -10,7 +10,7 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilds the partition from its floorplan with both (commit `196de65`, `THREADS=12`); it had not finished at the time of this commit. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
+Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilt the partition from its floorplan with both (`THREADS=12`; the route ECO stage of commit `ee8de1f`, which mends functional-mode hold too), and the eco route of its 44 nets left every other wire unchanged (`runs/101_part_frozen_outline.rst`). Its whole sign-off run had not ended at the time of this commit: setup and hold pass in both modes, and `electrical` fails on one engine net that a placement buffer drives at 324.6 ps at SS and 339.8 ps at FF against 320 ps, which the stage's threshold swap cannot mend, so the stage must split such a net's loads. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
 
 The layouts that are signed off are those of the RTL of commit `1abac77`, before the mends: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), which has not been run yet. Release 1.0 is not declared.
 
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is not laid out and signed off at either level: run 100's partition failed its sign-off on the outline, two slew limits and one shift-mode hold path, whose fixes (frozen outline, route ECO stage) wait on run 101; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
+- The mended RTL (`104cf9a`) is not signed off at either level: run 101's partition has one data net over the slew limit (324.6 ps at SS, 339.8 ps at FF), and its whole sign-off run had not ended; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
@@ -84,7 +84,7 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, and at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s).
+which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s), at `e698ec2` beside the partition's detailed route in 18.9 minutes (1,132 s), and at `f1df11e` beside the partition's rebuild in 23.2 minutes (1,389 s). The commits after `f1df11e` change the route ECO stage, which CI does not run, and documents and run records only.
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
