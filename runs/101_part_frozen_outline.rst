@@ -43,4 +43,9 @@ The whole sign-off run (``signoff run signoff/urc_part.toml -j 10 --record``) wa
 
 with lock, size, structure, design, bench, crossings, equivalence, coverage, placement, LVS, grid, parasitics and corners passing. Setup and hold now pass in both modes, the die is the frozen outline, and the goals check had not yet run.
 
-The slew miss is one net, ``u_engine/net9773``, which a placement buffer (``place9773``, BUFx10) drives to its loads in the engine. The stage moved that buffer to its SLVT twin, as it did for run 100's hold buffer, but the net stays over the limit at every corner, and more so at FF (339.8 ps) than at SS (324.6 ps), so a threshold swap cannot mend it. The net's loads need to be split by a buffer, which the route ECO stage does not yet do. The clock checks had not been reported.
+The slew miss is one net, ``u_engine/net9773``, which a placement buffer (``place9773``, BUFx10) drives to its loads in the engine. The stage moved that buffer to its SLVT twin, as it did for run 100's hold buffer, but the net stays over the limit at every corner, and more so at FF (339.8 ps) than at SS (324.6 ps), so a threshold swap cannot mend it. The net's loads need to be split by a buffer, which the route ECO stage does not yet do. By 02:07 UTC the run had also passed gate-level runs, mutants, exceptions, constraints and the SDC check, and failed ``clocks``::
+
+   FAIL  clocks       8 of 10 items passed, 1008 s
+           fail slew/func/TT: 60.449 ps (at most 60), u_weight_apply/sample_real_0[14]$_DFF_P_/CLK; 4 of 13333 pins over
+
+That leaf was under the stage's threshold of 60 ps at SS, so the ratio of TT to SS that the threshold assumes (0.93, from run 100's two leaves) does not hold for every leaf. The stage should time the leaves at TT itself, with the typical libraries loaded, rather than infer TT from SS.

@@ -10,7 +10,7 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilt the partition from its floorplan with both (`THREADS=12`; the route ECO stage of commit `ee8de1f`, which mends functional-mode hold too), and the eco route of its 44 nets left every other wire unchanged (`runs/101_part_frozen_outline.rst`). Its whole sign-off run had not ended at the time of this commit: setup and hold pass in both modes, and `electrical` fails on one engine net that a placement buffer drives at 324.6 ps at SS and 339.8 ps at FF against 320 ps, which the stage's threshold swap cannot mend, so the stage must split such a net's loads. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
+Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilt the partition from its floorplan with both (`THREADS=12`; the route ECO stage of commit `ee8de1f`, which mends functional-mode hold too), and the eco route of its 44 nets left every other wire unchanged (`runs/101_part_frozen_outline.rst`). Its whole sign-off run had not ended at the time of this commit: setup and hold pass in both modes, `electrical` fails on one engine net that a placement buffer drives at 324.6 ps at SS and 339.8 ps at FF against 320 ps, which the stage's threshold swap cannot mend, so the stage must split such a net's loads, and `clocks` fails on one leaf at 60.449 ps at TT (4 pins), which the stage's threshold at SS did not pick out, so the stage must time the leaves at TT itself. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
 
 The layouts that are signed off are those of the RTL of commit `1abac77`, before the mends: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), which has not been run yet. Release 1.0 is not declared.
 
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is not signed off at either level: run 101's partition has one data net over the slew limit (324.6 ps at SS, 339.8 ps at FF), and its whole sign-off run had not ended; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
+- The mended RTL (`104cf9a`) is not signed off at either level: run 101's partition has one data net over the slew limit (324.6 ps at SS, 339.8 ps at FF) and one clock leaf at 60.449 ps at TT, and its whole sign-off run had not ended; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
