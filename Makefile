@@ -85,8 +85,12 @@ part-route-eco: part-route
 	  flow/common/load_corners.tcl $(SHIFT_SDC) \
 	  --out $(ROUTE_ECO_DIR)/6_1_shift.odb $(ROUTE_ECO_DIR)/report/shift_cells.txt $(ROUTE_ECO_DIR)/report/shift_nets.txt \
 	  --log $(ROUTE_ECO_DIR)/log/6_1_shift.log -- $(ROUTE_ECO_RUN) ROUTE_ECO_MODE=shift openroad -exit -no_init flow/part/route_eco.tcl
+	@$(STAMP) $(ROUTE_ECO_DIR)/6_1_leaves --in $(PART_DIR)/6_3_route_repair.odb $(PART_DIR)/6_2_route.spef flow/part/route_eco.tcl \
+	  $(FUNC_SDC) --out $(ROUTE_ECO_DIR)/report/leaf_typical.txt \
+	  --log $(ROUTE_ECO_DIR)/log/6_1_leaves.log -- $(ROUTE_ECO_RUN) ROUTE_ECO_MODE=leaves openroad -exit -no_init flow/part/route_eco.tcl
 	@$(STAMP) $(ROUTE_ECO_DIR)/6_1_eco --in $(ROUTE_ECO_DIR)/6_1_shift.odb $(ROUTE_ECO_DIR)/report/shift_cells.txt \
-	  $(ROUTE_ECO_DIR)/report/shift_nets.txt $(PART_DIR)/6_2_route.spef flow/part/route_eco.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
+	  $(ROUTE_ECO_DIR)/report/shift_nets.txt $(ROUTE_ECO_DIR)/report/leaf_typical.txt $(PART_DIR)/6_2_route.spef \
+	  flow/part/route_eco.tcl flow/common/load_corners.tcl $(FUNC_SDC) \
 	  --out $(ROUTE_ECO_DIR)/6_1_eco.odb $(ROUTE_ECO_DIR)/report/6_1_eco_nets.txt $(ROUTE_ECO_DIR)/report/6_1_eco_cells.txt \
 	  --log $(ROUTE_ECO_DIR)/log/6_1_eco.log -- $(ROUTE_ECO_RUN) ROUTE_ECO_MODE=func openroad -exit -no_init flow/part/route_eco.tcl
 	@$(STAMP) $(ROUTE_ECO_DIR)/6_2_route_in --in $(ROUTE_ECO_DIR)/6_1_eco.odb flow/part/eco_route.tcl \

@@ -221,7 +221,7 @@ The hand-off views come from the final database (``make part-views``). The SPEF 
 
 The abstract writer obstructs each used layer over the area that the layout occupies, which ends 1.08 um short of the outline on three sides. The top's router put M6 via pads into that margin, inside the partition (run 084, three violations). The same script therefore widens the obstruction on M1 to M6 to the whole outline, and writes one on any of those layers that the abstract left out. The obstruction covers the pins too, as the abstract's own did, and the top's router reaches them from outside the edge. The script then compares the LEF with the final database: the outline must equal the LEF's size and every signal pin must have the same layer and rectangle in both. It stopped on an abstract with one pin 0.01 um longer than in the layout.
 
-A route ECO stage on the repaired database mends what the repair cannot (``make part-route-eco``, ``flow/part/route_eco.tcl``). It first reads the shift-mode constraints alone, because the functional ones make the reset port's paths false and the repair never sees them, and puts delay buffers (``BUFx2_ASAP7_75t_R``) ahead of every endpoint within 4 ps of hold. In the functional mode it then moves each driver over the data slew limit at SS to its SLVT twin, and moves the driver of each clock leaf over 60 ps at SS, with the tree's dummy loads beside it, to the middle of the leaf's registers, since the clock slew limit is 60 ps at TT and the flow loads no TT corner. The new and moved cells are legalized with every other cell held, and their nets are routed by the revisions' eco route (Physical ECO), with every other net held as it is and checked unchanged afterwards. On run 100's database the stage added one delay buffer, swapped one hold buffer (341.5 ps to 238.8 ps) and moved the store stage's leaf driver 45 um to its registers, whose clock slew fell from 62.9 ps to 13.8 ps at TT. Fill and the views follow from the stage's database.
+A route ECO stage on the repaired database mends what the repair cannot (``make part-route-eco``, ``flow/part/route_eco.tcl``). It first reads the shift-mode constraints alone, because the functional ones make the reset port's paths false and the repair never sees them, and puts delay buffers (``BUFx2_ASAP7_75t_R``) ahead of every endpoint within 4 ps of hold, in shift mode and then in the functional mode, where the endpoint's setup leaves 40 ps. A session with only the typical libraries loaded lists every clock leaf's worst register clock slew at TT, since the clock slew limit is 60 ps at TT and the flow's other sessions load SS and FF. In the functional mode the stage then moves each driver over the data slew limit to its SLVT twin. A net still within 20 ps of the limit after that, and each clock leaf over 55 ps at TT or 60 ps at SS, has its loads split in two groups by place: the group farther from the driver gets a copy of the driver on the same input (a new ``BUFx4f_ASAP7_75t_SL`` on the net where the driver is not a buffer), each driver at the middle of its group. The new and moved cells are legalized with every other cell held, and their nets are routed by the revisions' eco route (Physical ECO), with every other net held as it is and checked unchanged afterwards. Fill and the views follow from the stage's database. Runs 101 and 102 give what the stage did on each base: run 101 showed that a threshold swap cannot mend a net whose wire and 86 loads set the slew, and that moving a leaf's driver to the middle of registers in two groups 34 um apart left 60.449 ps at TT.
 
 Run 060 routed with no violation, met setup and hold in ``func`` at every corner, and drops 0.494% of the supply statically. Its sign-off results and what they left open are in ``runs/060_part_signoff.rst``.
 

@@ -4,20 +4,20 @@ urc_part,bench_rotation_multipliers,1
 urc_part,bench_symbol_cycles,32800
 urc_part,bench_update_cycles,40
 urc_part,bench_update_latency_cycles,51
-urc_part,cell_area_um2,11881.2
-urc_part,core_area_um2,41914.5
-urc_part,die_area_um2,42811.2
+urc_part,cell_area_um2,11886.9
+urc_part,core_area_um2,41783.7
+urc_part,die_area_um2,42679
 urc_part,excepted_endpoints,8
 urc_part,exceptions,7
-urc_part,hold_slack_ns,-0.007588
+urc_part,hold_slack_ns,0.006404
 urc_part,max_delays_ns,0.941
 urc_part,period_ns,0.941
-urc_part,power_mw,83.0473
-urc_part,setup_slack_ns,0.004946
+urc_part,power_mw,83.1142
+urc_part,setup_slack_ns,0.005605
 urc_part,synth_cells,72319
 urc_part,timed_endpoints,55411
 urc_part,update_cycles_times_multipliers,40
-urc_part,wire_length_um,494431
+urc_part,wire_length_um,495625
 urc_part_eco_a,bench_re_cycles,8
 urc_part_eco_a,bench_rotation_multipliers,1
 urc_part_eco_a,bench_symbol_cycles,32800

@@ -102,7 +102,7 @@ except = [
   "u_weight_apply._12435_",
   "u_weight_apply._12437_",
   "u_weight_apply._12458_",
-  "u_weight_apply.place10530",
+  "u_weight_apply.place10513",
   "u_weight_apply._12426_",
   "u_weight_apply._12423_",
   "u_weight_apply._12422_",
@@ -140,7 +140,7 @@ except = [
   "u_weight_apply._12481_",
   "u_weight_apply._12502_",
   "u_weight_apply._12501_",
-  "u_weight_apply.place10529",
+  "u_weight_apply.place10512",
   "u_weight_apply._12469_",
   "u_weight_apply._12467_",
   "u_weight_apply._12466_",

@@ -102,6 +102,18 @@ ys = [step[2] for steps in routing["nets"].values() for step in steps if step[0]
 margin = 2 * block.getDbUnitsPerMicron()
 held = {net.getName().replace("\\", ""): net.getName() for net in block.getNets()
         if not net.isSpecial() and net.getName() not in routing["nets"] and net.getSigType() != "CLOCK"}
+# A marker between two routed nets names no held net to release, so the held nets of the cells beside it
+# are released instead, which gives the next attempt a different problem there: revision A's route on
+# run 102's base met one corner spacing between two of its own nets.
+block_units = block.getDbUnitsPerMicron()
+window = 2 * block_units
+cell_nets = []
+for inst in block.getInsts():
+    names = [held[term.getNet().getName().replace("\\", "")] for term in inst.getITerms()
+             if term.getNet() is not None and term.getNet().getName().replace("\\", "") in held]
+    if names:
+        box = inst.getBBox()
+        cell_nets.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), names))
 check_report = f"{report_dir}/6_2_route_check_drc.rpt"
 for name in glob.glob(f"{check_report}*") + (glob.glob(f"{report_dir}/6_2_route_check_drc_*.rpt") if attempt == 1 else []):
     os.remove(name)
@@ -130,12 +142,17 @@ for marker in open(check_report).read().split("violation type:")[1:]:
         named |= {held[name] for name in nets - routed if name in held}
     elif nets & routed:
         markers["routed alone"] += 1
+        x1, y1, x2, y2 = (round(float(value) * block_units) for value in re.search(
+            r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", marker).groups())
+        for cx1, cy1, cx2, cy2, names in cell_nets:
+            if cx2 >= x1 - window and cx1 <= x2 + window and cy2 >= y1 - window and cy1 <= y2 + window:
+                named |= set(names)
     else:
         markers["held alone"] += 1
 print(f"eco route splice: attempt {attempt}, checker markers " + ", ".join(f"{kind} {count}" for kind, count in markers.items()))
 
 if named and attempt < attempts:
-    print(f"eco route splice: attempt {attempt}, held nets met by routed ones: {' '.join(sorted(named))}")
+    print(f"eco route splice: attempt {attempt}, held nets released at markers on routed nets: {' '.join(sorted(named))}")
     released_list = f"{report_dir}/6_2_route_released.txt"
     released = set(open(released_list).read().split()) if os.path.exists(released_list) else set()
     with open(released_list, "w") as output:

@@ -10,27 +10,27 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-Nothing of the mended RTL is signed off yet. Run 100 rebuilt the partition on it and its whole sign-off run failed on four classes (`runs/100_part_rtl_mends.rst`): the floorplan had grown the die past the frozen outline (42,811 um2 against the goal of 42,680 um2), one data pin and one clock leaf were over their slew limits, and one reset path missed hold in shift mode by 7.6 ps. The floorplan now keeps the frozen outline, and a new route ECO stage (`make part-route-eco`) mends the other three on the routed database; on run 100's database it took the clock leaf from 62.9 ps to 13.8 ps at TT. Run 101 rebuilt the partition from its floorplan with both (`THREADS=12`; the route ECO stage of commit `ee8de1f`, which mends functional-mode hold too), and the eco route of its 44 nets left every other wire unchanged (`runs/101_part_frozen_outline.rst`). Its whole sign-off run had not ended at the time of this commit: setup and hold pass in both modes, `electrical` fails on one engine net that a placement buffer drives at 324.6 ps at SS and 339.8 ps at FF against 320 ps, which the stage's threshold swap cannot mend, so the stage must split such a net's loads, and `clocks` fails on one leaf at 60.449 ps at TT (4 pins), which the stage's threshold at SS did not pick out, so the stage must time the leaves at TT itself. The top has not been rebuilt on the mended RTL, and neither revision has been derived again on a new base.
+The partition on the mended RTL is signed off: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`). Run 100 rebuilt the partition on the mended RTL and its sign-off failed on the die area (the floorplan had grown past the frozen outline), one data slew, one clock leaf slew at TT and one shift-mode hold path (`runs/100_part_rtl_mends.rst`). The floorplan now keeps the frozen outline, and a route ECO stage (`make part-route-eco`) mends the last misses on the routed database: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net still within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT (timed in a session of its own with the typical libraries) or 60 ps at SS. Run 101 rebuilt the partition from its floorplan (`THREADS=12`) and failed only `electrical` (one engine net that its driver's SLVT twin left at 339.8 ps at FF) and `clocks` (one leaf at 60.449 ps at TT) (`runs/101_part_frozen_outline.rst`); run 102 is run 101's database through the stage with its splits, which left every other net's wires unchanged. The top and both revisions are not yet signed off on the mended RTL: the top's rebuild on run 102's views was under way at the time of this commit, and revision A's ECO on run 102's base was being routed.
 
 The layouts that are signed off are those of the RTL of commit `1abac77`, before the mends: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), which has not been run yet. Release 1.0 is not declared.
 
-The figures below are from the runs named, at the commits those runs name, all on the RTL of commit `1abac77` unless the row says otherwise; run 100's figures on the mended RTL are in its record.
+The figures below are from the runs named, at the commits those runs name, all on the RTL of commit `1abac77` unless the row says otherwise; the figures of runs 100 to 102 on the mended RTL are in their records.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock, partition | 941 ps at SS, 0.63 V, 100 C | setup slack +5.3 ps at SS, hold +4.5 ps at FF, extracted parasitics (SRAM views typical only) | sign-off runs, runs 086 and 095 |
-| scan shift, partition | 10 ns, hold met | met at every corner | sign-off run, run 086 |
+| core clock, partition | 941 ps at SS, 0.63 V, 100 C | mended RTL: setup slack +5.6 ps at SS, hold +6.4 ps at FF, extracted parasitics (SRAM views typical only) | sign-off run, run 102 |
+| scan shift, partition | 10 ns, hold met | mended RTL: met at every corner | sign-off run, run 102 |
 | core clock, top | 941 ps at SS | setup +33.4 ps at SS, hold +2.3 ps at FF, extracted parasitics; flat with both levels: setup +13.1 ps at SS, hold -5.5 ps at FF (3 paths into feed link 4) | sign-off run and `make flat-timing`, run 099 |
 | update rate | update_cycles x N at most 40 | 40.0 x 1 (partition), 39.74 x 1 (top) | sign-off bench check, workload runs |
 | RE rate | re_cycles at most 8 | 8.00 (partition), 8.00 (top) | sign-off bench check |
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
-| partition size | about 28,000 cells estimated, corrected to about 72,000 synthesized at N = 1 | 72,079 synthesized, 79,632 in the final layout with the tree and hold cells, at N = 1 | estimate from the requirements, plan from the first synthesis (71,798 at N = 1, `runs/sizing_rotation_multipliers.rst`), measured in the sign-off run, run 086 |
+| partition size | about 28,000 cells estimated, corrected to about 72,000 synthesized at N = 1 | mended RTL: 72,319 synthesized, 80,505 in the final layout with the tree and hold cells, at N = 1 | estimate from the requirements, plan from the first synthesis (71,798 at N = 1, `runs/sizing_rotation_multipliers.rst`), measured in the sign-off run and by `make part-targets`, run 102 |
 | top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized; 28,932 cells counted by `make top-targets` in the final layout | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 084, final layout of run 099 (`make top-targets`) |
-| SLVT share | at most 32% of cells | 4.8% (partition); 4.7% of the chip's 665,484 cells (top 1.5% of 28,932) | `make part-targets`, run 086; `make top-targets` on run 099's final top |
+| SLVT share | at most 32% of cells | mended RTL: 5.2% of the partition's 80,505 cells (run 102); before the mends, 4.7% of the chip's 665,484 cells (top 1.5% of 28,932) | `make part-targets`, run 102; `make top-targets` on run 099's final top |
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
-| partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, run 086 |
-| port-register skew | 5% of the period (47 ps) | partition link registers within 21.1 ps of the mean (the flow's own 30 ps margin met); top port-register skew 42.6 ps | sign-off clocks check and `make part-targets`, run 086; sign-off run, run 099 |
+| partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, runs 086 and 102 |
+| port-register skew | 5% of the period (47 ps) | mended RTL: partition link registers within 24.3 ps of the mean (the flow's own 30 ps margin met), run 102; before the mends, top port-register skew 42.6 ps, run 099 | sign-off clocks check and `make part-targets`, run 102; sign-off run, run 099 |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | partition 0.339% VDD, 0.340% VSS (run 095); top 1.158% VDD, 1.048% VSS (run 099); sums 1.497% and 1.388% (`make ir-split` on run 099) | sign-off runs, runs 095 and 099 |
 | DRC and LVS | clean | partition: pass, the router left no violation (runs 086 and 095). Top: DRC, LVS and routing pass (run 099) | sign-off runs, runs 086, 095 and 099 |
 | power | | 82.9 mW on the workload (partition, run 086); 673.3 mW for the top with its eight partitions (run 099) (estimates) | sign-off runs |
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is not signed off at either level: run 101's partition has one data net over the slew limit (324.6 ps at SS, 339.8 ps at FF) and one clock leaf at 60.449 ps at TT, and its whole sign-off run had not ended; the top and both revisions must then be built again on the new partition. The crossing check has not run on the bridge's new gate, which needs a built top.
+- The mended RTL (`104cf9a`) is signed off at the partition only (run 102). The top and both revisions must be built again on run 102's partition and signed off; the crossing check has not run on the bridge's new gate, which needs a built top.
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
