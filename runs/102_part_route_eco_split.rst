@@ -84,3 +84,5 @@ Project checks
    ok   slow port registers -4.5 to 24.3 ps from the mean, within 30 ps
    ok   fast port registers -0.7 to 23.3 ps from the mean, within 30 ps
    targets: all passed
+
+``make part-scan-shift`` on the sign-off run's final netlist: all 16 chains shift intact, each through 832 or 833 flops and one lockup latch, and the two reset synchronizer stages are on no chain, as scan leaves them (``SCAN SHIFT PASS``). ``make part-four-state`` on the RTL: ``FOUR STATE PASS 400 cycles after reset``.

@@ -36,8 +36,8 @@ The figures below are from the runs named, at the commits those runs name, all o
 | power | | 82.9 mW on the workload (partition, run 086); 673.3 mW for the top with its eight partitions (run 099) (estimates) | sign-off runs |
 | testbench | self-checking at both levels | partition and top benches pass on RTL and on their synthesized and final netlists (gatesim 18 items, run 086; 16 items, run 085); mutants pass at both levels: partition 29 of 30 and 19 of 20 control (runs 086 and 095), top 30 of 30 with one more proved equivalent, and 17 of 20 control with one proved equivalent (CI function checks at commit `0db1350`) | sign-off checks |
 | coverage | 90% of lines and branches | partition 97.5% of lines and 93.0% of branches (run 086); top 98.5% and 95.3% (function checks of commit `e6eb006`) | sign-off coverage check |
-| scan chains | shift intact through every chain | 16 partition chains of 830 flops and a lockup latch each pass (final netlists of runs 086 and 095); 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084, 085 and 099) | `make part-scan-shift`, `make top-scan-shift` |
-| four-state after reset | no unknown control output | both levels pass (400 cycles after reset; partition runs 086 and 095, top runs 084, 085 and 099 on the frozen RTL) | `make part-four-state`, `make top-four-state` |
+| scan chains | shift intact through every chain | mended RTL: 16 partition chains of 832 or 833 flops and a lockup latch each pass (final netlist of run 102); before the mends, 16 top chains through 364 or 365 top flops and the eight partitions pass (runs 084, 085 and 099) | `make part-scan-shift`, `make top-scan-shift` |
+| four-state after reset | no unknown control output | both levels pass on the mended RTL (400 cycles after reset; partition with run 102, top at commit `34a0d72`) | `make part-four-state`, `make top-four-state` |
 
 The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned partition size (`runs/sizing_rotation_multipliers.rst`).
 
