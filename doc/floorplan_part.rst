@@ -253,7 +253,7 @@ Before the first attempt, every held net with a wire on M1, V1 or M2 over a new 
 
 The routed nets' wiring is then encoded by name into the revision's own database (``flow/part/eco_route_splice.py``), so that placement, every other net, the power grid and the clock tree in ``6_2_route.odb`` are exactly those of the eco's database.
 
-The router cannot move a held wire, so a short with one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). A held net that the router names is therefore released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). A released net that kept its wires as a plain net was not enough, because the router left its three shorts in place over ten iterations. The splice stage then runs the router's checker over the extent of the routed nets on the spliced database, where every wire is a plain one (``flow/part/eco_route_drc.tcl``), and a held net that it finds in a marker with a routed net is released in the same way. Clock nets that the router or the checker names are never released, so the tree keeps its wires, and there are at most four attempts. The stage fails when the router's last report or the checker leaves a marker between a routed net and any other net, as it did on the route whose released nets kept their wires (3 router violations and 3 checker markers). Markers on a single net are counted and left, because the checker also reports them on base nets that sign-off passes, where a via ends inside the wire below it.
+The router cannot move a held wire, so a short with one outlasts its iterations, and a pin that only a held wire could reach stops it (DRT-1231). A held net that the router names is therefore released, which means that it loses its wires and is routed with the changed nets in a fresh scratch session. A second global route in the same session left the released nets' guides off their pins (DRT-0218). A released net that kept its wires as a plain net was not enough, because the router left its three shorts in place over ten iterations. The splice stage then runs the router's checker over the extent of the routed nets on the spliced database, where every wire is a plain one (``flow/part/eco_route_drc.tcl``), and a held net that it finds in a marker with a routed net is released in the same way. A marker between two routed nets names no held net, so the held signal nets of every cell within 2 um of it are released instead, which gives the next attempt a different problem there: revision A's first attempt on run 102's base left one corner spacing between two of its own routed nets on M3, and the second attempt, with 23 such nets released, left none. Clock nets that the router or the checker names are never released, so the tree keeps its wires, and there are at most four attempts. The stage fails when the router's last report or the checker leaves a marker between a routed net and any other net, as it did on the route whose released nets kept their wires (3 router violations and 3 checker markers). Markers on a single net are counted and left, because the checker also reports them on base nets that sign-off passes, where a via ends inside the wire below it.
 
 The checker runs in a session of its own after the splice has given its database back. Its memory follows the number of gcells in its box, so it uses a grid of 2.28 um instead of the global route's 0.57 um. On an earlier route of revision A the finer grid took 12 GB and the coarser one 4.9 GB, and both found the same 41 markers between routed and held nets.
 

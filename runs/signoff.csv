@@ -23,21 +23,21 @@ urc_part_eco_a,bench_rotation_multipliers,1
 urc_part_eco_a,bench_symbol_cycles,32800
 urc_part_eco_a,bench_update_cycles,40
 urc_part_eco_a,bench_update_latency_cycles,51
-urc_part_eco_a,cell_area_um2,11799.9
+urc_part_eco_a,cell_area_um2,11897.3
 urc_part_eco_a,core_area_um2,41783.7
 urc_part_eco_a,die_area_um2,42679
-urc_part_eco_a,eco_cells_added_and_moved,153
+urc_part_eco_a,eco_cells_added_and_moved,158
 urc_part_eco_a,excepted_endpoints,8
 urc_part_eco_a,exceptions,7
-urc_part_eco_a,hold_slack_ns,0.004541
+urc_part_eco_a,hold_slack_ns,0.006503
 urc_part_eco_a,max_delays_ns,0.941
 urc_part_eco_a,period_ns,0.941
-urc_part_eco_a,power_mw,82.8858
-urc_part_eco_a,setup_slack_ns,0.005294
-urc_part_eco_a,synth_cells,72301
-urc_part_eco_a,timed_endpoints,55267
+urc_part_eco_a,power_mw,83.1353
+urc_part_eco_a,setup_slack_ns,0.005494
+urc_part_eco_a,synth_cells,72502
+urc_part_eco_a,timed_endpoints,55411
 urc_part_eco_a,update_cycles_times_multipliers,40
-urc_part_eco_a,wire_length_um,495001
+urc_part_eco_a,wire_length_um,496371
 urc_part_eco_b,bench_re_cycles,8
 urc_part_eco_b,bench_rotation_multipliers,1
 urc_part_eco_b,bench_symbol_cycles,32800
