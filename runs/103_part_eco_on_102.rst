@@ -24,3 +24,30 @@ The whole sign-off run (``signoff run signoff/urc_part_eco_a.toml -j 6 --record`
    SIGNOFF PASS urc_part_eco_a: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 with setup +5.5 ps at SS, hold +6.5 ps at FF, and 158 cells added or moved (the goal's figure). ``make eco-four-state-step ECO=a`` on the sign-off run's final netlist: ``FOUR STATE PASS 400 cycles after reset``.
+
+Revision B
+----------
+
+The eco changed 26 endpoints with 165 cells and 31 registers and removed 15 base cells; 57 endpoints were proved equal to the revision::
+
+   eco b: endpoints changed 26, registers added 31, cells added 165, base nets reused 99, cells removed 15
+   eco b: endpoints proved equal to the revision 57, of them by an exact copy of the revision's cone 0
+
+The removed cells equal the frozen table's except list without change. The eco route needed all four attempts: the checker found a marker between a routed and a held net after the first, and markers between two routed nets after the second and third, and the held nets beside them were released each time (1,050, 1,051, 1,218 and 1,238 nets routed). The fourth ended clean::
+
+   eco route splice: attempt 4, checker markers routed and other 0, routed alone 0, one net 168, held alone 23
+   eco route check: 80055 nets outside the routed list compared (1690919 shapes), 0 differ; 1238 routed nets, 0 of them without a wire
+
+The whole sign-off run (``signoff run signoff/urc_part_eco_b.toml -j 6 --record``, 05:30 to 06:08 UTC) ends::
+
+   FAIL  electrical   11 of 13 items passed, 576 s
+           fail slew/func/SS: 18 pins over; worst u_regs/eco_b_cell392/A2 0.331 ns (at most 0.32), u_regs/eco_b_cell380/A2 0.3309 ns (at most 0.32)
+           fail slew/shift/SS: 18 pins over; worst u_regs/eco_b_cell392/A2 0.331 ns (at most 0.32), u_regs/eco_b_cell380/A2 0.3309 ns (at most 0.32)
+   SIGNOFF FAIL urc_part_eco_b (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +5.7 ps at SS and hold +6.4 ps at FF. The net is ``u_regs/eco_b_net151``, which a new ``OR4x1`` drives to 19 new gates of the threshold logic over 35 um. The eco's resizer should have buffered it, but the resizer had stopped half-way with an error that the eco did not see::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_factor_store/_27_/B' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net fs_rd_valid
+
+``fs_rd_valid`` is a base net that reaches new pins, so the resizer may buffer it, but its base loads were held. ``flow/part/eco.py`` now catches the resizer's error, runs the repair again with the base cells on the repaired nets free and gives any of them that it resized its own size back, and stops the eco if the second repair fails too. Revision A's repair met no error, so its eco runs exactly as before. Revision B's rebuild with this change was started at 06:10 UTC.

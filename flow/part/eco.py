@@ -1006,7 +1006,44 @@ def repair_new_nets(design, block, cells):
     names = {inst.getName() for inst in block.getInsts()}
     masters = {inst.getName(): inst.getMaster().getName() for inst in cells}
     design.evalTclString("estimate_parasitics -placement")
-    design.evalTclString("repair_design -slew_margin 20 -cap_margin 20")
+    failure = f"{os.environ['PART_DIR']}/report/6_1_eco_repair_error.txt"
+
+    def repair():
+        if os.path.exists(failure):
+            os.remove(failure)
+        design.evalTclString(f"if {{[catch {{repair_design -slew_margin 20 -cap_margin 20}} message]}} "
+                             f"{{set stream [open {failure} w]; puts $stream $message; close $stream}}")
+        if not os.path.exists(failure):
+            return None
+        message = open(failure).read().strip()
+        os.remove(failure)
+        return message
+
+    # A held base cell on a repaired net stops the resizer where it would put a buffer ahead of that
+    # cell's pin (RSZ-3006): so it stopped revision B's repair on run 102's base half-way, on fs_rd_valid,
+    # and left a new OR4x1 driving 19 gates at 331 ps. The repair is then run again with the base cells on
+    # the repaired nets free, and any of them that the resizer gives another size gets its own back.
+    message = repair()
+    if message is not None:
+        print(f"eco: the repair of the new nets stopped ({message}); run again with their base cells free")
+        free_base = {}
+        for net in block.getNets():
+            if net.getId() in driven:
+                for iterm in net.getITerms():
+                    if iterm.getInst().getId() not in new:
+                        free_base[iterm.getInst().getId()] = iterm.getInst()
+        base_masters = {key: inst.getMaster() for key, inst in free_base.items()}
+        for inst in free_base.values():
+            inst.setDoNotTouch(False)
+        message = repair()
+        if message is not None:
+            sys.exit(f"eco: the repair of the new nets stopped again: {message}")
+        restored = 0
+        for key, inst in free_base.items():
+            if inst.getMaster().getName() != base_masters[key].getName():
+                inst.swapMaster(base_masters[key])
+                restored += 1
+        print(f"eco: base cells freed for the repair {len(free_base)}, given their own size back {restored}")
     for inst in held_insts:
         inst.setDoNotTouch(False)
     for net in held_nets:
