@@ -82,6 +82,13 @@ reason = "the request and acknowledge flags and the core side's alive flag, each
 gated_by = ["u_core_reset.stage2"]
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+to = ["u_bridge.u_alive_sync.stage1"]
+modes = ["func"]
+reason = "the core's synchronized reset, asserted asynchronously with rst_core_n, gates the core side's alive flag into the fabric side's two-flop synchronizer, so that an AHB-Lite access made while clk_core is stopped and the core reset is asserted ends with ERROR"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_bridge.hold_address", "u_bridge.hold_write", "u_bridge.hold_wdata", "u_bridge.u_core.rdata"]
 reason = "held from the request until the acknowledge, and the read word from the acknowledge until the fabric side takes it"

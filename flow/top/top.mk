@@ -124,9 +124,11 @@ top-route: top-global-route
 	$(STAMP) $(TOP_DIR)/6_2_route --in $(TOP_DIR)/6_1_2_slew_plan.odb $(TOP_DIR)/6_1_2_route.guide flow/top/detail_route.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_2_route.odb --log $(TOP_DIR)/log/6_2_route.log -- $(TOP_TCL) flow/top/detail_route.tcl
 
-# The route ECO's hold buffers are off by default: in run 088 the route of their nets left 169 violations
-# in the channel of feed 5's hub stage that 64 iterations did not clear.
-TOP_ROUTE_ECO ?= 0
+# The route ECO's hold buffers are on. Run 104's route repair left one hold miss in the top itself, a
+# merge register's output into a feed link's scan input (-3.6 ps at FF, in flat timing too), and ten more
+# endpoints within the 4 ps margin. In run 088, 41 buffers on 29 endpoints left 169 violations in the
+# channel of feed 5's hub stage that 64 iterations did not clear, so TOP_ROUTE_ECO=0 turns them off.
+TOP_ROUTE_ECO ?= 1
 export TOP_ROUTE_ECO
 # The route ECO's spacing rule on the nets within 15% of the slew limit on the extracted wires is on.
 TOP_SLEW_ECO ?= 1

@@ -49,7 +49,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
-- The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part is off (`TOP_ROUTE_ECO=0`): on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear.
+- The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part (`TOP_ROUTE_ECO`) was off until run 104, because on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. It is now on by default, since run 104's route repair left one hold miss inside the top (-3.6 ps at FF) and ten more endpoints within its 4 ps margin; its route on run 104's database has not been made yet.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). Runs 097 and 099, on an empty build folder, repeated run 090's printed figures up to the route ECO, but no file of run 090 was left to compare bytes with. The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
 - Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Both revisions are signed off at the partition (run 098). Revision B's views differ from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7). Neither revision's top has a sign-off verdict: revision A's whole top run passed every check that had ended by the time of this commit, DRC was still running, and `frozen` is open; revision B's top had only its `slack` check (setup +33.4 ps, hold +2.3 ps on B's views). `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes). The flat timing, scan shift and IR split of the revisions have not been run; revision A's partition four-state run on its final netlist is in `runs/098_part_eco_rework.rst`.
 - `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
@@ -88,6 +88,6 @@ which `.ci/run` calls after installing what is missing. It runs the unit benches
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
-Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, off unless `TOP_ROUTE_ECO=1`), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run whole since run 085 (the revision steps were added after it). On the builds of runs 098 and 099 its flat timing step would fail (hold at FF, `flat_timing`), and each revision top's sign-off run would end open on `frozen`, which the command cannot judge there; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, whose hold part `TOP_ROUTE_ECO=0` turns off), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. On a build whose stages were all up to date it took 1 hour 39 minutes (run 085); the builds add about 2 hours for the partition and 2 hours for the top (runs 083, 084 and 086). It has not been run whole since run 085 (the revision steps were added after it). On the builds of runs 098 and 099 its flat timing step would fail (hold at FF, `flat_timing`), and each revision top's sign-off run would end open on `frozen`, which the command cannot judge there; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for it. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
 The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
