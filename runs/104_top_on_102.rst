@@ -55,4 +55,4 @@ Revision A's top sign-off run (started at 06:42 UTC on the base's final top with
    FAIL  crossings    6 of 7 items passed, 801 s
            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_reset.stage2 (clk_core) to u_bridge.u_alive_sync.stage1 (clk_fab).
 
-which the base's run, whose configuration was read before the change, fails as well. The core's synchronized reset gates ``alive`` into the fabric side's synchronizer (issue 4 of the mended faults), so each top's configuration now lists that crossing as a reset that reaches only the synchronizer's first stage. ``signoff run signoff/urc_top.toml --only crossings`` on run 104's top then passes (8 of 8 items). Revision A's top run was stopped after that failure, since it shares the base top's hold miss too. A run of ``frozen`` alone on revision A's top (``--only frozen``) stops as before with 'frozen.start is the final layout itself' (the ``tool:`` row stands).
+which the base's run, whose configuration was read before the change, fails as well. The core's synchronized reset gates ``alive`` into the fabric side's synchronizer (the mend of the AHB-Lite hang while ``clk_core`` is stopped), so each top's configuration now lists that crossing as a reset that reaches only the synchronizer's first stage. ``signoff run signoff/urc_top.toml --only crossings`` on run 104's top then passes (8 of 8 items). Revision A's top run was stopped after that failure, since it shares the base top's hold miss too. A run of ``frozen`` alone on revision A's top (``--only frozen``) stops as before with 'frozen.start is the final layout itself' (the ``tool:`` row stands).

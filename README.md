@@ -10,9 +10,9 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-The partition on the mended RTL is signed off: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`). Run 100 rebuilt the partition on the mended RTL and its sign-off failed on the die area (the floorplan had grown past the frozen outline), one data slew, one clock leaf slew at TT and one shift-mode hold path (`runs/100_part_rtl_mends.rst`). The floorplan now keeps the frozen outline, and a route ECO stage (`make part-route-eco`) mends the last misses on the routed database: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net still within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT (timed in a session of its own with the typical libraries) or 60 ps at SS. Run 101 rebuilt the partition from its floorplan (`THREADS=12`) and failed only `electrical` (one engine net that its driver's SLVT twin left at 339.8 ps at FF) and `clocks` (one leaf at 60.449 ps at TT) (`runs/101_part_frozen_outline.rst`); run 102 is run 101's database through the stage with its splits, which left every other net's wires unchanged. The top and both revisions are not yet signed off on the mended RTL: the top's rebuild on run 102's views was under way at the time of this commit, and revision A's ECO on run 102's base was being routed.
+The partition on the mended RTL is signed off: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`), and so is revision A's partition derived again on it (run 103, `SIGNOFF PASS`, 29 checks; `runs/103_part_eco_on_102.rst`). Run 100 rebuilt the partition on the mended RTL and its sign-off failed on the die area (the floorplan had grown past the frozen outline), one data slew, one clock leaf slew at TT and one shift-mode hold path (`runs/100_part_rtl_mends.rst`). The floorplan now keeps the frozen outline, and a route ECO stage (`make part-route-eco`) mends the last misses on the routed database: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net still within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT (timed in a session of its own with the typical libraries) or 60 ps at SS. Run 101 rebuilt the partition from its floorplan (`THREADS=12`) and failed only `electrical` and `clocks` (`runs/101_part_frozen_outline.rst`); run 102 is run 101's database through the stage with its splits, which left every other net's wires unchanged. Revision B's partition on run 102's base (run 103) failed `electrical` on one new net (331 ps at SS against 320 ps), because the eco's resizer had stopped half-way on an error that the eco did not see; the eco now catches it and repairs again, and revision B's rebuild with that change was under way at the time of this commit. The top of the mended RTL was rebuilt on run 102's views (run 104, `runs/104_top_on_102.rst`). Its whole sign-off run fails `slack` on one hold path inside the top (-3.6 ps at FF in both modes, a merge register into the scan input of feed link 7's first stage) and `crossings` on the bridge's new gate, which its configuration did not yet list (the check alone passes with the entry added since); flat timing of both levels passes every mode and corner but that same path. The route ECO's hold part is now on for that miss, and its run on run 104's route repair (16 delay buffers on 12 endpoints) was being routed at the time of this commit. Neither revision's top has a verdict on the mended RTL.
 
-The layouts that are signed off are those of the RTL of commit `1abac77`, before the mends: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), which has not been run yet. Release 1.0 is not declared.
+On the RTL of commit `1abac77`, before the mends, these layouts were signed off: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`); on run 104's top no path out of a partition misses hold in flat timing. Release 1.0 is not declared.
 
 The figures below are from the runs named, at the commits those runs name, all on the RTL of commit `1abac77` unless the row says otherwise; the figures of runs 100 to 102 on the mended RTL are in their records.
 
@@ -45,15 +45,15 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is signed off at the partition only (run 102). The top and both revisions must be built again on run 102's partition and signed off; the crossing check has not run on the bridge's new gate, which needs a built top.
+- The mended RTL (`104cf9a`) is signed off at the partition (run 102) and in revision A's partition (run 103) only. Open: revision B's partition (the rebuild with the eco's repair mended), the top (run 104 fails hold by 3.6 ps on one path inside the top; the route ECO with hold buffers follows), and both revisions' tops, which are the base's final top with each revision's partition views.
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
-- Top (run 099): signed off. Flat timing fails hold at FF: -5.5 ps in the functional mode (3 endpoints, TNS -8.0 ps) and -1.3 ps in the shift mode, from `u_part4`'s output registers (`re_data[60]`, `cfg_rdata[0]`, `cfg_rdata[5]`) into the first stage of `g_feed[4].u_link`, where the top's sign-off run on the partition's fast view reads +2.3 ps or more (`flat_timing` in `signoff/pending`). The cause lies in the partition's fast view: it holds one clock-to-output table for each arc, the latest, and puts `re_data[60]` 241.7 ps after the partition's clock pin where the flat path takes 225.2 ps, so the top's hold analysis on the views is about 16 ps optimistic on that output. No hold fix driven by the flat paths has been made. The clock arrivals of the hub's gate groups still spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only.
+- Top of the RTL before the mends (run 099): signed off; its flat timing failed hold at FF (-5.5 ps, from `u_part4`'s output registers into feed link 4, `flat_timing` in `signoff/pending`), because the partition's fast view holds one clock-to-output table per arc, the latest. The top flow's hold repair now derates the partitions' arcs 8% early, and on run 104 flat timing passes on every partition output; its one miss is inside the top (above). The `flat_timing` row stays until a top passes flat timing whole. In run 099 the clock arrivals of the hub's gate groups spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; run 104's spread has not been read.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The route ECO stage (`flow/top/route_eco.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule and are routed again, and a net over the limit has its one buffer load moved to the edge of the partition it crosses; on run 099 this left no pin over the limit at sign-off. Its hold part (`TOP_ROUTE_ECO`) was off until run 104, because on run 087's routed database 41 hold delay buffers on 29 endpoints left 169 violations (112 shorts) in the channel of feed 5's hub stage, which 64 iterations did not clear. It is now on by default, since run 104's route repair left one hold miss inside the top (-3.6 ps at FF) and ten more endpoints within its 4 ps margin; its route on run 104's database has not been made yet.
 - The top's build does not repeat bit for bit: after the tree's timing repair one scan flop came out flipped in a fresh clone (run 085). Runs 097 and 099, on an empty build folder, repeated run 090's printed figures up to the route ECO, but no file of run 090 was left to compare bytes with. The cause has not been found. Run 089's tree repair stage wrote equal databases at 4, 6 and 8 threads and in two folders, so the cause lies elsewhere.
-- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. Both revisions are signed off at the partition (run 098). Revision B's views differ from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7). Neither revision's top has a sign-off verdict: revision A's whole top run passed every check that had ended by the time of this commit, DRC was still running, and `frozen` is open; revision B's top had only its `slack` check (setup +33.4 ps, hold +2.3 ps on B's views). `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes). The flat timing, scan shift and IR split of the revisions have not been run; revision A's partition four-state run on its final netlist is in `runs/098_part_eco_rework.rst`.
+- Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. On the mended RTL (run 103), revision A's partition is signed off (setup +5.5 ps, hold +6.5 ps, 158 cells added or moved) and its four-state run on its final netlist passes; revision B's partition failed `electrical` on one new net that the eco's resizer left unbuffered when it stopped on an error (RSZ-3006) that the eco did not see; the eco now catches the error and repairs again with the base cells on the repaired nets free, which leaves revision A's eco byte for byte as it was (checked with `md5sum` on its database and lists). The eco route's checker now releases the held nets beside a marker between two routed nets, which revision A needed once and revision B three times. Before the mends (run 098) both revisions' partitions were signed off; revision B's views then differed from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7), and revision B's views on the mended RTL have not been compared. Neither revision's top has a sign-off verdict on the mended RTL: revision A's top run on run 104 failed `crossings` on the bridge's new gate (since listed) and was stopped, as it shares the base top's hold miss. `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`; tried again with signoff 1.6d on run 104's top, same stop); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes on run 104). The flat timing, scan shift and IR split of the revisions have not been run.
 - `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
-- The partition's setup (+5.3 ps) and hold (+4.5 ps) slack are each about 1 ps thinner than in run 083.
+- The partition's setup (+5.6 ps) and hold (+6.4 ps) slack at sign-off are thin (run 102). The splice script of the eco route changed after run 102's route ECO (commit `34a0d72`), only for a marker between two routed nets, which run 102's single attempt did not meet; the base's route ECO has not been run again with the committed script, so its stamp will run it once more on the next build.
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
 - The setup threshold-swap loop of the route repair is written twice, once for each level (`flow/part/route_repair.tcl`, `flow/top/route_repair.tcl`).
