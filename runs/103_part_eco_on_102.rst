@@ -50,4 +50,9 @@ with setup +5.7 ps at SS and hold +6.4 ps at FF. The net is ``u_regs/eco_b_net15
    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_factor_store/_27_/B' is dont_touch. Cannot insert a buffer.
    [ERROR RSZ-3006] Failed to insert buffer before loads for net fs_rd_valid
 
-``fs_rd_valid`` is a base net that reaches new pins, so the resizer may buffer it, but its base loads were held. ``flow/part/eco.py`` now catches the resizer's error, runs the repair again with the base cells on the repaired nets free and gives any of them that it resized its own size back, and stops the eco if the second repair fails too. Revision A's repair met no error, so its eco runs exactly as before. Revision B's rebuild with this change was started at 06:10 UTC.
+``fs_rd_valid`` is a base net that reaches new pins, so the resizer may buffer it, but its base loads were held. ``flow/part/eco.py`` now catches the resizer's error, runs the repair again with the base cells on the repaired nets free and gives any of them that it resized its own size back, and stops the eco if the second repair fails too. Revision A's repair met no error: its eco stage, run again with the changed script, wrote a database and lists equal to the first byte for byte (``md5sum``). Revision B's rebuild with the change (``make eco-b-views ECO_THREADS=4 -o part-final`` from 06:10 UTC) printed::
+
+   eco: the repair of the new nets stopped (RSZ-3006); run again with their base cells free
+   eco: base cells freed for the repair 541, given their own size back 0
+
+and the second repair added four more buffers (six in all, against two). Its removed cells equal the frozen table's except list. The rebuild was stopped at 07:14 UTC, after its first eco route attempt, when the machine had 7 GB of memory left beside the top's route ECO and sign-off run; it has not been finished or signed off.
