@@ -50,9 +50,21 @@ The whole sign-off run (``signoff run signoff/urc_top.toml -j 8 --record``, from
            fail hold/func/FF: -0.003629 ns (at least 0), u_merge/g_pair[7].low_place[6]$_DFF_P_/QN to g_feed[7].u_link/g_stage[0].u_ul/out_valid$_SDFFE_PN0P_/SI; 1 of 12455 endpoints miss, by 0.003629 ns in all
            fail hold/shift/FF: -0.003629 ns (at least 0), ... 1 of 12464 endpoints miss, by 0.003629 ns in all
 
+It also fails ``routing`` on one net that the route ECO rerouted on M8, above the top's layers::
+
+   FAIL  routing      5 of 6 items passed, 3565 s
+           fail top_layer: 1 nets above M7: feed5_repeater_1022_out on M8 at 138.256 386.516 um
+
+The ECO's global route allows congestion and left a guide on M8, which the detailed router followed; the ECO's detailed route is now held to M2 to M7 (commit ``e0ab754``).
+
 Revision A's top sign-off run (started at 06:42 UTC on the base's final top with revision A's partition views) failed ``crossings`` on the bridge's new gate::
 
    FAIL  crossings    6 of 7 items passed, 801 s
            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_reset.stage2 (clk_core) to u_bridge.u_alive_sync.stage1 (clk_fab).
 
 which the base's run, whose configuration was read before the change, fails as well. The core's synchronized reset gates ``alive`` into the fabric side's synchronizer (the mend of the AHB-Lite hang while ``clk_core`` is stopped), so each top's configuration now lists that crossing as a reset that reaches only the synchronizer's first stage. ``signoff run signoff/urc_top.toml --only crossings`` on run 104's top then passes (8 of 8 items). Revision A's top run was stopped after that failure, since it shares the base top's hold miss too. A run of ``frozen`` alone on revision A's top (``--only frozen``) stops as before with 'frozen.start is the final layout itself' (the ``tool:`` row stands).
+
+Next run
+--------
+
+The route ECO stage with its hold part on and the detailed router held to the top's layers was started again on run 104's route repair database at 07:34 UTC (``make top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12`` at commit ``e0ab754``): 16 delay buffers on 12 endpoints, 0 taken out for setup, and 107 nets to route. A first start of the hold part at 07:04 UTC, without the layer limit, was stopped for it during its route.
