@@ -44,11 +44,23 @@ Sign-off and project checks
 
 The one failing endpoint is inside the top: ``u_merge/g_pair[7].low_place[6]`` (launch clock 395.4 ps) into the scan input of ``g_feed[7].u_link/g_stage[0].u_ul/out_valid`` (capture clock 446.2 ps), a direct wire with no gate that the route repair could slow. The flow's own report after the route ECO (``report/6_4_hold_after.txt``) reads the same -3.6 ps on the same path; the route ECO's hold part was off (``TOP_ROUTE_ECO=0``, the default at this run's commit). No path out of a partition misses hold in flat timing any more (run 099: -5.5 ps at ``u_part4``'s outputs), after the flow's hold repair derated the partitions' arcs 8% early.
 
-The whole sign-off run (``signoff run signoff/urc_top.toml -j 8 --record``, from 06:30 UTC) reads the same miss::
+The whole sign-off run (``signoff run signoff/urc_top.toml -j 8 --record``, 06:30 to 07:50 UTC, beside the route ECO's new start from 07:04 UTC) ends::
+
+   SIGNOFF FAIL urc_top (not signed off): 25 passed; failed: crossings, routing, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with DRC, LVS, IR drop, clocks, power and the function checks passing. It reads the same hold miss::
 
    FAIL  slack        31 of 33 items passed, 1997 s
            fail hold/func/FF: -0.003629 ns (at least 0), u_merge/g_pair[7].low_place[6]$_DFF_P_/QN to g_feed[7].u_link/g_stage[0].u_ul/out_valid$_SDFFE_PN0P_/SI; 1 of 12455 endpoints miss, by 0.003629 ns in all
            fail hold/shift/FF: -0.003629 ns (at least 0), ... 1 of 12464 endpoints miss, by 0.003629 ns in all
+
+``electrical`` fails on one pin, the far end of a feed 5 span across ``u_part3`` that the route ECO had moved 2.6 um to the partition's edge::
+
+   FAIL  electrical   7 of 13 items passed, 1996 s
+           fail slew/func/SS: 1 pins over; worst wire647/A 0.336 ns (at most 0.32)
+           fail slew/func/FF: 1 pins over; worst wire647/A 0.3253 ns (at most 0.32)
+
+Its driver, ``feed5_repeater_1105`` (``BUFx12f``, SLVT), stands at y = 185.5 um and its load, ``wire647`` (``BUFx16f``), at y = 377.2 um, with 220.4 um of wire over a vertical distance of 191.7 um; the route ECO's spacing rule took it from 363.5 ps (the flow's figure) to 336 ps. Run 099's spans of the same kind passed once their far buffer stood at the partition's edge. A span this long needs a lighter load, a straighter route or a repeater in the channel, which the route ECO does not yet provide.
 
 It also fails ``routing`` on one net that the route ECO rerouted on M8, above the top's layers::
 
@@ -63,6 +75,21 @@ Revision A's top sign-off run (started at 06:42 UTC on the base's final top with
            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_reset.stage2 (clk_core) to u_bridge.u_alive_sync.stage1 (clk_fab).
 
 which the base's run, whose configuration was read before the change, fails as well. The core's synchronized reset gates ``alive`` into the fabric side's synchronizer (the mend of the AHB-Lite hang while ``clk_core`` is stopped), so each top's configuration now lists that crossing as a reset that reaches only the synchronizer's first stage. ``signoff run signoff/urc_top.toml --only crossings`` on run 104's top then passes (8 of 8 items). Revision A's top run was stopped after that failure, since it shares the base top's hold miss too. A run of ``frozen`` alone on revision A's top (``--only frozen``) stops as before with 'frozen.start is the final layout itself' (the ``tool:`` row stands).
+
+The run's 20 figures were written to ``runs/signoff.csv`` (setup +21.6 ps at SS, hold -3.6 ps at FF, 674.97 mW, die 553,730 um2).
+
+``make ir-split`` on the sign-off reports of runs 102 and 104::
+
+   urc_part share 0.5%, VDD 0.339%, VSS 0.340%
+   urc_top share 1.5%, VDD 1.138%, VSS 1.110%
+   IR SPLIT PASS
+
+``scripts/check_targets_top.py`` on the final databases (``make top-targets``)::
+
+   ok   cells counted: 28639 in urc_top, 80505 in urc_part
+   note urc_top SLVT 316 of 28639 (1.1%), urc_part SLVT 4219 of 80505 (5.2%)
+   ok   SLVT share of the chip 5.1% of 672679 cells, at most 32%
+   targets: all passed
 
 Next run
 --------
