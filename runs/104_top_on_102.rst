@@ -67,7 +67,7 @@ It also fails ``routing`` on one net that the route ECO rerouted on M8, above th
    FAIL  routing      5 of 6 items passed, 3565 s
            fail top_layer: 1 nets above M7: feed5_repeater_1022_out on M8 at 138.256 386.516 um
 
-The ECO's global route allows congestion and left a guide on M8, which the detailed router followed; the ECO's detailed route is now held to M2 to M7 (commit ``e0ab754``).
+The ECO sets the signal layers to M2 to M7 after its global route, which allows congestion and names M8 without capacity, yet the detailed router left this wire on M8. Holding it with ``-top_routing_layer`` (commit ``e0ab754``) stopped the router at once (DRT-0509: the option is deprecated in favour of ``set_routing_layers``, which the stage already calls), so that change was taken back; the cause has not been found.
 
 Revision A's top sign-off run (started at 06:42 UTC on the base's final top with revision A's partition views) failed ``crossings`` on the bridge's new gate::
 
@@ -94,4 +94,4 @@ The run's 20 figures were written to ``runs/signoff.csv`` (setup +21.6 ps at SS,
 Next run
 --------
 
-The route ECO stage with its hold part on and the detailed router held to the top's layers was started again on run 104's route repair database at 07:34 UTC (``make top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12`` at commit ``e0ab754``): 16 delay buffers on 12 endpoints, 0 taken out for setup, and 107 nets to route. A first start of the hold part at 07:04 UTC, without the layer limit, was stopped for it during its route.
+The route ECO stage with its hold part on was started again on run 104's route repair database at 07:04 UTC (16 delay buffers on 12 endpoints, 0 taken out for setup), stopped at 07:34 UTC for the layer limit, which then failed as above, and started once more at 07:57 UTC at the script of this record's commit (``make top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12``). Its route, the top's views and its sign-off run had not been made when this record was written.

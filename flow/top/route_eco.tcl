@@ -334,11 +334,10 @@ puts "route eco: [llength $touched] nets routed again"
 # The router names the pin or net that stops it only in its log, so each attempt's log is kept and read.
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set attempt_log $report_dir/6_4_route_attempt_$attempt.log
-  # The global route above may leave a guide on M8 where it allows congestion, and in run 104 the router
-  # followed one with a wire on M8 (feed5_repeater_1022_out), above the top's layers, so the router is
-  # held to them.
-  set route [list detailed_route -output_drc $report_dir/6_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-    -bottom_routing_layer $::env(TOP_MIN_LAYER) -top_routing_layer $::env(TOP_MAX_LAYER)]
+  # In run 104 the router left one wire on M8 (feed5_repeater_1022_out), above the top's layers, although
+  # the layers are set to M2 to M7 before it; the router refuses -top_routing_layer (DRT-0509), and the
+  # cause has not been found.
+  set route [list detailed_route -output_drc $report_dir/6_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
   if {![catch {tee -file $attempt_log $route} message]} {
     break
   }
