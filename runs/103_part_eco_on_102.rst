@@ -55,4 +55,4 @@ with setup +5.7 ps at SS and hold +6.4 ps at FF. The net is ``u_regs/eco_b_net15
    eco: the repair of the new nets stopped (RSZ-3006); run again with their base cells free
    eco: base cells freed for the repair 541, given their own size back 0
 
-and the second repair added four more buffers (six in all, against two). Its removed cells equal the frozen table's except list. The rebuild was stopped at 07:14 UTC, after its first eco route attempt, when the machine had 7 GB of memory left beside the top's route ECO and sign-off run; it has not been finished or signed off.
+and the second repair added four more buffers (six in all, against two). Its removed cells equal the frozen table's except list. The rebuild was stopped at 07:14 UTC, after its first eco route attempt, when the machine had 7 GB of memory left beside the top's route ECO and sign-off run; it was started again at 08:03 UTC and had not been finished or signed off when this record was written.
