@@ -91,6 +91,8 @@ The run's 20 figures were written to ``runs/signoff.csv`` (setup +21.6 ps at SS,
    ok   SLVT share of the chip 5.1% of 672679 cells, at most 32%
    targets: all passed
 
+``make top-scan-shift`` on the sign-off run's netlists (Verilator, 109,222 cells of 177 types): all 16 chains shift intact, each through 364 or 365 top flops, the eight partitions and 8 lockup latches (``SCAN SHIFT PASS``).
+
 Next run
 --------
 
