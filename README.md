@@ -10,7 +10,7 @@ The final top (run 099, signed off). The eight partitions are outlined and label
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-The partition on the mended RTL is signed off: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`), and so is revision A's partition derived again on it (run 103, `SIGNOFF PASS`, 29 checks; `runs/103_part_eco_on_102.rst`). Run 100 rebuilt the partition on the mended RTL and its sign-off failed on the die area (the floorplan had grown past the frozen outline), one data slew, one clock leaf slew at TT and one shift-mode hold path (`runs/100_part_rtl_mends.rst`). The floorplan now keeps the frozen outline, and a route ECO stage (`make part-route-eco`) mends the last misses on the routed database: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net still within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT (timed in a session of its own with the typical libraries) or 60 ps at SS. Run 101 rebuilt the partition from its floorplan (`THREADS=12`) and failed only `electrical` and `clocks` (`runs/101_part_frozen_outline.rst`); run 102 is run 101's database through the stage with its splits, which left every other net's wires unchanged. Revision B's partition on run 102's base (run 103) failed `electrical` on one new net (331 ps at SS against 320 ps), because the eco's resizer had stopped half-way on an error that the eco did not see; the eco now catches it and repairs again, and revision B's rebuild with that change had not been finished at the time of this commit. The top of the mended RTL was rebuilt on run 102's views (run 104, `runs/104_top_on_102.rst`). Its whole sign-off run fails `slack` on one hold path inside the top (-3.6 ps at FF in both modes, a merge register into the scan input of feed link 7's first stage) `crossings` on the bridge's new gate, which its configuration did not yet list (the check alone passes with the entry added since), and `routing` on one net that the route ECO had rerouted on M8 although its layers are set to M2 to M7 (cause not found; the router refuses `-top_routing_layer`), and `electrical` on one feed span across a partition (336 ps at SS against 320 ps), which the route ECO does not yet mend; DRC, LVS, IR drop (1.477% VDD summed with the partition's, `make ir-split`), the SLVT share (5.1% of the chip) and the scan shift of all 16 chains (`make top-scan-shift`) pass; flat timing of both levels passes every mode and corner but that same path. The route ECO's hold part is now on for that miss, and its run on run 104's route repair (16 delay buffers on 12 endpoints) was started again at 07:57 UTC and had not been routed at the time of this commit. Neither revision's top has a verdict on the mended RTL.
+The partition on the mended RTL is signed off: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`), and so is revision A's partition derived again on it (run 103, `SIGNOFF PASS`, 29 checks; `runs/103_part_eco_on_102.rst`). Run 100 rebuilt the partition on the mended RTL and its sign-off failed on the die area (the floorplan had grown past the frozen outline), one data slew, one clock leaf slew at TT and one shift-mode hold path (`runs/100_part_rtl_mends.rst`). The floorplan now keeps the frozen outline, and a route ECO stage (`make part-route-eco`) mends the last misses on the routed database: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net still within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT (timed in a session of its own with the typical libraries) or 60 ps at SS. Run 101 rebuilt the partition from its floorplan (`THREADS=12`) and failed only `electrical` and `clocks` (`runs/101_part_frozen_outline.rst`); run 102 is run 101's database through the stage with its splits, which left every other net's wires unchanged. Revision B's partition on run 102's base (run 103) failed `electrical` on one new net (331 ps at SS against 320 ps), because the eco's resizer had stopped half-way on an error that the eco did not see; the eco now catches it and repairs again, and revision B's rebuild with that change had not been finished at the time of this commit. The top of the mended RTL was rebuilt on run 102's views (run 104, `runs/104_top_on_102.rst`). Its whole sign-off run fails `slack` on one hold path inside the top (-3.6 ps at FF in both modes, a merge register into the scan input of feed link 7's first stage), `crossings` on the bridge's new gate, which its configuration did not yet list (the check alone passes with the entry added since), `routing` on one net that the route ECO had rerouted on M8 although its layers are set to M2 to M7 (cause not found; the router refuses `-top_routing_layer`), and `electrical` on one feed span across a partition (336 ps at SS against 320 ps), which the route ECO does not yet mend; DRC, LVS, IR drop (1.477% VDD summed with the partition's, `make ir-split`), the SLVT share (5.1% of the chip) and the scan shift of all 16 chains (`make top-scan-shift`) pass; flat timing of both levels passes every mode and corner but that same path. The route ECO's hold part is now on for that miss, and its run on run 104's route repair (16 delay buffers on 12 endpoints) was started again at 07:57 UTC and had not been routed at the time of this commit. Neither revision's top has a verdict on the mended RTL.
 
 On the RTL of commit `1abac77`, before the mends, these layouts were signed off: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`); on run 104's top no path out of a partition misses hold in flat timing. Release 1.0 is not declared.
 
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is signed off at the partition (run 102) and in revision A's partition (run 103) only. Open: revision B's partition (the rebuild with the eco's repair mended), the top (run 104 fails hold by 3.6 ps on one path inside the top; the route ECO with hold buffers follows), and both revisions' tops, which are the base's final top with each revision's partition views.
+- The mended RTL (`104cf9a`) is signed off at the partition (run 102) and in revision A's partition (run 103) only. Open: revision B's partition (the rebuild with the eco's repair mended), the top (run 104 fails hold by 3.6 ps on one path inside the top, for which the route ECO's hold buffers are not yet routed, one wire on M8 whose cause is not found, and one feed span across `u_part3` at 336 ps, which nothing yet mends), and both revisions' tops, which are the base's final top with each revision's partition views.
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Top of the RTL before the mends (run 099): signed off; its flat timing failed hold at FF (-5.5 ps, from `u_part4`'s output registers into feed link 4, `flat_timing` in `signoff/pending`), because the partition's fast view holds one clock-to-output table per arc, the latest. The top flow's hold repair now derates the partitions' arcs 8% early, and on run 104 flat timing passes on every partition output; its one miss is inside the top (above). The `flat_timing` row stays until a top passes flat timing whole. In run 099 the clock arrivals of the hub's gate groups spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; run 104's spread has not been read.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
