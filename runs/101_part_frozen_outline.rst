@@ -48,4 +48,4 @@ The slew miss is one net, ``u_engine/net9773``, which a placement buffer (``plac
    FAIL  clocks       8 of 10 items passed, 1008 s
            fail slew/func/TT: 60.449 ps (at most 60), u_weight_apply/sample_real_0[14]$_DFF_P_/CLK; 4 of 13333 pins over
 
-That leaf is ``clknet_leaf_188_clk_core_regs``, the one that the stage had read at 67.9 ps at SS and whose driver it had moved to the middle of its 30 registers. The registers lie in two groups 34 um apart (the sample bank's write data near x = 204 um, weight-apply and engine registers near x = 172 um), so the middle is near neither, and the wire still sets the slew. The stage should split such a leaf between two drivers, and time the leaves at TT itself, with the typical libraries loaded, rather than infer TT from SS. The run was stopped with the session after the ``sdc`` check (1,008 s); ``ir``, ``routing``, ``drc``, ``goals`` and the remaining checks never reported.
+That leaf is ``clknet_leaf_188_clk_core_regs``, the one that the stage had read at 67.9 ps at SS and whose driver it had moved to the middle of its 30 registers. The registers lie in two groups 34 um apart (the sample bank's write data near x = 204 um, weight-apply and engine registers near x = 172 um), so the middle is near neither, and the wire still sets the slew. The stage should split such a leaf between two drivers, and time the leaves at TT itself, with the typical libraries loaded, rather than infer TT from SS. The run was stopped after the ``sdc`` check (1,008 s); ``ir``, ``routing``, ``drc``, ``goals`` and the remaining checks never reported.
