@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels are routed. The partition was built in run 086, rebuilt on an empty build folder in run 095, and is signed off (``SIGNOFF PASS``). The top was rebuilt on run 095's partition views and finished in run 099, whose whole sign-off run gives ``SIGNOFF PASS`` with 29 checks passing; flat timing of both levels still misses hold at FF by up to 5.5 ps on feed link 4 (see the README's open items). Ports and registers are specified in the Interface manual and the function in the specification.
+Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels of the RTL of commit ``104cf9a`` are routed. Its partition was built in run 101 and finished by the route ECO stage in run 102, whose sign-off run gives ``SIGNOFF PASS`` with 28 checks passing. Its top was built on run 102's partition views in run 104, and its sign-off run does not pass yet (README, Status and Open items). Ports and registers are specified in the Interface manual and the function in the specification.
 
 Placement and pins
 ------------------
@@ -69,10 +69,10 @@ The SRAMs are the platform's ``fakeram_256x64`` and ``fakeram_256x128``. Their t
 Building
 --------
 
-The views are built from a checkout with the tools that the README lists. The partition comes first, because ``make top-views`` reads the partition's views and does not build them. Without them the top's flow places the top on an abstract of the partition's floorplan, and its clock tree stage stops for want of the partition's netlist and parasitics. The thread counts below are those of runs 083 and 084::
+The views are built from a checkout with the tools that the README lists. The partition comes first, because ``make top-views`` reads the partition's views and does not build them. Without them the top's flow places the top on an abstract of the partition's floorplan, and its clock tree stage stops for want of the partition's netlist and parasitics. The thread counts below are those of runs 101 and 104::
 
-   make part-views THREADS=8
-   make top-views TOP_THREADS=6 TOP_ROUTE_THREADS=12
+   make part-views THREADS=12
+   make top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12
 
 Each level takes about two hours, and its detailed route peaks near 32 GB. Every stage is redone only when the content of its inputs changes. ``make signoff`` builds both levels and then runs the sign-off of each and the project's own checks (scan shift, four-state simulation, flat timing and the IR-drop split). Rebuilt from a fresh clone in run 085, the partition's views equal run 083's in content and its GDS compares equal. The top repeats run 084 up to the timing repair after its clock tree, where one scan flop comes out flipped, and its routes and hold figures then differ slightly.
 
@@ -150,12 +150,12 @@ Every AHB-Lite access must be a word (``ahb_hsize`` = 2). A narrower access, or 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released, and both clocks run at 100 MHz. Every clock gate's test enable is ``scan_en``, and ``test_mode`` connects the reset ports straight to the logic. The block has 16 scan chains. Top chain i passes through 364 or 365 of the top's own flops and then through chain i of ``u_part0`` to ``u_part7`` in order, each partition chain holding 830 flops and a lockup latch. The flops on ``clk_fab`` lead one chain behind a lockup latch on that clock. ``make top-scan-shift`` shifts through all 16 chains of the sign-off run's netlists and passes (runs 084 and 085).
+In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released, and both clocks run at 100 MHz. Every clock gate's test enable is ``scan_en``, and ``test_mode`` connects the reset ports straight to the logic. The block has 16 scan chains. Top chain i passes through 364 or 365 of the top's own flops and then through chain i of ``u_part0`` to ``u_part7`` in order, each partition chain holding 832 or 833 flops and a lockup latch. The flops on ``clk_fab`` lead one chain behind a lockup latch on that clock. ``make top-scan-shift`` shifts through all 16 chains of the sign-off run's netlists and passes (run 104).
 
 Open items
 ----------
 
-Both levels are signed off: the partition in runs 086 and 095, and the top in run 099 (``SIGNOFF PASS``, 29 checks, setup +33.4 ps at SS and hold +2.3 ps at FF, no pin over the slew limit, routing and DRC clean). On run 099's top the scan shift, the IR split (1.497% on VDD and 1.388% on VSS against 2%) and the SLVT check (4.7% of the chip) pass. Flat timing of both levels passes at SS in both modes, and fails hold at FF by 5.5 ps in the functional mode and 1.3 ps in the shift mode, on three paths from ``u_part4``'s output registers into the first stage of feed link 4, which the top's sign-off run on the partition's fast view reads at +2.3 ps or more; the gap has not been traced. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 593,888 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+The partition of the RTL of commit ``104cf9a`` is signed off (run 102: ``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF), and its scan shift and four-state simulation pass. Its top (run 104) is not signed off: its sign-off run failed ``slack`` on one hold path inside the top (-3.6 ps at FF), ``routing`` on one wire on M8, ``electrical`` on one feed span across ``u_part3`` (336 ps at SS against 320 ps) and ``crossings`` on the bridge's reset gate, whose entry has since been added; DRC, LVS, the IR split (1.477% on VDD against 2%), the SLVT check (5.1% of the chip) and the scan shift pass, and flat timing of both levels misses only the same hold path. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------
@@ -175,7 +175,7 @@ The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
 
 Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
 
-Revision A's partition is signed off (run 091, and again in run 098 with the reworked eco, whose database for A is the same byte for byte: ``SIGNOFF PASS``, 29 checks, setup +5.3 ps at SS, hold +4.5 ps at FF, 153 cells added and none moved). Its views differ from the base's by at most 0.61 ps at any port (run 098). Its top views are written (``make eco-a-top-views``), and the revision's top is the base's final top byte for byte (``make eco-a-top-same``), but the top's whole sign-off run on revision A's views has not been made.
+Revision A's partition, derived on run 102's base, is signed off (run 103: ``SIGNOFF PASS``, 29 checks, setup +5.5 ps at SS, hold +6.5 ps at FF), and its four-state simulation on its final netlist passes. The revision's top is the base's final top byte for byte (``make eco-a-top-same``); it has no sign-off verdict on the RTL of commit ``104cf9a``.
 
 Revision B
 ~~~~~~~~~~
@@ -196,8 +196,8 @@ Revision B adds a threshold on decision-directed updates to each partition (spec
      - 0x0000FFFF
      - 7:0 threshold as written; 15:8 threshold in use, RO; 31 a written value is pending, RO
 
-Software writes the threshold into bits 7:0 with a word access, as for every partition register. The value is used from the first block of the next slot, in the same frame or a later one, and bit 31 reads 1 until then, so bits 15:8 show the threshold in use once bit 31 is clear. A write made before traffic starts applies from the first block. One unit of the threshold is 16 LSBs of the slicer error, the sum of the absolute differences of the two parts from their decisions, which is the measure that ``PEAK_ERROR`` reports. A decision-directed update whose error is above the threshold in use is not written back, and an update on a DMRS symbol is never skipped. The reset value 0xFF skips nothing, so the revision behaves as the base until the register is written.
+Software writes the threshold into bits 7:0 with a word access, as for every partition register. The value is used from the first block of the next slot, in the same frame or a later one, and bit 31 reads 1 until then, so bits 15:8 show the threshold in use once bit 31 is clear. After a pause of a multiple of 256 frames it can apply one slot later (specification, Revision B). A write made before traffic starts applies from the first block. One unit of the threshold is 16 LSBs of the slicer error, the sum of the absolute differences of the two parts from their decisions, which is the measure that ``PEAK_ERROR`` reports. A decision-directed update whose error is above the threshold in use is not written back, and an update on a DMRS symbol is never skipped. The reset value 0xFF skips nothing, so the revision behaves as the base until the register is written.
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Revision B's partition is signed off (run 098: ``SIGNOFF PASS``, 29 checks, setup +5.1 ps at SS, hold +4.4 ps at FF, 169 cells added and none moved). Its views differ from the base's by up to 11.9 ps at SS (``scan_in[7]`` setup) and 4.2 ps at FF (``ul_data[62]`` hold), because the eco's route also rerouted port nets that ran over new cells. The top has not been signed off on them, so the top's timing with revision B's partition is not yet confirmed; its top views are built by ``make eco-b-top-views``.
+Revision B's partition, derived on run 102's base (run 103), is not signed off: its sign-off run failed ``electrical`` on one net that the eco's resizer left unbuffered, and the eco has since been mended. Its top views are built by ``make eco-b-top-views``; the revision's top has no sign-off verdict on the RTL of commit ``104cf9a``.

@@ -353,7 +353,7 @@ Revision B adds one register at a word that the base leaves unlisted. In the bas
      - ``DD_THRESHOLD``
      - RW
      - 0x0000FFFF
-     - 7:0 threshold as written, RW; 15:8 threshold in use, RO; 31 a written value is pending, RO. A decision-directed update whose slicer error is above the threshold in use is not written back. The error is the measure of ``PEAK_ERROR``, the sum of the absolute differences of the two parts from their decisions divided by 16 and saturated at 255, so one unit of the threshold is 16 LSBs of that sum. A written value is used from the first block of the next slot, in the same frame or a later one.
+     - 7:0 threshold as written, RW; 15:8 threshold in use, RO; 31 a written value is pending, RO. A decision-directed update whose slicer error is above the threshold in use is not written back. The error is the measure of ``PEAK_ERROR``, the sum of the absolute differences of the two parts from their decisions divided by 16 and saturated at 255, so one unit of the threshold is 16 LSBs of that sum. A written value is used from the first block of the next slot, in the same frame or a later one. After a pause of a multiple of 256 frames it can apply one slot later (specification, Revision B).
 
 The register is reached as every partition register is. A core or partition reset returns all three fields to their reset values, so a write pending at the reset is lost, and a fabric reset leaves them as they are.
 

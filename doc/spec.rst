@@ -284,17 +284,17 @@ Partition size
    * - ``urc_part``
      - 28,000
      - about 72,000 synthesized at N = 1
-     - 72,079 synthesized and 79,567 in the final layout (run 083)
+     - 72,319 synthesized and 80,505 in the final layout (runs 101 and 102)
    * - ``urc_top`` without its partitions
      - 14,000
      - about 17,300 synthesized
-     - 17,256 synthesized and 21,661 placed (run 084)
+     - 17,287 synthesized (run 104)
    * - chip, the top and eight partitions
      - 238,000
      - about 593,000 synthesized
-     - 593,888 synthesized
+     - 595,839 synthesized
 
-The chip's measured figure is 17,256 + 8 x 72,079 synthesized cells, 2.5 times the estimate. The final layout adds about a tenth to a partition with its clock tree and hold buffers. The sign-off limits keep the estimate's ceiling as their cell setting (56,000 for the partition and 28,000 for the top, twice the estimate), and the sign-off size check allows 1.5 times that setting, so 84,000 and 42,000 synthesized cells. Both levels lie within it.
+The chip's measured figure is 17,287 + 8 x 72,319 synthesized cells, 2.5 times the estimate. The final layout adds about a tenth to a partition with its clock tree and hold buffers. The sign-off limits keep the estimate's ceiling as their cell setting (56,000 for the partition and 28,000 for the top, twice the estimate), and the sign-off size check allows 1.5 times that setting, so 84,000 and 42,000 synthesized cells. Both levels lie within it.
 
 The partition's netlist divides by unit as below. Flops are counted before scan insertion (``DFFHQNx1``, and the two ``DFFASRHQNx1`` of the reset synchronizer), and the 150 clock gates count as cells of their units.
 
@@ -305,16 +305,16 @@ The partition's netlist divides by unit as below. Flops are counted before scan 
      - cells
      - flops
    * - ``urc_rotation_engine``
-     - 37,296
+     - 37,265
      - 4,450
    * - ``urc_weight_apply``
-     - 9,894
+     - 9,885
      - 1,793
    * - ``urc_sample_buffer``
-     - 6,951
-     - 1,900
+     - 7,245
+     - 1,936
    * - ``urc_sequencer``
-     - 6,557
+     - 6,543
      - 1,522
    * - ``urc_decompress``
      - 4,786
@@ -332,15 +332,15 @@ The partition's netlist divides by unit as below. Flops are counted before scan 
      - 17
      - 0
    * - total
-     - 72,079
-     - 13,281
+     - 72,319
+     - 13,317
 
-These figures come from the flow's synthesis of the frozen RTL, whose statistic keeps the hierarchy and counts every module with the slow-corner Liberty files. ``scripts/unit_sizes.py`` adds up the modules below each unit instance. The commands were run with Yosys on one thread::
+These figures come from the flow's synthesis of the frozen RTL, whose statistic keeps the hierarchy and counts every module with the slow-corner Liberty files. ``scripts/unit_sizes.py`` adds up the modules below each unit instance. They were read from the statistic of the synthesis that runs 101 and 102 were built on::
 
-   YOSYS_MAX_THREADS=1 make part-synth PART_DIR=build/docs_work/urc_part
-   python3 scripts/unit_sizes.py build/docs_work/urc_part/report/synth_stat.txt
+   make part-synth
+   python3 scripts/unit_sizes.py build/urc_part/report/synth_stat.txt
 
-The units add up to 72,079 cells, exactly the sign-off figure of run 083. The statistic's own total of 72,087 also counts the eight SRAM macros, which the script lists apart. The same steps for the top (``make top-synth`` and the script with ``--top urc_top``) give 17,256 cells and 5,832 flops, exactly the sign-off figure of run 084, with the eight partitions listed apart.
+The units add up to 72,319 cells, the figure of the partition's sign-off run in run 102. The statistic's own total of 72,327 also counts the eight SRAM macros, which the script lists apart. The same steps for the top (``make top-synth`` and the script with ``--top urc_top``) give 17,287 cells and 5,835 flops for the synthesis of run 104, with the eight partitions listed apart.
 
 The engine's flops include two banks of updates in flight, and each bank carries a whole 512-bit factor word besides its intermediate terms. Its nine real multipliers, and the prefix adders and LVT mapping that the 941 ps period needs, make up most of its other cells. The unit sizes given in the sections on ingest and on the rotation engine come from syntheses of each unit alone with other settings, so they differ from these. The partition's outline is derived from its synthesized netlist in the partition floorplan (Core size).
 

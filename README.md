@@ -26,7 +26,7 @@ The figures below are from the runs named, at the commits those runs name, all o
 | update latency | at most 56 cycles | 51 | sign-off bench check |
 | symbol time | at most 37,946 cycles | 32,800 (partition), 32,840 (top) | sign-off bench check |
 | partition size | about 28,000 cells estimated, corrected to about 72,000 synthesized at N = 1 | mended RTL: 72,319 synthesized, 80,505 in the final layout with the tree and hold cells, at N = 1 | estimate from the requirements, plan from the first synthesis (71,798 at N = 1, `runs/sizing_rotation_multipliers.rst`), measured in the sign-off run and by `make part-targets`, run 102 |
-| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | 17,256 synthesized; 28,932 cells counted by `make top-targets` in the final layout | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 084, final layout of run 099 (`make top-targets`) |
+| top size | about 14,000 cells estimated, corrected to about 17,300 synthesized | mended RTL: 17,287 synthesized (run 104); before the mends, 28,932 cells counted by `make top-targets` in the final layout of run 099 | estimate from the requirements, plan from the first synthesis (specification, Partition size), synthesis of run 104, final layout of run 099 (`make top-targets`) |
 | SLVT share | at most 32% of cells | mended RTL: 5.2% of the partition's 80,505 cells (run 102); before the mends, 4.7% of the chip's 665,484 cells (top 1.5% of 28,932) | `make part-targets`, run 102; `make top-targets` on run 099's final top |
 | start utilization | 46% | 45.9% on the synthesized netlist of run 063 (partition floorplan unchanged since) | floorplan, run 063 |
 | partition aspect | 1.3:1 | die 235.22 x 181.44 um (1.296) | `make part-targets`, runs 086 and 102 |
@@ -54,7 +54,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. On the mended RTL (run 103), revision A's partition is signed off (setup +5.5 ps, hold +6.5 ps, 158 cells added or moved) and its four-state run on its final netlist passes; revision B's partition failed `electrical` on one new net that the eco's resizer left unbuffered when it stopped on an error (RSZ-3006) that the eco did not see; the eco now catches the error and repairs again with the base cells on the repaired nets free, which leaves revision A's eco byte for byte as it was (checked with `md5sum` on its database and lists). The eco route's checker now releases the held nets beside a marker between two routed nets, which revision A needed once and revision B three times. Before the mends (run 098) both revisions' partitions were signed off; revision B's views then differed from the base's by up to 11.9 ps at SS (`scan_in[7]` setup) and 4.2 ps at FF (`ul_data[62]` hold), against 0.61 ps for A, since the release of held wires under new cells rerouted 503 base nets, port nets among them; the top has not been judged on them (E-7), and revision B's views on the mended RTL have not been compared. Neither revision's top has a sign-off verdict on the mended RTL: revision A's top run on run 104 failed `crossings` on the bridge's new gate (since listed) and was stopped, as it shares the base top's hold miss. `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`; tried again with signoff 1.6d on run 104's top, same stop); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte (A passes on run 104). The flat timing, scan shift and IR split of the revisions have not been run.
 - `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
 - The partition's setup (+5.6 ps) and hold (+6.4 ps) slack at sign-off are thin (run 102). The splice script of the eco route changed after run 102's route ECO (commit `34a0d72`), only for a marker between two routed nets, which run 102's single attempt did not meet; the base's route ECO has not been run again with the committed script, so its stamp will run it once more on the next build.
-- The chip is about 2.5 times the requirements' estimate of 238,000 cells. It holds 593,888 synthesized cells, the top's 17,256 (run 084) and eight partitions of 72,079 (run 086), and the planned sizes are corrected to the first synthesis (specification, Partition size).
+- The chip is about 2.5 times the requirements' estimate of 238,000 cells. On the mended RTL it holds 595,839 synthesized cells, the top's 17,287 (run 104) and eight partitions of 72,319 (run 101), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
 - The setup threshold-swap loop of the route repair is written twice, once for each level (`flow/part/route_repair.tcl`, `flow/top/route_repair.tcl`).
 - The hand-off SDC files source the `signoff` command's helper for `at_mean_arrival`, so a reader of them needs that command installed.
