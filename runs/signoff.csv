@@ -43,21 +43,21 @@ urc_part_eco_b,bench_rotation_multipliers,1
 urc_part_eco_b,bench_symbol_cycles,32800
 urc_part_eco_b,bench_update_cycles,40
 urc_part_eco_b,bench_update_latency_cycles,51
-urc_part_eco_b,cell_area_um2,11912.7
+urc_part_eco_b,cell_area_um2,11913.1
 urc_part_eco_b,core_area_um2,41783.7
 urc_part_eco_b,die_area_um2,42679
-urc_part_eco_b,eco_cells_added_and_moved,201
+urc_part_eco_b,eco_cells_added_and_moved,205
 urc_part_eco_b,excepted_endpoints,8
 urc_part_eco_b,exceptions,7
-urc_part_eco_b,hold_slack_ns,0.006414
+urc_part_eco_b,hold_slack_ns,0.006434
 urc_part_eco_b,max_delays_ns,0.941
 urc_part_eco_b,period_ns,0.941
-urc_part_eco_b,power_mw,83.1702
-urc_part_eco_b,setup_slack_ns,0.005677
+urc_part_eco_b,power_mw,83.1704
+urc_part_eco_b,setup_slack_ns,0.006537
 urc_part_eco_b,synth_cells,72448
 urc_part_eco_b,timed_endpoints,55535
 urc_part_eco_b,update_cycles_times_multipliers,40
-urc_part_eco_b,wire_length_um,500321
+urc_part_eco_b,wire_length_um,500353
 urc_top,bench_cycles,70506
 urc_top,bench_re_cycles,8
 urc_top,bench_rotation_multipliers,1
