@@ -20,7 +20,8 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/6_4_elect
 
 if {!$::env(TOP_ROUTE_ECO) && !$::env(TOP_SLEW_ECO)} {
   puts "route eco: off (TOP_ROUTE_ECO=0, TOP_SLEW_ECO=0), the route repair's database is passed on"
-  write_db $top_dir/6_4_route_eco.odb
+  close [open $top_dir/6_4_route_eco.guide w]
+  write_db $top_dir/6_4_1_route_eco_gr.odb
   exit
 }
 
@@ -139,11 +140,11 @@ if {$::env(TOP_SLEW_ECO)} {
     foreach box $partitions {
       if {$x1 > [$box xMin] && $x1 < [$box xMax] && min($y0, $y1) < [$box yMin] && max($y0, $y1) > [$box yMax]} {
         set edge [expr {$y1 > $y0 ? [$box yMax] : [$box yMin] - [$to getDY]}]
-        set candidate [list [$to xMin] $edge]
+        set candidate [list [$to xMin] $edge $box vertical]
         set gain [expr {abs($y1 - $edge)}]
       } elseif {$y1 > [$box yMin] && $y1 < [$box yMax] && min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax]} {
         set edge [expr {$x1 > $x0 ? [$box xMax] : [$box xMin] - [$to getDX]}]
-        set candidate [list $edge [$to yMin]]
+        set candidate [list $edge [$to yMin] $box horizontal]
         set gain [expr {abs($x1 - $edge)}]
       } else {
         continue
@@ -157,11 +158,38 @@ if {$::env(TOP_SLEW_ECO)} {
       puts [format "slew eco: %s %.1f ps crosses no partition, left to the rule alone" [$net getName] $slew]
       continue
     }
+    if {[lsearch -exact $moved_insts $load] >= 0} {
+      puts [format "slew eco: %s %.1f ps ends on a cell that has moved already, left to the rule alone" [$net getName] $slew]
+      continue
+    }
     $load setPlacementStatus PLACED
-    $load setLocation {*}$target
+    $load setLocation {*}[lrange $target 0 1]
     lappend moved_insts $load
     puts [format "slew eco: %s moved %.1f um to the partition's edge for %s (%.1f ps)" [$load getName] \
       [expr {$best / double($dbu)}] [$net getName] $slew]
+
+    # In run 104 the one span left over the limit (feed5_repeater_1105_out, 336 ps at SS) had its driver 7.8 um
+    # short of the partition's other edge and 3 um aside from its load, and the router joined them with 220 um
+    # of wire over a distance of 192 um, through M6 jogs of 12 um at both ends. A buffer that drives the span
+    # therefore moves to the partition's other edge as well, in line with the load, so that the span is as short
+    # as the partition allows.
+    if {![string match BUF* [[$driver getMaster] getName]] || [lsearch -exact $moved_insts $driver] >= 0} {
+      continue
+    }
+    set centre [expr {[lindex $target 0] + [$to getDX] / 2}]
+    set box [lindex $target 2]
+    if {[lindex $target 3] eq "vertical"} {
+      set near_edge [expr {$y1 > $y0 ? [$box yMin] - [$from getDY] : [$box yMax]}]
+      set driver_target [list [expr {$centre - [$from getDX] / 2}] $near_edge]
+    } else {
+      set near_edge [expr {$x1 > $x0 ? [$box xMin] - [$from getDX] : [$box xMax]}]
+      set driver_target [list $near_edge [expr {[lindex $target 1] + [$to getDY] / 2 - [$from getDY] / 2}]]
+    }
+    $driver setPlacementStatus PLACED
+    $driver setLocation {*}[lrange $driver_target 0 1]
+    lappend moved_insts $driver
+    puts [format "slew eco: %s moved to (%.2f, %.2f) um, the partition's near edge in line with %s" [$driver getName] \
+      [expr {[lindex $driver_target 0] / double($dbu)}] [expr {[lindex $driver_target 1] / double($dbu)}] [$load getName]]
   }
   puts [format "slew eco: %d nets over %.1f ps (85%% of the %.1f ps limit; worst %s %.1f ps)" [llength $slew_nets] \
     $slew_floor $slew_limit $worst_pin $worst_slew]
@@ -305,11 +333,23 @@ puts "route eco: $added_cells cells added, [llength [lsort -unique $touched]] ne
 
 # nothing to route when nothing changed
 if {[llength $touched] == 0} {
-  write_db $top_dir/6_4_route_eco.odb
-  report_worst_slack -min > $report_dir/6_4_hold_after.txt
+  close [open $top_dir/6_4_route_eco.guide w]
+  write_db $top_dir/6_4_1_route_eco_gr.odb
   exit
 }
 global_connect
+
+# The changed nets lose their old wires before the global route. The global router takes a net that still has
+# wires along those wires: in run 105's first route ECO, which destroyed them only after the global route, the
+# guides of the spans whose buffers had moved still ran from the buffers' old places, and the moved driver of
+# feed5_repeater_1105_out kept its 12 um jogs on M6 to the old M7 track. The router's first pass still checks
+# the whole die, which took 35 minutes on run 082.
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # guides for the detailed router, with the global route stage's layers and derating
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-M8 -clock M4-$::env(TOP_MAX_LAYER)
@@ -322,58 +362,10 @@ foreach net $slew_nets rule $rules {
   $net setNonDefaultRule $rule
 }
 
-# the changed nets lose their old wires and are routed again; the router's first pass still checks the
-# whole die, which took 35 minutes on run 082
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route eco: [llength $touched] nets routed again"
-# The router names the pin or net that stops it only in its log, so each attempt's log is kept and read.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set attempt_log $report_dir/6_4_route_attempt_$attempt.log
-  # In run 104 the router left one wire on M8 (feed5_repeater_1022_out), above the top's layers, although
-  # the layers are set to M2 to M7 before it; the router refuses -top_routing_layer (DRT-0509), and the
-  # cause has not been found.
-  set route [list detailed_route -output_drc $report_dir/6_4_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-  if {![catch {tee -file $attempt_log $route} message]} {
-    break
-  }
+puts "route eco: [llength $touched] nets to be routed again by flow/top/route_eco_detail.tcl"
 
-  # nets that the router names when it stops lose their wires too, and the route is tried again
-  set stream [open $attempt_log]
-  set text [join [lsearch -all -inline [split [read $stream] "\n"] {*ERROR*}] "\n"]
-  close $stream
-  set nets {}
-  foreach {_ pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set cut [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
-    if {$inst ne "NULL"} {
-      set term [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-        lappend nets [$term getNet]
-      }
-    }
-  }
-  foreach {_ net_name} [regexp -all -inline {[Nn]et (\S+)} $text] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  set named 0
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr named
-    }
-  }
-  puts "route eco: detailed route stopped ($message), $named wires destroyed"
-  if {$named == 0 || $attempt == 4} {
-    error "route eco: detailed route failed: $message"
-  }
-}
-write_db $top_dir/6_4_route_eco.odb
-report_worst_slack -min > $report_dir/6_4_hold_after.txt
+# The detailed route runs in a session of its own, as in the flow's route stage: in run 104, routed in this
+# session after the global route, one wire came out on M8 although the layers had been set to M2 to M7 again
+# before the detailed route.
+write_guides $top_dir/6_4_route_eco.guide
+write_db $top_dir/6_4_1_route_eco_gr.odb

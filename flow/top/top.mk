@@ -143,9 +143,13 @@ top-route-repair: top-route
 	$(STAMP) $(TOP_DIR)/6_3_route_repair --in $(TOP_DIR)/6_2_route.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
 	  flow/top/route_repair.tcl $(TOP_LOAD) \
 	  --out $(TOP_DIR)/6_3_route_repair.odb --log $(TOP_DIR)/log/6_3_route_repair.log -- $(TOP_TCL) flow/top/route_repair.tcl
-	$(STAMP) $(TOP_DIR)/6_4_route_eco --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
+	$(STAMP) $(TOP_DIR)/6_4_1_route_eco_gr --in $(TOP_DIR)/6_3_route_repair.odb $(TOP_DIR)/6_2_route.spef $(TOP_PART_LIBS) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC) \
 	  flow/top/route_eco.tcl $(TOP_LOAD) --set TOP_ROUTE_ECO=$(TOP_ROUTE_ECO) TOP_SLEW_ECO=$(TOP_SLEW_ECO) \
-	  --out $(TOP_DIR)/6_4_route_eco.odb --log $(TOP_DIR)/log/6_4_route_eco.log -- $(TOP_TCL) flow/top/route_eco.tcl
+	  --out $(TOP_DIR)/6_4_1_route_eco_gr.odb $(TOP_DIR)/6_4_route_eco.guide --log $(TOP_DIR)/log/6_4_1_route_eco_gr.log \
+	  -- $(TOP_TCL) flow/top/route_eco.tcl
+	$(STAMP) $(TOP_DIR)/6_4_route_eco --in $(TOP_DIR)/6_4_1_route_eco_gr.odb $(TOP_DIR)/6_4_route_eco.guide \
+	  flow/top/route_eco_detail.tcl flow/top/wire_layers.tcl $(TOP_LOAD) \
+	  --out $(TOP_DIR)/6_4_route_eco.odb --log $(TOP_DIR)/log/6_4_route_eco.log -- $(TOP_TCL) flow/top/route_eco_detail.tcl
 
 # fill, then the database, DEF and netlist, and the GDS with the partition's own
 top-final: top-route-repair
