@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels of the RTL of commit ``104cf9a`` are routed. Its partition was built in run 101 and finished by the route ECO stage in run 102, whose sign-off run gives ``SIGNOFF PASS`` with 28 checks passing. Its top was built on run 102's partition views in run 104, and its sign-off run does not pass yet (README, Status and Open items). Ports and registers are specified in the Interface manual and the function in the specification.
+Gordonite-URC is delivered as one hard block, ``urc_top``, which holds eight copies of the hardened partition ``urc_part``. Both levels of the RTL of commit ``104cf9a`` are routed. Its partition was built in run 101 and finished by the route ECO stage in run 102, whose sign-off run gives ``SIGNOFF PASS`` with 28 checks passing. Its top was built on run 102's partition views in run 104 and finished by the top's route ECO in run 105, whose sign-off run gives ``SIGNOFF PASS`` with 29 checks passing. Ports and registers are specified in the Interface manual and the function in the specification.
 
 Placement and pins
 ------------------
@@ -150,12 +150,12 @@ Every AHB-Lite access must be a word (``ahb_hsize`` = 2). A narrower access, or 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released, and both clocks run at 100 MHz. Every clock gate's test enable is ``scan_en``, and ``test_mode`` connects the reset ports straight to the logic. The block has 16 scan chains. Top chain i passes through 364 or 365 of the top's own flops and then through chain i of ``u_part0`` to ``u_part7`` in order, each partition chain holding 832 or 833 flops and a lockup latch. The flops on ``clk_fab`` lead one chain behind a lockup latch on that clock. ``make top-scan-shift`` shifts through all 16 chains of the sign-off run's netlists and passes (run 104).
+In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released, and both clocks run at 100 MHz. Every clock gate's test enable is ``scan_en``, and ``test_mode`` connects the reset ports straight to the logic. The block has 16 scan chains. Top chain i passes through 364 or 365 of the top's own flops and then through chain i of ``u_part0`` to ``u_part7`` in order, each partition chain holding 832 or 833 flops and a lockup latch. The flops on ``clk_fab`` lead one chain behind a lockup latch on that clock. ``make top-scan-shift`` shifts through all 16 chains of the sign-off runs' netlists and passes (run 105).
 
 Open items
 ----------
 
-The partition of the RTL of commit ``104cf9a`` is signed off (run 102: ``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF), and its scan shift and four-state simulation pass. Its top (run 104) is not signed off: its sign-off run failed ``slack`` on one hold path inside the top (-3.6 ps at FF), ``routing`` on one wire on M8, ``electrical`` on one feed span across ``u_part3`` (336 ps at SS against 320 ps) and ``crossings`` on the bridge's reset gate, whose entry has since been added; DRC, LVS, the IR split (1.477% on VDD against 2%), the SLVT check (5.1% of the chip) and the scan shift pass, and flat timing of both levels misses only the same hold path. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+Both levels of the RTL of commit ``104cf9a`` are signed off: the partition in run 102 (``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF) and the top in run 105 (``SIGNOFF PASS``, 29 checks, setup +15.4 ps at SS and hold +4.1 ps at FF, the worst slew 315.6 ps against 320 ps, routing and DRC clean). On run 105's top the scan shift, the IR split (1.477% on VDD and 1.451% on VSS against 2%), the SLVT check (5.1% of the chip) and flat timing of both levels in both modes (hold +2.6 ps at FF at worst) pass. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------
@@ -175,7 +175,7 @@ The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
 
 Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
 
-Revision A's partition, derived on run 102's base, is signed off (run 103: ``SIGNOFF PASS``, 29 checks, setup +5.5 ps at SS, hold +6.5 ps at FF), and its four-state simulation on its final netlist passes. The revision's top is the base's final top byte for byte (``make eco-a-top-same``); it has no sign-off verdict on the RTL of commit ``104cf9a``.
+Revision A's partition, derived on run 102's base, is signed off (run 103: ``SIGNOFF PASS``, 29 checks, setup +5.5 ps at SS, hold +6.5 ps at FF), and its four-state simulation on its final netlist passes. The revision's top is the base's final top byte for byte (``make eco-a-top-same``). Its sign-off run on run 105 passes every check but two that the ``signoff`` command cannot judge on a top whose database is the base's own file, ``frozen`` and the goal on cells added and moved, which stand open (README, Open items).
 
 Revision B
 ~~~~~~~~~~
@@ -200,4 +200,4 @@ Software writes the threshold into bits 7:0 with a word access, as for every par
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Revision B's partition, derived on run 102's base (run 103), is not signed off: its sign-off run failed ``electrical`` on one net that the eco's resizer left unbuffered, and the eco has since been mended. Its top views are built by ``make eco-b-top-views``; the revision's top has no sign-off verdict on the RTL of commit ``104cf9a``.
+Revision B's partition, derived on run 102's base, is signed off (run 106: ``SIGNOFF PASS``, 29 checks, setup +6.5 ps at SS, hold +6.4 ps at FF), and its four-state simulation on its final netlist passes. Its top views are built by ``make eco-b-top-views``, and the revision's top is the base's final top byte for byte (``make eco-b-top-same``); its sign-off run has no verdict yet (README, Open items).

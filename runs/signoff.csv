@@ -64,17 +64,37 @@ urc_top,bench_rotation_multipliers,1
 urc_top,bench_symbol_cycles,32840
 urc_top,bench_update_cycles,39.74
 urc_top,bench_update_latency_cycles,51
-urc_top,cell_area_um2,5225.68
+urc_top,cell_area_um2,5226.84
 urc_top,core_area_um2,553211
 urc_top,die_area_um2,553732
 urc_top,excepted_endpoints,408
 urc_top,exceptions,25
-urc_top,hold_slack_ns,-0.003629
+urc_top,hold_slack_ns,0.004096
 urc_top,max_delays_ns,5.323
 urc_top,period_ns,0.941
-urc_top,power_mw,674.973
-urc_top,setup_slack_ns,0.021639
+urc_top,power_mw,674.969
+urc_top,setup_slack_ns,0.015388
 urc_top,synth_cells,17287
 urc_top,timed_endpoints,25196
 urc_top,update_cycles_times_multipliers,39.74
-urc_top,wire_length_um,868024
+urc_top,wire_length_um,868017
+urc_top_eco_a,bench_cycles,70506
+urc_top_eco_a,bench_re_cycles,8
+urc_top_eco_a,bench_rotation_multipliers,1
+urc_top_eco_a,bench_symbol_cycles,32840
+urc_top_eco_a,bench_update_cycles,39.74
+urc_top_eco_a,bench_update_latency_cycles,51
+urc_top_eco_a,cell_area_um2,5226.84
+urc_top_eco_a,core_area_um2,553211
+urc_top_eco_a,die_area_um2,553732
+urc_top_eco_a,excepted_endpoints,408
+urc_top_eco_a,exceptions,25
+urc_top_eco_a,hold_slack_ns,0.004096
+urc_top_eco_a,max_delays_ns,5.323
+urc_top_eco_a,period_ns,0.941
+urc_top_eco_a,power_mw,675.138
+urc_top_eco_a,setup_slack_ns,0.015388
+urc_top_eco_a,synth_cells,17287
+urc_top_eco_a,timed_endpoints,25196
+urc_top_eco_a,update_cycles_times_multipliers,39.74
+urc_top_eco_a,wire_length_um,868017
