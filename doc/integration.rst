@@ -200,4 +200,4 @@ Software writes the threshold into bits 7:0 with a word access, as for every par
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Revision B's partition, derived on run 102's base, is signed off (run 106: ``SIGNOFF PASS``, 29 checks, setup +6.5 ps at SS, hold +6.4 ps at FF), and its four-state simulation on its final netlist passes. Its top views are built by ``make eco-b-top-views``, and the revision's top is the base's final top byte for byte (``make eco-b-top-same``); its sign-off run has no verdict yet (README, Open items).
+Revision B's partition, derived on run 102's base, is signed off (run 106: ``SIGNOFF PASS``, 29 checks, setup +6.5 ps at SS, hold +6.4 ps at FF), and its four-state simulation on its final netlist passes. Its top views are built by ``make eco-b-top-views``, and the revision's top is the base's final top byte for byte (``make eco-b-top-same``). Its sign-off run on run 105 passes every check but ``frozen`` and the goal on cells added and moved, which stand open as for revision A (README, Open items).

@@ -98,4 +98,12 @@ Revision A's whole sign-off run (``signoff run signoff/urc_top_eco_a.toml -j 6 -
 
 with the base's setup (+15.4 ps) and hold (+4.1 ps) slack and 675.14 mW. ``frozen`` stops on the revision's top as before (the ``tool:`` row ``urc_top_eco_a:frozen``), and the goal on cells added and moved reads figures that only ``frozen`` measures, so it has none; it now has a ``tool:`` row of its own (``urc_top_eco_a:goals:eco_cells_added_and_moved``), whose key holds that one goal. A run of ``goals`` alone with the row in place shows that goal as open. Every other check passes.
 
-Revision B's whole sign-off run (``signoff run signoff/urc_top_eco_b.toml -j 6 --record``, from 13:54 UTC) had passed every check up to ``routing`` and was still in ``drc`` when this record was written.
+Revision B's whole sign-off run (``signoff run signoff/urc_top_eco_b.toml -j 6 --record``, 13:54 to 15:49 UTC) ends the same way::
+
+   OPEN  frozen       0 of 1 items passed, 60 s
+   PASS  slack        33 of 33 items passed, 2527 s
+   PASS  drc          3 of 3 items passed, 6421 s
+   ERROR goals        5 of 6 items passed, 0 s
+   SIGNOFF FAIL urc_top_eco_b (not signed off): 28 passed; failed: goals; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+with the base's slack and 675.42 mW. Both runs read ``signoff/pending`` before the goal's row was added; with it, that goal stands open and the other checks pass, so neither revision's top can reach ``SIGNOFF PASS`` while the command refuses ``frozen`` on it.

@@ -110,4 +110,5 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 104,urc_top,rebuild on the mended RTL and run 102's partition views and sign-off (extracted; func setup at SS; hold at FF; SIGNOFF FAIL on slack crossings routing electrical; flat hold -3.6 ps at FF inside the top),1,28639,,21.6,0,-3.6,,0,5226,1.1,104_top_on_102.rst
 105,urc_top,route ECO with fresh global route of changed nets on run 104 and sign-off (extracted; func setup at SS; hold at FF; SIGNOFF PASS; flat timing passes),1,28655,,15.4,0,4.1,,0,5226.8,1.1,105_top_route_eco_fresh.rst
 105,urc_top_eco_a,revision A top on run 105 with run 103 partition views and sign-off (SIGNOFF FAIL on goals; frozen open; tool rows),1,,,15.4,0,4.1,,0,5226.8,,105_top_route_eco_fresh.rst
+105,urc_top_eco_b,revision B top on run 105 with run 106 partition views and sign-off (SIGNOFF FAIL on goals; frozen open; tool rows),1,,,15.4,0,4.1,,0,5226.8,,105_top_route_eco_fresh.rst
 106,urc_part_eco_b,revision B derived again on run 102 with the eco resizer mend and sign-off (extracted; func setup at SS; hold at FF; SIGNOFF PASS),1,,,6.5,0,6.4,,0,11913,,106_part_eco_b_rebuilt.rst

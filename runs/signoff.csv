@@ -98,3 +98,23 @@ urc_top_eco_a,synth_cells,17287
 urc_top_eco_a,timed_endpoints,25196
 urc_top_eco_a,update_cycles_times_multipliers,39.74
 urc_top_eco_a,wire_length_um,868017
+urc_top_eco_b,bench_cycles,70506
+urc_top_eco_b,bench_re_cycles,8
+urc_top_eco_b,bench_rotation_multipliers,1
+urc_top_eco_b,bench_symbol_cycles,32840
+urc_top_eco_b,bench_update_cycles,39.74
+urc_top_eco_b,bench_update_latency_cycles,51
+urc_top_eco_b,cell_area_um2,5226.84
+urc_top_eco_b,core_area_um2,553211
+urc_top_eco_b,die_area_um2,553732
+urc_top_eco_b,excepted_endpoints,408
+urc_top_eco_b,exceptions,25
+urc_top_eco_b,hold_slack_ns,0.004096
+urc_top_eco_b,max_delays_ns,5.323
+urc_top_eco_b,period_ns,0.941
+urc_top_eco_b,power_mw,675.419
+urc_top_eco_b,setup_slack_ns,0.015388
+urc_top_eco_b,synth_cells,17287
+urc_top_eco_b,timed_endpoints,25196
+urc_top_eco_b,update_cycles_times_multipliers,39.74
+urc_top_eco_b,wire_length_um,868017

@@ -10,7 +10,7 @@ The final top of the mended RTL (run 105, signed off). The eight partitions are 
 
 The RTL of commit `104cf9a` stands frozen (specification, introduction). It mends four faults at the block's ports, each shown by a failing simulation and now covered by a test that fails without the mend: a free window slot kept its block's key for ever, so a cell's traffic after a pause of 128 to 255 frames was dropped (the sample buffer's slots now age, `aa346be`); a PRB that the message end cut inside its last section-link beat was written as a whole PRB; `ORDER_BREAK` lost a break when a `CELL_ENABLE` write met a message; and an AHB-Lite access hung while `clk_core` was stopped with the core reset asserted (`104cf9a`). Revision B's patch applies a pending `DD_THRESHOLD` at the first take from another slot or another frame (`faaeaac`). The unit benches, the vectors and the function checks of both levels and of revision B pass on these (lock, design, bench, mutants, coverage; figures in the commit messages and the verification manuals).
 
-Every layout of the mended RTL but the revisions' tops is signed off. The partition: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`), built from its floorplan in run 101 (`THREADS=12`) and finished by the partition's route ECO stage (`make part-route-eco`: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT or 60 ps at SS). Revision A's partition derived on it: run 103 (`SIGNOFF PASS`, 29 checks; `runs/103_part_eco_on_102.rst`). Revision B's: run 106 (`SIGNOFF PASS`, 29 checks; setup +6.5 ps, hold +6.4 ps; `runs/106_part_eco_b_rebuilt.rst`), after the eco learnt to repair again when its resizer stops on RSZ-3006, which had left one net over the slew limit in run 103. The top: run 105 (`SIGNOFF PASS`, 29 checks; setup +15.4 ps at SS, hold +4.1 ps at FF, worst slew 315.6 ps against 320 ps; `runs/105_top_route_eco_fresh.rst`), which is run 104's top (`runs/104_top_on_102.rst`, on run 102's views) through the top's route ECO at commit `a35ebfa`: delay buffers on the last hold misses, the M7 spacing rule on spans near the slew limit with their buffers moved to the partitions' edges, a fresh global route of the changed nets, and their detailed route in a session of its own that stops on any wire above M7. On run 105 the IR split (1.477% VDD, 1.451% VSS), the SLVT share (5.1% of the chip) and flat timing of both levels in both modes pass, and so does the scan shift of all 16 chains on the sign-off netlists (`make top-scan-shift`). The revisions' tops are run 105's top with each revision's partition views, and `signoff` cannot sign them off: it stops `frozen` on a top whose database is the base's own file, and the goal on cells added and moved has no figure without it (`tool:` rows in `signoff/pending`). Revision A's top run passes every other check (run 105); revision B's top run had not ended at the time of this commit.
+Every layout of the mended RTL but the revisions' tops is signed off. The partition: run 102 (`SIGNOFF PASS`, 28 checks; setup +5.6 ps at SS, hold +6.4 ps at FF; `runs/102_part_route_eco_split.rst`), built from its floorplan in run 101 (`THREADS=12`) and finished by the partition's route ECO stage (`make part-route-eco`: hold delay buffers in both modes, SLVT twins for slew, and a split of the loads of any net within 20 ps of the data slew limit and of any clock leaf over 55 ps at TT or 60 ps at SS). Revision A's partition derived on it: run 103 (`SIGNOFF PASS`, 29 checks; `runs/103_part_eco_on_102.rst`). Revision B's: run 106 (`SIGNOFF PASS`, 29 checks; setup +6.5 ps, hold +6.4 ps; `runs/106_part_eco_b_rebuilt.rst`), after the eco learnt to repair again when its resizer stops on RSZ-3006, which had left one net over the slew limit in run 103. The top: run 105 (`SIGNOFF PASS`, 29 checks; setup +15.4 ps at SS, hold +4.1 ps at FF, worst slew 315.6 ps against 320 ps; `runs/105_top_route_eco_fresh.rst`), which is run 104's top (`runs/104_top_on_102.rst`, on run 102's views) through the top's route ECO at commit `a35ebfa`: delay buffers on the last hold misses, the M7 spacing rule on spans near the slew limit with their buffers moved to the partitions' edges, a fresh global route of the changed nets, and their detailed route in a session of its own that stops on any wire above M7. On run 105 the IR split (1.477% VDD, 1.451% VSS), the SLVT share (5.1% of the chip) and flat timing of both levels in both modes pass, and so does the scan shift of all 16 chains on the sign-off netlists (`make top-scan-shift`). The revisions' tops are run 105's top with each revision's partition views, and `signoff` cannot sign them off: it stops `frozen` on a top whose database is the base's own file, and the goal on cells added and moved has no figure without it (`tool:` rows in `signoff/pending`). The top runs of both revisions pass every other check (run 105).
 
 On the RTL of commit `1abac77`, before the mends, these layouts were signed off: the partition of runs 086 and 095 (`SIGNOFF PASS`, 28 checks) and the top of run 099 (`SIGNOFF PASS`, 29 checks; setup +33.4 ps at SS, hold +2.3 ps at FF), with revision A's and B's partitions of run 098 (`SIGNOFF PASS`, 29 checks each). On run 099's top, flat timing of both levels failed hold at FF by 5.5 ps (functional mode) and 1.3 ps (shift mode), because the partition's fast view keeps the latest clock-to-output of each arc. The top flow's hold repair now takes the partitions' arcs 8% early (`87b5e98`), and on runs 104 and 105 no path out of a partition misses hold in flat timing. Release 1.0 is not declared.
 
@@ -45,7 +45,7 @@ The sizing parameter `ROTATION_MULTIPLIERS` is 1, the value nearest the planned 
 
 The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
-- The mended RTL (`104cf9a`) is signed off at the partition (run 102), in both revisions' partitions (runs 103 and 106) and at the top (run 105). Open: the revisions' tops, which are the base's final top with each revision's partition views, where `frozen` and the goal on cells added and moved stand open as `tool:` rows; revision A's top passes every other check (run 105), and revision B's top run had not ended at the time of this commit.
+- The mended RTL (`104cf9a`) is signed off at the partition (run 102), in both revisions' partitions (runs 103 and 106) and at the top (run 105). Open: the revisions' tops, which are the base's final top with each revision's partition views, where `frozen` and the goal on cells added and moved stand open as `tool:` rows; both revisions' tops pass every other check (run 105).
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
 - Flat timing of both levels passes whole on run 105 (`make flat-timing`, both modes at SS and FF; the worst hold is +2.6 ps at FF in the functional mode), so the `flat_timing` row has left `signoff/pending`. Run 099's misses at `u_part4`'s outputs (-5.5 ps), which came from the partition's fast view holding the latest clock-to-output of each arc, are gone since the top flow's hold repair derates the partitions' arcs 8% early. In run 099 the clock arrivals of the hub's gate groups spread 60 ps at FF against 22 ps at SS, since the groups are balanced at SS only; the spread of runs 104 and 105 has not been read.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; run 089 was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
