@@ -229,6 +229,7 @@ eco-ir-split-step:
 	$(PYTHON) scripts/check_ir_split.py --part $(ECO_PART_REPORT) --top $(ECO_TOP_REPORT) \
 	  || touch $(SIGNOFF_FAILED)/eco-$(ECO)-ir-split
 eco-targets-step:
+	mkdir -p build/eco_$(ECO)/urc_top/report
 	openroad -python -exit -no_init scripts/check_targets_top.py build/eco_$(ECO)/urc_top/6_final.odb \
 	  build/eco_$(ECO)/urc_part/6_final.odb | tee build/eco_$(ECO)/urc_top/report/targets.txt \
 	  || touch $(SIGNOFF_FAILED)/eco-$(ECO)-targets
