@@ -155,7 +155,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released
 Open items
 ----------
 
-Both levels of the RTL of commit ``104cf9a`` are signed off: the partition in run 102 (``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF) and the top in run 105 (``SIGNOFF PASS``, 29 checks, setup +15.4 ps at SS and hold +4.1 ps at FF, the worst slew 315.6 ps against 320 ps, routing and DRC clean). On run 105's top the scan shift, the IR split (1.477% on VDD and 1.451% on VSS against 2%), the SLVT check (5.1% of the chip) and flat timing of both levels in both modes (hold +2.6 ps at FF at worst) pass. The top's build does not repeat bit for bit from its clock tree's timing repair on (run 085). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+Both levels of the RTL of commit ``104cf9a`` are signed off: the partition in run 102 (``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF) and the top in run 105 (``SIGNOFF PASS``, 29 checks, setup +15.4 ps at SS and hold +4.1 ps at FF, the worst slew 315.6 ps against 320 ps, routing and DRC clean). On run 105's top the scan shift, the IR split (1.477% on VDD and 1.451% on VSS against 2%), the SLVT check (5.1% of the chip) and flat timing of both levels in both modes (hold +2.6 ps at FF at worst) pass. Neither level's build repeats bit for bit from its clock tree's timing repair on, where the placer's mirroring turns a few cells another way in a fresh build (runs 085 and 108). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------
@@ -175,7 +175,7 @@ The revision's own top stages run on ``ECO_TOP_THREADS`` threads (2 by default).
 
 Each part of a combined RE is rounded half to even instead of truncated. For the same weights and samples a part equals the base's or is one higher, so the base's mean offset of minus half an LSB is gone, and an LLR scaling in the demapper that corrects for that offset must drop the correction. Parts still saturate to 0x7FFF and 0x8000. A tie just below full scale (32,767.5) reads 0x7FFF and never wraps to 0x8000, and at the negative end -32,768.5 rounds to -32,768 and -32,768.75 saturates to -32,768. The slicer takes the rounded parts, so where a part lies within one LSB of a slicer threshold a decision, and with it the weights of later symbols, can differ from the base's. The format, order and timing of the ``dm_`` beats, the registers and the rules of use are those of the base.
 
-Revision A's partition, derived on run 102's base, is signed off (run 103: ``SIGNOFF PASS``, 29 checks, setup +5.5 ps at SS, hold +6.5 ps at FF), and its four-state simulation on its final netlist passes. The revision's top is the base's final top byte for byte (``make eco-a-top-same``). Its sign-off run on run 105 passes every check but two that the ``signoff`` command cannot judge on a top whose database is the base's own file, ``frozen`` and the goal on cells added and moved, which stand open (README, Open items).
+Revision A's partition, derived on run 102's base, is signed off (run 103: ``SIGNOFF PASS``, 29 checks, setup +5.5 ps at SS, hold +6.5 ps at FF), and its four-state simulation on its final netlist passes. The revision's top is the base's final top byte for byte (``make eco-a-top-same``). Its sign-off run (run 107) ends ``SIGNOFF OPEN``: every check passes but two that the ``signoff`` command cannot judge on a top whose database is the base's own file, ``frozen`` and the goal on cells added and moved, which stand open (README, Open items). The revision's scan shift, flat timing of both levels (hold +2.6 ps at FF at worst), IR split and SLVT share pass.
 
 Revision B
 ~~~~~~~~~~
@@ -200,4 +200,4 @@ Software writes the threshold into bits 7:0 with a word access, as for every par
 
 A core reset, or a reset of the partition alone, returns the register to 0x0000FFFF and loses a pending write, so software must write the threshold again after a core reset with the cell's other partition registers. A fabric reset leaves it as it is. Each write that takes effect holds the partition's updates once, at the slot boundary, for at most 1,257 cycles with ``re_ready`` high, while the sample window keeps filling. The U-plane order and the other rules of use do not change.
 
-Revision B's partition, derived on run 102's base, is signed off (run 106: ``SIGNOFF PASS``, 29 checks, setup +6.5 ps at SS, hold +6.4 ps at FF), and its four-state simulation on its final netlist passes. Its top views are built by ``make eco-b-top-views``, and the revision's top is the base's final top byte for byte (``make eco-b-top-same``). Its sign-off run on run 105 passes every check but ``frozen`` and the goal on cells added and moved, which stand open as for revision A (README, Open items).
+Revision B's partition, derived on run 102's base, is signed off (run 106: ``SIGNOFF PASS``, 29 checks, setup +6.5 ps at SS, hold +6.4 ps at FF), and its four-state simulation on its final netlist passes. Its top views are built by ``make eco-b-top-views``, and the revision's top is the base's final top byte for byte (``make eco-b-top-same``). Its sign-off run (run 107) ends ``SIGNOFF OPEN``, with every check passed but ``frozen`` and the goal on cells added and moved, which stand open as for revision A (README, Open items). The revision's scan shift, flat timing of both levels (hold +3.6 ps at FF at worst), IR split and SLVT share pass. Its partition's clock-to-output delay of ``cfg_rdata`` and ``cfg_rvalid`` is up to 7.4 ps longer than the base's, because of the threshold's read multiplexer.

@@ -426,7 +426,7 @@ The ``rounding`` run was seen to fail on four copies of the revision's RTL, each
    * - the dropped bits below the half ignored (``round_up`` = ``y[13] && y[14]``)
      - 225 errors, the first at symbol 3 subcarrier 2, (0, -116) against (1, -115)
 
-Not run for revision A: the gate-level check, and every check that needs the routed database of the revision. The equivalence check was tried with ``--only equiv`` and fails, because it compares the final netlist, which signoff writes from ``build/eco_a/urc_part/6_final.odb``, with the synthesized one, and that database does not exist before the ECO on the routed partition. The testbench runs on the RTL only.
+The runs above are on the RTL. The whole sign-off run of the revision's routed partition (run 103, ``SIGNOFF PASS``) adds the gate-level check (20 items), the equivalence of the final netlist with the revision's synthesized RTL (``equiv``, 6 items) and with its RTL (``rtl``, 7 items), and the frozen table (7 items, 158 cells added and none moved), and all of them pass. Its coverage is 97.7% of lines and 93.2% of branches, and its mutants check catches 29 of 30 mutants and 19 of 20 in control logic.
 
 Revision B
 ----------
@@ -611,7 +611,7 @@ The REs of ``threshold_reset`` that are not checked belong to the phases that it
 - the aged bit of window slot 12 with the key write's condition inverted in its clear, which only the idle aging exposes and the pause of the ``window`` run now catches (mutant 22 of the base, Coverage and mutants above)
 - the sequencer's busy flag ignored in the lane chosen for an issue, while the flag still decides whether an issue is made. At N = 1 the rotation always picks the block that issued three decisions ago, 120 cycles back, and an update is in flight for only 57 cycles.
 
-The equivalence check was not run. It compares the final netlist with the synthesized one, and the revision's routed database does not exist yet (a run with ``--only equiv`` stops on the missing ``build/eco_b/urc_part/6_final.odb``). The gate-level runs, the scan shift simulation and every timing and layout check of the revision have not been run either.
+The whole sign-off run of the revision's routed partition (run 106, ``SIGNOFF PASS``) adds the gate-level check (24 items), the equivalence of the final netlist with the revision's synthesized RTL (``equiv``, 6 items) and with its RTL (``rtl``, 7 items), and the frozen table (7 items, 205 cells added and none moved), and all of them pass. Its coverage is 97.6% of lines and 93.2% of branches, and its mutants check catches 30 of 30 mutants and 19 of 20 in control logic. The scan shift of the revision's partitions passes within the top's scan shift simulation on the revision's sign-off netlists (run 107).
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -112,3 +112,6 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 105,urc_top_eco_a,revision A top on run 105 with run 103 partition views and sign-off (SIGNOFF FAIL on goals; frozen open; tool rows),1,,,15.4,0,4.1,,0,5226.8,,105_top_route_eco_fresh.rst
 105,urc_top_eco_b,revision B top on run 105 with run 106 partition views and sign-off (SIGNOFF FAIL on goals; frozen open; tool rows),1,,,15.4,0,4.1,,0,5226.8,,105_top_route_eco_fresh.rst
 106,urc_part_eco_b,revision B derived again on run 102 with the eco resizer mend and sign-off (extracted; func setup at SS; hold at FF; SIGNOFF PASS),1,,,6.5,0,6.4,,0,11913,,106_part_eco_b_rebuilt.rst
+107,urc_top_eco_a,sign-off again with signoff 1.6d on run 105's top with run 103's partition views and revision checks (SIGNOFF OPEN: frozen and goals on tool rows; flat timing; scan shift; IR split and SLVT pass),1,,,15.4,0,4.1,,0,5226.8,,107_top_revisions_open.rst
+107,urc_top_eco_b,sign-off again with signoff 1.6d on run 105's top with run 106's partition views and revision checks (SIGNOFF OPEN: frozen and goals on tool rows; flat timing; scan shift; IR split and SLVT pass),1,,,15.4,0,4.1,,0,5226.8,,107_top_revisions_open.rst
+108,urc_part,fresh clone of ee33995 rebuilt to detailed route and stopped (equal to run 102 up to the tree sinks; the tree repair mirrors 3 cells another way),1,,,,,,,,,,108_part_clone_repeat.rst
