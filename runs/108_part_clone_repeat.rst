@@ -40,10 +40,10 @@ The stage ends with ``detailed_placement`` and ``optimize_mirroring``. It was ru
    * - the session in the clone's folder
      - MY, R0
      - R0
-   * - ``optimize_mirroring`` alone on the written database, four sessions at 1 and 12 threads
+   * - ``optimize_mirroring`` alone on the written database, five sessions in two folders at 1 and 12 threads
      - MY, R0
      - MY
 
-The two flops turn together, and the gate on its own. ``optimize_mirroring`` therefore chooses the mirror of these cells by the state of the session, not only by the database, while every other step of the stage repeats. Whether the mirroring in a session of its own repeats in every folder was not tried. The top's tree repair ends with the same two commands, and run 085's flipped scan flop came from that stage, so the same cause is likely there; it has not been shown at the top.
+The two flops turn together, and the gate on its own. ``optimize_mirroring`` therefore chooses the mirror of these cells by the state of the session, not only by the database, while every other step of the stage repeats. Alone in a session on the written database it repeated in every session tried, so a likely fix is to mirror in a session of its own. That was not tried on a whole build. The top's tree repair ends with the same two commands, and run 085's flipped scan flop came from that stage, so the same cause is likely there; it has not been shown at the top.
 
 A fix changes every later stage of both levels, and with it the signed-off layouts of runs 102, 103, 105 and 106. It was not made. The signed-off layouts stand as built, and a build from a fresh clone gives a partition that differs from run 102 in the orientation of a few cells and in everything routed after them.
