@@ -84,7 +84,7 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s), at `e698ec2` beside the partition's detailed route in 18.9 minutes (1,132 s), at `f1df11e` beside the partition's rebuild in 23.2 minutes (1,389 s), at `8be61d0` beside the top's rebuild and revision B's ECO route in 21.3 minutes (1,280 s), at `e0ab754` beside the top's route ECO and sign-off run in 19.3 minutes (1,161 s), at `a35ebfa` beside two sign-off runs in 29.4 minutes, and at `ee33995` beside revision A's top sign-off run in 19.3 minutes (1,159 s). The commits after `ee33995` change documents, run records and `signoff/pending` only.
+which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s), at `e698ec2` beside the partition's detailed route in 18.9 minutes (1,132 s), at `f1df11e` beside the partition's rebuild in 23.2 minutes (1,389 s), at `8be61d0` beside the top's rebuild and revision B's ECO route in 21.3 minutes (1,280 s), at `e0ab754` beside the top's route ECO and sign-off run in 19.3 minutes (1,161 s), at `a35ebfa` beside two sign-off runs in 29.4 minutes, at `ee33995` beside revision A's top sign-off run in 19.3 minutes (1,159 s), and at `eef9faf` alone in 17.2 minutes (1,033 s). The commits after `eef9faf` change this README only.
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
