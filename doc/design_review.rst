@@ -81,12 +81,12 @@ The plan was reviewed before design work against the requirements, by working co
      - The far end of E6 is about 650 um from the hub, not 500.
      - minor
      - At most 400 um of buffered wire per cycle, and a register slice on a longer feed.
-     - top placement timing (not yet run flat)
+     - the top's sign-off run of run 105 (setup +15.4 ps at SS) and flat timing of both levels on it (setup +12.5 ps at SS)
    * - DR-15
      - Hold buffers, taps and the clock tree add a point or two of utilization after the 46% start.
      - minor
      - 46% is taken on the synthesized netlist, and the final figure is reported beside it.
-     - floorplan check script (45.9% at the start), sign-off run of run 063 (48.7% routed)
+     - floorplan check script (46.0% at the start, run 101), final layout of run 102 (48.6% of the core in cells and SRAMs)
    * - DR-16
      - A halfword write to 0x202 also wrote the undefined lower half of the word.
      - minor
@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements, by working co
      - A counter read while it moves from 0x00FF to 0x0100 could return 0x01FF.
      - minor
      - Every register that core logic reads or updates lives on the core side behind one handshake.
-     - ``top:registers`` and ``top:malformed`` (counter reads in traffic), crossings check (not yet run)
+     - ``top:registers`` and ``top:malformed`` (counter reads in traffic), crossings check of the top's sign-off run of run 105
    * - DR-18
      - In a TDD cell with uplink in slots 4 and 9, antenna 3's last section of slot 4 is lost. Its blocks are retired only when slot 9's PRBs need their window slots, 2 ms late and tagged with the wrong slot's symbol.
      - serious
@@ -161,12 +161,12 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - A gate on the macro's write-enable pin adds hold paths into the SRAM.
      - minor
      - The skip (``fs_wr_skip``) clears the D inputs of the existing chip-enable and write-enable registers of the SRAM wrappers and nothing else; the address select keeps the write-back's valid. Run 096 gated the shared write valid, which also selects the address, and its rebuilt address select missed setup by 151.4 ps.
-     - revision B's partition sign-off run of run 098: hold +4.4 ps at FF on every endpoint, the macros' pins among them, and ``SIGNOFF PASS``
+     - revision B's partition sign-off run of run 106: hold +6.4 ps at FF on every endpoint, the macros' pins among them, and ``SIGNOFF PASS``
    * - E-7
      - New sinks on a clock leaf that also clocks port registers move the partition's boundary timing under the top's frozen tree.
      - minor
      - New flops stay off such leaves, each revision's timing views are compared with the base's at every port, and the top is signed off again on each revision's views.
-     - the views' comparison at every port (A at most 0.61 ps, B at most 11.9 ps, run 098); revision A's top sign-off run and revision B's top ``slack`` check on their own views read setup +33.4 ps and hold +2.3 ps, as the base (run 098); B's whole top run has not been made
+     - the views' comparison at every port (A at most 2.2 ps, B at most 7.4 ps, run 107); both revisions' top sign-off runs on their own views read setup +15.4 ps and hold +4.1 ps, as the base's, and flat timing of each passes (run 107)
    * - E-8
      - The bridge might not decode the new partition word.
      - minor
@@ -176,4 +176,4 @@ The plan of the two late changes (revision A, rounding of the combined output, a
      - The top's revision run could read the base partition's netlist and GDS and still pass.
      - minor
      - The top's revision run checks by digest that its partition netlist and GDS are the revision's own.
-     - revision A's top sign-off run and revision B's top ``slack`` check of run 098, each reading its revision's views from its own folder
+     - both revisions' top sign-off runs of run 107, each reading its revision's views from its own folder

@@ -223,9 +223,15 @@ In run 090 the stage took 6 minutes. Its repair inserted 58, 10 and 8 buffers in
 
 Detailed routing is followed by a repair on the routed wires, extracted in a session of their own (``make top-route-repair``). Every change there swaps a cell for its twin of another threshold, which has the same outline and pins, so the wires stay as they are. Gates of failing setup paths move to SLVT; the drivers of pins over the slew limit move to SLVT too, since a wire across a partition can have no repeater over it; and a gate on a hold path under 2 ps of slack, with the test pins free, moves to a slower threshold while the setup slack through it stays above 5 ps. A path with no gate, such as a scan hop from one flop's output straight into the next one's scan input, slows its launch flop instead, whose twin of the slower threshold has a longer clock-to-output delay. On run 087's routed database this took the one hold miss at FF, a scan hop in the merge, from -1.3 ps to +2.3 ps with 12 swaps. On run 082's routed database this took setup from -135.6 to -92.6 ps (12 gates), moved 187 slew drivers, and took hold from -14.6 to -9.5 ps (25 gates), in a little over a minute. A hold repair with delay cells placed 25 cells there, but the incremental detailed route then took 35 minutes for its first pass over the die and left 81 violations, so the threshold swaps come first.
 
-The misses that the swaps leave are mended by an ECO stage on the routed database (``flow/top/route_eco.tcl``, stage ``6_4_route_eco``), on the same extracted wires. Every signal net whose slew there comes within 15% of the limit (272 ps of 320 ps at SS) takes the slew plan's M7 spacing rule. A net already over the limit whose one load is a buffer on the far side of a partition also has that buffer moved to the partition's edge (its outline's edge nearest the buffer, on the side away from the driver), so that the span ends where the partition does; the detailed placer then legalises it within 10 um, and the moved buffer's nets are routed again with the others. The nets lose their wires and are routed again, with guides from a global route of the whole design and the rules set after it, as in the slew plan. On run 090's routed database, 33 nets took the rule. With the rule alone (run 092) the detailed router went from 48 violations after its first pass to none after its fifth, in 62 minutes on 12 threads, and the worst pin came down from 392.8 to 365.0 ps on a straight M7 wire of 244 um from the channel below ``u_part2`` to ``wire375``, a repeater 62 um into the hub, with one other pin at 320.2 ps. Run 093 gave the nets over the limit a rule of twice the M7 width (0.064 um) in place of the move, and the router again ended with no violation (98 violations after its first pass, none after its fifth, 56 minutes), but the two pins read 365.0 and 320.3 ps: extraction takes each layer's resistance per length whatever the wire's width (3,279 ohm for the 244 um net, 13.4 ohm/um), so a wider wire gains nothing that sign-off can see, and the wide rule was dropped. The move replaces it. On run 090's route repair database, a trial of the stage up to its route (stopped before the router) moved ``wire375`` 62.5 um to ``u_part2``'s north edge and three other buffers 6 to 10 um, legalised with at most 4.3 um of displacement, and left 47 nets to route; the move has not been routed or timed yet. The stage also routes again the two scan enable nets of the hub on which the sign-off of run 090 found a corner spacing on M3 that the router had not reported; in run 093 the router reported no violation on them, and the sign-off's routing check has not been run on that route.
+The misses that the swaps leave are mended by a route ECO on the routed database, on the same extracted wires, in two stages: ``6_4_1_route_eco_gr`` (``flow/top/route_eco.tcl``) makes the edits and a global route, and ``6_4_route_eco`` (``flow/top/route_eco_detail.tcl``) makes the detailed route. Its edits are these.
 
-The stage can also mend hold with delay cells (``TOP_ROUTE_ECO=1``). Every cell already placed is locked, each endpoint whose hold slack is under 4 ps gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again. The nets whose pins changed and the signal nets of the old cells that abut a new one are routed again with the rest. A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231. It names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times. In run 088 this part placed 41 delay buffers on 29 endpoints, and the route of their 146 nets ended with 169 violations in the channel of feed 5's hub stage (112 of them shorts on M2 and M3), which 64 iterations did not clear, so it was off by default until run 104, whose route repair left one hold miss inside the top (a merge register's output into the scan input of feed link 7's first stage, -3.6 ps at FF, found by flat timing too) and ten more endpoints within the 4 ps margin. It is now on by default (``TOP_ROUTE_ECO=0`` turns it off); on run 104's database it placed 16 delay buffers on 12 endpoints, whose route has not been made yet.
+- Slew. Every signal net whose slew comes within 15% of the limit (272 ps of 320 ps at SS) takes the slew plan's M7 spacing rule. A net over the limit whose one load is a buffer on the far side of a partition has that buffer moved to the partition's edge nearest it, on the side away from the driver, so that the span ends where the partition does, and the buffer that drives the span moves to the partition's other edge in line with it. The detailed placer legalises the moved buffers within 10 um. A wider wire would gain nothing, since extraction takes each layer's resistance per length whatever the wire's width (run 093).
+- Hold (``TOP_ROUTE_ECO=1``, the default; ``TOP_ROUTE_ECO=0`` turns it off). Every cell already placed is locked. Each endpoint whose hold slack is under 4 ps gets up to three ``BUFx2`` ahead of its pin, beside it, and a buffer that takes the endpoint's setup slack under 10 ps is taken out again.
+- The two scan enable nets of the hub, ``net5405`` and ``net5406``, are routed again, because the router once left them corner to corner on M3 (M3.S.6) without reporting it (run 090).
+
+The nets whose pins changed, the nets of the moved buffers and the signal nets of the old cells that abut a new or moved cell lose their wires. A global route of the whole design, with the global route stage's layers and derating, then gives their guides, and the spacing rule is set after it, as in the slew plan. The nets lose their wires before that global route, because the global router follows a net's remaining wires. The detailed route runs in a session of its own that loads the top's layers, M2 to M7, as the flow's route stage does, and the stage fails on any wire above M7 (``flow/top/wire_layers.tcl``). A new cell can take the access points of its neighbour's pins, and the router then stops on DRT-1231 and names the pin only in its log, so the stage keeps each attempt's log, destroys the wires of the nets named there and routes again, up to four times.
+
+On run 104's database (run 105) the stage gave 24 nets the rule, moved four far buffers and their four drivers, and placed 16 delay buffers on 12 endpoints with none taken out, and 117 nets were routed again. The detailed route took 50.5 minutes on 12 threads, from 548 violations after its first pass to none, with no wire above M7. The sign-off run of run 105 passes, with the worst slew 315.6 ps against 320 ps at SS and hold +4.1 ps at FF.
 
 The supply uses M1 and M2 rails under the top's rows, M7 straps between the signal tracks, and a mesh on M8 and M9. The partitions bring their supply up to M6, and the M7 straps reach those pins through V6 arrays. No top strap is placed on M3 to M6, so the partitions keep those layers whole.
 

@@ -8,7 +8,7 @@ Placement and pins
 
 The block is an L-shaped die of 482.328 um by 1,148.040 um (413,357 um2). Its north-east quarter, 247.104 um by 568.080 um, is left out for the fronthaul MAC, which abuts the notch. The U-plane input pins lie on the notch's west-facing inner edge, so the MAC's AXI4-Stream master must sit against that edge. The other ports lie on the west edge, from north to south in this order: the AHB-Lite port with ``clk_fab`` and ``rst_fab_n``, the test ports, ``clk_core`` and ``rst_core_n``, and the demapper link. Every pin is on M4. Signals route on M2 to M7 inside the block, and M8 and M9 carry its power mesh.
 
-The supply comes from a bump array over the whole L. Each rail has a 16 um bump on every other M9 strap of its own, every 43.2 um along the strap, and the feed points are listed in the top's sign-off configuration. The chip's bump map must provide them. The static IR-drop limit of 2% per rail is shared out as 0.5% inside a partition and 1.5% from the bumps to the partitions' pins and the top's own cells. The power on the top's workload is 672.9 mW with the eight partitions (runs 084 and 085). It is an estimate, since the SRAM views are typical only.
+The supply comes from a bump array over the whole L. Each rail has a 16 um bump on every other M9 strap of its own, every 43.2 um along the strap, and the feed points are listed in the top's sign-off configuration. The chip's bump map must provide them. The static IR-drop limit of 2% per rail is shared out as 0.5% inside a partition and 1.5% from the bumps to the partitions' pins and the top's own cells. The power on the top's workload is 674.97 mW with the eight partitions (run 105). It is an estimate, since the SRAM views are typical only.
 
 Hand-off views
 --------------
@@ -60,7 +60,7 @@ The views are written from the final database of each level. ``make part-views``
      - 0.70 V
      - 25 C
 
-Each Liberty view is a timing model of the routed level with its extracted parasitics. It is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers (``urc_part_view.sdc``, ``urc_top_view.sdc``). The top's models include the partitions through the partition's model of the same corner. The platform has one set of extraction rules, so each SPEF serves every corner. Each arc of a view has one table, which holds the latest delay, so a hold check made on a view is optimistic: on run 099's top the partition's fast view puts ``re_data[60]`` 241.7 ps after ``clk_core``, while the flat path takes 225.2 ps, and flat timing fails hold there by 5.5 ps where the top's own analysis reads +10.8 ps. Hold at the block's boundary should be judged flat, or with a margin of 20 ps on the views.
+Each Liberty view is a timing model of the routed level with its extracted parasitics. It is written in a session of its own with only its corner's libraries loaded, from the functional constraints without their input drivers (``urc_part_view.sdc``, ``urc_top_view.sdc``). The top's models include the partitions through the partition's model of the same corner. The platform has one set of extraction rules, so each SPEF serves every corner. Each arc of a view has one table, which holds the latest delay, so a hold check made on a view is optimistic. Hold at the block's boundary should be judged flat, or with a margin of 20 ps on the views.
 
 The SDC files take their port budgets from the mean clock arrival at the port registers. They source the procedure ``at_mean_arrival`` from the installation of the ``signoff`` command (``/opt/signoff/sdc.tcl``), so a tool that reads them needs that file. A flat analysis of the block reads ``urc_top.v``, ``urc_part.v``, the top's SPEF and the partition's SPEF for each of the eight instances, as ``make flat-timing`` does. Fill and tap cells have no Liberty cell and are removed from the netlists before they are linked.
 
@@ -74,7 +74,7 @@ The views are built from a checkout with the tools that the README lists. The pa
    make part-views THREADS=12
    make top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12
 
-Each level takes about two hours, and its detailed route peaks near 32 GB. Every stage is redone only when the content of its inputs changes. ``make signoff`` builds both levels and then runs the sign-off of each and the project's own checks (scan shift, four-state simulation, flat timing and the IR-drop split). Rebuilt from a fresh clone in run 085, the partition's views equal run 083's in content and its GDS compares equal. The top repeats run 084 up to the timing repair after its clock tree, where one scan flop comes out flipped, and its routes and hold figures then differ slightly.
+Each level takes about two hours, and its detailed route peaks near 32 GB. Every stage is redone only when the content of its inputs changes. ``make signoff`` builds both levels and then runs the sign-off of each and the project's own checks (scan shift, four-state simulation, flat timing and the IR-drop split). A build from a fresh checkout does not repeat the delivered layouts bit for bit (Open items).
 
 Timing budgets
 --------------
@@ -167,7 +167,7 @@ Revision A
 
 Revision A changes the rounding of the partition's combined output and nothing else (specification, Revision A: rounding of the combined output). The top's layout, netlist, ports and registers are the base's, and all eight instances take the revision's partition.
 
-``make eco-a-views`` writes the revision's partition views into ``build/eco_a/urc_part/views/``, and ``make eco-a-top-views`` writes the top's into ``build/eco_a/urc_top/views/``. The views have the base's file names. The top's database, DEF and netlist are copied from the base's final top, and its GDS, SPEF and Liberty views are written again, so that its GDS holds the revision's partition in every instance and its Liberty views take the revision's partition views. The target passes through the base's own targets, whose stages are redone only when their inputs or commands change, so it must be given the thread counts that built the base's top (runs 089 and 099)::
+``make eco-a-views`` writes the revision's partition views into ``build/eco_a/urc_part/views/``, and ``make eco-a-top-views`` writes the top's into ``build/eco_a/urc_top/views/``. The views have the base's file names. The top's database, DEF and netlist are copied from the base's final top, and its GDS, SPEF and Liberty views are written again, so that its GDS holds the revision's partition in every instance and its Liberty views take the revision's partition views. The target passes through the base's own targets, whose stages are redone only when their inputs or commands change, so it must be given the thread counts that built the base's top (runs 104 and 105)::
 
    make eco-a-top-views TOP_THREADS=8 TOP_ROUTE_THREADS=12
 

@@ -5,7 +5,7 @@ Gordonite-URC is the uplink U-plane RLS combiner of an O-RAN distributed-unit ac
 
 The top level ``urc_top`` parses O-RAN U-plane sections from the fronthaul MAC, steers each cell to its own partition, merges the combined REs of all cells onto one demapper link and holds the AHB-Lite configuration port. The partition ``urc_part`` is hardened once and placed eight times (``u_part0`` to ``u_part7``). Ports, registers and link formats are given in the Interface manual; this document gives the function behind them, the fixed-point arithmetic, the schedule, and the floorplan and clocking.
 
-The RTL is frozen at commit ``83a720a``. Its last changes came from the partition's rtl check, which found two registers that duplicated others (the DMRS generator's odd identity and the weight applier's last-RE count), and from the top's four-state simulation, which found ``dm_last`` unknown after reset. Any later RTL change needs a reason from a report, a review row or a failing test, and the bench's coverage check runs with every landing from the freeze on. One change came after it: the assertions of the engine, sample buffer, sequencer, factor store, ingest FIFO and parser wait until a reset has acted (commits ``5c099ae`` and ``c8012db``, merged in ``1abac77``), because the top's gate-level sign-off runs stopped at time 0 on them from random register values before any reset. The partition's synthesized netlist changed with it, from 72,129 to 72,079 cells (run 083). Four faults at the block's ports, each shown by a failing simulation, changed it again: the sample buffer's slots now age (commit ``aa346be``), and the parser's cut sections and order count and the bridge's view of a core reset with ``clk_core`` stopped were mended in commit ``104cf9a``. The RTL of commit ``104cf9a`` stands frozen from then on.
+The RTL of commit ``104cf9a`` is frozen. Any RTL change needs a reason from a report, a review row or a failing test, and the bench's coverage check runs with every landing.
 
 .. contents::
    :local:

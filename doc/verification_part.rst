@@ -259,10 +259,12 @@ Every run passes on the RTL, built by Verilator 5.046 with ``-O3`` and run on on
 
 The longest symbol is the first pair (DMRS symbol 2 to data symbol 3), 40 cycles above the 32,760 of 819 updates at 40 cycles. The two later pairs take 65,520 cycles together. Before the size was set, every run also passed at N = 2, with ``update_cycles`` at 20.000 and the other figures as above. At N = 3 (tried on a copy of the RTL) the sequencer's elaboration assertion stops every run, as the specification excludes that size without 8-cycle rows.
 
-On the flow's synthesized netlist at N = 1, the sign-off gate-level check passes all nine runs from three random starts and from all ones (about 36 s a start), as it did at N = 2. That check was made before the ``window`` run gained its aging phases and its pause, and has not been repeated since. The final netlist has not been simulated, because no routed database exists yet.
+In the sign-off run of run 102, on the RTL of commit ``104cf9a``, the gate-level check passes all nine runs on the synthesized netlist and on the final netlist, each from three random starts and from all ones (18 items).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off run of run 102, on the RTL of commit ``104cf9a``, the coverage check counts 97.5% of lines (1,632 of 1,673) and 93.0% of branches (629 of 676), and the mutant check catches 29 of the 30 mutants of its full draw, with one more proved equivalent and one set aside (three that the check's rule set aside were drawn again), and 19 of 20 control mutants, with one more proved equivalent. The survivors are mutants 18 and 92 (below). The rest of this section gives how the bench came to these figures.
 
 The function checks were run as ``signoff run signoff/urc_part.toml -j 3 --only lock,design,bench,mutants,coverage``, once on the testbench and vectors of commit ``08ce571`` and once after the third reset of the ``reset`` run was added, and within ``make ci`` with the same figures. Every run passes every check at N = 1.
 

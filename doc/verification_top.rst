@@ -253,6 +253,8 @@ The longest AHB-Lite data phase was 13 ``clk_fab`` cycles (12 wait states, in a 
 Mutants
 ~~~~~~~
 
+In the top's sign-off run of run 105, on the RTL of commit ``104cf9a``, the mutant check catches 30 of the 30 mutants of its full draw and 18 of 20 control mutants, one more proved equivalent in each, and the two control survivors are 100 and 104 (below). The coverage check there counts 98.39% of lines (2,201 of 2,237) and 95.33% of branches (878 of 921), and the gate-level check passes all 16 items. The rest of this section gives how the bench came to catch them.
+
 On the earlier testbench the signoff mutant check of the top caught 25 of the 30 mutants of its full draw, short of its bar of 85%, and passed its control draw. The five survivors of the full draw and one control survivor now fail a run of the bench. Each was rerun alone on a bench built from the mutant check's netlist with the current testbench, on which the same runs pass with no mutant on.
 
 .. list-table::
@@ -396,52 +398,40 @@ The generator checks the run before it writes it. In each of the three slots tha
 
 The generator was seen to stop on each check: with 212 in place of 211 it stops on the missing update of slot 0 with that error, and with the specified rule added to the wrong rules it stops because the beats stay the same.
 
-The function checks of both revisions were run on the revision's RTL with Verilator 5.046, and the base's bench was run again on the unchanged base vectors:
+Each revision's top is checked by its whole sign-off run on the revision's RTL, netlists and routed database (run 107, ``signoff`` 1.6d, Verilator 5.046):
 
 .. code-block:: sh
 
    make eco-a-source eco-b-source
-   signoff run signoff/urc_top_eco_a.toml -j 2 --only lock,design,bench,coverage,mutants --out build/eco_topbench/fn_a
-   signoff run signoff/urc_top_eco_b.toml -j 2 --only lock,design,bench,coverage,mutants --out build/eco_topbench/fn_b2
-   signoff run signoff/urc_top.toml -j 2 --only bench --out build/eco_topbench/base_bench
+   signoff run signoff/urc_top_eco_a.toml -j 8 --record
+   signoff run signoff/urc_top_eco_b.toml -j 8 --record
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (run 107)
      - revision A
      - revision B
-     - base
-   * - runs passing
+   * - bench runs passing
      - 8 of 8
      - 9 of 9
-     - 8 of 8
-   * - simulation time of all runs (s)
-     - 24.9
-     - 25.0
-     - 21.8
+   * - gate-level items passing (synthesized and final netlists)
+     - 16 of 16
+     - 18 of 18
    * - lines covered
-     - 98.47% (2,188 of 2,222)
-     - 98.49% (2,211 of 2,245)
-     - not run
+     - 98.39% (2,205 of 2,241)
+     - 98.41% (2,231 of 2,267)
    * - branches covered
-     - 95.36% (864 of 906)
-     - 95.43% (878 of 920)
-     - not run
+     - 95.33% (878 of 921)
+     - 95.41% (894 of 937)
    * - mutants of the full draw caught
      - 30 of 30, one more proved equivalent
      - 30 of 30, one more proved equivalent
-     - not run
    * - control mutants caught
-     - 17 of 20, one more proved equivalent
      - 18 of 20, one more proved equivalent
-     - not run
+     - 18 of 20, one more proved equivalent
 
-Every check run passes, and the workload gives the base's figures in both revisions (``update_cycles`` 39.74, ``re_cycles`` 8.00, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,840). ``threshold`` takes 15 us of simulated time. No line or branch that revision B adds is among the uncovered ones. No mutant of revision A's draw falls in the rounding. The control survivors were 93, 100 and 104 of the base in revision A, and 100 and 104 in revision B, where ``threshold`` caught 93 on its last read of cell 2's ``PEAK_ERROR`` (0x000003DB against 0x000003FF). That read follows symbol 4 of frame 1, which publishes the peak of symbol 3, and the error of symbol 3's last RE is below its peak. No read of the base's runs then met such a symbol on cell 2 (Mutants), so mutant 93 was wrongly listed as equivalent. Revision B's first run left mutant 7 alive, the decode of ``DD_THRESHOLD`` inverted in ``u_part6``, so that every other word's write lands in the threshold. No run then wrote another word of that page and read the threshold back. ``threshold`` now writes ``FORGET`` on every page and reads every page's ``DD_THRESHOLD``, and the mutant fails it on the read of cell 6 (0x8000FFE1 against 0x0000FFFF).
-
-With the extended ``subframes`` run, ``signoff run signoff/urc_top_eco_a.toml -j 2 --only lock,design,bench,coverage,mutants`` and the same command on ``signoff/urc_top_eco_b.toml``, under the 3.5 GB limit of the base's run in Mutants, pass every check. Mutant 93 fails ``subframes`` in both revisions with the base's values (0x0000040F against 0x0000043F). Their proofs of equivalence stopped for lack of memory as the base's did, so each catches 29 of 30 mutants of its full draw and 17 of 20 control mutants, with 100, 104 and 107 as the control survivors. Lines and branches covered are 98.47% and 95.36% in revision A and 98.49% and 95.43% in revision B.
-
-Not run for either revision: the gate-level runs and every check that needs the revision's netlist or routed database. The mutants check of the top needs about 9 GB at its peak, in the proof that a mutant is equivalent.
+The workload gives the base's figures in both revisions (``update_cycles`` 39.74, ``re_cycles`` 8.00, ``update_latency_cycles`` 51, ``symbol_cycles`` 32,840). ``threshold`` takes 15 us of simulated time. No line or branch that revision B adds is among the uncovered ones, and no mutant of revision A's draw falls in the rounding. The control survivors are 100 and 104, as in the base (Mutants). Control mutant 93 is caught by ``subframes`` in revision A and by ``threshold`` in revision B, on the last read of cell 2's ``PEAK_ERROR``; in ``threshold`` that read follows symbol 4 of frame 1, which publishes the peak of symbol 3, and the error of symbol 3's last RE is below its peak. Mutant 7 of revision B inverts the decode of ``DD_THRESHOLD`` in ``u_part6``, so that every other word's write lands in the threshold; ``threshold`` writes ``FORGET`` on every page and reads every page's ``DD_THRESHOLD`` to catch it, and it fails on the read of cell 6. The mutants check of the top needs about 9 GB at its peak, in the proof that a mutant is equivalent.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
