@@ -155,7 +155,7 @@ In scan shift ``test_mode`` and ``scan_en`` are 1, both resets are held released
 Open items
 ----------
 
-Both levels of the RTL of commit ``104cf9a`` are signed off: the partition in run 102 (``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF) and the top in run 105 (``SIGNOFF PASS``, 29 checks, setup +15.4 ps at SS and hold +4.1 ps at FF, the worst slew 315.6 ps against 320 ps, routing and DRC clean). On run 105's top the scan shift, the IR split (1.477% on VDD and 1.451% on VSS against 2%), the SLVT check (5.1% of the chip) and flat timing of both levels in both modes (hold +2.6 ps at FF at worst) pass. Neither level's build repeats bit for bit from its clock tree's timing repair on, where the placer's mirroring turns a few cells another way in a fresh build (runs 085 and 108). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
+Both levels of the RTL of commit ``104cf9a`` are signed off: the partition in run 102 (``SIGNOFF PASS``, 28 checks, setup +5.6 ps at SS and hold +6.4 ps at FF) and the top in run 105 (``SIGNOFF PASS``, 29 checks, setup +15.4 ps at SS and hold +4.1 ps at FF, the worst slew 315.6 ps against 320 ps, routing and DRC clean). On run 105's top the scan shift, the IR split (1.477% on VDD and 1.451% on VSS against 2%), the SLVT check (5.1% of the chip) and flat timing of both levels in both modes (hold +2.6 ps at FF at worst) pass. Neither level's build repeats bit for bit from its clock tree's timing repair on, where the placer's mirroring turns a few cells another way in a fresh build (runs 085 and 108). The top's worst setup path ends on the enable of a clock gate that the tree builder cloned onto another partition's branch without balancing it, so its 11 registers are clocked about 280 ps early at SS (run 109). Two partition mutants and two top control mutants survive, and each is explained in the verification manuals as unreachable at its level. The chip holds 595,839 synthesized cells, about 2.5 times the requirements' estimate of 238,000 (specification, Partition size).
 
 Revisions
 ---------

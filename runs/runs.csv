@@ -115,3 +115,4 @@ run,level,stage,rotation_multipliers,cells,utilization_pct,wns_ps,tns_ps,hold_ps
 107,urc_top_eco_a,sign-off again with signoff 1.6d on run 105's top with run 103's partition views and revision checks (SIGNOFF OPEN: frozen and goals on tool rows; flat timing; scan shift; IR split and SLVT pass),1,,,15.4,0,4.1,,0,5226.8,,107_top_revisions_open.rst
 107,urc_top_eco_b,sign-off again with signoff 1.6d on run 105's top with run 106's partition views and revision checks (SIGNOFF OPEN: frozen and goals on tool rows; flat timing; scan shift; IR split and SLVT pass),1,,,15.4,0,4.1,,0,5226.8,,107_top_revisions_open.rst
 108,urc_part,fresh clone of ee33995 rebuilt to detailed route and stopped (equal to run 102 up to the tree sinks; the tree repair mirrors 3 cells another way),1,,,,,,,,,,108_part_clone_repeat.rst
+109,urc_top,clock arrival of the register groups on run 105 read (make clock-groups); frozen tried again on both revisions' tops (still refused by signoff 1.6d),1,,,,,,,,,,109_top_clock_groups.rst

@@ -72,6 +72,22 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_DIR)/urc_top.v $(FLAT_DIR)/urc_part.v
 	grep -q "^FLAT TIMING" $(FLAT_DIR)/$*.log || echo "FLAT TIMING FAIL $*: no result in $(FLAT_DIR)/$*.log"; \
 	test $$status -eq 0 && grep -q "^FLAT TIMING PASS" $(FLAT_DIR)/$*.log
 
+# clock arrival of the top's register groups, one session a corner
+CLOCK_GROUPS_DIR ?= build/clock_groups
+CLOCK_GROUPS_VIEWS ?= build/urc_top
+.PHONY: clock-groups
+clock-groups: $(FLAT_DIR)/urc_top.v
+	@mkdir -p $(CLOCK_GROUPS_DIR)
+	@for corner in slow fast; do \
+	  CLOCK_GROUPS_CORNER=$$corner CLOCK_GROUPS_OUT=$(CLOCK_GROUPS_DIR)/$$corner.rpt CLOCK_GROUPS_VIEWS=$(CLOCK_GROUPS_VIEWS) \
+	    FLAT_TOP_NETLIST=$(FLAT_DIR)/urc_top.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SDC=constraints/urc_top_func.sdc \
+	    sta -no_splash -threads $(FLAT_THREADS) -exit scripts/clock_groups.tcl > $(CLOCK_GROUPS_DIR)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -h -e "^CLOCK GROUPS" -e "^Error" $(CLOCK_GROUPS_DIR)/$$corner.log; \
+	  grep -q "^CLOCK GROUPS $$corner:" $(CLOCK_GROUPS_DIR)/$$corner.log || { echo "CLOCK GROUPS FAIL $$corner: no result"; exit 1; }; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
 # static IR drop of both levels against the split of the limit
 ir-split:
 	$(PYTHON) scripts/check_ir_split.py --part $(PART_REPORT) --top $(TOP_REPORT)

@@ -45,7 +45,8 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 
 - The mended RTL (`104cf9a`) is signed off at the partition (run 102), in both revisions' partitions (runs 103 and 106) and at the top (run 105). Open: the revisions' tops, which are the base's final top with each revision's partition views, where `frozen` and the goal on cells added and moved stand open as `tool:` rows; both revisions' tops end `SIGNOFF OPEN` with every other check passed (run 107, `signoff` 1.6d, which still refuses `frozen` there).
 - Weaknesses found while mending, not changed: the decompressor still writes a PRB on its fourth or seventh beat whatever `ul_last` says, so only the parser keeps a cut PRB from it; the `ORDER_BREAK` race is covered by the parser's unit bench only, since the top model cannot apply a register write inside a message; after 2^20 idle cycles a late PRB with its slot's old key starts a new block (specified), and a corrupted frame number that is written can age other slots; the sample buffer's `verdict_same` term is redundant for an aged slot; the model ages a slot at once and the RTL within 35 cycles, which agree under the condition that the specification gives; the partition `window` run catches mutant 22 by its watchdog, 5,082 cycles (0.46%) under the bench's cycle limit, and its 2^20-cycle pause makes the gate-level runs of that run longer; revision B does not apply a pending threshold at a take of the same frame and slot as the last one after a pause of a multiple of 256 frames (specified); no bench measures back-to-back AHB-Lite transfers against real partitions, so the data-phase bound of the specification rests on the derivation and a probe harness.
-- Flat timing of both levels passes whole on run 105 (`make flat-timing`, both modes at SS and FF; the worst hold is +2.6 ps at FF in the functional mode). The partition's fast view keeps the latest clock-to-output of each arc, so the top flow's hold repair derates the partitions' arcs 8% early. The hub's clock gate groups are balanced at SS only, and their spread at FF on run 105 has not been read.
+- Flat timing of both levels passes whole on run 105 (`make flat-timing`, both modes at SS and FF; the worst hold is +2.6 ps at FF in the functional mode). The partition's fast view keeps the latest clock-to-output of each arc, so the top flow's hold repair derates the partitions' arcs 8% early. On run 105 the mean clock arrivals of the hub's gate groups spread 32.9 ps at SS and 31.7 ps at FF, and those of the feed links' gate groups 67.8 and 81.8 ps (`make clock-groups`, `runs/109_top_clock_groups.rst`).
+- The tree builder cloned feed 3's hub-stage gate `u_re_gate` onto `u_part6`'s branch (`clone_1_g_feed[3].u_link/g_stage[0].u_re_gate/u_icg`), without the pads of the taps, so its 11 registers are clocked about 280 ps before the others at SS (run 109). Its enable is the endpoint of the top's worst setup path (+15.4 ps at SS, run 105). Balancing it needs the top's tree built again and every later stage of the top and of both revisions' tops signed off again, which has not been done.
 - Every top stage's stamp holds its command with the thread count, so a target run with other `TOP_THREADS` or `TOP_ROUTE_THREADS` than the build rebuilds the top from its floorplan; the delivered top (runs 104 and 105) was built with `TOP_THREADS=8 TOP_ROUTE_THREADS=12`.
 - The top's route ECO (`flow/top/route_eco.tcl`, then `flow/top/route_eco_detail.tcl`) mends slew by default (`TOP_SLEW_ECO=1`): nets within 15% of the limit on the extracted wires take the M7 spacing rule, and a span over the limit has its buffer load moved to the edge of the partition it crosses and its driving buffer to the other edge in line with it. Its hold part (`TOP_ROUTE_ECO=1`) puts delay buffers on the endpoints within 4 ps of a hold miss (16 on 12 endpoints in run 105). The changed nets lose their wires before the ECO's global route, and the detailed route runs in a session of its own that stops on any wire above M7. Run 105's route ended with no violation. Its detailed route peaked at 35.6 GB beside a partition sign-off run.
 - Neither level's build repeats bit for bit. A fresh clone of the partition (run 108) equalled run 102 byte for byte up to the tree sinks, and its tree repair stage wrote three cells in other orientations (two scan flops of sample bank 1 and one gate). That stage's closing `optimize_mirroring` chooses the mirror of these cells by the session's state, not only by the database (`runs/108_part_clone_repeat.rst`). The top's tree repair ends the same way, and a fresh clone of the top flipped one scan flop after it (run 085), which the same cause likely explains. A fix changes every later stage of the signed-off layouts and has not been made, so a build from a fresh checkout gives layouts that differ from runs 102 and 105 in a few cells' orientation and in all routing after them.
@@ -86,6 +87,6 @@ which `.ci/run` calls after installing what is missing. It runs the unit benches
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
-Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, whose hold part `TOP_ROUTE_ECO=0` turns off), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. It was last run whole in run 085, before the revision steps were added, and took 1 hour 39 minutes on a build whose stages were all up to date; each level's build adds about 2 hours (runs 101 and 104). Each of its steps has been run on the delivered layouts (runs 102 to 107). There each revision top's sign-off run ends open on `frozen` and the goal on cells added and moved, which the command cannot judge on a top whose database is the base's own file; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for them. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
+Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, whose hold part `TOP_ROUTE_ECO=0` turns off), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make clock-groups` writes the mean clock arrival of each of the top's register groups at SS and FF, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. It was last run whole in run 085, before the revision steps were added, and took 1 hour 39 minutes on a build whose stages were all up to date; each level's build adds about 2 hours (runs 101 and 104). Each of its steps has been run on the delivered layouts (runs 102 to 107). There each revision top's sign-off run ends open on `frozen` and the goal on cells added and moved, which the command cannot judge on a top whose database is the base's own file; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for them. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
 The target check was seen to fail on the tree of run 031 (port registers 55 ps from the mean), and the scan shift and four-state simulations on the faults listed in the partition's verification plan.
