@@ -52,7 +52,7 @@ The rows of `signoff/pending`, each with its figure, are what is open. In short:
 - Neither level's build repeats bit for bit. A fresh clone of the partition (run 108) equalled run 102 byte for byte up to the tree sinks, and its tree repair stage wrote three cells in other orientations (two scan flops of sample bank 1 and one gate). That stage's closing `optimize_mirroring` chooses the mirror of these cells by the session's state, not only by the database (`runs/108_part_clone_repeat.rst`). The top's tree repair ends the same way, and a fresh clone of the top flipped one scan flop after it (run 085), which the same cause likely explains. A fix changes every later stage of the signed-off layouts and has not been made, so a build from a fresh checkout gives layouts that differ from runs 102 and 105 in a few cells' orientation and in all routing after them.
 - Late changes A and B: the ECO route routes only the changed nets in a scratch session with every other net held as special wires, written exactly as their shapes (`flow/part/eco_route.py`; doc/floorplan_part.rst, Physical ECO), and a revision's route repair leaves the gates of port paths as they are. The eco route's checker releases the held nets beside a marker between two routed nets, and the eco repairs the new nets again with their base cells free when its resizer stops on RSZ-3006 (revision A's eco output is unchanged by it, byte for byte). On the mended RTL both revisions' partitions are signed off (run 103, A: 158 cells added or moved; run 106, B: 205) and their four-state runs on their final netlists pass. Their timing views differ from run 102's by at most 2.2 ps in a table (A, clock to `re_data[63]` at SS) and 7.4 ps (B, clock to `cfg_rdata[4]` at FF, behind the threshold's read multiplexer), with no port or arc added or lost (`scripts/eco_compare_views.py`, run 107). `frozen` cannot judge a revision's top, whose database is the base's own file, because the command refuses a start database equal to the final one (`tool:` rows `urc_top_eco_a:frozen` and `urc_top_eco_b:frozen`, where it stands open); `make eco-a-top-same` and `make eco-b-top-same` stand in and compare the revision top's files with the base's byte for byte, and both pass on run 105. Each revision's flat timing (worst hold +2.6 ps for A and +3.6 ps for B, functional mode at FF), scan shift of all 16 chains, IR split and SLVT share pass (run 107).
 - `make signoff` has not been run whole from a clean checkout since run 085, and two fresh-clone builds of the top have not been compared (the top's flipped scan flop of run 085 is untraced); release 1.0 is not declared.
-- The partition's setup (+5.6 ps) and hold (+6.4 ps) slack at sign-off are thin (run 102), and so is the top's hold (+4.1 ps at FF, run 105) and worst slew (315.6 ps against 320 ps). Every stage of both levels and both revisions holds its stamp at commit `ee33995`.
+- The partition's setup (+5.6 ps) and hold (+6.4 ps) slack at sign-off are thin (run 102), and so is the top's hold (+4.1 ps at FF, run 105) and worst slew (315.6 ps against 320 ps). Every stage of both levels and both revisions holds its stamp at commit `b3020bf` (`make part-views`, `make top-views` and the four revision view targets with the thread counts above report every input unchanged).
 - The chip is about 2.5 times the requirements' estimate of 238,000 cells. On the mended RTL it holds 595,839 synthesized cells, the top's 17,287 (run 104) and eight partitions of 72,319 (run 101), and the planned sizes are corrected to the first synthesis (specification, Partition size).
 - Four mutants survive, each explained in the verification manuals as unreachable at its level: two in the partition (factor bank 1's unused idle reads, the sequencer's busy lane at N = 1) and two top control mutants (100, the DMRS generator's early `done`, and 104, the skid symbol of a partition behind a two-stage feed link, for which a property proof of the applier, link and merge is recorded). Top control mutant 93 is caught since the `subframes` run reads cell 2's `PEAK_ERROR` after a 256QAM symbol. One branch of the top's bridge core cannot be reached at the specified clocks and is excluded from coverage with its reason; the DMRS generator's default state is also unreachable and is counted as uncovered.
 - The setup threshold-swap loop of the route repair is written twice, once for each level (`flow/part/route_repair.tcl`, `flow/top/route_repair.tcl`).
@@ -83,7 +83,7 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed at commit `50d6079` beside a build of the top in 19.6 minutes (1,175 s), at `e947a7b` beside the top's detailed route in 23.5 minutes (1,407 s), at `21200e0` beside the top's ECO route in 24.1 minutes (1,447 s), at `726d867` beside the top's sign-off run in 18.1 minutes (1,084 s), at `0db1350` beside the partition's rebuild in 19.3 minutes, at `4f0d009` beside the top's global route and both revisions' ECO routes in 18.5 minutes, at `fce144f` beside a revision top's sign-off run in 20.7 minutes (1,241 s), at `e698ec2` beside the partition's detailed route in 18.9 minutes (1,132 s), at `f1df11e` beside the partition's rebuild in 23.2 minutes (1,389 s), at `8be61d0` beside the top's rebuild and revision B's ECO route in 21.3 minutes (1,280 s), at `e0ab754` beside the top's route ECO and sign-off run in 19.3 minutes (1,161 s), at `a35ebfa` beside two sign-off runs in 29.4 minutes, at `ee33995` beside revision A's top sign-off run in 19.3 minutes (1,159 s), and at `eef9faf` alone in 17.2 minutes (1,033 s). The commits after `eef9faf` change this README only.
+which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed in 17 to 30 minutes at the commits that the run records name, the longest at `a35ebfa` beside two sign-off runs (29.4 minutes); its last pass was at `b3020bf`, alone, in 18.0 minutes (1,079 s). The commit after `b3020bf` changes this README only.
 
 Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
