@@ -85,7 +85,7 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the unit benches, regenerates the bench vectors from the model and requires them to equal the committed ones, runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, takes the partition through global placement and scan stitching with its constraint, macro, supply and floorplan checks, and runs `signoff run --early` on the placed partition and on the synthesized top. The vectors are compared first; the other steps then run side by side (`make -j8`, 15 threads in all), and every failed step is named in `build/ci/failed` before the run fails. In clean clones with an empty HOME it passed in 17 to 30 minutes at the commits that the run records name, the longest at `a35ebfa` beside two sign-off runs (29.4 minutes); its last pass was at `b3020bf`, alone, in 18.0 minutes (1,079 s). The commit after `b3020bf` changes this README only.
 
-Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
+Each of the project's own checks was seen to fail once on a bad input: the vector comparison on a committed vector with one changed digit, every unit bench on a corrupted expected value (`--corrupt`, and by hand for the engine), the partition's constraint check on an SDC line that names a missing port, the floorplan check on the overlapping macro pair of run 004 (`runs/002_part_macro_pairs.rst`), the CI step collection on a missing unit bench, the partition's LEF stage on an abstract with one pin 0.01 um longer than in the layout (run 086), and the floorplan's check of the frozen outline on a core 7 um narrower (47.45% at the start). The clock groups' measurement (`make clock-groups`) failed on a folder without the partition's views (run 109). The chip's SLVT check (`scripts/check_targets_top.py`) failed, as it must, when given the partition's database in place of the top's (0 instances of the partition).
 
 Other targets: `make part-place`, `make part-cts`, `make part-global-route`, `make part-route`, `make part-route-eco` (the route ECO stage for the last misses) and `make part-final` take the partition through each stage to `6_final.odb`, `6_final.gds` and `6_final.v`; `make part-views` writes the hand-off views into `build/urc_part/views/` (GDS, LEF, Liberty for the slow, fast and typical corners each from its own session and from constraints without input drivers, netlist, SPEF and SDC); `make part-targets` checks the targets that sign-off does not measure; `make part-scan-shift` and `make part-four-state` (and their `top-` twins) run the project's scan shift and four-state simulations; `make top-place`, `make top-cts`, `make top-global-route`, `make top-route`, `make top-route-repair` (the route repair and then the route ECO stage, whose hold part `TOP_ROUTE_ECO=0` turns off), `make top-final` and `make top-views` take the top from placement to its GDS and hand-off views, reading the partition's views; `make flat-timing` times both levels flat in every mode and corner, `make clock-groups` writes the mean clock arrival of each of the top's register groups at SS and FF, `make ir-split` adds the two levels' static drops, and `make top-targets` checks the chip's SLVT share. `make eco-a-source eco-a-synth` and `make eco-b-source eco-b-synth` apply each late change's patch to a copy under `build/eco_a/` or `build/eco_b/` and synthesize it. `make signoff` rebuilds both levels from a clean checkout to GDS and runs the whole sign-off run of each level (with `--record`) and the project's checks: the partition's sign-off run and simulations go on beside the top's build, and the top's scan shift, flat timing and IR-drop split beside each other. It then builds each late change from the base (`eco-a-views`, `eco-a-top-views` and B's twins), runs both of its sign-off runs with `--record`, and runs the scan shift, the partition's four-state run on its final netlist, flat timing, the IR split and the SLVT check on the revision's own netlists and reports. A step that fails leaves its name in `build/signoff/failed` and does not stop the others, and the target fails at the end; a sign-off run with every miss under a `signoff/pending` row is `SIGNOFF OPEN` and does not fail it. It was last run whole in run 085, before the revision steps were added, and took 1 hour 39 minutes on a build whose stages were all up to date; each level's build adds about 2 hours (runs 101 and 104). Each of its steps has been run on the delivered layouts (runs 102 to 107). There each revision top's sign-off run ends open on `frozen` and the goal on cells added and moved, which the command cannot judge on a top whose database is the base's own file; `make eco-a-top-same` and `make eco-b-top-same`, which `make signoff` runs after each revision's top views, stand in for them. Every stage keeps its database under `build/`, which a fresh checkout starts without, and is redone when the content of its inputs changes.
 
